@@ -1,0 +1,659 @@
+// ============================================================================
+// olr_recorder.sv
+// Snapshot ping-pong, update log and record stream
+// ============================================================================
+
+module olr_recorder
+  import olr_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   record_enable,
+
+  // Decimated samples
+  input  logic                   dec_valid,
+  input  logic [LANDER_BITS-1:0] dec_lander,
+  input  logic [15:0]            dec_i,
+  input  logic [15:0]            dec_q,
+  input  logic [31:0]            dec_index,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]            dec_in_index,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Context log entries
+  input  logic                   log_valid,
+  input  logic [LANDER_BITS-1:0] log_lander,
+  input  logic [2:0]             log_kind,
+  input  logic [7:0]             log_offset,
+  input  logic [15:0]            log_value,
+  input  logic [31:0]            log_index,
+  output logic                   log_ready,
+
+  // Input gaps
+  input  logic                   gap_valid,
+  input  logic [31:0]            gap_first,
+  input  logic [23:0]            gap_count,
+  output logic                   gap_ready,
+
+  // Skipped updates
+  input  logic                   skip_valid,
+  input  logic [LANDER_BITS-1:0] skip_lander,
+  input  logic [15:0]            skip_count,
+  output logic                   skip_ready,
+
+  // Log space for updates
+  input  logic                   log_reserve,
+  output logic                   log_space_ok,
+
+  // Snapshot SRAM 0
+  output logic                   snap0_men,
+  output logic                   snap0_wen,
+  output logic [7:0]             snap0_addr,
+  output logic [63:0]            snap0_din,
+  input  logic [63:0]            snap0_dout,
+
+  // Snapshot SRAM 1
+  output logic                   snap1_men,
+  output logic                   snap1_wen,
+  output logic [7:0]             snap1_addr,
+  output logic [63:0]            snap1_din,
+  input  logic [63:0]            snap1_dout,
+
+  // Log SRAM
+  output logic                   log_ram_men,
+  output logic                   log_ram_wen,
+  output logic [7:0]             log_ram_addr,
+  output logic [63:0]            log_ram_din,
+  input  logic [63:0]            log_ram_dout,
+
+  // Record stream
+  output logic [63:0]            rec_data,
+  output logic                   rec_valid,
+  input  logic                   rec_ready,
+
+  output logic [31:0]            overflow_total
+);
+
+  // ==========================================================================
+  // Sizes and codes
+  // ==========================================================================
+
+  // Five output entries cover a read from issue until it leaves the queue,
+  // so the stream can take a record in every cycle.
+  localparam int         OUT_DEPTH      = 5;
+
+  localparam logic [1:0] TYPE_SAMPLE    = 2'b01;
+  localparam logic [1:0] TYPE_LOG       = 2'b10;
+  localparam logic [1:0] TYPE_EVENT     = 2'b11;
+  localparam logic [3:0] EVENT_GAP      = 4'd0;
+  localparam logic [3:0] EVENT_OVERFLOW = 4'd1;
+  localparam logic [2:0] KIND_UPDATE    = 3'd0;
+  localparam logic [2:0] KIND_SKIPPED   = 3'd2;
+
+  localparam logic [1:0] HALF_EMPTY     = 2'd0;
+  localparam logic [1:0] HALF_FILLING   = 2'd1;
+  localparam logic [1:0] HALF_FULL      = 2'd2;
+
+  localparam logic [1:0] SOURCE_LOG     = 2'd0;
+  localparam logic [1:0] SOURCE_SNAP0   = 2'd1;
+  localparam logic [1:0] SOURCE_SNAP1   = 2'd2;
+
+  // ==========================================================================
+  // Declarations
+  // ==========================================================================
+
+  // Snapshot halves
+  logic [1:0]             half_state [2];
+  logic [8:0]             half_length [2];
+  logic [1:0]             half_state_next [2];
+  logic [8:0]             half_length_next [2];
+  logic                   fill_active;
+  logic                   fill_half;
+  logic                   fill_active_next;
+  logic                   fill_half_next;
+
+  // Sample intake
+  logic                   sample_take;
+  logic                   other_free;
+  logic                   target_ok;
+  logic                   target_half;
+  logic [7:0]             target_addr;
+  logic                   sample_write;
+  logic                   sample_lost;
+  logic                   write_closes;
+  logic                   disable_closes;
+  logic                   fill_close;
+
+  // Snapshot drain
+  logic                   drain_active;
+  logic                   drain_half;
+  logic [7:0]             drain_addr;
+  logic                   drain_active_next;
+  logic                   drain_half_next;
+  logic [7:0]             drain_addr_next;
+  logic                   drain_last;
+  logic                   drain_done;
+  logic                   next_queued;
+
+  // Lost samples
+  logic                   overflow_open;
+  logic [31:0]            overflow_first;
+  logic [LANDER_BITS-1:0] overflow_lander;
+  logic [22:0]            overflow_count;
+
+  // Held log requests
+  logic                   context_full;
+  logic [LANDER_BITS-1:0] context_lander;
+  logic [2:0]             context_kind;
+  logic [7:0]             context_offset;
+  logic [15:0]            context_value;
+  logic [31:0]            context_index;
+  logic                   gap_full;
+  logic [31:0]            gap_first_held;
+  logic [23:0]            gap_count_held;
+  logic                   skip_full;
+  logic [LANDER_BITS-1:0] skip_lander_held;
+  logic [15:0]            skip_count_held;
+  logic                   context_take;
+  logic                   gap_take;
+  logic                   skip_take;
+
+  // Log ring
+  logic [7:0]             log_write_addr;
+  logic [7:0]             log_read_addr;
+  logic [8:0]             log_count;
+  logic [8:0]             log_reserved;
+  logic [8:0]             log_count_next;
+  logic [8:0]             log_reserved_next;
+  logic [9:0]             log_committed_next;
+  logic                   log_room;
+  logic                   unreserved_room;
+  logic                   context_go;
+  logic                   gap_go;
+  logic                   skip_go;
+  logic                   overflow_go;
+  logic                   log_write;
+  logic [63:0]            log_record;
+  logic [1:0]             reserve_release;
+  logic [9:0]             reserved_sum;
+
+  // Read issue and return
+  logic [2:0]             credit;
+  logic                   credit_ok;
+  logic                   log_read;
+  logic                   snap_read;
+  logic                   read_issue;
+  logic [2:0]             read_valid;
+  logic [1:0]             read_source [3];
+  logic [63:0]            read_data;
+
+  // Output queue and stage
+  logic [63:0]            out_queue [OUT_DEPTH];
+  logic [2:0]             out_write_slot;
+  logic [2:0]             out_read_slot;
+  logic [2:0]             out_count;
+  logic                   out_load;
+  logic                   out_pop;
+  logic [63:0]            out_head;
+
+  // ==========================================================================
+  // Sample intake
+  // ==========================================================================
+
+  // A sample goes to the filling half, else to a free half, else it is lost.
+  // The half not filled last is preferred so that the halves alternate.
+  assign sample_take = dec_valid & record_enable;
+  assign other_free  = (half_state[!fill_half] == HALF_EMPTY);
+  assign target_ok   = fill_active | other_free | (half_state[fill_half] == HALF_EMPTY);
+
+  always_comb begin
+    if (fill_active) begin
+      target_half = fill_half;
+    end else if (other_free) begin
+      target_half = !fill_half;
+    end else begin
+      target_half = fill_half;
+    end
+  end
+
+  assign target_addr    = half_length[target_half][7:0];
+  assign sample_write   = sample_take & target_ok;
+  assign sample_lost    = sample_take & !target_ok;
+  assign write_closes   = sample_write & fill_active & (half_length[fill_half] == 9'd255);
+  assign disable_closes = fill_active & !record_enable;
+  assign fill_close     = write_closes | disable_closes;
+
+  // Fill state
+  always_comb begin
+    fill_active_next = fill_active;
+    fill_half_next   = fill_half;
+    if (fill_close) begin
+      fill_active_next = 1'b0;
+    end else if (sample_write) begin
+      fill_active_next = 1'b1;
+      fill_half_next   = target_half;
+    end
+  end
+
+  // ==========================================================================
+  // Snapshot drain
+  // ==========================================================================
+
+  // The last read of a half frees it at once. Its data is already on the
+  // way out, and a refill write reaches the macro a cycle after that read.
+  assign drain_last  = ({1'b0, drain_addr} + 9'd1 == half_length[drain_half]);
+  assign drain_done  = snap_read & drain_last;
+  assign next_queued = (half_state[!drain_half] == HALF_FULL) | fill_close;
+
+  always_comb begin
+    drain_active_next = drain_active;
+    drain_half_next   = drain_half;
+    drain_addr_next   = drain_addr;
+    if (!drain_active) begin
+      if (fill_close) begin
+        drain_active_next = 1'b1;
+        drain_half_next   = fill_half;
+        drain_addr_next   = 8'd0;
+      end
+    end else if (drain_done) begin
+      drain_active_next = next_queued;
+      drain_half_next   = !drain_half;
+      drain_addr_next   = 8'd0;
+    end else if (snap_read) begin
+      drain_addr_next   = drain_addr + 8'd1;
+    end
+  end
+
+  // Half states
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_state_next[h]  = half_state[h];
+      half_length_next[h] = half_length[h];
+      if (sample_write && (target_half == h[0])) begin
+        half_state_next[h]  = HALF_FILLING;
+        half_length_next[h] = half_length[h] + 9'd1;
+      end
+      if (fill_close && (fill_half == h[0])) begin
+        half_state_next[h]  = HALF_FULL;
+      end
+      if (drain_done && (drain_half == h[0])) begin
+        half_state_next[h]  = HALF_EMPTY;
+        half_length_next[h] = 9'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_state[0]  <= HALF_EMPTY;
+      half_state[1]  <= HALF_EMPTY;
+      half_length[0] <= 9'd0;
+      half_length[1] <= 9'd0;
+      fill_active    <= 1'b0;
+      fill_half      <= 1'b1;
+      drain_active   <= 1'b0;
+      drain_half     <= 1'b0;
+      drain_addr     <= 8'd0;
+    end else begin
+      half_state[0]  <= half_state_next[0];
+      half_state[1]  <= half_state_next[1];
+      half_length[0] <= half_length_next[0];
+      half_length[1] <= half_length_next[1];
+      fill_active    <= fill_active_next;
+      fill_half      <= fill_half_next;
+      drain_active   <= drain_active_next;
+      drain_half     <= drain_half_next;
+      drain_addr     <= drain_addr_next;
+    end
+  end
+
+  // ==========================================================================
+  // Snapshot SRAM ports
+  // ==========================================================================
+
+  // Both halves share one write data register. A half is never written and
+  // read in the same cycle because the filling half is not queued.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap0_men  <= 1'b0;
+      snap0_wen  <= 1'b0;
+      snap0_addr <= 8'd0;
+      snap1_men  <= 1'b0;
+      snap1_wen  <= 1'b0;
+      snap1_addr <= 8'd0;
+      snap0_din  <= 64'd0;
+    end else begin
+      snap0_men  <= (sample_write & !target_half) | (snap_read & !drain_half);
+      snap0_wen  <= sample_write & !target_half;
+      snap0_addr <= (sample_write & !target_half) ? target_addr : drain_addr;
+      snap1_men  <= (sample_write & target_half) | (snap_read & drain_half);
+      snap1_wen  <= sample_write & target_half;
+      snap1_addr <= (sample_write & target_half) ? target_addr : drain_addr;
+      if (sample_write) begin
+        snap0_din <= {TYPE_SAMPLE, dec_lander, dec_index[26:0], dec_i, dec_q};
+      end
+    end
+  end
+
+  assign snap1_din = snap0_din;
+
+  // ==========================================================================
+  // Lost samples
+  // ==========================================================================
+
+  // Losses are counted into one OVERFLOW record until it is written. A new
+  // loss while the record still waits for log space extends the same record.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_open   <= 1'b0;
+      overflow_first  <= 32'd0;
+      overflow_lander <= '0;
+      overflow_count  <= 23'd0;
+      overflow_total  <= 32'd0;
+    end else begin
+      if (sample_lost) begin
+        if (!overflow_open) begin
+          overflow_open   <= 1'b1;
+          overflow_first  <= dec_index;
+          overflow_lander <= dec_lander;
+          overflow_count  <= 23'd1;
+        end else if (overflow_count != '1) begin
+          overflow_count  <= overflow_count + 23'd1;
+        end
+        if (overflow_total != '1) begin
+          overflow_total  <= overflow_total + 32'd1;
+        end
+      end else if (overflow_go) begin
+        overflow_open   <= 1'b0;
+        overflow_count  <= 23'd0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Held log requests
+  // ==========================================================================
+
+  // Each source gets a one-entry holding register, so every ready is a flop
+  // and no ready depends on another source's valid.
+  assign context_take = log_valid & log_ready;
+  assign gap_take     = gap_valid & gap_ready;
+  assign skip_take    = skip_valid & skip_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_full   <= 1'b0;
+      context_lander <= '0;
+      context_kind   <= 3'd0;
+      context_offset <= 8'd0;
+      context_value  <= 16'd0;
+      context_index  <= 32'd0;
+      log_ready      <= 1'b0;
+    end else begin
+      if (context_take) begin
+        context_full   <= 1'b1;
+        context_lander <= log_lander;
+        context_kind   <= log_kind;
+        context_offset <= log_offset;
+        context_value  <= log_value;
+        context_index  <= log_index;
+      end else if (context_go) begin
+        context_full   <= 1'b0;
+      end
+      log_ready <= !context_take & (!context_full | context_go);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_full       <= 1'b0;
+      gap_first_held <= 32'd0;
+      gap_count_held <= 24'd0;
+      gap_ready      <= 1'b0;
+    end else begin
+      if (gap_take) begin
+        gap_full       <= 1'b1;
+        gap_first_held <= gap_first;
+        gap_count_held <= gap_count;
+      end else if (gap_go) begin
+        gap_full       <= 1'b0;
+      end
+      gap_ready <= !gap_take & (!gap_full | gap_go);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_full        <= 1'b0;
+      skip_lander_held <= '0;
+      skip_count_held  <= 16'd0;
+      skip_ready       <= 1'b0;
+    end else begin
+      if (skip_take) begin
+        skip_full        <= 1'b1;
+        skip_lander_held <= skip_lander;
+        skip_count_held  <= skip_count;
+      end else if (skip_go) begin
+        skip_full        <= 1'b0;
+      end
+      skip_ready <= !skip_take & (!skip_full | skip_go);
+    end
+  end
+
+  // ==========================================================================
+  // Log write arbitration
+  // ==========================================================================
+
+  // Context entries may use reserved space, all others only unreserved space.
+  // Priority: context, gap, skipped updates, overflow.
+  assign reserved_sum    = {1'b0, log_count} + {1'b0, log_reserved};
+  assign log_room        = !log_count[8];
+  assign unreserved_room = (reserved_sum[9:8] == 2'b00);
+
+  assign context_go  = context_full & log_room;
+  assign gap_go      = gap_full & unreserved_room & !context_go;
+  assign skip_go     = skip_full & unreserved_room & !context_go & !gap_go;
+  assign overflow_go = overflow_open & target_ok & unreserved_room & !context_go & !gap_go & !skip_go;
+  assign log_write   = context_go | gap_go | skip_go | overflow_go;
+
+  always_comb begin
+    if (context_go) begin
+      log_record = {TYPE_LOG, context_lander, context_kind, context_offset, context_value, context_index};
+    end else if (gap_go) begin
+      log_record = {TYPE_EVENT, EVENT_GAP, 2'b00, gap_count_held, gap_first_held};
+    end else if (skip_go) begin
+      log_record = {TYPE_LOG, skip_lander_held, KIND_SKIPPED, 8'd0, skip_count_held, 32'd0};
+    end else begin
+      log_record = {TYPE_EVENT, EVENT_OVERFLOW, overflow_lander, overflow_count, overflow_first};
+    end
+  end
+
+  // ==========================================================================
+  // Log space reservation
+  // ==========================================================================
+
+  // A reservation holds two entries: the update's own entry and one epoch
+  // entry that may cancel it. Every context entry uses one reserved entry,
+  // and an applied update also returns its spare. log_space_ok keeps two
+  // entries of headroom, so a reservation made one cycle after it was seen
+  // high is still covered.
+  always_comb begin
+    if (!context_go) begin
+      reserve_release = 2'd0;
+    end else if (context_kind == KIND_UPDATE) begin
+      reserve_release = 2'd2;
+    end else begin
+      reserve_release = 2'd1;
+    end
+  end
+
+  always_comb begin
+    log_reserved_next = log_reserved;
+    if (log_reserve) begin
+      log_reserved_next = log_reserved_next + 9'd2;
+    end
+    if (log_reserved_next > {7'd0, reserve_release}) begin
+      log_reserved_next = log_reserved_next - {7'd0, reserve_release};
+    end else begin
+      log_reserved_next = 9'd0;
+    end
+  end
+
+  assign log_count_next     = log_count + {8'd0, log_write} - {8'd0, log_read};
+  assign log_committed_next = {1'b0, log_count_next} + {1'b0, log_reserved_next};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      log_write_addr <= 8'd0;
+      log_read_addr  <= 8'd0;
+      log_count      <= 9'd0;
+      log_reserved   <= 9'd0;
+      log_space_ok   <= 1'b0;
+    end else begin
+      if (log_write) begin
+        log_write_addr <= log_write_addr + 8'd1;
+      end
+      if (log_read) begin
+        log_read_addr  <= log_read_addr + 8'd1;
+      end
+      log_count    <= log_count_next;
+      log_reserved <= log_reserved_next;
+      log_space_ok <= (log_committed_next <= 10'd252);
+    end
+  end
+
+  // Log SRAM port, writes before reads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      log_ram_men  <= 1'b0;
+      log_ram_wen  <= 1'b0;
+      log_ram_addr <= 8'd0;
+      log_ram_din  <= 64'd0;
+    end else begin
+      log_ram_men  <= log_write | log_read;
+      log_ram_wen  <= log_write;
+      log_ram_addr <= log_write ? log_write_addr : log_read_addr;
+      if (log_write) begin
+        log_ram_din <= log_record;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read issue
+  // ==========================================================================
+
+  // A read is issued only with a free output queue entry counted for it,
+  // from issue until the entry leaves the queue. Log entries go first.
+  assign credit_ok  = (credit != 3'(OUT_DEPTH));
+  assign log_read   = credit_ok & (log_count != 9'd0) & !log_write;
+  assign snap_read  = credit_ok & (log_count == 9'd0) & drain_active;
+  assign read_issue = log_read | snap_read;
+
+  // Read return, two cycles after the address cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid     <= 3'd0;
+      read_source[0] <= SOURCE_LOG;
+      read_source[1] <= SOURCE_LOG;
+      read_source[2] <= SOURCE_LOG;
+    end else begin
+      read_valid <= {read_valid[1:0], read_issue};
+      if (log_read) begin
+        read_source[0] <= SOURCE_LOG;
+      end else if (drain_half) begin
+        read_source[0] <= SOURCE_SNAP1;
+      end else begin
+        read_source[0] <= SOURCE_SNAP0;
+      end
+      read_source[1] <= read_source[0];
+      read_source[2] <= read_source[1];
+    end
+  end
+
+  always_comb begin
+    case (read_source[2])
+      SOURCE_SNAP0: read_data = snap0_dout;
+      SOURCE_SNAP1: read_data = snap1_dout;
+      default:      read_data = log_ram_dout;
+    endcase
+  end
+
+  // ==========================================================================
+  // Output queue and stage
+  // ==========================================================================
+
+  assign out_load = !rec_valid | rec_ready;
+  assign out_pop  = out_load & (out_count != 3'd0);
+
+  // Head select, written as an AND-OR mux because the depth is not a power of two
+  always_comb begin
+    out_head = 64'd0;
+    for (int k = 0; k < OUT_DEPTH; k++) begin
+      if (out_read_slot == 3'(k)) begin
+        out_head = out_head | out_queue[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit         <= 3'd0;
+      out_count      <= 3'd0;
+      out_write_slot <= 3'd0;
+      out_read_slot  <= 3'd0;
+      for (int k = 0; k < OUT_DEPTH; k++) begin
+        out_queue[k] <= 64'd0;
+      end
+    end else begin
+      credit    <= credit + {2'd0, read_issue} - {2'd0, out_pop};
+      out_count <= out_count + {2'd0, read_valid[2]} - {2'd0, out_pop};
+      for (int k = 0; k < OUT_DEPTH; k++) begin
+        if (read_valid[2] && (out_write_slot == 3'(k))) begin
+          out_queue[k] <= read_data;
+        end
+      end
+      if (read_valid[2]) begin
+        if (out_write_slot == 3'(OUT_DEPTH - 1)) begin
+          out_write_slot <= 3'd0;
+        end else begin
+          out_write_slot <= out_write_slot + 3'd1;
+        end
+      end
+      if (out_pop) begin
+        if (out_read_slot == 3'(OUT_DEPTH - 1)) begin
+          out_read_slot <= 3'd0;
+        end else begin
+          out_read_slot <= out_read_slot + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_valid <= 1'b0;
+      rec_data  <= 64'd0;
+    end else begin
+      if (out_load) begin
+        rec_valid <= out_pop;
+      end
+      if (out_pop) begin
+        rec_data  <= out_head;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) rec_valid && !rec_ready |=> rec_valid && $stable(rec_data));
+  assert property (@(posedge clk) disable iff (!rst_n) credit <= 3'(OUT_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) reserved_sum <= 10'd256);
+  assert property (@(posedge clk) disable iff (!rst_n) log_reserve |-> log_space_ok || $past(log_space_ok));
+  assert property (@(posedge clk) disable iff (!rst_n) !(sample_write && drain_active && target_half == drain_half));
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule
