@@ -1,0 +1,20 @@
+// ============================================================================
+// olr_clock_mux.sv
+// Two-input clock multiplexer, kit cell wrapper
+// ============================================================================
+
+module olr_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_cell (
+    .X  (clk_out),
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (select)
+  );
+
+endmodule
