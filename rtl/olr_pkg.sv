@@ -6,7 +6,7 @@
 package olr_pkg;
 
   // Landers
-  parameter int LANDERS         = 4;
+  parameter int LANDERS         = 3;
   parameter int LANDER_BITS     = 3;
 
   // Coefficient schedule
