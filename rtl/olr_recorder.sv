@@ -1,6 +1,6 @@
 // ============================================================================
 // olr_recorder.sv
-// Snapshot ping-pong, update log and record stream
+// Snapshot store, update log and record stream
 // ============================================================================
 
 module olr_recorder
@@ -82,6 +82,9 @@ module olr_recorder
   // so the stream can take a record in every cycle.
   localparam int         OUT_DEPTH      = 5;
 
+  localparam logic [9:0] STORE_WORDS    = 10'd512;
+  localparam logic [9:0] STORE_HALF     = 10'd256;
+
   localparam logic [1:0] TYPE_SAMPLE    = 2'b01;
   localparam logic [1:0] TYPE_LOG       = 2'b10;
   localparam logic [1:0] TYPE_EVENT     = 2'b11;
@@ -89,10 +92,6 @@ module olr_recorder
   localparam logic [3:0] EVENT_OVERFLOW = 4'd1;
   localparam logic [2:0] KIND_UPDATE    = 3'd0;
   localparam logic [2:0] KIND_SKIPPED   = 3'd2;
-
-  localparam logic [1:0] HALF_EMPTY     = 2'd0;
-  localparam logic [1:0] HALF_FILLING   = 2'd1;
-  localparam logic [1:0] HALF_FULL      = 2'd2;
 
   localparam logic [1:0] SOURCE_LOG     = 2'd0;
   localparam logic [1:0] SOURCE_SNAP0   = 2'd1;
@@ -102,38 +101,26 @@ module olr_recorder
   // Declarations
   // ==========================================================================
 
-  // Snapshot halves
-  logic [1:0]             half_state [2];
-  logic [8:0]             half_length [2];
-  logic [1:0]             half_state_next [2];
-  logic [8:0]             half_length_next [2];
-  logic                   fill_active;
-  logic                   fill_half;
-  logic                   fill_active_next;
-  logic                   fill_half_next;
+  // Snapshot store
+  logic [8:0]             store_write_addr;
+  logic [8:0]             store_read_addr;
+  logic [9:0]             store_count;
+  logic [9:0]             store_used;
+  logic                   store_dropping;
+  logic                   store_full;
+  logic                   store_half_free;
+  logic                   store_accepts;
+  logic                   held_write;
+  logic [8:0]             held_addr;
 
   // Sample intake
   logic                   sample_take;
-  logic                   other_free;
-  logic                   target_ok;
-  logic                   target_half;
-  logic [7:0]             target_addr;
   logic                   sample_write;
   logic                   sample_lost;
-  logic                   write_closes;
-  logic                   disable_closes;
-  logic                   fill_close;
-
-  // Snapshot drain
-  logic                   drain_active;
-  logic                   drain_half;
-  logic [7:0]             drain_addr;
-  logic                   drain_active_next;
-  logic                   drain_half_next;
-  logic [7:0]             drain_addr_next;
-  logic                   drain_last;
-  logic                   drain_done;
-  logic                   next_queued;
+  logic                   write_now;
+  logic                   write_hold;
+  logic [1:0]             macro_write;
+  logic [7:0]             macro_write_addr [2];
 
   // Lost samples
   logic                   overflow_open;
@@ -197,113 +184,72 @@ module olr_recorder
   logic [63:0]            out_head;
 
   // ==========================================================================
+  // Snapshot store
+  // ==========================================================================
+
+  // The two SRAMs form one circular store of 512 words, interleaved by word
+  // address bit 0, so consecutive words alternate between the macros.
+  //
+  // After a loss the store takes no sample until half of it (256 words) is
+  // free again, so every run of recorded samples between two losses is at
+  // least 256 long.
+  assign store_used      = store_count + {9'd0, held_write};
+  assign store_full      = (store_used == STORE_WORDS);
+  assign store_half_free = (store_used <= STORE_HALF);
+  assign store_accepts   = !store_full & (!store_dropping | store_half_free);
+
   // Sample intake
-  // ==========================================================================
+  assign sample_take  = dec_valid & record_enable;
+  assign sample_write = sample_take & store_accepts;
+  assign sample_lost  = sample_take & !store_accepts;
 
-  // A sample goes to the filling half, else to a free half, else it is lost.
-  // The half not filled last is preferred so that the halves alternate.
-  assign sample_take = dec_valid & record_enable;
-  assign other_free  = (half_state[!fill_half] == HALF_EMPTY);
-  assign target_ok   = fill_active | other_free | (half_state[fill_half] == HALF_EMPTY);
+  // A read and a write on one macro: the read goes and the write is held
+  // for one cycle in that macro's data register. The next read is on the
+  // other macro, so the held write always goes in the next cycle and the
+  // drain never waits. A word is readable only once its write has been
+  // issued to the macro.
+  assign snap_read  = credit_ok & (log_count == 9'd0) & (store_count != 10'd0);
+  assign write_hold = sample_write & snap_read & (store_write_addr[0] == store_read_addr[0]);
+  assign write_now  = sample_write & !write_hold;
 
   always_comb begin
-    if (fill_active) begin
-      target_half = fill_half;
-    end else if (other_free) begin
-      target_half = !fill_half;
-    end else begin
-      target_half = fill_half;
+    macro_write         = 2'b00;
+    macro_write_addr[0] = store_write_addr[8:1];
+    macro_write_addr[1] = store_write_addr[8:1];
+    if (write_now) begin
+      macro_write[store_write_addr[0]] = 1'b1;
     end
-  end
-
-  assign target_addr    = half_length[target_half][7:0];
-  assign sample_write   = sample_take & target_ok;
-  assign sample_lost    = sample_take & !target_ok;
-  assign write_closes   = sample_write & fill_active & (half_length[fill_half] == 9'd255);
-  assign disable_closes = fill_active & !record_enable;
-  assign fill_close     = write_closes | disable_closes;
-
-  // Fill state
-  always_comb begin
-    fill_active_next = fill_active;
-    fill_half_next   = fill_half;
-    if (fill_close) begin
-      fill_active_next = 1'b0;
-    end else if (sample_write) begin
-      fill_active_next = 1'b1;
-      fill_half_next   = target_half;
-    end
-  end
-
-  // ==========================================================================
-  // Snapshot drain
-  // ==========================================================================
-
-  // The last read of a half frees it at once. Its data is already on the
-  // way out, and a refill write reaches the macro a cycle after that read.
-  assign drain_last  = ({1'b0, drain_addr} + 9'd1 == half_length[drain_half]);
-  assign drain_done  = snap_read & drain_last;
-  assign next_queued = (half_state[!drain_half] == HALF_FULL) | fill_close;
-
-  always_comb begin
-    drain_active_next = drain_active;
-    drain_half_next   = drain_half;
-    drain_addr_next   = drain_addr;
-    if (!drain_active) begin
-      if (fill_close) begin
-        drain_active_next = 1'b1;
-        drain_half_next   = fill_half;
-        drain_addr_next   = 8'd0;
-      end
-    end else if (drain_done) begin
-      drain_active_next = next_queued;
-      drain_half_next   = !drain_half;
-      drain_addr_next   = 8'd0;
-    end else if (snap_read) begin
-      drain_addr_next   = drain_addr + 8'd1;
-    end
-  end
-
-  // Half states
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      half_state_next[h]  = half_state[h];
-      half_length_next[h] = half_length[h];
-      if (sample_write && (target_half == h[0])) begin
-        half_state_next[h]  = HALF_FILLING;
-        half_length_next[h] = half_length[h] + 9'd1;
-      end
-      if (fill_close && (fill_half == h[0])) begin
-        half_state_next[h]  = HALF_FULL;
-      end
-      if (drain_done && (drain_half == h[0])) begin
-        half_state_next[h]  = HALF_EMPTY;
-        half_length_next[h] = 9'd0;
-      end
+    if (held_write) begin
+      macro_write[held_addr[0]]      = 1'b1;
+      macro_write_addr[held_addr[0]] = held_addr[8:1];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      half_state[0]  <= HALF_EMPTY;
-      half_state[1]  <= HALF_EMPTY;
-      half_length[0] <= 9'd0;
-      half_length[1] <= 9'd0;
-      fill_active    <= 1'b0;
-      fill_half      <= 1'b1;
-      drain_active   <= 1'b0;
-      drain_half     <= 1'b0;
-      drain_addr     <= 8'd0;
+      store_write_addr <= 9'd0;
+      store_read_addr  <= 9'd0;
+      store_count      <= 10'd0;
+      store_dropping   <= 1'b0;
+      held_write       <= 1'b0;
+      held_addr        <= 9'd0;
     end else begin
-      half_state[0]  <= half_state_next[0];
-      half_state[1]  <= half_state_next[1];
-      half_length[0] <= half_length_next[0];
-      half_length[1] <= half_length_next[1];
-      fill_active    <= fill_active_next;
-      fill_half      <= fill_half_next;
-      drain_active   <= drain_active_next;
-      drain_half     <= drain_half_next;
-      drain_addr     <= drain_addr_next;
+      if (sample_write) begin
+        store_write_addr <= store_write_addr + 9'd1;
+      end
+      if (snap_read) begin
+        store_read_addr  <= store_read_addr + 9'd1;
+      end
+      store_count <= store_count + {9'd0, write_now} + {9'd0, held_write} - {9'd0, snap_read};
+      held_write  <= write_hold;
+      if (write_hold) begin
+        held_addr <= store_write_addr;
+      end
+      if (sample_lost) begin
+        store_dropping <= 1'b1;
+      end else if (store_half_free) begin
+        store_dropping <= 1'b0;
+      end
     end
   end
 
@@ -311,31 +257,33 @@ module olr_recorder
   // Snapshot SRAM ports
   // ==========================================================================
 
-  // Both halves share one write data register. A half is never written and
-  // read in the same cycle because the filling half is not queued.
+  // Each macro has its own write data register, which keeps a held sample
+  // until its write goes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snap0_men  <= 1'b0;
       snap0_wen  <= 1'b0;
       snap0_addr <= 8'd0;
+      snap0_din  <= 64'd0;
       snap1_men  <= 1'b0;
       snap1_wen  <= 1'b0;
       snap1_addr <= 8'd0;
-      snap0_din  <= 64'd0;
+      snap1_din  <= 64'd0;
     end else begin
-      snap0_men  <= (sample_write & !target_half) | (snap_read & !drain_half);
-      snap0_wen  <= sample_write & !target_half;
-      snap0_addr <= (sample_write & !target_half) ? target_addr : drain_addr;
-      snap1_men  <= (sample_write & target_half) | (snap_read & drain_half);
-      snap1_wen  <= sample_write & target_half;
-      snap1_addr <= (sample_write & target_half) ? target_addr : drain_addr;
-      if (sample_write) begin
+      snap0_men  <= macro_write[0] | (snap_read & !store_read_addr[0]);
+      snap0_wen  <= macro_write[0];
+      snap0_addr <= macro_write[0] ? macro_write_addr[0] : store_read_addr[8:1];
+      snap1_men  <= macro_write[1] | (snap_read & store_read_addr[0]);
+      snap1_wen  <= macro_write[1];
+      snap1_addr <= macro_write[1] ? macro_write_addr[1] : store_read_addr[8:1];
+      if (sample_write && !store_write_addr[0]) begin
         snap0_din <= {TYPE_SAMPLE, dec_lander, dec_index[26:0], dec_i, dec_q};
+      end
+      if (sample_write && store_write_addr[0]) begin
+        snap1_din <= {TYPE_SAMPLE, dec_lander, dec_index[26:0], dec_i, dec_q};
       end
     end
   end
-
-  assign snap1_din = snap0_din;
 
   // ==========================================================================
   // Lost samples
@@ -453,7 +401,7 @@ module olr_recorder
   assign context_go  = context_full & log_room;
   assign gap_go      = gap_full & unreserved_room & !context_go;
   assign skip_go     = skip_full & unreserved_room & !context_go & !gap_go;
-  assign overflow_go = overflow_open & target_ok & unreserved_room & !context_go & !gap_go & !skip_go;
+  assign overflow_go = overflow_open & store_accepts & unreserved_room & !context_go & !gap_go & !skip_go;
   assign log_write   = context_go | gap_go | skip_go | overflow_go;
 
   always_comb begin
@@ -547,7 +495,6 @@ module olr_recorder
   // from issue until the entry leaves the queue. Log entries go first.
   assign credit_ok  = (credit != 3'(OUT_DEPTH));
   assign log_read   = credit_ok & (log_count != 9'd0) & !log_write;
-  assign snap_read  = credit_ok & (log_count == 9'd0) & drain_active;
   assign read_issue = log_read | snap_read;
 
   // Read return, two cycles after the address cycle
@@ -561,7 +508,7 @@ module olr_recorder
       read_valid <= {read_valid[1:0], read_issue};
       if (log_read) begin
         read_source[0] <= SOURCE_LOG;
-      end else if (drain_half) begin
+      end else if (store_read_addr[0]) begin
         read_source[0] <= SOURCE_SNAP1;
       end else begin
         read_source[0] <= SOURCE_SNAP0;
@@ -653,7 +600,9 @@ module olr_recorder
   assert property (@(posedge clk) disable iff (!rst_n) credit <= 3'(OUT_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) reserved_sum <= 10'd256);
   assert property (@(posedge clk) disable iff (!rst_n) log_reserve |-> log_space_ok || $past(log_space_ok));
-  assert property (@(posedge clk) disable iff (!rst_n) !(sample_write && drain_active && target_half == drain_half));
+  assert property (@(posedge clk) disable iff (!rst_n) store_used <= STORE_WORDS);
+  assert property (@(posedge clk) disable iff (!rst_n) !(snap_read && macro_write[store_read_addr[0]]));
+  assert property (@(posedge clk) disable iff (!rst_n) held_write |-> !(sample_write && store_write_addr[0] == held_addr[0]));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
