@@ -1,0 +1,163 @@
+# ==============================================================================
+# Makefile
+# Build, layout and checks of the olr block
+# ==============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/settings.mk
+include tools/tools.mk
+
+BUILD  = build/flow
+STAMPS = $(BUILD)/stamps
+PYTHON = python3
+
+.PHONY: all ci synth floorplan place flow signoff-early signoff-design equivalence \
+        check-targets check-targets-fail utilization layout-script clean FORCE
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Stage keys
+# ------------------------------------------------------------------------------
+
+# A stage redoes when the content of its inputs or settings changes. Its key
+# file is rewritten only then, so make's dates follow content.
+settings_of = $(foreach v,$(1),$(v)=$($(v)))
+
+.SECONDEXPANSION:
+PERCENT := %
+$(STAMPS)/%.key: $$(filter $(BUILD)/$$(PERCENT),$$(INPUTS_$$*)) FORCE
+	@$(PYTHON) flow/stamp.py $@ $(INPUTS_$*) -- $(call settings_of,$(SETTINGS_$*))
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+INPUTS_synth   = $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) constraints/olr_ports.sdc $(SCAN_SDC)
+SETTINGS_synth = DESIGN SYNTH_DONT_USE SYNTH_EFFORT SLOW_CELL_LIB SRAM_SLOW_LIBS TECH_LEF CELL_LEF SRAM_LEFS
+
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.key
+	@mkdir -p $(BUILD)/1_synth_stages $(BUILD)/reports $(BUILD)/logs
+	$(call synthesize,$@,$(BUILD)/1_synth_stages,$(BUILD)/reports,$(RTL_FILES)) \
+	  > $(BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(BUILD)/logs/1_synth.log; exit 1)
+
+# ------------------------------------------------------------------------------
+# Floorplan, scan swap and grid
+# ------------------------------------------------------------------------------
+
+LAYOUT_COMMON = flow/load.tcl flow/checks.tcl $(FLOW_SDC) constraints/olr_ports.sdc $(SCAN_SDC) \
+                $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+
+# $(call stage,name,input,script)
+define stage
+	@mkdir -p $(BUILD)/logs
+	STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1) $(call layout,$(3),$(BUILD)/logs/$(1).log) > /dev/null \
+	  || (tail -20 $(BUILD)/logs/$(1).log; exit 1)
+	$(call check_log,$(BUILD)/logs/$(1).log)
+endef
+
+INPUTS_2_1_floorplan   = $(BUILD)/1_synth.v flow/floorplan.tcl flow/floorplan.py $(LAYOUT_COMMON)
+SETTINGS_2_1_floorplan = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE MACRO_HALO MACRO_CHANNEL \
+                         MACRO_NORTH_X MACRO_SOUTH_X PIN_PITCH PIN_LAYER_H PIN_LAYER_V ROUTING_LAYERS
+
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.key
+	$(call stage,2_1_floorplan,$(BUILD)/1_synth.v,flow/floorplan.tcl)
+
+INPUTS_2_2_scan_swap   = $(BUILD)/2_1_floorplan.odb flow/scan_swap.tcl flow/scan_domains.tcl $(LAYOUT_COMMON)
+SETTINGS_2_2_scan_swap = SCAN_CELL_MAP SCAN_DOMAINS
+
+$(BUILD)/2_2_scan_swap.odb: $(STAMPS)/2_2_scan_swap.key
+	$(call stage,2_2_scan_swap,$(BUILD)/2_1_floorplan.odb,flow/scan_swap.tcl)
+
+INPUTS_2_3_grid   = $(BUILD)/2_2_scan_swap.odb flow/grid.tcl $(LAYOUT_COMMON)
+SETTINGS_2_3_grid = RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH \
+                    STRAP_TM1_OFFSET MACRO_M5_WIDTH MACRO_M5_PITCH
+
+$(BUILD)/2_3_grid.odb: $(STAMPS)/2_3_grid.key
+	$(call stage,2_3_grid,$(BUILD)/2_2_scan_swap.odb,flow/grid.tcl)
+
+floorplan: $(BUILD)/2_3_grid.odb
+
+# ------------------------------------------------------------------------------
+# Placement and scan stitch
+# ------------------------------------------------------------------------------
+
+INPUTS_3_1_global_place   = $(BUILD)/2_3_grid.odb flow/global_place.tcl $(LAYOUT_COMMON)
+SETTINGS_3_1_global_place = PLACE_DENSITY
+
+$(BUILD)/3_1_global_place.odb: $(STAMPS)/3_1_global_place.key
+	$(call stage,3_1_global_place,$(BUILD)/2_3_grid.odb,flow/global_place.tcl)
+
+INPUTS_3_2_scan_stitch   = $(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_plan.py \
+                           flow/scan_domains.tcl $(LAYOUT_COMMON)
+SETTINGS_3_2_scan_stitch = SCAN_CELL_MAP SCAN_DOMAINS SCAN_CHAINS SCAN_CHAIN_PLAN SCAN_FIXED_CHAIN \
+                           SCAN_SYNC_PATTERN SCAN_OUT_BUFFER
+
+$(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch.key
+	$(call stage,3_2_scan_stitch,$(BUILD)/3_1_global_place.odb,flow/scan_stitch.tcl)
+
+INPUTS_3_3_detail_place   = $(BUILD)/3_2_scan_stitch.odb flow/detail_place.tcl $(LAYOUT_COMMON)
+SETTINGS_3_3_detail_place = SCAN_EN_FANOUT
+
+$(BUILD)/3_3_detail_place.odb: $(STAMPS)/3_3_detail_place.key
+	$(call stage,3_3_detail_place,$(BUILD)/3_2_scan_stitch.odb,flow/detail_place.tcl)
+
+place: $(BUILD)/3_3_detail_place.odb
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and final views
+# ------------------------------------------------------------------------------
+
+# Stages 4_cts, 5_route and 6_final follow the same pattern, each from the
+# database of the stage before.
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+signoff-design:
+	signoff run signoff/olr.toml --only lock,design,bench
+
+signoff-early: $(BUILD)/3_3_detail_place.odb
+	signoff run signoff/olr.toml --early $(BUILD)/3_3_detail_place.def
+
+# The checker refuses paths through links, as build is, and inputs in its
+# working folder.
+EQ = $(BUILD)/equivalence/work
+
+equivalence: $(BUILD)/3_3_detail_place.odb
+	@rm -rf $(EQ) && mkdir -p $(EQ)/inputs
+	$(call reference,$(EQ)/inputs/reference.v,$(RTL_FILES)) > $(BUILD)/logs/equivalence_ref.log 2>&1
+	$(PYTHON) scripts/strip_ports.py $(BUILD)/3_3_detail_place.v $(EQ)/inputs/placed.v 'scan_out'
+	$(PYTHON) tools/equivalence_job.py $(EQ)/job.yaml inputs/reference.v inputs/placed.v \
+	  "$$(realpath $(BUILD)/1_synth_stages)"
+	cd "$$(realpath $(EQ))" && $(call equivalence,job.yaml)
+
+check-targets: $(BUILD)/3_3_detail_place.odb
+	$(PYTHON) scripts/check_targets.py $(BUILD)/2_1_floorplan.def $(BUILD)/3_3_detail_place.def \
+	  $(BUILD)/3_2_scan_stitch.flops.tsv
+
+# A floorplan that misses every target must be refused
+BAD = tests/cases/bad_floorplan
+check-targets-fail:
+	! $(PYTHON) scripts/check_targets.py $(BAD)/floorplan.def $(BAD)/placed.def $(BAD)/flops.tsv
+
+utilization: $(BUILD)/2_1_floorplan.odb
+	$(PYTHON) scripts/utilization.py $(BUILD)/2_1_floorplan.def
+
+ci: signoff-design place equivalence signoff-early check-targets check-targets-fail
+
+# An own script on a stage's database: make layout-script SCRIPT=file STAGE=3_1_global_place
+layout-script:
+	STAGE_IN=$(BUILD)/$(STAGE).odb STAGE_OUT=$(BUILD)/script_$(STAGE) \
+	  $(call layout,$(SCRIPT),$(BUILD)/logs/script_$(STAGE).log)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

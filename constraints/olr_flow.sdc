@@ -1,0 +1,60 @@
+# ==============================================================================
+# olr_flow.sdc
+# Implementation constraints, all modes at once
+# ==============================================================================
+
+# test_mode and scan_en are left free, so that clk_shift and the functional
+# clocks reach the flops together and shift paths get hold repair. Sign-off
+# times each mode apart, with both held by case analysis.
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk_core  -period 7.518  [get_ports clk_core]
+create_clock -name clk_smp   -period 15.625 [get_ports clk_smp]
+create_clock -name clk_ring  -period 50.0   [get_ports clk_ring]
+create_clock -name clk_shift -period 40.0   [get_ports clk_shift]
+
+set_clock_uncertainty -setup 0.226 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.469 [get_clocks clk_smp]
+set_clock_uncertainty -setup 1.5   [get_clocks clk_ring]
+set_clock_uncertainty -setup 1.2   [get_clocks clk_shift]
+set_clock_uncertainty -hold  0.05  [all_clocks]
+
+set mode_clocks {clk_core clk_smp clk_ring clk_shift}
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Every pair of different clocks is bounded to one period of the capturing
+# clock, with no hold requirement. This covers the functional crossings and,
+# for clk_shift against a functional clock, paths that no mode times.
+foreach launch $mode_clocks {
+  foreach capture $mode_clocks {
+    if {$launch eq $capture} continue
+    set period [get_property [get_clocks $capture] period]
+    set_max_delay $period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+  }
+}
+
+# test_mode is static through a whole test session.
+set_false_path -from [get_ports test_mode]
+
+# Paths from clk_shift into a functional clock exist in no mode: at a flop
+# the OCC passes one of the two, and capture excludes the ring domain.
+set_false_path -from [get_clocks clk_shift] -to [get_clocks {clk_core clk_smp clk_ring}]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+source constraints/olr_ports.sdc
+source constraints/olr_scan.sdc
+
+# The OCCs also sample scan_en on their free-running functional clocks. A zero
+# delay against each keeps those synchroniser inputs timed.
+set_input_delay -clock clk_core -add_delay 0.0 [get_ports scan_en]
+set_input_delay -clock clk_smp  -add_delay 0.0 [get_ports scan_en]

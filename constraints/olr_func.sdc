@@ -1,0 +1,64 @@
+# ==============================================================================
+# olr_func.sdc
+# Functional mode constraints
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Functional mode: OCCs and the ring mux pass the functional clocks.
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode: every scan flop takes its functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk_core -period 7.518  [get_ports clk_core]
+create_clock -name clk_smp  -period 15.625 [get_ports clk_smp]
+create_clock -name clk_ring -period 50.0   [get_ports clk_ring]
+
+set_clock_uncertainty -setup 0.226 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.469 [get_clocks clk_smp]
+set_clock_uncertainty -setup 1.5   [get_clocks clk_ring]
+set_clock_uncertainty -hold  0.05  [get_clocks {clk_core clk_smp clk_ring}]
+
+set mode_clocks {clk_core clk_smp clk_ring}
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Sample FIFO write pointer and flags into the core synchronisers, bounded to
+# one core period.
+set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_core]
+# Synchronised crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
+
+# Sample FIFO read pointer and flags into the clk_smp synchronisers, bounded to
+# one clk_smp period.
+set_max_delay 15.625 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
+# Synchronised crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
+
+# Ring request, held address and data into the core, bounded to one core period.
+set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# Synchronised or held crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+
+# Acknowledge, read data and core-ready flag into the ring node, bounded to one
+# ring period.
+set_max_delay 50.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# Synchronised or held crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+source constraints/olr_ports.sdc
+
+# Scan outputs are read by the tester in shift mode only.
+set_false_path -to [get_ports {scan_out[*]}]

@@ -1,0 +1,25 @@
+# ==============================================================================
+# scan_domains.tcl
+# Clock domain of each flop, by its clock root
+# ==============================================================================
+
+# A flop belongs to a domain when its clock net, followed back through buffers
+# and inverters, is driven by that domain's clock mux (SCAN_DOMAINS). Flops
+# clocked elsewhere (OCC control on the raw clocks, capture-enable bits behind
+# their own gates) stay out of the stitched chains.
+proc clock_domain {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} { return "" }
+  set net [$clock getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set source [$driver getInst]
+    foreach {domain root} [string map {: " "} $::env(SCAN_DOMAINS)] {
+      if {[string match "$root*" [$source getName]]} { return $domain }
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$source getMaster] getName]]} { return "" }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}

@@ -1,0 +1,107 @@
+# ==============================================================================
+# settings.mk
+# Flow settings of the olr block, by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design and kit
+# ------------------------------------------------------------------------------
+
+export DESIGN       = olr
+export THREADS      = 4
+# The kit's views as sign-off reads them: the flow platform's copy where it
+# has one, else the PDK's.
+PLATFORM            = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT                 = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+view                = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2)) $(KIT)/$(1)/$(2))
+
+export TECH_LEF      = $(PLATFORM)/lef/sg13g2_tech.lef
+export CELL_LEF      = $(PLATFORM)/lef/sg13g2_stdcell.lef
+export SLOW_CELL_LIB = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_CELL_LIB = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export RC_SCRIPT     = $(PLATFORM)/setRC.tcl
+export TRACKS_SCRIPT = $(PLATFORM)/make_tracks.tcl
+
+SRAMS                = RM_IHPSG13_1P_256x48_c2_bm_bist \
+                       RM_IHPSG13_1P_256x32_c2_bm_bist \
+                       RM_IHPSG13_2P_256x32_c2_bm_bist \
+                       RM_IHPSG13_1P_256x64_c2_bm_bist
+export SRAM_LEFS      = $(foreach m,$(SRAMS),$(call view,lef,$(m).lef))
+export SRAM_SLOW_LIBS = $(foreach m,$(SRAMS),$(call view,lib,$(m)_slow_1p08V_125C.lib))
+export SRAM_FAST_LIBS = $(foreach m,$(SRAMS),$(call view,lib,$(m)_fast_1p32V_m55C.lib))
+
+RTL_FILES           = rtl/olr_pkg.sv $(filter-out rtl/olr_pkg.sv,$(wildcard rtl/olr*.sv))
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The flow times one SDC with test_mode and scan_en free, so that shift paths
+# get hold repair. Sign-off times each mode on its own.
+export FLOW_SDC     = constraints/olr_flow.sdc
+export SCAN_SDC     = constraints/olr_scan.sdc
+export SDC_HELPERS  = /opt/signoff
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# Only sg13g2_dfrbp_1 is left as a register, so that every one has its scan
+# twin sg13g2_sdfrbp_1. Clock gates and latches come from the wrappers alone.
+export SYNTH_DONT_USE = sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl* \
+                        sg13g2_sighold sg13g2_ebufn_* \
+                        sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+export SYNTH_EFFORT = high
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export CORE_UTILIZATION = 52
+export CORE_ASPECT      = 1.5
+export CORE_MARGIN      = 10
+export SITE             = CoreSite
+export MACRO_HALO       = 10
+export MACRO_CHANNEL    = 60
+export MACRO_NORTH_X    = 300
+export MACRO_SOUTH_X    = 400
+export PIN_PITCH        = 4.8
+export PIN_LAYER_H      = Metal3
+export PIN_LAYER_V      = Metal2
+export PIN_LAYER_SUPPLY = TopMetal1
+export ROUTING_LAYERS   = Metal2-Metal5
+export TOP_SIGNAL_LAYER = Metal5
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+export RAIL_WIDTH        = 0.44
+export STRAP_TM1_WIDTH   = 2.2
+export STRAP_TM1_PITCH   = 75.6
+export STRAP_TM1_OFFSET  = 13.6
+export MACRO_M5_WIDTH    = 2.0
+export MACRO_M5_PITCH    = 20.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+export SCAN_CELL_MAP     = sg13g2_dfrbp_1:sg13g2_sdfrbp_1
+export SCAN_CHAINS       = 32
+export SCAN_CHAIN_LIMIT  = 400
+export SCAN_CHAIN_PLAN   = 360
+# Clock roots of the scanned domains, as domain:instance of the clock mux
+export SCAN_DOMAINS      = core:u_occ_core.u_mode_mux smp:u_occ_smp.u_mode_mux ring:u_ring_clk_mux
+# Chain 31 carries the two capture-enable bits in the RTL and is left as it is
+export SCAN_FIXED_CHAIN  = 31
+export SCAN_SYNC_PATTERN = *sync*
+export SCAN_OUT_BUFFER   = sg13g2_buf_2
+export SCAN_EN_FANOUT    = 8
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY     = 0.62
+export DONT_USE_LAYOUT   = sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
