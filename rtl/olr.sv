@@ -275,6 +275,7 @@ module olr
   logic [17:0] upd_residual;
   logic        blk_end_valid;
   logic [2:0]  blk_end_lander;
+  logic [31:0] blk_end_index;
 
   logic        log_valid;
   logic [2:0]  log_lander;
@@ -324,6 +325,7 @@ module olr
     .upd_residual     (upd_residual),
     .blk_end_valid    (blk_end_valid),
     .blk_end_lander   (blk_end_lander),
+    .blk_end_index    (blk_end_index),
     .log_valid        (log_valid),
     .log_lander       (log_lander),
     .log_kind         (log_kind),
@@ -570,6 +572,7 @@ module olr
     .buf1_b_dout    (buf1_b_dout),
     .blk_end_valid  (blk_end_valid),
     .blk_end_lander (blk_end_lander),
+    .blk_end_index  (blk_end_index),
     .bin_valid      (bin_valid),
     .bin_addr       (bin_addr),
     .bin_re         (bin_re),

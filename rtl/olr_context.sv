@@ -55,6 +55,7 @@ module olr_context
   // Block end from the transform
   input  logic                     blk_end_valid,
   input  logic [LANDER_BITS-1:0]   blk_end_lander,
+  input  logic [31:0]              blk_end_index,
 
   // Log requests to the recorder
   output logic                     log_valid,
@@ -93,13 +94,14 @@ module olr_context
   localparam int ROUND_CYCLES  = 16;
   localparam int POLL_INTERVAL = 8;
   localparam int SET_BITS      = 5;
+  localparam int AGE_BITS      = 4;
 
   localparam logic [2:0] KIND_UPDATE    = 3'd0;
   localparam logic [2:0] KIND_CANCELLED = 3'd1;
   localparam logic [2:0] KIND_EPOCH     = 3'd3;
 
-  localparam logic [7:0] DELAY_COUNT    = 8'(UPDATE_DELAY);
   localparam logic [7:0] ORPHAN_OFFSET  = 8'hff;
+  localparam logic [AGE_BITS-1:0] AGE_OLD = '1;
 
   typedef enum logic [1:0] {
     SHADOW_EMPTY,
@@ -142,6 +144,8 @@ module olr_context
   logic                 epoch_due    [LANDERS];
   logic                 epoch_late   [LANDERS];
   logic                 epoch_log    [LANDERS];
+  logic [31:0]          load_index   [LANDERS];
+  logic [AGE_BITS-1:0]  load_age     [LANDERS];
 
   logic                   log_free;
   logic                   log_take_epoch;
@@ -160,7 +164,6 @@ module olr_context
   logic        slot_active;
   logic [LANDER_BITS-1:0] slot_next;
   logic        engine_active;
-  logic        any_epoch_log;
 
   logic        word_is_tag;
   logic        tag_pop;
@@ -175,17 +178,10 @@ module olr_context
   assign gap_size    = tag_index - expected_index;
   assign gap_sum     = {1'b0, gap_total} + {1'b0, gap_size};
 
-  assign round_ready = (round_age >= 5'(ROUND_CYCLES)) && !slot_active && !engine_active && !any_epoch_log;
+  assign round_ready = (round_age >= 5'(ROUND_CYCLES)) && !slot_active && !engine_active;
   assign tag_pop     = fifo_valid && word_is_tag && !gap_valid;
   assign data_pop    = fifo_valid && !word_is_tag && round_ready;
   assign fifo_pop    = tag_pop || data_pop;
-
-  always_comb begin
-    any_epoch_log = 1'b0;
-    for (int lander = 0; lander < LANDERS; lander++) begin
-      any_epoch_log = any_epoch_log | epoch_log[lander];
-    end
-  end
 
   // Index tracking and gap requests
   always_ff @(posedge clk or negedge rst_n) begin
@@ -308,16 +304,32 @@ module olr_context
   // ==========================================================================
   // Block ends are a block fill apart (8192 input samples) and a window lasts
   // UPDATE_DELAY advances, so one window and one pending set serve all
-  // landers. The window counts the lander's advances from its block end. At
-  // the UPDATE_DELAY-th advance the pending correction is added right after
-  // that advance, so the next sample's slot carries it. An epoch load of the
-  // lander inside the window cancels the update.
+  // landers.
+  //
+  // The application point is the lander's advance for input sample
+  // blk_end_index + UPDATE_DELAY (mod 2^32), made in that sample's round
+  // after its slot has read d1. The correction is added right after that
+  // advance, so sample blk_end_index + UPDATE_DELAY + 1 is the first to carry
+  // it. When the block end reaches the context has no effect on the point.
+  //
+  // window_count is the measured count of the lander's advances since the
+  // block's last sample. The first advance seen takes it from the index
+  // distance and later ones add one, so a gap inside the window shows up as a
+  // logged offset below UPDATE_DELAY.
+  //
+  // An epoch load of the lander after the block's last sample and up to the
+  // application point cancels the update. A load made before the block end
+  // reached the context is found from the lander's last load index.
 
   logic                   window_open;
+  logic                   window_fresh;
+  logic                   window_synced;
   logic [LANDER_BITS-1:0] window_lander;
+  logic [31:0]            window_end;
   logic [7:0]             window_count;
   logic                   window_pending;
   logic                   window_cancelled;
+  logic                   window_missed;
   logic [7:0]             window_offset;
   logic [31:0]            window_index;
   logic [95:0]            pending_corr1;
@@ -337,29 +349,55 @@ module olr_context
   logic                   engine_apply;
   logic [LANDER_BITS-1:0] engine_lander;
   logic                   advance_done;
+  logic                   window_advance;
   logic                   window_due;
   logic                   apply_start;
   logic                   window_epoch;
+  logic                   early_load;
   logic                   update_here;
+  logic                   update_late;
+  logic [31:0]            since_end;
+  logic [31:0]            load_since_end;
+  logic [7:0]             advance_count;
+  logic [7:0]             epoch_count;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [17:0]            residual_now;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign advance_done = engine_active && engine_high && !engine_apply;
+  function automatic logic [7:0] clamp_count(input logic [31:0] value);
+    return (value > 32'd255) ? 8'hff : value[7:0];
+  endfunction
+
+  assign since_end      = round_index - window_end;
+  assign load_since_end = load_index[INDEX_BITS'(window_lander)] - window_end;
+
+  assign advance_done   = engine_active && engine_high && !engine_apply;
+  assign window_advance = advance_done && window_open && (engine_lander == window_lander);
+  assign advance_count  = !window_synced          ? clamp_count(since_end) :
+                          (window_count == 8'hff) ? 8'hff : window_count + 8'd1;
+  assign epoch_count    = window_synced ? window_count : clamp_count(since_end - 32'd1);
+
   assign update_here  = upd_valid && window_open && (upd_lander == window_lander);
+  assign update_late  = upd_valid && window_cancelled && window_missed && (upd_lander == window_lander);
+  assign early_load   = window_fresh && !blk_end_valid && (load_age[INDEX_BITS'(window_lander)] != AGE_OLD)
+                        && !load_since_end[31] && (load_since_end != 32'd0);
   assign window_epoch = slot_epoch && window_open && (slot_next == window_lander);
-  assign window_due   = advance_done && window_open && (engine_lander == window_lander)
-                        && !blk_end_valid && (window_count == DELAY_COUNT - 8'd1);
+  assign window_due   = window_advance && !blk_end_valid && !early_load
+                        && !since_end[31] && (since_end >= 32'(UPDATE_DELAY));
   assign apply_start  = window_due && (window_pending || update_here);
   assign residual_now = window_pending ? pending_residual : upd_residual;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_open        <= 1'b0;
+      window_fresh       <= 1'b0;
+      window_synced      <= 1'b0;
       window_lander      <= '0;
+      window_end         <= '0;
       window_count       <= '0;
       window_pending     <= 1'b0;
       window_cancelled   <= 1'b0;
+      window_missed      <= 1'b0;
       window_offset      <= '0;
       window_index       <= '0;
       pending_corr1      <= '0;
@@ -386,12 +424,32 @@ module olr_context
         pending_residual <= upd_residual;
       end
 
+      window_fresh <= 1'b0;
+
       if (blk_end_valid) begin
         window_open      <= 1'b1;
+        window_fresh     <= 1'b1;
+        window_synced    <= 1'b0;
         window_lander    <= blk_end_lander;
+        window_end       <= blk_end_index;
         window_count     <= '0;
         window_pending   <= 1'b0;
         window_cancelled <= 1'b0;
+        window_missed    <= 1'b0;
+      end else if (early_load) begin
+        window_open <= 1'b0;
+        if (update_here) begin
+          update_slot_valid  <= 1'b1;
+          update_slot_lander <= window_lander;
+          update_slot_kind   <= KIND_CANCELLED;
+          update_slot_offset <= clamp_count(load_since_end - 32'd1);
+          update_slot_value  <= upd_residual[17:2];
+          update_slot_index  <= load_index[INDEX_BITS'(window_lander)];
+        end else begin
+          window_cancelled <= 1'b1;
+          window_offset    <= clamp_count(load_since_end - 32'd1);
+          window_index     <= load_index[INDEX_BITS'(window_lander)];
+        end
       end else if (window_epoch) begin
         window_open <= 1'b0;
         if (window_pending || update_here) begin
@@ -399,39 +457,46 @@ module olr_context
           update_slot_valid  <= 1'b1;
           update_slot_lander <= window_lander;
           update_slot_kind   <= KIND_CANCELLED;
-          update_slot_offset <= window_count;
+          update_slot_offset <= epoch_count;
           update_slot_value  <= residual_now[17:2];
           update_slot_index  <= round_index;
         end else begin
           window_cancelled <= 1'b1;
-          window_offset    <= window_count;
+          window_offset    <= epoch_count;
           window_index     <= round_index;
         end
       end else if (window_due) begin
         window_open  <= 1'b0;
-        window_count <= DELAY_COUNT;
+        window_count <= advance_count;
         if (window_pending || update_here) begin
           window_pending          <= 1'b0;
           updates[INDEX_BITS'(window_lander)]  <= updates[INDEX_BITS'(window_lander)] + 32'd1;
           update_slot_valid       <= 1'b1;
           update_slot_lander      <= window_lander;
           update_slot_kind        <= KIND_UPDATE;
-          update_slot_offset      <= DELAY_COUNT;
+          update_slot_offset      <= advance_count;
           update_slot_value       <= residual_now[17:2];
           update_slot_index       <= round_index;
         end else begin
-          late_update      <= 1'b1;
           window_cancelled <= 1'b1;
-          window_offset    <= DELAY_COUNT;
+          window_missed    <= 1'b1;
+          window_offset    <= advance_count;
           window_index     <= round_index;
         end
       end else begin
-        if (advance_done && window_open && engine_lander == window_lander) begin
-          window_count <= window_count + 8'd1;
+        if (window_advance) begin
+          window_synced <= 1'b1;
+          window_count  <= advance_count;
         end
+
+        // Nothing pending at the application point is normal (closed loop
+        // off, update skipped). Only an update that turns up afterwards is
+        // late.
         if (upd_valid) begin
           if (window_cancelled && upd_lander == window_lander) begin
             window_cancelled   <= 1'b0;
+            window_missed      <= 1'b0;
+            late_update        <= late_update | window_missed;
             update_slot_valid  <= 1'b1;
             update_slot_lander <= upd_lander;
             update_slot_kind   <= KIND_CANCELLED;
@@ -565,9 +630,9 @@ module olr_context
   // ==========================================================================
   // Epoch loader and schedule port
   // ==========================================================================
-  // Port order: clear of a freed set's valid word, set fetch, valid-word
-  // poll, then the ring. A read returns three cycles after its decision
-  // (output register, macro, wrapper register).
+  // Port order: scrub, clear of a freed set's valid word, set fetch,
+  // valid-word poll, then the ring. A read returns three cycles after its
+  // decision (output register, macro, wrapper register).
 
   access_kind_t           decide_kind;
   logic                   decide_men;
@@ -599,6 +664,8 @@ module olr_context
 
   ring_state_t            ring_state;
 
+  logic                   scrub_active;
+  logic [SET_BITS-1:0]    scrub_set;
   logic                   clear_any;
   logic [LANDER_BITS-1:0] clear_lander;
   logic                   poll_go;
@@ -607,6 +674,22 @@ module olr_context
   logic [SET_BITS-1:0]    ring_set;
 
   assign ring_set = tab_addr[7:3];
+
+  // Schedule scrub
+  // The schedule SRAM powers up random, so word 7 of every set is cleared
+  // before the loader starts, to keep a stray 8'hA5 from passing as valid.
+  // A core reset alone invalidates every set, so the host must reload the schedule after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_active <= 1'b1;
+      scrub_set    <= '0;
+    end else if (scrub_active) begin
+      scrub_set <= scrub_set + SET_BITS'(1);
+      if (scrub_set == SET_BITS'(SETS - 1)) begin
+        scrub_active <= 1'b0;
+      end
+    end
+  end
 
   always_comb begin
     clear_any    = 1'b0;
@@ -637,9 +720,9 @@ module olr_context
     ring_refused = ring_refused && tab_we;
   end
 
-  assign poll_go = !clear_any && !fetch_active && !poll_busy && (poll_timer == 3'd0)
+  assign poll_go = !scrub_active && !clear_any && !fetch_active && !poll_busy && (poll_timer == 3'd0)
                    && (shadow_state[INDEX_BITS'(poll_lander)] == SHADOW_EMPTY);
-  assign ring_go = !clear_any && !(fetch_active && !fetch_issued) && !poll_go
+  assign ring_go = !scrub_active && !clear_any && !(fetch_active && !fetch_issued) && !poll_go
                    && (ring_state == RING_IDLE) && tab_sched_req;
 
   always_comb begin
@@ -651,7 +734,11 @@ module olr_context
     decide_lander = '0;
     decide_word   = '0;
     decide_error  = 1'b0;
-    if (clear_any) begin
+    if (scrub_active) begin
+      decide_men  = 1'b1;
+      decide_wen  = 1'b1;
+      decide_addr = {scrub_set, 3'd7};
+    end else if (clear_any) begin
       decide_men  = 1'b1;
       decide_wen  = 1'b1;
       decide_addr = {clear_set[INDEX_BITS'(clear_lander)], 3'd7};
@@ -709,7 +796,9 @@ module olr_context
 
   // Ring handshake
   // The acknowledge is one cycle. The request is ignored for one cycle after
-  // it, while the register side drops it.
+  // it, while the register side drops it. During the scrub a request gets the
+  // error status at once, because its 32 writes outlast the ring's answer
+  // time of 16 core cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_state      <= RING_IDLE;
@@ -720,7 +809,12 @@ module olr_context
       tab_sched_ack <= 1'b0;
       case (ring_state)
         RING_IDLE: begin
-          if (ring_go) begin
+          if (scrub_active && tab_sched_req) begin
+            ring_state      <= RING_RELEASE;
+            tab_sched_ack   <= 1'b1;
+            tab_sched_err   <= 1'b1;
+            tab_sched_rdata <= '0;
+          end else if (ring_go) begin
             ring_state <= RING_WAIT;
           end
         end
@@ -758,7 +852,7 @@ module olr_context
       if (poll_timer != 3'd0) begin
         poll_timer <= poll_timer - 3'd1;
       end
-      if (!clear_any && !fetch_active && !poll_busy && poll_timer == 3'd0) begin
+      if (!scrub_active && !clear_any && !fetch_active && !poll_busy && poll_timer == 3'd0) begin
         poll_timer  <= 3'(POLL_INTERVAL - 1);
         poll_busy   <= poll_go;
         poll_lander <= (poll_lander == LANDER_BITS'(LANDERS - 1)) ? '0 : poll_lander + LANDER_BITS'(1);
@@ -804,6 +898,8 @@ module olr_context
         clear_set[lander]     <= '0;
         epoch_loads[lander]   <= '0;
         epoch_log[lander]     <= 1'b0;
+        load_index[lander]    <= '0;
+        load_age[lander]      <= AGE_OLD;
       end
     end else begin
       for (int lander = 0; lander < LANDERS; lander++) begin
@@ -835,6 +931,10 @@ module olr_context
           epoch_log[lander] <= 1'b0;
         end
 
+        if (data_pop && load_age[lander] != AGE_OLD) begin
+          load_age[lander] <= load_age[lander] + AGE_BITS'(1);
+        end
+
         if (clear_any && clear_lander == LANDER_BITS'(lander)) begin
           clear_pending[lander] <= 1'b0;
         end
@@ -846,6 +946,8 @@ module olr_context
           next_set[lander]     <= (next_set[lander] == last_set) ? first_set : next_set[lander] + SET_BITS'(1);
           epoch_loads[lander]  <= epoch_loads[lander] + 24'd1;
           epoch_log[lander]    <= 1'b1;
+          load_index[lander]   <= round_index;
+          load_age[lander]     <= '0;
           if (active_valid[lander]) begin
             clear_pending[lander] <= 1'b1;
             clear_set[lander]     <= active_set[lander];
@@ -862,8 +964,8 @@ module olr_context
   // Log requests
   // ==========================================================================
   // The update entry goes first, then epoch entries from the lowest lander.
-  // Epoch entries use the round index, which holds until they have all left,
-  // because the next data word waits for them.
+  // Epoch entries are best effort. Each lander holds only its newest one, so
+  // a log held off for long never stalls the rounds.
 
   assign log_free         = !log_valid || log_ready;
   assign update_slot_take = log_free && update_slot_valid;
@@ -901,7 +1003,7 @@ module olr_context
         log_kind   <= KIND_EPOCH;
         log_offset <= 8'(active_set[INDEX_BITS'(log_epoch_lander)]);
         log_value  <= '0;
-        log_index  <= round_index;
+        log_index  <= load_index[INDEX_BITS'(log_epoch_lander)];
       end else if (log_ready) begin
         log_valid <= 1'b0;
       end
@@ -938,8 +1040,22 @@ module olr_context
     end
   end
 
+  always @(posedge clk) begin : check_block_end_recent
+    if (rst_n && window_fresh) begin
+      assert (!since_end[31] && since_end < 32'(AGE_OLD))
+        else $error("olr_context: block end reached the context too late");
+    end
+  end
+
+  always @(posedge clk) begin : check_update_in_time
+    if (rst_n) begin
+      assert (!update_late)
+        else $error("olr_context: update arrived after its application point");
+    end
+  end
+
   always @(posedge clk) begin : check_update_slot_free
-    if (rst_n && (window_epoch || window_due || upd_valid)) begin
+    if (rst_n && (early_load || window_epoch || window_due || upd_valid)) begin
       assert ((!update_slot_valid || update_slot_take))
         else $error("olr_context: log entry of an update lost");
     end

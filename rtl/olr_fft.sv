@@ -36,8 +36,8 @@ module olr_fft
   input  logic [15:0]            dec_q,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]            dec_index,
-  input  logic [31:0]            dec_in_index,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0]            dec_in_index,
 
   // Buffer 0
   output logic                   buf0_a_men,
@@ -66,6 +66,7 @@ module olr_fft
   // Block end to the context
   output logic                   blk_end_valid,
   output logic [LANDER_BITS-1:0] blk_end_lander,
+  output logic [31:0]            blk_end_index,
 
   // Last-stage writes
   output logic                   bin_valid,
@@ -138,6 +139,7 @@ module olr_fft
       fill_lander    <= '0;
       blk_end_valid  <= 1'b0;
       blk_end_lander <= '0;
+      blk_end_index  <= '0;
     end else begin
       blk_end_valid <= start;
       if (fill_write) begin
@@ -149,6 +151,7 @@ module olr_fft
       if (start) begin
         fill_sel       <= ~fill_sel;
         blk_end_lander <= fill_lander;
+        blk_end_index  <= dec_in_index;
       end
     end
   end
