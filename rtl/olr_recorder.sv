@@ -91,6 +91,8 @@ module olr_recorder
   localparam logic [3:0] EVENT_GAP      = 4'd0;
   localparam logic [3:0] EVENT_OVERFLOW = 4'd1;
   localparam logic [2:0] KIND_UPDATE    = 3'd0;
+  localparam logic [2:0] KIND_CANCEL    = 3'd1;
+  localparam logic [2:0] KIND_EPOCH     = 3'd3;
   localparam logic [2:0] KIND_SKIPPED   = 3'd2;
 
   localparam logic [1:0] SOURCE_LOG     = 2'd0;
@@ -398,7 +400,8 @@ module olr_recorder
   assign log_room        = !log_count[8];
   assign unreserved_room = (reserved_sum[9:8] == 2'b00);
 
-  assign context_go  = context_full & log_room;
+  // Epoch entries carry no reservation, so they take unreserved space only
+  assign context_go  = context_full & (context_kind == KIND_EPOCH ? unreserved_room : log_room);
   assign gap_go      = gap_full & unreserved_room & !context_go;
   assign skip_go     = skip_full & unreserved_room & !context_go & !gap_go;
   assign overflow_go = overflow_open & store_accepts & unreserved_room & !context_go & !gap_go & !skip_go;
@@ -420,18 +423,17 @@ module olr_recorder
   // Log space reservation
   // ==========================================================================
 
-  // A reservation holds two entries: the update's own entry and one epoch
-  // entry that may cancel it. Every context entry uses one reserved entry,
-  // and an applied update also returns its spare. log_space_ok keeps two
-  // entries of headroom, so a reservation made one cycle after it was seen
+  // A reservation holds two entries, although an update ends in exactly one
+  // entry (applied or cancelled); the spare is headroom. log_space_ok keeps
+  // two more entries free, so a reservation made one cycle after it was seen
   // high is still covered.
   always_comb begin
     if (!context_go) begin
       reserve_release = 2'd0;
-    end else if (context_kind == KIND_UPDATE) begin
+    end else if (context_kind == KIND_UPDATE || context_kind == KIND_CANCEL) begin
       reserve_release = 2'd2;
     end else begin
-      reserve_release = 2'd1;
+      reserve_release = 2'd0;
     end
   end
 
