@@ -211,6 +211,7 @@ module olr
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .ring_rst_n_level   (rst_ring_n),
+    .test_mode          (test_mode),
     .req                (ring_req),
     .req_we             (ring_req_we),
     .req_addr           (ring_req_addr),

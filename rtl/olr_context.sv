@@ -814,6 +814,14 @@ module olr_context
             tab_sched_ack   <= 1'b1;
             tab_sched_err   <= 1'b1;
             tab_sched_rdata <= '0;
+          end else if (ring_go && tab_we) begin
+            // A write is acknowledged from the decision that drives the SRAM
+            // strobes, so the SRAM write and the register side take the same
+            // clock edge and a core reset stops both or neither.
+            ring_state      <= RING_RELEASE;
+            tab_sched_ack   <= 1'b1;
+            tab_sched_err   <= ring_refused;
+            tab_sched_rdata <= '0;
           end else if (ring_go) begin
             ring_state <= RING_WAIT;
           end

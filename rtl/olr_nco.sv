@@ -132,7 +132,9 @@ module olr_nco
     end
   end
 
-  assign tab_sincos_ack   = (ring_state == RING_WAIT_DATA);
+  // A write is acknowledged in the cycle it is granted, so the SRAM write and
+  // the acknowledge take the same clock edge and a core reset stops both or neither.
+  assign tab_sincos_ack   = tab_we ? ring_grant : (ring_state == RING_WAIT_DATA);
   assign tab_sincos_rdata = sincos_dout;
 
   // --------------------------------------------------------------------------

@@ -8,7 +8,10 @@ module olr_regs
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                    ring_rst_n_level,
+  input  logic                    test_mode,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                    req,
   input  logic                    req_we,
   input  logic [15:0]             req_addr,
@@ -75,6 +78,52 @@ module olr_regs
   );
 
   // --------------------------------------------------------------------------
+  // Ring half of the crossing
+  // --------------------------------------------------------------------------
+
+  // The acknowledge and its status and data are cleared by the ring reset,
+  // brought into this clock, and never by the core reset. An access the core
+  // has executed therefore still reaches the ring node when a core reset
+  // follows at once. The request copy that releases the acknowledge is held
+  // in the same reset for the same reason.
+  logic        ring_side_rst_n;
+  logic        req_held;
+  logic        finish;
+  logic [1:0]  finish_status;
+  logic [47:0] finish_rdata;
+
+  olr_reset_sync u_ring_side_rst (
+    .clk       (clk),
+    .rst_n_in  (ring_rst_n_level),
+    .test_mode (test_mode),
+    .rst_n_out (ring_side_rst_n)
+  );
+
+  olr_sync #(
+    .STAGES      (3),
+    .RESET_VALUE (1'b0)
+  ) u_req_held_sync (
+    .clk   (clk),
+    .rst_n (ring_side_rst_n),
+    .d     (req),
+    .q     (req_held)
+  );
+
+  always_ff @(posedge clk or negedge ring_side_rst_n) begin
+    if (!ring_side_rst_n) begin
+      ack        <= 1'b0;
+      ack_status <= 2'b00;
+      ack_rdata  <= 48'd0;
+    end else if (!req_held) begin
+      ack <= 1'b0;
+    end else if (finish) begin
+      ack        <= 1'b1;
+      ack_status <= finish_status;
+      ack_rdata  <= finish_rdata;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Core ready
   // --------------------------------------------------------------------------
 
@@ -98,15 +147,20 @@ module olr_regs
 
   // The address is taken when req is first seen and used only if req stays
   // high for 4 more cycles. A ring reset clears req at once but is seen here
-  // up to 4 cycles later, so an address cleared by it is never used. Once a
-  // table access is issued it completes, and a register write takes one
-  // cycle, so an access is either done whole or not at all.
+  // up to 4 cycles later, so an address cleared by it is never used. A
+  // register write and its acknowledge take the same edge, and so does a
+  // table write, whose table acknowledges it on the edge of its SRAM write.
+  //
+  // The sequence leaves reset in RELEASE and takes no request until it has
+  // seen req low. A request seen while the core is not ready is given up the
+  // same way. Either request is then never executed, so the node's deadline
+  // answer of error is true.
   typedef enum logic [2:0] {
     IDLE,
     CHECK,
     EXECUTE,
     TABLE,
-    ANSWER
+    RELEASE
   } state_t;
 
   state_t      state;
@@ -123,16 +177,31 @@ module olr_regs
   assign is_schedule = (access_addr[15:8] == 8'h10);
   assign is_sincos   = (access_addr[15:8] == 8'h20);
 
+  // Result of the access, taken by the ring half
+  always_comb begin
+    finish        = 1'b0;
+    finish_status = ACK_DONE;
+    finish_rdata  = {16'd0, register_rdata};
+    if (state == EXECUTE && !is_schedule && !is_sincos) begin
+      finish        = 1'b1;
+      finish_status = (register_ok && (register_writable || !access_we)) ? ACK_DONE : ACK_ERROR;
+    end else if (state == TABLE && tab_sched_req && tab_sched_ack) begin
+      finish        = 1'b1;
+      finish_status = tab_sched_err ? ACK_ERROR : ACK_DONE;
+      finish_rdata  = tab_sched_rdata;
+    end else if (state == TABLE && tab_sincos_req && tab_sincos_ack) begin
+      finish        = 1'b1;
+      finish_rdata  = {16'd0, tab_sincos_rdata};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= IDLE;
+      state          <= RELEASE;
       check_count    <= 2'd0;
       access_we      <= 1'b0;
       access_addr    <= 16'd0;
       access_wdata   <= 48'd0;
-      ack            <= 1'b0;
-      ack_status     <= 2'b00;
-      ack_rdata      <= 48'd0;
       tab_sched_req  <= 1'b0;
       tab_sincos_req <= 1'b0;
       tab_we         <= 1'b0;
@@ -147,12 +216,14 @@ module olr_regs
             access_we    <= req_we;
             access_addr  <= req_addr;
             access_wdata <= req_wdata;
+          end else if (req_sync) begin
+            state <= RELEASE;
           end
         end
         CHECK: begin
           check_count <= check_count + 2'd1;
           if (!req_sync || !ring_up) begin
-            state <= IDLE;
+            state <= RELEASE;
           end else if (check_count == 2'd3) begin
             state <= EXECUTE;
           end
@@ -166,35 +237,20 @@ module olr_regs
             tab_addr       <= access_addr[7:0];
             tab_wdata      <= access_wdata;
           end else begin
-            state      <= ANSWER;
-            ack        <= 1'b1;
-            ack_status <= (register_ok && (register_writable || !access_we)) ? ACK_DONE : ACK_ERROR;
-            ack_rdata  <= {16'd0, register_rdata};
+            state <= RELEASE;
           end
         end
         TABLE: begin
-          if (tab_sched_req && tab_sched_ack) begin
-            state         <= ANSWER;
-            tab_sched_req <= 1'b0;
-            ack           <= 1'b1;
-            ack_status    <= tab_sched_err ? ACK_ERROR : ACK_DONE;
-            ack_rdata     <= tab_sched_rdata;
-          end else if (tab_sincos_req && tab_sincos_ack) begin
-            state          <= ANSWER;
+          if (finish) begin
+            state          <= RELEASE;
+            tab_sched_req  <= 1'b0;
             tab_sincos_req <= 1'b0;
-            ack            <= 1'b1;
-            ack_status     <= ACK_DONE;
-            ack_rdata      <= {16'd0, tab_sincos_rdata};
-          end
-        end
-        ANSWER: begin
-          if (!req_sync || !ring_up) begin
-            state <= IDLE;
-            ack   <= 1'b0;
           end
         end
         default: begin
-          state <= IDLE;
+          if (!req_sync) begin
+            state <= IDLE;
+          end
         end
       endcase
     end

@@ -187,10 +187,24 @@ module olr_ring_node
   // Request and acknowledge
   // --------------------------------------------------------------------------
 
-  // Address and data are held with req until ack. A core reset seen while
-  // waiting drops the request, which then reports an error. Each request
-  // carries a tag bit, so a packet never takes the result of another.
+  // Address and data are held with req until ack. Each request carries a tag
+  // bit, so a packet never takes the result of another.
+  //
+  // Without ack the request is dropped at a deadline, the last edge at which
+  // the result still reaches the packet (edge 10 after a write is issued, 11
+  // after a read), and answered error. The core executes a request at most
+  // 26 core cycles after req rises, or not at all, so ack_sync is settled
+  // by edge 8 and the deadline cannot race with a late execution. Orderings
+  // around a core reset:
+  //   reset before req, or before the core executes: the register sequence
+  //   restarts waiting for req low and never runs this request, so no ack
+  //   comes and the deadline answer of error is true.
+  //   execution before reset: ack is kept through the reset by the core's
+  //   ring half and seen before the deadline, so the answer is done.
+  //   release before or after ack is seen: ack falls only once req is seen
+  //   low, and no new request is taken before that.
   logic        result_valid;
+  logic [3:0]  deadline_count;
   logic        result_tag;
   logic        result_ok;
   logic [47:0] result_rdata;
@@ -217,32 +231,36 @@ module olr_ring_node
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req          <= 1'b0;
-      req_we       <= 1'b0;
-      req_addr     <= 16'd0;
-      req_wdata    <= 48'd0;
-      issue_tag    <= 1'b0;
-      result_valid <= 1'b0;
-      result_tag   <= 1'b0;
-      result_ok    <= 1'b0;
-      result_rdata <= 48'd0;
+      req            <= 1'b0;
+      req_we         <= 1'b0;
+      req_addr       <= 16'd0;
+      req_wdata      <= 48'd0;
+      deadline_count <= 4'd0;
+      issue_tag      <= 1'b0;
+      result_valid   <= 1'b0;
+      result_tag     <= 1'b0;
+      result_ok      <= 1'b0;
+      result_rdata   <= 48'd0;
     end else if (issue_read || issue_write) begin
-      req          <= 1'b1;
-      req_we       <= issue_write;
-      req_addr     <= issue_write ? in_addr : {in_addr[15:8], ring_in_data};
-      req_wdata    <= in_data;
-      issue_tag    <= !issue_tag;
+      req            <= 1'b1;
+      req_we         <= issue_write;
+      req_addr       <= issue_write ? in_addr : {in_addr[15:8], ring_in_data};
+      req_wdata      <= in_data;
+      deadline_count <= issue_write ? 4'd9 : 4'd10;
+      issue_tag      <= !issue_tag;
     end else if (req && ack_sync) begin
-      req          <= 1'b0;
-      result_valid <= 1'b1;
-      result_tag   <= issue_tag;
-      result_ok    <= (ack_status == 2'b01);
-      result_rdata <= ack_rdata;
-    end else if (req && !ready_sync) begin
-      req          <= 1'b0;
-      result_valid <= 1'b1;
-      result_tag   <= issue_tag;
-      result_ok    <= 1'b0;
+      req            <= 1'b0;
+      result_valid   <= 1'b1;
+      result_tag     <= issue_tag;
+      result_ok      <= (ack_status == 2'b01);
+      result_rdata   <= ack_rdata;
+    end else if (req && deadline_count == 4'd0) begin
+      req            <= 1'b0;
+      result_valid   <= 1'b1;
+      result_tag     <= issue_tag;
+      result_ok      <= 1'b0;
+    end else if (req) begin
+      deadline_count <= deadline_count - 4'd1;
     end
   end
 
