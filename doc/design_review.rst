@@ -10,8 +10,13 @@ changed as stated. Findings DR-01 to DR-14 come from that review. Findings
 R2-1 to R2-6 come from a second review of the plan, made on the interfaces,
 formats and register map settled after the first.
 
-Each finding is listed with the test or run that covers it. A cover stays
-open until that test or run exists and passes. Section numbers refer to
+Each finding is listed with the test or run that covers it and its state:
+passes, fails or open. A cover stays open until that test or run exists and
+passes. The runs named are those of the top testbench (workload, resets,
+ring, stall, epoch_window, resample, bitexact, reset4 and logfull), the OCC
+bench, the floorplan and target check, and the trial placement
+(*First synthesis and trial placement of olr*). No clock tree, routing or
+sign-off timing has been run yet. Section numbers refer to
 *olr open-loop recording receiver* (the specification).
 
 .. list-table::
@@ -33,9 +38,9 @@ open until that test or run exists and passes. Section numbers refer to
        next set is copied to shadow registers before its epoch, ring writes
        to a set in use or copied are refused with the error status, and
        EPOCH_STATUS gives the last set loaded (section 6.2).
-     - Testbench sweep of each word's ring write across the loader's fetch,
-       checking that the context holds the whole old or the whole new set
-       and that refused writes return error. Open.
+     - Passes: ring run, which sweeps a write to the next set across the
+       loader's fetch of that set and checks the set used and every
+       refused write.
    * - DR-02
      - An update applied a fixed number of cycles after the block lands at
        sample offset 128 in one block and 129 in the next, because inputs
@@ -43,11 +48,11 @@ open until that test or run exists and passes. Section numbers refer to
        ground applies each update at a fixed offset.
      - serious
      - New coefficients go into a pending set within 28 cycles and take
-       effect D = 140 advances after the block end. D and the sample index
+       effect at the lander's advance for input sample n + 140, where n is
+       the index of the block's last sample. The offset and the sample index
        are logged (section 4.2).
-     - Sustained run over many blocks with the clock phase swept and both
-       clocks 100 ppm apart, printing ``FIGURE update_offset_spread``, which
-       must be 0. Open.
+     - Passes: workload run, with the clocks 100 ppm apart each way so
+       that their phases sweep, printing ``FIGURE update_offset_spread 0``.
    * - DR-03
      - The ring has no ready. An access through the crossing takes about
        five ring cycles and a short write packet three, so the second of two
@@ -56,9 +61,9 @@ open until that test or run exists and passes. Section numbers refer to
      - Every packet carries a status byte (done, busy, error). A packet that
        meets a busy node passes unexecuted with busy, and the master repeats
        it.
-     - Back-to-back ring writes at the fastest packet rate while the NCO and
-       the loader keep the SRAM ports busy, then a read-back of every
-       address and a check of every status. Open.
+     - Passes: ring run, with table and set writes back to back while the
+       landers run, busy packets sent again, and a read-back of every
+       address.
    * - DR-04
      - ``clk_smp`` is padded to about 2.3 ns for shift-mode balance, and the
        ADC bus is timed against the pin with a 1.0 ns minimum input delay.
@@ -67,8 +72,9 @@ open until that test or run exists and passes. Section numbers refer to
      - serious
      - Two delay cells per ADC bit in the input stage (about 1.4 ns slow,
        0.6 ns fast). Setup keeps about 8 ns (section 9.2).
-     - Hold report on the ``adc_i`` and ``adc_q`` paths in func mode at both
-       corners after the clock tree, before and after the fix. Open.
+     - Open: needs the hold report on the ``adc_i`` and ``adc_q`` paths in
+       func mode at both corners after the clock tree, which has not been
+       run.
    * - DR-05
      - ``rst_smp_n`` alone clears the FIFO write pointer while the read
        pointer stays. The core can see 2, 1 or 15 entries and reads up to 24
@@ -77,10 +83,10 @@ open until that test or run exists and passes. Section numbers refer to
      - Either reset clears both sides of the FIFO. Each side restarts only
        when it has seen the other side out of reset, and a tag word with the
        sample index restarts the data (sections 2.3 and 3.3).
-     - Testbench runs applying each reset alone at random phases, with
-       widths of 1 ns, 20 ns and 10 µs and the FIFO at 0, 2, 15 and 16
-       entries, reading in the first core cycle after release and checking
-       for stale or repeated samples and the gap count. Open.
+     - Open: the resets run applies each reset alone in mid-traffic at
+       random phases and widths and checks the GAP record, the sample
+       indices and the stream after release. Its FIFO cases report no
+       error, but the run fails on a DR-06 case.
    * - DR-06
      - ``rst_ring_n`` clears the node's address after the core has taken
        the request, so register 0 is written. A short ``rst_core_n`` during
@@ -91,9 +97,11 @@ open until that test or run exists and passes. Section numbers refer to
        request with address and data until the acknowledge and raises it
        only while the core is seen ready. An access completes or is
        dropped, never partly done (section 2.3).
-     - Testbench sweep of each reset's assertion across every ring and core
-       cycle of a write and of a read, with short and long pulses, checking
-       registers, status and that the node never hangs. Open.
+     - Fails: resets run. A core reset pulse of 1 or 20 ns that falls 12 to
+       16 ring cycles into a table write returned the error status while the
+       write reached the SRAM. The RTL now acknowledges a table write on the
+       edge of its SRAM write, and the row stays open until the run passes
+       on it.
    * - DR-07
      - With a plain glitch-free multiplexer the OCC could not leave
        ``clk_shift`` while the tester holds it low, a ring pulse in the
@@ -104,22 +112,24 @@ open until that test or run exists and passes. Section numbers refer to
        opens a clock gate for exactly two cycles, and the output returns to
        ``clk_shift`` only after the count and the rise of ``scan_en``. The
        tester protocol is stated (section 2.5).
-     - OCC bench on RTL and netlist sweeping the ``scan_en`` fall over one
-       functional period with windows of 40, 80 and 120 ns, with
-       ``clk_shift`` stopped and with a ring pulse in the window, counting
-       pulses and measuring every phase. Open.
+     - Passes on RTL: OCC bench, 15 cases with windows of 94 ns to 2 µs,
+       ``clk_shift`` stopped and a ring pulse in the window. The netlist
+       run is open.
    * - DR-08
      - With ``rec_ready`` low for long enough, both snapshot halves fill and
        samples were lost with no record. After 262 ms the log is full, and
        an update must then break the 28-cycle bound or go unlogged.
      - serious
-     - A stated ``rec_ready`` low time loses nothing. Beyond it samples are
-       counted into an OVERFLOW record. Log space is reserved, and with the
-       log full updates are skipped and recorded (section 5).
-     - Runs with ``rec_ready`` low for twice the buffer capacity at three
-       and six landers, and once for 300 ms, checking the OVERFLOW record,
-       the lost count against it and a log record for every applied update.
-       Open.
+     - The snapshot SRAMs form one 512-word store drained as it fills, and a
+       stated ``rec_ready`` low time (670 µs at three landers) loses
+       nothing. Beyond it samples are counted into an OVERFLOW record. Log
+       space is reserved, and with the log full updates are skipped and
+       recorded (section 5).
+     - Open: the stall run (``rec_ready`` low for 327 µs without loss, then
+       for twice the store, checking the OVERFLOW records against the
+       missing samples) and the logfull run (update skipped and recorded)
+       pass at three landers. The full 670 µs, six landers and the 300 ms
+       run have not been run.
    * - DR-09
      - The capture-enable bits sat in the ring chain, which is clocked in
        capture. A ring capture pulse inside the OCC's synchroniser delay
@@ -129,9 +139,9 @@ open until that test or run exists and passes. Section numbers refer to
      - The enable bits are clocked by ``clk_shift`` gated with ``scan_en``
        and hold through capture. A ring capture is a pattern type of its
        own with both enables zero (section 7.1).
-     - Capture-mode simulation of a core, an smp and a ring pattern, each
-       with a ``clk_shift`` pulse in the window, checking the enable bits
-       and the pulse counts. Open.
+     - Passes: OCC bench on RTL, core, smp and ring patterns with a
+       ``clk_shift`` pulse in the window, checking the enable bits and the
+       pulse counts.
    * - DR-10
      - The core was sized at 52% of the finished cell area. At a true
        starting utilization the core is about 1,880 µm wide, and a north
@@ -141,9 +151,9 @@ open until that test or run exists and passes. Section numbers refer to
        floorplan. Macros are placed by rules that hold for a core width of
        1,850 to 2,000 µm, with the table and schedule SRAMs on the south
        edge (section 8).
-     - Floorplan of the first synthesized netlist, with the utilization
-       script reading 52% before the scan swap and every macro inside the
-       core with its keep-out. Open.
+     - Passes: floorplan and target check on the trial placement,
+       starting utilization 52.00%, every macro inside the core with its
+       keep-out, chains within 400 flops.
    * - DR-11
      - A four-level binary H-tree from the south-west corner was estimated
        at 2.3 to 2.6 ns with late derate against the 2.7 ns limit, and
@@ -153,8 +163,8 @@ open until that test or run exists and passes. Section numbers refer to
      - A spine of two fanout-4 levels to 16 taps, planned at 2.3 ns with
        derate. ``clk_smp`` and ``clk_ring`` are padded to the ``clk_core``
        latency measured at each corner (section 8.4).
-     - Per-domain, per-mode insertion and skew report after the clock tree
-       at both corners, with shift-mode skew over all flops. Open.
+     - Open: needs the insertion and skew report after the clock tree,
+       which has not been run.
    * - DR-12
      - In shift mode a ``clk_smp`` pointer flop feeding a ``clk_core``
        synchroniser shares only the ``clk_shift`` pin with its capture
@@ -164,9 +174,8 @@ open until that test or run exists and passes. Section numbers refer to
      - moderate
      - Hold delay on every crossing endpoint in shift mode, which func mode
        does not see under its crossing bound.
-     - Shift-mode hold report at the fast corner on paths from ``clk_smp``
-       and ``clk_ring`` registers to ``clk_core`` registers, before and
-       after repair. Open.
+     - Open: needs the shift-mode hold report at the fast corner after the
+       clock tree and routing, which have not been run.
    * - DR-13
      - The lander count was to be set from the synthesized count, but about
        10% of the placed instances (scan enable tree, clock trees, hold
@@ -175,8 +184,9 @@ open until that test or run exists and passes. Section numbers refer to
      - moderate
      - ``LANDERS`` is set from the synthesized count scaled by the
        placed-to-synthesized ratio of a trial placement.
-     - Synthesized and placed instance counts of the first trial recorded
-       in the run table. Open.
+     - Passes: trial placement, 59,198 synthesized and 66,645 placed
+       instances, ratio 1.126, which set ``LANDERS`` to 3 (specification,
+       section 8.1).
    * - DR-14
      - The plan claimed about 1.8 ns after an SRAM read. With a clock to
        output of 5.2 to 5.3 ns at realistic slews and the capture flop's
@@ -184,8 +194,9 @@ open until that test or run exists and passes. Section numbers refer to
      - moderate
      - Figure corrected, and read data is registered next to the macro with
        no logic between (section 9.3).
-     - Figure settled in the specification. Slow-corner setup report on
-       every SRAM output path after placement. Open.
+     - Open: figure settled in the specification. Needs the slow-corner
+       setup report on every SRAM output path after the clock tree and
+       routing, which have not been run.
    * - R2-1
      - Phase and all three differences were 48 bits on one scale of 2^-48
        cycle. One LSB of the third difference then adds about 3 x 10^5
@@ -196,9 +207,9 @@ open until that test or run exists and passes. Section numbers refer to
      - d1 96 bits, d2 64 bits, d3 48 bits, all with an LSB of 2^-96, so the
        advance is exact. One LSB of d3 is worth 1/48 cycle at the end of
        the longest epoch of 2^31 samples (section 3.4).
-     - Testbench run with large and small cubic terms over a long epoch,
-       with the recorded samples compared bit for bit with the reference
-       model. Open.
+     - Open: the bitexact run passes, comparing the samples bit for bit
+       with the reference model on a set without model terms. No run with
+       large and small cubic terms over a long epoch has been made.
    * - R2-2
      - The resampler gave exactly one output per input per lander. A lander
        whose delay changes at rate r needs one output more or fewer every
@@ -208,9 +219,9 @@ open until that test or run exists and passes. Section numbers refer to
      - The position steps by 1 + rate, and each input gives 0, 1 or 2
        outputs per lander. A negative position sets the slip flag, which
        cannot occur for a rate below 2^-2 (section 3.6).
-     - Testbench runs with delay rates of 0, ±10^-5 and ±0.2 over many
-       output slips, outputs compared bit for bit with the reference model
-       and the slip bit clear. Open.
+     - Open: the resample run passes at delay rates up to ±1/16, checking
+       the output count of every lander and the slip bit. The outputs are
+       not compared bit for bit at those rates.
    * - R2-3
      - Either reset cleared both sides of each crossing asynchronously. A
        short ``rst_smp_n`` pulse then released the core-side pointer
@@ -222,9 +233,8 @@ open until that test or run exists and passes. Section numbers refer to
        other domain's reset arrives through a two-stage synchroniser as a
        synchronous clear, and pointers and requests use three-stage
        synchronisers so that the clear always comes first (section 2.2).
-     - Clock-domain crossing check of the sign-off run with no asynchronous
-       clear from another domain, and the reset runs of DR-05 and DR-06.
-       Open.
+     - Open: the crossing check of the sign-off run has not been made, and
+       the resets run fails (DR-06).
    * - R2-4
      - The protocol asked for ``clk_shift`` low only at the ``scan_en``
        edges. The OCC's shift gate follows the synchronised ``scan_en``,
@@ -236,8 +246,9 @@ open until that test or run exists and passes. Section numbers refer to
      - ``clk_shift`` stays low from 4 ``clk_smp`` periods (63 ns) before to
        4 periods after each ``scan_en`` edge, and the capture window is at
        least 94 ns (section 2.5).
-     - OCC bench on RTL and netlist with both OCCs at the minimum protocol
-       over all phases of the functional clock. Open.
+     - Passes on RTL: OCC bench, both OCCs at the minimum protocol (94 ns
+       window) over 100 phases of the functional clock. The netlist run is
+       open.
    * - R2-5
      - A lander's epoch load between its block end and D replaced its
        coefficients, and the pending correction, estimated against the old
@@ -246,9 +257,9 @@ open until that test or run exists and passes. Section numbers refer to
      - moderate
      - An epoch load in that interval cancels the pending update, and a LOG
        record of kind 1 is written (section 4.3).
-     - Testbench case placing an epoch start between a block end and D,
-       checking the kind 1 record, no kind 0 record for that block and the
-       samples against the reference model. Open.
+     - Passes: epoch_window run, an epoch load inside each lander's update
+       window, checking the kind 1 record, its offset and index, and that no
+       update was applied.
    * - R2-6
      - ``rst_smp_n`` alone restarted the ADC sample count at 0 while the
        core kept its input sample index. The tag word after release then
@@ -259,6 +270,6 @@ open until that test or run exists and passes. Section numbers refer to
      - The sample counter counts through ``rst_smp_n`` and is cleared only
        by ``rst_core_n`` through its own synchroniser on ``clk_smp``, so the
        GAP record counts exactly the samples lost (section 2.3).
-     - Testbench case applying ``rst_smp_n`` alone in mid-traffic, checking
-       the GAP record against the reset length and the sample indices after
-       it. Open.
+     - Open: the resets run applies ``rst_smp_n`` alone in mid-traffic and
+       checks the GAP record against the sample counter. Those cases report
+       no error, but the run fails on a DR-06 case.

@@ -5,17 +5,21 @@ olr integration notes
 Notes for the chip team on placing and connecting the receiver block
 ``olr``. The function and all limits are in *olr open-loop recording
 receiver* (the specification), and the port behaviour in *olr interface*.
-No synthesis, layout or timing run of the block has been made yet. Every
-figure below is a plan figure unless it is marked "to be measured", in
-which case it is filled from the routed block's reports.
+The block has been synthesized and placed once, in the trial placement
+(*First synthesis and trial placement of olr*), and its outline comes from
+that run. No clock tree, routing or sign-off timing has been run yet, so
+the clock and supply figures below are plan figures, and those marked "to
+be measured" are filled from the routed block's reports.
 
 
 1  The block
 ============
 
 The block is one flat hard macro in IHP SG13G2 with seven SRAM macros of
-the kit inside. Its outline is a 3:2 rectangle, planned at 1,880 × 1,250 µm
-of core area, and is fixed at RTL freeze from the first synthesis. The hand-off
+the kit inside, built with three landers. Its outline is a 3:2 rectangle
+sized for 52% starting utilization. The trial placement gave a core of
+2,125.44 × 1,417.50 µm in a die of 2,145.60 × 1,440.18 µm, with 66,645
+placed instances, and the outline is fixed at RTL freeze. The hand-off
 views are GDS, LEF, Liberty at the slow and fast corners, the netlist, SPEF
 and one SDC per mode (func, shift, capture).
 
@@ -132,8 +136,8 @@ synchronisers are bypassed.
 There are 32 scan chains, ``scan_in[k]`` to ``scan_out[k]``, each of at
 most 400 flops (planned at most 360). Chain 31 holds the two
 capture-enable bits, first the one of ``u_occ_core`` and then the one of
-``u_occ_smp``. The lengths of chains 0 to 30 are to be measured after
-stitching. A full load at 25 MHz takes at most 400 shift cycles (16 µs).
+``u_occ_smp``. In the trial placement chains 0 to 30 held 10,317 flops,
+the longest chain 355, and each chain holds flops of one domain only. A full load at 25 MHz takes at most 400 shift cycles (16 µs).
 The functional clocks keep running in the test modes, because each OCC
 counts its capture pulses on its own functional clock.
 
@@ -155,8 +159,9 @@ section 2.5.
 
 For ``clk_smp`` patterns a capture window of at least 110 ns is
 recommended, because at the minimum of 94 ns the second capture edge can
-come within 0.25 ns of the ``scan_en`` rise, a margin that static timing
-does not check. Paths between domains are not tested at speed, because a
+leave the OCC within 0.25 ns of the ``scan_en`` rise, before the clock tree
+latency to the flops is added, and static timing does not check this
+margin. Paths between domains are not tested at speed, because a
 pattern captures in one domain only.
 
 
@@ -184,8 +189,9 @@ specification, section 2.3. The host must note three of them:
 
 - After ``rst_core_n`` the input sample index restarts at 0, the registers
   return to their reset values with recording and closed loop off, and the
-  schedule must be loaded again with epoch starts relative to the new
-  index (read ``INPUT_INDEX``). The SRAM contents are kept.
+  block clears the valid word of every schedule set. The schedule must be
+  loaded again with epoch starts relative to the new index (read
+  ``INPUT_INDEX``). The sine table is kept.
 - After ``rst_smp_n`` alone the index runs on, and the recording carries a
   GAP record with the number of input samples lost.
 - After ``rst_ring_n`` alone the core registers keep their values, and a

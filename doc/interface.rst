@@ -67,7 +67,7 @@ every edge and are checked by assertions in the RTL.
   until the record is accepted.
 - ``rec_ready`` may be high while ``rec_valid`` is low, and may be held low
   for any time. Samples are lost only as stated in the specification,
-  section 5.1, and every loss is reported by an OVERFLOW record.
+  section 5.2, and every loss is reported by an OVERFLOW record.
 - ``rec_valid`` is low during a core reset and in the first cycle after it.
   ``rec_ready`` is ignored during a core reset.
 - Type ``00`` is never sent.
@@ -125,20 +125,28 @@ Bits        Kind 0, update       Kind 1, cancelled    Kind 2, skipped  Kind 3, e
 ==========  ===================  ===================  ===============  ===============
 
 The residual field holds bits 17 to 2 of ``r``, which is in bins with 8
-fraction bits (LSB 1/256 bin, 3.8 Hz at 250 ksps). An update (kind 0) is
-added right after the lander's D-th advance counted from the block end, in
-the round of the input sample whose index is given. The slot of the next
-input sample is the first to carry the new d1 to the NCO.
+fraction bits (LSB 1/256 bin, 3.8 Hz at 250 ksps). Let n be the input
+sample index of the block's last sample. An update (kind 0) is added right
+after the lander's advance for the input sample whose index is given, which
+is n + D (D = 140) unless an input gap skipped that sample, and the next
+input sample is the first to carry the new d1 to the NCO. The offset is the
+measured count of the lander's advances since sample n. It equals D without
+an input gap and is below D when a gap fell inside the window.
 
-A cancelled update (kind 1) carries one of three offsets. An epoch load
-inside the window gives the advances counted up to the epoch and the index
-of the epoch sample. An update that missed its D-th advance gives 140 and
-the index of that advance. An update for a lander with no open window gives
-255 and the index of the current round.
+A cancelled update (kind 1) carries one of three offsets. An epoch load of
+the lander after sample n, up to and including sample n + D, gives the
+advances counted before the epoch sample and the index of the epoch
+sample. An update that arrived after its application point gives the
+offset and index of that point, and sets the late-update flag. An update
+for a lander with no open window gives 255 and the index of the current
+round.
 
 An epoch record (kind 3) gives the set just loaded and the index of the
 first sample of the epoch, which is processed with the loaded phase and
-frequency.
+frequency. Epoch records are best effort. Each lander keeps only its newest
+one waiting, and they take only unreserved log space, so a load can go
+unrecorded while the stream is held off for long. ``EPOCH_STATUS`` counts
+every load.
 
 The EVENT record has a sub-type in bits 61 to 58. A GAP record (sub-type
 0) has the fields below.
@@ -208,39 +216,61 @@ Every byte, with its valid bit, leaves on ``ring_out_data`` and
 ``ring_out_valid`` exactly 12 ring cycles after it arrived, whether or not it
 is replaced. A packet belongs to this node when byte 1 equals
 ``NODE_ADDRESS``. The access point is byte 3 for a read and byte 10 for a
-write. A read is issued at its access point before its status byte is seen.
-A write is issued only when its status byte arrives as 0x00.
+write, and the request is issued in the ring cycle after it. A read is
+issued before its status byte is seen. A write is issued only when its
+status byte arrives as 0x00. Busy and the core's readiness are decided at
+the access point.
 
 For a packet of this node with status 0x00, the node replaces the status
-byte, and for a read that is done, bytes 4 to 9 with the read data, least
-significant byte first. Bytes 0 to 3 are never changed. Packets for other
-nodes and packets with a non-zero status pass unchanged. A read packet with a
-non-zero status still executes its read, which has no side effect, and
-occupies the node for its handshake.
+byte, and bytes 4 to 9 with the read data, least significant byte first,
+only for a read answered done. Bytes 0 to 3 are never changed. Packets for
+other nodes and packets with a non-zero status pass unchanged. A read packet
+with a non-zero status still executes its read, which has no side effect,
+and occupies the node for its handshake.
+
+The core answers within 26 core cycles of the request (196 ns), and the
+node has the result 8 ring cycles after the request, 3 cycles before a read
+needs it and 2 before a write does. A request with no acknowledge by then
+(ring cycle 10 after a write is issued, 11 after a read) is dropped and
+answered error. The core then never executes it.
 
 4.3  Outcomes
 -------------
 
 The status of a packet for this node is decided in the order below. The
-first line that applies gives the outcome.
+first line that applies gives the outcome. An access is answered done if
+and only if it was executed, and error means that it was not executed.
 
 ======================================================  ============  ===============
-Condition at the access point                           Status        Executed
+Condition                                               Status        Executed
 ======================================================  ============  ===============
 Command bits 6:0 not zero                               0x03 error    no
 Previous access still in its handshake                  0x02 busy     no
-Core in reset, or less than 31 core cycles after it     0x03 error    no
+Core in reset, or less than 31 core cycles after it,    0x03 error    no
+as seen by the node at the access point
 Address not mapped, or a write to a read-only address   0x03 error    no
-Schedule write to a set fetched, copied or active       0x03 error    no
-Core reset while the request waits                      0x03 error    dropped
+Schedule write to a set fetched, copied, active or      0x03 error    no
+waiting for its word 7 clear
+Schedule access during the scrub after a core reset     0x03 error    no
+Core reset before the core executes the request         0x03 error    no
+Core reset after the core has executed the request      0x01 done     yes
 Otherwise                                               0x01 done     yes
 ======================================================  ============  ===============
 
-An access once executed in the core is done whole. A ring reset during an
-access drops it if the core has not yet taken it, and otherwise lets it
-complete with its status lost. A packet cut short by ``ring_in_valid``
-falling passes on as received. A read cut after byte 3 may still be
-executed, and a write is executed only when its byte 10 arrives.
+The acknowledge and its status are held by the ring half of the crossing,
+which only a ring reset clears, so an access that the core has executed is
+answered done even when a core reset follows at once. After a core reset
+the core takes no request until it has seen the node's request low, so a
+request caught by the reset is never executed and the node's deadline
+answer of error is true. A register write and its acknowledge take the
+same ``clk_core`` edge, and so do a table write (SCHEDULE or SINCOS) and its
+SRAM write, so a core reset stops both or neither.
+
+A ring reset during an access drops it if the core has not yet taken it,
+and otherwise lets it complete with its status lost. A packet cut short by
+``ring_in_valid`` falling passes on as received. A read cut after byte 3
+may still be executed, and a write is executed only when its byte 10
+arrives.
 
 4.4  Busy window
 ----------------
@@ -278,8 +308,9 @@ changes.
 Address           Name                 Access  Content
 ================  ===================  ======  ==============================================
 0x0000            ID                   RO      0x4F4C5201
-0x0001            CONFIG               RO      [3:0] LANDERS, [15:8] D (140),
-                                               [23:16] SETS_PER_LANDER
+0x0001            CONFIG               RO      [3:0] LANDERS (3), [15:8] D (140),
+                                               [23:16] SETS_PER_LANDER (10),
+                                               reads 0x000A8C03
 0x0002            CONTROL              RW      [8] record enable, [9] update enable,
                                                reset 0
 0x0003            GAINS                RW      [4:0] gain1 shift (reset 4),
@@ -302,18 +333,18 @@ Address           Name                 Access  Content
 error status. Before its first epoch, a lander's EPOCH_STATUS shows its
 first set and a load count of 0.
 
-The STATUS flags are set as follows. Late update is set when an update
-window reaches its D-th advance with no update pending, which includes
-blocks whose update was not offered because closed loop is off or was
-skipped. Late epoch is set when an epoch starts at a sample strictly past
+The STATUS flags are set as follows. Late update is set only when an
+update arrives after its application point. An application point with no
+update pending (closed loop off, or the update skipped) does not set it.
+Late epoch is set when an epoch starts at a sample strictly past
 its start index. Slip is set when the resampler position of an active
 lander is negative at an output slot. Every register except the SRAM contents is reset by
 ``rst_core_n`` and kept through ``rst_ring_n``. A register read returns its
 value in one core cycle of the access.
 
 A write to CONTROL or GAINS takes effect in one core cycle. A new gain
-applies from the next update computed. Clearing the record enable closes the
-filling snapshot half, which is then drained. Clearing the update enable
+applies from the next update computed. Clearing the record enable stops
+the snapshot intake, and the records already stored are still drained. Clearing the update enable
 stops further updates. One already in the pending set is still applied.
 
 
@@ -322,8 +353,9 @@ stops further updates. One already in the pending set is still applied.
 
 Set ``s`` (0 to 31) occupies schedule words ``8s`` to ``8s + 7``. Lander L
 owns sets ``L * SETS_PER_LANDER`` to ``L * SETS_PER_LANDER +
-SETS_PER_LANDER - 1`` and uses them in order, cyclically. At six landers
-``SETS_PER_LANDER`` is 5 and sets 30 and 31 are unused.
+SETS_PER_LANDER - 1`` and uses them in order, cyclically. At three landers
+``SETS_PER_LANDER`` is 10, so lander L owns sets ``10L`` to ``10L + 9`` and
+sets 30 and 31 are unused.
 
 ======  ===============================================================
 Word    Content
@@ -349,11 +381,13 @@ The epoch start must lie less than 2^31 input samples ahead of
 ``INPUT_INDEX``. A start already passed is loaded at the next sample and
 sets the late-epoch flag.
 
-The schedule SRAM is not cleared by any reset and holds random data at
-power-up. A lander's first set whose word 7 reads as valid by chance is
-loaded after the core reset like any other (about one chance in 256 per
-lander). EPOCH_STATUS shows such a load, and the host recovers by writing
-the lander's next set with an early epoch start.
+After every core reset, at power-up too, the block writes 0 to word 7 of
+all 32 sets in its first 32 core cycles, so no set is valid until the host
+writes one. A core reset alone therefore invalidates the whole schedule,
+and the host must load it again, with epoch starts relative to the new
+``INPUT_INDEX``. A ring access to the schedule during these 32 cycles is
+answered with the error status. Words 0 to 6 and the sine table are not
+cleared.
 
 The sine table word ``a`` holds ``{cos, sin}`` of 2πa/256, each 16 bits
 signed with 1.0 as 32767. The table is written over the ring and is read
@@ -373,18 +407,23 @@ Lander context                     epoch load and update application            
 Lander context                     epoch load and advance                        loaded set replaces the state, then
                                                                                  is advanced
 Lander context                     update application and advance                advance first, then the update
-Lander context                     update arrival and its D-th advance           the arriving update is applied
-Schedule SRAM                      word 7 clear, fetch, poll and ring access     in that order, ring answered within
-                                                                                 ``LANDERS + 11`` core cycles
+Lander context                     update arrival and its application advance    the arriving update is applied
+Update window                      epoch load after the block's last sample,     update cancelled (LOG kind 1)
+                                   up to and including sample n + D
+Schedule SRAM                      scrub, word 7 clear, fetch, poll and ring     in that order, ring answered within
+                                   access                                        ``LANDERS + 11`` core cycles, error
+                                                                                 during the scrub
 Schedule set                       ring write and fetch, copy or use of the set  ring write refused, error status
 Sine SRAM                          NCO slot and ring access                      NCO first, ring takes a free cycle
 FFT buffer                         two ports on one address                      never issued
-Snapshot half                      fill write and drain read                     never on one half in one cycle
+Snapshot SRAM                      sample write and drain read on one macro      read first, write held one cycle
 Log SRAM                           record write and drain read                   write first
-Log space                          context records and other records             context records may use reserved
-                                                                                 entries, others only unreserved ones
+Log space                          update records and other records              kinds 0 and 1 may use reserved
+                                                                                 entries, epoch, GAP, skipped and
+                                                                                 OVERFLOW records only unreserved ones
 Context log requests               update record and epoch records               update first, then epochs from the
                                                                                  lowest lander
+Epoch records of one lander        a new load while the last record waits        the newer record replaces it
 Log writes                         several records ready                         context, GAP, skipped, OVERFLOW
 Record stream                      log record and snapshot record                log record first
 Ring node                          new packet during an access                   busy, new packet not executed
@@ -406,7 +445,9 @@ Reset             During the reset                First cycle after release
 ``rst_core_n``    ``rec_valid`` low, every ring   ``rec_valid`` low, ring accesses answered
                   access answered error           error for 31 more core cycles
 ``rst_ring_n``    ``ring_out_valid`` low, ring    ring bytes accepted, first packet decoded
-                  bytes dropped                   from its byte 0
+                  bytes dropped                   from its byte 0, accesses answered error
+                                                  until the node sees the core ready again
+                                                  (two ring cycles)
 ================  ==============================  =============================================
 
 The reset synchronisers release two cycles of the domain's clock after the

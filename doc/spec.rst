@@ -14,8 +14,8 @@ in *olr integration notes*.
 The block ``olr`` records the UHF return of each surface lander open-loop,
 so that carrier and Doppler can be rebuilt on the ground. It takes the
 12-bit I/Q stream of one ADC at 64 Msps and follows each of ``LANDERS``
-landers (planned 4, allowed 3 to 6) with a Doppler-predicted oscillator and
-delay model. Data flows west to east. The ADC bus enters at the south-west
+landers (three in this build, 3 to 6 allowed) with a Doppler-predicted
+oscillator and delay model. Data flows west to east. The ADC bus enters at the south-west
 corner, where the front end removes DC and decimates by 8 to 8 Msps on
 ``clk_smp``, and an asynchronous FIFO carries the samples into ``clk_core``.
 The lander contexts then advance each lander's phase and delay polynomials
@@ -28,23 +28,28 @@ log of every model change and drains both to the 64-bit record stream on
 the east edge. A register ring on ``clk_ring``, entering on the south edge,
 loads the coefficient schedule and the sine table and reads status.
 
-The main figures of the block are listed below.
+The main figures of the block are listed below. Measured figures name the
+run that produced them.
 
-=================================  ==========================================
+=================================  ==================================================
 Item                               Value
-=================================  ==========================================
+=================================  ==================================================
 Process                            IHP SG13G2, seven SRAM macros of the kit
 Functional clocks                  133 MHz core, 64 MHz sample, 20 MHz ring
 Input                              12-bit I and Q, two's complement, 64 Msps
-Landers                            4 planned, 3 to 6 allowed
+Landers                            3 (``LANDERS``, 3 to 6 allowed, section 8.1)
 Output per lander                  16-bit I and Q at 250 ksps
-Record stream                      64 bit, valid/ready, on ``clk_core``
-Model update                       23 core cycles after the last bin (28 max)
-Update offset D                    140 lander advances after the block end
-Size                               about 31,000 placed instances (estimate)
-Outline                            3:2, 52% starting utilization
+Record stream                      64 bit, valid/ready, on ``clk_core``,
+                                   750 k records/s at three landers
+Model update                       28 core cycles after the last bin at most,
+                                   23 in the workload run
+Update offset D                    140 input samples after the block's last sample
+Size                               66,645 placed instances at the trial placement
+                                   (plan estimate 31,000)
+Outline                            3:2, 52% starting utilization, core
+                                   2,125.44 × 1,417.50 µm at the trial placement
 Timing corners                     slow 1.08 V 125 C, fast for hold, 5% OCV
-=================================  ==========================================
+=================================  ==================================================
 
 
 2  Clocks, resets and modes
@@ -88,14 +93,19 @@ Pin               Released by     Clears
 ``rst_ring_n``    ``clk_ring``    ring node
 ================  ==============  ====================================================
 
-No flop is cleared asynchronously by the reset of another domain (R2-3).
-Where a crossing holds state on both sides, the other domain's reset reaches
+No flop is cleared asynchronously by the reset of another domain (R2-3),
+with one exception. The acknowledge of the ring crossing is clocked by
+``clk_core`` but belongs to the ring side, so it is cleared by the ring
+reset through a reset synchroniser of its own on ``clk_core``, which
+asserts at once and releases on a ``clk_core`` edge. Where a crossing holds state on both sides, the other domain's reset reaches
 it as a level passed through a two-stage synchroniser and applied as a
 synchronous clear. Pointers and requests that cross pass three-stage
 synchronisers, one stage more, so that a side is always cleared before it
 can see the other side's cleared pointer or request.
 
-SRAM contents are not cleared by any reset.
+SRAM contents are not cleared by any reset. The one exception is the valid
+word of every schedule set, which the contexts clear after a core reset
+(section 3.4).
 
 2.3  Reset of one domain alone
 ------------------------------
@@ -117,9 +127,15 @@ which return to their reset values (recording and closed loop off). The
 record stream holds ``rec_valid`` low until the reset ends. The FIFO write
 side sees the peer in reset and stops. The ADC sample counter is cleared
 through its own synchroniser on ``clk_smp``, so the input sample index
-restarts at 0. A ring access in progress is dropped and answered with the
-error status, and every access is answered with error until the core has
-been out of reset for 31 core cycles and the ring node has seen it ready.
+restarts at 0. In the first 32 core cycles after the reset the contexts
+clear word 7 of all 32 schedule sets, so every set is invalid and the host
+must load the schedule again. Every ring access is answered with error
+until the core has been out of reset for 31 core cycles and the ring node
+has seen it ready.
+An access that the core executed before the reset is still answered done,
+because the acknowledge is held by the ring half of the crossing. One that
+it had not executed never is, and the node answers it with error
+(*olr interface*, section 4.3).
 
 A reset of ``clk_ring`` alone (``rst_ring_n``) clears the ring node,
 including the bytes in its delay line, so packets in flight are lost and
@@ -127,7 +143,9 @@ including the bytes in its delay line, so packets in flight are lost and
 within four core cycles, through its synchronised copy of the reset or the
 dropped request. An access that it has taken but not yet executed is
 abandoned, and one that is executing completes, so an access is
-done whole or not at all. Core registers keep their values.
+done whole or not at all. The acknowledge register on the core side belongs
+to the ring half of the crossing and is cleared by the ring reset through
+its own synchroniser on ``clk_core``. Core registers keep their values.
 
 2.4  Modes
 ----------
@@ -174,12 +192,19 @@ Reset pins                                                  held high
 ==========================================================  ======================================
 
 A ring pattern therefore needs a window of at least 146 ns (63 ns, the
-20 ns high phase of ``clk_shift``, 63 ns). In a ``clk_smp`` pattern the
-second capture edge can come as late as 6 periods (93.75 ns) after the fall
-of ``scan_en`` at the OCC, which leaves 0.25 ns at the minimum window.
-Because ``scan_en`` is constant in capture-mode timing, that margin is not
-checked by static timing, and a window of at least 7 periods (110 ns) is
-recommended for ``clk_smp`` patterns.
+20 ns high phase of ``clk_shift``, 63 ns).
+
+The OCC sees the fall of ``scan_en`` two or three functional edges after it
+happens, starts its count on the next edge and opens its gate at the
+following falling edge, so the second capture edge leaves the OCC 5
+functional periods after the fall, or 6 when the synchroniser resolves one
+edge late. In a ``clk_smp`` pattern that is 93.75 ns, which leaves 0.25 ns
+at the minimum window, less the clock tree latency from the OCC to the
+flops and plus the delay of the ``scan_en`` tree. Because ``scan_en`` is
+constant in capture-mode timing, this margin is not checked by static
+timing, so a window of at least 7 periods (110 ns) is recommended for
+``clk_smp`` patterns. In a ``clk_core`` pattern the second edge comes
+within 45 ns.
 
 Each OCC gives exactly two full-width pulses of its own clock per capture
 request, and no pulse shorter than half a period at either switch between
@@ -201,9 +226,9 @@ which is 16.625 core cycles nominal and 16.62 at the worst ±100 ppm of both
 clocks. Each data word starts a round, in which the contexts issue
 ``LANDERS`` lander slots in consecutive core cycles and then advance each
 lander's model in two cycles (two more for an update). The advances end
-within ``2 * LANDERS + 4`` cycles of the round start, 16 at six landers,
-and the resampler takes two cycles per lander sample, 12 at six landers.
-Every lander sees every input sample.
+within ``2 * LANDERS + 4`` cycles of the round start (10 at three landers,
+16 at six), and the resampler takes two cycles per lander sample (6 at three
+landers, 12 at six). Every lander sees every input sample.
 
 Rounds start at least 16 core cycles apart. Because inputs arrive every
 16.62 cycles or more, the FIFO drains after a stall at 0.62 cycles per
@@ -213,7 +238,7 @@ reports.
 
 A block is 256 decimated outputs of one lander, 8,192 input samples or
 1.024 ms (136,192 core cycles). Blocks are taken from the landers in turn,
-so each lander is corrected once every ``LANDERS`` blocks (4.096 ms at four
+so each lander is corrected once every ``LANDERS`` blocks (3.072 ms at three
 landers).
 
 3.2  Front end
@@ -288,8 +313,9 @@ The model is reproduced bit for bit on the ground, so these figures bound
 only how closely the schedule can describe the intended trajectory.
 
 The schedule SRAM holds 32 sets of 8 words. Lander L owns
-``SETS_PER_LANDER`` consecutive sets (8 at four landers) and uses them in
-order, cyclically, starting with its first set after a core reset. Every 8
+``SETS_PER_LANDER`` = floor(32 / ``LANDERS``) consecutive sets (10 at three
+landers, sets 30 and 31 unused) and uses them in order, cyclically, starting
+with its first set after a core reset. Every 8
 core cycles the loader polls word 7 of the next set of one lander whose
 shadow is empty, taking the landers in turn. If the valid mark is set, it
 copies words 0 to 6 into that lander's shadow registers. The epoch starts at
@@ -298,15 +324,26 @@ epoch start (signed 32-bit difference at least 0), and a start strictly
 past sets the late-epoch flag. On that sample's slot the NCO uses the loaded
 phase and frequency, d1, d2 and d3 are loaded, and the resampler gets the
 delay fraction and rate. The round's advance then applies to the loaded set.
-The previous set is freed, and the loader clears its word 7. Every epoch
-load writes a LOG record of kind 3 with the new set's index, and the next
-round waits until that record has been taken by the recorder.
+The previous set is freed, and the loader clears its word 7.
 
-The schedule port is given, in order of priority, to the clearing of a freed
-set's word 7, the words of a fetch, a poll and a ring access. A read returns
-3 cycles after its port cycle. A ring access therefore waits at most for
-``LANDERS`` clears and the 7 words of a fetch, and is answered within
-``LANDERS + 11`` core cycles (15 at four landers, 17 at six).
+Every epoch load requests a LOG record of kind 3 with the new set's index
+and the input sample index of the load. These records are best effort. Each
+lander holds at most one waiting request, a newer load replaces one that has
+not yet been sent, and the rounds never wait for them. With the log short of
+space an epoch record can therefore be lost, which ``EPOCH_STATUS`` shows by
+its load count.
+
+The schedule SRAM powers up with random contents, so after every core reset
+the contexts first write 0 to word 7 of all 32 sets, one set a cycle, before
+the loader starts. A core reset alone therefore invalidates every set, and
+the host must load the schedule again. A ring access to the schedule that
+arrives during these 32 cycles is answered with the error status at once.
+
+The schedule port is then given, in order of priority, to the clearing of a
+freed set's word 7, the words of a fetch, a poll and a ring access. A read
+returns 3 cycles after its port cycle. A ring access therefore waits at most
+for ``LANDERS`` clears and the 7 words of a fetch, and is answered within
+``LANDERS + 11`` core cycles (14 at three landers, 17 at six).
 
 Lander advances follow the input samples. During an input gap the models do
 not advance, and the GAP record gives the number of samples to account for
@@ -388,9 +425,11 @@ and the input sample index of the input that produced its 32nd term.
 
 The decimated outputs of the filling lander are written at bit-reversed
 addresses into the filling buffer, so bins come out in natural order. When
-the 256th is written, the buffers swap, the block-end signal goes to the
-context, the transform starts on the full buffer and the next lander fills
-the other buffer.
+the 256th is written, the buffers swap, the transform starts on the full
+buffer and the next lander fills the other buffer. The block end goes to
+the context with the lander and the input sample index of the block's last
+sample (``blk_end_index``), which is the input that produced the last
+resampler term of the 256th output.
 
 The transform is a 256-point radix-2 decimation in time, in place, with one
 read and one write port and two cycles a butterfly. A stage takes 263
@@ -464,73 +503,78 @@ Total                                  25
 
 The RTL offers the update 23 cycles after the last bin write (peak 2,
 neighbour reads and squares 5, difference 2, divider 11, residual,
-gains and offer 1 each), which leaves 5 cycles against the limit. The
-hardware measures the largest count (``UPDATE_LATENCY_MAX``).
+gains and offer 1 each), and the context writes the pending set at the end
+of that cycle, which leaves 4 cycles against the limit. The hardware
+measures the count to the offer (``UPDATE_LATENCY_MAX``), and the workload
+run printed 23.
 
 4.2  Update offset
 ------------------
 
-The new coefficients take effect at a fixed count D of the lander's
-advances after the block end, ``UPDATE_DELAY`` = 140, and not after a fixed
-number of cycles. Input samples arrive asynchronously every 16.625 core
-cycles, so a cycle count would land one sample earlier or later from block
-to block.
+Let n be the input sample index of the block's last sample (``blk_end_index``).
+The update takes effect at the lander's advance for input sample n + D,
+with D = ``UPDATE_DELAY`` = 140, and sample n + D + 1 is the first to carry
+it. The point is fixed by the sample index, not by the time at which the
+block end or the update reaches the context, because input samples arrive
+asynchronously every 16.625 core cycles and a cycle count would land one
+sample earlier or later from block to block.
 
-D must exceed the number of advances that can fall between the block end
-and the pending-set write. That window is at most 2,230 core cycles: 2,200
-for the transform, 28 for the update and 2 for the buffer switch and the
-block-end hand-off. With both clocks 100 ppm apart in the worst direction an
-input arrives every 16.6234 core cycles at the fastest, so at most
-floor(2230 / 16.6234) + 1 = 135 advances fall inside the window. One more is
-allowed for a word that waits behind a late synchroniser edge and pops with
-the next, which gives 136. The smallest safe D is therefore 137, and
-D = 140 leaves 3 advances (about 50 core cycles) of margin. The reference
-model prints this derivation (``model/olr_model.py --derive``).
+The update must therefore reach the context no later than the lander's
+advance for sample n + D. Counted from the start of the round of sample n,
+the block end reaches the context at most 17 + 2L core cycles later for lander L
+(slot, NCO, mixer, resampler, decimator and buffer write), the transform
+takes at most 2,200 cycles and the update at most 28. The lander's advance
+comes 2L + 3 cycles into its round, so the rounds of samples n to n + D
+must span at least 17 + 2,200 + 28 - 3 = 2,242 core cycles. With both clocks
+100 ppm apart in the worst direction, inputs arrive every 16.6234 core
+cycles at the fastest, and the synchroniser can move a round by one cycle,
+so D samples span at least 16.6234 D - 1 cycles. This gives D of at least
+135, and D = 140 leaves 5 samples (83 core cycles) of margin. The same
+margin covers a round of sample n that starts late because up to 5 words
+wait in the sample FIFO.
 
-The derivation holds with the limits. With the RTL figures the window is
-about 2,130 cycles (2,104 for the transform, 23 for the update and the
-hand-off), and even at the 16-cycle minimum spacing of rounds, while the
-context catches up after a stall, at most floor(2130 / 16) + 1 = 134
-advances fit, so D = 140 holds in that case too.
-
-The count is tied to the sample and not to the arrival time. The block end
-reaches the context at most 16 + 2L core cycles after the start of the round
-that produced lander L's last block sample, and the lander's next advance
-comes no sooner than 3 + 2L cycles after the start of the following round,
-which is at least 16 cycles later. The first counted advance is therefore
-always that of the next input sample, and the D-th advance is that of the
-input sample D after it.
-
-D and the input sample index of application are written in the LOG record
-of every applied update, so the ground applies the update at the same
-sample.
+While the context catches up after a stall, rounds start 16 cycles apart,
+and 140 rounds span 2,240 cycles. At the limits this is 2 cycles short, but
+the transform takes 2,104 cycles by construction (section 3.8), so with the
+figures of the workload run the span needed is 17 + 2,104 + 23 - 3 = 2,141
+cycles, and D = 140 holds with 6 rounds to spare.
 
 4.3  Application and cancellation
 ---------------------------------
 
-A block end opens the update window of its lander, which counts that
-lander's advances. Block ends are 8,192 input samples apart and a window
-lasts D advances, so one window and one pending set serve all landers. The
-estimator writes corr1, corr2 and the residual into the pending set. In the
-round of the lander's D-th advance after the block end, the pending update
-is added right after that advance (``d1 += corr1``, ``d2 += corr2``), so the
-slot of the next input sample is the first to carry the new d1 to the NCO.
-A LOG record of kind 0 is written with the offset (D), the residual and the
-input sample index of the round of the D-th advance.
+A block end opens the update window of its lander. Block ends are 8,192
+input samples apart and a window lasts D samples, so one window and one
+pending set serve all landers. The estimator writes corr1, corr2 and the
+residual into the pending set. In the round of input sample n + D the
+pending update is added right after that lander's advance
+(``d1 += corr1``, ``d2 += corr2``), so the slot of the next input sample is
+the first to carry the new d1 to the NCO. A LOG record of kind 0 is written
+with the offset, the residual and the index of the sample of application.
 
-If no update is pending at the D-th advance, nothing is applied and the
-late-update flag is set. This also happens when the update was not offered
-because closed loop is disabled or the update was skipped. An update that
-arrives after its window has closed this way is written as a LOG record of
-kind 1 with offset D. An update for a lander with no window open is written
-as kind 1 with offset 255.
+The offset in the record is the measured count of the lander's advances
+since the block's last sample. At the first advance after the block end
+reaches the context it is taken from the index distance, and each later
+advance adds one. Without an input gap it equals D. An input gap inside
+the window skips samples that are not advanced, so the update is applied at
+the first sample at or past n + D and the logged offset is below D. The
+logged index tells the ground where it was applied.
 
-If the lander has an epoch load between its block end and the D-th advance,
-the window closes and the pending update is cancelled (R2-5). A LOG record
-of kind 1 is written with the advances counted up to the cancellation and
-the index of the epoch sample, at once or when the update arrives. The
-correction was estimated against the old set and is never added to the new
-one.
+Nothing pending at the application point is normal (closed loop off, or
+the update skipped for lack of log space), and nothing is applied. An
+update that arrives after its application point is not applied. It is
+written as a LOG record of kind 1 with the offset and index of the
+application point, and the late-update flag is set. An update for a lander
+with no window open is written as kind 1 with offset 255 and the index of
+the current round.
+
+An epoch load of the lander after the block's last sample, up to and
+including sample n + D, closes the window and cancels the update (R2-5). A
+LOG record of kind 1 is written with the advances counted before the epoch
+sample and the index of the epoch sample, at once or when the update
+arrives. A load made before the block end reached the context is found from
+the lander's last load index. The correction was estimated against the old
+set and is never added to the new one. A load at sample n + D + 1 or later
+finds the update already applied.
 
 Requests that meet on one lander's context in one cycle are resolved as
 follows.
@@ -552,32 +596,55 @@ Estimator write and application        same cycle allowed, the update arriving i
 --------------
 
 With recording enabled (CONTROL bit 8), every decimated sample of every
-lander is written as a SAMPLE record into the filling half of the snapshot
-ping-pong (two SRAMs of 256 records). A full half is queued and drained to
-the record stream while the other fills. Clearing the record enable closes
-the filling half at its current length, and it is drained like a full one.
+lander is written as a SAMPLE record into the snapshot store and drained to
+the record stream as it fills. The two snapshot SRAMs form one circular
+store of 512 words, interleaved by address bit 0, so consecutive words
+alternate between the macros. A word can be read once its write has been
+issued to its macro. When a write and a read meet on one macro in one
+cycle, the read goes and the write is held for one cycle in that macro's
+data register. The next read is on the other macro, so the held write
+always goes in the next cycle and the drain never waits. Clearing the
+record enable stops the intake, and the words already stored are drained.
 
-At four landers the samples arrive at 1.0 million records per second, which
-is 0.75% of the stream's capacity of one record per core cycle.
+At three landers the samples arrive at 750 k records per second, which is
+0.56% of the stream's capacity of one record per core cycle.
+
+5.2  Ready-low time
+-------------------
 
 While ``rec_ready`` is low nothing drains. No sample is lost while
-``rec_ready`` stays low for up to 250 sample periods of the aggregate rate,
-which is 1.0 ms / ``LANDERS`` (250 µs at four landers, 167 µs at six).
-This is one half, less the samples that can arrive while the previous half
-still drains (at most 3, because a half drains in about 2 µs) and the
-bunching of the landers' outputs. When both halves are empty at the fall of
-``rec_ready``, up to 512 records (about 0.5 ms at four landers) are absorbed.
+``rec_ready`` stays low for at most
 
-5.2  Overflow
+::
+
+   T = P * ((512 - 2) / LANDERS - 2) - 260 core cycles
+
+rounded down to whole microseconds, where P = 532 core cycles is the output
+period of one lander (32 input samples). This holds provided ``rec_ready``
+was high for at least 1,000 core cycles before it falls, so that the store
+has drained. The values for three, four and six landers are given below.
+
+=======  ============  =============
+Landers  T (cycles)    T (µs)
+=======  ============  =============
+3        89,110        670
+4        66,500        500
+6        43,890        330
+=======  ============  =============
+
+5.3  Overflow
 -------------
 
-A sample that finds no free half is lost. Lost samples are counted into one
-OVERFLOW record, holding the lander and lander output index of the first
-lost sample and the number lost, which is written to the log once a half is
-free again. Losses after that start a new record. ``OVERFLOW_COUNT`` counts
-all lost samples.
+A sample that finds the store full is lost. After a loss the store takes no
+sample until 256 words (half of it) are free again, so every run of recorded
+samples between two losses is at least 256 words long. The lost samples are
+counted into one OVERFLOW record, holding the lander and lander output
+index of the first lost sample and the number lost. It is written to the
+log when the store accepts samples again, and a loss while it still waits
+for log space extends the same record. ``OVERFLOW_COUNT`` counts all lost
+samples.
 
-5.3  Update log
+5.4  Update log
 ---------------
 
 Update, cancellation, skipped and epoch records, GAP records and OVERFLOW
@@ -585,21 +652,27 @@ records go into the log SRAM (256 records), used as a circular buffer. Log
 records are drained ahead of snapshot records. Without drain the log fills
 in about 262 ms at one update per block.
 
-Every update reserves two log entries before it is sent to the context: one
-for its own record and one for an epoch record that may cancel it. An
-update is therefore never applied without its record. The reservation is
-granted only while the entries written and reserved together total at most
-252, which keeps two entries of headroom for a reservation made in the
-cycle after the grant was seen. Context records (kinds 0, 1 and 3) may use reserved entries. GAP,
-skipped and OVERFLOW records use only unreserved entries.
+Every update reserves two log entries before it is sent to the context.
+The update ends in exactly one record, applied (kind 0) or cancelled
+(kind 1), which releases both entries, and the second entry is headroom.
+An update is therefore never applied without its record. The reservation
+is granted only while the entries written and reserved together total at
+most 252, which keeps two entries of headroom for a reservation made in
+the cycle after the grant was seen. Records of kinds 0 and 1 may use
+reserved entries. Epoch records (kind 3), GAP, skipped and OVERFLOW records
+use only unreserved entries, so several epoch loads in one update window
+cannot take the entries promised to the update.
 
-A context record waits in the recorder while the log is full. The next
-round waits for every epoch record, so an epoch load with the log full stops
-the rounds until the stream drains, and input samples that overflow the FIFO
-meanwhile are reported by a GAP record. This can only happen after
-``rec_ready`` has been low for about 260 ms.
+An epoch record that finds no unreserved entry waits in the recorder, and
+newer epoch records wait in the contexts, one per lander (section 3.4). An
+update record behind it waits too, with its entries still reserved. A
+GAP record waits in the contexts in the same way, and the tag word of a
+second input gap waits behind it, so a second gap with the log full stops
+the rounds until the stream drains. The samples lost meanwhile are counted
+in the next GAP record. This can only happen after ``rec_ready`` has been
+low for about 260 ms, or after many input gaps.
 
-5.4  Skipped updates
+5.5  Skipped updates
 --------------------
 
 With closed loop enabled (CONTROL bit 9) and no reservation possible, the
@@ -608,7 +681,7 @@ increments. When space frees, one LOG record of kind 2 is written per lander
 with its count. ``SKIPPED_COUNT`` counts all skipped updates. With closed
 loop disabled no update is offered and none is counted as skipped.
 
-5.5  Log write order
+5.6  Log write order
 --------------------
 
 When several log records are ready in one cycle they are written in the
@@ -632,17 +705,17 @@ and the ring master repeats it. The packet format, the timing of the
 replacement and every outcome are given in *olr interface*, section 4.
 
 The ring node sends each access to the core as a four-phase handshake with
-request and acknowledge through three-stage synchronisers. Address, data
-and the write flag are held with the request until the acknowledge. In the
-worst case the core answers within ``LANDERS + 21`` core cycles: 4 for the
-request synchroniser, 4 to confirm that the request stays, 1 to issue, up
-to ``LANDERS + 11`` for the schedule port (section 3.4) and 1 to raise the
-acknowledge. At four landers this is 25 cycles (188 ns), under 4 ring
-cycles, and the node has the result at most 9 ring cycles after it raised
-the request. A read needs it 11 cycles after the request and a write 10, so
-the status is known when the status byte leaves. At six landers the worst
-case is 27 cycles (203 ns), which can move the result to the 10th ring
-cycle and leaves no margin for a write.
+request and acknowledge through three-stage synchronisers. Reads are issued
+after byte 3 and writes after byte 10, only when the status byte arrives as
+0x00. Address, data and the write flag are held with the request until the
+acknowledge. In the worst case the core answers within 26 core cycles
+(196 ns, under 4 ring cycles): 4 for the request synchroniser, 1 to take the
+address, 4 to confirm that the request stays, 1 to issue to a table and at
+most 16 for the table's answer, with the acknowledge raised on it. With
+the acknowledge synchroniser and the result register the node has the
+result 8 ring cycles after the request, 3 cycles before a read needs it and
+2 before a write does. A request without an acknowledge by then is dropped
+and answered error, and the core never executes it.
 
 6.2  Registers and tables
 -------------------------
@@ -696,7 +769,9 @@ first stage of a synchroniser. Chain 31 is the two capture-enable bits,
 the core OCC's first, as written in the RTL. Chains 0 to 30 hold the design's
 flops, stitched by location after the first global placement, which gives
 room for 11,160 flops at the planned length and 12,400 at the limit.
-``scan_en`` gets a buffer tree.
+``scan_en`` gets a buffer tree. At the trial placement 10,317 scan flops
+were stitched into chains 0 to 30, the longest of 355 flops
+(*First synthesis and trial placement of olr*, section 2).
 
 7.3  Crossings in test mode
 ---------------------------
@@ -709,28 +784,51 @@ from the other. The reset synchronisers are bypassed.
 8  Floorplan
 ============
 
-8.1  Outline
-------------
+8.1  Size and outline
+---------------------
+
+The lander count is set by the sizing rule of the plan: the count from 3 to
+6 that brings the placed instance count nearest 31,000, where the placed
+count is the synthesized count scaled by the placed-to-synthesized ratio of
+a trial placement (DR-13). Trial syntheses gave 62,300 cells at four
+landers and 59,550 at three, so one lander adds about 2,750 cells. The
+trial placement at three landers gave the counts below
+(*First synthesis and trial placement of olr*, section 2).
+
+=========================================  =========
+Netlist                                    Instances
+=========================================  =========
+Synthesized, macros included               59,198
+After detailed placement, no fill          66,645
+Ratio of placed to synthesized             1.126
+=========================================  =========
+
+The placed count at three landers is about twice the 31,000 estimate, and
+more landers only add to it. Most of it is the datapath that does not depend on the lander
+count, in which the resampler and the contexts are the largest units (of
+the 10,337 registers of that synthesis, the contexts hold 2,880 and the
+resampler 1,497). The lander-dependent part is small, about 3,100 placed
+instances a lander, so no allowed count comes near the estimate, and three
+landers, the nearest, were chosen by the rule.
 
 Starting utilization is the area of the netlist that enters the floorplan
 (synthesized cells before the scan swap, plus macros) over the core area,
-and the core is sized so that it reads 52%. The core area is fixed from the
-synthesized area at RTL freeze. Until then the plan estimate for four
-landers is used.
+and the core is sized so that it reads 52% with an aspect of 1.5. The plan
+estimate and the trial placement compare as follows.
 
-=================================  ===================
-Quantity                           Plan estimate
-=================================  ===================
-Standard cells                     0.63 mm²
-Macros                             0.592 mm²
-Core area at 52%                   2.35 mm²
-Core, 3:2                          1,880 × 1,250 µm
-Final utilization                  about 62%
-=================================  ===================
+=================================  ===================  =========================
+Quantity                           Plan estimate        Trial placement
+=================================  ===================  =========================
+Standard cells entering floorplan  0.63 mm²             0.974 mm²
+Macros                             0.592 mm²            0.592 mm²
+Core area at 52%                   2.35 mm²             3.013 mm²
+Core                               1,880 × 1,250 µm     2,125.44 × 1,417.50 µm
+Utilization after placement        about 62% (final)    61.2% (before the trees)
+=================================  ===================  =========================
 
-The core area is (0.63 + 0.592) mm² / 0.52 = 2.35 mm², and a 3:2 rectangle
-of that area is 1,878 µm wide and 1,252 µm high. Scan flops, clock trees and
-repair then bring the utilization from 52% to about 62%.
+The core area is (0.974 + 0.592) mm² / 0.52 = 3.013 mm². The trial outline
+is the current one, and it is fixed at RTL freeze. Scan flops, clock trees
+and repair then raise the utilization from 52%.
 
 8.2  Macros
 -----------
@@ -745,7 +843,7 @@ Instance           Kit macro                           Size (µm)          Use
 u_sched_ram        RM_IHPSG13_1P_256x48_c2_bm_bist     596.48 × 118.78    coefficient schedule
 u_sincos_ram       RM_IHPSG13_1P_256x32_c2_bm_bist     416.64 × 118.78    sine and cosine table
 u_fft_buf0, 1      RM_IHPSG13_2P_256x32_c2_bm_bist     702.83 × 136.97    transform ping-pong
-u_snap_ram0, 1     RM_IHPSG13_1P_256x64_c2_bm_bist     784.48 × 118.78    snapshot ping-pong
+u_snap_ram0, 1     RM_IHPSG13_1P_256x64_c2_bm_bist     784.48 × 118.78    snapshot store
 u_log_ram          RM_IHPSG13_1P_256x64_c2_bm_bist     784.48 × 118.78    update log
 =================  ==================================  =================  ===========================
 
@@ -765,12 +863,13 @@ u_sincos_ram       MX           south edge, x from 400 µm
 u_sched_ram        MX           south edge, 60 µm east of u_sincos_ram
 =================  ===========  ==========================================
 
-At a core width of 1,880 µm the north row leaves 93 µm between u_fft_buf1
-(ending at 1,003 µm) and u_log_ram (starting at 1,096 µm), and the south
-row leaves 407 µm east of u_sched_ram (ending at 1,473 µm). At 1,850 µm the
-north gap is 63 µm, still above the 60 µm channel. The north stack takes
+The trial core is 2,125.44 µm wide, above that range, which only widens
+the gaps. The north row leaves 337 µm between u_fft_buf1 (ending at
+1,003 µm) and u_log_ram (starting at 1,340 µm), and the south row leaves
+652 µm east of u_sched_ram (ending at 1,473 µm). At 1,850 µm the north gap
+would be 63 µm, still above the 60 µm channel. The north stack takes
 334 µm and the east stack 476 µm from the top edge, and the south row
-119 µm, so the free band at the east is 657 µm high. The channels between
+119 µm, so the free band at the east is 822 µm high in the trial core. The channels between
 stacked macros hold the output registers of the macro above and are
 otherwise kept for routing. The flow places a 10 µm keep-out around each
 macro, which fits within the channels.
@@ -796,7 +895,7 @@ East     ``rec_data``, ``rec_valid``, ``rec_ready``               66      beside
 =======  =======================================================  ======  ==========================
 
 South pins lie outside the south macro row, in the 400 µm west of
-u_sincos_ram and the 407 µm east of u_sched_ram. Signals route on Metal1 to
+u_sincos_ram and the 652 µm east of u_sched_ram. Signals route on Metal1 to
 Metal5.
 
 8.4  Clock distribution
@@ -905,21 +1004,26 @@ takes one quotient bit a cycle.
 9.4  Margins
 ------------
 
-The main derived margins are collected below. RTL figures are counted from
-the RTL, and plan figures are estimates, since no synthesis, layout or
-simulation run has been made yet.
+The main margins are collected below. Measured figures name their run,
+either the workload run of the top testbench or the trial placement
+(*First synthesis and trial placement of olr*). RTL figures are counted
+from the RTL. No clock tree, routing or sign-off timing has been run yet,
+so the clock figures are plan estimates.
 
-===========================================  ==========  ===============  ========
+===========================================  ==========  ===============  =================
 Figure                                       Limit       Value            Source
-===========================================  ==========  ===============  ========
-Transform duration (cycles)                  2,200       2,104            RTL
-Update latency (cycles)                      28          23               RTL
-Update offset D (advances)                   137 min     140              model
-Ring write result, four landers (cycles)     10          9                RTL
+===========================================  ==========  ===============  =================
+Transform duration (cycles)                  2,200       2,104            workload run
+Update latency (cycles)                      28          23               workload run
+Input samples lost                           0           0                workload run
+Update offset spread (samples)               0           0                workload run
+Update offset D (samples)                    135 min     140              section 4.2
+Ring result after the request (ring cycles)  10          8                RTL
 Resampler cycles a round, six landers        16          12               RTL
+Ready-low time, three landers (µs)                       670              section 5.2
 Insertion delay (ns)                         2.7         2.3              plan
 Skew (ns)                                    0.6         0.4              plan
-Flops per scan chain                         400         360              plan
-Starting utilization                         52%         52%              plan
-Static IR drop                               3%          to be measured
-===========================================  ==========  ===============  ========
+Flops per scan chain                         400         355              trial placement
+Starting utilization                         52%         52.00%           trial placement
+Static IR drop                               3%          not measured
+===========================================  ==========  ===============  =================
