@@ -7,11 +7,18 @@
 # Paths of the reference and netlist are relative to the job's folder, one
 # folder below it, since eqcheck refuses inputs in its working folder.
 
+import json
 import os
 import sys
 
 job, reference, netlist, stages = sys.argv[1:5]
 libraries = [os.environ["SLOW_CELL_LIB"]] + os.environ["SRAM_SLOW_LIBS"].split()
+
+# Mode replace needs the resets: without them no register of the netlist is
+# tied to one of the RTL, and the search ends with no answer.
+design = json.load(open("design.json"))
+resets = [design["reset"]] + design.get("more_resets", [])
+held = ", ".join(f"{reset['port']}: {0 if reset['active'] == 'low' else 1}" for reset in resets)
 
 lines = [
     "input_paths:",
@@ -28,8 +35,11 @@ lines = [
     "control_rule: off",
     # Scan is compared in functional mode
     "constants: {scan_en: 0}",
+    f"reset: {{{held}}}",
+    "reset_cycles: 2",
     f"hints: ['{stages}']",
-    "budget_wall_s: 1200",
+    f"threads: {os.environ['THREADS']}",
+    "budget_wall_s: 900",
     "report_json: report.json",
     "log_file: eqcheck.log",
 ]
