@@ -15,7 +15,7 @@ STAMPS = $(BUILD)/stamps
 PYTHON = python3
 
 .PHONY: all ci synth floorplan place flow signoff-early signoff-design equivalence \
-        check-targets check-targets-fail utilization layout-script clean FORCE
+        check-targets check-targets-fail utilization layout-picture layout-script clean FORCE
 
 all: place
 
@@ -75,8 +75,8 @@ $(BUILD)/2_2_scan_swap.odb: $(STAMPS)/2_2_scan_swap.key
 	$(call stage,2_2_scan_swap,$(BUILD)/2_1_floorplan.odb,flow/scan_swap.tcl)
 
 INPUTS_2_3_grid   = $(BUILD)/2_2_scan_swap.odb flow/grid.tcl $(LAYOUT_COMMON)
-SETTINGS_2_3_grid = RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH \
-                    STRAP_TM1_OFFSET MACRO_M5_WIDTH MACRO_M5_PITCH
+SETTINGS_2_3_grid = RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH STRAP_TM1_OFFSET \
+                    STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_M5_OFFSET MACRO_M5_WIDTH MACRO_M5_PITCH
 
 $(BUILD)/2_3_grid.odb: $(STAMPS)/2_3_grid.key
 	$(call stage,2_3_grid,$(BUILD)/2_2_scan_swap.odb,flow/grid.tcl)
@@ -151,6 +151,9 @@ utilization: $(BUILD)/2_1_floorplan.odb
 	$(PYTHON) scripts/utilization.py $(BUILD)/2_1_floorplan.def
 
 ci: signoff-design place equivalence signoff-early check-targets check-targets-fail
+
+layout-picture: $(BUILD)/3_3_detail_place.odb
+	$(PYTHON) scripts/layout_views.py $(BUILD)/3_3_detail_place.def doc/layout.png
 
 # An own script on a stage's database: make layout-script SCRIPT=file STAGE=3_1_global_place
 layout-script:

@@ -61,5 +61,12 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_shift]
 
 source constraints/olr_ports.sdc
 
-# Scan outputs are read by the tester in shift mode only.
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan inputs are not captured outside shift mode. Each scan pin is bounded by
+# the inside share of its shift budget instead of a port delay and a false
+# path, which would leave the paths into the other domains unbounded.
+set_max_delay 24.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# Scan outputs are read by the tester in shift mode only, bound as above.
+set_max_delay 24.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# The capture-enable bits are not clocked while scan_en is low, so scan_out[31]
+# is static in capture mode. The tester does not read it there.
+set_case_analysis 0 [get_ports {scan_out[31]}]

@@ -11,6 +11,8 @@
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode: every scan flop takes its functional input.
 set_case_analysis 0 [get_ports scan_en]
+# The tester holds clk_shift low in functional mode.
+set_case_analysis 0 [get_ports clk_shift]
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -60,5 +62,16 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 source constraints/olr_ports.sdc
 
-# Scan outputs are read by the tester in shift mode only.
-set_false_path -to [get_ports {scan_out[*]}]
+# ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+
+# Scan inputs are not captured outside shift mode. Each scan pin is bounded by
+# the inside share of its shift budget instead of a port delay and a false
+# path, which would leave the paths into the other domains unbounded.
+set_max_delay 24.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# Scan outputs are read by the tester in shift mode only, bound as above.
+set_max_delay 24.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# The capture-enable bits are cleared by reset and are not clocked while
+# clk_shift is low, so scan_out[31] stays low in functional mode.
+set_case_analysis 0 [get_ports {scan_out[31]}]

@@ -3,7 +3,8 @@
 # Port drivers, loads, derates and budgets
 # ==============================================================================
 
-# The sourcing file sets mode_clocks to the clocks that its mode defines.
+# The sourcing file sets mode_clocks to the clocks that time the ports in its
+# mode.
 
 # ------------------------------------------------------------------------------
 # Drivers, loads and derates

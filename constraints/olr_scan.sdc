@@ -3,8 +3,8 @@
 # Scan ports on clk_shift
 # ==============================================================================
 
-# Sourced after olr_ports.sdc, in every set of constraints that defines clk_shift
-# with scan_en free or held high.
+# Sourced after olr_ports.sdc, in every set of constraints that defines
+# clk_shift.
 
 set scan_outside [at_mean_arrival clk_shift]
 set_input_delay  {*}$scan_outside -max 16.0 [get_ports {scan_in[*] scan_en}]

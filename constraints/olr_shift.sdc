@@ -16,12 +16,56 @@ set_case_analysis 1 [get_ports scan_en]
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk_shift -period 40.0 [get_ports clk_shift]
+# clk_core and clk_smp run free during shift, because each OCC synchronises
+# scan_en into its functional clock and closes the shift gate from there.
+create_clock -name clk_shift -period 40.0   [get_ports clk_shift]
+create_clock -name clk_core  -period 7.518  [get_ports clk_core]
+create_clock -name clk_smp   -period 15.625 [get_ports clk_smp]
 
-set_clock_uncertainty -setup 1.2  [get_clocks clk_shift]
-set_clock_uncertainty -hold  0.05 [get_clocks clk_shift]
+set_clock_uncertainty -setup 1.2   [get_clocks clk_shift]
+set_clock_uncertainty -setup 0.226 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.469 [get_clocks clk_smp]
+set_clock_uncertainty -hold  0.05  [get_clocks {clk_shift clk_core clk_smp}]
 
+# Only the ring and scan ports carry data in shift mode.
 set mode_clocks {clk_shift}
+
+# ------------------------------------------------------------------------------
+# Domains
+# ------------------------------------------------------------------------------
+
+# The three clocks are asynchronous. Every crossing is bounded to one period of
+# the capturing clock and has no hold requirement, because each one ends on an
+# OCC synchroniser, a clock gate that changes only while its clock is low, or a
+# functional register that shift does not load.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_shift]
+# Asynchronous crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_shift]
+
+# OCC scan_en synchronisers and shift gate enables, bound of one clk_shift period.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_shift]
+# Asynchronous crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_shift]
+
+# Capture-enable bits into the core OCC sequence, bound of one core period.
+set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_shift] -to [get_clocks clk_core]
+# Asynchronous crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_shift] -to [get_clocks clk_core]
+
+# Capture-enable bits into the clk_smp OCC sequence, bound of one clk_smp period.
+set_max_delay 15.625 -ignore_clock_latency -from [get_clocks clk_shift] -to [get_clocks clk_smp]
+# Asynchronous crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_shift] -to [get_clocks clk_smp]
+
+# Sample FIFO pointers and flags, as in functional mode.
+set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_core]
+# Synchronised crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
+
+# Sample FIFO pointers and flags, as in functional mode.
+set_max_delay 15.625 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
+# Synchronised crossing, no hold requirement.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
 
 # ------------------------------------------------------------------------------
 # Ports
@@ -30,7 +74,11 @@ set mode_clocks {clk_shift}
 source constraints/olr_ports.sdc
 source constraints/olr_scan.sdc
 
-# The tester holds the ADC bus and rec_ready still during shift.
-set_false_path -from [get_ports {adc_i[*] adc_q[*] rec_ready}]
-# The tester ignores the record stream during shift.
-set_false_path -to [get_ports {rec_data[*] rec_valid}]
+# Functional inputs are not captured while shifting. The ADC bus and rec_ready
+# are bounded by the inside share of their functional budgets instead of a port
+# delay and a false path, which would leave their crossings unbounded.
+set_max_delay 8.625 -ignore_clock_latency -from [get_ports {adc_i[*] adc_q[*]}]
+# Functional inputs are not captured while shifting, bound as above.
+set_max_delay 3.818 -ignore_clock_latency -from [get_ports rec_ready]
+# The record stream carries no data during shift, bound as above.
+set_max_delay 3.818 -ignore_clock_latency -to [get_ports {rec_data[*] rec_valid}]

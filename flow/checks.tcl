@@ -96,8 +96,11 @@ proc report_stage_timing {} {
   foreach clock [all_clocks] {
     set line [format "timing %-10s" [get_name $clock]]
     foreach {kind corner} {max slow min fast} {
+      # One path comes back for each path group, the clock's own, path delay
+      # and asynchronous, so the worst of them is taken.
       set paths [find_timing_paths -path_delay $kind -to $clock -corner $corner -group_path_count 1]
-      set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+      set slacks [lmap path $paths { get_property $path slack }]
+      set slack [expr {[llength $slacks] ? [format %.3f [tcl::mathfunc::min {*}$slacks]] : "none"}]
       append line [format "  %s %8s" [expr {$kind eq "max" ? "setup" : "hold"}] $slack]
     }
     puts $line

@@ -85,8 +85,10 @@ x = number("MACRO_NORTH_X")
 placements["u_fft_buf1"] = (x, core_height - height, "R0")
 placements["u_fft_buf0"] = (x, core_height - 2 * height - channel, "R0")
 
+# place_macro moves a macro by up to one track to align its pins, so the east
+# column stands two sites inside the core edge.
 width, height = size("u_log_ram")
-x = core_width - width
+x = core_width - width - 2 * SITE_WIDTH
 placements["u_log_ram"] = (x, core_height - height, "R0")
 placements["u_snap_ram1"] = (x, core_height - 2 * height - channel, "R0")
 placements["u_snap_ram0"] = (x, core_height - 3 * height - 2 * channel, "R0")

@@ -1,6 +1,6 @@
 # ==============================================================================
 # grid.tcl
-# Power grid: rails, TopMetal1 and SRAM Metal5 straps
+# Power grid: rails, Metal5 and TopMetal1 straps
 # ==============================================================================
 
 source flow/load.tcl
@@ -26,8 +26,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Block supply pins are the TopMetal1 straps. TopMetal2 is left to the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $::env(STRAP_M5_WIDTH) \
+  -pitch $::env(STRAP_M5_PITCH) -offset $::env(STRAP_M5_OFFSET) -starts_with GROUND
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(STRAP_TM1_WIDTH) \
   -pitch $::env(STRAP_TM1_PITCH) -offset $::env(STRAP_TM1_OFFSET)
+
+# Metal1 and Metal5 run in parallel, so their via stacks stand only where a
+# strap covers a rail of its own net. A strap off its rail leaves the rails
+# beside it unconnected, which the grid builder cannot repair.
+add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ------------------------------------------------------------------------------
@@ -47,5 +55,13 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# ------------------------------------------------------------------------------
+# Check
+# ------------------------------------------------------------------------------
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 
 save_design

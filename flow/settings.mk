@@ -80,6 +80,12 @@ export RAIL_WIDTH        = 0.44
 export STRAP_TM1_WIDTH   = 2.2
 export STRAP_TM1_PITCH   = 75.6
 export STRAP_TM1_OFFSET  = 13.6
+# Core Metal5 straps lie on rails of their own net, since both layers run
+# horizontally: the pitch is an odd number of row pairs, and the first strap
+# (VSS) sits on the rail at the core's lower edge plus two rows.
+export STRAP_M5_WIDTH    = 2.0
+export STRAP_M5_PITCH    = 52.92
+export STRAP_M5_OFFSET   = 15.12
 export MACRO_M5_WIDTH    = 2.0
 export MACRO_M5_PITCH    = 20.0
 

@@ -95,3 +95,48 @@ def utilization(design, sizes):
     area = sum(sizes[master][0] * sizes[master][1] for master, *_ in design.components.values()
                if not master.startswith(("sg13g2_fill", "sg13g2_decap")))
     return 100 * area / ((x1 - x0) * (y1 - y0))
+
+
+# ------------------------------------------------------------------------------
+# Picture of a placed design
+# ------------------------------------------------------------------------------
+
+PICTURE_SCRIPT = """\
+foreach lef {{{lefs}}} {{
+  read_lef $lef
+}}
+read_def {def_file}
+
+save_image -width {width} \\
+  -display_option {{{{Nets/*}} false}} \\
+  -display_option {{{{Heat Maps/Placement Density}} true}} \\
+  -display_option {{{{Misc/Scale bar}} true}} \\
+  {picture}
+"""
+
+
+def picture(def_file, picture_file, width=600):
+    """PNG of the macros and the cells, whose shading shows their density."""
+    import subprocess
+    import tempfile
+
+    lefs = [os.environ["TECH_LEF"], os.environ["CELL_LEF"]] + os.environ["SRAM_LEFS"].split()
+    with tempfile.TemporaryDirectory() as folder:
+        script = os.path.join(folder, "picture.tcl")
+        with open(script, "w") as out:
+            out.write(PICTURE_SCRIPT.format(lefs=" ".join(lefs), def_file=os.path.abspath(def_file),
+                                            width=width, picture=os.path.abspath(picture_file)))
+        environment = dict(os.environ, QT_QPA_PLATFORM="offscreen")
+        subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", os.environ.get("THREADS", "4"),
+                        "-exit", script], check=True, env=environment, cwd=folder,
+                       stdout=subprocess.DEVNULL)
+    if not os.path.isfile(picture_file):
+        raise SystemExit(f"layout_views: no picture written to {picture_file}")
+
+
+if __name__ == "__main__":
+    import sys
+
+    if len(sys.argv) != 3:
+        raise SystemExit("usage: layout_views.py PLACED.def PICTURE.png")
+    picture(sys.argv[1], sys.argv[2])

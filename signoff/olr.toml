@@ -26,6 +26,21 @@ sdc  = ["constraints/olr_shift.sdc"]
 name = "capture"
 sdc  = ["constraints/olr_capture.sdc"]
 
+# The OCCs keep their own registers on the free-running functional
+# clocks during shift, so shift defines both clocks. They are held to
+# their functional limits there.
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["shift"]
+period_ns      = 7.518
+uncertainty_ns = [0.05, 0.226]
+
+[[timing.clock]]
+name           = "clk_smp"
+modes          = ["shift"]
+period_ns      = 15.625
+uncertainty_ns = [0.05, 0.469]
+
 # ------------------------------------------------------------------
 # SRAM macros
 # ------------------------------------------------------------------
