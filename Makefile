@@ -102,7 +102,7 @@ $(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch.key
 	$(call stage,3_2_scan_stitch,$(BUILD)/3_1_global_place.odb,flow/scan_stitch.tcl)
 
 INPUTS_3_3_detail_place   = $(BUILD)/3_2_scan_stitch.odb flow/detail_place.tcl $(LAYOUT_COMMON)
-SETTINGS_3_3_detail_place = SCAN_EN_FANOUT
+SETTINGS_3_3_detail_place = SCAN_EN_FANOUT PLACE_SETUP_MARGIN
 
 $(BUILD)/3_3_detail_place.odb: $(STAMPS)/3_3_detail_place.key
 	$(call stage,3_3_detail_place,$(BUILD)/3_2_scan_stitch.odb,flow/detail_place.tcl)

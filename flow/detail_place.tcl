@@ -12,6 +12,11 @@ buffer_ports
 set_max_fanout $::env(SCAN_EN_FANOUT) [current_design]
 estimate_parasitics -placement
 repair_design
+
+# Setup repair on placed wires, so that the placed design is judged with its
+# buffering and sizing rather than with the unrepaired netlist.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 global_connect
 
 detailed_placement

@@ -104,6 +104,7 @@ export SCAN_FIXED_CHAIN  = 31
 export SCAN_SYNC_PATTERN = *sync*
 export SCAN_OUT_BUFFER   = sg13g2_buf_2
 export SCAN_EN_FANOUT    = 8
+export PLACE_SETUP_MARGIN = 0.05
 
 # ------------------------------------------------------------------------------
 # Placement
