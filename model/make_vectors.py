@@ -37,6 +37,17 @@ BITEXACT_AMPLITUDE = 400
 BITEXACT_DELAY = [0x00000000, 0x40000000, 0xB0000000, 0x13570000, 0xF0000000, 0x80000000]
 SLOTS = 8
 
+# Cubic lander of the bit-exact run: phase law, first compared output and
+# the least number of records in which the other laws must differ
+CUBIC_LANDER = 1
+CUBIC_TABLE_STEPS = 25
+CUBIC_D3 = -0x7000_0000_0000
+CUBIC_PEAK_SAMPLE = 800
+CUBIC_BOUNDARY = 0x40
+CUBIC_FIRST_OUTPUT = 1
+CUBIC_COMPARE_EVERY = 8
+CUBIC_MIN_DIFFERING = 8
+
 
 def write_hex(path, words, digits, comment=""):
     with open(path, "w") as handle:
@@ -109,19 +120,32 @@ def integrated_rail(samples):
     return [rail.integrate(rail.dc_step(x)) for x in samples]
 
 
-def transparent_chain(integrated_i, integrated_q, lead, delay_fraction):
-    """Records of one lander with cos 32767, sin 0, zero frequency and rate."""
+def lander_chain(integrated_i, integrated_q, lead, delay_fraction, phase_words=None):
+    """Records of one lander with zero rate.
+
+    Without phase words the NCO stays at table word 0 (cos 32767, sin 0).
+    With them the lander runs its phase model from its epoch, and the chain
+    starts at output CUBIC_FIRST_OUTPUT, so the model first skips the samples
+    of the outputs before it.
+    """
     # A lead of zeros only delays the integrators, so decimate the shared run
     rail_i, rail_q = m.FrontEnd(), m.FrontEnd()
     resampler = m.Resampler(delay_fraction, 0)
     decimator = m.Decimator()
+    table = [(m.wrap(word >> 16, 16), m.wrap(word, 16)) for word in m.sincos_table()]
+    phase = None
+    if phase_words is not None:
+        phase = m.LanderPhase(*phase_words)
+        for _ in range(CUBIC_FIRST_OUTPUT * m.LANDER_DECIMATION):
+            phase.step()
     records = []
     for padded in range(m.FRONT_DECIMATION - 1, lead + len(integrated_i), m.FRONT_DECIMATION):
         n = padded - lead
         value_i = integrated_i[n] if n >= 0 else 0
         value_q = integrated_q[n] if n >= 0 else 0
         front = (rail_i.comb(value_i), rail_q.comb(value_q))
-        mixed = m.mix(front[0], front[1], 32767, 0)
+        cos, sin = table[phase.table_address()] if phase is not None else (32767, 0)
+        mixed = m.mix(front[0], front[1], cos, sin)
         for sample in resampler.push(mixed):
             result = decimator.push(sample)
             if result is not None:
@@ -137,11 +161,73 @@ def bitexact_expected(stimulus_i, stimulus_q):
     words = []
     for lander in range(m.LANDERS):
         for lead in range(BITEXACT_VARIANTS):
-            records = transparent_chain(integrated_i, integrated_q, lead, BITEXACT_DELAY[lander])
+            records = lander_chain(integrated_i, integrated_q, lead, BITEXACT_DELAY[lander])
             assert len(records) == BITEXACT_OUTPUTS
             for i, q in records:
                 words.append((m.to_unsigned(i, 16) << 16) | m.to_unsigned(q, 16))
     return words
+
+
+def cubic_words():
+    """Schedule words 1 to 4 of the cubic lander.
+
+    d1 is a whole number of table steps, so only d2 and d3 move the phase
+    against the table boundaries. The phase starts just below a boundary.
+    The quadratic part lifts it across, and the negative cubic part brings it
+    back, so the three phase laws pick different table words.
+    """
+    d1_word = CUBIC_TABLE_STEPS << 40
+    d3_word = CUBIC_D3
+    d2_word = CUBIC_PEAK_SAMPLE // 2 * (-d3_word) >> 16
+    excursion = cubic_excursion((0, d1_word, d2_word, d3_word))
+    margin = max(excursion) // 2
+    phase_word = (CUBIC_BOUNDARY << 40) - margin
+    return (phase_word, d1_word, d2_word, d3_word)
+
+
+def cubic_excursion(words):
+    """Phase minus the linear part, in phase LSBs, over the compared span."""
+    phase = m.LanderPhase(*words)
+    start = words[0]
+    span = (CUBIC_FIRST_OUTPUT + BITEXACT_OUTPUTS) * m.LANDER_DECIMATION
+    values = []
+    for n in range(span):
+        linear = (start + n * words[1]) & ((1 << 48) - 1)
+        values.append(m.wrap(phase.step() - linear, 48))
+    return values
+
+
+def cubic_laws(words):
+    """The quadratic and linear laws of the same words."""
+    phase_word, d1_word, d2_word, d3_word = words
+    return {
+        "quadratic": (phase_word, d1_word, d2_word, 0),
+        "linear": (phase_word, d1_word, 0, 0),
+    }
+
+
+def cubic_expected(stimulus_i, stimulus_q, words):
+    integrated_i = integrated_rail(stimulus_i)
+    integrated_q = integrated_rail(stimulus_q)
+    delay = BITEXACT_DELAY[CUBIC_LANDER]
+    words_out = []
+    fewest = {name: BITEXACT_OUTPUTS for name in cubic_laws(words)}
+    for lead in range(BITEXACT_VARIANTS):
+        records = lander_chain(integrated_i, integrated_q, lead, delay, words)
+        assert len(records) == BITEXACT_OUTPUTS
+        for i, q in records:
+            words_out.append((m.to_unsigned(i, 16) << 16) | m.to_unsigned(q, 16))
+        if lead % CUBIC_COMPARE_EVERY == 0:
+            for name, law in cubic_laws(words).items():
+                other = lander_chain(integrated_i, integrated_q, lead, delay, law)
+                differing = sum(1 for a, b in zip(records, other) if a != b)
+                fewest[name] = min(fewest[name], differing)
+    for name, differing in fewest.items():
+        print(f"cubic lander: at least {differing} of {BITEXACT_OUTPUTS} records differ "
+              f"from the {name} law")
+        if differing < CUBIC_MIN_DIFFERING:
+            raise SystemExit(f"the {name} law gives nearly the same records")
+    return words_out
 
 
 # =============================================================================
@@ -170,6 +256,18 @@ def main():
               f"per lander, {BITEXACT_VARIANTS} stimulus leads of {BITEXACT_OUTPUTS} records {{I, Q}}")
     write_hex(os.path.join(arguments.out, "bitexact_delay.hex"), BITEXACT_DELAY, 8,
               "delay fraction of each lander in the bit-exact run")
+
+    words = cubic_words()
+    excursion = cubic_excursion(words)
+    print(f"cubic lander {CUBIC_LANDER}: words 1 to 4 " +
+          " ".join(f"{m.to_unsigned(w, 48):012x}" for w in words) +
+          f", largest excursion {max(excursion) / 2.0 ** 48:.3e} cycle")
+    write_hex(os.path.join(arguments.out, "bitexact_cubic_words.hex"),
+              [CUBIC_LANDER, CUBIC_FIRST_OUTPUT] + [m.to_unsigned(w, 48) for w in words], 12,
+              "cubic lander, first compared output index, schedule words 1 to 4")
+    write_hex(os.path.join(arguments.out, "bitexact_cubic.hex"),
+              cubic_expected(stimulus_i, stimulus_q, words), 8,
+              f"cubic lander, {BITEXACT_VARIANTS} stimulus leads of {BITEXACT_OUTPUTS} records {{I, Q}}")
 
 
 if __name__ == "__main__":

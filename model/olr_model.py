@@ -137,6 +137,77 @@ def sincos_table():
     return words
 
 
+# Phase model widths, all with an LSB of 2^-96 cycle
+D1_BITS = 96
+D2_BITS = 64
+D3_BITS = 48
+PHASE_BITS = 48
+WORD_BITS = 48
+D1_WORD_SHIFT = 48
+D2_WORD_SHIFT = 16
+
+
+class LanderPhase:
+    """Forward-difference phase model of one lander and its NCO accumulator.
+
+    Built from schedule words 1 to 4. Each call of step() returns the phase
+    used for one input sample, then adds d1[95:48] to the phase and advances
+    d1 += d2, d2 += d3.
+    """
+
+    def __init__(self, phase_word, d1_word, d2_word, d3_word):
+        self.phase = to_unsigned(phase_word, PHASE_BITS)
+        self.d1 = wrap(wrap(d1_word, WORD_BITS) << D1_WORD_SHIFT, D1_BITS)
+        self.d2 = wrap(wrap(d2_word, WORD_BITS) << D2_WORD_SHIFT, D2_BITS)
+        self.d3 = wrap(d3_word, D3_BITS)
+
+    def frequency(self):
+        return to_unsigned(self.d1, D1_BITS) >> (D1_BITS - PHASE_BITS)
+
+    def step(self):
+        used = self.phase
+        self.phase = to_unsigned(self.phase + self.frequency(), PHASE_BITS)
+        self.d1 = wrap(self.d1 + self.d2, D1_BITS)
+        self.d2 = wrap(self.d2 + self.d3, D2_BITS)
+        return used
+
+    def table_address(self):
+        return self.step() >> (PHASE_BITS - 8)
+
+
+def phase_differences(d1_word, d2_word, d3_word, samples):
+    """d1 and d2 after a number of advances, in closed form.
+
+    Valid while d2 stays inside its 64-bit range over the span, which the
+    schedule must ensure for any physical trajectory.
+    """
+    d1 = wrap(d1_word, WORD_BITS) << D1_WORD_SHIFT
+    d2 = wrap(d2_word, WORD_BITS) << D2_WORD_SHIFT
+    d3 = wrap(d3_word, D3_BITS)
+    n = samples
+    d2_after = d2 + n * d3
+    d1_after = d1 + n * d2 + (n * (n - 1) // 2) * d3
+    return wrap(d1_after, D1_BITS), wrap(d2_after, D2_BITS)
+
+
+def cubic_coefficients(phase_word, d1_word, d2_word, d3_word):
+    """Power-series coefficients (cycles) of the cubic that the differences track.
+
+    The forward differences at n = 0 are d1 = f + a/2 + j/6, d2 = a + j and
+    d3 = j, for phase(n) = p0 + f n + a n^2/2 + j n^3/6.
+    """
+    from fractions import Fraction
+    scale = Fraction(1, 1 << D1_BITS)
+    d1 = (wrap(d1_word, WORD_BITS) << D1_WORD_SHIFT) * scale
+    d2 = (wrap(d2_word, WORD_BITS) << D2_WORD_SHIFT) * scale
+    d3 = wrap(d3_word, D3_BITS) * scale
+    p0 = Fraction(to_unsigned(phase_word, PHASE_BITS), 1 << PHASE_BITS)
+    j = d3
+    a = d2 - d3
+    f = d1 - d2 / 2 + d3 / 3
+    return p0, f, a, j
+
+
 class Resampler:
     """Cubic Lagrange Farrow of one lander, position t with 48 fraction bits."""
 

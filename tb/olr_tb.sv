@@ -210,6 +210,22 @@ module olr_tb;
   logic [23:0] bitexact_adc [0:BITEXACT_ADC_WORDS-1];
   logic [31:0] bitexact_records [0:LANDERS*BITEXACT_VARIANTS*BITEXACT_OUTPUTS-1];
   logic [31:0] bitexact_delay [0:5];
+  logic [31:0] bitexact_cubic [0:BITEXACT_VARIANTS*BITEXACT_OUTPUTS-1];
+  logic [47:0] cubic_words [0:5];
+  bit          cubic_schedule = 1'b0;
+
+  // Cubic lander of the bit-exact run and its schedule words 1 to 4
+  function automatic int cubic_lander();
+    return int'(cubic_words[0]);
+  endfunction
+
+  function automatic int cubic_first_output();
+    return int'(cubic_words[1]);
+  endfunction
+
+  function automatic bit is_cubic(input int lander, input int mode);
+    return cubic_schedule && mode == CONFIG_TRANSPARENT && lander == cubic_lander();
+  endfunction
 
   function automatic logic [31:0] tone_step(input int lander);
     return workload_words[lander][31:0];
@@ -561,6 +577,9 @@ module olr_tb;
   int      jump_first [$];
   int      jump_lander [$];
   logic [31:0] sample_value [0:MAX_LANDERS-1][0:511];
+  int          sample_index [0:MAX_LANDERS-1][0:511];
+  longint      sample_cycle [0:MAX_LANDERS-1];
+  longint      core_count = 0;
 
   // Log entries
   int      update_logs [0:MAX_LANDERS-1];
@@ -591,6 +610,12 @@ module olr_tb;
   function automatic int total_updates();
     int total = 0;
     for (int lander = 0; lander < LANDERS; lander++) total += update_logs[lander];
+    return total;
+  endfunction
+
+  function automatic int total_samples();
+    int total = 0;
+    for (int lander = 0; lander < LANDERS; lander++) total += sample_count[lander];
     return total;
   endfunction
 
@@ -631,6 +656,8 @@ module olr_tb;
           end
         end
         sample_value[lander][sample_count[lander] % 512] = record[31:0];
+        sample_index[lander][sample_count[lander] % 512] = index;
+        sample_cycle[lander] = core_count;
         sample_seen[lander] = 1'b1;
         sample_last[lander] = index;
         sample_count[lander]++;
@@ -699,6 +726,7 @@ module olr_tb;
   always @(negedge rst_core_n) core_reset_seen = 1'b1;
 
   always @(posedge clk_core) begin
+    core_count++;
     if (stream_checks && rst_core_n === 1'b1 && !core_reset_seen && held_valid) begin
       if (rec_valid !== 1'b1) fail("rec_valid fell while rec_ready was low");
       else if (rec_data !== held_data) fail("rec_data changed while rec_ready was low");
@@ -797,8 +825,10 @@ module olr_tb;
                                            input longint epoch, input logic [47:0] d1);
     case (word)
       0: return {16'h0, 32'(epoch)};
-      1: return 48'h0;
+      1: return is_cubic(lander, mode) ? cubic_words[2] : 48'h0;
       2: return d1;
+      3: return is_cubic(lander, mode) ? cubic_words[4] : 48'h0;
+      4: return is_cubic(lander, mode) ? cubic_words[5] : 48'h0;
       5: return {16'h0, (mode == CONFIG_TRANSPARENT) ? bitexact_delay[lander] : lander_delay(lander)};
       6: return (mode == CONFIG_RESAMPLE) ? lander_rate(lander) : 48'h0;
       7: return {SET_VALID_MARK, 40'h0};
@@ -807,6 +837,7 @@ module olr_tb;
   endfunction
 
   function automatic logic [47:0] mode_d1(input int lander, input int mode);
+    if (is_cubic(lander, mode)) return cubic_words[3];
     return (mode == CONFIG_TRANSPARENT) ? 48'h0 : lander_d1(lander);
   endfunction
 
@@ -856,7 +887,7 @@ module olr_tb;
     check_identity();
     check_reset_registers();
     clear_schedule();
-    load_sincos(mode == CONFIG_TRANSPARENT);
+    load_sincos(mode == CONFIG_TRANSPARENT && !cubic_schedule);
     read_input_index(index);
     first_epoch = index + 120;
     for (int lander = 0; lander < MAX_LANDERS; lander++) epochs[lander] = first_epoch;
@@ -1039,7 +1070,11 @@ module olr_tb;
     longint first_epoch;
     int base [0:MAX_LANDERS-1];
     int variant_found;
+    logic [31:0] expected;
+
+    // One lander runs a cubic phase law, the others stay transparent
     adc_mode = ADC_ZERO;
+    cubic_schedule = 1'b1;
     bring_up(CONFIG_TRANSPARENT, CONTROL_RECORD, first_epoch);
     wait_input(int'(first_epoch) + 40);
     @(negedge clk_smp);
@@ -1052,26 +1087,37 @@ module olr_tb;
       while (sample_count[lander] < base[lander] + 72 + BITEXACT_OUTPUTS + 8) core_cycles(500);
     end
 
+    // The cubic lander is matched last, at the lead the others found
     variant_found = -1;
-    for (int lander = 0; lander < LANDERS; lander++) begin
+    for (int order = 0; order < LANDERS; order++) begin
+      int lander;
       bit matched = 1'b0;
+      bit cubic;
+      string law;
+      lander = (cubic_lander() + 1 + order) % LANDERS;
+      cubic = (lander == cubic_lander());
+      law = cubic ? ", cubic phase law" : "";
       for (int variant = 0; variant < BITEXACT_VARIANTS && !matched; variant++) begin
+        if (cubic && variant != variant_found) continue;
         for (int start = base[lander] - 2; start <= base[lander] + 72 && !matched; start++) begin
           bit equal = 1'b1;
           for (int n = 0; n < BITEXACT_OUTPUTS && equal; n++) begin
-            if (sample_value[lander][(start + n) % 512] !=
-                bitexact_records[(lander * BITEXACT_VARIANTS + variant) * BITEXACT_OUTPUTS + n]) begin
-              equal = 1'b0;
-            end
+            if (cubic) expected = bitexact_cubic[variant * BITEXACT_OUTPUTS + n];
+            else expected = bitexact_records[(lander * BITEXACT_VARIANTS + variant) * BITEXACT_OUTPUTS + n];
+            if (sample_value[lander][(start + n) % 512] != expected) equal = 1'b0;
           end
           if (equal) begin
             matched = 1'b1;
-            $display("lander %0d matches model lead %0d from its record %0d", lander, variant,
-                     start);
+            $display("lander %0d matches model lead %0d from its record %0d (output %0d)%s",
+                     lander, variant, start, sample_index[lander][start % 512], law);
             if (variant_found >= 0 && variant % 8 != variant_found % 8) begin
               fail("landers disagree on the front-end decimation phase");
             end
-            variant_found = variant;
+            if (cubic && sample_index[lander][start % 512] != cubic_first_output()) begin
+              fail($sformatf("cubic lander matches from output %0d, its phase law assumes %0d",
+                             sample_index[lander][start % 512], cubic_first_output()));
+            end
+            if (!cubic) variant_found = variant;
           end
         end
       end
@@ -1582,23 +1628,57 @@ module olr_tb;
   // stall
   // ==========================================================================
 
+  // Guaranteed ready-low time in core cycles, before and after rounding
+  // down to whole microseconds at the 133 MHz design clock
+  localparam int OUTPUT_PERIOD_CYCLES = 532;
+  localparam int READY_LOW_CYCLES = OUTPUT_PERIOD_CYCLES * (510 - 2 * LANDERS) / LANDERS - 260;
+  localparam int READY_LOW_US = READY_LOW_CYCLES / 133;
+
   task automatic test_stall();
     longint first_epoch;
     logic [47:0] data;
     longint lost;
+    longint round_seen;
     int long_stall_cycles;
     int short_stall_cycles;
+    int held_records;
+    int idle;
 
     adc_mode = ADC_TONES;
     bring_up(CONFIG_TONES, CONTROL_RECORD | CONTROL_UPDATE, first_epoch);
     wait_input(int'(first_epoch) + 64);
-    core_cycles(random_range(0, 4000));
+    core_cycles(1000 + random_range(0, 4000));
 
-    // The guaranteed ready-low time, 250 records at the aggregate rate, loses nothing
-    short_stall_cycles = int'(0.98e6 / real'(LANDERS) / period_ns);
+    // The stated ready-low time from just before a round of samples, so
+    // that every lander gets its largest number of outputs into the hold
+    short_stall_cycles = int'($ceil(real'(READY_LOW_US) * 1000.0 / period_ns));
+    round_seen = sample_cycle[LANDERS - 1];
+    while (sample_cycle[LANDERS - 1] == round_seen) core_cycles(1);
+    core_cycles(OUTPUT_PERIOD_CYCLES - 40);
+    note($sformatf("rec_ready low for %0d us (%0d cycles, limit %0d cycles at %0d landers)",
+                   READY_LOW_US, short_stall_cycles, READY_LOW_CYCLES, LANDERS));
     ready_mode = 1;
     core_cycles(short_stall_cycles);
     ready_mode = 0;
+
+    // Samples held at the release leave back to back
+    held_records = 0;
+    idle = 0;
+    while (idle < 16) begin
+      int previous;
+      previous = total_samples();
+      core_cycles(1);
+      if (total_samples() != previous) begin
+        held_records += total_samples() - previous;
+        idle = 0;
+      end else begin
+        idle++;
+      end
+    end
+    note($sformatf("%0d records held at the release", held_records));
+    if (held_records < LANDERS * (short_stall_cycles / OUTPUT_PERIOD_CYCLES + 1)) begin
+      fail($sformatf("only %0d records held, the hold started at a harmless phase", held_records));
+    end
     core_cycles(4000);
     if (overflow_records != 0) fail("samples lost inside the guaranteed ready-low time");
 
@@ -1917,6 +1997,8 @@ module olr_tb;
     $readmemh("tb/vectors/bitexact_adc.hex", bitexact_adc);
     $readmemh("tb/vectors/bitexact_records.hex", bitexact_records);
     $readmemh("tb/vectors/bitexact_delay.hex", bitexact_delay);
+    $readmemh("tb/vectors/bitexact_cubic.hex", bitexact_cubic);
+    $readmemh("tb/vectors/bitexact_cubic_words.hex", cubic_words);
 
     core_start_ns = real'(random_range(0, 7000)) / 1000.0;
     smp_start_ns = real'(random_range(0, 15000)) / 1000.0;
