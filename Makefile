@@ -15,7 +15,7 @@ STAMPS = $(BUILD)/stamps
 PYTHON = python3
 
 .PHONY: all ci synth floorplan place flow signoff-early signoff-design equivalence \
-        check-targets check-targets-fail utilization layout-picture layout-script clean FORCE
+        check-targets check-targets-fail model-check model-check-fail utilization layout-picture layout-script clean FORCE
 
 all: place
 
@@ -146,6 +146,14 @@ check-targets: $(BUILD)/3_3_detail_place.odb
 BAD = tests/cases/bad_floorplan
 check-targets-fail:
 	! $(PYTHON) scripts/check_targets.py $(BAD)/floorplan.def $(BAD)/placed.def $(BAD)/flops.tsv
+
+# Context arithmetic against the real-valued cubic over the longest epoch
+model-check:
+	$(PYTHON) -m model.check_polynomial
+
+# The original plan's 48-bit third difference must be refused
+model-check-fail:
+	! $(PYTHON) -m model.check_polynomial --coarse-d3 --samples 16777216
 
 utilization: $(BUILD)/2_1_floorplan.odb
 	$(PYTHON) scripts/utilization.py $(BUILD)/2_1_floorplan.def
