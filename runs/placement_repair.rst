@@ -4,9 +4,9 @@
    Setup repair added at detailed placement
    ==========================================================================
 
-=====================================
+========================================
 Setup repair added at detailed placement
-=====================================
+========================================
 
 1 Cause
 =======
