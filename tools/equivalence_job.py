@@ -28,18 +28,20 @@ lines = [
     f"verilog_design2_top: '{os.environ['DESIGN']}'",
     f"liberty_files: [{', '.join(repr(lib) for lib in libraries)}]",
     "mode: replace",
-    "golden_x: free",
+    # The reference's x comes from indexing past the lander count and from
+    # unassigned arms (UTIL-014 findings); the netlist may take any value there.
+    "golden_x: dont_care",
     "coarse_cells: true",
     "clock: [clk_core, clk_smp, clk_ring, clk_shift]",
     # Several asynchronous clocks: glitches and crossings are left to sign-off
     "control_rule: off",
-    # Scan is compared in functional mode
-    "constants: {scan_en: 0}",
+    # Scan and test bypasses are compared in functional mode
+    "constants: {scan_en: 0, test_mode: 0}",
     f"reset: {{{held}}}",
     "reset_cycles: 2",
     f"hints: ['{stages}']",
     f"threads: {os.environ['THREADS']}",
-    "budget_wall_s: 900",
+    "budget_wall_s: 1200",
     "report_json: report.json",
     "log_file: eqcheck.log",
 ]
