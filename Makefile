@@ -121,7 +121,7 @@ place: $(BUILD)/3_3_detail_place.odb
 # ------------------------------------------------------------------------------
 
 signoff-design:
-	signoff run signoff/olr.toml --only lock,design,bench
+	signoff run signoff/olr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
 signoff-early: $(BUILD)/3_3_detail_place.odb
 	signoff run signoff/olr.toml --early $(BUILD)/3_3_detail_place.def

@@ -9,6 +9,7 @@
 
 export DESIGN       = olr
 export THREADS      = 4
+export SIGNOFF_JOBS = 6
 # The kit's views as sign-off reads them: the flow platform's copy where it
 # has one, else the PDK's.
 PLATFORM            = $(FLOW_HOME)/platforms/ihp-sg13g2
