@@ -117,22 +117,29 @@ limit = int(setting["SCAN_CHAIN_LIMIT"])
 sync_pattern = setting["SCAN_SYNC_PATTERN"]
 
 
+# Repair may put buffers, delay cells or inverter pairs on a chain's nets
+PASS_THROUGH = {"sg13g2_buf_": "X", "sg13g2_dlygate": "X", "sg13g2_inv_": "Y"}
+
+
 def next_stage(net, out_pin):
-    """The scan input or scan output that a net reaches, through buffers."""
-    found, queue, seen = [], [net], set()
+    """The scan input or scan output that a net reaches, through buffers and inverters."""
+    found, queue, seen = [], [(net, 0)], set()
     while queue:
-        current = queue.pop()
+        current, inversions = queue.pop()
         if current in seen or current not in placed.nets:
             continue
         seen.add(current)
         for component, pin in placed.nets[current][0]:
             master = placed.components.get(component, ("",))[0]
             if component == "PIN" and pin == out_pin:
-                found.append(("port", None))
+                found.append(("port", None, inversions))
             elif pin == "SCD" or (pin == "D" and master.startswith("sg13g2_dfrbp")):
-                found.append(("flop", component))
-            elif pin == "A" and master.startswith("sg13g2_buf_") and (component, "X") in net_of:
-                queue.append(net_of[(component, "X")])
+                found.append(("flop", component, inversions))
+            elif pin == "A":
+                for prefix, output in PASS_THROUGH.items():
+                    if master.startswith(prefix) and (component, output) in net_of:
+                        step = 1 if prefix == "sg13g2_inv_" else 0
+                        queue.append((net_of[(component, output)], inversions + step))
     return found
 
 
@@ -141,13 +148,16 @@ for index in range(int(setting["SCAN_CHAINS"])):
     chain = []
     while net is not None:
         found = next_stage(net, f"scan_out[{index}]")
-        flops = [name for kind, name in found if kind == "flop"]
-        if ("port", None) in found and not flops:
+        flops = [name for kind, name, _ in found if kind == "flop"]
+        ports = [inversions for kind, _, inversions in found if kind == "port"]
+        if ports and not flops:
+            check(ports[0] % 2 == 0, f"chain {index} inverts on its way to scan_out[{index}]")
             break
         if len(flops) != 1 or len(chain) > 2 * limit:
             failures.append(f"chain {index} breaks after {len(chain)} flops")
             chain = None
             break
+        check(found[0][2] % 2 == 0, f"chain {index} inverts before flop {flops[0]}")
         chain.append(flops[0])
         net = net_of.get((flops[0], "Q"))
     if chain is None:
