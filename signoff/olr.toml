@@ -77,3 +77,14 @@ reason = "scan flops and chains 0 to 30 are added by the layout"
 # One [[crossing]] entry for each synchroniser, reset and held bus of the
 # sample FIFO, the ring crossing and the OCCs, with modes for the reset
 # bypass in test modes.
+
+# ------------------------------------------------------------------
+# Capture-mode run of the same testbench
+# ------------------------------------------------------------------
+
+# Switches test_mode once, so it stays out of the bench's runs on netlists,
+# where the stitched chains would be shifted by its patterns.
+[[extra_bench]]
+top      = "olr_tb"
+files    = ["tb/olr_tb.sv"]
+plusargs = ["+test=capture"]

@@ -561,7 +561,7 @@ module olr_tb;
   // Record stream
   // ==========================================================================
 
-  int     ready_mode = 0;          // 0 ready, 1 held low, 2 random
+  int     ready_mode = 0;          // 0 ready, 1 held low, 2 random, 3 set by the test
   int     ready_low_percent = 50;
   logic   held_valid = 1'b0;
   logic [63:0] held_data;
@@ -727,7 +727,8 @@ module olr_tb;
 
   always @(posedge clk_core) begin
     core_count++;
-    if (stream_checks && rst_core_n === 1'b1 && !core_reset_seen && held_valid) begin
+    if (stream_checks && test_mode === 1'b0 && rst_core_n === 1'b1 && !core_reset_seen &&
+        held_valid) begin
       if (rec_valid !== 1'b1) fail("rec_valid fell while rec_ready was low");
       else if (rec_data !== held_data) fail("rec_data changed while rec_ready was low");
     end
@@ -735,13 +736,14 @@ module olr_tb;
     core_reset_seen = (rst_core_n !== 1'b1);
     held_valid = (rec_valid === 1'b1) && (rec_ready === 1'b0);
     held_data = rec_data;
-    if (rec_valid === 1'b1 && rec_ready === 1'b1) handle_record(rec_data);
+    if (test_mode === 1'b0 && rec_valid === 1'b1 && rec_ready === 1'b1) handle_record(rec_data);
   end
 
   always @(negedge clk_core) begin
     case (ready_mode)
       1:       rec_ready <= 1'b0;
       2:       rec_ready <= (random_range(0, 99) >= ready_low_percent);
+      3:       ;
       default: rec_ready <= 1'b1;
     endcase
   end
@@ -1021,7 +1023,7 @@ module olr_tb;
           measured = log_value[n];
           $display("residual lander %0d block ending %0d: %0d, model %0d (2^-8 bin)", lander,
                    log_index[n] - D, measured, expected);
-          if (measured - expected > 20 || expected - measured > 20) begin
+          if (measured != expected) begin
             fail($sformatf("lander %0d residual %0d, model %0d", lander, measured, expected));
           end
           checked++;
@@ -1066,6 +1068,10 @@ module olr_tb;
   // bitexact
   // ==========================================================================
 
+  // The table starts this many clk_smp cycles after the restart, so that the
+  // first words sent after it carry table samples and not the zeros before.
+  localparam int RESTART_LEAD = 24;
+
   task automatic test_bitexact();
     longint first_epoch;
     int base [0:MAX_LANDERS-1];
@@ -1077,6 +1083,12 @@ module olr_tb;
     cubic_schedule = 1'b1;
     bring_up(CONFIG_TRANSPARENT, CONTROL_RECORD, first_epoch);
     wait_input(int'(first_epoch) + 40);
+
+    // Sample side restart, with the table starting as the first words after it are sent
+    rst_smp_n = 1'b0;
+    #(100.0);
+    rst_smp_n = 1'b1;
+    repeat (RESTART_LEAD) @(posedge clk_smp);
     @(negedge clk_smp);
     for (int lander = 0; lander < LANDERS; lander++) base[lander] = sample_count[lander];
     table_position = 0;
@@ -1813,6 +1825,7 @@ module olr_tb;
     end
     ring_read(REG_STATUS, data);
     if (data[2] != 1'b0) fail("resampler slip seen");
+    far_epoch();
   endtask
 
   // ==========================================================================
@@ -1923,6 +1936,142 @@ module olr_tb;
   endtask
 
   // ==========================================================================
+  // far epoch
+  // ==========================================================================
+
+  // A set whose epoch start lies 2^30 inputs ahead is fetched into the
+  // shadow but must not load for the rest of the run.
+  task automatic far_epoch();
+    longint index;
+    longint epochs [0:MAX_LANDERS-1];
+    logic [47:0] status_before [0:MAX_LANDERS-1];
+    logic [47:0] status_after;
+    logic [47:0] data;
+
+    for (int lander = 0; lander < LANDERS; lander++) begin
+      ring_read(REG_EPOCH_STATUS + 16'(lander), status_before[lander]);
+    end
+    read_input_index(index);
+    for (int lander = 0; lander < LANDERS; lander++) begin
+      epochs[lander] = (index + 64'h4000_0000 + 300) & 64'hFFFF_FFFF;
+    end
+    write_sets('1, CONFIG_RESAMPLE, epochs);
+    wait_input(int'(index) + 900);
+    core_cycles(500);
+    for (int lander = 0; lander < LANDERS; lander++) begin
+      ring_read(REG_EPOCH_STATUS + 16'(lander), status_after);
+      if (status_after[31:0] != status_before[lander][31:0]) begin
+        fail($sformatf("lander %0d set with epoch %0d loaded: EPOCH_STATUS %h, before %h",
+                     lander, epochs[lander], status_after, status_before[lander]));
+      end
+      if (epoch_logs[lander] != 1) begin
+        fail($sformatf("lander %0d logged %0d epochs", lander, epoch_logs[lander]));
+      end
+    end
+    ring_read(REG_STATUS, data);
+    if (data[1] != 1'b0) fail($sformatf("STATUS %h after the far epochs (late epoch)", data));
+  endtask
+
+  // ==========================================================================
+  // capture
+  // ==========================================================================
+
+  // Scan protocol at 25 MHz. clk_shift stays low for 70 ns around every
+  // scan_en edge, so the OCCs see scan_en settle before any shift pulse.
+  // This run is kept out of the release bench because the final netlist has
+  // stitched chains, which a shift would scramble.
+  localparam real SHIFT_HALF_NS = 20.0;
+  localparam real SCAN_EDGE_NS  = 70.0;
+
+  int capture_changes = 0;
+  bit capture_window = 1'b0;
+
+  always @(rec_data) if (capture_window) capture_changes++;
+
+  task automatic shift_pulse();
+    #(SHIFT_HALF_NS / 2.0);
+    clk_shift = 1'b1;
+    #(SHIFT_HALF_NS);
+    clk_shift = 1'b0;
+    #(SHIFT_HALF_NS / 2.0);
+  endtask
+
+  // Unloads chain 31 while two marker bits and the new smp and core bits
+  // go in; the markers come out after two shifts.
+  task automatic scan_load(input bit core_enable, input bit smp_enable,
+                           input bit old_core, input bit old_smp, input string when);
+    logic [3:0] shifted;
+    logic [3:0] seen;
+    shifted = {1'b1, 1'b0, smp_enable, core_enable};
+    #(SCAN_EDGE_NS);
+    scan_en = 1'b1;
+    #(SCAN_EDGE_NS);
+    for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+      seen[bit_index] = scan_out[31];
+      scan_in[31] = shifted[bit_index];
+      shift_pulse();
+    end
+    #(SCAN_EDGE_NS);
+    scan_en = 1'b0;
+    if (seen !== {old_smp, old_core, 2'b10}) begin
+      fail($sformatf("%s: chain 31 gives %b, expected smp %b, core %b, then markers 10", when,
+                     seen, old_smp, old_core));
+    end
+  endtask
+
+  // One capture window; the ring pattern puts a clk_shift pulse in its middle
+  task automatic capture_window_run(input bit ring_pulse, input int expected, input string when);
+    capture_changes = 0;
+    capture_window = 1'b1;
+    rec_ready = 1'b1;
+    scan_in[31] = 1'b1;
+    #(100.0);
+    if (ring_pulse) shift_pulse();
+    #(100.0);
+    rec_ready = 1'b0;
+    capture_window = 1'b0;
+    scan_in[31] = 1'b0;
+    if (capture_changes != expected) begin
+      fail($sformatf("%s: record stream moved %0d times, expected %0d", when, capture_changes,
+                     expected));
+    end
+  endtask
+
+  // A functional start leaves records waiting, then the run stays in test mode
+  task automatic test_capture();
+    longint first_epoch;
+
+    adc_mode = ADC_TONES;
+    bring_up(CONFIG_TONES, CONTROL_RECORD, first_epoch);
+    wait_input(int'(first_epoch) + 40);
+    ready_mode = 1;
+    core_cycles(6000);
+    if (rec_valid !== 1'b1) fail("no record waits for the capture patterns");
+
+    // Test mode with clk_shift, scan_en and rec_ready low
+    ready_mode = 3;
+    @(negedge clk_core);
+    rec_ready = 1'b0;
+    test_mode = 1'b1;
+    #(200.0);
+
+    // Each core pattern takes exactly two records, since every pulse of the
+    // OCC accepts one; smp and ring patterns take none.
+    scan_load(1'b1, 1'b0, 1'b0, 1'b0, "first load");
+    capture_window_run(1'b0, 2, "first core pattern");
+    scan_load(1'b1, 1'b0, 1'b1, 1'b0, "second load");
+    capture_window_run(1'b0, 2, "second core pattern");
+    scan_load(1'b0, 1'b1, 1'b1, 1'b0, "smp load");
+    capture_window_run(1'b0, 0, "smp pattern");
+    scan_load(1'b0, 1'b0, 1'b0, 1'b1, "ring load");
+    capture_window_run(1'b1, 0, "ring pattern");
+    scan_load(1'b1, 1'b0, 1'b0, 1'b0, "load after the ring pattern");
+    capture_window_run(1'b0, 2, "third core pattern");
+    scan_load(1'b0, 1'b0, 1'b1, 1'b0, "last unload");
+    if (rec_valid !== 1'b1) fail("the backlog ran out during the patterns");
+  endtask
+
+  // ==========================================================================
   // Test sequencing
   // ==========================================================================
 
@@ -1985,6 +2134,12 @@ module olr_tb;
   end
 
   initial begin
+    wait (selected == 9);
+    test_capture();
+    test_done = 1'b1;
+  end
+
+  initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -2023,6 +2178,7 @@ module olr_tb;
       "bitexact":     selected = 6;
       "reset4":       selected = 7;
       "logfull":      selected = 8;
+      "capture":      selected = 9;
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
