@@ -9,6 +9,7 @@ SHELL := /bin/bash
 
 include flow/settings.mk
 include tools/tools.mk
+include flow/back_end.mk
 
 BUILD  = build/flow
 STAMPS = $(BUILD)/stamps

@@ -2,3 +2,9 @@ run,commit,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um
 east_column,ce2a49e,2_3_grid,,,,,,,
 trial_placement,ce2a49e,3_3_detail_place,-2.25,-149.90,-0.29,0.100,not routed,1825997,66645
 placement_repair,a8bfc02,3_3_detail_place,0.119,0.00,-0.294,,not routed,1816480,67168
+back_end_first_route 1,uncommitted,6_final,-0.462,-1.69,0.049,461 (waived),0,1881434,71381
+back_end_first_route 2,uncommitted,6_final,-0.764,-4.51,0.07,465 (waived),0,1887735,71912
+back_end_first_route 3,uncommitted,6_final,-0.664,-2.03,0.088,575 (waived),0,1888249,72351
+back_end_first_route 4,uncommitted,6_final,-0.306,-0.40,0.073,787 (waived),0,1887866,71532
+back_end_first_route 5,uncommitted,6_final,-0.299,-1.44,0.079,444 (waived),0,1888728,71670
+back_end_first_route 6,uncommitted,5_1_global_route,,,,10756,not routed,,

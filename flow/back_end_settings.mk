@@ -1,0 +1,80 @@
+# ==============================================================================
+# back_end_settings.mk
+# Clock tree, routing and final view settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export CLOCK_CONTROL_BOX     = 60
+export CLOCK_CONTROL_REACH   = 100
+export CLOCK_TRUNK_SEGMENT   = 900
+export CLOCK_TRUNK_CELL      = sg13g2_buf_16
+export CLOCK_TAP_CELL        = sg13g2_buf_16
+export CTS_CLUSTER_SIZE      = 8
+export CTS_MAX_SKEW          = 0.15
+export CLOCK_PAD_DELAY_CELL  = sg13g2_dlygate4sd3_1
+export CLOCK_PAD_BUFFER_CELL = sg13g2_buf_4
+export ADC_DELAY_CELL        = sg13g2_dlygate4sd3_1
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+export SETUP_SLACK_MARGIN    = 0.0
+export HOLD_SLACK_MARGIN     = 0.05
+export HOLD_SRAM_MARGIN      = 0.1
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+export TRACK_LAYERS          = Metal1 Metal2 Metal3 Metal4 Metal5
+export TRACK_PITCH_X         = 0.48
+export TRACK_PITCH_Y         = 0.42
+export CLOCK_TRUNK_LAYERS    = Metal4-Metal5
+# Metal2 and Metal3 keep more of their capacity than the 0.65 and 0.5 that
+# route fastest on this kit, because the mouths of the SRAM channels
+# overflowed at those.
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1
+export GRT_ALLOW_CONGESTION  = 0
+export ANTENNA_DIODE_CELL    = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN  = 30
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+export DROUTE_TIME_LIMIT     = 2400
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+export FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ------------------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------------------
+
+export RCX_RULES             = $(PLATFORM)/rcx_patterns.rules
+KLAYOUT_TECH                 = $(PLATFORM)/sg13g2.lyt
+GDS_CELLS                    = $(PLATFORM)/gds/sg13g2_stdcell.gds \
+                               $(foreach m,$(SRAMS),$(firstword $(wildcard $(PLATFORM)/gds/$(m).gds) $(KIT)/gds/$(m).gds))
+# Block pins on the pin datatype (2) are copied to the drawing datatype, where
+# the chip's wires meet them.
+GDS_PIN_COPY                 = 2 0
+# The kit's SRAM views share these empty cells, which the merge renames with a
+# suffix such as $1 each time it meets them again.
+GDS_ALLOW_EMPTY              = ^RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)(\$$[0-9]+)?$$
+
+# ------------------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------------------
+
+TIMER                        = openroad -exit -no_splash -no_init -threads 1
+CLOCK_MODES                  = func shift capture
+CLOCK_INSERTION_LIMIT        = 2.7
+CLOCK_INSERTION_CLOCKS       = clk_core clk_smp
+CLOCK_SKEW_LIMIT             = 0.6

@@ -1,0 +1,604 @@
+# ==============================================================================
+# cts.tcl
+# Clock controllers, clk_core trunk and spine, clock trees
+# ==============================================================================
+
+source flow/back_end_load.tcl
+load_back_end
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+
+proc um {value} { expr {round($value * $::dbu)} }
+
+# ------------------------------------------------------------------------------
+# Clock controllers at the clock pins
+# ------------------------------------------------------------------------------
+
+# The OCCs and the ring test mux are drawn into a box at the south-west
+# corner, keeping their relative order, so that every cell of them lies within
+# CLOCK_CONTROL_REACH of the clock pins.
+set controllers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_occ_core.* $name] || [string match u_occ_smp.* $name] ||
+      [string match u_ring_clk_mux.* $name]} {
+    lappend controllers $inst
+  }
+}
+
+set xs [lmap inst $controllers { [$inst getBBox] xMin }]
+set ys [lmap inst $controllers { [$inst getBBox] yMin }]
+set x_low  [tcl::mathfunc::min {*}$xs]
+set y_low  [tcl::mathfunc::min {*}$ys]
+set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_low)}]
+set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_low)}]
+set box_x  [expr {[$core xMin] + [um 2]}]
+set box_y  [expr {[$core yMin] + [um 2]}]
+set box_w  [um $::env(CLOCK_CONTROL_BOX)]
+foreach inst $controllers {
+  set box [$inst getBBox]
+  set x [expr {$box_x + ([$box xMin] - $x_low) * $box_w / $x_span}]
+  set y [expr {$box_y + ([$box yMin] - $y_low) * $box_w / $y_span}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+puts "clock controllers: [llength $controllers] cells moved to the south-west corner"
+
+# Each OCC's own registers take its clock pin through one buffer, so that the
+# pin drives no more than Liberty's fanout of 8. The gates and muxes of the
+# clock path stay on the pin.
+foreach port {clk_core clk_smp} {
+  set registers {}
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      lappend registers [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER_CELL) -load_pins $registers \
+    -buffer_name ${port}_registers -net_name ${port}_registers
+}
+
+# ------------------------------------------------------------------------------
+# SRAM output registers
+# ------------------------------------------------------------------------------
+
+# Every SRAM output bit is registered next to its macro, because a read leaves
+# little of the period. The output registers are packed in pin order into the
+# nearest rows on the side of their pins, and held there while legalizing
+# moves the other cells aside. They are released afterwards, because fixed
+# registers that the repairs resize overlap their neighbours, and the repairs
+# of this stage and of global routing move no cells.
+proc output_load {net} {
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] == 1} { return [lindex $loads 0] }
+  return ""
+}
+
+proc output_register {iterm} {
+  set chain {}
+  set load [output_load [$iterm getNet]]
+  while {$load ne "" && ![[[$load getInst] getMaster] isSequential]} {
+    set inst [$load getInst]
+    set output [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+    if {[llength $output] != 1 || [llength [$inst getITerms]] > 4} {
+      return {}
+    }
+    lappend chain $inst
+    set load [output_load [[lindex $output 0] getNet]]
+  }
+  if {$load eq "" || ![string match sg13g2_*df* [[[$load getInst] getMaster] getName]]} {
+    return {}
+  }
+  list [$load getInst] $chain
+}
+
+set halo [um $::env(MACRO_HALO)]
+set held_registers {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getType] ne "BLOCK"} continue
+  set macro_box [$macro getBBox]
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set found [output_register $iterm]
+    if {![llength $found]} continue
+    set box [$iterm getBBox]
+    lappend registers [list {*}$found [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {![llength $registers]} continue
+
+  # Rows beyond the halo on the side of the pins, nearest first
+  set below [expr {[lindex $registers 0 3] < ([$macro_box yMin] + [$macro_box yMax]) / 2}]
+  set edge  [expr {$below ? [$macro_box yMin] - $halo : [$macro_box yMax] + $halo}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= [$macro_box xMin] || [$box xMin] >= [$macro_box xMax]} continue
+    if {$below ? [$box yMax] > $edge : [$box yMin] < $edge} continue
+    lappend rows [list $row [expr {abs(($below ? [$box yMax] : [$box yMin]) - $edge)}]]
+  }
+  set rows [lmap item [lrange [lsort -integer -index 1 $rows] 0 9] { lindex $item 0 }]
+  foreach row $rows {
+    set cursor($row) [[$row getBBox] xMin]
+  }
+
+  foreach register [lsort -integer -index 2 $registers] {
+    lassign $register inst chain pin_x
+    set width [[$inst getMaster] getWidth]
+    foreach row $rows {
+      set box  [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set x [expr {max($pin_x - $width / 2, $cursor($row))}]
+      set x [expr {[$box xMin] + (($x - [$box xMin] + $site - 1) / $site) * $site}]
+      if {$x + $width > [$box xMax]} continue
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus FIRM
+      foreach buffer $chain {
+        $buffer setLocation $x [$box yMin]
+      }
+      set cursor($row) [expr {$x + $width}]
+      lappend held_registers $inst
+      break
+    }
+  }
+}
+detailed_placement
+foreach inst $held_registers {
+  $inst setPlacementStatus PLACED
+}
+puts "SRAM output registers packed beside their pins: [llength $held_registers]"
+
+# ------------------------------------------------------------------------------
+# clk_core sinks in 16 tap clusters
+# ------------------------------------------------------------------------------
+
+set mode_mux  [$block findInst u_occ_core.u_mode_mux.u_cell]
+set root_net  [[$mode_mux findITerm X] getNet]
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set box [$iterm getBBox]
+  lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+                             [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+puts "clk_core: [llength $sinks] sinks on [$root_net getName]"
+
+# Halves of equal count, cut across x (index 1) or y (index 2)
+proc halves {items index} {
+  set sorted [lsort -integer -index $index $items]
+  set middle [expr {[llength $sorted] / 2}]
+  list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]
+}
+
+proc quarters {items} {
+  set result {}
+  foreach half [halves $items 1] {
+    lappend result {*}[halves $half 2]
+  }
+  return $result
+}
+
+proc centre {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    incr x [lindex $item 1]
+    incr y [lindex $item 2]
+  }
+  list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]
+}
+
+# ------------------------------------------------------------------------------
+# Trunk, spine and tap cells
+# ------------------------------------------------------------------------------
+
+set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
+set tap_master   [[ord::get_db] findMaster $::env(CLOCK_TAP_CELL)]
+set trunk_nets   {}
+set trunk_cells  {}
+
+proc clock_cell {name master location input_net} {
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  lappend ::trunk_cells $name
+  return $net
+}
+
+# Free the root net for the trunk
+foreach sink $sinks {
+  [lindex $sink 0] disconnect
+}
+
+# Trunk from the mode mux to the centre of the core, one buffer every
+# CLOCK_TRUNK_SEGMENT microns of Manhattan length.
+set start [list [[$mode_mux getBBox] xMax] [[$mode_mux getBBox] yMin]]
+set spine_root [list [expr {([$core xMin] + [$core xMax]) / 2}] \
+                     [expr {([$core yMin] + [$core yMax]) / 2}]]
+set length [expr {abs([lindex $spine_root 0] - [lindex $start 0]) +
+                  abs([lindex $spine_root 1] - [lindex $start 1])}]
+set stops [expr {max(2, int(ceil(double($length) / [um $::env(CLOCK_TRUNK_SEGMENT)])) + 1)}]
+set net $root_net
+lappend trunk_nets $root_net
+for {set i 0} {$i < $stops} {incr i} {
+  set share [expr {double($i) / ($stops - 1)}]
+  set x [expr {int([lindex $start 0] + $share * ([lindex $spine_root 0] - [lindex $start 0]))}]
+  set y [expr {int([lindex $start 1] + $share * ([lindex $spine_root 1] - [lindex $start 1]))}]
+  set net [clock_cell clock_trunk_$i $trunk_master [list $x $y] $net]
+  lappend trunk_nets $net
+}
+puts "clk_core trunk: $stops buffers over [format %.0f [expr {double($length) / $dbu}]] um"
+
+# Spine: the last trunk buffer drives four quadrant buffers, each of which
+# drives four taps. Every cell stands at the centre of the sinks it serves.
+set spine_net $net
+set tap_nets  {}
+set sram_sinks {}
+set quadrant_index 0
+foreach quadrant [quarters $sinks] {
+  set quadrant_net [clock_cell clock_spine_$quadrant_index $trunk_master [centre $quadrant] $spine_net]
+  lappend trunk_nets $quadrant_net
+  set cluster_index 0
+  foreach cluster [quarters $quadrant] {
+    set tap [expr {4 * $quadrant_index + $cluster_index}]
+    set tap_net [clock_cell clock_tap_$tap $tap_master [centre $cluster] $quadrant_net]
+    set tap_pins($tap) {}
+    foreach sink $cluster {
+      set iterm [lindex $sink 0]
+      $iterm connect $tap_net
+      if {[[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+        lappend tap_pins($tap) "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      } else {
+        lappend sram_sinks [list $iterm $tap]
+      }
+    }
+    lappend tap_nets $tap_net
+    incr cluster_index
+  }
+  incr quadrant_index
+}
+puts "clk_core spine: 4 quadrant buffers, [llength $tap_nets] taps"
+foreach tap_net $tap_nets {
+  puts [format "  tap %-20s %4d sinks" [$tap_net getName] [expr {[llength [$tap_net getITerms]] - 1}]]
+}
+
+global_connect
+
+# Double width and spacing on the trunk and spine wires, which routing keeps
+# to Metal4 and Metal5 as clock nets that reach no register.
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+foreach trunk_net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$trunk_net getName]
+}
+
+detailed_placement
+foreach inst [concat $controllers [lmap name $trunk_cells { $block findInst $name }]] {
+  $inst setPlacementStatus FIRM
+}
+
+# Reach of the clock controllers from the nearest clock pin
+set clock_pins [lmap name {clk_core clk_smp clk_ring clk_shift} { [$block findBTerm $name] getBBox }]
+set reach 0
+foreach inst $controllers {
+  set box [$inst getBBox]
+  set nearest [tcl::mathfunc::min {*}[lmap pin $clock_pins {
+    expr {hypot([$box xMax] - [$pin xMin], max([$box yMin] - [$pin yMax], [$pin yMin] - [$box yMax], 0))}
+  }]]
+  set reach [expr {max($reach, $nearest)}]
+}
+set reach [expr {double($reach) / $dbu}]
+puts [format "clock controllers: farthest cell %.1f um from a clock pin" $reach]
+if {$reach > $::env(CLOCK_CONTROL_REACH)} {
+  puts "stage check failed: clock controllers beyond $::env(CLOCK_CONTROL_REACH) um"
+  exit 1
+}
+
+# ------------------------------------------------------------------------------
+# Leaf trees
+# ------------------------------------------------------------------------------
+
+set smp_root  [[[$block findInst u_occ_smp.u_mode_mux.u_cell] findITerm X] getNet]
+set ring_root [[[$block findInst u_ring_clk_mux.u_mux.u_cell] findITerm X] getNet]
+set tree_nets [concat [lmap net $tap_nets { $net getName }] [$smp_root getName] [$ring_root getName]]
+
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tree_nets \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -max_skew $::env(CTS_MAX_SKEW) \
+  -apply_ndr none
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# SRAM clocks
+# ------------------------------------------------------------------------------
+
+# An SRAM read leaves little of the period, so each SRAM clock pin is taken
+# off its leaf and driven from its tap through a buffer of its own. The pin
+# then sees the clock ahead of the registers of its tap, which the read paths
+# gain and the address and write paths can spare.
+set sram_index 0
+foreach sink $sram_sinks {
+  lassign $sink iterm tap
+  set box [$iterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set tap_net [[[$block findInst clock_tap_$tap] findITerm X] getNet]
+  $iterm disconnect
+  $iterm connect [clock_cell clock_sram_$sram_index $tap_master $location $tap_net]
+  incr sram_index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "SRAM clocks: $sram_index pins driven from their taps"
+
+# ------------------------------------------------------------------------------
+# Fanout of the taps
+# ------------------------------------------------------------------------------
+
+# The tree builder can leave more than Liberty's fanout of 8 on a tap, and the
+# SRAM buffers add to it. A copy of the tap cell on the same quadrant net takes
+# the loads of the eastern half, so that no load moves a level down.
+foreach tap [lsort -integer [array names tap_pins]] {
+  set tap_drivers($tap) clock_tap_$tap
+  set inst  [$block findInst clock_tap_$tap]
+  set net   [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set quadrant_net [[$inst findITerm A] getNet]
+  set copy_net [clock_cell clock_tap_${tap}_copy $tap_master [$inst getLocation] $quadrant_net]
+  set loads [lsort -integer -index 1 $loads]
+  foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  lappend tap_drivers($tap) clock_tap_${tap}_copy
+  puts "tap $tap: [llength $loads] loads shared with a copy"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Balance of the taps
+# ------------------------------------------------------------------------------
+
+# The tree builder balances each tap on its own, so taps that end early get
+# copies of the tap cell at their outputs until they meet the latest one at
+# the slow corner.
+proc mean_arrival {pins clock corner} {
+  set head "($clock ^) r "
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+      set total [expr {$total + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  expr {$count ? $total / $count : 0.0}
+}
+
+proc every {pins step} {
+  set sample {}
+  for {set i 0} {$i < [llength $pins]} {incr i $step} {
+    lappend sample [lindex $pins $i]
+  }
+  return $sample
+}
+
+proc insert_pad {name root_inst cell location} {
+  set net [[[$::block findInst $root_inst] findITerm X] getNet]
+  insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
+    -buffer_name ${name}_pad -net_name ${name}_pad
+}
+
+proc tap_location {tap} {
+  set box [[$::block findInst clock_tap_$tap] getBBox]
+  list [expr {double([$box xMax]) / $::dbu + 1}] [expr {double([$box yMin]) / $::dbu}]
+}
+
+set tap_means {}
+foreach tap [lsort -integer [array names tap_pins]] {
+  set tap_sample($tap) [lmap name [every $tap_pins($tap) 8] { get_pins $name }]
+  dict set tap_means $tap [mean_arrival $tap_sample($tap) clk_core slow]
+}
+set latest [tcl::mathfunc::max {*}[dict values $tap_means]]
+set earliest_tap [lindex [lsort -real -stride 2 -index 1 $tap_means] 0]
+set before [dict get $tap_means $earliest_tap]
+foreach driver $tap_drivers($earliest_tap) {
+  insert_pad $driver $driver $::env(CLOCK_TAP_CELL) [tap_location $earliest_tap]
+}
+set unit [expr {[mean_arrival $tap_sample($earliest_tap) clk_core slow] - $before}]
+puts [format "taps: latest mean arrival %.3f ns, pad buffer %.3f ns" $latest $unit]
+foreach tap [dict keys $tap_means] {
+  set count [expr {round(($latest - [dict get $tap_means $tap]) / $unit)}]
+  if {$tap == $earliest_tap} {
+    incr count -1
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    foreach driver $tap_drivers($tap) {
+      insert_pad $driver $driver $::env(CLOCK_TAP_CELL) [tap_location $tap]
+    }
+  }
+  puts [format "  tap %2d: mean %.3f ns, %d buffers, now %.3f ns" $tap [dict get $tap_means $tap] \
+    [expr {$count + ($tap == $earliest_tap)}] [mean_arrival $tap_sample($tap) clk_core slow]]
+}
+
+foreach sink $sram_sinks {
+  lassign $sink iterm tap
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  puts [format "  SRAM clock %-40s %.3f ns, tap %2d registers %.3f ns" [get_full_name $pin] \
+    [mean_arrival [list $pin] clk_core slow] $tap [mean_arrival $tap_sample($tap) clk_core slow]]
+}
+
+# ------------------------------------------------------------------------------
+# Balance of clk_smp and clk_ring against clk_core
+# ------------------------------------------------------------------------------
+
+# In shift mode clk_shift reaches every flop through one of the three trees,
+# so the trees are padded at their roots until clk_shift arrives at the same
+# mean time in each, at both corners. Means come from a sample of the sinks.
+set ::clock_tree_built 1
+
+set core_sample [every [all_registers -clock clk_core -clock_pins] 10]
+set smp_sample  [every [all_registers -clock clk_smp -clock_pins] 2]
+set ring_sample [all_registers -clock clk_ring -clock_pins]
+set core_mean   [lmap corner {slow fast} { mean_arrival $core_sample clk_shift $corner }]
+puts [format "clk_core: clk_shift mean arrival %.3f ns slow, %.3f ns fast" {*}$core_mean]
+
+proc gaps {sample} {
+  lmap corner {slow fast} mean $::core_mean {
+    expr {$mean - [mean_arrival $sample clk_shift $corner]}
+  }
+}
+
+# Delay cells take the bulk of the gap and buffers the rest. The counts are
+# those that leave the smaller of the worse corner's gaps. The first delay
+# cell and buffer are put in to measure them, so a tree that is already
+# within 0.8 ns of clk_core at the slow corner would end up late.
+proc pad {name root_inst sample} {
+  set gap [gaps $sample]
+  puts [format "%s: clk_shift behind clk_core by %.3f ns slow, %.3f ns fast" $name {*}$gap]
+  set box [[$::block findInst $root_inst] getBBox]
+  set location [list [expr {double([$box xMax]) / $::dbu + 2}] [expr {double([$box yMin]) / $::dbu}]]
+  set units {}
+  foreach cell [list $::env(CLOCK_PAD_DELAY_CELL) $::env(CLOCK_PAD_BUFFER_CELL)] {
+    insert_pad $name $root_inst $cell $location
+    set after [gaps $sample]
+    lappend units [lmap before $gap now $after { expr {$before - $now} }]
+    set gap $after
+  }
+  lassign $units delay buffer
+  set best {}
+  for {set delays 0} {$delays <= 12} {incr delays} {
+    for {set buffers 0} {$buffers <= 12} {incr buffers} {
+      set miss [tcl::mathfunc::max {*}[lmap left $gap d $delay b $buffer {
+        expr {abs($left - $delays * $d - $buffers * $b)}
+      }]]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $delays $buffers]
+      }
+    }
+  }
+  lassign $best miss delays buffers
+  puts [format "%s: delay cell %.3f/%.3f ns, buffer %.3f/%.3f ns; %d and %d more" \
+    $name {*}$delay {*}$buffer $delays $buffers]
+  for {set i 0} {$i < $delays} {incr i} {
+    insert_pad $name $root_inst $::env(CLOCK_PAD_DELAY_CELL) $location
+  }
+  for {set i 0} {$i < $buffers} {incr i} {
+    insert_pad $name $root_inst $::env(CLOCK_PAD_BUFFER_CELL) $location
+  }
+  puts [format "%s: clk_shift behind clk_core by %.3f ns slow, %.3f ns fast after padding" $name {*}[gaps $sample]]
+}
+
+pad clock_smp  u_occ_smp.u_mode_mux.u_cell  $smp_sample
+pad clock_ring u_ring_clk_mux.u_mux.u_cell  $ring_sample
+
+# Repairs keep the trunk, the spine, the taps and their padding.
+set_dont_touch $trunk_cells
+foreach trunk_net $trunk_nets {
+  set_dont_touch [$trunk_net getName]
+}
+set_dont_touch [get_cells *_pad*]
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Constraints behind the tree
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean register arrival once the tree stands.
+read_sdc $::env(FLOW_SDC)
+tree_constraints
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# ADC input delay cells
+# ------------------------------------------------------------------------------
+
+# clk_smp reaches the ADC registers about 2 ns after its pin, while the bus is
+# timed against the pin with a 1.0 ns least input delay. Two delay cells in
+# each bit take up that hold.
+proc worst_hold {from to corner} {
+  set paths [find_timing_paths -path_delay min -from $from -to $to -corner $corner -group_path_count 1]
+  expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}
+}
+
+set adc_ports [get_ports {adc_i[*] adc_q[*]}]
+puts "ADC hold before delay cells: slow [worst_hold $adc_ports [all_registers] slow] fast [worst_hold $adc_ports [all_registers] fast]"
+proc loads_of {net} {
+  get_pins -quiet -of_objects $net -filter "direction == input"
+}
+
+foreach port $adc_ports {
+  set loads [loads_of [get_nets -of_objects $port]]
+  if {[llength $loads] == 1} {
+    set cell [get_cells -of_objects $loads]
+    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      set loads [loads_of [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    }
+  }
+  foreach step {1 2} {
+    insert_buffer -buffer_cell $::env(ADC_DELAY_CELL) -load_pins $loads \
+      -buffer_name adc_delay -net_name adc_delay
+  }
+}
+set_dont_touch [get_cells adc_delay*]
+detailed_placement
+estimate_parasitics -placement
+puts "ADC delay cells: [llength [get_cells adc_delay*]]"
+puts "ADC hold after delay cells: slow [worst_hold $adc_ports [all_registers] slow] fast [worst_hold $adc_ports [all_registers] fast]"
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Crossing endpoints in shift mode are clk_shift to clk_shift paths in the
+# flow constraints, so hold repair covers them with the rest.
+set smp_registers  [all_registers -clock clk_smp]
+set ring_registers [all_registers -clock clk_ring]
+set core_registers [all_registers -clock clk_core]
+puts "shift crossing hold before repair: smp to core [worst_hold $smp_registers $core_registers fast], ring to core [worst_hold $ring_registers $core_registers fast]"
+
+# Repairs move no cells, so that the SRAM output registers stay by their pins.
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::repair_timing_args
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::repair_timing_args
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "shift crossing hold after repair: smp to core [worst_hold $smp_registers $core_registers fast], ring to core [worst_hold $ring_registers $core_registers fast]"
+puts "ADC hold after repair: slow [worst_hold $adc_ports [all_registers] slow] fast [worst_hold $adc_ports [all_registers] fast]"
+
+# ------------------------------------------------------------------------------
+# Checks and reports
+# ------------------------------------------------------------------------------
+
+set scan_stitched 1
+set cells_legal   1
+source flow/checks.tcl
+report_stage_timing
+report_clock_latency
+report_design_area
+
+save_design

@@ -1,0 +1,107 @@
+# ==============================================================================
+# clock_report.tcl
+# Clock insertion, skew and slack of one mode and corner
+# ==============================================================================
+
+# Environment: CLOCK_DEF, CLOCK_SPEF (empty for placement estimates),
+# CLOCK_MODE, CLOCK_CORNER (slow or fast), CLOCK_SDC, CLOCK_TSV,
+# CLOCK_SLACK_TSV, and the kit views of flow/settings.mk. One corner is
+# loaded at a time, as sign-off does.
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+
+set corner $::env(CLOCK_CORNER)
+if {$corner eq "slow"} {
+  set libraries [concat $::env(SLOW_CELL_LIB) $::env(SRAM_SLOW_LIBS)]
+} else {
+  set libraries [concat $::env(FAST_CELL_LIB) $::env(SRAM_FAST_LIBS)]
+}
+foreach lib $libraries {
+  read_liberty $lib
+}
+
+read_def $::env(CLOCK_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+source $::env(RC_SCRIPT)
+if {$::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
+# Arrivals at the register clock pins
+# ------------------------------------------------------------------------------
+
+# Latest rising-edge arrival of one clock at one pin, or nothing
+proc late_arrival {pin clock} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> name]} continue
+    if {$name ne $clock} continue
+    set time [$path arrival]
+    if {$found eq "" || $time > $found} {
+      set found $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# The clock controllers' own registers run on the clocks ahead of the OCC
+# muxes and are not sinks of the trees, so they are counted apart.
+proc controller {pin} {
+  set name [get_full_name [$pin instance]]
+  expr {[string match u_occ_* $name] || [string match u_ring_clk_mux* $name]}
+}
+
+sta::worst_slack_cmd max
+set out [open $::env(CLOCK_TSV) w]
+puts $out "mode\tcorner\tclock\tsinks\tmacros\tinsertion_ns\tearliest_ns\tskew_ns\tcontrollers"
+foreach clock [lsort [lmap c [all_clocks] { get_name $c }]] {
+  set late {}
+  set macro_late {}
+  set controllers 0
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[controller $pin]} {
+      incr controllers
+      continue
+    }
+    set time [late_arrival $pin $clock]
+    if {$time eq ""} continue
+    if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
+      lappend macro_late $time
+    } else {
+      lappend late $time
+    }
+  }
+  if {![llength $late]} continue
+  set all [concat $late $macro_late]
+  set insertion [tcl::mathfunc::max {*}$all]
+  set earliest  [tcl::mathfunc::min {*}$all]
+  set skew      [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
+  puts $out [format "%s\t%s\t%s\t%d\t%d\t%.3f\t%.3f\t%.3f\t%d" $::env(CLOCK_MODE) $corner $clock \
+    [llength $late] [llength $macro_late] [expr {$insertion * 1e9}] [expr {$earliest * 1e9}] \
+    [expr {$skew * 1e9}] $controllers]
+}
+close $out
+
+# ------------------------------------------------------------------------------
+# Slack of the mode
+# ------------------------------------------------------------------------------
+
+set out [open $::env(CLOCK_SLACK_TSV) w]
+puts $out "mode\tcorner\tsetup_wns_ns\tsetup_tns_ns\thold_wns_ns\thold_tns_ns"
+puts $out [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $::env(CLOCK_MODE) $corner \
+  [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+  [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+close $out
