@@ -9,7 +9,6 @@ SHELL := /bin/bash
 
 include flow/settings.mk
 include tools/tools.mk
-include flow/back_end.mk
 
 BUILD  = build/flow
 STAMPS = $(BUILD)/stamps
@@ -109,6 +108,9 @@ $(BUILD)/3_3_detail_place.odb: $(STAMPS)/3_3_detail_place.key
 	$(call stage,3_3_detail_place,$(BUILD)/3_2_scan_stitch.odb,flow/detail_place.tcl)
 
 place: $(BUILD)/3_3_detail_place.odb
+
+# Clock tree, routing, fill, final views and GDS
+include flow/back_end.mk
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing and final views
