@@ -78,6 +78,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A net left with a port's name but not on that port would read as a second
+# driver of the port in a netlist written from the layout, so rename it.
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$port getNet] ne $net} {
+    $net rename "[string map {[ _ ] {}} $name]_inner"
+  }
+}
+
 global_connect
 
 save_design

@@ -74,9 +74,56 @@ reason = "scan flops and chains 0 to 30 are added by the layout"
 # Crossings
 # ------------------------------------------------------------------
 
-# One [[crossing]] entry for each synchroniser, reset and held bus of the
-# sample FIFO, the ring crossing and the OCCs, with modes for the reset
-# bypass in test modes.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_fifo.wr_gray", "u_sample_fifo.rd_gray",
+          "u_sample_fifo.wr_up", "u_sample_fifo.rd_up",
+          "u_sample_fifo.u_rd_peer_up_sync.stage[1]", "u_sample_fifo.u_wr_peer_up_sync.stage[1]",
+          "u_ring_node.req", "u_regs.ack", "u_regs.core_ready"]
+reason = "Gray pointers and restart flags of the sample FIFO; request, acknowledge and core-ready levels of the ring crossing"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sample_fifo.memory"]
+to     = ["u_sample_fifo.rd_data"]
+reason = "FIFO words are read only below the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.req_we", "u_ring_node.req_addr", "u_ring_node.req_wdata"]
+reason = "held by the ring node until the acknowledge returns, and taken once the synchronised request has been seen high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata", "u_regs.ack_status"]
+reason = "held until the request falls, and taken once the synchronised acknowledge has been seen high"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+to     = ["u_occ_core.u_rst.stage", "u_rst_core.stage", "u_rst_count.stage"]
+reason = "core reset pin, released through synchronisers in clk_core and, for the ADC sample counter, in clk_smp"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_smp_n"]
+to     = ["u_occ_smp.u_rst.stage", "u_rst_smp.stage"]
+reason = "sample reset pin, released through synchronisers in clk_smp"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_ring_n"]
+to     = ["u_rst_ring.stage", "u_regs.u_ring_up_sync.stage", "u_regs.u_ring_side_rst.stage"]
+reason = "ring reset pin, released through synchronisers in clk_ring and, for the ring half of the register crossing, in clk_core"
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["rst_core_n", "rst_ring_n", "rst_smp_n"]
+reason = "in test modes the reset synchronisers are bypassed and the tester holds every reset pin inactive"
 
 # ------------------------------------------------------------------
 # Capture-mode run of the same testbench
