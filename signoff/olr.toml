@@ -126,6 +126,14 @@ from   = ["rst_core_n", "rst_ring_n", "rst_smp_n"]
 reason = "in test modes the reset synchronisers are bypassed and the tester holds every reset pin inactive"
 
 # ------------------------------------------------------------------
+# Port registers clocked apart
+# ------------------------------------------------------------------
+
+[[timing.offset]]
+name   = ["u_occ_core.capture_enable*", "u_occ_smp.capture_enable*"]
+reason = "the capture-enable bits are clocked at the OCCs near the clock pins, ahead of the trees they gate, so that they hold through capture; chain 31 is timed against their own clock arrival"
+
+# ------------------------------------------------------------------
 # Capture-mode run of the same testbench
 # ------------------------------------------------------------------
 
