@@ -12,12 +12,55 @@ formats and register map settled after the first.
 
 Each finding is listed with the test or run that covers it and its state:
 passes, fails or open. A cover stays open until that test or run exists and
-passes. The runs named are those of the top testbench (workload, resets,
-ring, stall, epoch_window, resample, bitexact, reset4 and logfull), the OCC
-bench, the floorplan and target check, and the trial placement
-(*First synthesis and trial placement of olr*). No clock tree, routing or
-sign-off timing has been run yet. Section numbers refer to
-*olr open-loop recording receiver* (the specification).
+passes. Section numbers refer to *olr open-loop recording receiver* (the
+specification).
+
+The runs named are the following. The top testbench has ten runs
+(workload, resets, ring, stall, epoch_window, resample, bitexact, reset4,
+logfull and capture), and all of them pass in Verilator and in the
+simulator. The capture run switches ``test_mode`` and is listed in the
+sign-off configuration as an extra bench on the RTL only. The OCC bench
+runs on the RTL. The model check compares the context's forward
+differences with the real-valued cubic. The layout runs are the floorplan
+and target check, the trial placement (*First synthesis and trial placement
+of olr*), the placement with setup repair (*Setup repair added at detailed
+placement*), the equivalence check of that placed netlist against the RTL
+and the early sign-off check on its DEF, and the first back-end runs to GDS
+(*Back end: first routes of the olr block*). A second back-end run has not
+finished, so its figures are to be measured.
+
+The sign-off run of the lock, design, bench, coverage and mutant checks
+passes in a clean CI run. The bench check counts 15 of 15 items, and
+mutant testing catches 26 of 30 mutants over all modules and 17 of 20 in
+the control logic. The survivors are listed below with the reason that no
+test at the ports can show them.
+
+========  ===========  ===========================================================
+Mutant    Scope        Why it survives
+========  ===========  ===========================================================
+0         all          the held index of an update slot reaches a port only with
+                       the log past its reservation limit
+21        all          a read strobe of a transform buffer loses its reset, and
+                       nothing uses the data read before the first transform
+26        all          a CIC integrator of the front end loses its reset, which
+                       the combs remove, and the front end drops those outputs
+30        all          a twiddle bit whose effect stays below the LSB of the
+                       residual field
+90        control      ``u_context.data_pop`` inverted in the logic of
+                       ``u_context.sample_q``, which does not reach the ports
+93        control      the NCO's ring grant stuck at 1 on the sine SRAM enable,
+                       which does not reach the ports
+105       control      the idle state match of ``u_regs.access_we`` stuck at 1,
+                       which does not reach the ports
+========  ===========  ===========================================================
+
+The equivalence check proved the placed netlist of flow commit ``a8bfc02``
+(RTL ``d02ba89``) equivalent to the RTL, with ``scan_en`` and ``test_mode``
+held at 0 and the seven SRAM macros compared at their pins. The early
+sign-off check passes its constrained, exceptions and sdc checks on the
+placed DEF. Not yet run are the whole sign-off run on a routed layout, the
+OCC bench on the netlist, DRC and LVS of the GDS, the equivalence check of
+the routed netlist and the IR drop analysis.
 
 .. list-table::
    :header-rows: 1
@@ -72,9 +115,11 @@ sign-off timing has been run yet. Section numbers refer to
      - serious
      - Two delay cells per ADC bit in the input stage (about 1.4 ns slow,
        0.6 ns fast). Setup keeps about 8 ns (section 9.2).
-     - Open: needs the hold report on the ``adc_i`` and ``adc_q`` paths in
-       func mode at both corners after the clock tree, which has not been
-       run.
+     - Passes: first routes, run 5 (*Back end: first routes of the olr
+       block*, section 3). The delay cells took hold on the ``adc_i`` and
+       ``adc_q`` paths from -0.920 ns to +0.176 ns at the slow corner and
+       to +0.584 ns at the fast corner after repair. The figures will move
+       with the second back-end run.
    * - DR-05
      - ``rst_smp_n`` alone clears the FIFO write pointer while the read
        pointer stays. The core can see 2, 1 or 15 entries and reads up to 24
@@ -83,10 +128,9 @@ sign-off timing has been run yet. Section numbers refer to
      - Either reset clears both sides of the FIFO. Each side restarts only
        when it has seen the other side out of reset, and a tag word with the
        sample index restarts the data (sections 2.3 and 3.3).
-     - Open: the resets run applies each reset alone in mid-traffic at
+     - Passes: resets run, which applies each reset alone in mid-traffic at
        random phases and widths and checks the GAP record, the sample
-       indices and the stream after release. Its FIFO cases report no
-       error, but the run fails on a DR-06 case.
+       indices and the stream after release.
    * - DR-06
      - ``rst_ring_n`` clears the node's address after the core has taken
        the request, so register 0 is written. A short ``rst_core_n`` during
@@ -97,11 +141,10 @@ sign-off timing has been run yet. Section numbers refer to
        request with address and data until the acknowledge and raises it
        only while the core is seen ready. An access completes or is
        dropped, never partly done (section 2.3).
-     - Fails: resets run. A core reset pulse of 1 or 20 ns that falls 12 to
-       16 ring cycles into a table write returned the error status while the
-       write reached the SRAM. The RTL now acknowledges a table write on the
-       edge of its SRAM write, and the row stays open until the run passes
-       on it.
+     - Passes: resets run. A table write is now acknowledged on the edge of
+       its SRAM write, and the acknowledge is held by the ring half of the
+       crossing, so a core reset pulse during a write gives done only when
+       the write reached the SRAM.
    * - DR-07
      - With a plain glitch-free multiplexer the OCC could not leave
        ``clk_shift`` while the tester holds it low, a ring pulse in the
@@ -113,8 +156,10 @@ sign-off timing has been run yet. Section numbers refer to
        ``clk_shift`` only after the count and the rise of ``scan_en``. The
        tester protocol is stated (section 2.5).
      - Passes on RTL: OCC bench, 15 cases with windows of 94 ns to 2 µs,
-       ``clk_shift`` stopped and a ring pulse in the window. The netlist
-       run is open.
+       ``clk_shift`` stopped and a ring pulse in the window, and the capture
+       run of the top testbench, in which every core pattern moved the
+       record stream exactly twice and the smp and ring patterns not at
+       all. The OCC bench on the netlist is open.
    * - DR-08
      - With ``rec_ready`` low for long enough, both snapshot halves fill and
        samples were lost with no record. After 262 ms the log is full, and
@@ -125,11 +170,12 @@ sign-off timing has been run yet. Section numbers refer to
        nothing. Beyond it samples are counted into an OVERFLOW record. Log
        space is reserved, and with the log full updates are skipped and
        recorded (section 5).
-     - Open: the stall run (``rec_ready`` low for 327 µs without loss, then
-       for twice the store, checking the OVERFLOW records against the
-       missing samples) and the logfull run (update skipped and recorded)
-       pass at three landers. The full 670 µs, six landers and the 300 ms
-       run have not been run.
+     - Passes: stall run, with ``rec_ready`` low for 670 µs (89,120 core
+       cycles against 89,116 from the formula of section 5.2) from the
+       phase that puts the most outputs into the hold, 507 records held and
+       none lost, then for twice the store with the OVERFLOW records checked
+       against the missing samples. The logfull run fills the log with GAP
+       records and checks the skipped update and its record.
    * - DR-09
      - The capture-enable bits sat in the ring chain, which is clocked in
        capture. A ring capture pulse inside the OCC's synchroniser delay
@@ -139,9 +185,11 @@ sign-off timing has been run yet. Section numbers refer to
      - The enable bits are clocked by ``clk_shift`` gated with ``scan_en``
        and hold through capture. A ring capture is a pattern type of its
        own with both enables zero (section 7.1).
-     - Passes: OCC bench on RTL, core, smp and ring patterns with a
+     - Passes on RTL: OCC bench, core, smp and ring patterns with a
        ``clk_shift`` pulse in the window, checking the enable bits and the
-       pulse counts.
+       pulse counts. The capture run reads chain 31 back after every
+       pattern and finds the enable bits held through capture. The OCC
+       bench on the netlist is open.
    * - DR-10
      - The core was sized at 52% of the finished cell area. At a true
        starting utilization the core is about 1,880 µm wide, and a north
@@ -163,8 +211,12 @@ sign-off timing has been run yet. Section numbers refer to
      - A spine of two fanout-4 levels to 16 taps, planned at 2.3 ns with
        derate. ``clk_smp`` and ``clk_ring`` are padded to the ``clk_core``
        latency measured at each corner (section 8.4).
-     - Open: needs the insertion and skew report after the clock tree,
-       which has not been run.
+     - Passes: first routes, run 5 (*Back end: first routes of the olr
+       block*, section 3). Insertion reads at most 2.230 ns (``clk_shift``
+       over all 10,317 flops) and skew at most 0.237 ns in every mode at
+       the slow corner, with ``clk_core`` at 1.915 ns in func mode and
+       2.225 ns in capture mode. The figures will move with the second
+       back-end run.
    * - DR-12
      - In shift mode a ``clk_smp`` pointer flop feeding a ``clk_core``
        synchroniser shares only the ``clk_shift`` pin with its capture
@@ -174,8 +226,10 @@ sign-off timing has been run yet. Section numbers refer to
      - moderate
      - Hold delay on every crossing endpoint in shift mode, which func mode
        does not see under its crossing bound.
-     - Open: needs the shift-mode hold report at the fast corner after the
-       clock tree and routing, which have not been run.
+     - Passes: first routes, run 5. Hold from ``clk_smp`` and ``clk_ring``
+       registers to ``clk_core`` registers on ``clk_shift`` read -0.006 and
+       0.061 ns at the fast corner before hold repair and 0.066 and
+       0.090 ns after it.
    * - DR-13
      - The lander count was to be set from the synthesized count, but about
        10% of the placed instances (scan enable tree, clock trees, hold
@@ -194,9 +248,12 @@ sign-off timing has been run yet. Section numbers refer to
      - moderate
      - Figure corrected, and read data is registered next to the macro with
        no logic between (section 9.3).
-     - Open: figure settled in the specification. Needs the slow-corner
-       setup report on every SRAM output path after the clock tree and
-       routing, which have not been run.
+     - Fails: first routes, run 5. Every failing setup path in func and
+       capture modes is an SRAM read into its output register, worst
+       -0.298 ns on ``u_snap_ram1`` at the slow corner. After the clock tree
+       stage 55 of the 64 output registers of ``u_snap_ram1`` and 45 of
+       ``u_log_ram`` stand below ``u_snap_ram0``, away from their pins. The
+       second back-end run is to be measured.
    * - R2-1
      - Phase and all three differences were 48 bits on one scale of 2^-48
        cycle. One LSB of the third difference then adds about 3 x 10^5
@@ -207,9 +264,13 @@ sign-off timing has been run yet. Section numbers refer to
      - d1 96 bits, d2 64 bits, d3 48 bits, all with an LSB of 2^-96, so the
        advance is exact. One LSB of d3 is worth 1/48 cycle at the end of
        the longest epoch of 2^31 samples (section 3.4).
-     - Open: the bitexact run passes, comparing the samples bit for bit
-       with the reference model on a set without model terms. No run with
-       large and small cubic terms over a long epoch has been made.
+     - Passes: bitexact run, in which one lander runs non-zero d2 and d3
+       words and its records differ from both a linear and a quadratic
+       phase law and match the reference model bit for bit. The model check
+       (``make model-check``) gives a largest phase error of 3.8e-6 cycle
+       against 7.6e-6 over a 2^31-sample epoch, and its failing case
+       (``make model-check-fail``) gives 0.496 cycle with d3 at the old
+       step of 2^-48.
    * - R2-2
      - The resampler gave exactly one output per input per lander. A lander
        whose delay changes at rate r needs one output more or fewer every
@@ -219,9 +280,9 @@ sign-off timing has been run yet. Section numbers refer to
      - The position steps by 1 + rate, and each input gives 0, 1 or 2
        outputs per lander. A negative position sets the slip flag, which
        cannot occur for a rate below 2^-2 (section 3.6).
-     - Open: the resample run passes at delay rates up to ±1/16, checking
-       the output count of every lander and the slip bit. The outputs are
-       not compared bit for bit at those rates.
+     - Passes: resample run at delay rates up to ±1/16, checking the
+       output count of every lander and the slip bit. The outputs are not
+       compared bit for bit at those rates.
    * - R2-3
      - Either reset cleared both sides of each crossing asynchronously. A
        short ``rst_smp_n`` pulse then released the core-side pointer
@@ -233,8 +294,11 @@ sign-off timing has been run yet. Section numbers refer to
        other domain's reset arrives through a two-stage synchroniser as a
        synchronous clear, and pointers and requests use three-stage
        synchronisers so that the clear always comes first (section 2.2).
-     - Open: the crossing check of the sign-off run has not been made, and
-       the resets run fails (DR-06).
+     - Open: met by design (section 2.2), and the resets run passes. The
+       crossing check of sign-off has been run only on the first routed
+       layout, where it drafted the crossing list of the sign-off
+       configuration, and the row stays open until the whole sign-off
+       run.
    * - R2-4
      - The protocol asked for ``clk_shift`` low only at the ``scan_en``
        edges. The OCC's shift gate follows the synchronised ``scan_en``,
@@ -247,8 +311,9 @@ sign-off timing has been run yet. Section numbers refer to
        4 periods after each ``scan_en`` edge, and the capture window is at
        least 94 ns (section 2.5).
      - Passes on RTL: OCC bench, both OCCs at the minimum protocol (94 ns
-       window) over 100 phases of the functional clock. The netlist run is
-       open.
+       window) over 100 phases of the functional clock, and the capture run
+       of the top testbench with 70 ns around each ``scan_en`` edge. The
+       OCC bench on the netlist is open.
    * - R2-5
      - A lander's epoch load between its block end and D replaced its
        coefficients, and the pending correction, estimated against the old
@@ -270,6 +335,5 @@ sign-off timing has been run yet. Section numbers refer to
      - The sample counter counts through ``rst_smp_n`` and is cleared only
        by ``rst_core_n`` through its own synchroniser on ``clk_smp``, so the
        GAP record counts exactly the samples lost (section 2.3).
-     - Open: the resets run applies ``rst_smp_n`` alone in mid-traffic and
-       checks the GAP record against the sample counter. Those cases report
-       no error, but the run fails on a DR-06 case.
+     - Passes: resets run, which applies ``rst_smp_n`` alone in mid-traffic
+       and checks the GAP record against the sample counter.

@@ -210,6 +210,14 @@ Each OCC gives exactly two full-width pulses of its own clock per capture
 request, and no pulse shorter than half a period at either switch between
 shift and capture.
 
+The capture run of the top testbench applies this protocol at the ports of
+the RTL, with ``clk_shift`` low for 70 ns around every ``scan_en`` edge and
+a window of 200 ns. With records waiting and ``rec_ready`` high in the
+window, each core pattern moved the record stream exactly twice, one record
+for each capture pulse, and the smp and ring patterns did not move it. The
+run reads chain 31 back after every pattern. The OCC bench checks the
+minimum protocol (section 7.1).
+
 
 3  Data path and arithmetic
 ===========================
@@ -311,6 +319,15 @@ by 2^-48 · N = 2^-17 cycle. Truncating ``d1`` to 48 bits at the NCO costs less
 than 2^-48 cycle a sample, again at most 2^-17 cycle over the longest epoch.
 The model is reproduced bit for bit on the ground, so these figures bound
 only how closely the schedule can describe the intended trajectory.
+
+The model check (``make model-check``) runs the forward differences at these
+widths against the real-valued cubic over an epoch of 2^31 samples. Its
+largest phase error is 3.8e-6 cycle, against a bound of 7.6e-6 cycle. With
+d3 at the old step of 2^-48 (``make model-check-fail``) the error reaches
+0.496 cycle, and the check fails. In the bitexact run of the top testbench
+one lander runs non-zero d2 and d3 words, and its records match the
+reference model bit for bit while differing from both a linear and a
+quadratic phase law.
 
 The schedule SRAM holds 32 sets of 8 words. Lander L owns
 ``SETS_PER_LANDER`` = floor(32 / ``LANDERS``) consecutive sets (10 at three
@@ -619,18 +636,26 @@ While ``rec_ready`` is low nothing drains. No sample is lost while
 
    T = P * ((512 - 2) / LANDERS - 2) - 260 core cycles
 
-rounded down to whole microseconds, where P = 532 core cycles is the output
-period of one lander (32 input samples). This holds provided ``rec_ready``
+where P = 532 core cycles is the output period of one lander (32 input
+samples), and T is stated in whole microseconds at 133 MHz, rounded down. This holds provided ``rec_ready``
 was high for at least 1,000 core cycles before it falls, so that the store
 has drained. The values for three, four and six landers are given below.
 
 =======  ============  =============
 Landers  T (cycles)    T (µs)
 =======  ============  =============
-3        89,110        670
-4        66,500        500
-6        43,890        330
+3        89,116        670
+4        66,506        500
+6        43,896        330
 =======  ============  =============
+
+The stall run of the top testbench holds ``rec_ready`` low for 670 µs,
+which is 89,120 cycles at the 7.518 ns period, against the 89,116 of the
+formula. The hold starts just before a round of samples, so that every
+lander puts its largest number of outputs into the store. All 507 records
+held left after the release, and none was lost. The run then holds
+``rec_ready`` low for twice the store and checks the OVERFLOW records
+against the samples missing from the stream (section 5.3).
 
 5.3  Overflow
 -------------

@@ -8,3 +8,4 @@ back_end_first_route 3,uncommitted,6_final,-0.664,-2.03,0.088,575 (waived),0,188
 back_end_first_route 4,uncommitted,6_final,-0.306,-0.40,0.073,787 (waived),0,1887866,71532
 back_end_first_route 5,uncommitted,6_final,-0.299,-1.44,0.079,444 (waived),0,1888728,71670
 back_end_first_route 6,uncommitted,5_1_global_route,,,,10756,not routed,,
+first_signoff,1bcede8,signoff (layout/decks/timing),-0.575,-6.18,0.044,444 (waived),0,3011500,71670
