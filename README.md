@@ -15,29 +15,34 @@ registers are in [doc/interface.rst](doc/interface.rst).
 ## Status
 
 The block is **not signed off**. The RTL, testbench, constraints of all three
-modes and the flow to detailed placement are in place; clock tree, routing
-and the full sign-off run are the next work. Every target is listed below
-with the run and commit that measured it; a dash means not measured yet.
+modes and the flow to GDS are in place. The first routed layout passed DRC,
+LVS, routing, antenna, grid, power and IR drop in sign-off, and misses setup
+on SRAM reads, shift-mode setup (a constraint fault) and SRAM pin slew; the
+misses stand in `signoff/pending`. Every target is listed below with the run
+and commit that measured it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | clk_core setup at placement, slow corner, 5% OCV, ideal clocks | within 5% of 7.518 ns | +0.119 ns | `runs/placement_repair.rst`, a8bfc02 |
 | clk_smp setup at placement | within 5% of 15.625 ns | +5.106 ns | same |
 | Hold, fast corner | 50 ps uncertainty | -0.294 ns before the clock tree (not yet repaired) | same |
-| Insertion delay, clk_core and clk_smp, OCC included | 2.7 ns | - | - |
-| Skew per domain, every mode | 0.6 ns | - | - |
+| Insertion delay, clk_core and clk_smp, OCC included | 2.7 ns | 2.096 ns (capture, slow) | `runs/first_signoff.rst`, 1bcede8 |
+| Skew per domain, every mode | 0.6 ns | at most 0.237 ns (clk_shift over all flops, slow) | `runs/back_end_first_route.rst`, 9488e79 |
+| Setup after routing, slow corner | 0 | -0.575 ns func/capture, -12.677 ns shift (open) | `runs/first_signoff.rst` |
+| Hold after routing | 0 | +0.044 ns | `runs/first_signoff.rst` |
+| DRC, LVS | no marker | pass | `runs/first_signoff.rst` |
 | Port budgets (ADC 1.0/7.0 ns, stream 3.7 ns, ring and scan 40%) | specification | constrained, early check passes | `make signoff-early`, 4be9327 |
 | Scan chains | at most 400 flops | 31 chains, longest 355 | `make check-targets`, a8bfc02 |
 | Outline | 3:2 at 52% starting utilization | 2,125.44 x 1,417.50 um core, 52.0% | `runs/trial_placement.rst` |
 | Pin edges, macro orientation, layers | specification | met | `make check-targets` |
-| Static IR drop per rail | 3% | - | - |
+| Static IR drop per rail | 3% | 0.10% | `runs/first_signoff.rst` |
 | Model update, last bin to new coefficients | 28 cycles | 23 cycles | bench `workload`, 3035755 |
 | Transform duration | 2,200 cycles | 2,104 cycles | bench `workload` |
 | Lost input samples in the sustained run | 0 | 0 | bench `workload` |
 | Update offset spread | 0 | 0 | bench `workload` |
 | Placed instances | about 31,000 (estimate) | 67,168 | `runs/placement_repair.rst` |
 | Equivalence, placed netlist against RTL | proved | EQUIVALENT | `tools/logs/equivalence_placed.txt` |
-| Mutants caught, all modules | 85% | 70% (listed in `signoff/pending`) | `signoff run --only mutants`, a92a9e6 |
+| Mutants caught, all modules / control | 85% / 70% | 26 of 30 / 17 of 20 | clean CI run, 475b5e7 |
 
 The placed count is about twice the 31,000-instance estimate. The fixed
 datapath (Farrow resampler, contexts with 96-bit differences, FFT and
