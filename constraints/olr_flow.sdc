@@ -58,3 +58,8 @@ source constraints/olr_scan.sdc
 # delay against each keeps those synchroniser inputs timed.
 set_input_delay -clock clk_core -add_delay 0.0 [get_ports scan_en]
 set_input_delay -clock clk_smp  -add_delay 0.0 [get_ports scan_en]
+
+# These delays are for setup only. Behind the tree they would ask about 2 ns
+# of hold at every scan enable pin, which no mode has, because every mode
+# holds scan_en by case analysis.
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks {clk_core clk_smp}]

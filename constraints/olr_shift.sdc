@@ -27,6 +27,16 @@ set_clock_uncertainty -setup 0.226 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.469 [get_clocks clk_smp]
 set_clock_uncertainty -hold  0.05  [get_clocks {clk_shift clk_core clk_smp}]
 
+# The functional gate of each OCC stays closed while scan_en is high, so
+# clk_core and clk_smp stop at its output and reach only the OCC's own
+# synchronisers. Without this they would reach every flop through the test
+# mux, whose select is a register, and bound every scan data pin to one
+# functional period.
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] \
+  [get_pins u_occ_core.u_func_gate.u_cell/GCLK]
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_smp] \
+  [get_pins u_occ_smp.u_func_gate.u_cell/GCLK]
+
 # Only the ring and scan ports carry data in shift mode.
 set mode_clocks {clk_shift}
 
@@ -57,15 +67,8 @@ set_max_delay 15.625 -ignore_clock_latency -from [get_clocks clk_shift] -to [get
 # Asynchronous crossing, no hold requirement.
 set_false_path -hold -from [get_clocks clk_shift] -to [get_clocks clk_smp]
 
-# Sample FIFO pointers and flags, as in functional mode.
-set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_core]
-# Synchronised crossing, no hold requirement.
-set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
-
-# Sample FIFO pointers and flags, as in functional mode.
-set_max_delay 15.625 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
-# Synchronised crossing, no hold requirement.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
+# The sample FIFO has no crossing in this mode, because clk_core and clk_smp
+# stop at the functional gates and the FIFO runs on clk_shift alone.
 
 # ------------------------------------------------------------------------------
 # Ports

@@ -24,10 +24,4 @@ proc tree_constraints {} {
     }
   }
   set_clock_uncertainty -hold [expr {0.05 + $::env(HOLD_SRAM_MARGIN)}] $sram_clocks
-
-  # The zero delay of scan_en against clk_core and clk_smp keeps the OCC
-  # synchronisers timed for setup. Behind the tree it would also ask about
-  # 2 ns of hold at every scan enable pin, which no mode has, because every
-  # mode holds scan_en by case analysis.
-  set_false_path -hold -from [get_ports scan_en] -to [get_clocks {clk_core clk_smp}]
 }
