@@ -137,8 +137,12 @@ foreach macro [$block getInsts] {
       $inst setOrient [$row getOrient]
       $inst setLocation $x [$box yMin]
       $inst setPlacementStatus FIRM
+      set group [$inst getGroup]
       foreach buffer $chain {
         $buffer setLocation $x [$box yMin]
+        if {$group ne "NULL" && [$buffer getGroup] eq "NULL"} {
+          $group addInst $buffer
+        }
       }
       set cursor($row) [expr {$x + $width}]
       lappend held_registers $inst
@@ -146,6 +150,7 @@ foreach macro [$block getInsts] {
     }
   }
 }
+join_channel_groups
 detailed_placement
 foreach inst $held_registers {
   $inst setPlacementStatus PLACED
@@ -279,6 +284,8 @@ foreach trunk_net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 }
 
+join_channel_groups
+
 detailed_placement
 foreach inst [concat $controllers [lmap name $trunk_cells { $block findInst $name }]] {
   $inst setPlacementStatus FIRM
@@ -315,6 +322,7 @@ clock_tree_synthesis -clk_nets $tree_nets \
   -max_skew $::env(CTS_MAX_SKEW) \
   -apply_ndr none
 set_propagated_clock [all_clocks]
+join_channel_groups
 detailed_placement
 estimate_parasitics -placement
 
@@ -337,6 +345,7 @@ foreach sink $sram_sinks {
   incr sram_index
 }
 global_connect
+join_channel_groups
 detailed_placement
 estimate_parasitics -placement
 puts "SRAM clocks: $sram_index pins driven from their taps"
@@ -372,6 +381,7 @@ foreach tap [lsort -integer [array names tap_pins]] {
   puts "tap $tap: [llength $loads] loads shared with a copy"
 }
 global_connect
+join_channel_groups
 detailed_placement
 estimate_parasitics -placement
 
@@ -520,6 +530,7 @@ foreach trunk_net $trunk_nets {
   set_dont_touch [$trunk_net getName]
 }
 set_dont_touch [get_cells *_pad*]
+join_channel_groups
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -563,6 +574,7 @@ foreach port $adc_ports {
   }
 }
 set_dont_touch [get_cells adc_delay*]
+join_channel_groups
 detailed_placement
 estimate_parasitics -placement
 puts "ADC delay cells: [llength [get_cells adc_delay*]]"
@@ -583,6 +595,7 @@ puts "shift crossing hold before repair: smp to core [worst_hold $smp_registers 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::repair_timing_args
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::repair_timing_args
+join_channel_groups
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

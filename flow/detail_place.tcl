@@ -19,6 +19,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 global_connect
 
+join_channel_groups
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -35,3 +35,34 @@ proc save_design {} {
   write_db $::env(STAGE_OUT).odb
   write_def $::env(STAGE_OUT).def
 }
+
+# Repair and clock buffers join no group, and legalizing pushes any that land
+# in a channel out of it, hundreds of microns from their loads. Each one inside
+# a channel joins that channel's group before legalizing.
+proc join_channel_groups {} {
+  set block [ord::get_db_block]
+  set channels {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [$inst isBlock]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach channel $channels {
+      lassign $channel x_low y_low x_high y_high group
+      if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "channel groups: $joined cells joined"
+}

@@ -32,8 +32,15 @@ foreach pair $::env(SCAN_CELL_MAP) {
         lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
       }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set twin [odb::dbInst_create $block $scan_master $name]
+
+    # A rebuilt flop leaves its channel group, and legalizing would then push
+    # it out of the channel, which the group holds exclusively.
+    if {$group ne "NULL"} {
+      $group addInst $twin
+    }
     foreach {pin net} $connections {
       [$twin findITerm $pin] connect $net
     }
