@@ -14,7 +14,7 @@ BUILD  = build/flow
 STAMPS = $(BUILD)/stamps
 PYTHON = python3
 
-.PHONY: all ci synth floorplan place flow signoff-early signoff-design equivalence \
+.PHONY: all ci synth floorplan place flow signoff signoff-early signoff-design equivalence \
         check-targets check-targets-fail model-check model-check-fail utilization layout-picture layout-script clean FORCE
 
 all: place
@@ -63,6 +63,7 @@ endef
 
 INPUTS_2_1_floorplan   = $(BUILD)/1_synth.v flow/floorplan.tcl flow/floorplan.py $(LAYOUT_COMMON)
 SETTINGS_2_1_floorplan = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE MACRO_HALO MACRO_CHANNEL \
+                         MACRO_SOUTH_GAP MACRO_EAST_GAP MACRO_PIN_ESCAPE MACRO_MOUTH_STRIP \
                          MACRO_NORTH_X MACRO_SOUTH_X PIN_PITCH PIN_LAYER_H PIN_LAYER_V ROUTING_LAYERS
 
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.key
@@ -125,6 +126,19 @@ include flow/back_end.mk
 
 signoff-design:
 	signoff run signoff/olr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+
+# The whole level from this checkout: layout to GDS, sign-off in every mode
+# and corner, then the project's own checks on the final netlist. Every part
+# runs, and the target fails if any of them failed.
+SIGNOFF_OUT = build/signoff/full
+
+signoff: back-end
+	@rc=0; \
+	signoff run signoff/olr.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || rc=1; \
+	$(MAKE) --no-print-directory netlist-tests NETLIST=$(BUILD)/6_final.v \
+	  SCAN_CHAIN_FILE=$(BUILD)/3_2_scan_stitch.chains.tsv || rc=1; \
+	$(MAKE) --no-print-directory check-targets utilization || rc=1; \
+	exit $$rc
 
 signoff-early: $(BUILD)/3_3_detail_place.odb
 	signoff run signoff/olr.toml --early $(BUILD)/3_3_detail_place.def

@@ -85,10 +85,10 @@ x = number("MACRO_NORTH_X")
 placements["u_fft_buf1"] = (x, core_height - height, "R0")
 placements["u_fft_buf0"] = (x, core_height - 2 * height - channel, "R0")
 
-# place_macro moves a macro by up to one track to align its pins, so the east
-# column stands two sites inside the core edge.
+# The east column leaves a corridor to the core edge, through which the
+# channels' east ends reach the logic below.
 width, height = size("u_log_ram")
-x = core_width - width - 2 * SITE_WIDTH
+x = core_width - width - number("MACRO_EAST_GAP")
 placements["u_log_ram"] = (x, core_height - height, "R0")
 placements["u_snap_ram1"] = (x, core_height - 2 * height - channel, "R0")
 placements["u_snap_ram0"] = (x, core_height - 3 * height - 2 * channel, "R0")
@@ -96,7 +96,7 @@ placements["u_snap_ram0"] = (x, core_height - 3 * height - 2 * channel, "R0")
 width, height = size("u_sincos_ram")
 x = number("MACRO_SOUTH_X")
 placements["u_sincos_ram"] = (x, 0.0, "MX")
-placements["u_sched_ram"] = (x + width + channel, 0.0, "MX")
+placements["u_sched_ram"] = (x + width + number("MACRO_SOUTH_GAP"), 0.0, "MX")
 
 # Stacked pairs: the upper macro's output registers may use the channel below it
 channels = [("u_fft_buf1", "u_fft_buf0"), ("u_log_ram", "u_snap_ram1"), ("u_snap_ram1", "u_snap_ram0")]
@@ -116,6 +116,36 @@ for wrapper, (x, y, orientation) in placements.items():
 plan.write(f"\ncut_rows -halo_width_x {halo} -halo_width_y {halo}\n\n")
 
 plan.write("set block [ord::get_db_block]\nset dbu [$block getDbUnitsPerMicron]\n")
+
+# The corridor east of the column carries the channels' wires down to the
+# logic, so global placement leaves it free of cells.
+x_low = margin_x + placements["u_log_ram"][0] + size("u_log_ram")[0] + halo
+y_low = margin_y + placements["u_snap_ram0"][1] - 2 * halo
+box = " ".join(f"[expr {{round({v:.3f} * $dbu)}}]" for v in (x_low, y_low, margin_x + core_width, margin_y + core_height))
+plan.write(f"\n# East corridor: wires only\n[odb::dbBlockage_create $block {box}] setSoft\n")
+
+# A strip along the column's west side takes the wires from the channels'
+# west mouths. It reaches down to the pin escape of the lowest macro, since
+# the wires turn at that corner.
+x_high = margin_x + placements["u_log_ram"][0] - halo
+y_low = margin_y + placements["u_snap_ram0"][1] - halo - number("MACRO_PIN_ESCAPE")
+box = " ".join(f"[expr {{round({v:.3f} * $dbu)}}]"
+               for v in (x_high - number("MACRO_MOUTH_STRIP"), y_low, x_high, margin_y + core_height))
+plan.write(f"\n# West strip: wires only\n[odb::dbBlockage_create $block {box}] setSoft\n")
+
+# Macros whose pins face the open core keep a strip in front of the pins free
+# of cells from global placement, so that the pin wires can fan out.
+escape = number("MACRO_PIN_ESCAPE")
+for wrapper in ("u_fft_buf0", "u_snap_ram0", "u_sincos_ram", "u_sched_ram"):
+    x, y, orientation = placements[wrapper]
+    width, height = size(wrapper)
+    x_low, x_high = margin_x + x - halo, margin_x + x + width + halo
+    if orientation == "MX":
+        y_low = margin_y + y + height + halo
+    else:
+        y_low = margin_y + y - halo - escape
+    box = " ".join(f"[expr {{round({v:.3f} * $dbu)}}]" for v in (x_low, y_low, x_high, y_low + escape))
+    plan.write(f"\n# {wrapper}: pin escape\n[odb::dbBlockage_create $block {box}] setSoft\n")
 for upper, lower in channels:
     x_low = margin_x + placements[upper][0]
     x_high = x_low + size(upper)[0]

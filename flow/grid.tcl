@@ -31,10 +31,10 @@ add_pdn_stripe -grid core -layer Metal5 -width $::env(STRAP_M5_WIDTH) \
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(STRAP_TM1_WIDTH) \
   -pitch $::env(STRAP_TM1_PITCH) -offset $::env(STRAP_TM1_OFFSET)
 
-# Metal1 and Metal5 run in parallel, so their via stacks stand only where a
-# strap covers a rail of its own net. A strap off its rail leaves the rails
-# beside it unconnected, which the grid builder cannot repair.
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+# Metal1 and Metal5 both run horizontally. A via stack along a whole strap
+# would close every Metal2 to Metal4 track that crosses it, so the Metal5
+# straps lie between rails and join only the TopMetal1 straps. The rails reach
+# TopMetal1 through stacks where they cross its straps.
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 

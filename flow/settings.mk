@@ -63,7 +63,16 @@ export CORE_ASPECT      = 1.5
 export CORE_MARGIN      = 10
 export SITE             = CoreSite
 export MACRO_HALO       = 10
-export MACRO_CHANNEL    = 60
+# Channels between stacked macros carry every signal pin of the macro above.
+# At 60 um their mouths overflowed global routing.
+export MACRO_CHANNEL    = 120
+export MACRO_SOUTH_GAP  = 60
+# The corridor east of the macro column and the strip along its west side
+# carry the channels' wires and get no cells from global placement. A 10 um
+# sliver east of the column overflowed.
+export MACRO_EAST_GAP   = 110
+export MACRO_MOUTH_STRIP = 30
+export MACRO_PIN_ESCAPE = 20
 export MACRO_NORTH_X    = 300
 export MACRO_SOUTH_X    = 400
 export PIN_PITCH        = 4.8
@@ -81,12 +90,12 @@ export RAIL_WIDTH        = 0.44
 export STRAP_TM1_WIDTH   = 2.2
 export STRAP_TM1_PITCH   = 75.6
 export STRAP_TM1_OFFSET  = 13.6
-# Core Metal5 straps lie on rails of their own net, since both layers run
-# horizontally: the pitch is an odd number of row pairs, and the first strap
-# (VSS) sits on the rail at the core's lower edge plus two rows.
+# Core Metal5 straps lie midway between two rails, clear of the rails' via
+# stacks. The nets alternate every seven rows, and the first strap (VSS) is
+# centred three and a half rows above the lowest row.
 export STRAP_M5_WIDTH    = 2.0
 export STRAP_M5_PITCH    = 52.92
-export STRAP_M5_OFFSET   = 15.12
+export STRAP_M5_OFFSET   = 17.01
 export MACRO_M5_WIDTH    = 2.0
 export MACRO_M5_PITCH    = 20.0
 
