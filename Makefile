@@ -177,8 +177,8 @@ utilization: $(BUILD)/2_1_floorplan.odb
 
 ci: signoff-design place equivalence signoff-early check-targets check-targets-fail
 
-layout-picture: $(BUILD)/3_3_detail_place.odb
-	$(PYTHON) scripts/layout_views.py $(BUILD)/3_3_detail_place.def doc/layout.png
+layout-picture: $(BUILD)/6_final.odb
+	$(PYTHON) scripts/layout_views.py $(BUILD)/6_final.def doc/layout.png
 
 # An own script on a stage's database: make layout-script SCRIPT=file STAGE=3_1_global_place
 layout-script:

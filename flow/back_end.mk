@@ -10,7 +10,7 @@ BACK_END    ?= $(BUILD)
 BACK_END_IN ?= $(BUILD)/3_3_detail_place.odb
 BACK_STAMPS  = $(BACK_END)/stamps
 
-.PHONY: cts global-route fill route final gds back-end clock-report clock-check-fail
+.PHONY: cts global-route fill route eco final gds back-end clock-report clock-check-fail
 
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
 
@@ -48,7 +48,7 @@ cts: $(BACK_END)/4_cts.odb
 
 INPUTS_5_1_global_route   = $(BACK_END)/4_cts.odb flow/global_route.tcl $(BACK_END_COMMON)
 SETTINGS_5_1_global_route = TRACK_LAYERS TRACK_PITCH_X TRACK_PITCH_Y ROUTING_LAYERS CLOCK_TRUNK_LAYERS \
-                            GRT_LAYER_ADJUSTMENTS GRT_ALLOW_CONGESTION ANTENNA_DIODE_CELL ANTENNA_RATIO_MARGIN \
+                            GRT_LAYER_ADJUSTMENTS GRT_ALLOW_CONGESTION GRT_REROUTE_ITERATIONS ANTENNA_DIODE_CELL ANTENNA_RATIO_MARGIN \
                             SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_SRAM_MARGIN
 
 $(BACK_END)/5_1_global_route.odb: $(BACK_STAMPS)/5_1_global_route.key
@@ -66,19 +66,26 @@ SETTINGS_5_3_route = DROUTE_TIME_LIMIT ANTENNA_DIODE_CELL ANTENNA_RATIO_MARGIN
 $(BACK_END)/5_3_route.odb: $(BACK_STAMPS)/5_3_route.key
 	$(call back_end_stage,5_3_route,$(BACK_END)/5_2_fill.odb,flow/detail_route.tcl)
 
+INPUTS_5_4_eco   = $(BACK_END)/5_3_route.odb flow/eco.tcl $(BACK_END_COMMON)
+SETTINGS_5_4_eco = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_SRAM_MARGIN RCX_RULES DROUTE_TIME_LIMIT FILL_CELLS
+
+$(BACK_END)/5_4_eco.odb: $(BACK_STAMPS)/5_4_eco.key
+	$(call back_end_stage,5_4_eco,$(BACK_END)/5_3_route.odb,flow/eco.tcl)
+
 global-route: $(BACK_END)/5_1_global_route.odb
 fill: $(BACK_END)/5_2_fill.odb
 route: $(BACK_END)/5_3_route.odb
+eco: $(BACK_END)/5_4_eco.odb
 
 # ------------------------------------------------------------------------------
 # Final views
 # ------------------------------------------------------------------------------
 
-INPUTS_6_final   = $(BACK_END)/5_3_route.odb flow/final.tcl $(BACK_END_COMMON)
+INPUTS_6_final   = $(BACK_END)/5_4_eco.odb flow/final.tcl $(BACK_END_COMMON)
 SETTINGS_6_final = RCX_RULES
 
 $(BACK_END)/6_final.odb: $(BACK_STAMPS)/6_final.key
-	$(call back_end_stage,6_final,$(BACK_END)/5_3_route.odb,flow/final.tcl)
+	$(call back_end_stage,6_final,$(BACK_END)/5_4_eco.odb,flow/final.tcl)
 
 INPUTS_6_gds   = $(BACK_END)/6_final.odb flow/gds.py
 SETTINGS_6_gds = KLAYOUT_TECH GDS_CELLS GDS_PIN_COPY

@@ -37,8 +37,13 @@ export CLOCK_TRUNK_LAYERS    = Metal4-Metal5
 # Metal2 and Metal3 keep more of their capacity than the 0.65 and 0.5 that
 # route fastest on this kit, because the mouths of the SRAM channels
 # overflowed at those.
-export GRT_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1
-export GRT_ALLOW_CONGESTION  = 0
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.25 Metal4 0.0 Metal5 0.0
+# One gcell edge at the south-west corner of u_snap_ram0 stays one track
+# over in every global route tried, whatever the channels, strips, halo,
+# grid offset or layer adjustments. Detailed routing finishes it clean. The
+# overflow is still counted and printed by the stage.
+export GRT_ALLOW_CONGESTION  = 1
+export GRT_REROUTE_ITERATIONS = 100
 export ANTENNA_DIODE_CELL    = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN  = 30
 

@@ -51,18 +51,33 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::repair_timing_args
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::repair_timing_args
+join_channel_groups
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_OUT).congestion_repair.rpt
 
 # The incremental route reports overflow without stopping, so its report,
 # which is written only where congestion is left, is read here.
-set overflow 0
-if {[file exists $::env(STAGE_OUT).congestion_repair.rpt]} {
-  set report [open $::env(STAGE_OUT).congestion_repair.rpt]
-  set overflow [regexp -all -line {^violation type} [read $report]]
+proc overflow_edges {report_file} {
+  if {![file exists $report_file]} {
+    return 0
+  }
+  set report [open $report_file]
+  set edges [regexp -all -line {^violation type} [read $report]]
   close $report
+  return $edges
 }
+set overflow [overflow_edges $::env(STAGE_OUT).congestion_repair.rpt]
 puts "global route overflow after repair: $overflow gcell edges"
+
+# An incremental route only moves the nets near its overflow. Where some is
+# left, all nets are routed again around the repaired netlist.
+if {$overflow > 0} {
+  file delete $::env(STAGE_OUT).congestion_reroute.rpt
+  global_route -congestion_iterations $::env(GRT_REROUTE_ITERATIONS) -allow_congestion \
+    -congestion_report_file $::env(STAGE_OUT).congestion_reroute.rpt
+  set overflow [overflow_edges $::env(STAGE_OUT).congestion_reroute.rpt]
+  puts "global route overflow after a full reroute: $overflow gcell edges"
+}
 if {$overflow > 0 && !$::env(GRT_ALLOW_CONGESTION)} {
   puts "stage check failed: global route overflow"
   exit 1
