@@ -15,14 +15,18 @@ KIT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 KIT_SRAM_MODELS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*.v)
 
-# Run a bench into a log and pass only on its own verdict line.
+# Run a bench into a log and pass only on its own verdict line. The status
+# is caught explicitly because the top Makefile runs recipes with -e.
 # $(1) log file, $(2) command
 define run_checked
 	@mkdir -p $(dir $(1))
 	@echo "log: $(1)"
-	@{ $(2); echo $$? > $(1).rc; } > $(1) 2>&1; \
-	  grep -E '^(CASE|MISS|CHAIN|RESULT)|ERROR|error' $(1); \
-	  test "$$(cat $(1).rc)" = 0 && grep -q '^RESULT PASS' $(1)
+	@start=$$(date +%s); status=0; \
+	  { $(2); } > $(1) 2>&1 || status=$$?; \
+	  echo $$status > $(1).rc; \
+	  grep -E '^(CASE|MISS|CHAIN|RESULT)|ERROR|error' $(1) || true; \
+	  echo "run time $$(( $$(date +%s) - start )) s, exit status $$status"; \
+	  test $$status = 0 && grep -q '^RESULT PASS' $(1)
 endef
 
 # A deliberately broken input must make the bench fail with its own verdict
@@ -30,19 +34,35 @@ endef
 define run_expect_fail
 	@mkdir -p $(dir $(1))
 	@echo "log: $(1)"
-	@{ $(2); echo $$? > $(1).rc; } > $(1) 2>&1; \
-	  grep -E '^(CASE|CHAIN|RESULT)' $(1); \
-	  if test "$$(cat $(1).rc)" != 0 && grep -q '^RESULT FAIL' $(1); then \
+	@start=$$(date +%s); status=0; \
+	  { $(2); } > $(1) 2>&1 || status=$$?; \
+	  echo $$status > $(1).rc; \
+	  grep -E '^(CASE|CHAIN|RESULT)' $(1) || true; \
+	  echo "run time $$(( $$(date +%s) - start )) s, exit status $$status"; \
+	  if test $$status != 0 && grep -q '^RESULT FAIL' $(1); then \
 	    echo "expected failure seen"; \
 	  else \
 	    echo "broken input was not caught"; exit 1; \
 	  fi
 endef
 
-.PHONY: block-tests occ-rtl occ-netlist occ-block-rtl occ-bad reset4 reset4-bad \
-        scan-shift scan-shift-tiny scan-shift-bad
+# $(call require_netlist,target)
+define require_netlist
+	@test -n "$(NETLIST)" || { echo "$(1): set NETLIST to a netlist file"; exit 1; }
+	@test -f "$(NETLIST)" || { echo "$(1): $(NETLIST) not found"; exit 1; }
+endef
+
+.PHONY: block-tests netlist-tests netlist-tests-bad occ-rtl occ-netlist occ-netlist-bad \
+        occ-block-rtl occ-bad reset4 reset4-netlist reset4-bad reset4-netlist-bad \
+        scan-shift scan-shift-tiny scan-shift-bad scan-shift-netlist-bad
 
 block-tests: occ-rtl occ-bad reset4 reset4-bad scan-shift-tiny scan-shift-bad
+
+# NETLIST is the scan-stitched block netlist, SCAN_CHAIN_FILE its chain table
+netlist-tests: scan-shift occ-netlist reset4-netlist
+
+# The same benches on inputs derived from NETLIST with one fault each
+netlist-tests-bad: scan-shift-netlist-bad occ-netlist-bad reset4-netlist-bad
 
 # ============================================================================
 # Clock controllers
@@ -68,13 +88,25 @@ occ_netlist_defines = $(if $(shell grep -qs "^ *module *$(OCC_MODULE)\b" $(NETLI
   -DOCC_NO_DUT_FOUND))
 
 occ-netlist:
-	@test -n "$(NETLIST)" || { echo "occ-netlist: set NETLIST to a netlist file"; exit 1; }
-	@test -f "$(NETLIST)" || { echo "occ-netlist: $(NETLIST) not found"; exit 1; }
+	$(call require_netlist,occ-netlist)
 	@case "$(occ_netlist_defines)" in *NO_DUT*) \
 	  echo "occ-netlist: neither $(OCC_MODULE) nor olr in $(NETLIST)"; exit 1;; esac
 	$(call run_checked,$(TESTS_BUILD)/occ/netlist.log,\
 	  $(call test_sim_gates,occ_tb,-DFUNCTIONAL $(occ_netlist_defines) $(OCC_BENCH) $(NETLIST),\
 	    $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS),+steps=$(OCC_STEPS)))
+
+# Copy of the block netlist whose core mode multiplexer takes clk_core in
+# test mode as well, so the controller is bypassed
+OCC_BYPASSED = $(TESTS_BUILD)/occ/bypassed_core_occ.v
+
+occ-netlist-bad:
+	$(call require_netlist,occ-netlist-bad)
+	@mkdir -p $(dir $(OCC_BYPASSED))
+	sed '/u_occ_core\.u_mode_mux\.u_cell /,/;/ s/\.A1([^)]*)/.A1(clk_core)/' $(NETLIST) > $(OCC_BYPASSED)
+	@cmp -s $(NETLIST) $(OCC_BYPASSED) && { echo "occ-netlist-bad: core mode multiplexer not found"; exit 1; } || true
+	$(call run_expect_fail,$(TESTS_BUILD)/occ/bad_bypassed_netlist.log,\
+	  $(call test_sim_gates,occ_tb,-DFUNCTIONAL -DOCC_BLOCK -DOCC_BLOCK_NETLIST $(OCC_BENCH) $(OCC_BYPASSED),\
+	    $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS),+steps=8))
 
 # Both controllers in place at the block top, chain 31 included
 occ-block-rtl:
@@ -103,6 +135,24 @@ reset4-bad:
 	$(call run_expect_fail,$(TESTS_BUILD)/reset4/bad_unreset_outputs.log,\
 	  $(call test_sim,reset4_tb,$(RESET4_BENCH) $(TESTS_DIR)/cases/olr_unreset_outputs.sv,,))
 
+reset4-netlist:
+	$(call require_netlist,reset4-netlist)
+	$(call run_checked,$(TESTS_BUILD)/reset4/netlist.log,\
+	  $(call test_sim_gates,reset4_tb,-DFUNCTIONAL $(RESET4_BENCH) $(NETLIST),\
+	    $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS),))
+
+# Copy of the block netlist in which the flops driving rec_valid and
+# ring_out_valid lose their reset
+RESET4_UNRESET = $(TESTS_BUILD)/reset4/unreset_valid.v
+
+reset4-netlist-bad:
+	$(call require_netlist,reset4-netlist-bad)
+	@mkdir -p $(dir $(RESET4_UNRESET))
+	python3 $(TESTS_DIR)/reset4/drop_reset.py $(NETLIST) $(RESET4_UNRESET) rec_valid ring_out_valid
+	$(call run_expect_fail,$(TESTS_BUILD)/reset4/bad_unreset_netlist.log,\
+	  $(call test_sim_gates,reset4_tb,-DFUNCTIONAL $(RESET4_BENCH) $(RESET4_UNRESET),\
+	    $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS),))
+
 # ============================================================================
 # Scan shift through every chain
 # ============================================================================
@@ -117,13 +167,24 @@ SCAN_FIXED_CHAIN  ?= 31
 SCAN_FIXED_LENGTH ?= 2
 
 scan-shift:
-	@test -n "$(NETLIST)" -a -n "$(SCAN_CHAIN_FILE)" || \
-	  { echo "scan-shift: set NETLIST and SCAN_CHAIN_FILE"; exit 1; }
-	@test -f "$(NETLIST)" -a -f "$(SCAN_CHAIN_FILE)" || \
-	  { echo "scan-shift: $(NETLIST) or $(SCAN_CHAIN_FILE) not found"; exit 1; }
+	$(call require_netlist,scan-shift)
+	@test -f "$(SCAN_CHAIN_FILE)" || { echo "scan-shift: chain file $(SCAN_CHAIN_FILE) not found"; exit 1; }
 	$(call run_checked,$(TESTS_BUILD)/scan/netlist.log,\
 	  $(call test_sim_gates,scan_tb,-DFUNCTIONAL $(SCAN_BENCH) $(NETLIST),\
 	    $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS),+chains=$(abspath $(SCAN_CHAIN_FILE)) \
+	    +fixed_chain=$(SCAN_FIXED_CHAIN) +fixed_length=$(SCAN_FIXED_LENGTH)))
+
+# The real netlist against its chain table with the first chain one flop longer
+SCAN_LONGER = $(TESTS_BUILD)/scan/chains_first_longer.tsv
+
+scan-shift-netlist-bad:
+	$(call require_netlist,scan-shift-netlist-bad)
+	@mkdir -p $(dir $(SCAN_LONGER))
+	awk 'BEGIN { FS = OFS = "\t" } !done && $$1 !~ /^#/ && NF >= 3 { $$3 += 1; done = 1 } { print }' \
+	  $(SCAN_CHAIN_FILE) > $(SCAN_LONGER)
+	$(call run_expect_fail,$(TESTS_BUILD)/scan/bad_netlist_longer.log,\
+	  $(call test_sim_gates,scan_tb,-DFUNCTIONAL $(SCAN_BENCH) $(NETLIST),\
+	    $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS),+chains=$(abspath $(SCAN_LONGER)) \
 	    +fixed_chain=$(SCAN_FIXED_CHAIN) +fixed_length=$(SCAN_FIXED_LENGTH)))
 
 $(SCAN_TINY)/olr_tiny.v $(SCAN_TINY)/chains.txt: $(TESTS_DIR)/scan/tiny_chains.py

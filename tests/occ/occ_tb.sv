@@ -281,6 +281,7 @@ module occ_tb;
 
   function automatic void close_case();
     string core_pulses, smp_pulses, core_high, smp_high, core_phase, smp_phase;
+    if (current.requests == 0) miss("no capture request in this case");
     results.push_back(current);
     core_pulses = $sformatf("%0d..%0d", current.core_pulses_min, current.core_pulses_max);
     smp_pulses  = $sformatf("%0d..%0d", current.smp_pulses_min, current.smp_pulses_max);
@@ -510,6 +511,11 @@ module occ_tb;
 
   int steps;
 
+  // A short run still makes one request per case
+  function automatic int share(input int divisor);
+    return steps / divisor > 0 ? steps / divisor : 1;
+  endfunction
+
   initial begin
     realtime t_start, t_func_end, fall_time;
     int      pulses, reference_pulses;
@@ -580,19 +586,19 @@ module occ_tb;
     sweep("smp_w94",    "smp",  MIN_WINDOW, steps);
     sweep("core_w120",  "core", 120.0,      steps);
     sweep("smp_w120",   "smp",  120.0,      steps);
-    sweep("core_w400",  "core", 400.0,      steps / 4);
-    sweep("smp_w400",   "smp",  400.0,      steps / 4);
-    sweep("smp_w2000",  "smp",  2000.0,     steps / 10);
+    sweep("core_w400",  "core", 400.0,      share(4));
+    sweep("smp_w400",   "smp",  400.0,      share(4));
+    sweep("smp_w2000",  "smp",  2000.0,     share(10));
 
     // Single-domain patterns
     open_case("core_only");
-    for (int step = 0; step < steps / 4; step++) begin
+    for (int step = 0; step < share(4); step++) begin
       fall_time = next_rise($realtime + 300.0, CORE_START, CORE_PERIOD) + step * CORE_PERIOD * 4 / steps;
       capture_request(1'b1, 1'b0, fall_time, MIN_WINDOW, EDGE_GAP, EDGE_GAP, 1'b0);
     end
     close_case();
     open_case("smp_only");
-    for (int step = 0; step < steps / 4; step++) begin
+    for (int step = 0; step < share(4); step++) begin
       fall_time = next_rise($realtime + 300.0, SMP_START, SMP_PERIOD) + step * SMP_PERIOD * 4 / steps;
       capture_request(1'b0, 1'b1, fall_time, MIN_WINDOW, EDGE_GAP, EDGE_GAP, 1'b0);
     end
@@ -607,9 +613,9 @@ module occ_tb;
     close_case();
 
     // Ring clk_shift pulse inside the window, per pattern type
-    ring_case("ring_pattern",  1'b0, 1'b0, steps / 4);
-    ring_case("core_ring",     1'b1, 1'b0, steps / 4);
-    ring_case("smp_ring",      1'b0, 1'b1, steps / 4);
+    ring_case("ring_pattern",  1'b0, 1'b0, share(4));
+    ring_case("core_ring",     1'b1, 1'b0, share(4));
+    ring_case("smp_ring",      1'b0, 1'b1, share(4));
 
     // Every phase in test mode, switches included
     open_case("test_mode_all");

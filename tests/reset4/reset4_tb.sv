@@ -96,6 +96,10 @@ module reset4_tb;
   // Checks, armed at the first release of each domain
   // ==========================================================================
 
+  // scan_out is left out on purpose. In functional mode a netlist drives it
+  // from the last flop of each chain, which may hold datapath values, for
+  // example products of the sine table before the ring has loaded it.
+
   bit core_armed = 0;
   bit ring_armed = 0;
   int core_samples = 0;

@@ -153,16 +153,18 @@ module scan_tb;
 
   initial begin
     string path;
-    int    cycles, failures = 0;
+    int    cycles;
+    int    failures;
 
     if (!$value$plusargs("chains=%s", path)) $fatal(1, "no +chains=FILE given");
     read_chains(path);
-    cycles = longest + EXTRA_BITS;
+    cycles   = longest + EXTRA_BITS;
+    failures = 0;
 
     foreach (pattern[i]) begin
       pattern[i]  = new[cycles];
       observed[i] = new[cycles];
-      foreach (pattern[i][k]) pattern[i][k] = $urandom_range(1);
+      for (int k = 0; k < cycles; k++) pattern[i][k] = $urandom_range(1);
     end
 
     // Test mode reset through the pins, then shift
