@@ -1,0 +1,23 @@
+# ==============================================================================
+# views_sdc.tcl
+# Mode constraints with port budgets resolved
+# ==============================================================================
+
+source flow/load.tcl
+read_db $::env(STAGE_IN)
+source $::env(RC_SCRIPT)
+
+# The port budgets are set against the mean clock arrival of the routed tree,
+# so the parasitics must be loaded before the constraints are read.
+source flow/views_parasitics.tcl
+load_parasitics {slow fast}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc constraints/olr_$::env(VIEWS_MODE).sdc
+set_propagated_clock [all_clocks]
+
+write_sdc -map_hpins $::env(STAGE_OUT).sdc
