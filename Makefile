@@ -15,7 +15,7 @@ STAMPS = $(BUILD)/stamps
 PYTHON = python3
 
 .PHONY: all ci synth floorplan place flow signoff signoff-early signoff-design equivalence \
-        check-targets check-targets-fail model-check model-check-fail utilization layout-picture layout-script clean FORCE
+        check-targets check-targets-fail model-check model-check-fail netlist-tests-placed utilization layout-picture layout-script clean FORCE
 
 all: place
 
@@ -113,6 +113,12 @@ place: $(BUILD)/3_3_detail_place.odb
 # Clock tree, routing, fill, final views and GDS
 include flow/back_end.mk
 
+# Hand-off views of the final layout
+include flow/views.mk
+
+# Clock controller, reset and scan shift benches
+include tests/tests.mk
+
 # ------------------------------------------------------------------------------
 # Clock tree, routing and final views
 # ------------------------------------------------------------------------------
@@ -175,7 +181,13 @@ model-check-fail:
 utilization: $(BUILD)/2_1_floorplan.odb
 	$(PYTHON) scripts/utilization.py $(BUILD)/2_1_floorplan.def
 
-ci: signoff-design place equivalence signoff-early check-targets check-targets-fail
+# Gate-level benches on the placed, stitched netlist and their broken inputs
+netlist-tests-placed: $(BUILD)/3_3_detail_place.odb
+	$(MAKE) --no-print-directory netlist-tests netlist-tests-bad NETLIST=$(BUILD)/3_3_detail_place.v \
+	  SCAN_CHAIN_FILE=$(BUILD)/3_2_scan_stitch.chains.tsv
+
+ci: signoff-design place equivalence signoff-early check-targets check-targets-fail \
+    block-tests netlist-tests-placed model-check model-check-fail clock-check-fail views-check-fail
 
 layout-picture: $(BUILD)/6_final.odb
 	$(PYTHON) scripts/layout_views.py $(BUILD)/6_final.def doc/layout.png

@@ -25,6 +25,10 @@ export ADC_DELAY_CELL        = sg13g2_dlygate4sd3_1
 export SETUP_SLACK_MARGIN    = 0.0
 export HOLD_SLACK_MARGIN     = 0.05
 export HOLD_SRAM_MARGIN      = 0.1
+# Sign-off reads slew and load on extracted wires a little above the
+# repair's figures: an SRAM address behind a hold delay cell was 1 ps over.
+export ECO_SLEW_MARGIN       = 10
+export ECO_CAP_MARGIN        = 10
 
 # ------------------------------------------------------------------------------
 # Global route

@@ -11,12 +11,24 @@ tree_constraints
 # Repair needs free sites beside the cells it changes
 remove_fillers
 
+# The channel registers stand at their SRAM pins by now. The repair legalizes
+# on its own, and a fence would push its new buffers out of the channels,
+# hundreds of microns from the pins they drive.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Rounds of repair on extracted parasitics, each routed again and undone
 # where it loses
 repair_routed_timing -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -repair_args $::repair_timing_args -hold_args $::repair_timing_args \
+  -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)] \
   -route_args [list -droute_time_limit $::env(DROUTE_TIME_LIMIT)]
 
 filler_placement $::env(FILL_CELLS)
