@@ -61,6 +61,14 @@ foreach port {clk_core clk_smp} {
     -buffer_name ${port}_registers -net_name ${port}_registers
 }
 
+# Every port meets its logic through a buffer. clk_shift otherwise runs from
+# the pin straight into both OCCs and the ring test mux.
+set shift_loads [lmap iterm [[[$block findBTerm clk_shift] getNet] getITerms] {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}]
+insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER_CELL) -load_pins $shift_loads \
+  -buffer_name clk_shift_port -net_name clk_shift_port
+
 # ------------------------------------------------------------------------------
 # SRAM output registers
 # ------------------------------------------------------------------------------
