@@ -20,14 +20,23 @@ The runs named are the following. The top testbench has ten runs
 logfull and capture), and all of them pass in Verilator and in the
 simulator. The capture run switches ``test_mode`` and is listed in the
 sign-off configuration as an extra bench on the RTL only. The OCC bench
-runs on the RTL. The model check compares the context's forward
-differences with the real-valued cubic. The layout runs are the floorplan
-and target check, the trial placement (*First synthesis and trial placement
-of olr*), the placement with setup repair (*Setup repair added at detailed
-placement*), the equivalence check of that placed netlist against the RTL
-and the early sign-off check on its DEF, and the first back-end runs to GDS
-(*Back end: first routes of the olr block*). A second back-end run has not
-finished, so its figures are to be measured.
+runs on the RTL and, with the scan shift simulation and the four-state
+reset simulation, on the placed, scan-stitched netlist
+(``make netlist-tests-placed``). On that netlist the scan shift passes all
+32 chains over 419 shift cycles, the OCC bench passes 15 cases with exactly
+two full-width pulses per capture request, and the reset simulation passes
+five cases with no unknown control output. Each bench fails, as it must,
+on its bad input: a chain table with chain 0 one flop longer, the core OCC
+bypassed at its mode multiplexer, and the flops of ``rec_valid`` and
+``ring_out_valid`` without reset. The model check compares the context's
+forward differences with the real-valued cubic. The layout runs are the
+floorplan and target check, the trial placement (*First synthesis and
+trial placement of olr*), the placement with setup repair (*Setup repair
+added at detailed placement*), the equivalence check of that placed netlist
+against the RTL and the early sign-off check on its DEF, the first
+back-end runs to GDS (*Back end: first routes of the olr block*), and the
+first full pass through routing, repair and GDS (commit ``8ceeda0``) with
+its stage logs and the clock report of its routed layout.
 
 The sign-off run of the lock, design, bench, coverage and mutant checks
 passes in a clean CI run. The bench check counts 15 of 15 items, and
@@ -58,9 +67,10 @@ The equivalence check proved the placed netlist of flow commit ``a8bfc02``
 (RTL ``d02ba89``) equivalent to the RTL, with ``scan_en`` and ``test_mode``
 held at 0 and the seven SRAM macros compared at their pins. The early
 sign-off check passes its constrained, exceptions and sdc checks on the
-placed DEF. Not yet run are the whole sign-off run on a routed layout, the
-OCC bench on the netlist, DRC and LVS of the GDS, the equivalence check of
-the routed netlist and the IR drop analysis.
+placed DEF. The rows that rest on sign-off (crossings, setup and hold)
+are to be updated from the sign-off of the first full pass, and so are the
+equivalence check of its routed netlist, its DRC, LVS, electrical checks
+and IR drop.
 
 .. list-table::
    :header-rows: 1
@@ -118,8 +128,8 @@ the routed netlist and the IR drop analysis.
      - Passes: first routes, run 5 (*Back end: first routes of the olr
        block*, section 3). The delay cells took hold on the ``adc_i`` and
        ``adc_q`` paths from -0.920 ns to +0.176 ns at the slow corner and
-       to +0.584 ns at the fast corner after repair. The figures will move
-       with the second back-end run.
+       to +0.584 ns at the fast corner after repair. To be updated from
+       the sign-off of the first full pass.
    * - DR-05
      - ``rst_smp_n`` alone clears the FIFO write pointer while the read
        pointer stays. The core can see 2, 1 or 15 entries and reads up to 24
@@ -155,11 +165,13 @@ the routed netlist and the IR drop analysis.
        opens a clock gate for exactly two cycles, and the output returns to
        ``clk_shift`` only after the count and the rise of ``scan_en``. The
        tester protocol is stated (section 2.5).
-     - Passes on RTL: OCC bench, 15 cases with windows of 94 ns to 2 µs,
-       ``clk_shift`` stopped and a ring pulse in the window, and the capture
-       run of the top testbench, in which every core pattern moved the
-       record stream exactly twice and the smp and ring patterns not at
-       all. The OCC bench on the netlist is open.
+     - Passes: OCC bench, 15 cases with windows of 94 ns to 2 µs,
+       ``clk_shift`` stopped and a ring pulse in the window, on the RTL and
+       on the placed, scan-stitched netlist, with exactly two full-width
+       pulses per capture request. It fails on that netlist with the core
+       OCC bypassed at its mode multiplexer. In the capture run of the top
+       testbench every core pattern moved the record stream exactly twice
+       and the smp and ring patterns not at all.
    * - DR-08
      - With ``rec_ready`` low for long enough, both snapshot halves fill and
        samples were lost with no record. After 262 ms the log is full, and
@@ -185,11 +197,11 @@ the routed netlist and the IR drop analysis.
      - The enable bits are clocked by ``clk_shift`` gated with ``scan_en``
        and hold through capture. A ring capture is a pattern type of its
        own with both enables zero (section 7.1).
-     - Passes on RTL: OCC bench, core, smp and ring patterns with a
+     - Passes: OCC bench, core, smp and ring patterns with a
        ``clk_shift`` pulse in the window, checking the enable bits and the
        pulse counts. The capture run reads chain 31 back after every
        pattern and finds the enable bits held through capture. The OCC
-       bench on the netlist is open.
+       bench passes these cases on the placed, scan-stitched netlist too.
    * - DR-10
      - The core was sized at 52% of the finished cell area. At a true
        starting utilization the core is about 1,880 µm wide, and a north
@@ -201,7 +213,16 @@ the routed netlist and the IR drop analysis.
        edge (section 8).
      - Passes: floorplan and target check on the trial placement,
        starting utilization 52.00%, every macro inside the core with its
-       keep-out, chains within 400 flops.
+       keep-out, chains within 400 flops. In the first full pass (commit
+       ``8ceeda0``) the floorplan reads 52.00% on the same core, the stage
+       checks find every macro fixed inside the core without overlap,
+       global placement ends at an overflow of 0.099, detailed placement
+       at 60.8% utilization, and chains 0 to 30 hold 10,326 flops, the
+       longest 355. Global routing leaves two gcell edges over capacity
+       at the south-west corner of ``u_snap_ram0``, which detailed routing
+       closes with no violation. With the
+       120 µm channels and the 110 µm corridor the macro rules hold from a
+       core width of 1,948 µm, below the fixed 2,125.44 µm (section 8.2).
    * - DR-11
      - A four-level binary H-tree from the south-west corner was estimated
        at 2.3 to 2.6 ns with late derate against the 2.7 ns limit, and
@@ -211,12 +232,12 @@ the routed netlist and the IR drop analysis.
      - A spine of two fanout-4 levels to 16 taps, planned at 2.3 ns with
        derate. ``clk_smp`` and ``clk_ring`` are padded to the ``clk_core``
        latency measured at each corner (section 8.4).
-     - Passes: first routes, run 5 (*Back end: first routes of the olr
-       block*, section 3). Insertion reads at most 2.230 ns (``clk_shift``
-       over all 10,317 flops) and skew at most 0.237 ns in every mode at
-       the slow corner, with ``clk_core`` at 1.915 ns in func mode and
-       2.225 ns in capture mode. The figures will move with the second
-       back-end run.
+     - Passes: clock report of the routed layout of the first full pass
+       (commit ``8ceeda0``), every mode at both corners against the limits.
+       Insertion of ``clk_core`` and ``clk_smp`` reads at most 2.291 ns
+       (``clk_core`` in capture mode, slow corner) and skew at most
+       0.225 ns in every mode, with ``clk_shift`` over all 10,326 scan
+       flops at 2.392 ns in shift mode.
    * - DR-12
      - In shift mode a ``clk_smp`` pointer flop feeding a ``clk_core``
        synchroniser shares only the ``clk_shift`` pin with its capture
@@ -229,7 +250,8 @@ the routed netlist and the IR drop analysis.
      - Passes: first routes, run 5. Hold from ``clk_smp`` and ``clk_ring``
        registers to ``clk_core`` registers on ``clk_shift`` read -0.006 and
        0.061 ns at the fast corner before hold repair and 0.066 and
-       0.090 ns after it.
+       0.090 ns after it. To be updated from the sign-off of the first
+       full pass.
    * - DR-13
      - The lander count was to be set from the synthesized count, but about
        10% of the placed instances (scan enable tree, clock trees, hold
@@ -252,8 +274,8 @@ the routed netlist and the IR drop analysis.
        capture modes is an SRAM read into its output register, worst
        -0.298 ns on ``u_snap_ram1`` at the slow corner. After the clock tree
        stage 55 of the 64 output registers of ``u_snap_ram1`` and 45 of
-       ``u_log_ram`` stand below ``u_snap_ram0``, away from their pins. The
-       second back-end run is to be measured.
+       ``u_log_ram`` stand below ``u_snap_ram0``, away from their pins.
+       To be updated from the sign-off of the first full pass.
    * - R2-1
      - Phase and all three differences were 48 bits on one scale of 2^-48
        cycle. One LSB of the third difference then adds about 3 x 10^5
@@ -298,7 +320,7 @@ the routed netlist and the IR drop analysis.
        crossing check of sign-off has been run only on the first routed
        layout, where it drafted the crossing list of the sign-off
        configuration, and the row stays open until the whole sign-off
-       run.
+       run. To be updated from the sign-off of the first full pass.
    * - R2-4
      - The protocol asked for ``clk_shift`` low only at the ``scan_en``
        edges. The OCC's shift gate follows the synchronised ``scan_en``,
@@ -313,7 +335,8 @@ the routed netlist and the IR drop analysis.
      - Passes on RTL: OCC bench, both OCCs at the minimum protocol (94 ns
        window) over 100 phases of the functional clock, and the capture run
        of the top testbench with 70 ns around each ``scan_en`` edge. The
-       OCC bench on the netlist is open.
+       OCC bench passes these cases on the placed, scan-stitched netlist
+       too.
    * - R2-5
      - A lander's epoch load between its block end and D replaced its
        coefficients, and the pending correction, estimated against the old

@@ -66,8 +66,10 @@ every edge and are checked by assertions in the RTL.
 - Once ``rec_valid`` is high it stays high, with ``rec_data`` unchanged,
   until the record is accepted.
 - ``rec_ready`` may be high while ``rec_valid`` is low, and may be held low
-  for any time. Samples are lost only as stated in the specification,
-  section 5.2, and every loss is reported by an OVERFLOW record.
+  for any time. No sample is lost within the ready-low time of the
+  specification, section 5.2 (670 µs at three landers, which the stall run
+  holds with none lost). Beyond it samples can be lost, and every loss is
+  reported by an OVERFLOW record.
 - ``rec_valid`` is low during a core reset and in the first cycle after it.
   ``rec_ready`` is ignored during a core reset.
 - Type ``00`` is never sent.
@@ -266,6 +268,9 @@ answer of error is true. A register write and its acknowledge take the
 same ``clk_core`` edge, and so do a table write (SCHEDULE or SINCOS) and its
 SRAM write, so a core reset stops both or neither.
 
+The resets run of the top testbench applies core reset pulses across ring
+accesses and checks these outcomes.
+
 A ring reset during an access drops it if the core has not yet taken it,
 and otherwise lets it complete with its status lost. A packet cut short by
 ``ring_in_valid`` falling passes on as received. A read cut after byte 3
@@ -463,4 +468,8 @@ output. A ring packet whose first byte arrives in the first ring cycle after
 synchronisers are bypassed and the tester holds the reset pins high.
 ``scan_en`` high selects shift. The capture protocol, with the times that
 the tester must keep, is in the specification, section 2.5. Chain 31 holds
-the two capture-enable bits, the ``clk_core`` OCC's first.
+the two capture-enable bits, the ``clk_core`` OCC's first, and the capture
+run of the top testbench shifts it in this order at the ports. In a
+capture pattern the ports of the domain under test act on its capture
+pulses as in func mode, so a ``clk_core`` pattern with ``rec_valid`` and
+``rec_ready`` high transfers one record on each of its two pulses.

@@ -637,9 +637,10 @@ While ``rec_ready`` is low nothing drains. No sample is lost while
    T = P * ((512 - 2) / LANDERS - 2) - 260 core cycles
 
 where P = 532 core cycles is the output period of one lander (32 input
-samples), and T is stated in whole microseconds at 133 MHz, rounded down. This holds provided ``rec_ready``
-was high for at least 1,000 core cycles before it falls, so that the store
-has drained. The values for three, four and six landers are given below.
+samples). T is stated in whole microseconds at 133 MHz, rounded down. This
+holds provided ``rec_ready`` was high for at least 1,000 core cycles before
+it falls, so that the store has drained. The values for three, four and
+six landers are given below.
 
 =======  ============  =============
 Landers  T (cycles)    T (µs)
@@ -796,7 +797,10 @@ flops, stitched by location after the first global placement, which gives
 room for 11,160 flops at the planned length and 12,400 at the limit.
 ``scan_en`` gets a buffer tree. At the trial placement 10,317 scan flops
 were stitched into chains 0 to 30, the longest of 355 flops
-(*First synthesis and trial placement of olr*, section 2).
+(*First synthesis and trial placement of olr*, section 2). In the first
+full pass through routing (commit ``8ceeda0``) chains 0 to 30 hold 10,326
+flops, the longest again 355, and ``clk_shift`` is balanced over all of them
+(section 9.1).
 
 7.3  Crossings in test mode
 ---------------------------
@@ -873,30 +877,62 @@ u_log_ram          RM_IHPSG13_1P_256x64_c2_bm_bist     784.48 × 118.78    updat
 =================  ==================================  =================  ===========================
 
 The macros take 592,400 µm². They are placed along the north, east and
-south edges with their pins facing the logic, by rules that hold for a core
-width of 1,850 to 2,000 µm. Positions are from the core's south-west corner.
+south edges with their pins facing the logic. Positions are from the core's
+south-west corner.
 
-=================  ===========  ==========================================
+=================  ===========  ==============================================
 Macro              Orientation  Placement
-=================  ===========  ==========================================
+=================  ===========  ==============================================
 u_fft_buf1         R0           north edge, x from 300 µm
-u_fft_buf0         R0           below u_fft_buf1, 60 µm channel
-u_log_ram          R0           north-east corner
-u_snap_ram1        R0           below u_log_ram, 60 µm channel
-u_snap_ram0        R0           below u_snap_ram1, 60 µm channel
+u_fft_buf0         R0           below u_fft_buf1, 120 µm channel
+u_log_ram          R0           north edge, 110 µm from the east core edge
+u_snap_ram1        R0           below u_log_ram, 120 µm channel
+u_snap_ram0        R0           below u_snap_ram1, 120 µm channel
 u_sincos_ram       MX           south edge, x from 400 µm
 u_sched_ram        MX           south edge, 60 µm east of u_sincos_ram
-=================  ===========  ==========================================
+=================  ===========  ==============================================
 
-The trial core is 2,125.44 µm wide, above that range, which only widens
-the gaps. The north row leaves 337 µm between u_fft_buf1 (ending at
-1,003 µm) and u_log_ram (starting at 1,340 µm), and the south row leaves
-652 µm east of u_sched_ram (ending at 1,473 µm). At 1,850 µm the north gap
-would be 63 µm, still above the 60 µm channel. The north stack takes
-334 µm and the east stack 476 µm from the top edge, and the south row
-119 µm, so the free band at the east is 822 µm high in the trial core. The channels between
-stacked macros hold the output registers of the macro above and are
-otherwise kept for routing. The flow places a 10 µm keep-out around each
+Each 120 µm channel between stacked macros holds the output registers of
+the macro above and is otherwise kept for routing. The channel is an
+exclusive placement region for those registers. Before each legalization
+every cell that repair or the clock tree has put inside a channel joins
+its region, because legalizing would otherwise push it out, hundreds of
+micrometres from its loads. The routed-timing repair
+removes the regions, since the registers stand at their pins by then. The
+channels were first 60 µm wide, and their mouths overflowed global routing
+on 444 gcell edges (*First sign-off run on the routed layout*, section 3).
+
+The east column of ``u_log_ram``, ``u_snap_ram1`` and ``u_snap_ram0``
+carries every wire of its three macros, and these wires leave the channels
+at both ends. The areas below therefore get no cells from global
+placement. They are soft blockages, so later repair can still place a
+buffer there.
+
+==================  ==========  ===================================================
+Area                Width (µm)  Extent
+==================  ==========  ===================================================
+East corridor       110         between the column and the east core edge, from
+                                20 µm below ``u_snap_ram0`` to the north edge
+West strip          30          along the west keep-out of the column, from the
+                                foot of the pin escape of ``u_snap_ram0`` to the
+                                north edge
+Pin escape          20          in front of the keep-out of each macro whose pins
+                                face the open core (``u_fft_buf0``,
+                                ``u_snap_ram0``, ``u_sincos_ram``, ``u_sched_ram``)
+==================  ==========  ===================================================
+
+The corridor includes the 10 µm keep-out of the column. A 10 µm gap
+east of the column overflowed global routing.
+
+In the 2,125.44 µm core, ``u_fft_buf1`` ends at 1,002.91 µm and
+``u_log_ram`` starts at 1,230.96 µm. The 228 µm between them holds the two
+keep-outs and the west strip, which need 50 µm. For a core width W the gap
+is W - 110 - 784.48 - 1,002.83 µm, so the rules hold from a core width of
+1,948 µm, not from the 1,850 µm of the plan. The south row leaves 60 µm
+between its macros and 652 µm east of ``u_sched_ram``, which ends at
+1,473 µm. The north stack takes 394 µm from the top edge, the east column
+596 µm and the south row 119 µm from the bottom edge, so the band under the
+east column is 702 µm high. The flow places a 10 µm keep-out around each
 macro, which fits within the channels.
 
 The logic follows the data flow in the band between the macro rows. The
@@ -953,14 +989,54 @@ at each corner, so that ``clk_shift`` stays within the skew bound over all
 flops in shift mode. Balance does not remove the hold risk between domains
 in shift mode (DR-12), which the hold delay at the crossing endpoints covers.
 
+The clock tree stage builds this structure as follows, with the figures
+of its log in the first full pass through routing (commit ``8ceeda0``). The
+trunk runs from the OCC's mode multiplexer to the centre of the core
+through three buffers over 1,694 µm of Manhattan length, and its last
+buffer drives four quadrant buffers and the 16 taps. Every cell of the OCCs
+and the ring multiplexer lies within 96.5 µm of a clock pin. The tree
+builder balances each tap on its own, so each early tap gets copies of the
+tap cell at its output (0.096 ns each) until it meets the latest tap. Each
+SRAM clock pin is driven from its tap through a buffer of its own and sees
+the clock 0.13 to 0.33 ns ahead of the registers of its tap, on the
+estimated wires of that stage. The insertion delay and skew measured on
+the routed layout are given in section 9.1.
+
 8.5  Power grid
 ---------------
 
-The grid uses Metal5 horizontal straps and TopMetal1 vertical straps, with
-the block supply pins on TopMetal1. TopMetal2 is left to the chip. The SRAM
-supply pins (Metal4, vertical) are crossed by Metal5 straps. The static IR
-drop limit is 3% per rail, within the block, from its supply pins.
+The grid has Metal1 rails along the rows, Metal5 horizontal straps and
+TopMetal1 vertical straps, and the block supply pins are the TopMetal1
+straps. TopMetal2 is left to the chip. The static IR drop limit is 3% per
+rail, within the block, from its supply pins. The layers are used as
+follows.
 
+==========  ==========  ==============  ===============================================
+Layer       Width (µm)  Pitch a net     Use
+==========  ==========  ==============  ===============================================
+Metal1      0.44        two rows        rails, one on each row boundary
+Metal5      2.0         52.92 µm        core straps between rails, joined to TopMetal1
+Metal5      2.0         20 µm           SRAM straps across the macros' Metal4 supply
+                                        pins, joined to them and to TopMetal1
+TopMetal1   2.2         75.6 µm         vertical straps and supply pins, the first
+                                        centred 13.6 µm from the west core edge
+==========  ==========  ==============  ===============================================
+
+Metal1 and Metal5 both run horizontally. A via stack along a whole strap
+would close every Metal2 to Metal4 track that crosses it, so the core
+Metal5 straps lie midway between two rails and are joined only to the
+TopMetal1 straps. The rails reach TopMetal1 through via stacks where they
+cross its straps. The core straps follow each other every 7 rows
+(26.46 µm) with the nets alternating, so each net has one every 14 rows
+(52.92 µm). The first, on ``VSS``, is centred 4.5 rows (17.01 µm) above the
+bottom edge of the core, midway between two rails. An earlier grid put the
+core straps on rails of their own net, and its via stacks took 28% of the
+Metal2 and Metal4 capacity, so the layout failed at global routing
+(*Back end: first routes of the olr block*, section 4, run 6).
+
+The SRAM supply pins (core, array and ground, on Metal4, vertical) are
+joined to ``VDD`` and ``VSS`` by the SRAM straps, which alternate every
+10 µm over each macro. The static IR drop of this grid is to be measured.
 
 9  Budgets
 ==========
@@ -968,22 +1044,29 @@ drop limit is 3% per rail, within the block, from its supply pins.
 9.1  Clock budgets
 ------------------
 
-The clock budget at the slow corner is as follows. The plan figures are
-estimates, and no tree has been built yet.
+The clock budget at the slow corner is as follows. The measured figures
+are the largest over all modes in the clock report of the routed layout of
+the first full pass (commit ``8ceeda0``), read with extracted parasitics,
+one mode and corner at a time with the mode's own constraints.
 
-=====================================================  ===============  ===========
-Item                                                   Limit            Plan
-=====================================================  ===============  ===========
+=====================================================  ===============  ===========  ===============
+Item                                                   Limit            Plan         First full pass
+=====================================================  ===============  ===========  ===============
 Insertion delay, ``clk_core`` and ``clk_smp``, pin to
-sink, OCC included, late derate                        2.7 ns           2.3 ns
+sink, OCC included, late derate                        2.7 ns           2.3 ns       2.291 ns
 Skew per domain in each mode, ``clk_shift`` over all
-flops in shift mode                                    0.6 ns           0.4 ns
-Register clock arrival on port paths                   mean ± 0.3 ns    local tree
+flops in shift mode                                    0.6 ns           0.4 ns       0.225 ns
+Register clock arrival on port paths                   mean ± 0.3 ns    local tree   to be measured
 Setup uncertainty                                      3% of period
 Hold uncertainty                                       50 ps
-=====================================================  ===============  ===========
+=====================================================  ===============  ===========  ===============
 
-The plan leaves 0.4 ns of insertion delay and 0.2 ns of skew in hand.
+The plan left 0.4 ns of insertion delay and 0.2 ns of skew in hand, and
+the first full pass leaves 0.409 ns and 0.375 ns. ``clk_core`` reads
+1.967 ns in func mode and 2.291 ns in capture mode, ``clk_smp`` 1.945 ns
+and 2.260 ns, and ``clk_shift`` over all 10,326 scan flops in shift mode
+2.392 ns. The figures of every mode and corner are given in *olr
+integration notes*, section 3.
 
 9.2  Port budgets
 -----------------
@@ -1012,9 +1095,13 @@ about 1.3 ns of delay on each bit at the slow corner (2.3 ns latency and
 50 ps uncertainty against the 1.0 ns minimum input delay), so two delay
 cells per bit are placed in the input stage (about 1.4 ns slow, 0.6 ns
 fast). Setup then keeps about 8 ns: 15.625 ns plus 2.3 ns of latency, less
-0.469 ns uncertainty, 7.0 ns input delay and 1.4 ns of delay cells. The
-record stream leaves 7.518 - 0.226 - 3.7 = 3.59 ns inside the block for
-clock arrival, register and wire to the east pins.
+0.469 ns uncertainty, 7.0 ns input delay and 1.4 ns of delay cells. At the
+clock tree stage of the first full pass (commit ``8ceeda0``), on estimated
+wires, hold on the ``adc_i`` and ``adc_q`` paths read -1.122 ns at the slow
+corner without the delay cells, -0.024 ns with them and +0.147 ns after
+hold repair, and +0.583 ns at the fast corner (DR-04). The record stream
+leaves 7.518 - 0.226 - 3.7 = 3.59 ns inside the block for clock arrival,
+register and wire to the east pins.
 
 9.3  Internal paths
 -------------------
@@ -1022,18 +1109,25 @@ clock arrival, register and wire to the east pins.
 Every SRAM read is registered in the first flop after the macro, with no
 logic between. The macros' clock to output is 5.2 to 5.3 ns at the slow
 corner, which leaves about 1.2 ns of the 7.518 ns period after the setup
-uncertainty, the derate and the flop's setup (DR-14). The NCO loop (lander
-select and 48-bit add) completes in one cycle. The estimator's divider
-takes one quotient bit a cycle.
+uncertainty, the derate and the flop's setup (DR-14). The output registers
+of the stacked macros are therefore held in the channels at their pins
+(section 8.2). The clock report of the routed layout of the first full
+pass (commit ``8ceeda0``) reads a worst setup slack of +0.380 ns in func
+and capture modes and +0.970 ns in shift mode at the slow corner, and a
+worst hold slack of +0.090 ns at the fast corner. Sign-off timing of that
+layout is to be added. The NCO loop (lander select and 48-bit add)
+completes in one cycle. The estimator's divider takes one quotient bit a
+cycle.
 
 9.4  Margins
 ------------
 
-The main margins are collected below. Measured figures name their run,
-either the workload run of the top testbench or the trial placement
-(*First synthesis and trial placement of olr*). RTL figures are counted
-from the RTL. No clock tree, routing or sign-off timing has been run yet,
-so the clock figures are plan estimates.
+The main margins are collected below. Measured figures name their run:
+a run of the top testbench, the model check, the trial placement (*First
+synthesis and trial placement of olr*) or the first full pass through
+routing (commit ``8ceeda0``), either its clock tree stage or the clock
+report of its routed layout. RTL figures are counted from the RTL. The
+sign-off figures of the first full pass are to be added.
 
 ===========================================  ==========  ===============  =================
 Figure                                       Limit       Value            Source
@@ -1045,10 +1139,14 @@ Update offset spread (samples)               0           0                worklo
 Update offset D (samples)                    135 min     140              section 4.2
 Ring result after the request (ring cycles)  10          8                RTL
 Resampler cycles a round, six landers        16          12               RTL
-Ready-low time, three landers (µs)                       670              section 5.2
-Insertion delay (ns)                         2.7         2.3              plan
-Skew (ns)                                    0.6         0.4              plan
-Flops per scan chain                         400         355              trial placement
-Starting utilization                         52%         52.00%           trial placement
-Static IR drop                               3%          not measured
+Ready-low time, three landers (µs)           670         670, none lost   stall run
+Phase error over 2^31 samples (cycle)        7.6e-6      3.8e-6           model check
+Insertion delay (ns)                         2.7         2.291            clock report
+Skew (ns)                                    0.6         0.225            clock report
+Setup, func and capture, slow corner (ns)    0           0.380            clock report
+Hold, fast corner (ns)                       0           0.090            clock report
+ADC hold, slow corner (ns)                   0           0.147            clock tree stage
+Flops per scan chain                         400         355              first full pass
+Starting utilization                         52%         52.00%           first full pass
+Static IR drop                               3%          to be measured
 ===========================================  ==========  ===============  =================
