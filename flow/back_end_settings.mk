@@ -42,9 +42,9 @@ export CLOCK_TRUNK_LAYERS    = Metal4-Metal5
 # route fastest on this kit, because the mouths of the SRAM channels
 # overflowed at those.
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.25 Metal4 0.0 Metal5 0.0
-# One gcell edge at the south-west corner of u_snap_ram0 stays one track
-# over in every global route tried, whatever the channels, strips, halo,
-# grid offset or layer adjustments. Detailed routing finishes it clean. The
+# One or two gcell edges at the south-west corner of u_snap_ram0 stay over
+# capacity in every global route tried, whatever the channels, strips, halo,
+# grid offset or layer adjustments. Detailed routing finishes them clean. The
 # overflow is still counted and printed by the stage.
 export GRT_ALLOW_CONGESTION  = 1
 export GRT_REROUTE_ITERATIONS = 100
