@@ -14,7 +14,7 @@ BUILD  = build/flow
 STAMPS = $(BUILD)/stamps
 PYTHON = python3
 
-.PHONY: all ci synth floorplan place flow signoff signoff-early signoff-design equivalence \
+.PHONY: all ci synth floorplan place flow signoff signoff-record signoff-early signoff-design equivalence \
         check-targets check-targets-fail model-check model-check-fail netlist-tests-placed utilization layout-picture layout-script clean FORCE
 
 all: place
@@ -145,6 +145,11 @@ signoff: back-end
 	  SCAN_CHAIN_FILE=$(BUILD)/3_2_scan_stitch.chains.tsv || rc=1; \
 	$(MAKE) --no-print-directory check-targets utilization || rc=1; \
 	exit $$rc
+
+# The full sign-off of the built layout, writing its main figures to
+# runs/signoff.csv, against which later runs are held
+signoff-record: back-end
+	signoff run signoff/olr.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record
 
 signoff-early: $(BUILD)/3_3_detail_place.odb
 	signoff run signoff/olr.toml --early $(BUILD)/3_3_detail_place.def

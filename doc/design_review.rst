@@ -67,10 +67,13 @@ The equivalence check proved the placed netlist of flow commit ``a8bfc02``
 (RTL ``d02ba89``) equivalent to the RTL, with ``scan_en`` and ``test_mode``
 held at 0 and the seven SRAM macros compared at their pins. The early
 sign-off check passes its constrained, exceptions and sdc checks on the
-placed DEF. The rows that rest on sign-off (crossings, setup and hold)
-are to be updated from the sign-off of the first full pass, and so are the
-equivalence check of its routed netlist, its DRC, LVS, electrical checks
-and IR drop.
+placed DEF. The sign-off of the first full pass (*First full pass:
+routed layout, sign-off*, commit ``8ceeda0``) met setup and hold in every
+mode at the slow, typical and fast corners, and passed the crossing,
+equivalence, DRC, LVS, electrical and IR drop checks. Its rtl check found
+four registers of ``u_context`` whose next state differs from the RTL only
+in a state that is not reached after reset, and they are compared by the
+sequential proof alone.
 
 .. list-table::
    :header-rows: 1
@@ -128,8 +131,10 @@ and IR drop.
      - Passes: first routes, run 5 (*Back end: first routes of the olr
        block*, section 3). The delay cells took hold on the ``adc_i`` and
        ``adc_q`` paths from -0.920 ns to +0.176 ns at the slow corner and
-       to +0.584 ns at the fast corner after repair. To be updated from
-       the sign-off of the first full pass.
+       to +0.584 ns at the fast corner after repair. In the first full
+       pass the clock tree stage read -1.122 ns without the cells,
+       -0.024 ns with them and +0.147 ns after repair at the slow corner,
+       and sign-off met hold in every mode and corner (worst +0.032 ns).
    * - DR-05
      - ``rst_smp_n`` alone clears the FIFO write pointer while the read
        pointer stays. The core can see 2, 1 or 15 entries and reads up to 24
@@ -250,8 +255,9 @@ and IR drop.
      - Passes: first routes, run 5. Hold from ``clk_smp`` and ``clk_ring``
        registers to ``clk_core`` registers on ``clk_shift`` read -0.006 and
        0.061 ns at the fast corner before hold repair and 0.066 and
-       0.090 ns after it. To be updated from the sign-off of the first
-       full pass.
+       0.090 ns after it. In the sign-off of the first full pass the worst
+       hold of shift mode at the fast corner is such a crossing, from
+       ``u_ring_node`` to ``u_regs`` on ``clk_shift``, at +0.032 ns.
    * - DR-13
      - The lander count was to be set from the synthesized count, but about
        10% of the placed instances (scan enable tree, clock trees, hold
@@ -270,12 +276,14 @@ and IR drop.
      - moderate
      - Figure corrected, and read data is registered next to the macro with
        no logic between (section 9.3).
-     - Fails: first routes, run 5. Every failing setup path in func and
-       capture modes is an SRAM read into its output register, worst
-       -0.298 ns on ``u_snap_ram1`` at the slow corner. After the clock tree
-       stage 55 of the 64 output registers of ``u_snap_ram1`` and 45 of
-       ``u_log_ram`` stand below ``u_snap_ram0``, away from their pins.
-       To be updated from the sign-off of the first full pass.
+     - Passes: sign-off of the first full pass. The worst setup path in
+       func and capture modes is still an SRAM read, ``u_fft_buf1``
+       A_DOUT[15] into its output register, at +0.222 ns at the slow
+       corner. The output registers stand in the channels at their pins,
+       and repair and ECO buffers stay there with them (section 8.2 of the
+       specification). In the first routes (run 5) these paths failed by up
+       to -0.298 ns, with most registers of ``u_snap_ram1`` and
+       ``u_log_ram`` pushed out of their channels.
    * - R2-1
      - Phase and all three differences were 48 bits on one scale of 2^-48
        cycle. One LSB of the third difference then adds about 3 x 10^5
@@ -316,11 +324,10 @@ and IR drop.
        other domain's reset arrives through a two-stage synchroniser as a
        synchronous clear, and pointers and requests use three-stage
        synchronisers so that the clear always comes first (section 2.2).
-     - Open: met by design (section 2.2), and the resets run passes. The
-       crossing check of sign-off has been run only on the first routed
-       layout, where it drafted the crossing list of the sign-off
-       configuration, and the row stays open until the whole sign-off
-       run. To be updated from the sign-off of the first full pass.
+     - Passes: met by design (section 2.2), the resets run passes, and
+       the crossing check of the sign-off of the first full pass finds
+       the listed scheme on all 12 crossings. Shift mode, which only
+       shifts the chains, was not searched by that check.
    * - R2-4
      - The protocol asked for ``clk_shift`` low only at the ``scan_en``
        edges. The OCC's shift gate follows the synchronised ``scan_en``,

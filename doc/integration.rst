@@ -9,9 +9,9 @@ The outline comes from the trial placement (*First synthesis and trial
 placement of olr*). The block has since been taken through floorplan,
 placement, clock tree, routing, a routed-timing repair and GDS in the first
 full pass (commit ``8ceeda0``), and the clock figures below come from the
-clock report of that routed layout. Its sign-off figures (timing, DRC, LVS
-and IR drop) are to be added, and the figures marked "to be measured" are
-filled from those reports.
+clock report of that routed layout. The timing, port skew and IR drop
+figures come from the sign-off of that layout (*First full pass: routed
+layout, sign-off*), which passed setup, hold, DRC and LVS.
 
 
 1  The block
@@ -101,7 +101,10 @@ and the skew within a domain is at most 0.6 ns in every mode.
 clock tree stage of the same pass ``clk_shift`` reached the flops of each
 domain at the same mean time within 0.07 ns at both corners, on estimated
 wires. The register clock arrival on port paths must be within ±0.3 ns of
-the mean, which is to be measured.
+the mean. In the sign-off of the first full pass the port registers lie
+within 0.056 ns of the mean on ``clk_core``, 0.018 ns on ``clk_smp`` and
+0.011 ns on ``clk_ring`` in func and capture modes, and within 0.112 ns on
+``clk_shift`` in shift mode, all at the slow corner.
 
 
 4  Port budgets
@@ -162,9 +165,10 @@ The grid is given in the specification, section 8.5.
 
 The block's static IR drop limit is 3% per rail, measured from its own
 supply pins. The chip's drop to those pins adds to it, so the chip budget
-must hold its own share separately. The drop of the block on this grid is
-to be measured at the slow corner with the activity of the sustained
-workload run.
+must hold its own share separately. In the sign-off of the first full
+pass the static drop of the block, with ideal supplies at its TopMetal1
+pins and the activity of the sustained workload run at the typical corner
+(79.0 mW), is 2.65 mV (0.22%) on ``VDD`` and 1.96 mV (0.16%) on ``VSS``.
 
 
 6  Test protocol

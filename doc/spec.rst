@@ -1036,7 +1036,8 @@ Metal2 and Metal4 capacity, so the layout failed at global routing
 
 The SRAM supply pins (core, array and ground, on Metal4, vertical) are
 joined to ``VDD`` and ``VSS`` by the SRAM straps, which alternate every
-10 µm over each macro. The static IR drop of this grid is to be measured.
+10 µm over each macro. The static IR drop of this grid is 0.22% on ``VDD``
+and 0.16% on ``VSS`` in the sign-off of the first full pass.
 
 9  Budgets
 ==========
@@ -1047,7 +1048,8 @@ joined to ``VDD`` and ``VSS`` by the SRAM straps, which alternate every
 The clock budget at the slow corner is as follows. The measured figures
 are the largest over all modes in the clock report of the routed layout of
 the first full pass (commit ``8ceeda0``), read with extracted parasitics,
-one mode and corner at a time with the mode's own constraints.
+one mode and corner at a time with the mode's own constraints. The port
+register arrival is the largest spread from the mean in its sign-off.
 
 =====================================================  ===============  ===========  ===============
 Item                                                   Limit            Plan         First full pass
@@ -1056,7 +1058,7 @@ Insertion delay, ``clk_core`` and ``clk_smp``, pin to
 sink, OCC included, late derate                        2.7 ns           2.3 ns       2.291 ns
 Skew per domain in each mode, ``clk_shift`` over all
 flops in shift mode                                    0.6 ns           0.4 ns       0.225 ns
-Register clock arrival on port paths                   mean ± 0.3 ns    local tree   to be measured
+Register clock arrival on port paths                   mean ± 0.3 ns    local tree   0.112 ns
 Setup uncertainty                                      3% of period
 Hold uncertainty                                       50 ps
 =====================================================  ===============  ===========  ===============
@@ -1114,8 +1116,11 @@ of the stacked macros are therefore held in the channels at their pins
 (section 8.2). The clock report of the routed layout of the first full
 pass (commit ``8ceeda0``) reads a worst setup slack of +0.380 ns in func
 and capture modes and +0.970 ns in shift mode at the slow corner, and a
-worst hold slack of +0.090 ns at the fast corner. Sign-off timing of that
-layout is to be added. The NCO loop (lander select and 48-bit add)
+worst hold slack of +0.090 ns at the fast corner. Sign-off of that layout,
+with 5% OCV and extracted parasitics, reads a worst setup slack of
++0.222 ns (func and capture, slow corner, ``u_fft_buf1`` A_DOUT[15] into
+its output register) and a worst hold slack of +0.032 ns (shift, fast
+corner). The NCO loop (lander select and 48-bit add)
 completes in one cycle. The estimator's divider takes one quotient bit a
 cycle.
 
@@ -1126,8 +1131,8 @@ The main margins are collected below. Measured figures name their run:
 a run of the top testbench, the model check, the trial placement (*First
 synthesis and trial placement of olr*) or the first full pass through
 routing (commit ``8ceeda0``), either its clock tree stage or the clock
-report of its routed layout. RTL figures are counted from the RTL. The
-sign-off figures of the first full pass are to be added.
+report of its routed layout, or its sign-off (*First full pass: routed
+layout, sign-off*). RTL figures are counted from the RTL.
 
 ===========================================  ==========  ===============  =================
 Figure                                       Limit       Value            Source
@@ -1143,10 +1148,10 @@ Ready-low time, three landers (µs)           670         670, none lost   stall
 Phase error over 2^31 samples (cycle)        7.6e-6      3.8e-6           model check
 Insertion delay (ns)                         2.7         2.291            clock report
 Skew (ns)                                    0.6         0.225            clock report
-Setup, func and capture, slow corner (ns)    0           0.380            clock report
-Hold, fast corner (ns)                       0           0.090            clock report
+Setup, func and capture, slow corner (ns)    0           0.222            sign-off
+Hold, every mode, fast corner (ns)           0           0.032            sign-off
 ADC hold, slow corner (ns)                   0           0.147            clock tree stage
 Flops per scan chain                         400         355              first full pass
 Starting utilization                         52%         52.00%           first full pass
-Static IR drop                               3%          to be measured
+Static IR drop                               3%          0.22%            sign-off
 ===========================================  ==========  ===============  =================

@@ -9,3 +9,9 @@ back_end_first_route 4,uncommitted,6_final,-0.306,-0.40,0.073,787 (waived),0,188
 back_end_first_route 5,uncommitted,6_final,-0.299,-1.44,0.079,444 (waived),0,1888728,71670
 back_end_first_route 6,uncommitted,5_1_global_route,,,,10756,not routed,,
 first_signoff,1bcede8,signoff (layout/decks/timing),-0.575,-6.18,0.044,444 (waived),0,3011500,71670
+channel_groups,37b1fa8,3_3_detail_place,0.418,,-0.295,,not routed,,
+grid_between_rails,b96899a,5_1_global_route,,,,330,not routed,,
+floorplan_corridor,b96899a,5_1_global_route,,,,1,not routed,,
+full_pass 1,6825ded,signoff,-0.122,-0.15,,1 (accepted),0,1904090,
+full_pass 2,9e3cbe6,signoff (DRC not run),0 (met),0.00,0 (met),1 (accepted),0,,
+full_pass 3,8ceeda0,signoff (PASS with 49eeaa2),0.222,0.00,0.032,2 (accepted),0,1903649,74070
