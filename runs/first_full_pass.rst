@@ -253,3 +253,9 @@ its figures to ``runs/signoff.csv``:
 
 The recorded figures include setup slack 0.222 ns, hold slack 0.032 ns,
 power 78.99 mW, die area 3.090e6 um2 and 59,571 synthesized cells.
+
+``make signoff`` in a clean clone of commit ``2ea5a84``, which holds this
+record, rebuilt the same layout and gave SIGNOFF PASS with the record check
+passing on all 19 figures, and its scan shift, OCC and reset benches on the
+final netlist and the target check passed. It took 55 minutes on 15 cores,
+most of it in DRC, rtl and gatesim.

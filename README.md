@@ -84,7 +84,8 @@ by:
 which rebuilds the layout to GDS, runs `signoff run signoff/olr.toml` in
 every mode and corner, and then the scan shift, OCC and four-state reset
 benches on the final netlist, the target check and the utilization report.
-It takes about five minutes to the GDS and 40 minutes of sign-off. Other
+From a clean checkout it took 55 minutes, five of them to the GDS, and gave
+SIGNOFF PASS with every own check passing. Other
 targets: `make place`, `make back-end` (clock tree to GDS and the clock
 report), `make views` (LEF, Liberty, netlist, SPEF and SDC for the chip),
 `make equivalence`, `make check-targets`, `make model-check`.
