@@ -720,7 +720,10 @@ module olr_context
     ring_refused = ring_refused && tab_we;
   end
 
+  // An index past the last lander reads as a full shadow, so the shadow
+  // array is never read out of range and nothing is polled for it.
   assign poll_go = !scrub_active && !clear_any && !fetch_active && !poll_busy && (poll_timer == 3'd0)
+                   && (poll_lander < LANDER_BITS'(LANDERS))
                    && (shadow_state[INDEX_BITS'(poll_lander)] == SHADOW_EMPTY);
   assign ring_go = !scrub_active && !clear_any && !(fetch_active && !fetch_issued) && !poll_go
                    && (ring_state == RING_IDLE) && tab_sched_req;
@@ -845,6 +848,7 @@ module olr_context
   logic poll_hit;
 
   assign poll_hit = (track_kind[2] == ACCESS_POLL) && (sched_dout[47:40] == SET_VALID_MARK)
+                    && (track_lander[2] < LANDER_BITS'(LANDERS))
                     && (shadow_state[INDEX_BITS'(track_lander[2])] == SHADOW_EMPTY);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -143,16 +143,3 @@ reason = "the capture-enable bits are clocked at the OCCs near the clock pins, a
 top      = "olr_tb"
 files    = ["tb/olr_tb.sv"]
 plusargs = ["+test=capture"]
-
-# ------------------------------------------------------------------
-# Registers whose next state is compared only sequentially
-# ------------------------------------------------------------------
-
-# Their next state reads the shadow state of the polled lander, an array of
-# three entries indexed by a two-bit register. The RTL reads x for index 3,
-# which no state after reset reaches, and synthesis picks a value there. The
-# sequential proof from reset (make equivalence) shows the netlist equal to
-# the RTL with registers free.
-[[retimed]]
-registers = ["u_context.tab_sched_err", "u_context.track_error*"]
-reason    = "next state differs from the RTL only where the two-bit poll_lander holds 3, which no state after reset reaches; the sequential equivalence proof from reset passes"
