@@ -4,7 +4,9 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 62000
+# Ceiling on synthesized cells: twice the planned size, which the trial
+# synthesis corrected to about 60,000 cells at three landers.
+cells = 120000
 
 [limits]
 ir_drop_pct = 3
@@ -100,3 +102,9 @@ max    = 2200
 [[goal]]
 figure = "bench_max_lost_samples"
 max    = 0
+
+# Outline fixed at RTL freeze: a 3:2 core at 52% starting utilization,
+# die 2,145.60 x 1,440.18 um (core 2,125.44 x 1,417.50 um).
+[[goal]]
+figure = "die_area_um2"
+max    = 3090051
