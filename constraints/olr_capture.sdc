@@ -34,14 +34,14 @@ set mode_clocks {clk_core clk_smp clk_shift}
 # ------------------------------------------------------------------------------
 
 # A capture pattern pulses one domain only, so no path between domains is
-# captured. Each crossing still keeps the functional bound of one capturing
-# period, without a hold requirement.
+# captured. Each crossing still keeps the functional bound, the shorter of its
+# two periods, without a hold requirement.
 set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_core]
 # A capture pattern pulses one domain only.
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
 
-# A capture pattern pulses one domain only, bound of one clk_smp period.
-set_max_delay 15.625 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
+# A capture pattern pulses one domain only.
+set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
 # A capture pattern pulses one domain only.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
 
@@ -51,7 +51,7 @@ set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_shift] -to [get_
 set_false_path -hold -from [get_clocks clk_shift] -to [get_clocks clk_core]
 
 # A capture pattern pulses one domain only; the ring domain runs on clk_shift.
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_shift]
+set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_shift]
 # A capture pattern pulses one domain only.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_shift]
 

@@ -28,13 +28,18 @@ set mode_clocks {clk_core clk_smp clk_ring clk_shift}
 # Crossings
 # ------------------------------------------------------------------------------
 
-# Every pair of different clocks is bounded to one period of the capturing
-# clock, with no hold requirement. This covers the functional crossings and,
-# for clk_shift against a functional clock, paths that no mode times.
+# Every pair of functional clocks is bounded by the shorter of its two
+# periods, as the functional mode bounds it, with no hold requirement. A
+# functional clock into clk_shift keeps one clk_shift period. Here the two
+# share every flop, and the pair also takes paths to the scan outputs that no
+# mode times, because shift stops the functional clocks at the OCCs.
 foreach launch $mode_clocks {
   foreach capture $mode_clocks {
     if {$launch eq $capture} continue
     set period [get_property [get_clocks $capture] period]
+    if {$capture ne "clk_shift"} {
+      set period [expr {min([get_property [get_clocks $launch] period], $period)}]
+    }
     set_max_delay $period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
   }

@@ -33,26 +33,29 @@ set mode_clocks {clk_core clk_smp clk_ring}
 # Crossings
 # ------------------------------------------------------------------------------
 
-# Sample FIFO write pointer and flags into the core synchronisers, bounded to
-# one core period.
+# Every crossing is bounded by the shorter of its two clock periods. A Gray
+# pointer can step on consecutive source cycles, and its bits must reach the
+# synchronisers within one source period to be seen one at a time. The
+# handshake levels and held words get the same bound, which is tighter than
+# the two destination cycles they need.
+
+# Sample FIFO write pointer and flags into the core synchronisers.
 set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_core]
 # Synchronised crossing, no hold requirement.
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
 
-# Sample FIFO read pointer and flags into the clk_smp synchronisers, bounded to
-# one clk_smp period.
-set_max_delay 15.625 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
+# Sample FIFO read pointer and flags into the clk_smp synchronisers.
+set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
 # Synchronised crossing, no hold requirement.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
 
-# Ring request, held address and data into the core, bounded to one core period.
+# Ring request, held address and data into the core.
 set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Synchronised or held crossing, no hold requirement.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
-# Acknowledge, read data and core-ready flag into the ring node, bounded to one
-# ring period.
-set_max_delay 50.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# Acknowledge, read data and core-ready flag into the ring node.
+set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Synchronised or held crossing, no hold requirement.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 

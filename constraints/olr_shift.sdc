@@ -44,25 +44,25 @@ set mode_clocks {clk_shift}
 # Domains
 # ------------------------------------------------------------------------------
 
-# The three clocks are asynchronous. Every crossing is bounded to one period of
-# the capturing clock and has no hold requirement, because each one ends on an
+# The three clocks are asynchronous. Every crossing is bounded by the shorter
+# of its two periods and has no hold requirement, because each one ends on an
 # OCC synchroniser, a clock gate that changes only while its clock is low, or a
 # functional register that shift does not load.
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_shift]
+set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_shift]
 # Asynchronous crossing, no hold requirement.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_shift]
 
-# OCC scan_en synchronisers and shift gate enables, bound of one clk_shift period.
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_shift]
+# OCC scan_en synchronisers and shift gate enables.
+set_max_delay 15.625 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_shift]
 # Asynchronous crossing, no hold requirement.
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_shift]
 
-# Capture-enable bits into the core OCC sequence, bound of one core period.
+# Capture-enable bits into the core OCC sequence.
 set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_shift] -to [get_clocks clk_core]
 # Asynchronous crossing, no hold requirement.
 set_false_path -hold -from [get_clocks clk_shift] -to [get_clocks clk_core]
 
-# Capture-enable bits into the clk_smp OCC sequence, bound of one clk_smp period.
+# Capture-enable bits into the clk_smp OCC sequence.
 set_max_delay 15.625 -ignore_clock_latency -from [get_clocks clk_shift] -to [get_clocks clk_smp]
 # Asynchronous crossing, no hold requirement.
 set_false_path -hold -from [get_clocks clk_shift] -to [get_clocks clk_smp]

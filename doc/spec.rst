@@ -167,11 +167,43 @@ Paths between domains are treated per mode as follows.
 =========  ============================================================================
 Mode       Paths between clock domains
 =========  ============================================================================
-func       bounded by one destination period, clock latency ignored, hold not checked
+func       bounded by the shorter of the two periods, clock latency ignored, hold not
+           checked
 shift      timed on ``clk_shift`` through two trunks, every crossing endpoint gets
            hold delay
 capture    excluded, because a pattern captures in one domain only
 =========  ============================================================================
+
+Every crossing is bounded by the shorter of its two clock periods in each
+mode where both clocks run, which is 7.518 ns for every pair with
+``clk_core`` and 15.625 ns between ``clk_smp`` and ``clk_shift``. A Gray
+pointer needs that bound, because it can step on consecutive source cycles
+(the FIFO read pointer does after a stall of the record stream) and each code
+must reach the synchroniser one bit at a time. The other crossings need less
+and take the same bound. The table below gives the reason for each crossing
+of the sign-off configuration.
+
+==========================================  =============  ==================  ==============================================
+Crossing                                    Direction      Scheme              Why the bound holds it
+==========================================  =============  ==================  ==============================================
+``u_sample_fifo.wr_gray``                   smp to core    Gray pointer        one bit changes per source period
+``u_sample_fifo.rd_gray``                   core to smp    Gray pointer        steps on consecutive core cycles, so the bound
+                                                                               is one core period, not one sample period
+``wr_up``, ``rd_up`` and their echoes       both           handshake level     held until the peer's echo returns, so any
+                                                                               bound under two destination periods serves
+``u_sample_fifo.memory``                    smp to core    held word           written before the write pointer moves, and
+                                                                               read only after its synchroniser shows it
+``u_ring_node.req``                         ring to core   handshake level     held until the acknowledge returns
+``req_we``, ``req_addr``, ``req_wdata``     ring to core   held word           held from before ``req`` rises until the
+                                                                               acknowledge, read after the synchroniser
+``u_regs.ack``, ``u_regs.core_ready``       core to ring   handshake level     held until the request falls
+``ack_rdata``, ``ack_status``               core to ring   held word           held from before ``ack`` rises until the
+                                                                               request falls, read after the synchroniser
+OCC ``scan_en`` synchronisers               shift to core  synchroniser        single level, three stages
+                                            or smp
+capture-enable bits into the OCC sequence   shift to core  held word           static while ``scan_en`` is low
+                                            or smp
+==========================================  =============  ==================  ==============================================
 
 2.5  Capture protocol
 ---------------------
