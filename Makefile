@@ -33,10 +33,19 @@ $(STAMPS)/%.key: $$(filter $(BUILD)/$$(PERCENT),$$(INPUTS_$$*)) FORCE
 	@$(PYTHON) flow/stamp.py $@ $(INPUTS_$*) -- $(call settings_of,$(SETTINGS_$*))
 
 # ------------------------------------------------------------------------------
+# SRAM Liberty copies
+# ------------------------------------------------------------------------------
+
+$(SRAM_LIB_COPIES)/%.lib: scripts/liberty_units.py $$(call view,lib,$$*.lib)
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/liberty_units.py $(call view,lib,$*.lib) $@
+
+# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
-INPUTS_synth   = $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) constraints/olr_ports.sdc $(SCAN_SDC)
+INPUTS_synth   = $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) constraints/olr_ports.sdc $(SCAN_SDC) \
+                 $(SRAM_SLOW_LIBS)
 SETTINGS_synth = DESIGN SYNTH_DONT_USE SYNTH_EFFORT SLOW_CELL_LIB SRAM_SLOW_LIBS TECH_LEF CELL_LEF SRAM_LEFS
 
 synth: $(BUILD)/1_synth.v
@@ -50,8 +59,8 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.key
 # Floorplan, scan swap and grid
 # ------------------------------------------------------------------------------
 
-LAYOUT_COMMON = flow/load.tcl flow/checks.tcl $(FLOW_SDC) constraints/olr_ports.sdc $(SCAN_SDC) \
-                $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+LAYOUT_COMMON = flow/load.tcl flow/wire_rc.tcl flow/checks.tcl $(FLOW_SDC) constraints/olr_ports.sdc $(SCAN_SDC) \
+                $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS)
 
 # $(call stage,name,input,script)
 define stage
@@ -102,7 +111,7 @@ SETTINGS_3_2_scan_stitch = SCAN_CELL_MAP SCAN_DOMAINS SCAN_CHAINS SCAN_CHAIN_PLA
 $(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch.key
 	$(call stage,3_2_scan_stitch,$(BUILD)/3_1_global_place.odb,flow/scan_stitch.tcl)
 
-INPUTS_3_3_detail_place   = $(BUILD)/3_2_scan_stitch.odb flow/detail_place.tcl $(LAYOUT_COMMON)
+INPUTS_3_3_detail_place   = $(BUILD)/3_2_scan_stitch.odb flow/detail_place.tcl flow/spares.tcl $(LAYOUT_COMMON)
 SETTINGS_3_3_detail_place = SCAN_EN_FANOUT PLACE_SETUP_MARGIN
 
 $(BUILD)/3_3_detail_place.odb: $(STAMPS)/3_3_detail_place.key

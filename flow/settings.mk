@@ -28,8 +28,12 @@ SRAMS                = RM_IHPSG13_1P_256x48_c2_bm_bist \
                        RM_IHPSG13_2P_256x32_c2_bm_bist \
                        RM_IHPSG13_1P_256x64_c2_bm_bist
 export SRAM_LEFS      = $(foreach m,$(SRAMS),$(call view,lef,$(m).lef))
-export SRAM_SLOW_LIBS = $(foreach m,$(SRAMS),$(call view,lib,$(m)_slow_1p08V_125C.lib))
-export SRAM_FAST_LIBS = $(foreach m,$(SRAMS),$(call view,lib,$(m)_fast_1p32V_m55C.lib))
+# The platform's 256x48 and 256x64 Liberty give the A_DOUT capacitance limit
+# in farads under a pF unit (6.4e-14 for 0.064). The flow reads copies made
+# in the build folder with the value restated, as sign-off reads it.
+SRAM_LIB_COPIES       = $(BUILD)/kit
+export SRAM_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_LIB_COPIES)/$(m)_slow_1p08V_125C.lib)
+export SRAM_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_LIB_COPIES)/$(m)_fast_1p32V_m55C.lib)
 
 RTL_FILES           = rtl/olr_pkg.sv $(filter-out rtl/olr_pkg.sv,$(wildcard rtl/olr*.sv))
 
