@@ -26,7 +26,7 @@ proc load_design {} {
   } else {
     read_db $::env(STAGE_IN)
   }
-  source $::env(RC_SCRIPT)
+  source flow/wire_rc.tcl
   read_sdc $::env(FLOW_SDC)
   set_dont_use $::env(DONT_USE_LAYOUT)
 }

@@ -4,7 +4,7 @@
 # ==============================================================================
 
 # Environment: CLOCK_DEF, CLOCK_SPEF (empty for placement estimates),
-# CLOCK_MODE, CLOCK_CORNER (slow or fast), CLOCK_SDC, CLOCK_TSV,
+# CLOCK_MODE, CLOCK_CORNER (slow, typ or fast), CLOCK_SDC, CLOCK_TSV,
 # CLOCK_SLACK_TSV, and the kit views of flow/settings.mk. One corner is
 # loaded at a time, as sign-off does.
 
@@ -15,12 +15,8 @@ foreach lef $::env(SRAM_LEFS) {
 }
 
 set corner $::env(CLOCK_CORNER)
-if {$corner eq "slow"} {
-  set libraries [concat $::env(SLOW_CELL_LIB) $::env(SRAM_SLOW_LIBS)]
-} else {
-  set libraries [concat $::env(FAST_CELL_LIB) $::env(SRAM_FAST_LIBS)]
-}
-foreach lib $libraries {
+set corner_name [string toupper $corner]
+foreach lib [concat $::env(${corner_name}_CELL_LIB) $::env(SRAM_${corner_name}_LIBS)] {
   read_liberty $lib
 }
 
@@ -28,7 +24,7 @@ read_def $::env(CLOCK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
-source $::env(RC_SCRIPT)
+source flow/wire_rc.tcl
 if {$::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
 } else {
@@ -39,17 +35,18 @@ if {$::env(CLOCK_SPEF) ne ""} {
 # Arrivals at the register clock pins
 # ------------------------------------------------------------------------------
 
-# Latest rising-edge arrival of one clock at one pin, or nothing
-proc late_arrival {pin clock} {
+# Latest (max) or earliest (min) rising-edge arrival of one clock at one pin,
+# or nothing
+proc clock_arrival {pin clock side} {
   set found {}
   set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
+  set paths [$vertex path_iterator rise $side]
   while {[$paths has_next]} {
     set path [$paths next]
     if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> name]} continue
     if {$name ne $clock} continue
     set time [$path arrival]
-    if {$found eq "" || $time > $found} {
+    if {$found eq "" || [tcl::mathfunc::$side $time $found] == $time} {
       set found $time
     }
   }
@@ -66,32 +63,35 @@ proc controller {pin} {
 
 sta::worst_slack_cmd max
 set out [open $::env(CLOCK_TSV) w]
-puts $out "mode\tcorner\tclock\tsinks\tmacros\tinsertion_ns\tearliest_ns\tskew_ns\tcontrollers"
+puts $out "mode\tcorner\tclock\tsinks\tmacros\tinsertion_ns\tearliest_ns\tskew_ns\tcontrollers\tmin_insertion_ns"
 foreach clock [lsort [lmap c [all_clocks] { get_name $c }]] {
   set late {}
   set macro_late {}
+  set early {}
   set controllers 0
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
     if {[controller $pin]} {
       incr controllers
       continue
     }
-    set time [late_arrival $pin $clock]
+    set time [clock_arrival $pin $clock max]
     if {$time eq ""} continue
     if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
       lappend macro_late $time
     } else {
       lappend late $time
     }
+    lappend early [clock_arrival $pin $clock min]
   }
   if {![llength $late]} continue
   set all [concat $late $macro_late]
   set insertion [tcl::mathfunc::max {*}$all]
   set earliest  [tcl::mathfunc::min {*}$all]
   set skew      [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
-  puts $out [format "%s\t%s\t%s\t%d\t%d\t%.3f\t%.3f\t%.3f\t%d" $::env(CLOCK_MODE) $corner $clock \
+  set first     [tcl::mathfunc::min {*}$early]
+  puts $out [format "%s\t%s\t%s\t%d\t%d\t%.3f\t%.3f\t%.3f\t%d\t%.3f" $::env(CLOCK_MODE) $corner $clock \
     [llength $late] [llength $macro_late] [expr {$insertion * 1e9}] [expr {$earliest * 1e9}] \
-    [expr {$skew * 1e9}] $controllers]
+    [expr {$skew * 1e9}] $controllers [expr {$first * 1e9}]]
 }
 close $out
 
