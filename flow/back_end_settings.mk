@@ -23,7 +23,12 @@ export ADC_DELAY_CELL        = sg13g2_dlygate4sd3_1
 # ------------------------------------------------------------------------------
 
 export SETUP_SLACK_MARGIN    = 0.0
-export HOLD_SLACK_MARGIN     = 0.05
+# Hold margins come on top of the specification's 0.05 ns hold uncertainty,
+# which the constraints carry. The flow extracts once for both corners, while
+# sign-off scales capacitance at the fast corner, so every end keeps 0.03 ns.
+# The SRAM inputs keep 0.1 ns, which the kit's SRAM hold needed. Ends that
+# meet the margin get no padding.
+export HOLD_SLACK_MARGIN     = 0.03
 export HOLD_SRAM_MARGIN      = 0.1
 # Sign-off reads slew and load on extracted wires a little above the
 # repair's figures: an SRAM address behind a hold delay cell was 1 ps over.
@@ -42,11 +47,8 @@ export CLOCK_TRUNK_LAYERS    = Metal4-Metal5
 # route fastest on this kit, because the mouths of the SRAM channels
 # overflowed at those.
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.25 Metal4 0.0 Metal5 0.0
-# One or two gcell edges at the south-west corner of u_snap_ram0 stay over
-# capacity in every global route tried, whatever the channels, strips, halo,
-# grid offset or layer adjustments. Detailed routing finishes them clean. The
-# overflow is still counted and printed by the stage.
-export GRT_ALLOW_CONGESTION  = 1
+# Global routing must end without overflow.
+export GRT_ALLOW_CONGESTION  = 0
 export GRT_REROUTE_ITERATIONS = 100
 export ANTENNA_DIODE_CELL    = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN  = 30

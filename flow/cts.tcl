@@ -602,7 +602,7 @@ puts "shift crossing hold before repair: smp to core [worst_hold $smp_registers 
 # Repairs move no cells, so that the SRAM output registers stay by their pins.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::repair_timing_args
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::repair_timing_args
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::hold_repair_args
 join_channel_groups
 detailed_placement
 check_placement -verbose

@@ -27,7 +27,7 @@ foreach region [$block getRegions] {
 repair_routed_timing -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -repair_args $::repair_timing_args -hold_args $::repair_timing_args \
+  -repair_args $::repair_timing_args -hold_args $::hold_repair_args \
   -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)] \
   -route_args [list -droute_time_limit $::env(DROUTE_TIME_LIMIT)]
 

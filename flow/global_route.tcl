@@ -50,7 +50,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::repair_timing_args
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::repair_timing_args
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::hold_repair_args
 join_channel_groups
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_OUT).congestion_repair.rpt
