@@ -17,6 +17,8 @@ repair_design
 # buffering and sizing rather than with the unrepaired netlist.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+
+source flow/spares.tcl
 global_connect
 
 join_channel_groups

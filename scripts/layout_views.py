@@ -92,8 +92,10 @@ class Def:
 
 def utilization(design, sizes):
     x0, y0, x1, y1 = design.core()
-    area = sum(sizes[master][0] * sizes[master][1] for master, *_ in design.components.values()
-               if not master.startswith(("sg13g2_fill", "sg13g2_decap")))
+    area = sum(sizes[design.components[name][0]][0] * sizes[design.components[name][0]][1]
+               for name in design.components
+               if not design.components[name][0].startswith(("sg13g2_fill", "sg13g2_decap"))
+               and not name.startswith("spare_"))
     return 100 * area / ((x1 - x0) * (y1 - y0))
 
 
