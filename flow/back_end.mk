@@ -67,7 +67,7 @@ $(BACK_END)/5_3_route.odb: $(BACK_STAMPS)/5_3_route.key
 	$(call back_end_stage,5_3_route,$(BACK_END)/5_2_fill.odb,flow/detail_route.tcl)
 
 INPUTS_5_4_eco   = $(BACK_END)/5_3_route.odb flow/eco.tcl $(BACK_END_COMMON)
-SETTINGS_5_4_eco = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_SRAM_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN \
+SETTINGS_5_4_eco = ECO_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_SRAM_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN \
                    RCX_RULES DROUTE_TIME_LIMIT FILL_CELLS
 
 $(BACK_END)/5_4_eco.odb: $(BACK_STAMPS)/5_4_eco.key

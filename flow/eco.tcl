@@ -24,7 +24,7 @@ foreach region [$block getRegions] {
 
 # Rounds of repair on extracted parasitics, each routed again and undone
 # where it loses
-repair_routed_timing -setup_margin $::env(SETUP_SLACK_MARGIN) \
+repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) \
   -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -repair_args $::repair_timing_args -hold_args $::hold_repair_args \
