@@ -234,6 +234,107 @@ patterns none, as seen at the record stream. The OCC bench passes its 15
 cases on the RTL and on the placed, stitched netlist, with exactly two
 full-width pulses per capture request.
 
+6.1  Capture simulation on the netlist
+--------------------------------------
+
+The capture testbench (``tests/capture``) runs the capture pattern above
+on the scan-stitched block netlist, one domain per run, and compares every
+bit shifted out with a next state worked out without the scan path. It
+checks the test structures: the chain order against the chain files, the
+pulse count of each OCC, and that the domains not under test hold their
+state. The patterns are random. No ATPG patterns or fault coverage are
+produced.
+
+The next state comes from a second copy of the same netlist in the
+testbench. Each flop of the copy is loaded by forcing its data input, behind
+the scan multiplexer, for one edge at the three clock roots (the outputs of
+the two OCC mode multiplexers and of ``u_ring_clk_mux``). The root of the
+domain under test then gets as many edges as the block receives in the
+capture, and the other roots stay low. The copy stays in capture mode
+(``test_mode`` high, ``scan_en`` low), because ``test_mode`` also bypasses
+the reset synchronisers and runs each side of the sample FIFO alone. In a
+trial run with ``test_mode`` low in the copy, 5,094 of its flops did not
+take the load, because the loaded state of a reset synchroniser held their
+domain in reset.
+
+The SRAM contents are set to random words before the first load. The shift
+clocks the macros with whatever the chains hold, so after every load the
+memory arrays and read registers of all seven macros are copied from the
+block into the copy. The 400 read-data flops of the SRAM wrappers, which
+take the macro output at the first capture pulse, are therefore compared
+like every other flop, and the macro contents are compared after the
+capture. No chained flop is left out. Spare flops, whose clock pin is tied,
+are in no chain and are not compared.
+
+Each run loads two patterns (seed 1). Every shift of 355 cycles unloads the
+previous pattern while it loads the next, with ``clk_shift`` low for the
+minimum 63 ns at each ``scan_en`` edge. The capture of each run is given
+below.
+
+======  ===========================  =================================================  ================
+Run     Enable bits (core, smp)      Capture edges at the flops                         ``scan_en`` low
+======  ===========================  =================================================  ================
+core    1, 0                         two ``clk_core`` pulses from ``u_occ_core``        94 ns
+smp     0, 1                         two ``clk_smp`` pulses from ``u_occ_smp``          110 ns
+ring    0, 0                         one ``clk_shift`` pulse, then two 40 ns apart      146 ns, 186 ns
+======  ===========================  =================================================  ================
+
+A pattern fails when any of the following is seen:
+
+- a flop output, read after any shift edge of a load, differs from the bit
+  that the chain files place at its position,
+- a flop of the copy does not take the load, or its next state is unknown,
+- an unloaded bit of the domain under test differs from the copy,
+- an unloaded bit of another domain or of chain 31 differs from its loaded
+  value,
+- a macro word or read register differs from the copy after the capture,
+- the clock roots of the block show other than two pulses in the domain
+  under test (the given ``clk_shift`` pulses in the ring domain) and none
+  in the others,
+- the capture changes no flop of the domain under test.
+
+``make capture-netlist NETLIST=... SCAN_CHAIN_FILE=...`` runs the three
+domains, taking the chain order from ``3_2_scan_stitch.chains.tcl`` beside
+the chain table. ``make capture-netlist-bad`` runs the two broken inputs.
+Both are part of ``netlist-tests`` and ``netlist-tests-bad``. The results on
+the final netlist (``6_final.v``) of a layout with the chains of this
+section and 120 spare flops are given below. Each pattern compares 10,328
+bits, the 10,326 stitched flops and the two capture-enable bits.
+
+======  ==============  ===============  =============  ==========  ==========
+Run     Domain flops    Changed by the   Mismatches     Run time    Run time
+                        capture                         (final)     (placed)
+======  ==============  ===============  =============  ==========  ==========
+core    8,514           1,539 and 1,508  0              48 s        58 s
+smp     1,421           354 and 301      0              53 s        60 s
+ring    391             122 and 119      0              46 s        57 s
+======  ==============  ===============  =============  ==========  ==========
+
+The placed netlist (``3_3_detail_place.v``) of the same layout gives the
+same figures. Both broken inputs fail on both netlists. The first is the
+chain order with cells 10 and 20 of chain 0 swapped, and the second a copy
+of the netlist in which the model of ``tests/cases/occ_three_pulses.sv``
+stands in for the core OCC. Their core runs on the final netlist give the
+results below.
+
+=================  ===================================================================
+Broken input       Result
+=================  ===================================================================
+Swapped cells      673 flop outputs differ from the pattern during the loads, no
+                   capture mismatch at seed 1
+Three-pulse OCC    3 pulses at the core root, 1,411 unloaded bits and 4 macro words or
+                   read registers differ
+=================  ===================================================================
+
+The simulation has no delays, since the timing blocks of the cell models are
+off. It shows the pulse sequence at the functional periods but not whether
+the paths meet them, which static timing in capture mode covers. Paths
+between domains are not exercised, because the protocol excludes them.
+The copy shares the logic of the block, so a logic fault common to both is
+not seen. That is left to the equivalence check. The macro activity during
+the shift is not checked, because the copy takes its macro state from the
+block. The pulse widths are checked by the OCC bench.
+
 
 7  Reset sequencing
 ===================
@@ -275,38 +376,126 @@ shift and capture.
 8  Hand-off views
 =================
 
-``make views`` writes the views below from the final database of the
-layout into ``build/flow/views/``, and lists them with the GDS, which the
-GDS stage writes as ``build/flow/6_final.gds``.
+``make views`` writes the views below into ``build/flow/views/`` from the
+final database of the layout, ``build/flow/6_final.odb``, and the DEF, SPEF
+and GDS written beside it. ``VIEWS`` and ``VIEWS_IN`` name another folder
+and database. The run takes about five minutes.
 
-=========================  ======================================================
-View                       Content
-=========================  ======================================================
-``olr.lef``                abstract with the pins, every layer up to TopMetal1
-                           blocked over the whole die, supply pins on TopMetal1
-``olr_slow.lib``,          timing model at one corner each, written in a session
-``olr_fast.lib``           with only that corner loaded
-``olr.v``                  netlist with fill cells
-``olr_nofill.v``           netlist without fill cells
-``olr_slow.spef``,         extracted parasitics of the final layout
-``olr_fast.spef``
-``olr_func.sdc``,          constraints of each mode, with the port budgets
-``olr_shift.sdc``,         resolved to the reference pins of this layout
-``olr_capture.sdc``
-``6_final.gds``            layout with the kit's standard cells and SRAMs, block
-                           pins also drawn on the drawing datatype
-=========================  ======================================================
+===================================  =========================================
+View                                 Content
+===================================  =========================================
+``olr.gds``, ``olr.def``             final layout, with the kit's standard
+                                     cells and SRAMs in the GDS and the block
+                                     pins also drawn on the drawing datatype
+``olr.lef``                          abstract with the pins, every layer from
+                                     Metal1 to TopMetal1 blocked over the
+                                     whole die, supply pins on TopMetal1 and
+                                     nothing on TopMetal2
+``olr.v``                            netlist with fill cells
+``olr_nofill.v``                     netlist without fill cells, which are
+                                     the only cells of the layout without a
+                                     logic function
+``olr.spef``                         extracted parasitics, for every corner
+``olr_func.sdc``,                    constraints of each mode, with the port
+``olr_shift.sdc``,                   budgets resolved to the reference pins
+``olr_capture.sdc``                  of this layout
+``olr_MODE_CORNER.lib``              timing model of one mode at one corner,
+                                     nine files
+``olr_clock_latency.tsv``            clock insertion delay of each mode,
+                                     corner and clock
+===================================  =========================================
 
-``make views-check`` refuses a missing or empty view, a pin that the LEF or
-Liberty lacks against the DEF, and supply pins off TopMetal1. The chip team
-must note the following limits of these views:
+The corners are those of the kit's Liberty views below. Each model is
+written in a session with only its own corner loaded, from its mode's
+constraints without the driving cell, which names a cell of the slow
+library.
 
-- The two SPEF files are copies of one extraction. One set of extraction
-  rules serves both corners, so the fast corner is timed on the same
-  parasitics as the slow one.
-- The mode constraints are written back by the timer, which drops the
-  written reason of every timing exception. The reasons stay in the
-  block's constraints (``constraints/``), which are the reference.
-- The timing models are built from the func constraints alone, without a
-  driving cell on the inputs. Shift and capture timing must be taken from
-  the netlist, the SPEF and the mode constraints.
+======  ===============  ===============  ================
+Corner  Standard cells   SRAMs            Extraction
+======  ===============  ===============  ================
+slow    1.08 V, 125 °C   1.08 V, 125 °C   nominal rules
+typ     1.20 V, 25 °C    1.20 V, 25 °C    nominal rules
+fast    1.32 V, −40 °C   1.32 V, −55 °C   nominal rules
+======  ===============  ===============  ================
+
+The kit's extraction rules (``RCX_RULES`` of the flow) are nominal only, so
+one extraction serves all three corners and ``olr.spef`` is the only SPEF.
+Sign-off times the slow corner with the capacitance of that extraction
+raised by 12% and the fast corner with it lowered by 12%. Against the
+block's sign-off, the setup arcs of the slow models and the hold arcs of
+the fast models are therefore slightly optimistic.
+
+Each mode has its own models. In shift mode ``clk_shift`` clocks every
+flop, and ``clk_core`` and ``clk_smp`` reach only the registers of their
+OCC. In capture mode the ring domain runs on ``clk_shift``. ``scan_en`` and
+``test_mode`` are constant in every mode, so no model has an arc on them,
+and their timing is the protocol of section 6. The setup, hold and minimum
+period arcs include the block's 5% derates and no clock uncertainty. The
+clock-to-output and clock tree arcs carry no derate, because the chip
+applies its own to them.
+
+``olr_clock_latency.tsv`` gives the earliest and the latest arrival of each
+clock's rising edge at the tree sinks, every register and SRAM clock pin
+behind the OCC multiplexers and the ring test multiplexer. It is measured
+from an ideal edge at the block pin on the extracted layout, without
+derate, and agrees with the latest clock tree arc of the models at zero
+slew. The OCCs' own registers run ahead of the multiplexers, about 0.15 ns
+from the pin at the slow corner, and are not counted. They give the models'
+earliest clock tree arc. Section 3 gives the same insertion with the
+sign-off derates and the input driver. The table below gives the figures of
+the layout of section 3 in ns.
+
+=======  =============  ======  ===========  ===========  ===========
+Mode     Clock          Sinks   Slow         Typ          Fast
+                                min to max   min to max   min to max
+=======  =============  ======  ===========  ===========  ===========
+func     ``clk_core``   8,514   1.305–1.761  0.857–1.131  0.584–0.783
+func     ``clk_smp``    1,421   1.684–1.715  1.070–1.092  0.725–0.740
+func     ``clk_ring``   391     1.943–1.956  1.226–1.235  0.833–0.840
+shift    ``clk_shift``  10,326  1.787–2.244  1.157–1.433  0.785–0.984
+capture  ``clk_core``   8,514   1.620–2.077  1.047–1.323  0.716–0.915
+capture  ``clk_smp``    1,421   1.988–2.023  1.250–1.274  0.851–0.867
+capture  ``clk_shift``  391     2.122–2.135  1.335–1.343  0.909–0.916
+=======  =============  ======  ===========  ===========  ===========
+
+``make views-check`` refuses a missing or empty view, a pin that the LEF
+or a model lacks against the DEF, supply pins off TopMetal1, a layer from
+Metal1 to TopMetal1 that is not blocked over the die, and any pin or
+obstruction on TopMetal2 or TopVia2. It then times the layout with its SPEF
+in one session for each mode and corner, with every port delay replaced by
+a zero delay against the same clock at the block pin and no clock
+uncertainty. The setup and hold arc of every timed input, the late and
+early clock-to-output arc of every timed output, the minimum period of
+every clock with tree sinks and the latest clock tree arc must agree with
+the model within 20 ps or 2%, whichever is larger. Ports that the mode
+times against no clock, such as the resets and the scan ports outside shift
+mode, are not compared. Neither is the minimum period of ``clk_core`` and
+``clk_smp`` in shift mode, where they clock only their OCC's registers and
+the model counts the OCC's half-cycle path as 4.78 ns at the slow corner
+against 2.52 ns in the timer. With ``-j4`` the check takes about two and a
+half minutes. The results on the layout of section 3 are given below.
+
+=======  ======  ========  ================
+Mode     Corner  Arcs      Worst difference
+=======  ======  ========  ================
+func     slow    438       5.0 ps
+func     typ     438       3.3 ps
+func     fast    438       1.4 ps
+shift    slow    330       6.0 ps
+shift    typ     330       2.6 ps
+shift    fast    330       1.3 ps
+capture  slow    438       4.9 ps
+capture  typ     438       3.2 ps
+capture  fast    438       1.5 ps
+=======  ======  ========  ================
+
+``make views-check-fail`` must see every broken case in
+``tests/cases/views_pins`` refused. One of them is a fast func model whose
+late clock-to-output arc on ``rec_valid`` comes from the slow model
+(2.377 ns against 1.038 ns). A fast model written with both corners loaded
+is refused in the same way on its minimum periods, which it takes from the
+slow corner (7.140 ns against 2.946 ns on ``clk_core``).
+
+The mode constraints are written back by the timer, which drops the
+written reason of every timing exception. The reasons stay in the block's
+constraints (``constraints/``), which are the reference.

@@ -1,6 +1,6 @@
 # ============================================================================
 # tests.mk
-# Clock controller, reset and scan shift tests
+# Clock controller, reset, scan shift and capture tests
 # ============================================================================
 
 TESTS_DIR   := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
@@ -59,10 +59,10 @@ endef
 block-tests: occ-rtl occ-bad reset4 reset4-bad scan-shift-tiny scan-shift-bad
 
 # NETLIST is the scan-stitched block netlist, SCAN_CHAIN_FILE its chain table
-netlist-tests: scan-shift occ-netlist reset4-netlist
+netlist-tests: scan-shift occ-netlist reset4-netlist capture-netlist
 
 # The same benches on inputs derived from NETLIST with one fault each
-netlist-tests-bad: scan-shift-netlist-bad occ-netlist-bad reset4-netlist-bad
+netlist-tests-bad: scan-shift-netlist-bad occ-netlist-bad reset4-netlist-bad capture-netlist-bad
 
 # ============================================================================
 # Clock controllers
@@ -199,3 +199,58 @@ scan-shift-bad: $(SCAN_TINY)/olr_tiny.v
 	$(call run_expect_fail,$(TESTS_BUILD)/scan/bad_wrong_length.log,\
 	  $(call test_sim_gates,scan_tb,$(SCAN_BENCH) $(SCAN_TINY)/olr_tiny.v,\
 	    $(KIT_CELL_MODELS),+chains=$(abspath $(TESTS_DIR)/cases/scan_chains_wrong_length.txt)))
+
+# ============================================================================
+# At-speed capture per domain
+# ============================================================================
+
+CAPTURE_BENCH     = $(TESTS_DIR)/capture/capture_tb.sv
+CAPTURE_BUILD     = $(TESTS_BUILD)/capture
+CAPTURE_MAP       = $(CAPTURE_BUILD)/map
+CAPTURE_DOMAINS   = core smp ring
+CAPTURE_PATTERNS ?= 2
+CAPTURE_SEED     ?= 1
+
+# Full chain order, written by the layout flow beside the chain table
+SCAN_CHAIN_ORDER ?= $(basename $(SCAN_CHAIN_FILE)).tcl
+
+# $(call capture_map,chain order file,folder)
+capture_map = python3 $(TESTS_DIR)/capture/capture_map.py $(NETLIST) $(SCAN_CHAIN_FILE) $(1) $(2) \
+  --fixed-chain $(SCAN_FIXED_CHAIN)
+
+# $(call capture_sim,map folder,netlist and models,domain)
+capture_sim = $(call test_sim_gates,capture_tb,-DFUNCTIONAL +incdir+$(1) $(CAPTURE_BENCH) $(2),\
+  $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS),+domain=$(3) +patterns=$(CAPTURE_PATTERNS) +seed=$(CAPTURE_SEED))
+
+.PHONY: capture-netlist capture-netlist-bad capture-map $(addprefix capture-netlist-,$(CAPTURE_DOMAINS))
+
+capture-netlist: $(addprefix capture-netlist-,$(CAPTURE_DOMAINS))
+
+capture-map:
+	$(call require_netlist,capture-map)
+	@test -f "$(SCAN_CHAIN_FILE)" || { echo "capture-map: chain table $(SCAN_CHAIN_FILE) not found"; exit 1; }
+	@test -f "$(SCAN_CHAIN_ORDER)" || { echo "capture-map: chain order $(SCAN_CHAIN_ORDER) not found"; exit 1; }
+	$(call capture_map,$(SCAN_CHAIN_ORDER),$(CAPTURE_MAP))
+
+$(addprefix capture-netlist-,$(CAPTURE_DOMAINS)): capture-netlist-%: capture-map
+	$(call run_checked,$(CAPTURE_BUILD)/$*.log,$(call capture_sim,$(CAPTURE_MAP),$(NETLIST),$*))
+
+# The chain order with two cells of chain 0 swapped, and a netlist copy in
+# which a three-pulse model stands in for the core OCC
+CAPTURE_SWAPPED      = $(CAPTURE_BUILD)/chains_swapped.tcl
+CAPTURE_SWAPPED_MAP  = $(CAPTURE_BUILD)/map_swapped
+CAPTURE_THREE_PULSES = $(CAPTURE_BUILD)/three_pulses_core_occ.v
+
+capture-netlist-bad: capture-map
+	awk '/^stitch_chain / { chain = $$2; position = 0 } \
+	     /^  \{/ && chain == 0 { position++; if (position == 10) first = NR; if (position == 20) second = NR } \
+	     { line[NR] = $$0 } \
+	     END { if (!first || !second) exit 1; swap = line[first]; line[first] = line[second]; \
+	           line[second] = swap; for (i = 1; i <= NR; i++) print line[i] }' \
+	  $(SCAN_CHAIN_ORDER) > $(CAPTURE_SWAPPED)
+	$(call capture_map,$(CAPTURE_SWAPPED),$(CAPTURE_SWAPPED_MAP))
+	$(call run_expect_fail,$(CAPTURE_BUILD)/bad_swapped_chain.log,\
+	  $(call capture_sim,$(CAPTURE_SWAPPED_MAP),$(NETLIST),core))
+	python3 $(TESTS_DIR)/capture/occ_stand_in.py $(NETLIST) $(CAPTURE_THREE_PULSES)
+	$(call run_expect_fail,$(CAPTURE_BUILD)/bad_three_pulses.log,\
+	  $(call capture_sim,$(CAPTURE_MAP),$(TESTS_DIR)/cases/occ_three_pulses.sv $(CAPTURE_THREE_PULSES),core))
