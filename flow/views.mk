@@ -7,18 +7,35 @@
 
 # The views are written from VIEWS_IN, and the DEF and SPEF written beside it.
 # An empty VIEWS_SPEF times on placement estimates, for trials before routing.
-VIEWS        = $(BACK_END)/views
+VIEWS       ?= $(BACK_END)/views
 VIEWS_IN    ?= $(BACK_END)/6_final.odb
 VIEWS_DEF   ?= $(VIEWS_IN:.odb=.def)
 VIEWS_SPEF  ?= $(VIEWS_IN:.odb=.spef)
 VIEWS_GDS   ?= $(VIEWS_IN:.odb=.gds)
 VIEW_MODES   = func shift capture
-VIEW_CORNERS = slow fast
-VIEW_FILES   = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_nofill.v \
-               $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(c).lib $(VIEWS)/$(DESIGN)_$(c).spef) \
-               $(foreach m,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(m).sdc)
+VIEW_CORNERS = slow typ fast
+VIEW_TIMING  = $(VIEWS)/timing
 
-VIEWS_COMMON = flow/load.tcl flow/views_parasitics.tcl $(VIEWS_IN) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+# Typical corner, for the views alone
+export TYP_CELL_LIB  = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export SRAM_TYP_LIBS = $(subst _slow_1p08V_125C.lib,_typ_1p20V_25C.lib,$(SRAM_SLOW_LIBS))
+VIEW_LIBS            = $(SLOW_CELL_LIB) $(TYP_CELL_LIB) $(FAST_CELL_LIB) \
+                       $(SRAM_SLOW_LIBS) $(SRAM_TYP_LIBS) $(SRAM_FAST_LIBS)
+
+# $(call each_mode_corner,pattern): pattern with MODE and CORNER replaced
+each_mode_corner = $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(subst MODE,$(m),$(subst CORNER,$(c),$(1)))))
+
+VIEW_MODELS  = $(call each_mode_corner,$(VIEWS)/$(DESIGN)_MODE_CORNER.lib)
+VIEW_FILES   = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).def $(VIEWS)/$(DESIGN).lef \
+               $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_nofill.v $(VIEWS)/$(DESIGN).spef \
+               $(foreach m,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(m).sdc) $(VIEW_MODELS) \
+               $(VIEWS)/$(DESIGN)_clock_latency.tsv
+
+# Make would delete these as intermediate files and then rebuild whatever
+# follows from them.
+.SECONDARY: $(foreach m,$(VIEW_MODES),$(VIEWS)/model/$(DESIGN)_$(m).sdc $(VIEW_TIMING)/$(DESIGN)_$(m)_clock.sdc)
+
+VIEWS_COMMON = flow/load.tcl flow/wire_rc.tcl flow/views_parasitics.tcl $(VIEWS_IN) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(VIEW_LIBS)
 
 # The DEF and SPEF are written by the stage that writes the database.
 $(VIEWS_DEF) $(VIEWS_SPEF): $(VIEWS_IN) ;
@@ -32,9 +49,23 @@ define view_session
 	$(call check_log,$(VIEWS)/logs/$(3).log)
 endef
 
+# $(call timer_session,script,log,environment): one corner on the DEF and SPEF
+define timer_session
+	@mkdir -p $(VIEW_TIMING)
+	$(3) $(TIMER) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+endef
+
 # ------------------------------------------------------------------------------
-# Abstract and netlists
+# Layout and abstract
 # ------------------------------------------------------------------------------
+
+$(VIEWS)/$(DESIGN).gds: $(VIEWS_GDS)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).def: $(VIEWS_DEF)
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_nofill.v &: flow/views_abstract.tcl $(VIEWS_COMMON)
 	$(call view_session,flow/views_abstract.tcl,$(VIEWS)/$(DESIGN),abstract)
@@ -54,44 +85,92 @@ $(VIEWS)/$(DESIGN)_%.sdc: constraints/olr_%.sdc constraints/olr_ports.sdc $(SCAN
 # Timing models
 # ------------------------------------------------------------------------------
 
-# The models are written from the functional constraints without their
-# driving cell, which names a cell of the slow library.
-$(VIEWS)/model/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_func.sdc
+# The models are written from each mode's constraints without their driving
+# cell, which names a cell of the slow library.
+$(VIEWS)/model/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_%.sdc
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/model/$(DESIGN)_func.sdc flow/views_model.tcl $(VIEWS_COMMON) $(VIEWS_SPEF)
-	$(call view_session,flow/views_model.tcl,$(VIEWS)/$(DESIGN)_$*,model_$*,VIEWS_CORNER=$* VIEWS_SDC=$<)
+# One model for each mode and corner, as $(DESIGN)_MODE_CORNER.lib
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/model/$(DESIGN)_$$(firstword $$(subst _, ,$$*)).sdc flow/views_model.tcl \
+                          $(VIEWS_COMMON) $(VIEWS_SPEF)
+	$(call view_session,flow/views_model.tcl,$(VIEWS)/$(DESIGN)_$*,model_$*,VIEWS_CORNER=$(lastword $(subst _, ,$*)) VIEWS_SDC=$<)
 
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# One set of extraction rules serves both corners, so each corner's SPEF is a
-# copy of the same extraction.
-$(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_SPEF)
+# The kit's extraction rules are nominal only, so one SPEF serves every corner.
+$(VIEWS)/$(DESIGN).spef: $(VIEWS_SPEF)
 	@test -s "$(VIEWS_SPEF)" || (echo "no extracted SPEF beside $(VIEWS_IN)"; exit 1)
+	@mkdir -p $(VIEWS)
 	cp $(VIEWS_SPEF) $@
+
+# ------------------------------------------------------------------------------
+# Clock latency
+# ------------------------------------------------------------------------------
+
+# Latency is measured without the derates of the constraints, as the models'
+# clock tree arcs give it, because the chip applies its own.
+$(VIEW_TIMING)/$(DESIGN)_%_clock.sdc: $(VIEWS)/model/$(DESIGN)_%.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^set_timing_derate' $< > $@
+
+# One table for each mode and corner, as MODE.CORNER.clock.tsv
+$(VIEW_TIMING)/%.clock.tsv: $(VIEW_TIMING)/$(DESIGN)_$$(basename $$*)_clock.sdc scripts/clock_report.tcl \
+                            flow/wire_rc.tcl $(VIEWS_DEF) $(VIEWS_SPEF) $(VIEW_LIBS)
+	$(call timer_session,scripts/clock_report.tcl,$(VIEW_TIMING)/$*.clock.log, \
+	  CLOCK_DEF=$(VIEWS_DEF) CLOCK_SPEF=$(VIEWS_SPEF) CLOCK_MODE=$(basename $*) \
+	  CLOCK_CORNER=$(subst .,,$(suffix $*)) CLOCK_SDC=$< CLOCK_TSV=$@ \
+	  CLOCK_SLACK_TSV=$(VIEW_TIMING)/$*.slack.tsv)
+
+$(VIEWS)/$(DESIGN)_clock_latency.tsv: $(call each_mode_corner,$(VIEW_TIMING)/MODE.CORNER.clock.tsv)
+	awk -F '\t' -v OFS='\t' \
+	  'BEGIN { print "mode", "corner", "clock", "sinks", "min_insertion_ns", "max_insertion_ns", "skew_ns" } \
+	   FNR == 1 { for (i = 1; i <= NF; i++) column[$$i] = i; next } \
+	   { print $$column["mode"], $$column["corner"], $$column["clock"], $$column["sinks"], \
+	           $$column["min_insertion_ns"], $$column["insertion_ns"], $$column["skew_ns"] }' $^ > $@
 
 # ------------------------------------------------------------------------------
 # Views and their check
 # ------------------------------------------------------------------------------
 
-# The GDS is the one that the gds target streams, listed with the rest.
-views: $(VIEW_FILES) $(VIEWS_GDS)
-	@ls -l $(VIEW_FILES) $(VIEWS_GDS)
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
 
-views-check:
-	$(PYTHON) scripts/views_check.py --lef $(VIEWS)/$(DESIGN).lef --def $(VIEWS_DEF) \
-	  --lib $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(c).lib) --views $(VIEW_FILES) $(VIEWS_GDS)
+# The layout's own port times for each mode and corner, as MODE.CORNER.ports.tsv
+$(VIEW_TIMING)/%.ports.tsv: $(VIEWS)/model/$(DESIGN)_$$(basename $$*).sdc scripts/port_timing.tcl \
+                            flow/wire_rc.tcl $(VIEWS_DEF) $(VIEWS_SPEF) $(VIEW_LIBS)
+	$(call timer_session,scripts/port_timing.tcl,$(VIEW_TIMING)/$*.ports.log, \
+	  PORT_DEF=$(VIEWS_DEF) PORT_SPEF=$(VIEWS_SPEF) PORT_SDC=$< PORT_CORNER=$(subst .,,$(suffix $*)) PORT_TSV=$@)
 
-# The matching case must pass, and an abstract or a model that lost a pin, and
-# an empty netlist, must be refused
+# Each model's arcs must agree with the layout's own times within 20 ps or
+# 2%, whichever is larger. Once the views are built, make -j4 runs the timer
+# sessions four at a time, since each takes one thread.
+VIEW_TOLERANCE = --tolerance-ns 0.02 --tolerance-pct 2
+VIEW_LAYERS    = --blocked-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 --free-layers TopMetal2 TopVia2
+
+views-check: $(call each_mode_corner,$(VIEW_TIMING)/MODE.CORNER.ports.tsv)
+	$(PYTHON) scripts/views_check.py --lef $(VIEWS)/$(DESIGN).lef --def $(VIEWS)/$(DESIGN).def $(VIEW_LAYERS) \
+	  $(call each_mode_corner,--model MODE CORNER $(VIEWS)/$(DESIGN)_MODE_CORNER.lib $(VIEW_TIMING)/MODE.CORNER.ports.tsv) \
+	  --latency $(VIEWS)/$(DESIGN)_clock_latency.tsv $(VIEW_TOLERANCE) --views $(VIEW_FILES)
+
+# The matching case must pass. An abstract that lost a pin or uses TopMetal2,
+# a model that lost a pin or has one arc changed, a missing table of the
+# layout's times and an empty netlist must be refused.
 VIEWS_CASE  = tests/cases/views_pins
-VIEWS_CHECK = $(PYTHON) scripts/views_check.py --def $(VIEWS_CASE)/olr.def
+VIEWS_CHECK = $(PYTHON) scripts/views_check.py --def $(VIEWS_CASE)/olr.def $(VIEW_LAYERS) $(VIEW_TOLERANCE)
+VIEWS_MODEL = --latency $(VIEWS_CASE)/olr_clock_latency.tsv --model func fast
 views-check-fail:
-	$(VIEWS_CHECK) --lef $(VIEWS_CASE)/olr.lef --lib $(VIEWS_CASE)/olr_slow.lib --views $(VIEWS_CASE)/olr.lef
+	$(VIEWS_CHECK) --lef $(VIEWS_CASE)/olr.lef --lib $(VIEWS_CASE)/olr_slow.lib \
+	  $(VIEWS_MODEL) $(VIEWS_CASE)/olr_func_fast.lib $(VIEWS_CASE)/func.fast.ports.tsv --views $(VIEWS_CASE)/olr.lef
 	! $(VIEWS_CHECK) --lef $(VIEWS_CASE)/olr_pin_lost.lef --views $(VIEWS_CASE)/olr_pin_lost.lef
+	! $(VIEWS_CHECK) --lef $(VIEWS_CASE)/olr_topmetal2_obs.lef --views $(VIEWS_CASE)/olr_topmetal2_obs.lef
+	! $(VIEWS_CHECK) --lef $(VIEWS_CASE)/olr_topmetal2_pin.lef --views $(VIEWS_CASE)/olr_topmetal2_pin.lef
 	! $(VIEWS_CHECK) --lef $(VIEWS_CASE)/olr.lef --lib $(VIEWS_CASE)/olr_pin_lost.lib --views $(VIEWS_CASE)/olr.lef
+	! $(VIEWS_CHECK) --lef $(VIEWS_CASE)/olr.lef \
+	  $(VIEWS_MODEL) $(VIEWS_CASE)/olr_func_fast_arc_changed.lib $(VIEWS_CASE)/func.fast.ports.tsv --views $(VIEWS_CASE)/olr.lef
+	! $(VIEWS_CHECK) --lef $(VIEWS_CASE)/olr.lef \
+	  $(VIEWS_MODEL) $(VIEWS_CASE)/olr_func_fast.lib $(VIEWS_CASE)/missing.ports.tsv --views $(VIEWS_CASE)/olr.lef
 	! $(VIEWS_CHECK) --lef $(VIEWS_CASE)/olr.lef --views $(VIEWS_CASE)/olr.lef $(VIEWS_CASE)/empty.v

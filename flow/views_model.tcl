@@ -30,7 +30,7 @@ foreach lib $::env(SRAM_${corner_name}_LIBS) {
 # ------------------------------------------------------------------------------
 
 read_db $::env(STAGE_IN)
-source $::env(RC_SCRIPT)
+source flow/wire_rc.tcl
 
 source flow/views_parasitics.tcl
 load_parasitics $corner
@@ -43,4 +43,4 @@ load_parasitics $corner
 # be counted into every arc of the model, which the chip then reads as extra
 # hold margin.
 read_sdc $::env(VIEWS_SDC)
-write_timing_model -library_name $::env(DESIGN)_$corner -corner $corner $::env(STAGE_OUT).lib
+write_timing_model -library_name [file tail $::env(STAGE_OUT)] -corner $corner $::env(STAGE_OUT).lib

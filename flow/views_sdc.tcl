@@ -5,7 +5,7 @@
 
 source flow/load.tcl
 read_db $::env(STAGE_IN)
-source $::env(RC_SCRIPT)
+source flow/wire_rc.tcl
 
 # The port budgets are set against the mean clock arrival of the routed tree,
 # so the parasitics must be loaded before the constraints are read.

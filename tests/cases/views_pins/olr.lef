@@ -52,6 +52,16 @@ MACRO olr
   OBS
     LAYER Metal1 ;
      RECT  0 0 2145.6 1440.18 ;
+    LAYER Metal2 ;
+     RECT  0 0 2145.6 1440.18 ;
+    LAYER Metal3 ;
+     RECT  0 0 2145.6 1440.18 ;
+    LAYER Metal4 ;
+     RECT  0 0 2145.6 1440.18 ;
+    LAYER Metal5 ;
+     RECT  0 0 2145.6 1440.18 ;
+    LAYER TopMetal1 ;
+     RECT  0 0 2145.6 1440.18 ;
   END
 END olr
 
