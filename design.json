@@ -83,7 +83,10 @@
       "+test=resample",
       "+test=bitexact",
       "+test=reset4",
-      "+test=logfull"
+      "+test=logfull",
+      "+test=logwait",
+      "+test=gapstall",
+      "+test=residual"
     ]
   },
   "spec": "doc/spec.rst",

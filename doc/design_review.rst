@@ -15,11 +15,12 @@ passes, fails or open. A cover stays open until that test or run exists and
 passes. Section numbers refer to *olr open-loop recording receiver* (the
 specification).
 
-The runs named are the following. The top testbench has ten runs
+The runs named are the following. The top testbench has thirteen runs
 (workload, resets, ring, stall, epoch_window, resample, bitexact, reset4,
-logfull and capture), and all of them pass in Verilator and in the
-simulator. The capture run switches ``test_mode`` and is listed in the
-sign-off configuration as an extra bench on the RTL only. The OCC bench
+logfull, logwait, gapstall, residual and capture). All of them pass in
+Verilator and in the simulator. The capture run switches
+``test_mode`` and is listed in the sign-off configuration as an extra bench
+on the RTL only. The OCC bench
 runs on the RTL and, with the scan shift simulation and the four-state
 reset simulation, on the placed, scan-stitched netlist
 (``make netlist-tests-placed``). On that netlist the scan shift passes all
@@ -38,30 +39,117 @@ back-end runs to GDS (*Back end: first routes of the olr block*), and the
 first full pass through routing, repair and GDS (commit ``8ceeda0``) with
 its stage logs and the clock report of its routed layout.
 
-The sign-off run of the lock, design, bench, coverage and mutant checks
-passes in a clean CI run. The bench check counts 15 of 15 items, and
-mutant testing catches 26 of 30 mutants over all modules and 17 of 20 in
-the control logic. The survivors are listed below with the reason that no
-test at the ports can show them.
+The bench check counts 18 of 18 items. Mutant testing catches 28 of 30
+mutants over all modules and 18 of 20 in the control logic (26 of 30 and 18
+of 20 without the capture run). Before the assertion below was corrected,
+coverage was measured with logwait left out: lines 96.4% and branches 94.8%
+by the bench alone (97.1% and 96.1% with the capture run), against 96.3%
+and 94.6% before the new runs. All runs together take about 22 s in
+Verilator.
 
-========  ===========  ===========================================================
-Mutant    Scope        Why it survives
-========  ===========  ===========================================================
-0         all          the held index of an update slot reaches a port only with
-                       the log past its reservation limit
-21        all          a read strobe of a transform buffer loses its reset, and
-                       nothing uses the data read before the first transform
-26        all          a CIC integrator of the front end loses its reset, which
-                       the combs remove, and the front end drops those outputs
-30        all          a twiddle bit whose effect stays below the LSB of the
-                       residual field
-90        control      ``u_context.data_pop`` inverted in the logic of
-                       ``u_context.sample_q``, which does not reach the ports
-93        control      the NCO's ring grant stuck at 1 on the sine SRAM enable,
-                       which does not reach the ports
-105       control      the idle state match of ``u_regs.access_we`` stuck at 1,
-                       which does not reach the ports
-========  ===========  ===========================================================
+The mutants that survived the earlier bench are listed below by their
+change, with the run that now catches them or the reason that no port can
+show them. Their numbers in the draw can move when the RTL changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Mutant
+     - Scope
+     - Result
+   * - ``u_context.update_slot_index[6]`` stuck at 0 where an epoch load
+       closes an update window with nothing pending (``olr_context.sv``,
+       ``if (window_pending || update_here)``)
+     - all
+     - Caught by logwait. The run fills the log with GAP records to just
+       below the reservation limit, lets lander 0 reserve its update, and
+       loads landers 1 and 2 so that two epoch records wait and the update
+       record waits behind them. A load in the update window of lander 1
+       follows, and the update record must leave with the index n + D.
+   * - ``u_fft.buf1_a_men`` without reset
+     - all
+     - Survives. Without reset the strobe keeps its power-up value while
+       the core is in reset, which can only add reads of port A of transform
+       buffer 1 at address 0. Port A never writes. Its read data is used two
+       cycles after a read issued by the transform or the estimator, which
+       stay idle until the first block after the reset is full, so the
+       stray data is replaced before any use.
+   * - ``u_frontend.integ3_i`` without reset
+     - all
+     - Survives, proved equal at the ports of the front end. A constant
+       offset of the third integrator leaves the three combs after three
+       outputs, and the front end sends none of the first three outputs
+       after a reset or restart. The proof (``make -C tb/proofs
+       frontend-integ3``) compares ``wr_valid`` and ``wr_data`` of the front
+       end and of a copy without that reset, under free resets, FIFO state
+       and ADC data, and passes by induction in about a minute. The same
+       proof with ``warm_count`` left without reset finds a difference
+       (``frontend-warm-fails``).
+   * - Bit 5 of ``-{1'b0, twiddle_sin}`` inverted in the fourth octant of
+       ``u_fft.twiddle_im``
+     - all
+     - Caught by residual. Three tones on bins -29 to -27, the middle one 3%
+       higher, give nearly equal magnitudes around the peak, so a small
+       error of the transform moves the interpolated residual. The bench
+       follows the buffer fill through the SAMPLE records, computes each
+       block's transform and estimate bit for bit from section 3.8 and 3.9
+       of the specification, and compares the residual field of every LOG
+       record exactly. The mutant moves it by 2 to 3 LSB. The workload and
+       epoch_window runs make the same comparison.
+   * - ``u_context.data_pop`` inverted as the load condition of
+       ``u_context.sample_q``
+     - control
+     - Caught by gapstall. The run fills the log, stops the rounds behind a
+       waiting GAP record, and lets them catch up on the 16 words held in
+       the FIFO while all landers run one set, whose records must then be
+       equal. The mutant gives landers 1 and 2 the Q sample of the next
+       word.
+   * - ``u_nco.ring_grant`` stuck at 1 for ``u_nco.sincos_men``
+     - control
+     - Survives. The sine SRAM is then enabled in every idle cycle, which
+       adds reads at the phase of the last slot. Writes keep their enable
+       and address. The read data is used by the mixer two cycles after a
+       slot read and by the ring two cycles after a granted read, and an
+       idle read is neither. The ring run writes the whole table while the
+       NCO reads it and reads every word back.
+   * - Match of ``IDLE`` stuck at 1 for ``u_regs.access_we``
+     - control
+     - Survives. ``access_we`` then follows ``req_we`` in every state while
+       the request is seen with the ring up and the core ready. The node
+       holds ``req_we`` with the request until the acknowledge, so it
+       changes only when a ring reset clears the node and the core still
+       sees the old request, for at most two cycles. A write caught then
+       just before it executes runs as a read, which leaves it not
+       executed. Section 2.3 of the specification allows that outcome for
+       an access that a ring reset reaches before it is executed, and its
+       status is lost with the reset.
+
+The logwait run stopped on the assertion ``check_update_slot_free`` of
+``olr_context``, in Verilator and in the simulator, when lander 1's epoch
+load closes its update window while the update record of lander 0 waits
+behind epoch records (``olr_context: log entry of an update lost``, at
+2,748 µs). Section 5.4 of the specification allows that wait, and neither
+the epoch branch nor the application branch with nothing pending writes the
+update slot, so no record is lost. All checks of the bench pass on that
+run in the simulator, which continues past the assertion, and in the
+netlist of the mutant check. The assertion was too wide, and it now covers
+only the branches that write the update slot. The logic is unchanged, and
+logwait passes on the RTL in Verilator and in the simulator.
+
+Two further tests were added for cases that the bench did not reach. The
+gapstall run checks the outcome of section 5.4 with the log full: the
+rounds stop behind the waiting GAP record (``INPUT_INDEX`` does not move
+for 3,000 core cycles), every GAP record arrives after the drain, and the
+record after the stall starts exactly 16 samples after the data resumed.
+The resets run now sweeps a core reset pulse in 1 ns steps across the edge
+that writes a sine table or schedule word and raises the acknowledge, and
+requires done with the new word or error with the old one, with both seen.
+It also sweeps a ring reset in 5 ns steps across a read and requires the
+first read after the release to return ID. Both pass. The patch
+``tb/faults/ack_core_reset.patch``, which clears the acknowledge with the
+core reset, makes the resets run fail. ``tb/faults`` also holds the
+changes of the three caught mutants as patches.
 
 The equivalence check proved the placed netlist of flow commit ``a8bfc02``
 (RTL ``d02ba89``) equivalent to the RTL, with ``scan_en`` and ``test_mode``
@@ -159,7 +247,8 @@ sequential proof alone.
      - Passes: resets run. A table write is now acknowledged on the edge of
        its SRAM write, and the acknowledge is held by the ring half of the
        crossing, so a core reset pulse during a write gives done only when
-       the write reached the SRAM.
+       the write reached the SRAM. The same run sweeps the pulse in 1 ns
+       steps across the acknowledge edge of sine table and schedule writes.
    * - DR-07
      - With a plain glitch-free multiplexer the OCC could not leave
        ``clk_shift`` while the tester holds it low, a ring pulse in the
@@ -192,7 +281,11 @@ sequential proof alone.
        phase that puts the most outputs into the hold, 507 records held and
        none lost, then for twice the store with the OVERFLOW records checked
        against the missing samples. The logfull run fills the log with GAP
-       records and checks the skipped update and its record.
+       records and checks the skipped update and its record. The gapstall
+       run fills it completely and checks that the rounds stop behind the
+       waiting GAP record, resume after the drain and lose no GAP record.
+       The logwait run holds an update record behind waiting epoch records
+       and checks that it leaves with its own index.
    * - DR-09
      - The capture-enable bits sat in the ring chain, which is clocked in
        capture. A ring capture pulse inside the OCC's synchroniser delay

@@ -61,6 +61,7 @@ module olr_tb;
   localparam int MAX_LANDERS = 8;
   localparam int BLOCK_INPUTS = 256 * 32;
   localparam int D = UPDATE_DELAY;
+  localparam int FIFO_WORDS = 16;
 
   // Registers
   localparam logic [15:0] REG_ID             = 16'h0000;
@@ -93,11 +94,13 @@ module olr_tb;
   localparam int ADC_ZERO  = 0;
   localparam int ADC_TONES = 1;
   localparam int ADC_TABLE = 2;
+  localparam int ADC_PEAK  = 3;
 
   // Lander configurations
   localparam int CONFIG_TRANSPARENT = 0;
   localparam int CONFIG_TONES       = 1;
   localparam int CONFIG_RESAMPLE    = 2;
+  localparam int CONFIG_TWINS       = 3;
 
   // ==========================================================================
   // Test selection, figures and errors
@@ -263,6 +266,11 @@ module olr_tb;
     end
   end
 
+  // Three tones on adjacent bins of the transform, the middle one 3% higher.
+  // One bin is 976.5625 Hz, or 65536 steps of the 32-bit phase at 64 MHz.
+  localparam int          PEAK_FIRST_BIN = -29;
+  localparam logic [31:0] BIN_STEP       = 32'd65536;
+
   function automatic logic [11:0] clip12(input int value);
     if (value > 2047) return 12'sd2047;
     if (value < -2048) return -12'sd2048;
@@ -282,6 +290,22 @@ module olr_tb;
           sum_i += int'($signed(word[23:12]));
           sum_q += int'($signed(word[11:0]));
           tone_phase[lander] = tone_phase[lander] + tone_step(lander);
+        end
+        adc_i <= clip12(sum_i);
+        adc_q <= clip12(sum_q);
+      end
+      ADC_PEAK: begin
+        sum_i = 0;
+        sum_q = 0;
+        for (int tone = 0; tone < 3; tone++) begin
+          word = tone_words[tone_phase[tone][31:22]];
+          sum_i += int'($signed(word[23:12]));
+          sum_q += int'($signed(word[11:0]));
+          if (tone == 1) begin
+            sum_i += int'($signed(word[23:12])) >>> 5;
+            sum_q += int'($signed(word[11:0])) >>> 5;
+          end
+          tone_phase[tone] = tone_phase[tone] + 32'(PEAK_FIRST_BIN + tone) * BIN_STEP;
         end
         adc_i <= clip12(sum_i);
         adc_q <= clip12(sum_q);
@@ -581,6 +605,11 @@ module olr_tb;
   longint      sample_cycle [0:MAX_LANDERS-1];
   longint      core_count = 0;
 
+  // Landers that run one set give equal records
+  bit          twin_check = 1'b0;
+  logic [31:0] twin_value [int];
+  int          twin_compared = 0;
+
   // Log entries
   int      update_logs [0:MAX_LANDERS-1];
   int      cancel_logs [0:MAX_LANDERS-1];
@@ -601,6 +630,8 @@ module olr_tb;
   int      gap_records = 0;
   longint  gap_last_missing = 0;
   int      gap_last_count = 0;
+  longint  gap_starts [$];
+  int      gap_counts [$];
   longint  overflow_total = 0;
   int      overflow_records = 0;
   int      overflow_lander [$];
@@ -632,6 +663,122 @@ module olr_tb;
     end
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Transform and estimator, bit for bit
+  // --------------------------------------------------------------------------
+
+  // The bench follows the transform's buffer fill through the SAMPLE
+  // records, which carry every decimated sample in production order, and
+  // computes each block's residual for the LOG record that answers it.
+  bit          residual_check = 1'b0;
+  int          fill_lander = 0;
+  int          fill_count = 0;
+  int          fill_blocks = 0;
+  logic [31:0] fill_block [0:255];
+  int          residual_expected [0:MAX_LANDERS-1][$];
+  int          residuals_compared = 0;
+
+  function automatic int saturate16(input longint value);
+    if (value > 32767) return 32767;
+    if (value < -32768) return -32768;
+    return int'(value);
+  endfunction
+
+  function automatic int block_residual(input logic [31:0] block [0:255]);
+    longint re [0:255];
+    longint im [0:255];
+    longint magnitude [0:255];
+    longint wr;
+    longint wi;
+    longint t_re;
+    longint t_im;
+    longint a;
+    longint b;
+    longint c;
+    longint denominator;
+    longint quotient;
+    int peak;
+    int delta;
+    int residual;
+    logic [7:0] reversed;
+
+    for (int m = 0; m < 256; m++) begin
+      reversed = {<<{8'(m)}};
+      re[reversed] = longint'($signed(block[m][31:16]));
+      im[reversed] = longint'($signed(block[m][15:0]));
+    end
+
+    // Radix-2 decimation in time, each stage scaled by 1/2 with one rounding
+    for (int stage = 0; stage < 8; stage++) begin
+      int half;
+      half = 1 << stage;
+      for (int top = 0; top < 256; top++) begin
+        if ((top & half) == 0) begin
+          int bottom;
+          int exponent;
+          longint top_re;
+          longint top_im;
+          bottom = top + half;
+          exponent = (top % half) << (7 - stage);
+          wr = longint'(32767.0 * $cos(2.0 * 3.14159265358979323846 * real'(exponent) / 256.0));
+          wi = longint'(-32767.0 * $sin(2.0 * 3.14159265358979323846 * real'(exponent) / 256.0));
+          t_re = re[bottom] * wr - im[bottom] * wi;
+          t_im = re[bottom] * wi + im[bottom] * wr;
+          top_re = re[top];
+          top_im = im[top];
+          re[top]    = saturate16(((top_re <<< 15) + t_re + 32768) >>> 16);
+          im[top]    = saturate16(((top_im <<< 15) + t_im + 32768) >>> 16);
+          re[bottom] = saturate16(((top_re <<< 15) - t_re + 32768) >>> 16);
+          im[bottom] = saturate16(((top_im <<< 15) - t_im + 32768) >>> 16);
+        end
+      end
+    end
+
+    // Largest magnitude, the lower bin on a tie, and three-bin interpolation
+    peak = 0;
+    for (int k = 0; k < 256; k++) begin
+      magnitude[k] = re[k] * re[k] + im[k] * im[k];
+      if (magnitude[k] > magnitude[peak]) peak = k;
+    end
+    a = magnitude[(peak + 255) % 256];
+    b = magnitude[(peak + 1) % 256];
+    c = magnitude[peak];
+    denominator = 2 * (2 * c - a - b);
+    quotient = (denominator == 0) ? 0 : (((b > a) ? b - a : a - b) * 1024) / denominator;
+    delta = (b < a) ? -int'(quotient) : int'(quotient);
+    residual = ((peak >= 128) ? peak - 256 : peak) * 1024 + delta;
+    return int'($signed(residual[17:2]));
+  endfunction
+
+  function automatic void follow_fill(input int lander, input int index, input logic [31:0] value);
+    if (lander != fill_lander) return;
+    if (fill_count == 0 && fill_blocks == 0 && index != 0) begin
+      fail($sformatf("first sample of lander 0 in the stream is output %0d, not 0", index));
+    end
+    fill_block[fill_count] = value;
+    fill_count++;
+    if (fill_count == 256) begin
+      residual_expected[lander].push_back(block_residual(fill_block));
+      fill_blocks++;
+      fill_count = 0;
+      fill_lander = (fill_lander + 1) % LANDERS;
+    end
+  endfunction
+
+  function automatic void check_residual(input int lander, input int kind, input int value);
+    int expected;
+    if (residual_expected[lander].size() == 0) begin
+      fail($sformatf("LOG record of kind %0d for lander %0d with no block recorded", kind, lander));
+      return;
+    end
+    expected = residual_expected[lander].pop_front();
+    residuals_compared++;
+    if (value != expected) begin
+      fail($sformatf("lander %0d residual field %0d, the transform of its block gives %0d", lander,
+                     value, expected));
+    end
+  endfunction
+
   function automatic void handle_record(input logic [63:0] record);
     int lander;
     int index;
@@ -655,6 +802,17 @@ module olr_tb;
                            sample_last[lander]));
           end
         end
+        if (twin_check && lander == 0) begin
+          twin_value[index] = record[31:0];
+        end else if (twin_check && twin_value.exists(index)) begin
+          twin_compared++;
+          if (twin_value[index] != record[31:0]) begin
+            fail($sformatf("lander %0d output %0d is %h, lander 0 gave %h on the same set", lander,
+                           index, record[31:0], twin_value[index]));
+          end
+          if (lander == LANDERS - 1) twin_value.delete(index);
+        end
+        if (residual_check) follow_fill(lander, index, record[31:0]);
         sample_value[lander][sample_count[lander] % 512] = record[31:0];
         sample_index[lander][sample_count[lander] % 512] = index;
         sample_cycle[lander] = core_count;
@@ -673,6 +831,9 @@ module olr_tb;
         log_kind.push_back(kind);
         log_offset.push_back(offset);
         log_value.push_back(int'($signed(record[47:32])));
+        if (residual_check && (kind == 0 || kind == 1)) begin
+          check_residual(lander, kind, int'($signed(record[47:32])));
+        end
         log_index.push_back(longint'(record[31:0]));
         case (kind)
           0: begin
@@ -705,6 +866,8 @@ module olr_tb;
             gap_records++;
             gap_last_count = int'(record[55:32]);
             gap_last_missing = longint'(record[31:0]);
+            gap_starts.push_back(gap_last_missing);
+            gap_counts.push_back(gap_last_count);
             gap_total += gap_last_count;
             if (gap_last_count == 0) fail("GAP record with a count of zero");
           end
@@ -831,7 +994,10 @@ module olr_tb;
       2: return d1;
       3: return is_cubic(lander, mode) ? cubic_words[4] : 48'h0;
       4: return is_cubic(lander, mode) ? cubic_words[5] : 48'h0;
-      5: return {16'h0, (mode == CONFIG_TRANSPARENT) ? bitexact_delay[lander] : lander_delay(lander)};
+      5: begin
+        if (mode == CONFIG_TWINS) return {16'h0, bitexact_delay[0]};
+        return {16'h0, (mode == CONFIG_TRANSPARENT) ? bitexact_delay[lander] : lander_delay(lander)};
+      end
       6: return (mode == CONFIG_RESAMPLE) ? lander_rate(lander) : 48'h0;
       7: return {SET_VALID_MARK, 40'h0};
       default: return 48'h0;
@@ -840,7 +1006,7 @@ module olr_tb;
 
   function automatic logic [47:0] mode_d1(input int lander, input int mode);
     if (is_cubic(lander, mode)) return cubic_words[3];
-    return (mode == CONFIG_TRANSPARENT) ? 48'h0 : lander_d1(lander);
+    return (mode == CONFIG_TRANSPARENT || mode == CONFIG_TWINS) ? 48'h0 : lander_d1(lander);
   endfunction
 
   function automatic int set_of(input int lander, input int position);
@@ -952,6 +1118,7 @@ module olr_tb;
     bit     fresh [0:MAX_LANDERS-1];
 
     adc_mode = ADC_TONES;
+    residual_check = 1'b1;
     bring_up(CONFIG_TONES, CONTROL_RECORD | CONTROL_UPDATE, first_epoch);
     for (int lander = 0; lander < LANDERS; lander++) begin
       last_epoch[lander] = first_epoch;
@@ -1032,6 +1199,9 @@ module olr_tb;
       end
     end
     if (checked < LANDERS) fail($sformatf("only %0d residuals could be checked", checked));
+    if (residuals_compared < updates_wanted) begin
+      fail($sformatf("%0d residuals compared with the transform of their blocks", residuals_compared));
+    end
 
     // Stop the loop, let the log drain, then read the figures
     ring_write(REG_CONTROL, {16'h0, CONTROL_RECORD});
@@ -1568,6 +1738,128 @@ module olr_tb;
     endcase
   endtask
 
+  // A table write with a core reset pulse swept in fine steps across the
+  // edge that writes the SRAM and raises the acknowledge. The acknowledge
+  // belongs to the ring half, so every pulse must give done with the new
+  // word or error with the old one, and the sweep must see both.
+  localparam real ACK_SWEEP_START_NS = 45.0;
+  localparam real ACK_SWEEP_STEP_NS  = 1.0;
+  localparam int  ACK_SWEEP_STEPS    = 60;
+
+  task automatic ack_edge_sweep(input logic [15:0] base, input int words, input string name);
+    logic [47:0] word_old;
+    logic [47:0] word_new;
+    logic [47:0] data;
+    logic [15:0] address;
+    packet_t sent;
+    packet_t returned;
+    bit found;
+    int done_seen = 0;
+    int error_seen = 0;
+
+    for (int step = 0; step < ACK_SWEEP_STEPS; step++) begin
+      address = base + 16'(step % words);
+      ring_read(address, word_old);
+      word_new = {16'h0, random32()};
+      ring_returned.delete();
+      sent = make_packet(1'b1, NODE_ADDRESS, address, word_new, STATUS_NONE);
+      fork
+        begin
+          ring_send(sent);
+          ring_idle(1);
+        end
+        begin
+          // The status byte is taken at the eleventh rising edge
+          repeat (11) @(posedge clk_ring);
+          #(ACK_SWEEP_START_NS + ACK_SWEEP_STEP_NS * real'(step));
+          rst_core_n = 1'b0;
+          #((step % 3 == 2) ? 400.0 : 1.0 + real'(step % 3) * 9.0);
+          rst_core_n = 1'b1;
+        end
+      join
+      ring_collect(returned, found, 64);
+      if (!found) begin
+        fail($sformatf("%s sweep step %0d: the packet never returned", name, step));
+        continue;
+      end
+      core_cycles(80);
+      ring_read(address, data);
+      case (returned.status)
+        STATUS_DONE: begin
+          done_seen++;
+          if (data != word_new) begin
+            fail($sformatf("%s sweep step %0d: done but %h reads %h, old %h", name, step, address,
+                           data, word_old));
+          end
+        end
+        STATUS_ERROR: begin
+          error_seen++;
+          if (data != word_old) begin
+            fail($sformatf("%s sweep step %0d: error but %h reads %h, new %h", name, step, address,
+                           data, word_new));
+          end
+        end
+        default: fail($sformatf("%s sweep step %0d: status %h", name, step, returned.status));
+      endcase
+    end
+    note($sformatf("%s acknowledge sweep: %0d done, %0d error", name, done_seen, error_seen));
+    if (done_seen == 0 || error_seen == 0) fail($sformatf("%s sweep missed the acknowledge edge", name));
+  endtask
+
+  // A read of GAINS with a ring reset pulse swept in 5 ns steps from its
+  // access point across the acknowledge. The ring reset clears the
+  // acknowledge at once, so a read of ID right after the release must never
+  // be answered with the data of the read it cut.
+  localparam int RING_SWEEP_STEPS = 60;
+
+  task automatic ring_ack_sweep();
+    logic [47:0] gains;
+    logic [47:0] data;
+    logic [7:0]  status;
+    packet_t sent;
+    int done_after = 0;
+
+    gains = {35'h0, 5'h15, 3'h0, 5'h0A};
+    ring_write(REG_GAINS, gains);
+    for (int step = 0; step < RING_SWEEP_STEPS; step++) begin
+      ring_returned.delete();
+      ring_reset_window = 1'b1;
+      sent = make_packet(1'b0, NODE_ADDRESS, REG_GAINS, 48'h0, STATUS_NONE);
+      fork
+        begin
+          ring_send(sent);
+          ring_idle(1);
+        end
+        begin
+          // Byte 3, the read's access point, is taken at the fourth rising edge
+          repeat (4) @(posedge clk_ring);
+          #(5.0 * real'(step) + 1.0);
+          rst_ring_n = 1'b0;
+          #((step % 2 == 0) ? 1.0 : 30.0);
+          rst_ring_n = 1'b1;
+        end
+      join
+      repeat (2) @(posedge clk_ring);
+      ring_access(1'b0, REG_ID, 48'h0, data, status);
+      ring_reset_window = 1'b0;
+      if (status == STATUS_DONE) begin
+        done_after++;
+        if (data != {16'h0, BLOCK_ID}) begin
+          fail($sformatf("ring sweep step %0d: ID read after the ring reset gives %h", step, data));
+        end
+      end else if (status != STATUS_ERROR) begin
+        fail($sformatf("ring sweep step %0d: ID read after the ring reset gives status %h", step,
+                       status));
+      end
+      ring_idle(4);
+    end
+    ring_expect(REG_GAINS, gains, "GAINS after the ring reset sweep");
+    ring_expect(REG_ID, {16'h0, BLOCK_ID}, "ID after the ring reset sweep");
+    note($sformatf("ring acknowledge sweep: %0d of %0d first reads done", done_after,
+                   RING_SWEEP_STEPS));
+    if (done_after == 0) fail("no read right after a ring reset was answered");
+  endtask
+
   task automatic test_resets();
     longint first_epoch;
     logic [47:0] data;
@@ -1593,6 +1885,7 @@ module olr_tb;
       ring_reset_event(cycle, (cycle % 5 == 4) ? widths[2] : widths[cycle % 2], 1'b1);
     end
     for (int cycle = 0; cycle < 26; cycle += 3) ring_reset_event(cycle, widths[1], 1'b0);
+    ring_ack_sweep();
     check_input_index("after ring resets");
     check_counters();
 
@@ -1631,6 +1924,8 @@ module olr_tb;
       end
     end
     for (int cycle = 0; cycle < 26; cycle++) core_reset_event(cycle, widths[cycle % 2], 1'b1);
+    ack_edge_sweep(SINCOS_BASE, 256, "sine table");
+    ack_edge_sweep(SCHEDULE_BASE + 16'(8 * (SETS - 1)), 7, "schedule");
     for (int cycle = 0; cycle < 26; cycle += 2) core_reset_event(cycle, widths[1], 1'b0);
     note($sformatf("busy answers seen: %0d, packets cut by ring resets: %0d", ring_busy_seen,
                    ring_partial));
@@ -1747,6 +2042,7 @@ module olr_tb;
     offsets[2] = D / 2;
     offsets[3] = D - 6;
     adc_mode = ADC_TONES;
+    residual_check = 1'b1;
     bring_up(CONFIG_TONES, CONTROL_RECORD | CONTROL_UPDATE, first_epoch);
 
     // Blocks start with the first epoch and take the landers in turn
@@ -1784,6 +2080,9 @@ module olr_tb;
       if (update_logs[lander] != 0) fail($sformatf("lander %0d: update applied", lander));
       if (epoch_index[lander] != epochs[lander]) fail($sformatf("lander %0d epoch logged at %0d",
                                                                 lander, epoch_index[lander]));
+    end
+    if (residuals_compared < 3) begin
+      fail($sformatf("%0d residuals compared with the transform of their blocks", residuals_compared));
     end
     ring_write(REG_CONTROL, {16'h0, CONTROL_RECORD});
     core_cycles(2000);
@@ -1933,6 +2232,297 @@ module olr_tb;
     if (skipped_records == 0) fail("no LOG record of kind 2 after the drain");
     if (gap_records != pulses) fail($sformatf("%0d GAP records for %0d resets", gap_records, pulses));
     check_counters();
+  endtask
+
+  // ==========================================================================
+  // logwait
+  // ==========================================================================
+
+  // With rec_ready low, GAP records fill the log to just below the
+  // reservation limit. The update of lander 0 still gets its two entries, and
+  // epoch loads of landers 1 and 2 then take the last unreserved entries and
+  // wait, one in the recorder and one in the context, so the update record
+  // waits behind them. A load in the update window of lander 1 comes while it
+  // still waits.
+  localparam int LOGWAIT_GAPS = 254;
+
+  task automatic sample_reset_pulse();
+    rst_smp_n = 1'b0;
+    #(20.0);
+    rst_smp_n = 1'b1;
+  endtask
+
+  task automatic test_logwait();
+    longint index;
+    longint epoch_start;
+    longint block_end [0:1];
+    longint epochs [0:MAX_LANDERS-1];
+    longint waiting_loads [$];
+    int loads [0:MAX_LANDERS-1];
+    int updates_seen = 0;
+    int waiting_logged = 0;
+    bit window_logged = 1'b0;
+    longint window_load;
+    logic [47:0] data;
+
+    adc_mode = ADC_TONES;
+    ready_mode = 1;
+    apply_resets();
+    core_cycles(40);
+    check_identity();
+    clear_schedule();
+    load_sincos(1'b1);
+    ring_write(REG_CONTROL, {16'h0, CONTROL_UPDATE});
+
+    // Log filled before the first epoch, so blocks start on a known sample
+    for (int pulse = 0; pulse < LOGWAIT_GAPS; pulse++) begin
+      core_cycles(random_range(200, 240));
+      sample_reset_pulse();
+    end
+    core_cycles(400);
+
+    // The update of lander 0 is logged at n + D, with bit 6 of that index set
+    read_input_index(index);
+    epoch_start = index + 800;
+    while ((epoch_start + BLOCK_INPUTS - 1 + D) % 128 < 68 ||
+           (epoch_start + BLOCK_INPUTS - 1 + D) % 128 > 124) begin
+      epoch_start++;
+    end
+    block_end[0] = epoch_start + BLOCK_INPUTS - 1;
+    block_end[1] = next_block_end(block_end[0], 0, 1);
+    for (int lander = 0; lander < MAX_LANDERS; lander++) begin
+      epochs[lander] = epoch_start;
+      loads[lander] = 1;
+    end
+    write_sets('1, CONFIG_TWINS, epochs);
+
+    // Loads between the offer of lander 0's update and its application
+    for (int k = 0; k < 3; k++) begin
+      epochs[1] = block_end[0] + 131 + 4 * k;
+      waiting_loads.push_back(epochs[1]);
+      loads[1]++;
+      if (k < 2) begin
+        epochs[2] = block_end[0] + 133 + 4 * k;
+        waiting_loads.push_back(epochs[2]);
+        loads[2]++;
+      end
+      write_sets((k < 2) ? 8'b110 : 8'b010, CONFIG_TWINS, epochs);
+    end
+
+    // Load inside the update window of lander 1, and a later one that
+    // replaces its waiting record
+    epochs[1] = block_end[1] + D / 2;
+    window_load = epochs[1];
+    loads[1]++;
+    write_sets(8'b010, CONFIG_TWINS, epochs);
+    epochs[1] = block_end[1] + D - 20;
+    loads[1]++;
+    write_sets(8'b010, CONFIG_TWINS, epochs);
+    wait_input(int'(block_end[1]) + D + 40);
+    core_cycles(200);
+
+    ready_mode = 0;
+    core_cycles(4000);
+
+    // The waiting update record leaves with its own index
+    foreach (log_kind[n]) begin
+      if (log_kind[n] == 0) begin
+        updates_seen++;
+        if (log_lander[n] != 0 || log_index[n] != block_end[0] + D) begin
+          fail($sformatf("update of lander %0d logged at %0d, expected lander 0 at %0d",
+                         log_lander[n], log_index[n], block_end[0] + D));
+        end
+      end
+      if (log_kind[n] == 3) begin
+        foreach (waiting_loads[k]) if (log_index[n] == waiting_loads[k]) waiting_logged++;
+        if (log_lander[n] == 1 && log_index[n] == window_load) window_logged = 1'b1;
+      end
+    end
+    note($sformatf("%0d updates logged, %0d of %0d epoch loads in the window logged, %0d skipped",
+                   updates_seen, waiting_logged, waiting_loads.size(), skipped_total));
+    if (updates_seen != 1) fail($sformatf("%0d update records, expected 1", updates_seen));
+
+    // A replaced record shows that the context still held records back at
+    // the load in the window of lander 1
+    if (window_logged) fail("the epoch record of the load in the window of lander 1 was logged");
+    if (skipped_total == 0) fail("the update of lander 1 was not skipped");
+    ring_read(REG_SKIPPED_COUNT, data);
+    if (longint'(data[31:0]) != skipped_total) begin
+      fail($sformatf("SKIPPED_COUNT %0d, skipped records add to %0d", data[31:0], skipped_total));
+    end
+    if (gap_records != LOGWAIT_GAPS) begin
+      fail($sformatf("%0d GAP records for %0d resets", gap_records, LOGWAIT_GAPS));
+    end
+    ring_read(REG_GAP_COUNT, data);
+    if (longint'(data[31:0]) != gap_total) begin
+      fail($sformatf("GAP_COUNT %0d, GAP records add to %0d", data[31:0], gap_total));
+    end
+    for (int lander = 0; lander < LANDERS; lander++) begin
+      ring_read(REG_UPDATE_COUNT + 16'(lander), data);
+      if (int'(data[31:0]) != update_logs[lander]) begin
+        fail($sformatf("UPDATE_COUNT[%0d] %0d, update records %0d", lander, data[31:0],
+                       update_logs[lander]));
+      end
+      ring_read(REG_EPOCH_STATUS + 16'(lander), data);
+      if (int'(data[31:8]) != loads[lander]) begin
+        fail($sformatf("EPOCH_STATUS[%0d] counts %0d loads, %0d scheduled", lander, data[31:8],
+                       loads[lander]));
+      end
+      if (epoch_set[lander] != int'(data[4:0]) || epoch_index[lander] != epochs[lander]) begin
+        fail($sformatf("lander %0d last epoch record set %0d at %0d, active set %0d from %0d",
+                       lander, epoch_set[lander], epoch_index[lander], data[4:0], epochs[lander]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // gapstall
+  // ==========================================================================
+
+  // With rec_ready low the log fills with GAP records. Once it is full, GAP
+  // records wait, first in the recorder and then in the context, and the tag
+  // word of the next gap waits behind them, which stops the rounds. The FIFO
+  // fills and drops words meanwhile. After the drain the rounds catch up on
+  // the words held in the FIFO while every lander runs one set, so the
+  // landers' records must stay equal.
+  localparam int GAPSTALL_FILL = 250;
+
+  task automatic read_index_pair(output longint first, output longint second);
+    read_input_index(first);
+    core_cycles(200);
+    read_input_index(second);
+  endtask
+
+  task automatic test_gapstall();
+    longint index;
+    longint epoch_start;
+    longint epochs [0:MAX_LANDERS-1];
+    longint stalled;
+    longint later;
+    longint processed;
+    longint resumed;
+    int pulses = 0;
+    int stall_gap = -1;
+    int gap_seen = 0;
+    logic [47:0] data;
+
+    adc_mode = ADC_TONES;
+    ready_mode = 1;
+    apply_resets();
+    core_cycles(40);
+    check_identity();
+    clear_schedule();
+    load_sincos(1'b1);
+    read_input_index(index);
+    epoch_start = index + 400;
+    for (int lander = 0; lander < MAX_LANDERS; lander++) epochs[lander] = epoch_start;
+    write_sets('1, CONFIG_TWINS, epochs);
+    wait_input(int'(epoch_start) + 40);
+
+    // Gaps until the rounds stop, which needs a full log
+    while (pulses < GAPSTALL_FILL) begin
+      core_cycles(random_range(200, 240));
+      sample_reset_pulse();
+      pulses++;
+    end
+    stalled = -1;
+    while (stalled < 0 && pulses < GAPSTALL_FILL + 20) begin
+      core_cycles(300);
+      sample_reset_pulse();
+      pulses++;
+      core_cycles(300);
+      read_index_pair(index, later);
+      if (index == later) stalled = later;
+    end
+    note($sformatf("rounds stopped at index %0d after %0d gaps", stalled, pulses));
+    if (stalled < 0) fail("the rounds never stopped behind a waiting GAP record");
+    if (pulses < 256) fail($sformatf("the rounds stopped after %0d gaps, with room left in the log",
+                                     pulses));
+
+    // The FIFO fills and drops words while the rounds stay stopped
+    core_cycles(3000);
+    read_input_index(later);
+    if (later != stalled) fail($sformatf("INPUT_INDEX moved from %0d to %0d during the stall",
+                                         stalled, later));
+    ring_write(REG_CONTROL, {16'h0, CONTROL_RECORD});
+    twin_check = 1'b1;
+    ready_mode = 0;
+    core_cycles(8000);
+
+    // Every gap reported, the stall's lost samples in the GAP record after it
+    note($sformatf("%0d GAP records for %0d resets, %0d samples; %0d records compared between landers",
+                   gap_records, pulses, gap_total, twin_compared));
+    if (gap_records != pulses + 1) begin
+      fail($sformatf("%0d GAP records, expected %0d resets and one for the words dropped",
+                     gap_records, pulses));
+    end
+    foreach (gap_starts[n]) begin
+      if (gap_starts[n] == stalled + 1) stall_gap = n;
+    end
+    if (stall_gap < 0 || stall_gap + 1 >= gap_starts.size()) begin
+      fail($sformatf("no GAP record starts at %0d, after the last sample before the stall",
+                     stalled + 1));
+    end else begin
+      resumed = gap_starts[stall_gap] + gap_counts[stall_gap];
+      processed = gap_starts[stall_gap + 1] - resumed;
+      note($sformatf("stall: data resumed at %0d, %0d words from the FIFO, then a gap of %0d from %0d",
+                     resumed, processed, gap_counts[stall_gap + 1], gap_starts[stall_gap + 1]));
+      if (processed != FIFO_WORDS) begin
+        fail($sformatf("%0d samples between the stall's GAP records, the FIFO holds %0d",
+                       processed, FIFO_WORDS));
+      end
+    end
+    if (twin_compared < 2 * (LANDERS - 1)) fail("too few records to compare between landers");
+    ring_read(REG_GAP_COUNT, data);
+    if (longint'(data[31:0]) != gap_total) begin
+      fail($sformatf("GAP_COUNT %0d, GAP records add to %0d", data[31:0], gap_total));
+    end
+    check_input_index("after the stall");
+
+    // Inputs processed since the epoch against lander 0's outputs
+    read_input_index(index);
+    processed = index + 1 - epoch_start - gap_total;
+    note($sformatf("%0d inputs processed, lander 0 at output %0d", processed, sample_last[0]));
+    if (processed < 32 * longint'(sample_last[0] + 1) ||
+        processed > 32 * longint'(sample_last[0] + 1) + 40) begin
+      fail($sformatf("%0d inputs processed but lander 0 has given %0d outputs", processed,
+                     sample_last[0] + 1));
+    end
+  endtask
+
+  // ==========================================================================
+  // residual
+  // ==========================================================================
+
+  // Three tones on adjacent bins give nearly equal magnitudes there, so the
+  // interpolation turns a small error of the transform into a large change
+  // of the residual. The bins lie in the negative half, where the last stage
+  // uses the twiddles of the fourth octant.
+  localparam int RESIDUAL_BLOCKS = 2;
+
+  task automatic test_residual();
+    longint index;
+    longint epochs [0:MAX_LANDERS-1];
+    logic [47:0] data;
+
+    for (int tone = 0; tone < 3; tone++) tone_phase[tone] = 32'(tone) * 32'h5000_0000;
+    adc_mode = ADC_PEAK;
+    residual_check = 1'b1;
+    apply_resets();
+    core_cycles(40);
+    check_identity();
+    clear_schedule();
+    load_sincos(1'b1);
+    ring_write(REG_CONTROL, {16'h0, CONTROL_RECORD | CONTROL_UPDATE});
+    read_input_index(index);
+    for (int lander = 0; lander < MAX_LANDERS; lander++) epochs[lander] = index + 400;
+    write_sets('1, CONFIG_TWINS, epochs);
+
+    while (residuals_compared < RESIDUAL_BLOCKS) core_cycles(2000);
+    note($sformatf("%0d residuals compared, the last %0d", residuals_compared,
+                   log_value[log_value.size() - 1]));
+    ring_read(REG_STATUS, data);
+    if (data[2:0] != 3'b000) fail($sformatf("STATUS reads %h (late or slip)", data));
   endtask
 
   // ==========================================================================
@@ -2140,6 +2730,24 @@ module olr_tb;
   end
 
   initial begin
+    wait (selected == 10);
+    test_logwait();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 11);
+    test_gapstall();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 12);
+    test_residual();
+    test_done = 1'b1;
+  end
+
+  initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -2163,6 +2771,7 @@ module olr_tb;
       "workload": watchdog_ns = 14.0e6;
       "bitexact": watchdog_ns = 2.0e6;
       "epoch_window": watchdog_ns = 6.0e6;
+      "logwait":      watchdog_ns = 5.0e6;
       default:    watchdog_ns = 4.0e6;
     endcase
     watchdog_armed = 1'b1;
@@ -2179,6 +2788,9 @@ module olr_tb;
       "reset4":       selected = 7;
       "logfull":      selected = 8;
       "capture":      selected = 9;
+      "logwait":      selected = 10;
+      "gapstall":     selected = 11;
+      "residual":     selected = 12;
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
