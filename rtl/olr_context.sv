@@ -1066,8 +1066,27 @@ module olr_context
     end
   end
 
+  // The branches of the update window that write the log slot, in their
+  // priority order. An epoch load or an application point with nothing
+  // pending writes nothing, and may come while the slot still waits.
+  logic update_slot_write;
+
+  always_comb begin
+    update_slot_write = 1'b0;
+    if (blk_end_valid) begin
+      update_slot_write = 1'b0;
+    end else if (early_load) begin
+      update_slot_write = update_here;
+    end else if (window_epoch || window_due) begin
+      update_slot_write = window_pending || update_here;
+    end else if (upd_valid) begin
+      update_slot_write = (window_cancelled && upd_lander == window_lander)
+                          || !(window_open && upd_lander == window_lander);
+    end
+  end
+
   always @(posedge clk) begin : check_update_slot_free
-    if (rst_n && (early_load || window_epoch || window_due || upd_valid)) begin
+    if (rst_n && update_slot_write) begin
       assert ((!update_slot_valid || update_slot_take))
         else $error("olr_context: log entry of an update lost");
     end

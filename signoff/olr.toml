@@ -143,3 +143,23 @@ reason = "the capture-enable bits are clocked at the OCCs near the clock pins, a
 top      = "olr_tb"
 files    = ["tb/olr_tb.sv"]
 plusargs = ["+test=capture"]
+
+# ------------------------------------------------------------------
+# Faults the bench must catch
+# ------------------------------------------------------------------
+
+[[fault]]
+patch = "tb/faults/twiddle_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/sample_q_load.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/ack_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/update_slot_index.patch"
+fails = "bench"
