@@ -128,6 +128,8 @@ include flow/views.mk
 # Clock controller, reset and scan shift benches
 include tests/tests.mk
 
+include eco/eco.mk
+
 # ------------------------------------------------------------------------------
 # Clock tree, routing and final views
 # ------------------------------------------------------------------------------
