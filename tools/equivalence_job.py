@@ -12,7 +12,10 @@ import os
 import sys
 
 job, reference, netlist, stages = sys.argv[1:5]
-libraries = [os.environ["SLOW_CELL_LIB"]] + os.environ["SRAM_SLOW_LIBS"].split()
+# The checker runs in the job's folder and refuses paths through links, so
+# the SRAM views copied into the build folder are given by their real path.
+libraries = [os.path.realpath(path) for path in
+             [os.environ["SLOW_CELL_LIB"]] + os.environ["SRAM_SLOW_LIBS"].split()]
 
 # Mode replace needs the resets: without them no register of the netlist is
 # tied to one of the RTL, and the search ends with no answer.
