@@ -15,7 +15,7 @@ STAMPS = $(BUILD)/stamps
 PYTHON = python3
 
 .PHONY: all ci synth floorplan place flow signoff signoff-record signoff-early signoff-design equivalence \
-        check-targets check-targets-fail model-check model-check-fail netlist-tests-placed utilization layout-picture layout-script clean FORCE
+        check-targets check-targets-fail model-check model-check-fail netlist-tests-placed utilization layout-picture layout-picture-fail layout-script clean FORCE
 
 all: place
 
@@ -203,10 +203,26 @@ netlist-tests-placed: $(BUILD)/3_3_detail_place.odb
 	  SCAN_CHAIN_FILE=$(BUILD)/3_2_scan_stitch.chains.tsv
 
 ci: signoff-design place equivalence signoff-early check-targets check-targets-fail \
-    block-tests netlist-tests-placed model-check model-check-fail clock-check-fail views-check-fail
+    block-tests netlist-tests-placed model-check model-check-fail clock-check-fail views-check-fail \
+    layout-picture-fail
 
-layout-picture: $(BUILD)/6_final.odb
-	$(PYTHON) scripts/layout_views.py $(BUILD)/6_final.def doc/layout.png
+# Pictures of the final layout and its clock trees. They read the views that
+# exist and never start a layout stage.
+PICTURES = $(PYTHON_EXE) scripts/layout_pictures.py --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+           --macros $(SRAMS) --fill-cells $(FILL_CELLS) \
+           --clocks clk_core clk_smp clk_ring --shift-clock clk_shift
+
+layout-picture:
+	@for view in $(BUILD)/6_final.gds $(BUILD)/6_final.def; do \
+	  test -f $$view || { echo "layout-picture: no $$view, make gds writes it"; exit 1; }; \
+	done
+	$(PICTURES) --gds $(BUILD)/6_final.gds --layout-picture doc/layout.png \
+	  --def $(BUILD)/6_final.def --clock-picture doc/clock_trees.png
+
+# A GDS whose top cell is not the block must be refused
+layout-picture-fail:
+	{ ! $(PICTURES) --gds tests/cases/layout_other_top.gds.txt --layout-picture $$(mktemp -u).png 2>&1; } \
+	  | grep "has no top cell $(DESIGN)"
 
 # An own script on a stage's database: make layout-script SCRIPT=file STAGE=3_1_global_place
 layout-script:

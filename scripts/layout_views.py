@@ -28,6 +28,31 @@ def lef_sizes():
     return sizes
 
 
+def lef_outputs():
+    """Output pins of every cell and macro of the kit views in use."""
+    outputs = {}
+    files = [os.environ["CELL_LEF"]] + os.environ["SRAM_LEFS"].split()
+    for path in files:
+        name = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                outputs[name] = set()
+            elif words[0] == "PIN" and name:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
+                outputs[name].add(pin)
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == name:
+                    name = None
+    return outputs
+
+
 class Def:
     def __init__(self, path):
         text = open(path).read()
@@ -97,48 +122,3 @@ def utilization(design, sizes):
                if not design.components[name][0].startswith(("sg13g2_fill", "sg13g2_decap"))
                and not name.startswith("spare_"))
     return 100 * area / ((x1 - x0) * (y1 - y0))
-
-
-# ------------------------------------------------------------------------------
-# Picture of a placed design
-# ------------------------------------------------------------------------------
-
-PICTURE_SCRIPT = """\
-foreach lef {{{lefs}}} {{
-  read_lef $lef
-}}
-read_def {def_file}
-
-save_image -width {width} \\
-  -display_option {{{{Nets/*}} false}} \\
-  -display_option {{{{Heat Maps/Placement Density}} true}} \\
-  -display_option {{{{Misc/Scale bar}} true}} \\
-  {picture}
-"""
-
-
-def picture(def_file, picture_file, width=600):
-    """PNG of the macros and the cells, whose shading shows their density."""
-    import subprocess
-    import tempfile
-
-    lefs = [os.environ["TECH_LEF"], os.environ["CELL_LEF"]] + os.environ["SRAM_LEFS"].split()
-    with tempfile.TemporaryDirectory() as folder:
-        script = os.path.join(folder, "picture.tcl")
-        with open(script, "w") as out:
-            out.write(PICTURE_SCRIPT.format(lefs=" ".join(lefs), def_file=os.path.abspath(def_file),
-                                            width=width, picture=os.path.abspath(picture_file)))
-        environment = dict(os.environ, QT_QPA_PLATFORM="offscreen")
-        subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", os.environ.get("THREADS", "4"),
-                        "-exit", script], check=True, env=environment, cwd=folder,
-                       stdout=subprocess.DEVNULL)
-    if not os.path.isfile(picture_file):
-        raise SystemExit(f"layout_views: no picture written to {picture_file}")
-
-
-if __name__ == "__main__":
-    import sys
-
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: layout_views.py PLACED.def PICTURE.png")
-    picture(sys.argv[1], sys.argv[2])
