@@ -122,6 +122,9 @@ place: $(BUILD)/3_3_detail_place.odb
 # Clock tree, routing, fill, final views and GDS
 include flow/back_end.mk
 
+# Hold classes, trunk risk, area by unit and timing by class of a layout
+include flow/trunk.mk
+
 # Hand-off views of the final layout
 include flow/views.mk
 

@@ -1,0 +1,123 @@
+# ==============================================================================
+# trunk.mk
+# Trunk, hold buffer, area and timing class reports
+# ==============================================================================
+
+# The layout files default to the flow's build folder. ANALYSIS_IN names
+# another folder, and each file's own variable overrides that.
+ANALYSIS_IN        ?= $(BUILD)
+ANALYSIS_DEF       ?= $(ANALYSIS_IN)/6_final.def
+ANALYSIS_SPEF      ?= $(ANALYSIS_IN)/6_final.spef
+ANALYSIS_NETLIST   ?= $(ANALYSIS_IN)/6_final.v
+ANALYSIS_CTS_DEF   ?= $(ANALYSIS_IN)/4_cts.def
+ANALYSIS_ROUTE_DEF ?= $(ANALYSIS_IN)/5_3_route.def
+ANALYSIS_SYNTH     ?= $(ANALYSIS_IN)/1_synth.v
+ANALYSIS_OUT       ?= $(ANALYSIS_IN)/analysis
+ANALYSIS_TIMER     ?= $(or $(TIMER),openroad -exit -no_splash -no_init -threads 1)
+ANALYSIS_JOBS      ?= 4
+PYTHON             ?= python3
+ANALYSIS_BAD_SPEF   = tests/cases/spef_one_net.spef
+ANALYSIS_BAD_NETLIST = tests/cases/area_unit_missing.v
+
+TRUNK_RUNS         = shift.slow shift.fast capture.slow capture.fast
+TIMING_RUNS        = func.slow shift.slow capture.slow func.fast shift.fast capture.fast
+
+.PHONY: trunk-report trunk-report-fail hold-classes hold-classes-fail area-by-unit area-by-unit-fail \
+        timing-classes timing-classes-fail
+
+# $(call in_parallel,runs,command with $$mode and $$corner,log folder)
+# Every run starts at once and the target fails if any of them failed.
+define in_parallel
+	@mkdir -p $(3)
+	@rc=0; pids=""; \
+	for run in $(1); do \
+	  mode=$${run%.*}; corner=$${run#*.}; \
+	  ( $(2) ) > $(3)/$$run.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || rc=1; done; \
+	if [ $$rc -ne 0 ]; then grep -h -e "can't" -e "no parasitics" -e Error $(3)/*.log; exit 1; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Clock trunks between domains
+# ------------------------------------------------------------------------------
+
+TRUNK_SESSION = TRUNK_DEF=$(ANALYSIS_DEF) TRUNK_SPEF=$(ANALYSIS_SPEF) TRUNK_MODE=$$mode \
+                TRUNK_CORNER=$$corner TRUNK_SDC=constraints/olr_$$mode.sdc \
+                TRUNK_TSV=$(ANALYSIS_OUT)/trunk/$$run.tsv TRUNK_PATHS=$(ANALYSIS_OUT)/trunk/$$run.paths \
+                $(ANALYSIS_TIMER) scripts/trunk_report.tcl
+
+trunk-report:
+	$(call in_parallel,$(TRUNK_RUNS),$(TRUNK_SESSION),$(ANALYSIS_OUT)/trunk)
+	@head -1 $(ANALYSIS_OUT)/trunk/shift.slow.tsv > $(ANALYSIS_OUT)/trunk_report.tsv
+	@for run in $(TRUNK_RUNS); do tail -n +2 $(ANALYSIS_OUT)/trunk/$$run.tsv; done >> $(ANALYSIS_OUT)/trunk_report.tsv
+	cut -f1-8,11-15 $(ANALYSIS_OUT)/trunk_report.tsv | column -t -s $$'\t'
+
+# A SPEF that lacks the design's nets must be refused
+trunk-report-fail:
+	@mkdir -p $(ANALYSIS_OUT)/fail
+	! TRUNK_DEF=$(ANALYSIS_DEF) TRUNK_SPEF=$(ANALYSIS_BAD_SPEF) TRUNK_MODE=shift TRUNK_CORNER=fast \
+	  TRUNK_SDC=constraints/olr_shift.sdc TRUNK_TSV=$(ANALYSIS_OUT)/fail/trunk.tsv \
+	  TRUNK_PATHS=$(ANALYSIS_OUT)/fail/trunk.paths $(ANALYSIS_TIMER) scripts/trunk_report.tcl \
+	  > $(ANALYSIS_OUT)/fail/trunk.log 2>&1
+	grep "loaded nets have no parasitics" $(ANALYSIS_OUT)/fail/trunk.log
+
+# ------------------------------------------------------------------------------
+# Hold buffers by class
+# ------------------------------------------------------------------------------
+
+HOLD_CLASSES_ARGS = --def $(ANALYSIS_DEF) --cts-def $(ANALYSIS_CTS_DEF) --route-def $(ANALYSIS_ROUTE_DEF) \
+                    --timer "$(ANALYSIS_TIMER)" --jobs $(ANALYSIS_JOBS) \
+                    --margin $(HOLD_SLACK_MARGIN) --sram-margin $(HOLD_SRAM_MARGIN)
+
+hold-classes:
+	$(PYTHON) scripts/hold_classes.py $(HOLD_CLASSES_ARGS) --spef $(ANALYSIS_SPEF) \
+	  --out $(ANALYSIS_OUT)/hold --check-before-eco
+
+hold-classes-fail:
+	@mkdir -p $(ANALYSIS_OUT)/fail
+	! $(PYTHON) scripts/hold_classes.py $(HOLD_CLASSES_ARGS) --spef $(ANALYSIS_BAD_SPEF) \
+	  --out $(ANALYSIS_OUT)/fail/hold 2> $(ANALYSIS_OUT)/fail/hold.log
+	grep "loaded nets have no parasitics" $(ANALYSIS_OUT)/fail/hold/with.func.fast.log
+
+# ------------------------------------------------------------------------------
+# Area by unit
+# ------------------------------------------------------------------------------
+
+AREA_LIBS = $(SLOW_CELL_LIB) $(SRAM_SLOW_LIBS)
+
+area-by-unit:
+	@mkdir -p $(ANALYSIS_OUT)
+	$(PYTHON) scripts/area_by_unit.py --synth $(ANALYSIS_SYNTH) --final $(ANALYSIS_NETLIST) \
+	  --final-def $(ANALYSIS_DEF) --lib $(AREA_LIBS) --out $(ANALYSIS_OUT)/area_by_unit.tsv | column -t
+
+# A netlist in which units of the RTL have no cells must be refused
+area-by-unit-fail:
+	@mkdir -p $(ANALYSIS_OUT)/fail
+	! $(PYTHON) scripts/area_by_unit.py --synth $(ANALYSIS_BAD_NETLIST) --final $(ANALYSIS_BAD_NETLIST) \
+	  --lib $(AREA_LIBS) --out $(ANALYSIS_OUT)/fail/area_by_unit.tsv 2> $(ANALYSIS_OUT)/fail/area.log
+	grep "no cells for" $(ANALYSIS_OUT)/fail/area.log
+
+# ------------------------------------------------------------------------------
+# Timing by class
+# ------------------------------------------------------------------------------
+
+TIMING_SESSION = TIMING_DEF=$(ANALYSIS_DEF) TIMING_SPEF=$(ANALYSIS_SPEF) TIMING_MODE=$$mode \
+                 TIMING_CORNER=$$corner TIMING_SDC=constraints/olr_$$mode.sdc \
+                 TIMING_TSV=$(ANALYSIS_OUT)/timing/$$run.tsv TIMING_PATHS=$(ANALYSIS_OUT)/timing/$$run.paths \
+                 TIMING_ESTIMATOR=rtl/olr_estimator.sv $(ANALYSIS_TIMER) scripts/timing_classes.tcl
+
+timing-classes:
+	$(call in_parallel,$(wordlist 1,3,$(TIMING_RUNS)),$(TIMING_SESSION),$(ANALYSIS_OUT)/timing)
+	$(call in_parallel,$(wordlist 4,6,$(TIMING_RUNS)),$(TIMING_SESSION),$(ANALYSIS_OUT)/timing)
+	@head -1 $(ANALYSIS_OUT)/timing/func.slow.tsv > $(ANALYSIS_OUT)/timing_classes.tsv
+	@for run in $(TIMING_RUNS); do tail -n +2 $(ANALYSIS_OUT)/timing/$$run.tsv; done >> $(ANALYSIS_OUT)/timing_classes.tsv
+	cut -f1-6 $(ANALYSIS_OUT)/timing_classes.tsv | column -t -s $$'\t'
+
+timing-classes-fail:
+	@mkdir -p $(ANALYSIS_OUT)/fail
+	! TIMING_DEF=$(ANALYSIS_DEF) TIMING_SPEF=$(ANALYSIS_BAD_SPEF) TIMING_MODE=func TIMING_CORNER=slow \
+	  TIMING_SDC=constraints/olr_func.sdc TIMING_TSV=$(ANALYSIS_OUT)/fail/timing.tsv \
+	  TIMING_PATHS=$(ANALYSIS_OUT)/fail/timing.paths TIMING_ESTIMATOR=rtl/olr_estimator.sv \
+	  $(ANALYSIS_TIMER) scripts/timing_classes.tcl > $(ANALYSIS_OUT)/fail/timing.log 2>&1
+	grep "loaded nets have no parasitics" $(ANALYSIS_OUT)/fail/timing.log
