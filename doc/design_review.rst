@@ -8,7 +8,10 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults shown with a failing case were kept, and the plan was
 changed as stated. Findings DR-01 to DR-14 come from that review. Findings
 R2-1 to R2-6 come from a second review of the plan, made on the interfaces,
-formats and register map settled after the first.
+formats and register map settled after the first. Findings C-1 to C-8 come
+from reading the reports of the first full pass (layout of commit
+``8ceeda0``), and their runs are those of the closure pass (*Closure pass:
+every class of miss at its cause*).
 
 Each finding is listed with the test or run that covers it and its state:
 passes, fails or open. A cover stays open until that test or run exists and
@@ -460,3 +463,97 @@ sequential proof alone.
        GAP record counts exactly the samples lost (section 2.3).
      - Passes: resets run, which applies ``rst_smp_n`` alone in mid-traffic
        and checks the GAP record against the sample counter.
+   * - C-1
+     - The func and capture constraints bounded ``clk_core`` to ``clk_smp``
+       by 15.625 ns, the destination period. The FIFO read pointer can step
+       on consecutive core cycles after a stall of the record stream, 7.518
+       ns apart, so two increments with bit delays of 3 and 11 ns are sampled
+       as a code that is neither.
+     - serious
+     - Every crossing is bounded by the shorter of its two periods in every
+       mode where both clocks run (7.518 ns with ``clk_core``, 15.625 ns
+       between ``clk_smp`` and ``clk_shift``). Section 2.4 lists each
+       crossing of the sign-off configuration with its scheme and why the
+       bound holds it.
+     - Passes: sign-off slack 57 of 57 items and crossings 12 of 12 on the
+       closure layout; the first full pass layout also met the new bounds.
+   * - C-2
+     - The four ``u_context`` registers listed as retimed were not retimed.
+       The poll decision read a three-entry shadow array with an index that
+       can hold 3, so the RTL gave x there and synthesis chose the value.
+     - moderate
+     - An index past the last lander now reads as a full shadow, so nothing
+       is polled for it. This is the reason for the RTL change after the
+       freeze. The ``[[retimed]]`` entry is removed.
+     - Passes: the sign-off rtl check, 7 of 7 items, with every register
+       compared (591 of 33,053 points rest on random runs).
+   * - C-3
+     - The routed repair added 1,494 hold buffers on 1,740 ends that already
+       met hold, by the layout tool's own allowance, on top of a 0.05 ns
+       margin over the specification's uncertainty. Of the 2,804 hold
+       buffers of the first full pass, 1,593 served scan data inside a
+       domain, a class that met hold at +0.084 ns without them.
+     - moderate
+     - Hold repair pads no end that meets its margin. The margins are set
+       on purpose: 0.05 ns on every end for the gap between the flow's
+       single extraction and sign-off's per-corner one, 0.1 ns at the SRAM
+       inputs for the kit's SRAM hold of 0.34 to 0.41 ns. The flow's
+       estimates and extraction take the kit's via resistance, which the
+       platform's RC script had set at a tenth. Hold buffers fell from
+       2,804 to 818, and the scan data class from 1,593 to 5.
+     - Passes: closure pass, hold +0.073 ns (func, capture) and +0.043 ns
+       (shift) at fast in sign-off; hold classes in the run record. The
+       largest class left is the SRAM inputs, set by the kit's hold times.
+   * - C-4
+     - Global routing ended with one or two gcell edges over at the
+       south-west corner of ``u_snap_ram0``, let through by
+       ``GRT_ALLOW_CONGESTION``.
+     - minor
+     - The south-west corner is clear once the SRAM read bits are no longer
+       buffered against a false limit (C-5). One edge at (1231, 828) um,
+       beside a TopMetal1 strap over a Metal5 strap, stays one track over the
+       adjusted capacity, with free tracks by the router's count. Three
+       attempts (the C-5 fix, Metal2 0.3 and Metal3 0.15, a full reroute)
+       left it, so the allowance stays on with its reason.
+     - Open, listed: 1 gcell edge, 1 track; detailed routing ends with 0
+       violations and sign-off routing passes.
+   * - C-5
+     - The flow read the platform's 256x48 and 256x64 SRAM Liberty, whose
+       A_DOUT capacitance limit is 6.4e-14 in farads under a pF unit, and
+       repair chased about 240 limits it could not meet.
+     - moderate
+     - The flow reads copies made at run time in the build folder with the
+       limit restated in pF (0.064), the value that sign-off reads. No kit
+       file is in the repository.
+     - Passes: limit warnings at the SRAM outputs fell from 240 drivers to
+       0 after the routed repair, and buffers on SRAM output nets from 298
+       to 58.
+   * - C-6
+     - Mutant testing caught 26 of 30, exactly the bar, and the bench alone
+       caught 80%.
+     - moderate
+     - New runs logwait, gapstall and residual, and a stronger resets run
+       (section above). The survivors keep a proof or a written argument.
+     - Passes: mutants 28 of 30 (all) and 18 of 20 (control); four planted
+       faults each fail the bench.
+   * - C-7
+     - The gap record stall with a full log and the acknowledge flops kept
+       at the reset edge had no directed test.
+     - moderate
+     - Directed tests in the gapstall and resets runs. Both pass on the
+       RTL, so the weaknesses are closed. The logwait run exposed an
+       assertion wider than the branches that write the update slot, which
+       was narrowed; the logic is unchanged.
+     - Passes: gapstall and resets runs; the planted fault
+       ``ack_core_reset.patch`` fails resets.
+   * - C-8
+     - Hold in shift mode between domains rests on the difference of two
+       trunks, and no run gave it per pair.
+     - serious
+     - The trunk report gives, for each pair of domains, the worst shift
+       hold, where the trunks part and the unshared delay of each side, and
+       the same for each OCC's capture path.
+     - Passes: closure layout at fast, core to smp +0.084 ns, core to ring
+       +0.095, smp to core +0.052, ring to core +0.064 ns, all parting at
+       the ``clk_shift`` pin buffer with 0.89 to 1.05 ns unshared (flow
+       extraction; sign-off's worst shift hold is +0.043 ns).

@@ -15,3 +15,8 @@ floorplan_corridor,b96899a,5_1_global_route,,,,1,not routed,,
 full_pass 1,6825ded,signoff,-0.122,-0.15,,1 (accepted),0,1904090,
 full_pass 2,9e3cbe6,signoff (DRC not run),0 (met),0.00,0 (met),1 (accepted),0,,
 full_pass 3,8ceeda0,signoff (PASS with 49eeaa2),0.222,0.00,0.032,2 (accepted),0,1903649,74070
+closure rebuild 1,49c90b1,6_final (flow),-9.721,-260.94,-0.031,0,0,,
+closure rebuild 2,361b84d,signoff slack and electrical,-0.077,-0.16,0.009,0,0,,
+closure rebuild 3,040e7e2,5_1_global_route,,,,1 (stopped),not routed,,
+closure rebuild 6,c9fbd72,signoff slack and electrical,0.163,0.00,0.043,1 (accepted),0,1313150,73231
+closure,64aba57,signoff (PASS),0.163,0.00,0.043,1 (accepted),0,1313150,73231

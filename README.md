@@ -10,60 +10,67 @@ fixed-gain loop on each model. The block is hardened flat in IHP SG13G2 at
 capture. The specification is [doc/spec.rst](doc/spec.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-<img src="doc/layout.png" width="420" alt="Routed olr block: FFT buffers north, recorder SRAMs in the east column with their channels, schedule and table SRAMs south">
+<img src="doc/layout.png" width="420" alt="Routed olr block from the GDS: FFT buffers north-west, log and snapshot SRAMs in the east column, table and schedule SRAMs south"> <img src="doc/clock_trees.png" width="360" alt="Clock trees of the routed block by domain">
 
 ## Status
 
-The block is **signed off**: `signoff run signoff/olr.toml` gives SIGNOFF
-PASS (29 checks passed, none open) on the routed layout of the first full
-pass, with the configuration of commit 49eeaa2 and the layout that commit
-8ceeda0 builds (`runs/first_full_pass.rst`). `signoff/pending` is empty.
-The run wrote its main figures to `runs/signoff.csv` (`make
-signoff-record`), and later runs are held within 2% of them.
+The block is **signed off**: `make signoff-record` in a clean checkout of
+commit 64aba57 rebuilt the layout and gave SIGNOFF PASS (30 checks passed,
+none open, in 56 minutes) with the locked limits that carry the frozen outline, and wrote
+the main figures to `runs/signoff.csv`. The scan shift, OCC, four-state
+reset and capture benches on its final netlist, the target check and the
+utilization report pass. `signoff/pending` is empty. The run record is
+`runs/closure_pass.rst`, and the fixes behind it are rows C-1 to C-8 of
+`doc/design_review.rst`.
 
-The RTL is frozen at commit d02ba89: no RTL file has changed since, and no
-run of the first full pass asked for a change. A later RTL change needs a
-reason from a report, a review or a failing test. The outline is fixed from
-the 52% starting utilization of the trial netlist: die 2,145.60 x
-1,440.18 um (3,090,050 um2), core 2,125.44 x 1,417.50 um. The locked
-limits do not carry the outline yet.
+The RTL was frozen at commit d02ba89. It has changed once since, in commit
+c34a575, because the poll reads of the context's shadow array gave x past
+the last lander (C-2); an assertion outside synthesis was narrowed in
+64aba57. The outline is die 2,145.60 x 1,440.18 um (3,090,050 um2), core
+2,125.44 x 1,417.50 um at 52% starting utilization, and is a goal of the
+locked limits.
 
-Every target is listed below with the run and commit that measured it. The
-layout figures come from the first full pass (`runs/first_full_pass.rst`),
-whose layout `make signoff` rebuilds from a clean checkout of commit
-8ceeda0.
+Every target is listed below with the run and commit that measured it.
+"Closure" is the sign-off run of the clean checkout of 64aba57, whose
+layout is the same as that of c9fbd72.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup after routing, every mode, slow, typical and fast corner, 5% OCV | 0 | +0.222 ns (func and capture, slow; SRAM read of u_fft_buf1) | full pass 3, 8ceeda0 |
-| Hold after routing, every mode | 0 | +0.032 ns (shift, fast; ring to core register path) | full pass 3, 8ceeda0 |
-| Insertion delay, clk_core and clk_smp, OCC included | 2.7 ns | 2.291 ns (clk_core, capture, slow) | clock report, 8ceeda0 |
-| Skew per domain, every mode | 0.6 ns | at most 0.225 ns (clk_core; clk_shift over all 10,326 scan flops in shift) | clock report, 8ceeda0 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC | no violation | full pass 3, 8ceeda0 |
-| DRC, LVS | no violation | pass, 862 rules of the kit's deck (SRAMs as black boxes, density not checked); LVS passes (SRAMs as the kit's black boxes) | full pass 3, 8ceeda0 |
-| Routing, antenna, grid | no violation | pass; global route leaves 2 gcell edges over, detailed route clean | full pass 3, 8ceeda0 |
-| Static IR drop per rail | 3% | 0.22% (2.65 mV, VDD) | full pass 3, 8ceeda0 |
-| Power on the sustained workload | none | 79.0 mW | full pass 3, 8ceeda0 |
-| Port budgets (ADC 1.0/7.0 ns, stream 3.7 ns, ring and scan 40%) | specification | met, port skew within the limit | full pass 3, 8ceeda0 |
-| Clock-domain crossings | listed and synchronised | 12 of 12 pass | full pass 3, 8ceeda0 |
-| Scan chains | 32, at most 400 flops | 32, longest 355; shift through every chain passes on the final netlist | `make signoff`, 8ceeda0 |
-| OCC pulses on the netlist (DR-07, DR-09) | two full-width pulses | 15 cases pass | `make signoff`, 8ceeda0 |
-| Control outputs known after reset, four-state | no unknown | five cases pass | `make signoff`, 8ceeda0 |
-| Outline | 3:2 at 52% starting utilization | 2,125.44 x 1,417.50 um core, 52.00% | `runs/trial_placement.rst` |
-| Pin edges, macro orientation, layers | specification | met | `make check-targets`, 8ceeda0 |
-| Model update, last bin to new coefficients | 28 cycles | 23 cycles | bench `workload`, 3035755 |
+| Setup after routing, every mode, slow, typical and fast corner, 5% OCV | 0 | +0.163 ns (func and capture, slow; SRAM read of u_fft_buf1) | closure, 64aba57 |
+| Hold after routing, every mode | 0 | +0.043 ns (shift, fast; scan input); func and capture +0.073 ns | closure, 64aba57 |
+| Insertion delay, clk_core and clk_smp, OCC included | 2.7 ns | 2.411 ns (clk_core, capture, slow) | clock report, c9fbd72 |
+| Skew per domain, every mode | 0.6 ns | at most 0.248 ns (clk_shift over all 10,326 scan flops in shift) | clock report, c9fbd72 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC | no violation | closure, 64aba57 |
+| DRC, LVS | no violation | pass (SRAMs as the kit's black boxes, density not checked) | closure, 64aba57 |
+| Routing, antenna, grid | no violation | pass; global route leaves 1 gcell edge one track over, detailed route clean | closure, 64aba57 |
+| Static IR drop per rail | 3% | 0.25% (VDD) | closure, 64aba57 |
+| Power on the sustained workload | none | 79.7 mW | closure, 64aba57 |
+| Port budgets (ADC 1.0/7.0 ns, stream 3.7 ns, ring and scan 40%) | specification | met, port skew within the limit | closure, 64aba57 |
+| Clock-domain crossings, bounded by the shorter period | listed and synchronised | 12 of 12 pass | closure, 64aba57 |
+| Scan chains | 32, at most 400 flops | 32, longest 355; shift through every chain passes on the final netlist | closure, 64aba57 |
+| OCC pulses and capture per domain on the netlist | two full-width pulses | OCC 15 cases; capture of core, smp and ring with no mismatch | closure, 64aba57 |
+| Control outputs known after reset, four-state | no unknown | five cases pass | closure, 64aba57 |
+| Outline (locked goal) | die at most 3,090,051 um2 | 3,090,050 um2, 52.00% starting utilization | closure, 64aba57 |
+| Synthesized cells | at most 120,000 | 59,316 | closure, 64aba57 |
+| Pin edges, macro orientation, layers | specification | met | `make check-targets`, 64aba57 |
+| Model update, last bin to new coefficients | 28 cycles | 23 cycles | bench `workload` |
 | Transform duration | 2,200 cycles | 2,104 cycles | bench `workload` |
 | Lost input samples in the sustained run | 0 | 0 | bench `workload` |
 | Update offset spread | 0 | 0 | bench `workload` |
-| Coverage, lines and branches | 90% | 96.3% and 94.6% | full pass 3, 8ceeda0 |
-| Mutants caught, all modules / control | 85% / 70% | 26 of 30 (86.7%) / 17 of 20 (85%) | full pass 3, 8ceeda0 |
-| Placed instances | about 31,000 (estimate) | 74,070 after routing, fillers not counted | full pass 3, 8ceeda0 |
-| Equivalence, final netlist against the synthesized one | proved | pass | full pass 3, 8ceeda0 |
+| Coverage, lines and branches | 90% | 97.0% and 96.0% | closure, 64aba57 |
+| Mutants caught, all modules / control | 85% / 70% | 28 of 30 (93.3%; 86.7% by the bench alone) / 18 of 20 (90%) | closure, 64aba57 |
+| Placed instances | about 31,000 (estimate) | 73,231 (sign-off count, 711 spare and 232 tie cells in it) | closure, 64aba57 |
+| Equivalence, final netlist against the synthesized one and the RTL | proved | pass, every register compared | closure, 64aba57 |
 
 The placed count is about twice the 31,000-instance estimate. The fixed
 datapath (Farrow resampler, contexts with 96-bit differences, FFT and
 estimator) dominates, and one lander adds only about 2,750 cells, so the
-sizing rule picked three landers.
+sizing rule picked three landers (`runs/area_by_unit.rst`).
+
+Open and listed: one gcell edge of global routing one track over the
+adjusted capacity (C-4); the flow extracts once for all corners and covers
+sign-off's corner scaling with margins; the SRAMs are black boxes to DRC
+and LVS.
 
 ## Build and test
 
@@ -82,13 +89,16 @@ by:
     make signoff
 
 which rebuilds the layout to GDS, runs `signoff run signoff/olr.toml` in
-every mode and corner, and then the scan shift, OCC and four-state reset
-benches on the final netlist, the target check and the utilization report.
-From a clean checkout it took 55 minutes, five of them to the GDS, and gave
-SIGNOFF PASS with every own check passing. Other
-targets: `make place`, `make back-end` (clock tree to GDS and the clock
-report), `make views` (LEF, Liberty, netlist, SPEF and SDC for the chip),
-`make equivalence`, `make check-targets`, `make model-check`.
+every mode and corner, and then the scan shift, OCC, four-state reset and
+capture benches on the final netlist, the target check and the utilization
+report. `make signoff-record` does the same sign-off and writes
+`runs/signoff.csv`. Other targets: `make place`, `make back-end` (clock tree
+to GDS and the clock report), `make views` and `make views-check` (LEF,
+Liberty per mode and corner, netlists, SPEF, SDC and clock latencies for the
+chip), `make hold-classes`, `make trunk-report`, `make timing-classes`,
+`make area-by-unit`, `make layout-picture`, `make equivalence`, `make
+check-targets`, `make model-check`. Metal-only functional ECOs on the spare
+cells go through `eco/` (`eco/README.rst`).
 
 The project needs the sign-off command `signoff` (configuration in
 `signoff/olr.toml`, locked limits in `signoff/olr.limits.toml`), the IHP
@@ -102,7 +112,8 @@ a scratch folder; everything in it is rebuilt from the committed files.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `olr_pkg.sv` holds the lander count |
 | `tb/`, `model/` | self-checking testbench, Python reference model and its vectors |
-| `tests/` | OCC bench, four-state reset run, scan shift run, on RTL and netlists, and their bad inputs |
+| `tests/` | OCC bench, four-state reset run, scan shift and capture runs, on RTL and netlists, and their bad inputs |
+| `eco/` | metal-only ECO mapping onto spare cells, its stage, and the trial change |
 | `constraints/` | SDC of the modes func, shift and capture, and of the flow |
 | `flow/`, `scripts/` | layout stages and settings, own checks |
 | `tools/` | tool command lines, synthesis script, equivalence job, log excerpts |
