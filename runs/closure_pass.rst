@@ -127,7 +127,20 @@ jobs).
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS olr: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-It gave the figures below, before and after
+The project's own checks then ran in the same clone on the final netlist,
+and all passed (61 minutes from the start of the rebuild).
+
+.. code-block:: text
+
+   RESULT PASS  32 chains, 419 shift cycles
+   RESULT PASS  15 cases, simulated 405.5 us
+   RESULT PASS  simulated 5.55 us
+   RESULT PASS  core, 2 patterns, 20656 flop bits compared, simulated 43.4 us
+   RESULT PASS  smp, 2 patterns, 20656 flop bits compared, simulated 43.4 us
+   RESULT PASS  ring, 2 patterns, 20656 flop bits compared, simulated 43.5 us
+   starting utilization 51.99%
+
+The sign-off run gave the figures below, before and after
 this pass. The first full pass is commit ``8ceeda0`` with the configuration
 of ``49eeaa2``.
 
