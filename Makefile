@@ -125,6 +125,9 @@ include flow/back_end.mk
 # Hold classes, trunk risk, area by unit and timing by class of a layout
 include flow/trunk.mk
 
+# Pin table and shift-mode power for the integration notes
+include flow/integration.mk
+
 # Hand-off views of the final layout
 include flow/views.mk
 
@@ -207,7 +210,7 @@ netlist-tests-placed: $(BUILD)/3_3_detail_place.odb
 
 ci: signoff-design place equivalence signoff-early check-targets check-targets-fail \
     block-tests netlist-tests-placed model-check model-check-fail clock-check-fail views-check-fail \
-    layout-picture-fail
+    layout-picture-fail integration-pins-fail
 
 # Pictures of the final layout and its clock trees. They read the views that
 # exist and never start a layout stage.

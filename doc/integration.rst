@@ -6,12 +6,15 @@ Notes for the chip team on placing and connecting the receiver block
 ``olr``. The function and all limits are in *olr open-loop recording
 receiver* (the specification), and the port behaviour in *olr interface*.
 The outline comes from the trial placement (*First synthesis and trial
-placement of olr*). The block has since been taken through floorplan,
-placement, clock tree, routing, a routed-timing repair and GDS in the first
-full pass (commit ``8ceeda0``), and the clock figures below come from the
-clock report of that routed layout. The timing, port skew and IR drop
-figures come from the sign-off of that layout (*First full pass: routed
-layout, sign-off*), which passed setup, hold, DRC and LVS.
+placement of olr*). The block was first taken through floorplan, placement,
+clock tree, routing, a routed-timing repair and GDS in the first full pass
+(commit ``8ceeda0``, *First full pass: routed layout, sign-off*), and was
+then rebuilt in the closure pass (*Closure pass: every class of miss at its
+cause*), whose layout is built by the flow of commit ``c9fbd72``. Figures
+below are those of the closure pass unless a figure names the first full
+pass. The clock figures come from the clock report of the closure layout,
+and the timing, functional power and IR drop figures from the sign-off run
+of the closure pass. Other figures name their own run.
 
 
 1  The block
@@ -24,13 +27,63 @@ sized for 52% starting utilization. The trial placement gave a core of
 placed instances, and the outline is fixed at RTL freeze. The hand-off
 views are listed in section 8.
 
+In the sign-off run of the closure pass the worst setup slack is
++0.163 ns (func and capture, slow corner). The worst hold slack at the fast
+corner is +0.043 ns in shift mode and +0.073 ns in func and capture modes.
+
 The block expects its ADC and clock pads at the south-west corner of the
 chip, the downlink formatter across the die to the east, and the ring and
 test pads to the south.
 
 
-2  Clocks and their pins
-========================
+2  Pins and clocks
+==================
+
+2.1  Pins by edge
+-----------------
+
+Every signal pin is on the die edge, on Metal3 on the west and east edges
+and on Metal2 on the south edge. The north edge has no pins. The table
+below is written by ``make integration-pins`` (``scripts/pin_table.py``)
+from the PINS section of the final DEF of the closure layout. Positions are
+pin centres along the edge in µm, counted from the south-west corner of the
+die, and for a bus they are those of its lowest and its highest bit.
+
+=====  ======================  ======  =========  =========  =========  ============
+Edge   Pins                    Layer   Direction  From (µm)  To (µm)    Pitch (µm)
+=====  ======================  ======  =========  =========  =========  ============
+west   ``clk_core``            Metal3  input      21.12
+west   ``clk_smp``             Metal3  input      25.92
+west   ``clk_ring``            Metal3  input      30.72
+west   ``clk_shift``           Metal3  input      35.52
+west   ``rst_core_n``          Metal3  input      40.32
+west   ``rst_ring_n``          Metal3  input      45.12
+west   ``rst_smp_n``           Metal3  input      49.92
+west   ``adc_i[11:0]``         Metal3  input      54.72      107.52     4.80
+west   ``adc_q[11:0]``         Metal3  input      112.32     165.12     4.80
+south  ``ring_in_data[7:0]``   Metal2  input      30.24      63.84      4.62 to 5.04
+south  ``ring_in_valid``       Metal2  input      68.46
+south  ``ring_out_data[7:0]``  Metal2  output     73.08      106.68     4.62 to 5.04
+south  ``ring_out_valid``      Metal2  output     111.72
+south  ``test_mode``           Metal2  input      116.34
+south  ``scan_en``             Metal2  input      121.38
+south  ``scan_in[31:0]``       Metal2  input      1,503.18   1,651.86   4.62 to 5.04
+south  ``scan_out[31:0]``      Metal2  output     1,656.90   1,805.58   4.62 to 5.04
+east   ``rec_data[63:0]``      Metal3  output     253.44     555.84     4.80
+east   ``rec_ready``           Metal3  input      560.64
+east   ``rec_valid``           Metal3  output     565.44
+=====  ======================  ======  =========  =========  =========  ============
+
+There are 181 signal pins, each a 0.3 × 1.0 µm rectangle that reaches 1.0
+µm into the die. The planned pitch is 4.8 µm on every edge. The positions of
+the south pins are multiples of 0.42 µm, so their steps alternate between
+4.62 and 5.04 µm. The supply pins are given in section 5.
+
+``make integration-pins-fail`` runs the script on a DEF without a PINS
+section (``tests/cases/def_no_pins.def``), which it must refuse.
+
+2.2  Clock pins
+---------------
 
 All clock pins are on the west edge at the south-west corner. Each clock
 enters one cell within 100 µm of its pin: the OCC of ``clk_core`` and
@@ -47,19 +100,6 @@ Pin              Frequency    Source on the chip         First cell in the block
 ``clk_shift``    25 MHz       test pad                   both OCCs and ``u_ring_clk_mux``
 ===============  ===========  =========================  =====================================
 
-The clock pins are on Metal3 at the west die edge, at the heights below
-from the south-west corner of the die. The reset and ADC pins follow
-upwards at the same pitch of 4.8 µm.
-
-==============  ==========
-Pin             y (µm)
-==============  ==========
-``clk_core``    21.12
-``clk_smp``     25.92
-``clk_ring``    30.72
-``clk_shift``   35.52
-==============  ==========
-
 ``clk_smp`` must reach its pin together with the ADC bus, because the bus
 is timed against that pin (section 4). The three functional clocks are
 asynchronous to each other, and the block needs no phase relation between
@@ -73,38 +113,41 @@ The record stream, ring and scan ports are timed against the mean clock
 arrival at their registers, so the chip must balance its own trees against
 the block's insertion delay, from the clock pin to the register clock pins.
 The table gives the planned figure at the slow corner with late derate and
-the figures measured by the clock report of the routed layout of the first
-full pass (commit ``8ceeda0``). The report reads that layout with its
-extracted parasitics, one mode and corner at a time with the mode's own
-constraints. Insertion is the latest arrival at any register or SRAM clock
-pin, and skew is the spread of the latest arrivals over the registers. The
-registers of the clock controllers, which run ahead of the OCC
-multiplexers, are not counted.
+the figures measured by the clock report (``make clock-report``) of the
+closure layout (commit ``c9fbd72``). The report reads that layout with the
+flow's extracted parasitics, one mode and corner at a time with the mode's
+own constraints. Insertion is the latest arrival at any register or SRAM
+clock pin, and skew is the spread of the latest arrivals over the
+registers. The registers of the clock controllers, which run ahead of the
+OCC multiplexers, are not counted.
 
-==============  =======  ==========  ===============  ==========  ===============  ==========
-Clock           Mode     Plan, slow  Insertion, slow  Skew, slow  Insertion, fast  Skew, fast
-==============  =======  ==========  ===============  ==========  ===============  ==========
-``clk_core``    func     2.3 ns      1.967 ns         0.225 ns    0.867 ns         0.105 ns
-``clk_core``    capture  2.3 ns      2.291 ns         0.225 ns    1.001 ns         0.105 ns
-``clk_smp``     func     2.3 ns      1.945 ns         0.029 ns    0.831 ns         0.014 ns
-``clk_smp``     capture  2.3 ns      2.260 ns         0.029 ns    0.960 ns         0.014 ns
-``clk_ring``    func     2.3 ns      2.088 ns         0.009 ns    0.894 ns         0.006 ns
-``clk_shift``   shift    2.3 ns      2.392 ns         0.225 ns    1.046 ns         0.105 ns
-``clk_shift``   capture  2.3 ns      2.278 ns         0.009 ns    0.975 ns         0.006 ns
-==============  =======  ==========  ===============  ==========  ===============  ==========
+=======  ==============  ======  ==========  ===============  ==========  ===============  ==========
+Mode     Clock           Sinks   Plan, slow  Insertion, slow  Skew, slow  Insertion, fast  Skew, fast
+=======  ==============  ======  ==========  ===============  ==========  ===============  ==========
+func     ``clk_core``    8,514   2.3 ns      2.067 ns         0.209 ns    0.991 ns         0.097 ns
+func     ``clk_smp``     1,421   2.3 ns      2.020 ns         0.054 ns    0.905 ns         0.036 ns
+func     ``clk_ring``    391     2.3 ns      2.332 ns         0.012 ns    1.022 ns         0.010 ns
+shift    ``clk_shift``   10,326  2.3 ns      2.529 ns         0.248 ns    1.170 ns         0.123 ns
+capture  ``clk_core``    8,514   2.3 ns      2.411 ns         0.209 ns    1.133 ns         0.097 ns
+capture  ``clk_smp``     1,421   2.3 ns      2.342 ns         0.054 ns    1.038 ns         0.036 ns
+capture  ``clk_shift``   391     2.3 ns      2.529 ns         0.012 ns    1.107 ns         0.010 ns
+=======  ==============  ======  ==========  ===============  ==========  ===============  ==========
 
 The ``clk_shift`` figure in shift mode is taken over all 10,326 scan flops
 (8,514 core, 1,421 smp and 391 ring), and in capture mode over the ring
 domain. The limit is 2.7 ns for ``clk_core`` and ``clk_smp``, OCC included,
-and the skew within a domain is at most 0.6 ns in every mode.
-``clk_smp`` and ``clk_ring`` are padded to the ``clk_core`` latency. At the
-clock tree stage of the same pass ``clk_shift`` reached the flops of each
-domain at the same mean time within 0.07 ns at both corners, on estimated
-wires. The register clock arrival on port paths must be within ±0.3 ns of
-the mean. In the sign-off of the first full pass the port registers lie
-within 0.056 ns of the mean on ``clk_core``, 0.018 ns on ``clk_smp`` and
-0.011 ns on ``clk_ring`` in func and capture modes, and within 0.112 ns on
-``clk_shift`` in shift mode, all at the slow corner.
+which the closure layout meets by 0.289 ns (``clk_core`` in capture mode),
+and the skew within a domain is at most 0.6 ns in every mode, met by
+0.352 ns (``clk_shift`` in shift mode). ``clk_smp`` and ``clk_ring`` are
+padded to the ``clk_core`` latency. At the clock tree stage of the first
+full pass ``clk_shift`` reached the flops of each domain at the same mean
+time within 0.07 ns at both corners, on estimated wires. The register clock
+arrival on port paths must be within ±0.3 ns of the mean. In the sign-off
+of the first full pass the port registers lie within 0.056 ns of the mean
+on ``clk_core``, 0.018 ns on ``clk_smp`` and 0.011 ns on ``clk_ring`` in
+func and capture modes, and within 0.112 ns on ``clk_shift`` in shift mode,
+all at the slow corner. These port skew figures were not taken again on the
+closure layout.
 
 
 4  Port budgets
@@ -142,33 +185,104 @@ the chip connects to the block by vias from its TopMetal2 straps down to
 the block's TopMetal1 straps. Signals inside the block use Metal1 to
 Metal5, so the chip must not route over the block below TopMetal2.
 
-The supply pins are the vertical TopMetal1 straps below, which span the
-core height.
+5.1  Supply pins and grid
+-------------------------
 
-======================  ==========================================
-Item                    Value
-======================  ==========================================
-Layer                   TopMetal1, vertical
-Width                   2.2 µm
-Pitch, each net         75.6 µm
-First strap (``VSS``)   centred 13.6 µm from the west core edge
-Nets                    ``VDD`` and ``VSS``
-======================  ==========================================
+The supply pins are vertical TopMetal1 straps that span the core height.
+The table below gives them as ``make integration-pins`` reads them from the
+final DEF of the closure layout, with positions in µm from the south-west
+corner of the die.
 
-The first strap is centred 23.68 µm from the west die edge, since the
-core starts 10.08 µm inside it. Inside the block the Metal1 rails join the
-TopMetal1 straps through via stacks where they cross. Horizontal Metal5
-straps lie between the rails and join only the TopMetal1 straps. The SRAM
-supply pins (core, array and ground, on Metal4) are tied to ``VDD`` and
-``VSS`` by Metal5 straps that cross them at a pitch of 20 µm for each net.
-The grid is given in the specification, section 8.5.
+=========  =========  ======  ==========  ============  ============  ==========  ===================
+Net        Straps     Width   Pitch       First centre  Last centre   From y      To y
+=========  =========  ======  ==========  ============  ============  ==========  ===================
+``VSS``    28         2.2     75.6        23.68         2,064.88      10.71       1,429.06
+``VDD``    28 and 1   2.2     75.6        61.48         2,102.68      11.12       1,429.06 to 1,429.47
+=========  =========  ======  ==========  ============  ============  ==========  ===================
+
+The first ``VSS`` strap is centred 13.6 µm from the west core edge, since
+the core starts 10.08 µm inside the die, and each ``VDD`` strap lies
+37.8 µm east of a ``VSS`` strap. ``VDD`` has one further short piece in its
+pin, at x = 847.34 µm from y = 11.12 to 144.27 µm in nine segments, in the
+gap between ``u_sincos_ram`` and ``u_sched_ram`` on the south side. The
+chip must connect to the full-height straps.
+
+The grid inside the block is built by ``flow/grid.tcl`` from the settings
+of the power grid stage in ``flow/settings.mk``, as below.
+
+=================  ==========  ==========  =====  ===============  ==================================
+Part               Layer       Direction   Width  Pitch, each net  Placement
+=================  ==========  ==========  =====  ===============  ==================================
+Rails              Metal1      horizontal  0.44   7.56 (two rows)  on every row boundary
+Core straps        Metal5      horizontal  2.0    52.92            first (``VSS``) 17.01 above the
+                                                                   lowest row
+Supply pin straps  TopMetal1   vertical    2.2    75.6             first (``VSS``) 13.6 from the west
+                                                                   core edge
+SRAM straps        Metal5      horizontal  2.0    20.0             over each macro with a 2 µm halo,
+                                                                   first 10.0 from its grid origin
+=================  ==========  ==========  =====  ===============  ==================================
+
+Widths and pitches are in µm. The two nets alternate, so the Metal5 core
+straps lie 26.46 µm (seven rows) apart, midway between two rails. The
+Metal1 rails reach the TopMetal1 straps through via stacks where they
+cross. The Metal5 core straps join only the TopMetal1 straps, because a
+via stack along a whole Metal5 strap would close every Metal2 to Metal4
+track that crosses it. The SRAM supply pins (core, array and ground, on
+Metal4) are joined by the SRAM straps, which join the TopMetal1 straps
+above. The grid is given in the specification, section 8.5.
+
+5.2  Power and IR drop
+----------------------
+
+The table below gives the power of the block at the typical corner
+(1.20 V, 25 °C) in functional operation and in scan shift. The functional
+figure comes from the sign-off run of the closure pass, with the activity
+of the sustained workload run of the testbench. The shift figure comes from
+``make shift-power`` on the final DEF and SPEF of the closure layout, with
+the shift mode constraints and the activity of a scan shift simulation of
+the final netlist at a ``clk_shift`` period of 40 ns (25 MHz), with
+``clk_core`` and ``clk_smp`` running as on the tester. The simulation shifts
+random bits through all 32 chains and the activity is taken over 400 shift
+cycles (16 µs) once every chain is full, so that each scan flop output
+changes in about half of the cycles.
+
+=====================  =================  =======================
+Figure                 Functional         Scan shift, 25 MHz
+=====================  =================  =======================
+Total                  79.68 mW           43.53 mW
+Internal                                  32.95 mW
+Switching                                 10.56 mW
+Leakage                                   0.018 mW
+Clock tree                                5.82 mW
+Toggle rate                               0.497 per shift cycle
+Run                    sign-off, closure  ``make shift-power``,
+                       pass               closure layout
+=====================  =================  =======================
+
+The clock tree figure is the clock group of the timer's report, which is
+included in the internal and switching figures. Of the shift total,
+27.35 mW is in the registers, 6.76 mW in the logic and 3.61 mW in the SRAM
+macros. The toggle rate is the mean number of transitions per ``clk_shift``
+cycle over the Q outputs of the 10,442 scan flop cells, the spare flops
+included. Only the total of the functional run is given here, because the
+other figures of that run were not read again for these notes.
+
+The shift figure is an estimate on the kit's typical SRAM views. The 400
+SRAM read-data outputs and their nets get no activity from the VCD reader,
+although the simulation dumps them (as vectors, unknown for part of the
+shift), so they are counted as idle in shift. Every other connected register output
+of the block takes its activity from the simulation, and the script stops
+when one does not. ``make shift-power-fail`` reads a VCD whose scopes do not
+hold the block (``tests/cases/vcd_other_scope.vcd``), which the script
+refuses.
 
 The block's static IR drop limit is 3% per rail, measured from its own
 supply pins. The chip's drop to those pins adds to it, so the chip budget
-must hold its own share separately. In the sign-off of the first full
+must hold its own share separately. In the sign-off run of the closure
 pass the static drop of the block, with ideal supplies at its TopMetal1
-pins and the activity of the sustained workload run at the typical corner
-(79.0 mW), is 2.65 mV (0.22%) on ``VDD`` and 1.96 mV (0.16%) on ``VSS``.
+pins and the activity of the sustained workload at the typical corner
+(79.68 mW), is 2.99 mV (0.25%) on ``VDD``. The static drop with the
+activity of scan shift was not analysed.
 
 
 6  Test protocol
@@ -183,8 +297,8 @@ There are 32 scan chains, ``scan_in[k]`` to ``scan_out[k]``, each of at
 most 400 flops (planned at most 360). Chain 31 holds the two
 capture-enable bits, first the one of ``u_occ_core`` and then the one of
 ``u_occ_smp``. Each chain holds flops of one domain only. The chains of
-the first full pass (commit ``8ceeda0``), as stitched after global
-placement, are given below.
+the closure layout (commit ``c9fbd72``), as stitched after global
+placement, are given below. The first full pass had the same counts.
 
 =========================  ======  ======  =============
 Group                      Chains  Flops   Flops a chain
@@ -198,8 +312,10 @@ Capture-enable bits        1       2       2 (chain 31)
 Chains 0 to 30 hold 10,326 flops, the longest 355 against the limit of 400
 flops. A full load at 25 MHz takes 355 shift cycles (14.2 µs) at these
 lengths and at most 400 (16 µs) at the limit. The scan shift simulation
-on the placed, stitched netlist passes every one of the 32 chains over
-419 shift cycles.
+(``make scan-shift``) passes every one of the 32 chains over 419 shift
+cycles on the placed, stitched netlist of the first full pass, and over
+755 shift cycles on the final netlist of the closure layout in the run
+that gives the shift power of section 5.2.
 
 The functional clocks keep running in the test modes, because each OCC
 counts its capture pulses on its own functional clock.
@@ -443,19 +559,19 @@ slew. The OCCs' own registers run ahead of the multiplexers, about 0.15 ns
 from the pin at the slow corner, and are not counted. They give the models'
 earliest clock tree arc. Section 3 gives the same insertion with the
 sign-off derates and the input driver. The table below gives the figures of
-the layout of section 3 in ns.
+the closure layout (commit ``c9fbd72``, ``make views``) in ns.
 
 =======  =============  ======  ===========  ===========  ===========
 Mode     Clock          Sinks   Slow         Typ          Fast
                                 min to max   min to max   min to max
 =======  =============  ======  ===========  ===========  ===========
-func     ``clk_core``   8,514   1.305–1.761  0.857–1.131  0.584–0.783
-func     ``clk_smp``    1,421   1.684–1.715  1.070–1.092  0.725–0.740
-func     ``clk_ring``   391     1.943–1.956  1.226–1.235  0.833–0.840
-shift    ``clk_shift``  10,326  1.787–2.244  1.157–1.433  0.785–0.984
-capture  ``clk_core``   8,514   1.620–2.077  1.047–1.323  0.716–0.915
-capture  ``clk_smp``    1,421   1.988–2.023  1.250–1.274  0.851–0.867
-capture  ``clk_shift``  391     2.122–2.135  1.335–1.343  0.909–0.916
+func     ``clk_core``   8,514   1.362–1.847  0.928–1.237  0.677–0.899
+func     ``clk_smp``    1,421   1.762–1.817  1.135–1.176  0.788–0.822
+func     ``clk_ring``   391     2.179–2.193  1.389–1.400  0.953–0.964
+shift    ``clk_shift``  10,326  1.850–2.374  1.231–1.541  0.879–1.102
+capture  ``clk_core``   8,514   1.695–2.181  1.129–1.439  0.815–1.038
+capture  ``clk_smp``    1,421   2.073–2.129  1.320–1.362  0.917–0.952
+capture  ``clk_shift``  391     2.359–2.374  1.498–1.510  1.031–1.042
 =======  =============  ======  ===========  ===========  ===========
 
 ``make views-check`` refuses a missing or empty view, a pin that the LEF
@@ -473,20 +589,21 @@ mode, are not compared. Neither is the minimum period of ``clk_core`` and
 ``clk_smp`` in shift mode, where they clock only their OCC's registers and
 the model counts the OCC's half-cycle path as 4.78 ns at the slow corner
 against 2.52 ns in the timer. With ``-j4`` the check takes about two and a
-half minutes. The results on the layout of section 3 are given below.
+half minutes. The results on the closure layout (commit ``c9fbd72``) are
+given below.
 
 =======  ======  ========  ================
 Mode     Corner  Arcs      Worst difference
 =======  ======  ========  ================
-func     slow    438       5.0 ps
-func     typ     438       3.3 ps
-func     fast    438       1.4 ps
-shift    slow    330       6.0 ps
-shift    typ     330       2.6 ps
-shift    fast    330       1.3 ps
-capture  slow    438       4.9 ps
-capture  typ     438       3.2 ps
-capture  fast    438       1.5 ps
+func     slow    438       3.4 ps
+func     typ     438       9.1 ps
+func     fast    438       6.5 ps
+shift    slow    330       5.6 ps
+shift    typ     330       3.1 ps
+shift    fast    330       1.6 ps
+capture  slow    438       3.1 ps
+capture  typ     438       9.1 ps
+capture  fast    438       6.5 ps
 =======  ======  ========  ================
 
 ``make views-check-fail`` must see every broken case in
@@ -499,3 +616,68 @@ slow corner (7.140 ns against 2.946 ns on ``clk_core``).
 The mode constraints are written back by the timer, which drops the
 written reason of every timing exception. The reasons stay in the block's
 constraints (``constraints/``), which are the reference.
+
+
+9  Known risks and how they were closed
+=======================================
+
+The specification names three risks of the block. Every clock enters at
+the south-west corner while the FFT buffers, the recorder SRAMs and the
+Farrow multipliers spread toward the east edge, so each tree carries a
+long common trunk through its OCC multiplexer, and hold in shift mode
+between domains rests on the difference of two such trunks. The NCO phase
+accumulate with its lander select is fixed to one core cycle. The model
+update is fixed at no more than 28 core cycles from the last FFT bin to new
+coefficients in the context. The table below gives the figure that shows
+each risk closed on the closure layout and the run that gives it.
+
+=============================  ============  ===============================  ============================
+Risk                           Limit         Closure layout                   Run
+=============================  ============  ===============================  ============================
+Insertion, corner-fed trees    2.7 ns        2.411 ns (``clk_core``)          ``make clock-report``, slow
+                                             2.342 ns (``clk_smp``)
+Skew, corner-fed trees         0.6 ns        0.248 ns (``clk_shift``)         ``make clock-report``, slow
+Hold in shift across trunks    0 ns          +0.052 ns (smp to core)          ``make trunk-report``, fast
+NCO phase accumulate           one cycle     +1.775 ns setup                  ``make timing-classes``, slow
+Model update loop              28 cycles     23 cycles, slowest stage         ``make timing-classes``, slow
+                                             +0.235 ns setup (buffer read)
+=============================  ============  ===============================  ============================
+
+The insertion figures are those of capture mode and the skew that of shift
+mode, the largest of each on the layout.
+All four runs time the final DEF of the closure layout with the flow's
+extraction (SPEF), not with that of sign-off.
+
+In shift mode every pair of domains parts at the buffer on the
+``clk_shift`` pin, with 0.89 to 1.05 ns of unshared clock delay on each
+side at the fast corner. The worst hold between domains at the fast corner
+is given below (``make trunk-report`` on the closure layout, flow
+extraction, *Trunk risk in shift mode*, section 3a).
+
+========================  ==========  ==========
+Launch to capture         Hold (ns)   Endpoints
+========================  ==========  ==========
+core to smp               +0.084      7
+core to ring              +0.095      51
+smp to core               +0.052      40
+ring to core              +0.064      67
+========================  ==========  ==========
+
+The margin rests on the padding of the tree roots and on hold buffers on
+the crossings. A change of 0.1 ns in the root padding of one tree, or in
+the ``clk_core`` trunk, moves every crossing of that domain by the same
+amount, so the trunk report is run again after any change to the clock
+trees. The sign-off run of the closure pass, on its own extraction, gives
++0.043 ns as the worst hold in shift mode, at a scan input port.
+
+The NCO and update loop figures come from ``make timing-classes`` on the
+closure layout with the flow's extraction (*Timing by class at the first
+pass*, section 4a). The phase accumulate loop meets the 7.518 ns period with
++1.775 ns at the slow corner, and its lander select with +1.177 ns. The
+update schedule of the estimator offers new coefficients in cycle 23 after
+the last bin write, against the limit of 28, and the sustained workload run
+of the testbench measured the same 23 cycles. Every stage of the loop meets the period in one cycle.
+The slowest is the read of ``u_fft_buf1``, which the loop shares with the
+transform, at +0.235 ns. The schedule is fixed in the RTL, so the 23 cycles
+do not depend on the layout.
+

@@ -77,7 +77,8 @@ module scan_tb;
   // ==========================================================================
 
   int chain_length [CHAINS];
-  int longest = 0;
+  int longest    = 0;
+  int extra_bits = EXTRA_BITS;
 
   // Lines of "index length", or of "index domain length first last" as the
   // layout flow writes them; lines starting with # are skipped
@@ -116,13 +117,19 @@ module scan_tb;
   // Shift
   // ==========================================================================
 
-  bit   pattern  [CHAINS][];
-  logic observed [CHAINS][];
+  bit    pattern  [CHAINS][];
+  logic  observed [CHAINS][];
+  string vcd_path  = "";
+  int    dump_from = -1;
 
   // Bit k enters before rising edge k; scan_out is read just before each
   // rising edge, so bit k leaves before edge k + length
   task automatic shift(input int cycles);
     for (int k = 0; k < cycles; k++) begin
+      if (k == dump_from) begin
+        $dumpfile(vcd_path);
+        $dumpvars(2, u_dut);
+      end
       #(SHIFT_PERIOD / 2 - 1.0);
       foreach (scan_in[i]) observed[i][k] = scan_out[i];
       #1.0;
@@ -136,7 +143,7 @@ module scan_tb;
 
   // Latency and polarity at which the observed stream repeats the pattern
   function automatic string find_latency(input int chain, input int cycles);
-    for (int delay = 1; delay < cycles - EXTRA_BITS / 2; delay++) begin
+    for (int delay = 1; delay < cycles - extra_bits / 2; delay++) begin
       for (int invert = 0; invert < 2; invert++) begin
         bit match = 1;
         for (int k = delay; k < cycles && match; k++)
@@ -158,8 +165,13 @@ module scan_tb;
 
     if (!$value$plusargs("chains=%s", path)) $fatal(1, "no +chains=FILE given");
     read_chains(path);
-    cycles   = longest + EXTRA_BITS;
+    void'($value$plusargs("extra_bits=%d", extra_bits));
+    cycles   = longest + extra_bits;
     failures = 0;
+
+    // Pin activity of the netlist cells once every chain holds random bits,
+    // for the power of the shift
+    if ($value$plusargs("vcd=%s", vcd_path)) dump_from = longest;
 
     foreach (pattern[i]) begin
       pattern[i]  = new[cycles];
