@@ -14,6 +14,11 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
+This is release 1.0 (`VERSION`, release notes in
+[doc/release_notes.rst](doc/release_notes.rst)), the block as handed to chip
+integration with its views (`make views`) and integration notes
+([doc/integration.rst](doc/integration.rst)).
+
 The block is **signed off**: `make signoff-record` in a clean checkout of
 commit 64aba57 rebuilt the layout and gave SIGNOFF PASS (30 checks passed,
 none open, in 56 minutes) with the locked limits that carry the frozen outline, and wrote
