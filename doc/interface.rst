@@ -271,8 +271,9 @@ SRAM write, so a core reset stops both or neither.
 The resets run of the top testbench applies core reset pulses across ring
 accesses and checks these outcomes.
 
-A ring reset during an access drops it if the core has not yet taken it,
-and otherwise lets it complete with its status lost. A packet cut short by
+A ring reset during an access drops it if the core has not yet executed
+it, taken or not, and lets an access that is executing complete with its
+status lost. A packet cut short by
 ``ring_in_valid`` falling passes on as received. A read cut after byte 3
 may still be executed, and a write is executed only when its byte 10
 arrives.
