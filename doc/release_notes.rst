@@ -30,9 +30,12 @@ Metal-only ECO path on spare cells     ``eco/``
 The release is signed off by ``make signoff`` from a clean checkout: the
 layout is rebuilt to GDS and ``signoff run signoff/olr.toml`` gives SIGNOFF
 PASS, after which the scan shift, OCC, four-state reset and capture benches
-on the final netlist and the target check pass. The layout is the one of
-the closure pass (*Closure pass: every class of miss at its cause*), whose
-figures are given below.
+on the final netlist and the target check pass. ``make signoff`` in a clean checkout of the release
+commit (``2a1cde5``) took 60 minutes and ended with SIGNOFF PASS (31 checks
+passed, the record check 19 of 19 within 2% of ``runs/signoff.csv``), and
+every bench on the final netlist passed. Its final DEF is the layout of the
+closure pass (*Closure pass: every class of miss at its cause*), sha256
+``566002109d68…``, whose figures are given below.
 
 =============================================  ===============================================
 Figure                                         Value

@@ -17,7 +17,10 @@ registers are in [doc/interface.rst](doc/interface.rst).
 This is release 1.0 (`VERSION`, release notes in
 [doc/release_notes.rst](doc/release_notes.rst)), the block as handed to chip
 integration with its views (`make views`) and integration notes
-([doc/integration.rst](doc/integration.rst)).
+([doc/integration.rst](doc/integration.rst)). `make signoff` in a clean
+checkout of the release commit 2a1cde5 gave SIGNOFF PASS (31 checks, the
+record within 2% of `runs/signoff.csv`) and passed every bench on the final
+netlist, in 60 minutes, on the same layout as the figures below.
 
 The block is **signed off**: `make signoff-record` in a clean checkout of
 commit 64aba57 rebuilt the layout and gave SIGNOFF PASS (30 checks passed,
