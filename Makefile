@@ -161,6 +161,7 @@ signoff: back-end
 	$(MAKE) --no-print-directory netlist-tests NETLIST=$(BUILD)/6_final.v \
 	  SCAN_CHAIN_FILE=$(BUILD)/3_2_scan_stitch.chains.tsv || rc=1; \
 	$(MAKE) --no-print-directory check-targets utilization || rc=1; \
+	$(MAKE) --no-print-directory eco-release || rc=1; \
 	exit $$rc
 
 # The full sign-off of the built layout, writing its main figures to
@@ -210,7 +211,7 @@ netlist-tests-placed: $(BUILD)/3_3_detail_place.odb
 
 ci: signoff-design place equivalence signoff-early check-targets check-targets-fail \
     block-tests netlist-tests-placed model-check model-check-fail clock-check-fail views-check-fail \
-    layout-picture-fail integration-pins-fail
+    layout-picture-fail integration-pins-fail eco-signoff-design eco-proof eco-proof-bad
 
 # Pictures of the final layout and its clock trees. They read the views that
 # exist and never start a layout stage.

@@ -8,7 +8,7 @@ Functional ECOs of the olr block
 A functional ECO changes the logic of the routed olr layout without a new
 synthesis or placement. The frozen RTL and flow scripts stay as they are, so
 that make still rebuilds the released database ``build/flow/6_final.odb``.
-Each ECO lives in a folder ``eco/NAME/`` that holds three files:
+Each ECO lives in a folder ``eco/NAME/`` that holds the files below.
 
 .. list-table::
    :header-rows: 1
@@ -19,8 +19,20 @@ Each ECO lives in a folder ``eco/NAME/`` that holds three files:
      - gate-level change list, read by ``eco/eco_map.py``
    * - ``rtl.patch``
      - the same change on the RTL, applied with ``patch -p1`` to a copy of ``rtl/``
+   * - ``tb.patch``
+     - testbench change, applied the same way to a copy of ``tb/`` (optional)
+   * - ``broken.eco``
+     - pins to move in a copy of the changed netlist, which equivalence must refuse
    * - ``olr_eco.toml``
      - sign-off configuration of the changed layout, with its ``[frozen]`` table
+   * - ``proof/``
+     - formal checks of the patched RTL that the testbench can't reach (optional)
+
+The ECOs that a release applies are listed in ``ECO_RELEASE`` in
+``eco/eco.mk``. Release 1.1 applies ``status_w1c`` alone. ``slip_record`` was
+a trial of the path on the released layout, and its function was never part
+of the specification. It stays in the repository as the trial's history and
+no release applies it.
 
 The layout placed about 1% spare cells in clusters over the core
 (``flow/spares.tcl``). Every spare instance name starts with ``spare_``, and
@@ -81,6 +93,11 @@ outputs, at their pin positions. A gate that was mapped earlier counts at
 its own place. The spare or site with the smallest sum of Manhattan
 distances to these points is chosen.
 
+Greedy mapping in list order sees only the gates listed before each one.
+Once every gate is placed, the map therefore moves each gate to another free
+spare of its type, or swaps two gates of one type, while the summed distance
+of all gates to all their pins falls.
+
 A spare is free when none of its outputs is connected and every input is
 open or on a net driven by a tie cell. A spare used by an earlier ECO is
 therefore never taken again. On free sites, filler cells count as free and
@@ -137,7 +154,7 @@ the variables below.
      - Default
      - Use
    * - ``ECO``
-     - ``slip_record``
+     - ``status_w1c``
      - folder of the ECO under ``eco/``
    * - ``ECO_BUILD``
      - ``build/eco``
@@ -145,7 +162,7 @@ the variables below.
    * - ``ECO_START``
      - ``build/flow/6_final``
      - routed layout to start from, without extension (``.odb``, ``.def``,
-       ``.v`` and ``.spef`` are copied)
+       ``.v``, ``.spef`` and ``.gds`` are copied)
    * - ``ECO_SITES``
      - ``spares``
      - ``spares`` or ``free-sites``
@@ -158,6 +175,12 @@ The targets are given in the table below. Every one works on the copy in
 
    * - Target
      - Action
+   * - ``eco-source``
+     - copies ``rtl/`` and ``tb/``, applies the patches, and writes the
+       design file ``source/design.json`` that names the copies
+   * - ``eco-synth``
+     - synthesizes the patched RTL into ``synth/1_synth.v`` with the flow's
+       own script and settings
    * - ``eco-map``
      - copies the start layout and writes ``eco.tcl`` and ``map.tsv``
    * - ``eco-map-bad``
@@ -165,37 +188,73 @@ The targets are given in the table below. Every one works on the copy in
        if the map stops with status 3
    * - ``eco-apply``
      - runs the stage into ``6_eco.*`` with its log in ``logs/6_eco.log``
+   * - ``eco-gds``
+     - streams ``6_eco.gds`` out as the flow streams its final GDS
    * - ``eco-equivalence``
-     - proves ``6_eco.v`` equal to the patched copy of the RTL, with the
-       project's equivalence job (``tools/equivalence_job.py``)
+     - proves ``6_eco.v`` equal to the patched RTL, guided by the stages of
+       ``eco-synth``; only exit status 0 passes
    * - ``eco-equivalence-bad``
-     - the same proof against the unpatched RTL, which must end as not equal
-       (status 1), or with no answer (status 2) and a diagnosis that names a
-       register whose pin the change list moves
+     - moves the pins of ``broken.eco`` in a copy of ``6_eco.v``
+       (``eco/eco_break.py``) and passes only if the proof ends with a
+       difference (status 1); no answer (status 2) fails
    * - ``eco-signoff``
-     - ``signoff run eco/ECO/olr_eco.toml --only slack,electrical,frozen``
-       into ``ECO_BUILD/ECO/signoff``
+     - every group of ``signoff run eco/ECO/olr_eco.toml`` into ``signoff/``
+   * - ``eco-signoff-record``
+     - the same run, writing its figures to ``runs/signoff.csv``
+   * - ``eco-signoff-design``
+     - lock, design file and bench of the patched RTL, with no layout (CI)
+   * - ``eco-signoff-quick``
+     - slack, electrical and frozen only, while working
    * - ``eco-signoff-start``
-     - the same configuration on the start layout, for the figures before the
-       change (``--only slack,electrical``)
+     - slack and electrical of the start layout, for the figures before the change
+   * - ``eco-netlist-tests``
+     - scan shift, clock controllers, four-state reset and capture benches on
+       ``6_eco.v``, with the chain table of the released layout
+   * - ``eco-check-targets``
+     - floorplan, keep-out, pin and chain targets on ``6_eco.def``
+   * - ``eco-status-cover``
+     - the testbench's STATUS run on the patched RTL with the register file's
+       count of events met by their clear (``OLR_STATUS_COVER``)
+   * - ``eco-status-netlist``
+     - the STATUS run on ``6_eco.v``
+   * - ``eco-proof``, ``eco-proof-bad``
+     - the formal proof and covers of ``proof/``, and its broken copy
+   * - ``eco-masks``, ``eco-masks-bad``
+     - GDS of the start and changed layouts compared layer by layer
+       (``scripts/gds_masks.py``), and its two broken inputs
+   * - ``eco-views``, ``eco-lef-check``
+     - hand-off views of ``6_eco`` with their check, and the LEF compared
+       with the released LEF
+   * - ``eco-endpoint-slack``, ``eco-endpoint-slack-bad``
+     - setup and hold at the D pins of ``ECO_SOURCE/endpoints.txt`` on the
+       start and changed layouts, func and capture, slow and fast, one
+       session each (``scripts/endpoint_slack.tcl``), and its refusal of a
+       missing pin
+   * - ``eco-picture``, ``eco-picture-fail``
+     - ``doc/eco_ECO.png``, the spares used and the touched nets, and its
+       refusal of a map that names a missing instance
+   * - ``eco-release``
+     - every ECO of ``ECO_RELEASE`` through apply, equivalence, sign-off and
+       the project's checks; ``make signoff`` runs it after the released layout
 
-The trial ECO is run from the released layout as follows. Its outputs land
-in ``build/eco/slip_record`` unless ``ECO_BUILD`` names another folder.
-
-.. code-block:: text
-
-   make eco-map eco-map-bad eco-apply eco-equivalence eco-equivalence-bad eco-signoff ECO=slip_record
+``make signoff`` from a clean checkout rebuilds the released layout, signs it
+off, runs the project's checks on it, and then runs ``eco-release``.
 
 6 Sign-off configuration
 ========================
 
 ``olr_eco.toml`` includes ``signoff/olr.limits.toml`` and repeats the modes,
-clocks, macros, scan, crossing and offset entries of ``signoff/olr.toml``. It
-must follow that file when it changes. Its ``[files]`` point at the ECO's
-DEF through the variables ``eco_dir`` and ``eco_layout``, which the make
-targets set. Its ``[frozen]`` table compares the changed layout with the
-copy of the start layout. The entries kept by each kind of ECO are given in
-the table below.
+clocks, macros, scan, crossing, offset and bench entries of
+``signoff/olr.toml``. It must follow that file when it changes. Its design
+file is the one that ``eco-source`` writes, so the bench, coverage, mutants
+and the ``rtl`` check read the patched RTL and testbench, and ``files.synth``
+is the netlist of ``eco-synth``, against which the ``equiv`` check compares
+the changed layout. Its ``[files]`` point at the ECO's DEF and GDS through the
+variables ``eco_dir`` and ``eco_layout``, which the make targets set. Its
+``[frozen]`` table compares the changed layout with the copy of the start
+layout, and its goals hold the change to spare cells (no cell added, removed,
+moved or resized). The entries kept by each kind of ECO are given in the
+table below.
 
 .. list-table::
    :header-rows: 1
@@ -211,11 +270,12 @@ the table below.
      - ``FILLER_*``, the fillers removed under the new cells
 
 Logic and netlist are not kept, because the ECO changes them on purpose.
-The equivalence of the new netlist with the patched RTL is proved by
-``eco-equivalence`` instead. The ``files.synth`` entry names the flow's
-synthesized netlist, so the ``equiv`` and ``rtl`` checks of a whole run
-would compare against the unchanged design and must not be read for an
-ECO.
+The faults of ``signoff/olr.toml`` are planted in ``rtl/`` and ``tb/``, which
+the patched copy does not read, so the ECO's configuration lists none.
+A bench run beyond the twelve of the design file is an extra bench, which
+sign-off counts for coverage and mutants alone. The STATUS run of
+``status_w1c`` is one, and ``eco-status-cover`` and ``eco-status-netlist``
+run it as the project's own checks.
 
 7 Caveats
 =========

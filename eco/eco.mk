@@ -3,15 +3,16 @@
 # Functional ECOs on a copy of the routed layout
 # ==============================================================================
 
-# make eco-apply ECO=slip_record [ECO_BUILD=folder] [ECO_SITES=free-sites]
-ECO        ?= slip_record
+# make eco-apply [ECO=status_w1c] [ECO_BUILD=folder] [ECO_SITES=free-sites]
+ECO_RELEASE = status_w1c
+ECO        ?= $(ECO_RELEASE)
 ECO_BUILD  ?= build/eco
 ECO_START  ?= $(BUILD)/6_final
 ECO_SITES  ?= spares
 ECO_SOURCE  = eco/$(ECO)
 ECO_DIR     = $(ECO_BUILD)/$(ECO)
 ECO_STAMPS  = $(ECO_DIR)/stamps
-ECO_VIEWS   = odb def v spef
+ECO_VIEWS   = odb def v spef gds
 
 ifeq ($(filter $(ECO_SITES),spares free-sites),)
 $(error ECO_SITES is spares or free-sites, not '$(ECO_SITES)')
@@ -23,13 +24,61 @@ ifneq ($(filter $(shell realpath -m $(BUILD))/%,$(shell realpath -m $(ECO_DIR))/
 $(error ECO_BUILD must lie outside $(BUILD))
 endif
 
-.PHONY: eco-map eco-map-bad eco-apply eco-equivalence eco-equivalence-bad eco-signoff eco-signoff-start
+.PHONY: eco-source eco-signoff-design eco-synth eco-map eco-map-bad eco-apply eco-gds eco-equivalence eco-equivalence-bad \
+        eco-signoff eco-signoff-quick eco-signoff-start eco-signoff-record eco-netlist-tests eco-check-targets \
+        eco-views eco-lef-check eco-status-cover eco-status-netlist eco-release
+
+# ------------------------------------------------------------------------------
+# Patched sources
+# ------------------------------------------------------------------------------
+
+# The RTL and testbench patches are applied to a copy, with a design file
+# that names the copy for sign-off.
+ECO_SOURCE_DIR = $(ECO_DIR)/source
+ECO_PATCHES    = $(wildcard $(ECO_SOURCE)/rtl.patch $(ECO_SOURCE)/tb.patch)
+ECO_RTL_FILES  = $(addprefix $(ECO_SOURCE_DIR)/,$(RTL_FILES))
+ECO_DESIGN     = $(ECO_SOURCE_DIR)/design.json
+
+$(ECO_STAMPS)/source.key: FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@$(PYTHON) flow/stamp.py $@ $(RTL_FILES) $(wildcard tb/*.sv) design.json eco/eco_design.py $(ECO_PATCHES) -- \
+	  ECO_PATCHES=$(ECO_PATCHES)
+
+$(ECO_DESIGN): $(ECO_STAMPS)/source.key
+	rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR)
+	cp -r rtl tb $(ECO_SOURCE_DIR)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) < $$patch || exit 1; \
+	done
+	$(PYTHON) eco/eco_design.py design.json $(ECO_SOURCE_DIR) $@
+
+eco-source: $(ECO_DESIGN)
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ------------------------------------------------------------------------------
+
+# The sign-off's equivalence compares the changed layout with this netlist,
+# and its stages guide the project's own proof.
+ECO_SYNTH = $(ECO_DIR)/synth
+
+$(ECO_STAMPS)/synth.key: $(ECO_DESIGN) FORCE
+	@$(PYTHON) flow/stamp.py $@ $(ECO_RTL_FILES) $(filter-out $(RTL_FILES),$(INPUTS_synth)) -- \
+	  $(call settings_of,$(SETTINGS_synth))
+
+$(ECO_SYNTH)/1_synth.v: $(ECO_STAMPS)/synth.key
+	@rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)/1_synth_stages $(ECO_SYNTH)/reports
+	$(call synthesize,$@,$(ECO_SYNTH)/1_synth_stages,$(ECO_SYNTH)/reports,$(ECO_RTL_FILES)) \
+	  > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
+
+eco-synth: $(ECO_SYNTH)/1_synth.v
 
 # ------------------------------------------------------------------------------
 # Start copy
 # ------------------------------------------------------------------------------
 
 $(ECO_STAMPS)/start.key: FORCE
+	@mkdir -p $(ECO_STAMPS)
 	@$(PYTHON) flow/stamp.py $@ $(foreach v,$(ECO_VIEWS),$(ECO_START).$(v)) -- ECO_START=$(ECO_START)
 
 $(ECO_DIR)/start.odb: $(ECO_STAMPS)/start.key
@@ -92,56 +141,165 @@ $(ECO_DIR)/6_eco.odb: $(ECO_STAMPS)/apply.key
 
 eco-apply: $(ECO_DIR)/6_eco.odb
 
+# The same stream-out as the flow's final GDS
+$(ECO_DIR)/6_eco.gds: $(ECO_DIR)/6_eco.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_DIR)/6_eco.def --out $@ --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(GDS_CELLS) --pin-copy $(GDS_PIN_COPY) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' > $(ECO_DIR)/logs/6_gds.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/logs/6_gds.log; exit 1)
+
+eco-gds: $(ECO_DIR)/6_eco.gds
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
 
-# The changed netlist against a copy of the RTL with the ECO's patch. The
-# checker refuses paths through links and inputs in its working folder.
-# $(call eco_equivalence,folder,patch or nothing)
-define eco_equivalence
-	@rm -rf $(1) && mkdir -p $(1)/work/inputs $(1)/source
-	cp -r rtl $(1)/source/
-	$(if $(2),patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(1)/source < $(2))
-	$(call reference,$(1)/work/inputs/reference.v,$(addprefix $(1)/source/,$(RTL_FILES))) \
+# The changed netlist is proved equal to the patched RTL in two steps: the
+# patched RTL's own synthesis against the RTL, guided by its stages, and the
+# changed netlist against that synthesis, gate for gate. A direct proof of
+# the changed netlist against the RTL found no relation between the
+# registers within its budget. The checker refuses paths through links and
+# inputs in its working folder. Only exit status 0 passes either step.
+# $(call eco_reference,folder)
+define eco_reference
+	@rm -rf $(1) && mkdir -p $(1)/work/inputs
+	$(call reference,$(1)/work/inputs/reference.v,$(ECO_RTL_FILES)) \
 	  > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; exit 1)
-	$(PYTHON) scripts/strip_ports.py $(ECO_DIR)/6_eco.v $(1)/work/inputs/eco.v 'scan_out'
-	@mkdir -p $(1)/hints
-	$(PYTHON) tools/equivalence_job.py $(1)/work/job.yaml inputs/reference.v inputs/eco.v \
-	  "$$(realpath $(firstword $(wildcard $(BUILD)/1_synth_stages) $(1)/hints))"
 endef
 
-eco-equivalence: $(ECO_DIR)/6_eco.odb
-	$(call eco_equivalence,$(ECO_DIR)/equivalence,$(ECO_SOURCE)/rtl.patch)
-	cd "$$(realpath $(ECO_DIR)/equivalence/work)" && $(call equivalence,job.yaml)
+# $(call eco_gates_job,folder,netlist): the netlist against the synthesis
+define eco_gates_job
+	@rm -rf $(1) && mkdir -p $(1)/work/inputs
+	cp $(ECO_DIR)/equivalence/rtl/work/inputs/reference.v.boxes $(1)/work/inputs/
+	$(PYTHON) scripts/strip_ports.py $(ECO_SYNTH)/1_synth.v $(1)/work/inputs/synth.v 'scan_out'
+	$(PYTHON) scripts/strip_ports.py $(2) $(1)/work/inputs/eco.v 'scan_out'
+	$(PYTHON) tools/equivalence_job.py --golden-gates inputs/reference.v.boxes $(1)/work/job.yaml \
+	  inputs/synth.v inputs/eco.v "$$(realpath $(ECO_SYNTH)/1_synth_stages)" "$$(realpath $(BUILD)/1_synth_stages)"
+endef
 
-# The same netlist against the RTL without the patch must not pass. The
-# changed register is reached only deep in a run, so the checker may end
-# with no answer (2) rather than a difference (1). That counts only where its
-# diagnosis names a register whose pin the change list moves.
-ECO_BAD_EQ = $(ECO_DIR)/equivalence_bad/work
+ECO_EQ = $(ECO_DIR)/equivalence
 
-eco-equivalence-bad: $(ECO_DIR)/6_eco.odb
-	$(call eco_equivalence,$(ECO_DIR)/equivalence_bad,)
-	@status=0; (cd "$$(realpath $(ECO_BAD_EQ))" && $(call equivalence,job.yaml)) > /dev/null 2>&1 || status=$$?; \
-	changed=$$(awk '$$1 == "connect" { sub("/[^/]*$$", "", $$2); print $$2 }' $(ECO_SOURCE)/changes.eco); \
-	named=0; $(PYTHON) tools/equivalence_suspects.py $(ECO_BAD_EQ) $$changed || named=$$?; \
-	if test $$status = 1 || { test $$status = 2 && test $$named = 0; }; then \
-	  echo "expected failure seen (exit status $$status)"; \
+$(ECO_EQ)/rtl/work/report.json: $(ECO_SYNTH)/1_synth.v
+	$(call eco_reference,$(ECO_EQ)/rtl)
+	$(PYTHON) scripts/strip_ports.py $(ECO_SYNTH)/1_synth.v $(ECO_EQ)/rtl/work/inputs/synth.v 'scan_out'
+	$(PYTHON) tools/equivalence_job.py $(ECO_EQ)/rtl/work/job.yaml inputs/reference.v inputs/synth.v \
+	  "$$(realpath $(ECO_SYNTH)/1_synth_stages)"
+	cd "$$(realpath $(ECO_EQ)/rtl/work)" && $(call equivalence,job.yaml)
+
+eco-equivalence: $(ECO_DIR)/6_eco.odb $(ECO_EQ)/rtl/work/report.json
+	$(call eco_gates_job,$(ECO_EQ)/gates,$(ECO_DIR)/6_eco.v)
+	cd "$$(realpath $(ECO_EQ)/gates/work)" && $(call equivalence,job.yaml)
+
+# A copy of the changed netlist with one pin of the change moved, as given in
+# ECO_SOURCE/broken.eco, must be shown different from the synthesis by a
+# trace (exit status 1). No answer (2) or any other status fails this check.
+ECO_BROKEN = $(ECO_DIR)/broken.v
+
+eco-equivalence-bad: $(ECO_DIR)/6_eco.odb $(ECO_EQ)/rtl/work/report.json
+	$(PYTHON) eco/eco_break.py $(ECO_DIR)/6_eco.v $(ECO_DIR)/map.tsv $(ECO_SOURCE)/broken.eco $(ECO_BROKEN)
+	$(call eco_gates_job,$(ECO_EQ)/broken,$(ECO_BROKEN))
+	@status=0; (cd "$$(realpath $(ECO_EQ)/broken/work)" && $(call equivalence,job.yaml)) \
+	  > $(ECO_EQ)/broken/run.log 2>&1 || status=$$?; \
+	grep -E 'Verdict|Found difference|differ' $(ECO_EQ)/broken/run.log | cut -c1-300 || true; \
+	if test $$status = 1; then \
+	  echo "expected failure seen (exit status 1)"; \
 	else \
-	  echo "unpatched RTL was not told apart (exit status $$status)"; exit 1; \
+	  echo "broken netlist was not shown different (exit status $$status)"; exit 1; \
 	fi
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-ECO_SIGNOFF = signoff run $(ECO_SOURCE)/olr_eco.toml -D eco_dir=$(ECO_DIR) -j $(THREADS)
+ECO_SIGNOFF_RUN = signoff run $(ECO_SOURCE)/olr_eco.toml -D eco_dir=$(ECO_DIR) -j $(SIGNOFF_JOBS)
+ECO_SIGNOFF_OUT = $(ECO_DIR)/signoff
+ECO_INPUTS      = $(ECO_DIR)/6_eco.gds $(ECO_DESIGN) $(ECO_SYNTH)/1_synth.v
 
-eco-signoff: $(ECO_DIR)/6_eco.odb
-	$(ECO_SIGNOFF) --only slack,electrical,frozen --out $(ECO_DIR)/signoff
+# The patched RTL and testbench, without a layout
+eco-signoff-design: $(ECO_DESIGN)
+	$(ECO_SIGNOFF_RUN) --only lock,design,bench --out $(ECO_DIR)/signoff_design
+
+# Every group of the ECO's own configuration
+eco-signoff: $(ECO_INPUTS)
+	$(ECO_SIGNOFF_RUN) --out $(ECO_SIGNOFF_OUT)
+
+eco-signoff-record: $(ECO_INPUTS)
+	$(ECO_SIGNOFF_RUN) --out $(ECO_SIGNOFF_OUT) --record
+
+# Timing, electrical and the frozen layout alone, while working
+eco-signoff-quick: $(ECO_INPUTS)
+	$(ECO_SIGNOFF_RUN) --only slack,electrical,frozen --out $(ECO_DIR)/signoff_quick
 
 # The layout that the ECO started from, timed the same way, for the figures
 # before the change
-eco-signoff-start: $(ECO_DIR)/start.odb
-	$(ECO_SIGNOFF) -D eco_layout=start --only slack,electrical --out $(ECO_DIR)/signoff_start
+eco-signoff-start: $(ECO_DIR)/start.odb $(ECO_INPUTS)
+	$(ECO_SIGNOFF_RUN) -D eco_layout=start --only slack,electrical --out $(ECO_DIR)/signoff_start
+
+# ------------------------------------------------------------------------------
+# Project checks on the changed layout
+# ------------------------------------------------------------------------------
+
+# The scan chains are those of the released layout, since the ECO rewires
+# no scan pin.
+eco-netlist-tests: $(ECO_DIR)/6_eco.odb
+	$(MAKE) --no-print-directory netlist-tests NETLIST=$(ECO_DIR)/6_eco.v \
+	  SCAN_CHAIN_FILE=$(BUILD)/3_2_scan_stitch.chains.tsv TESTS_BUILD=$(abspath $(ECO_DIR)/tests)
+
+eco-check-targets: $(ECO_DIR)/6_eco.odb
+	$(PYTHON) scripts/check_targets.py $(BUILD)/2_1_floorplan.def $(ECO_DIR)/6_eco.def \
+	  $(BUILD)/3_2_scan_stitch.flops.tsv
+
+# Hand-off views of the changed layout, whose abstract must equal the
+# released one
+ECO_VIEWS_DIR = $(ECO_DIR)/views
+
+eco-views: $(ECO_DIR)/6_eco.gds
+	$(MAKE) --no-print-directory views views-check VIEWS_IN=$(ECO_DIR)/6_eco.odb VIEWS=$(ECO_VIEWS_DIR)
+
+eco-lef-check: eco-views
+	$(MAKE) --no-print-directory $(BACK_END)/views/$(DESIGN).lef
+	cmp $(BACK_END)/views/$(DESIGN).lef $(ECO_VIEWS_DIR)/$(DESIGN).lef
+	@echo "LEF of $(ECO) equal to the released LEF"
+
+# The STATUS run of the patched testbench with the register file's count of
+# events met by their clear, which a sign-off bench may not read. The
+# simulator exits 0 on a failed bench, so its verdict line decides.
+ECO_COVER_LOG = $(ECO_DIR)/tests/status_cover.log
+
+eco-status-cover: $(ECO_DESIGN)
+	@mkdir -p $(dir $(ECO_COVER_LOG))
+	$(call bench_sim,olr_tb,-DFUNCTIONAL -DOLR_STATUS_COVER $(ECO_SOURCE_DIR)/tb/olr_tb.sv $(ECO_RTL_FILES),\
+	  $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS),+test=status) > $(ECO_COVER_LOG) 2>&1 || true
+	@grep -E '^(NOTE|BENCH)|cycles of an event' $(ECO_COVER_LOG) || true
+	@grep -q '^BENCH PASS' $(ECO_COVER_LOG) || { echo "eco-status-cover: no BENCH PASS in $(ECO_COVER_LOG)"; exit 1; }
+
+# The same run on the changed netlist, whose scan chains stay unshifted
+ECO_STATUS_NETLIST_LOG = $(ECO_DIR)/tests/status_netlist.log
+
+eco-status-netlist: $(ECO_DESIGN) $(ECO_DIR)/6_eco.odb
+	@mkdir -p $(dir $(ECO_STATUS_NETLIST_LOG))
+	$(call bench_sim,olr_tb,-DFUNCTIONAL $(ECO_SOURCE_DIR)/rtl/olr_pkg.sv $(ECO_SOURCE_DIR)/tb/olr_tb.sv $(ECO_DIR)/6_eco.v,\
+	  $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS),-nospecify +test=status) > $(ECO_STATUS_NETLIST_LOG) 2>&1 || true
+	@grep -E '^(NOTE|BENCH)' $(ECO_STATUS_NETLIST_LOG) || true
+	@grep -q '^BENCH PASS' $(ECO_STATUS_NETLIST_LOG) || { echo "eco-status-netlist: no BENCH PASS in $(ECO_STATUS_NETLIST_LOG)"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Release
+# ------------------------------------------------------------------------------
+
+# Every ECO of the release, applied and signed off in turn. Each part runs,
+# and the target fails if any of them failed.
+eco-release:
+	@rc=0; \
+	for eco in $(ECO_RELEASE); do \
+	  $(MAKE) --no-print-directory ECO=$$eco eco-apply eco-equivalence eco-equivalence-bad || rc=1; \
+	  $(MAKE) --no-print-directory ECO=$$eco eco-signoff || rc=1; \
+	  $(MAKE) --no-print-directory ECO=$$eco eco-netlist-tests eco-check-targets eco-status-cover eco-status-netlist eco-proof || rc=1; \
+	  $(MAKE) --no-print-directory ECO=$$eco eco-masks eco-masks-bad MASKS_AFTER=$(ECO_BUILD)/$$eco/6_eco.gds || rc=1; \
+	done; \
+	exit $$rc
+
+include eco/masks.mk
+include eco/picture.mk
+include eco/slack.mk
+include eco/status_w1c/proof/proof.mk

@@ -660,6 +660,57 @@ def write_report(path, layout, gates, touched, drivers, loads):
 # Main
 # ------------------------------------------------------------------------------
 
+def place_on(gate, spare, masters, layout):
+    master = masters[gate.master]
+    half = (master.width * layout.units / 2, master.height * layout.units / 2)
+    gate.instance = spare.name
+    gate.place = (spare.x, spare.y, spare.orient)
+    gate.point = (round(spare.x + half[0]), round(spare.y + half[1]))
+
+
+def refine_spares(gates, layout, masters, drivers, loads, taken):
+    """Move gates between spares while the summed distance of all gates to their pins falls."""
+    new_gates = {gate.name for gate in gates}
+
+    def total():
+        placed = {gate.name: gate.point for gate in gates}
+        return sum(cost(gate.point, gate_points(gate, layout, masters, drivers, loads, placed, new_gates))
+                   for gate in gates)
+
+    best = total()
+    improved = True
+    while improved:
+        improved = False
+        for gate in gates:
+            spares, _ = free_spares(layout, masters, gate.master, taken)
+            for spare in sorted(spares, key=lambda component: component.name):
+                old = (gate.instance, gate.place, gate.point)
+                place_on(gate, spare, masters, layout)
+                value = total()
+                if value < best:
+                    taken.discard(old[0])
+                    taken.add(spare.name)
+                    best = value
+                    improved = True
+                else:
+                    gate.instance, gate.place, gate.point = old
+            for other in gates:
+                if other is gate or other.master != gate.master:
+                    continue
+                mine = (gate.instance, gate.place, gate.point)
+                theirs = (other.instance, other.place, other.point)
+                gate.instance, gate.place, gate.point = theirs
+                other.instance, other.place, other.point = mine
+                value = total()
+                if value < best:
+                    best = value
+                    improved = True
+                else:
+                    gate.instance, gate.place, gate.point = mine
+                    other.instance, other.place, other.point = theirs
+    return best
+
+
 def main():
     parser = argparse.ArgumentParser(description="Map a gate-level change list onto the routed layout.")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed layout")
@@ -695,6 +746,14 @@ def main():
             else:
                 map_spare(gate, layout, masters, points, taken)
             placed[gate.name] = gate.point
+
+        # Greedy mapping in list order sees only the gates before each one, so
+        # the spares are then exchanged while the total distance falls.
+        if not args.free_sites:
+            refine_spares(gates, layout, masters, drivers, loads, taken)
+        placed = {gate.name: gate.point for gate in gates}
+        for gate in gates:
+            points = gate_points(gate, layout, masters, drivers, loads, placed, new_gates)
             gate.reach = cost(gate.point, points) / layout.units
     except (InputError, OSError) as error:
         print(f"eco_map: {error}", file=sys.stderr)
