@@ -35,6 +35,17 @@ The block expects its ADC and clock pads at the south-west corner of the
 chip, the downlink formatter across the die to the east, and the ring and
 test pads to the south.
 
+Release 1.1 changes two registers (section 7) by a metal-only change of the
+1.0 layout, made on spare cells that the 1.0 layout already holds. It keeps
+the LEF, the pins, the placement and the base layers of release 1.0, so a
+chip that floorplanned 1.0 takes 1.1 without change. Only the wiring inside
+the block differs, and with it the GDS, the netlists, the SPEF and the
+timing models. ``make eco-views`` writes the views of 1.1 into
+``build/eco/status_w1c/views`` and checks them as for 1.0, and
+``make eco-lef-check`` shows its LEF equal to that of 1.0 byte for byte. The
+views check of 1.1 gave a worst arc difference of 9.1 ps in every mode and
+corner, as for 1.0.
+
 
 2  Pins and clocks
 ==================
@@ -483,6 +494,15 @@ specification, section 2.3. The host must note three of them:
   GAP record with the number of input samples lost.
 - After ``rst_ring_n`` alone the core registers keep their values, and a
   packet in flight in the node is lost and must be sent again.
+
+The STATUS flags (late update, late epoch, slip) are sticky, and
+``rst_core_n`` clears them. In release 1.0 nothing else does, so clearing a
+flag also costs the schedule. From release 1.1 the host clears a flag by
+writing 1 to its bit of STATUS. The write is answered done and leaves the
+other flags and the schedule as they are (*olr interface*, section 5). In
+release 1.0 the same write is answered error and changes nothing. Software
+tells the releases apart by ID, which reads 0x4F4C5201 in release 1.0 and
+0x4F4C5202 in release 1.1.
 
 In the test modes the reset synchronisers are bypassed and the reset pins
 drive the flops directly, so the tester must hold them high throughout

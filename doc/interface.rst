@@ -2,9 +2,10 @@
 olr interface
 ==========================================
 
-What is seen at the ports and registers of the receiver block ``olr``.
-Arithmetic and internal behaviour are in *olr open-loop recording receiver*
-(the specification), and timing budgets in its section 9.
+What is seen at the ports and registers of the receiver block ``olr`` in
+release 1.1. Where release 1.0 behaves otherwise, the text names the release
+of each behaviour. Arithmetic and internal behaviour are in *olr open-loop
+recording receiver* (the specification), and timing budgets in its section 9.
 
 
 1  Ports
@@ -268,6 +269,11 @@ answer of error is true. A register write and its acknowledge take the
 same ``clk_core`` edge, and so do a table write (SCHEDULE or SINCOS) and its
 SRAM write, so a core reset stops both or neither.
 
+STATUS is a read-only address in release 1.0 only. From release 1.1 a
+write to STATUS therefore passes the line of read-only addresses and is
+answered done and executed unless another line applies. A STATUS write during a core reset or within the 31 core
+cycles after it is answered error and not executed, as for every register.
+
 The resets run of the top testbench applies core reset pulses across ring
 accesses and checks these outcomes.
 
@@ -308,12 +314,14 @@ Addresses are 16-bit word addresses. Registers use bits 31 to 0 of the
 48-bit data field, read bits 47 to 32 as 0 and ignore them on a write.
 Unused register bits read as 0. Every address not listed gives the error
 status. Read-only registers give the error status on a write, and nothing
-changes.
+changes. The map is that of release 1.1, which differs from release 1.0 in
+ID and STATUS only.
 
 ================  ===================  ======  ==============================================
 Address           Name                 Access  Content
 ================  ===================  ======  ==============================================
-0x0000            ID                   RO      0x4F4C5201
+0x0000            ID                   RO      0x4F4C5202 from release 1.1,
+                                               0x4F4C5201 in release 1.0
 0x0001            CONFIG               RO      [3:0] LANDERS (3), [15:8] D (140),
                                                [23:16] SETS_PER_LANDER (10),
                                                reads 0x000A8C03
@@ -321,8 +329,9 @@ Address           Name                 Access  Content
                                                reset 0
 0x0003            GAINS                RW      [4:0] gain1 shift (reset 4),
                                                [12:8] gain2 shift (reset 12)
-0x0004            STATUS               RO      [0] late update, [1] late epoch, [2] slip,
-                                               sticky until core reset
+0x0004            STATUS               RW1C    [0] late update, [1] late epoch, [2] slip,
+                                               write 1 to clear from release 1.1,
+                                               RO in release 1.0
 0x0005            INPUT_INDEX          RO      current input sample index
 0x0006            GAP_COUNT            RO      missing input samples, saturating
 0x0007            OVERFLOW_COUNT       RO      lost snapshot samples, saturating
@@ -335,6 +344,8 @@ Address           Name                 Access  Content
 0x2000..0x20FF    SINCOS[a]            RW      [31:16] cos, [15:0] sin of 2πa/256
 ================  ===================  ======  ==============================================
 
+RW1C marks a register whose bits are cleared by a write of 1.
+
 ``L`` runs from 0 to ``LANDERS - 1``, and higher lander addresses give the
 error status. Before its first epoch, a lander's EPOCH_STATUS shows its
 first set and a load count of 0.
@@ -344,12 +355,21 @@ update arrives after its application point. An application point with no
 update pending (closed loop off, or the update skipped) does not set it.
 Late epoch is set when an epoch starts at a sample strictly past
 its start index. Slip is set when the resampler position of an active
-lander is negative at an output slot. Every register except the SRAM contents is reset by
-``rst_core_n`` and kept through ``rst_ring_n``. A register read returns its
-value in one core cycle of the access.
+lander is negative at an output slot. A flag stays set until it is
+cleared. A core reset clears every flag. In release 1.0 nothing else does,
+and a write to STATUS is answered error, so the host can clear a flag only
+by a core reset, which also scrubs the schedule (section 6). From release
+1.1 a write to STATUS is answered done and clears each flag whose data bit
+is 1, and the flags whose bit is 0 are kept. Bits 31:3 are ignored, and a
+write of 0 changes nothing. The host then needs no core reset to clear a
+flag. Reads of STATUS are the same in both releases.
 
-A write to CONTROL or GAINS takes effect in one core cycle. A new gain
-applies from the next update computed. Clearing the record enable stops
+Every register except the SRAM contents is reset by ``rst_core_n`` and kept
+through ``rst_ring_n``. A register read returns its value in one core cycle
+of the access.
+
+A write to CONTROL or GAINS, and from release 1.1 to STATUS, takes effect
+in one core cycle. A new gain applies from the next update computed. Clearing the record enable stops
 the snapshot intake, and the records already stored are still drained. Clearing the update enable
 stops further updates. One already in the pending set is still applied.
 
@@ -434,6 +454,8 @@ Log writes                         several records ready                        
 Record stream                      log record and snapshot record                log record first
 Ring node                          new packet during an access                   busy, new packet not executed
 Control registers                  ring write and hardware use                   free, the write takes effect next cycle
+STATUS flag (release 1.1)          flag event and a STATUS write that clears     the event wins and the flag stays set,
+                                   that flag, in one core cycle                  so no event is lost
 =================================  ============================================  =========================================
 
 

@@ -5,7 +5,8 @@ olr open-loop recording receiver
 Specification of the receiver block of the orbiter relay ASIC, with its
 floorplan and clocking. The ports, registers and record formats are given
 in the interface document (*olr interface*), and the view of the chip team
-in *olr integration notes*.
+in *olr integration notes*. Section 10 lists the releases and what each
+changed.
 
 
 1  Design
@@ -780,7 +781,17 @@ and answered error, and the core never executes it.
 
 The register file on ``clk_core`` holds the control, gain and status
 registers and gives ring access to the schedule and sine SRAMs. The map is
-in *olr interface*, section 5.
+in *olr interface*, section 5. ID reads 0x4F4C5202 from release 1.1 and
+0x4F4C5201 in release 1.0.
+
+The three status flags (late update, late epoch, slip) are sticky, and a
+core reset clears them. In release 1.0 STATUS is read-only like ID and
+CONFIG, and a write to it is answered error. From release 1.1 STATUS is
+write-one-to-clear. A write is answered done and clears each flag whose
+data bit is 1, keeps the others and ignores bits 31:3. A flag event in the
+cycle of its clear wins, and the flag stays set, so no event is lost. The
+host can then clear a flag without the core reset that would also scrub the
+schedule (section 3.4).
 
 A schedule set becomes eligible only when its valid word, written last, is
 set (DR-01). A ring write to any word of a set that is being fetched, has
@@ -1187,3 +1198,19 @@ Flops per scan chain                         400         355              first 
 Starting utilization                         52%         52.00%           first full pass
 Static IR drop                               3%          0.22%            sign-off
 ===========================================  ==========  ===============  =================
+
+
+10  Release history
+===================
+
+The RTL, constraints and flow of the repository build release 1.0.
+Release 1.1 changes the routed 1.0 layout, and its RTL change is kept as a
+patch that is applied to a copy of the RTL. The releases are listed below.
+
+=======  ================================================  ===============================================
+Release  Change                                            How it was made
+=======  ================================================  ===============================================
+1.0      base layout                                       full flow from the RTL to the routed layout
+1.1      STATUS write-one-to-clear, ID 0x4F4C5202          metal-only ECO on the 1.0 layout, on spare
+                                                           cells (``eco/status_w1c``)
+=======  ================================================  ===============================================
