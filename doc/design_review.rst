@@ -11,7 +11,9 @@ R2-1 to R2-6 come from a second review of the plan, made on the interfaces,
 formats and register map settled after the first. Findings C-1 to C-8 come
 from reading the reports of the first full pass (layout of commit
 ``8ceeda0``), and their runs are those of the closure pass (*Closure pass:
-every class of miss at its cause*).
+every class of miss at its cause*). Findings R3-1 to R3-4 come from reading
+release 1.0 for the metal-only ECO of release 1.1 and from that ECO's own
+runs (*ECO status_w1c: STATUS write-one-to-clear and ID on spare cells*).
 
 Each finding is listed with the test or run that covers it and its state:
 passes, fails or open. A cover stays open until that test or run exists and
@@ -557,3 +559,48 @@ sequential proof alone.
        +0.095, smp to core +0.052, ring to core +0.064 ns, all parting at
        the ``clk_shift`` pin buffer with 0.89 to 1.05 ns unshared (flow
        extraction; sign-off's worst shift hold is +0.043 ns).
+   * - R3-1
+     - The broken input of the ECO's equivalence check passed on no answer:
+       ``eco-equivalence-bad`` took exit 2 (search budget spent) with a
+       diagnosis as the expected failure.
+     - serious
+     - The broken input is now a copy of the changed netlist with one pin of
+       the change on a wrong pin (``broken.eco``: the constant of the late
+       strobes also drives the ``rec_valid`` port buffer), which the port
+       shows in the first cycle after reset. The check passes only on a
+       difference (exit 1). Exit 2 fails it.
+     - Passes: NOT-EQUIVALENT (exit 1) with a trace, in 28 s. A break seen
+       only at a register (slip held at one) gave no answer, because the
+       checker judges ports with registers free; it is not used.
+   * - R3-2
+     - The quick sign-off of the trial ECO left most groups unrun.
+     - serious
+     - The ECO has its own whole configuration (``eco/status_w1c/olr_eco.toml``)
+       with the patched RTL and testbench, the resynthesized patched RTL as
+       ``files.synth``, a ``[frozen]`` table against the 1.0 layout and goals
+       of no cell added, removed, moved or resized. ``make signoff`` runs it
+       after the released layout's sign-off.
+     - Passes: every group of the working-tree run but ``equiv``, which
+       failed at the slip register on the first patch and passes 6 of 6 on
+       the corrected one (run record, section 5).
+   * - R3-3
+     - Metal-only was stated, not shown.
+     - moderate
+     - ``scripts/gds_masks.py`` compares the GDS of 1.0 and 1.1 cell by cell
+       and layer by layer, and fails when a base layer changed. It is seen
+       to fail on a GatPoly square and to pass on a Metal2 square.
+     - Passes: Metal1 to Metal5 and Via1 to Via4 changed, no base layer,
+       no TopMetal layer.
+   * - R3-4
+     - The STATUS flags' sources (``late_update`` and ``late_epoch`` in the
+       context, ``slip`` in the resampler) are themselves held until a core
+       reset, so a write-one-to-clear in the register file would be set
+       again in the next cycle.
+     - serious
+     - The three sources become one-cycle strobes, and STATUS alone holds
+       the flags. Release 1.0 reads the same, since its flag was the OR of
+       the held source. In the layout each source register's hold input is
+       tied off: two pins to a spare inverter whose input is tied low, one
+       to a spare tie net.
+     - Passes: the STATUS run of the patched testbench clears each flag it
+       can raise from the ports; it failed on the first RTL patch.

@@ -1,9 +1,98 @@
 ==============================
-olr release 1.0
+olr release notes
 ==============================
 
-1  Content
-==========
+1  Release 1.1
+==============
+
+1.1  Change
+-----------
+
+Release 1.1 changes two registers of the ``olr`` receiver (*olr interface*,
+section 5) and is made as a metal-only ECO on the routed layout of release
+1.0 (``eco/status_w1c``).
+
+- STATUS is write-one-to-clear. A ring write to 0x0004 is answered done and
+  clears each flag whose data bit is 1. A flag event in the cycle of its
+  clear wins. In release 1.0 the flags held until a core reset, which also
+  scrubs the schedule.
+- ID reads 0x4F4C5202 (0x4F4C5201 in release 1.0).
+
+Every other register, outcome and timing is unchanged. Inside the block the
+sources of the three flags became one-cycle strobes, so that a cleared flag
+is not set again by an event that has passed.
+
+The frozen RTL, testbench, constraints and flow are those of release 1.0,
+and ``make`` rebuilds the 1.0 database. The RTL and testbench changes are
+patches in ``eco/status_w1c``, which make applies to a copy. The LEF, pins,
+placement, clock tree and base layers are those of release 1.0, so a chip
+that floorplanned 1.0 takes 1.1 without change.
+
+1.2  Masks
+----------
+
+The GDS of 1.0 and 1.1 were compared layer by layer
+(``scripts/gds_masks.py``, ``make eco-masks``). The table lists the mask
+layers that changed. No other layer differs.
+
+==========================  =========================================
+Layers                      Change
+==========================  =========================================
+Metal2, Metal3, Metal4,     wires of 44 rerouted nets
+Metal5
+Via1, Via2, Via3, Via4      vias of those nets
+Metal1                      via landing pads only, no area changed
+Activ, GatPoly, Cont,       none
+implants, NWell
+TopVia1, TopMetal1,         none
+TopVia2, TopMetal2
+==========================  =========================================
+
+1.3  Figures
+------------
+
+The figures below are those of the ECO's whole sign-off
+(``eco/status_w1c/olr_eco.toml``) on the changed layout, recorded in
+``runs/signoff.csv`` under the name ``olr-status_w1c``. The run record is
+*ECO status_w1c: STATUS write-one-to-clear and ID on spare cells*.
+
+=============================================  ===============================================
+Figure                                         Value
+=============================================  ===============================================
+Cells added, removed, resized, moved           0, 0, 0, 0 (15 spare gates used, 9 pins moved)
+Nets rerouted                                  44
+Worst setup, every mode and corner             +0.163 ns (func and capture, slow), as 1.0
+Worst hold, every mode and corner              +0.043 ns (shift, fast), as 1.0
+Worst setup at a changed endpoint              +1.900 ns (``ack_rdata[0]``, func, slow)
+DRC, LVS, antenna, routing                     no violation
+Static IR drop, VDD                            0.25%
+Power, sustained workload, typical corner      79.68 mW
+Equivalence, changed netlist to patched RTL    EQUIVALENT, in two steps through its synthesis
+Coverage, lines and branches                   97.2% and 96.3%
+Mutants, all and control                       28 of 30 and 18 of 20
+Spares left                                    696 of 711 gates, flops and clock gates
+=============================================  ===============================================
+
+1.4  Listed misses and limits of the checks
+-------------------------------------------
+
+The items of release 1.0 below stand. The following are new.
+
+- Slip can't be raised from the ports, so the clear of STATUS bit 2 is shown
+  by the formal proof of the register file and by a write that keeps the
+  other flags. A late update is raised only with the core clock slowed out
+  of specification.
+- The event that meets its clear in one core cycle is counted only by the
+  project's own STATUS run (``eco-status-cover``), since a sign-off bench
+  may not read inside the design. The formal cover reaches it too.
+- The STATUS run is an extra bench of the sign-off, which counts for
+  coverage and mutants and not for the bench check.
+
+2  Release 1.0
+==============
+
+2.1  Content
+------------
 
 Release 1.0 hands the ``olr`` open-loop recording receiver to chip
 integration as a routed, signed-off block in IHP SG13G2 at 133 MHz. It holds
@@ -24,8 +113,8 @@ Run records and sign-off figures       ``runs/``, ``runs/signoff.csv``
 Metal-only ECO path on spare cells     ``eco/``
 =====================================  ===========================================================
 
-2  Figures
-==========
+2.2  Figures
+------------
 
 The release is signed off by ``make signoff`` from a clean checkout: the
 layout is rebuilt to GDS and ``signoff run signoff/olr.toml`` gives SIGNOFF
@@ -54,8 +143,8 @@ Coverage, lines and branches                   97.0% and 96.0%
 Mutants, all and control                       28 of 30 and 18 of 20
 =============================================  ===============================================
 
-3  Listed misses and limits of the checks
-=========================================
+2.3  Listed misses and limits of the checks
+-------------------------------------------
 
 The items below stand in this release.
 

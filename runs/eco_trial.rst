@@ -214,3 +214,18 @@ power and drop), the testbench on the patched RTL, the scan shift bench and
 the clock report. The setup misses of the first trial's start layout were
 that build's own and are gone from the released layout. The ECO is a trial
 and is not signed off; the released layout is unchanged.
+
+8 After the trial
+=================
+
+The trial's function, a slip flag set only while recording is enabled, was
+never part of the specification. No release applies ``eco/slip_record``
+(``ECO_RELEASE`` in ``eco/eco.mk``), and its folder and this record stay as
+the history of the path. The make targets have changed since: the broken
+input of the equivalence check is now a netlist with one pin of the change
+moved, exit 2 no longer passes it (*olr design review*, R3-1), and the
+script that read the diagnosis (``tools/equivalence_suspects.py``) is removed. Also,
+``eco-signoff`` now runs every group. ``slip_record`` has no ``broken.eco``
+and was not run with the new targets. The first ECO of a release is
+recorded in *ECO status_w1c: STATUS write-one-to-clear and ID on spare
+cells*.
