@@ -271,8 +271,9 @@ SRAM write, so a core reset stops both or neither.
 
 STATUS is a read-only address in release 1.0 only. From release 1.1 a
 write to STATUS therefore passes the line of read-only addresses and is
-answered done and executed unless another line applies. A STATUS write during a core reset or within the 31 core
-cycles after it is answered error and not executed, as for every register.
+answered done and executed unless another line applies. A STATUS write
+during a core reset or within the 31 core cycles after it is answered error
+and not executed, as for every register.
 
 The resets run of the top testbench applies core reset pulses across ring
 accesses and checks these outcomes.

@@ -791,7 +791,9 @@ write-one-to-clear. A write is answered done and clears each flag whose
 data bit is 1, keeps the others and ignores bits 31:3. A flag event in the
 cycle of its clear wins, and the flag stays set, so no event is lost. The
 host can then clear a flag without the core reset that would also scrub the
-schedule (section 3.4).
+schedule (section 3.4). From release 1.1 the context and the resampler send
+each flag's event as a one-cycle strobe, and STATUS alone holds the flag. In
+release 1.0 the sources held the event too, which a clear could not undo.
 
 A schedule set becomes eligible only when its valid word, written last, is
 set (DR-01). A ring write to any word of a set that is being fetched, has
