@@ -211,7 +211,7 @@ netlist-tests-placed: $(BUILD)/3_3_detail_place.odb
 
 ci: signoff-design place equivalence signoff-early check-targets check-targets-fail \
     block-tests netlist-tests-placed model-check model-check-fail clock-check-fail views-check-fail \
-    layout-picture-fail integration-pins-fail eco-signoff-design eco-proof eco-proof-bad
+    layout-picture-fail integration-pins-fail eco-signoff-design eco-status-cover eco-proof eco-proof-bad
 
 # Pictures of the final layout and its clock trees. They read the views that
 # exist and never start a layout stage.
