@@ -580,9 +580,9 @@ sequential proof alone.
        ``files.synth``, a ``[frozen]`` table against the 1.0 layout and goals
        of no cell added, removed, moved or resized. ``make signoff`` runs it
        after the released layout's sign-off.
-     - Passes: every group of the working-tree run but ``equiv``, which
-       failed at the slip register on the first patch and passes 6 of 6 on
-       the corrected one (run record, section 5).
+     - Passes: ``make signoff`` in a clean checkout of ``c5a0767``, SIGNOFF
+       PASS for 1.0 and for the ECO (30 checks each). The first working-tree
+       run failed ``equiv`` at the slip register (run record, section 5).
    * - R3-3
      - Metal-only was stated, not shown.
      - moderate

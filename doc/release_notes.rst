@@ -51,6 +51,13 @@ TopVia2, TopMetal2
 1.3  Figures
 ------------
 
+``make signoff`` in a clean checkout of commit ``c5a0767`` rebuilt the 1.0
+layout (final DEF sha256 ``566002109d68…``) and gave SIGNOFF PASS for it (30
+checks, record 19 of 19), applied the ECO and gave SIGNOFF PASS for the
+ECO's configuration (30 checks, record 19 of 19), and passed every project
+bench on both netlists, in 126 minutes. The changed layout's DEF has sha256
+``b73fba555aff…``.
+
 The figures below are those of the ECO's whole sign-off
 (``eco/status_w1c/olr_eco.toml``) on the changed layout, recorded in
 ``runs/signoff.csv`` under the name ``olr-status_w1c``. The run record is

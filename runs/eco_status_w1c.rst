@@ -147,6 +147,22 @@ tree, at four threads (sign-off at six jobs). The table gives each result.
      - views check passes, worst arc difference 9.1 ps; LEF equal to 1.0
      - 15 min
 
+``make signoff`` in a clean checkout of commit ``c5a0767`` then ran the
+whole path: the 1.0 layout rebuilt bit for bit and signed off (SIGNOFF
+PASS, 30 checks), the ECO applied (the same changed DEF, sha256
+``b73fba555aff…``), both equivalence steps EQUIVALENT and the broken input
+NOT-EQUIVALENT, the ECO's configuration signed off (SIGNOFF PASS, 30
+checks, record 19 of 19), and every bench, target check, STATUS run, proof
+and mask comparison passed, in 126 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS olr: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   SIGNOFF PASS olr-status_w1c: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check is not applicable in a checkout outside the project's folder.
+It passed 1 of 1 in the working tree.
+
 4 Before and after
 ==================
 

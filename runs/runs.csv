@@ -20,3 +20,4 @@ closure rebuild 2,361b84d,signoff slack and electrical,-0.077,-0.16,0.009,0,0,,
 closure rebuild 3,040e7e2,5_1_global_route,,,,1 (stopped),not routed,,
 closure rebuild 6,c9fbd72,signoff slack and electrical,0.163,0.00,0.043,1 (accepted),0,1313150,73231
 closure,64aba57,signoff (PASS),0.163,0.00,0.043,1 (accepted),0,1313150,73231
+eco status_w1c,c5a0767,signoff of the ECO (every group),0.163,0.00,0.043,1 (accepted),0,1313150,73231

@@ -14,12 +14,46 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-This is release 1.0 (`VERSION`, release notes in
-[doc/release_notes.rst](doc/release_notes.rst)), the block as handed to chip
+This is release 1.1 (`VERSION`, release notes in
+[doc/release_notes.rst](doc/release_notes.rst)). It makes STATUS
+write-one-to-clear and reads ID as 0x4F4C5202, as a metal-only ECO on the
+routed layout of release 1.0 (`eco/status_w1c`, 15 spare gates, 44 nets
+rerouted, no cell added or moved). The 1.0 RTL, testbench, constraints and
+flow are unchanged and `make` still rebuilds the 1.0 database; the change is
+a set of patches that make applies to a copy. The GDS of 1.0 and 1.1 differ
+on Metal1 to Metal5 and Via1 to Via4 only (`make eco-masks`), and the LEF of
+1.1 equals that of 1.0. The run record is `runs/eco_status_w1c.rst`, and
+the findings behind it are rows R3-1 to R3-4 of `doc/design_review.rst`.
+
+`make signoff` in a clean checkout of commit c5a0767 rebuilt the 1.0 layout
+bit for bit (final DEF sha256 `566002109d68…`) and gave **SIGNOFF PASS** for
+it (30 checks, record 19 of 19), applied the ECO (changed DEF sha256
+`b73fba555aff…`, the same as in the working tree) and gave **SIGNOFF PASS**
+for the ECO's own configuration (30 checks in every group, record 19 of 19),
+and passed every project bench on both netlists (scan shift through 32
+chains, OCC 15 cases, four-state reset, capture per domain, STATUS runs),
+the target checks, both equivalence steps with the broken input refused,
+the formal proof and the mask comparison, in 126 minutes. The lock check
+was not applicable in that checkout, which lies outside the project's
+folder; it passes 1 of 1 in the working tree. Later commits change only
+documents and CI.
+
+<img src="doc/eco_status_w1c.png" width="420" alt="Spare cells used by the ECO and the nets it rerouted, near the register file">
+
+| Target of the ECO | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | ECO sign-off, c5a0767 |
+| Base layers, placement, clock tree, pins, outline of 1.0 | unchanged | frozen 7 of 7; GDS base layers equal | ECO sign-off and `eco-masks`, c5a0767 |
+| Changed netlist against the patched RTL | proved | EQUIVALENT, through the patched synthesis | `eco-equivalence`, c5a0767 |
+| Every group of the ECO's sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `make signoff`, clean checkout of c5a0767 |
+| Setup and hold, every mode and corner | 0 | +0.163 ns and +0.043 ns, as 1.0; changed endpoints at least +1.900 ns setup | ECO sign-off, c5a0767 |
+| STATUS and ID tests of the interface | pass | status run passes on the patched RTL and the ECO netlist | `eco-status-cover`, `eco-status-netlist`, c5a0767 |
+
+Release 1.0 (commit 2a1cde5, tag v1.0) is the block as handed to chip
 integration with its views (`make views`) and integration notes
 ([doc/integration.rst](doc/integration.rst)). `make signoff` in a clean
-checkout of the release commit 2a1cde5 gave SIGNOFF PASS (31 checks, the
-record within 2% of `runs/signoff.csv`) and passed every bench on the final
+checkout of its release commit gave SIGNOFF PASS (31 checks, the record
+within 2% of `runs/signoff.csv`) and passed every bench on the final
 netlist, in 60 minutes, on the same layout as the figures below.
 
 The block is **signed off**: `make signoff-record` in a clean checkout of
@@ -91,15 +125,20 @@ through synthesis, floorplan, scan, power grid and placement, proves the
 placed netlist equal to the RTL, runs the early sign-off check on the placed
 DEF, holds the placed design to the floorplan and scan targets, and runs the
 block benches (`tests/tests.mk`) on the RTL and on the placed, stitched
-netlist, each with its broken input. The whole level is built and signed off
-by:
+netlist, each with its broken input. It also runs the release 1.1 ECO's
+patched RTL and testbench through `signoff` (lock, design, bench) and the
+STATUS run, and its formal proof with the broken copy. The whole level is
+built and signed off by:
 
     make signoff
 
 which rebuilds the layout to GDS, runs `signoff run signoff/olr.toml` in
 every mode and corner, and then the scan shift, OCC, four-state reset and
 capture benches on the final netlist, the target check and the utilization
-report. `make signoff-record` does the same sign-off and writes
+report, and then applies and signs off the ECOs of the release (`eco/README.rst`):
+the whole sign-off of `eco/status_w1c/olr_eco.toml`, the equivalence proof
+and its broken input, the same benches on the changed netlist, the STATUS
+runs, the formal proof and the mask comparison. `make signoff-record` does the 1.0 sign-off and writes
 `runs/signoff.csv`. Other targets: `make place`, `make back-end` (clock tree
 to GDS and the clock report), `make views` and `make views-check` (LEF,
 Liberty per mode and corner, netlists, SPEF, SDC and clock latencies for the
@@ -121,7 +160,7 @@ a scratch folder; everything in it is rebuilt from the committed files.
 | `rtl/` | SystemVerilog, one module per file; `olr_pkg.sv` holds the lander count |
 | `tb/`, `model/` | self-checking testbench, Python reference model and its vectors |
 | `tests/` | OCC bench, four-state reset run, scan shift and capture runs, on RTL and netlists, and their bad inputs |
-| `eco/` | metal-only ECO mapping onto spare cells, its stage, and the trial change |
+| `eco/` | metal-only ECO path on spare cells, the release 1.1 change `status_w1c`, and the trial change |
 | `constraints/` | SDC of the modes func, shift and capture, and of the flow |
 | `flow/`, `scripts/` | layout stages and settings, own checks |
 | `tools/` | tool command lines, synthesis script, equivalence job, log excerpts |
