@@ -426,6 +426,10 @@ module olr_context
 
       window_fresh <= 1'b0;
 
+      // From release 1.1 the late flags are one-cycle strobes, held in
+      // STATUS by the register file until written clear.
+      late_update  <= 1'b0;
+
       if (blk_end_valid) begin
         window_open      <= 1'b1;
         window_fresh     <= 1'b1;
@@ -496,7 +500,7 @@ module olr_context
           if (window_cancelled && upd_lander == window_lander) begin
             window_cancelled   <= 1'b0;
             window_missed      <= 1'b0;
-            late_update        <= late_update | window_missed;
+            late_update        <= window_missed;
             update_slot_valid  <= 1'b1;
             update_slot_lander <= upd_lander;
             update_slot_kind   <= KIND_CANCELLED;
@@ -914,6 +918,7 @@ module olr_context
         load_age[lander]      <= AGE_OLD;
       end
     end else begin
+      late_epoch <= 1'b0;
       for (int lander = 0; lander < LANDERS; lander++) begin
         logic [SET_BITS-1:0] first_set;
         logic [SET_BITS-1:0] last_set;

@@ -20,6 +20,6 @@ package olr_pkg;
 
   // Register ring
   parameter logic [7:0] NODE_ADDRESS = 8'h01;
-  parameter logic [31:0] BLOCK_ID    = 32'h4F4C_5201;
+  parameter logic [31:0] BLOCK_ID    = 32'h4F4C_5202;
 
 endpackage

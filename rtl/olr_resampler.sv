@@ -195,8 +195,8 @@ module olr_resampler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slip <= 1'b0;
-    end else if (slot_slip && active[INDEX_BITS'(proc_lander)]) begin
-      slip <= 1'b1;
+    end else begin
+      slip <= slot_slip && INDEX_BITS'(proc_lander) < INDEX_BITS'(LANDERS) && active[INDEX_BITS'(proc_lander)];
     end
   end
 

@@ -108,3 +108,9 @@ max    = 0
 [[goal]]
 figure = "die_area_um2"
 max    = 3090051
+
+# Power on the sustained workload (func mode, typical corner) for the
+# clock-gated re-spin: 70% of the 79.68 mW of the ungated layout.
+[[goal]]
+figure = "power_mw"
+max    = 55.7
