@@ -15,7 +15,7 @@ STAMPS = $(BUILD)/stamps
 PYTHON = python3
 
 .PHONY: all ci synth floorplan place flow signoff signoff-record signoff-early signoff-design equivalence \
-        check-targets check-targets-fail model-check model-check-fail netlist-tests-placed utilization layout-picture layout-picture-fail layout-script clean FORCE
+        check-targets check-targets-fail model-check model-check-fail netlist-tests-placed utilization layout-picture layout-picture-fail layout-script release-1.1 release-1.1-check release-check-fail clean FORCE
 
 all: place
 
@@ -71,7 +71,7 @@ define stage
 endef
 
 INPUTS_2_1_floorplan   = $(BUILD)/1_synth.v flow/floorplan.tcl flow/floorplan.py $(LAYOUT_COMMON)
-SETTINGS_2_1_floorplan = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE MACRO_HALO MACRO_CHANNEL \
+SETTINGS_2_1_floorplan = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN SITE MACRO_HALO MACRO_CHANNEL \
                          MACRO_SOUTH_GAP MACRO_EAST_GAP MACRO_PIN_ESCAPE MACRO_MOUTH_STRIP \
                          MACRO_NORTH_X MACRO_SOUTH_X PIN_PITCH PIN_LAYER_H PIN_LAYER_V ROUTING_LAYERS
 
@@ -161,6 +161,7 @@ signoff: back-end
 	$(MAKE) --no-print-directory netlist-tests NETLIST=$(BUILD)/6_final.v \
 	  SCAN_CHAIN_FILE=$(BUILD)/3_2_scan_stitch.chains.tsv || rc=1; \
 	$(MAKE) --no-print-directory check-targets utilization || rc=1; \
+	$(MAKE) --no-print-directory status-cover status-proof status-proof-bad || rc=1; \
 	$(MAKE) --no-print-directory eco-release || rc=1; \
 	exit $$rc
 
@@ -211,7 +212,7 @@ netlist-tests-placed: $(BUILD)/3_3_detail_place.odb
 
 ci: signoff-design place equivalence signoff-early check-targets check-targets-fail \
     block-tests netlist-tests-placed model-check model-check-fail clock-check-fail views-check-fail \
-    layout-picture-fail integration-pins-fail eco-signoff-design eco-status-cover eco-proof eco-proof-bad
+    layout-picture-fail integration-pins-fail status-cover status-proof status-proof-bad release-check-fail
 
 # Pictures of the final layout and its clock trees. They read the views that
 # exist and never start a layout stage.
@@ -240,3 +241,36 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Release 1.1
+# ------------------------------------------------------------------------------
+
+# Release 1.1 is built from the files of its own signed-off commit, by that
+# commit's make signoff, in a folder of its own. The environment is cleared so
+# that no setting of this checkout reaches the older makefiles.
+RELEASE_1_1_COMMIT  = c5a0767a2d9df627897fabb94d75bb4a40eb56a1
+RELEASE_1_1         = build/release_1_1
+RELEASE_1_1_DEF     = 566002109d68f70ae9ada444af0319acaf0ed99a6a692788afed04aa9113e03f
+RELEASE_1_1_ECO_DEF = b73fba555affc0bb30277e34eb244ab149a9f806908c62eca83e7a53a7e54672
+RELEASE_ENV         = env -i PATH="$$PATH" HOME="$$HOME" LANG="$$LANG" PDK_ROOT="$$PDK_ROOT" PDK="$$PDK" \
+                      FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE"
+
+release-1.1:
+	rm -rf $(RELEASE_1_1) && mkdir -p $(RELEASE_1_1)
+	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1)
+	cd $(RELEASE_1_1) && $(RELEASE_ENV) make signoff
+	$(MAKE) --no-print-directory release-1.1-check
+
+release-1.1-check:
+	$(PYTHON) scripts/release_check.py \
+	  --report $(RELEASE_1_1)/build/signoff/full/report.json olr \
+	  --report $(RELEASE_1_1)/build/eco/status_w1c/signoff/report.json olr-status_w1c \
+	  --layout $(RELEASE_1_1)/build/flow/6_final.def $(RELEASE_1_1_DEF) \
+	  --layout $(RELEASE_1_1)/build/eco/status_w1c/6_eco.def $(RELEASE_1_1_ECO_DEF)
+
+# A failed verdict and a changed layout must be refused
+release-check-fail:
+	! $(PYTHON) scripts/release_check.py \
+	  --report tests/cases/release_failed/report.json olr \
+	  --layout tests/cases/release_failed/final.def $(RELEASE_1_1_DEF)

@@ -6,8 +6,8 @@ Functional ECOs of the olr block
 ========
 
 A functional ECO changes the logic of the routed olr layout without a new
-synthesis or placement. The frozen RTL and flow scripts stay as they are, so
-that make still rebuilds the released database ``build/flow/6_final.odb``.
+synthesis or placement. The RTL and flow scripts of the release stay as they
+are, so that make still rebuilds its database ``build/flow/6_final.odb``.
 Each ECO lives in a folder ``eco/NAME/`` that holds the files below.
 
 .. list-table::
@@ -25,14 +25,16 @@ Each ECO lives in a folder ``eco/NAME/`` that holds the files below.
      - pins to move in a copy of the changed netlist, which equivalence must refuse
    * - ``olr_eco.toml``
      - sign-off configuration of the changed layout, with its ``[frozen]`` table
-   * - ``proof/``
-     - formal checks of the patched RTL that the testbench can't reach (optional)
 
 The ECOs that a release applies are listed in ``ECO_RELEASE`` in
-``eco/eco.mk``. Release 1.1 applies ``status_w1c`` alone. ``slip_record`` was
-a trial of the path on the released layout, and its function was never part
-of the specification. It stays in the repository as the trial's history and
-no release applies it.
+``eco/eco.mk``. The list is empty on the main line, and ``make signoff``
+applies no ECO. Release 1.1 applied ``status_w1c`` alone to the layout of
+release 1.0. ``slip_record`` was a trial of the path on that layout, and its
+function was never part of the specification. Both folders were removed from
+the main line when the change of release 1.1 was taken into the RTL. They
+stand in commit ``c5a0767``, which ``make release-1.1`` rebuilds, and the
+formal proof of the STATUS clear moved to ``tests/status``. The next
+metal-only change will be made on the layout of release 2.0.
 
 The layout placed about 1% spare cells in clusters over the core
 (``flow/spares.tcl``). Every spare instance name starts with ``spare_``, and
@@ -73,7 +75,7 @@ a cell on free sites. A spare keeps its own instance name. On a spare, input
 pins that the line does not name stay on their tie net. On free sites every
 input pin must be named.
 
-The trial ECO ``slip_record`` reads as follows:
+The trial ECO ``slip_record`` of commit ``c5a0767`` reads as follows:
 
 .. code-block:: text
 
@@ -154,7 +156,7 @@ the variables below.
      - Default
      - Use
    * - ``ECO``
-     - ``status_w1c``
+     - first of ``ECO_RELEASE``, none while it is empty
      - folder of the ECO under ``eco/``
    * - ``ECO_BUILD``
      - ``build/eco``
@@ -212,13 +214,6 @@ The targets are given in the table below. Every one works on the copy in
        ``6_eco.v``, with the chain table of the released layout
    * - ``eco-check-targets``
      - floorplan, keep-out, pin and chain targets on ``6_eco.def``
-   * - ``eco-status-cover``
-     - the testbench's STATUS run on the patched RTL with the register file's
-       count of events met by their clear (``OLR_STATUS_COVER``)
-   * - ``eco-status-netlist``
-     - the STATUS run on ``6_eco.v``
-   * - ``eco-proof``, ``eco-proof-bad``
-     - the formal proof and covers of ``proof/``, and its broken copy
    * - ``eco-masks``, ``eco-masks-bad``
      - GDS of the start and changed layouts compared layer by layer
        (``scripts/gds_masks.py``), and its two broken inputs
@@ -237,8 +232,9 @@ The targets are given in the table below. Every one works on the copy in
      - every ECO of ``ECO_RELEASE`` through apply, equivalence, sign-off and
        the project's checks; ``make signoff`` runs it after the released layout
 
-``make signoff`` from a clean checkout rebuilds the released layout, signs it
-off, runs the project's checks on it, and then runs ``eco-release``.
+``make signoff`` from a clean checkout rebuilds the layout, signs it off,
+runs the project's checks on it, and then runs ``eco-release``, which does
+nothing while ``ECO_RELEASE`` is empty.
 
 6 Sign-off configuration
 ========================
@@ -274,8 +270,9 @@ The faults of ``signoff/olr.toml`` are planted in ``rtl/`` and ``tb/``, which
 the patched copy does not read, so the ECO's configuration lists none.
 A bench run beyond the twelve of the design file is an extra bench, which
 sign-off counts for coverage and mutants alone. The STATUS run of
-``status_w1c`` is one, and ``eco-status-cover`` and ``eco-status-netlist``
-run it as the project's own checks.
+``status_w1c`` was one. On the main line it is an extra bench of the block's
+own configuration, and ``status-cover`` and ``status-netlist`` run it as the
+project's own checks.
 
 7 Caveats
 =========

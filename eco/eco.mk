@@ -3,9 +3,9 @@
 # Functional ECOs on a copy of the routed layout
 # ==============================================================================
 
-# make eco-apply [ECO=status_w1c] [ECO_BUILD=folder] [ECO_SITES=free-sites]
-ECO_RELEASE = status_w1c
-ECO        ?= $(ECO_RELEASE)
+# make eco-apply ECO=name [ECO_BUILD=folder] [ECO_SITES=free-sites]
+ECO_RELEASE =
+ECO        ?= $(firstword $(ECO_RELEASE))
 ECO_BUILD  ?= build/eco
 ECO_START  ?= $(BUILD)/6_final
 ECO_SITES  ?= spares
@@ -26,7 +26,7 @@ endif
 
 .PHONY: eco-source eco-signoff-design eco-synth eco-map eco-map-bad eco-apply eco-gds eco-equivalence eco-equivalence-bad \
         eco-signoff eco-signoff-quick eco-signoff-start eco-signoff-record eco-netlist-tests eco-check-targets \
-        eco-views eco-lef-check eco-status-cover eco-status-netlist eco-release
+        eco-views eco-lef-check eco-release
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -261,28 +261,6 @@ eco-lef-check: eco-views
 	cmp $(BACK_END)/views/$(DESIGN).lef $(ECO_VIEWS_DIR)/$(DESIGN).lef
 	@echo "LEF of $(ECO) equal to the released LEF"
 
-# The STATUS run of the patched testbench with the register file's count of
-# events met by their clear, which a sign-off bench may not read. The
-# simulator exits 0 on a failed bench, so its verdict line decides.
-ECO_COVER_LOG = $(ECO_DIR)/tests/status_cover.log
-
-eco-status-cover: $(ECO_DESIGN)
-	@mkdir -p $(dir $(ECO_COVER_LOG))
-	$(call bench_sim,olr_tb,-DFUNCTIONAL -DOLR_STATUS_COVER $(ECO_SOURCE_DIR)/tb/olr_tb.sv $(ECO_RTL_FILES),\
-	  $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS),+test=status) > $(ECO_COVER_LOG) 2>&1 || true
-	@grep -E '^(NOTE|BENCH)|cycles of an event' $(ECO_COVER_LOG) || true
-	@grep -q '^BENCH PASS' $(ECO_COVER_LOG) || { echo "eco-status-cover: no BENCH PASS in $(ECO_COVER_LOG)"; exit 1; }
-
-# The same run on the changed netlist, whose scan chains stay unshifted
-ECO_STATUS_NETLIST_LOG = $(ECO_DIR)/tests/status_netlist.log
-
-eco-status-netlist: $(ECO_DESIGN) $(ECO_DIR)/6_eco.odb
-	@mkdir -p $(dir $(ECO_STATUS_NETLIST_LOG))
-	$(call bench_sim,olr_tb,-DFUNCTIONAL $(ECO_SOURCE_DIR)/rtl/olr_pkg.sv $(ECO_SOURCE_DIR)/tb/olr_tb.sv $(ECO_DIR)/6_eco.v,\
-	  $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS),-nospecify +test=status) > $(ECO_STATUS_NETLIST_LOG) 2>&1 || true
-	@grep -E '^(NOTE|BENCH)' $(ECO_STATUS_NETLIST_LOG) || true
-	@grep -q '^BENCH PASS' $(ECO_STATUS_NETLIST_LOG) || { echo "eco-status-netlist: no BENCH PASS in $(ECO_STATUS_NETLIST_LOG)"; exit 1; }
-
 # ------------------------------------------------------------------------------
 # Release
 # ------------------------------------------------------------------------------
@@ -294,7 +272,7 @@ eco-release:
 	for eco in $(ECO_RELEASE); do \
 	  $(MAKE) --no-print-directory ECO=$$eco eco-apply eco-equivalence eco-equivalence-bad || rc=1; \
 	  $(MAKE) --no-print-directory ECO=$$eco eco-signoff || rc=1; \
-	  $(MAKE) --no-print-directory ECO=$$eco eco-netlist-tests eco-check-targets eco-status-cover eco-status-netlist eco-proof || rc=1; \
+	  $(MAKE) --no-print-directory ECO=$$eco eco-netlist-tests eco-check-targets || rc=1; \
 	  $(MAKE) --no-print-directory ECO=$$eco eco-masks eco-masks-bad MASKS_AFTER=$(ECO_BUILD)/$$eco/6_eco.gds || rc=1; \
 	done; \
 	exit $$rc
@@ -302,4 +280,3 @@ eco-release:
 include eco/masks.mk
 include eco/picture.mk
 include eco/slack.mk
-include eco/status_w1c/proof/proof.mk

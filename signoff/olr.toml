@@ -145,6 +145,15 @@ files    = ["tb/olr_tb.sv"]
 plusargs = ["+test=capture"]
 
 # ------------------------------------------------------------------
+# STATUS clear and ID
+# ------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "olr_tb"
+files    = ["tb/olr_tb.sv"]
+plusargs = ["+test=status"]
+
+# ------------------------------------------------------------------
 # Faults the bench must catch
 # ------------------------------------------------------------------
 

@@ -59,7 +59,7 @@ endef
 block-tests: occ-rtl occ-bad reset4 reset4-bad scan-shift-tiny scan-shift-bad
 
 # NETLIST is the scan-stitched block netlist, SCAN_CHAIN_FILE its chain table
-netlist-tests: scan-shift occ-netlist reset4-netlist capture-netlist
+netlist-tests: scan-shift occ-netlist reset4-netlist capture-netlist status-netlist
 
 # The same benches on inputs derived from NETLIST with one fault each
 netlist-tests-bad: scan-shift-netlist-bad occ-netlist-bad reset4-netlist-bad capture-netlist-bad
@@ -254,3 +254,6 @@ capture-netlist-bad: capture-map
 	python3 $(TESTS_DIR)/capture/occ_stand_in.py $(NETLIST) $(CAPTURE_THREE_PULSES)
 	$(call run_expect_fail,$(CAPTURE_BUILD)/bad_three_pulses.log,\
 	  $(call capture_sim,$(CAPTURE_MAP),$(TESTS_DIR)/cases/occ_three_pulses.sv $(CAPTURE_THREE_PULSES),core))
+
+include $(TESTS_DIR)/status/status.mk
+include $(wildcard $(TESTS_DIR)/gating/*/*.mk)

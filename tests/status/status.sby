@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# status_w1c.sby   STATUS clear against a flag event in one cycle
+# status.sby   STATUS clear against a flag event in one cycle
 # ------------------------------------------------------------------
 
 [tasks]
@@ -29,10 +29,10 @@ read_slang --top status_harness -U SYNTHESIS -D FORMAL olr_pkg.sv olr_sync.sv ol
 prep -top status_harness
 
 [files]
-source/rtl/olr_pkg.sv
-source/rtl/olr_sync.sv
-source/rtl/olr_reset_sync.sv
+rtl/olr_pkg.sv
+rtl/olr_sync.sv
+rtl/olr_reset_sync.sv
 status_harness.sv
-prove: source/rtl/olr_regs.sv
-cover: source/rtl/olr_regs.sv
+prove: rtl/olr_regs.sv
+cover: rtl/olr_regs.sv
 lost: olr_regs.sv olr_regs_lost.sv
