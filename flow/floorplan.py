@@ -57,9 +57,15 @@ def macro(wrapper):
 # ------------------------------------------------------------------------------
 
 # Starting utilization counts the cells before the scan swap and the macros.
+# A frozen outline keeps its size whatever the netlist.
 core_area = (cell_area + macro_area) / (number("CORE_UTILIZATION") / 100)
 core_height = snap(math.sqrt(core_area / number("CORE_ASPECT")), ROW_HEIGHT)
 core_width = snap(core_area / core_height, SITE_WIDTH)
+if setting.get("CORE_WIDTH") and setting.get("CORE_HEIGHT"):
+    core_width = snap(number("CORE_WIDTH"), SITE_WIDTH)
+    core_height = snap(number("CORE_HEIGHT"), ROW_HEIGHT)
+print(f"floorplan: core {core_width:.3f} x {core_height:.3f} um, starting utilization "
+      f"{100 * (cell_area + macro_area) / (core_width * core_height):.2f}%")
 margin_x = snap(number("CORE_MARGIN"), SITE_WIDTH)
 margin_y = snap(number("CORE_MARGIN"), ROW_HEIGHT)
 die_width = core_width + 2 * margin_x

@@ -64,6 +64,9 @@ export SYNTH_EFFORT = high
 
 export CORE_UTILIZATION = 52
 export CORE_ASPECT      = 1.5
+# Outline frozen at the RTL freeze of release 1.0, which later releases keep
+export CORE_WIDTH       = 2125.44
+export CORE_HEIGHT      = 1417.50
 export CORE_MARGIN      = 10
 export SITE             = CoreSite
 export MACRO_HALO       = 10

@@ -29,9 +29,17 @@ def check(condition, message):
 # Utilization at the start
 # ------------------------------------------------------------------------------
 
+# Once the outline is frozen the core must keep its size, and the starting
+# utilization of a later netlist is reported against the frozen one.
 start = utilization(floorplan, sizes)
 target = float(setting["CORE_UTILIZATION"])
-check(abs(start - target) <= 0.5, f"starting utilization {start:.2f}%, target {target}%")
+frozen = setting.get("CORE_WIDTH", "") and setting.get("CORE_HEIGHT", "")
+if frozen:
+    fx0, fy0, fx1, fy1 = floorplan.core()
+    for label, found, wanted in (("width", fx1 - fx0, setting["CORE_WIDTH"]), ("height", fy1 - fy0, setting["CORE_HEIGHT"])):
+        check(abs(found - float(wanted)) < 0.001, f"core {label} {found:.3f} um, frozen outline {wanted} um")
+else:
+    check(abs(start - target) <= 0.5, f"starting utilization {start:.2f}%, target {target}%")
 
 # ------------------------------------------------------------------------------
 # Macros: inside the core, orientation, keep-outs
