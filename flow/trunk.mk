@@ -23,7 +23,7 @@ TRUNK_RUNS         = shift.slow shift.fast capture.slow capture.fast
 TIMING_RUNS        = func.slow shift.slow capture.slow func.fast shift.fast capture.fast
 
 .PHONY: trunk-report trunk-report-fail hold-classes hold-classes-fail area-by-unit area-by-unit-fail \
-        timing-classes timing-classes-fail
+        timing-classes timing-classes-fail power-by-unit power-by-unit-fail
 
 # $(call in_parallel,runs,command with $$mode and $$corner,log folder)
 # Every run starts at once and the target fails if any of them failed.
@@ -121,3 +121,26 @@ timing-classes-fail:
 	  TIMING_PATHS=$(ANALYSIS_OUT)/fail/timing.paths TIMING_ESTIMATOR=rtl/olr_estimator.sv \
 	  $(ANALYSIS_TIMER) scripts/timing_classes.tcl > $(ANALYSIS_OUT)/fail/timing.log 2>&1
 	grep "loaded nets have no parasitics" $(ANALYSIS_OUT)/fail/timing.log
+
+# ------------------------------------------------------------------------------
+# Power by unit
+# ------------------------------------------------------------------------------
+
+# The instance power of a sign-off run, by unit and group. POWER_RUN is the
+# run's folder and POWER_NETLIST the netlist it judged.
+POWER_RUN     ?= build/signoff/full
+POWER_NETLIST ?= $(ANALYSIS_NETLIST)
+POWER_OTHER    = tests/cases/power_other_run
+
+power-by-unit:
+	@mkdir -p $(ANALYSIS_OUT)
+	$(PYTHON) scripts/power_by_unit.py --netlist $(POWER_NETLIST) --power $(POWER_RUN)/power/instances.tsv \
+	  --report $(POWER_RUN)/report.json --lib $(AREA_LIBS) --out $(ANALYSIS_OUT)/power_by_unit.tsv | column -t
+
+# An instance table whose sum is not the run's own figure must be refused
+power-by-unit-fail:
+	@mkdir -p $(ANALYSIS_OUT)/fail
+	! $(PYTHON) scripts/power_by_unit.py --netlist $(ANALYSIS_BAD_NETLIST) --power $(POWER_OTHER)/instances.tsv \
+	  --report $(POWER_OTHER)/report.json --lib $(AREA_LIBS) --out $(ANALYSIS_OUT)/fail/power_by_unit.tsv \
+	  2> $(ANALYSIS_OUT)/fail/power.log
+	grep "the run reports" $(ANALYSIS_OUT)/fail/power.log
