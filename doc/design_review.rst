@@ -575,11 +575,12 @@ sequential proof alone.
    * - R3-2
      - The quick sign-off of the trial ECO left most groups unrun.
      - serious
-     - The ECO has its own whole configuration (``eco/status_w1c/olr_eco.toml``)
-       with the patched RTL and testbench, the resynthesized patched RTL as
-       ``files.synth``, a ``[frozen]`` table against the 1.0 layout and goals
-       of no cell added, removed, moved or resized. ``make signoff`` runs it
-       after the released layout's sign-off.
+     - The ECO has its own whole configuration (``olr_eco.toml`` of the ECO,
+       in commit ``c5a0767``) with the patched RTL and testbench, the
+       resynthesized patched RTL as ``files.synth``, a ``[frozen]`` table
+       against the 1.0 layout and goals of no cell added, removed, moved or
+       resized. ``make signoff`` of that commit runs it after the released
+       layout's sign-off.
      - Passes: ``make signoff`` in a clean checkout of ``c5a0767``, SIGNOFF
        PASS for 1.0 and for the ECO (30 checks each). The first working-tree
        run failed ``equiv`` at the slip register (run record, section 5).
@@ -604,3 +605,15 @@ sequential proof alone.
        to a spare tie net.
      - Passes: the STATUS run of the patched testbench clears each flag it
        can raise from the ports; it failed on the first RTL patch.
+   * - R3-5
+     - The README gave 31 checks for the clean-checkout sign-off of release
+       1.0 (``2a1cde5``), while the run records give 30 for the closure pass
+       (``64aba57``) and for both configurations of release 1.1
+       (``c5a0767``), as if a check were missing.
+     - minor
+     - The counts differ by the lock or record check being not applicable,
+       not by a missing check. The 1.0 clone lay where the lock could be
+       compared, so lock passed and the record ran. The closure pass had the
+       record not applicable, and the 1.1 runs had the lock not applicable.
+     - Passes: README and release notes name the checks not applicable in
+       each run.

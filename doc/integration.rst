@@ -40,11 +40,14 @@ Release 1.1 changes two registers (section 7) by a metal-only change of the
 the LEF, the pins, the placement and the base layers of release 1.0, so a
 chip that floorplanned 1.0 takes 1.1 without change. Only the wiring inside
 the block differs, and with it the GDS, the netlists, the SPEF and the
-timing models. ``make eco-views`` writes the views of 1.1 into
-``build/eco/status_w1c/views`` and checks them as for 1.0, and
-``make eco-lef-check`` shows its LEF equal to that of 1.0 byte for byte. The
-views check of 1.1 gave a worst arc difference of 9.1 ps in every mode and
-corner, as for 1.0.
+timing models. The views of 1.1 are built in the release's own commit
+(``c5a0767``), where ``make eco-views`` writes them and checks them as for
+1.0, and ``make eco-lef-check`` shows its LEF equal to that of 1.0 byte for
+byte. ``make release-1.1`` places the files of that commit in
+``build/release_1_1``, where these targets can be run. The views check of
+1.1 gave a worst arc difference of 9.1 ps in every mode and corner, as for
+1.0. On the main line ``make views`` builds the views of the layout that its
+own RTL gives, which is not a signed-off release.
 
 
 2  Pins and clocks

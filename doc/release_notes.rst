@@ -10,7 +10,7 @@ olr release notes
 
 Release 1.1 changes two registers of the ``olr`` receiver (*olr interface*,
 section 5) and is made as a metal-only ECO on the routed layout of release
-1.0 (``eco/status_w1c``).
+1.0 (ECO ``status_w1c``, commit ``c5a0767``).
 
 - STATUS is write-one-to-clear. A ring write to 0x0004 is answered done and
   clears each flag whose data bit is 1. A flag event in the cycle of its
@@ -22,11 +22,12 @@ Every other register, outcome and timing is unchanged. Inside the block the
 sources of the three flags became one-cycle strobes, so that a cleared flag
 is not set again by an event that has passed.
 
-The frozen RTL, testbench, constraints and flow are those of release 1.0,
-and ``make`` rebuilds the 1.0 database. The RTL and testbench changes are
-patches in ``eco/status_w1c``, which make applies to a copy. The LEF, pins,
-placement, clock tree and base layers are those of release 1.0, so a chip
-that floorplanned 1.0 takes 1.1 without change.
+The RTL, testbench, constraints and flow of the release commit are those of
+release 1.0, and ``make`` there rebuilds the 1.0 database. The RTL and
+testbench changes are patches in ``eco/status_w1c`` of that commit, which
+make applies to a copy. The LEF, pins, placement, clock tree and base layers
+are those of release 1.0, so a chip that floorplanned 1.0 takes 1.1 without
+change.
 
 1.2  Masks
 ----------
@@ -53,13 +54,23 @@ TopVia2, TopMetal2
 
 ``make signoff`` in a clean checkout of commit ``c5a0767`` rebuilt the 1.0
 layout (final DEF sha256 ``566002109d68…``) and gave SIGNOFF PASS for it (30
-checks, record 19 of 19), applied the ECO and gave SIGNOFF PASS for the
-ECO's configuration (30 checks, record 19 of 19), and passed every project
-bench on both netlists, in 126 minutes. The changed layout's DEF has sha256
-``b73fba555aff…``.
+checks passed, record 19 of 19). It applied the ECO and gave SIGNOFF PASS
+for the ECO's configuration (30 checks passed, record 19 of 19), and passed
+every project bench on both netlists, in 126 minutes. The changed layout's
+DEF has sha256 ``b73fba555aff…``. The lock can't be compared in a checkout
+outside the project's folder, and it passed in the working tree of that
+commit. The checks passed and those not applicable in that run are given in
+the table below.
 
-The figures below are those of the ECO's whole sign-off
-(``eco/status_w1c/olr_eco.toml``) on the changed layout, recorded in
+====================  ======  ==============================
+Configuration         Passed  Not applicable
+====================  ======  ==============================
+``olr``               30      lock, frozen, rebuilt, levels
+``olr-status_w1c``    30      lock, rebuilt, levels, faults
+====================  ======  ==============================
+
+The figures below are those of the ECO's whole sign-off (its
+``olr_eco.toml`` in commit ``c5a0767``) on the changed layout, recorded in
 ``runs/signoff.csv`` under the name ``olr-status_w1c``. The run record is
 *ECO status_w1c: STATUS write-one-to-clear and ID on spare cells*.
 
@@ -90,10 +101,31 @@ The items of release 1.0 below stand. The following are new.
   other flags. A late update is raised only with the core clock slowed out
   of specification.
 - The event that meets its clear in one core cycle is counted only by the
-  project's own STATUS run (``eco-status-cover``), since a sign-off bench
-  may not read inside the design. The formal cover reaches it too.
+  project's own STATUS run (``eco-status-cover`` in the release commit,
+  ``status-cover`` on the main line), since a sign-off bench may not read
+  inside the design. The formal cover reaches it too.
 - The STATUS run is an extra bench of the sign-off, which counts for
   coverage and mutants and not for the bench check.
+
+1.5  Rebuilding the release
+---------------------------
+
+The main line has since taken the change of release 1.1 into its RTL and
+testbench, and its ECO folders are removed, so the release is rebuilt from
+its own commit. ``make release-1.1`` exports the files of ``c5a0767`` into
+``build/release_1_1`` and runs that commit's ``make signoff`` there with the
+environment cleared. ``make release-1.1-check`` then requires the results
+below, and ``make release-check-fail`` shows that it refuses a failed
+report and another DEF.
+
+=====================================================  ========================================
+Result, in ``build/release_1_1``                       Required
+=====================================================  ========================================
+Report of the 1.0 layout (``build/signoff/full``)      SIGNOFF PASS, name ``olr``
+Report of the ECO (``build/eco/status_w1c/signoff``)   SIGNOFF PASS, name ``olr-status_w1c``
+Final DEF (``build/flow``), sha256                     ``566002109d68…``
+Changed DEF (``build/eco/status_w1c``), sha256         ``b73fba555aff…``
+=====================================================  ========================================
 
 2  Release 1.0
 ==============
@@ -123,15 +155,23 @@ Metal-only ECO path on spare cells     ``eco/``
 2.2  Figures
 ------------
 
-The release is signed off by ``make signoff`` from a clean checkout: the
+The release is signed off by ``make signoff`` from a clean checkout. The
 layout is rebuilt to GDS and ``signoff run signoff/olr.toml`` gives SIGNOFF
 PASS, after which the scan shift, OCC, four-state reset and capture benches
-on the final netlist and the target check pass. ``make signoff`` in a clean checkout of the release
-commit (``2a1cde5``) took 60 minutes and ended with SIGNOFF PASS (31 checks
-passed, the record check 19 of 19 within 2% of ``runs/signoff.csv``), and
-every bench on the final netlist passed. Its final DEF is the layout of the
-closure pass (*Closure pass: every class of miss at its cause*), sha256
-``566002109d68…``, whose figures are given below.
+on the final netlist and the target check pass. ``make signoff`` in a clean
+checkout of the release commit (``2a1cde5``) took 60 minutes and ended with
+SIGNOFF PASS (31 checks passed, the record check 19 of 19 within 2% of
+``runs/signoff.csv``), and every bench on the final netlist passed. Its
+final DEF is the layout of the closure pass (*Closure pass: every class of
+miss at its cause*), sha256 ``566002109d68…``, whose figures are given
+below.
+
+The checks frozen, rebuilt and levels were not applicable in that run. The
+clone lay where the lock could be compared, so the lock and record checks
+both ran. The sign-off of the closure pass (30 passed, with frozen, rebuilt,
+levels and record not applicable) and the runs of release 1.1 (section 1.3)
+count one check fewer because the record or the lock was not applicable,
+and no check is missing from them.
 
 =============================================  ===============================================
 Figure                                         Value

@@ -1205,14 +1205,18 @@ Static IR drop                               3%          0.22%            sign-o
 10  Release history
 ===================
 
-The RTL, constraints and flow of the repository build release 1.0.
-Release 1.1 changes the routed 1.0 layout, and its RTL change is kept as a
-patch that is applied to a copy of the RTL. The releases are listed below.
+The RTL of the main line carries the function of release 1.1, and its flow
+builds a new layout from it, in the outline of release 1.0. Release 1.1,
+and with it the 1.0 layout, is rebuilt from its own commit. The releases are
+listed below.
 
 =======  ================================================  ===============================================
 Release  Change                                            How it was made
 =======  ================================================  ===============================================
 1.0      base layout                                       full flow from the RTL to the routed layout
+                                                           (commit ``2a1cde5``)
 1.1      STATUS write-one-to-clear, ID 0x4F4C5202          metal-only ECO on the 1.0 layout, on spare
-                                                           cells (``eco/status_w1c``)
+                                                           cells (commit ``c5a0767``)
+2.0      functional clock gating, power goal 55.7 mW       full flow from the RTL of 1.1, in progress and
+                                                           not signed off
 =======  ================================================  ===============================================

@@ -333,3 +333,12 @@ bench, which counts for coverage and mutants alone.
   check. The sign-off bench can't count it.
 - The endpoint table uses the flow's extraction without sign-off's corner
   scaling.
+
+7 On the main line
+==================
+
+The folder ``eco/status_w1c`` was removed from the main line when the change
+was taken into the RTL. It stands in commit ``c5a0767``, which
+``make release-1.1`` rebuilds. The formal proof of the clear moved to
+``tests/status``, and ``status-cover`` and ``status-netlist`` make the
+STATUS run on the main line's RTL and final netlist.

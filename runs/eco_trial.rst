@@ -229,3 +229,7 @@ script that read the diagnosis (``tools/equivalence_suspects.py``) is removed. A
 and was not run with the new targets. The first ECO of a release is
 recorded in *ECO status_w1c: STATUS write-one-to-clear and ID on spare
 cells*.
+
+The folder ``eco/slip_record`` was removed from the main line when the
+change of release 1.1 was taken into the RTL. It stands in commit
+``c5a0767``, which ``make release-1.1`` rebuilds, and no release applies it.
