@@ -293,6 +293,7 @@ module olr
   olr_context u_context (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .fifo_valid       (fifo_valid),
     .fifo_data        (fifo_data),
     .fifo_pop         (fifo_pop),
@@ -411,7 +412,8 @@ module olr
     .nco_resamp_load  (nco_resamp_load),
     .nco_delay        (nco_delay),
     .nco_rate         (nco_rate),
-    .nco_in_index     (nco_in_index)
+    .nco_in_index     (nco_in_index),
+    .scan_en          (scan_en)
   );
 
   olr_sram_1p #(.WIDTH(32)) u_sincos_ram (
@@ -478,7 +480,8 @@ module olr
     .rs_i            (rs_i),
     .rs_q            (rs_q),
     .rs_in_index     (rs_in_index),
-    .slip            (slip)
+    .slip            (slip),
+    .scan_en         (scan_en)
   );
 
   logic        dec_valid;
@@ -501,7 +504,8 @@ module olr
     .dec_i        (dec_i),
     .dec_q        (dec_q),
     .dec_index    (dec_index),
-    .dec_in_index (dec_in_index)
+    .dec_in_index (dec_in_index),
+    .scan_en      (scan_en)
   );
 
   // ==========================================================================
@@ -586,7 +590,8 @@ module olr
     .est_rd_data_a  (est_rd_data_a),
     .est_rd_data_b  (est_rd_data_b),
     .est_release    (est_release),
-    .fft_cycles_max (fft_cycles_max)
+    .fft_cycles_max (fft_cycles_max),
+    .scan_en        (scan_en)
   );
 
   olr_sram_2p u_fft_buf0 (
@@ -656,7 +661,8 @@ module olr
     .skip_count         (skip_count),
     .skip_ready         (skip_ready),
     .skipped_total      (skipped_total),
-    .update_latency_max (update_latency_max)
+    .update_latency_max (update_latency_max),
+    .scan_en            (scan_en)
   );
 
   // ==========================================================================
@@ -724,7 +730,8 @@ module olr
     .rec_data       (rec_data),
     .rec_valid      (rec_valid),
     .rec_ready      (rec_ready),
-    .overflow_total (overflow_total)
+    .overflow_total (overflow_total),
+    .scan_en        (scan_en)
   );
 
   olr_sram_1p #(.WIDTH(64)) u_snap_ram0 (

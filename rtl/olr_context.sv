@@ -10,6 +10,7 @@ module olr_context
   /* verilator lint_off SYNCASYNCNET */
   input  logic                     rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic                     scan_en,
 
   // Sample FIFO
   input  logic                     fifo_valid,
@@ -120,6 +121,8 @@ module olr_context
   // Lander state
   // --------------------------------------------------------------------------
 
+  // Each lander's elements are driven from that lander's own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic signed [95:0]   d1 [LANDERS];
   logic signed [63:0]   d2 [LANDERS];
   logic signed [47:0]   d3 [LANDERS];
@@ -146,10 +149,27 @@ module olr_context
   logic                 epoch_log    [LANDERS];
   logic [31:0]          load_index   [LANDERS];
   logic [AGE_BITS-1:0]  load_age     [LANDERS];
+  /* verilator lint_on MULTIDRIVEN */
 
   logic                   log_free;
   logic                   log_take_epoch;
   logic [LANDER_BITS-1:0] log_epoch_lander;
+  logic                   epoch_log_waiting;
+
+  // Gated clocks and their lander conditions
+  logic                   clk_poly    [LANDERS];
+  logic                   clk_epoch   [LANDERS];
+  logic                   clk_shadow  [LANDERS];
+  logic                   epoch_here  [LANDERS];
+  logic                   engine_here [LANDERS];
+  logic                   fetch_here  [LANDERS];
+  logic                   clk_sample;
+  logic                   clk_slot;
+  logic                   clk_window;
+  logic                   clk_update_slot;
+  logic                   clk_pending;
+  logic                   clk_log;
+  logic                   clk_ring_data;
 
   // ==========================================================================
   // Sample intake
@@ -188,9 +208,6 @@ module olr_context
     if (!rst_n) begin
       index_known    <= 1'b0;
       expected_index <= '0;
-      round_index    <= '0;
-      sample_i       <= '0;
-      sample_q       <= '0;
       gap_valid      <= 1'b0;
       gap_first      <= '0;
       gap_count      <= '0;
@@ -210,10 +227,20 @@ module olr_context
         end
       end else if (data_pop) begin
         expected_index <= expected_index + 32'd1;
-        round_index    <= expected_index;
-        sample_i       <= fifo_data[31:16];
-        sample_q       <= fifo_data[15:0];
       end
+    end
+  end
+
+  // Round sample, on the gated clock
+  always_ff @(posedge clk_sample or negedge rst_n) begin
+    if (!rst_n) begin
+      round_index <= '0;
+      sample_i    <= '0;
+      sample_q    <= '0;
+    end else if (data_pop) begin
+      round_index <= expected_index;
+      sample_i    <= fifo_data[31:16];
+      sample_q    <= fifo_data[15:0];
     end
   end
 
@@ -270,32 +297,42 @@ module olr_context
     end
   end
 
-  // Slot registers
+  // Slot strobes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid       <= 1'b0;
-      slot_lander      <= '0;
-      slot_i           <= '0;
-      slot_q           <= '0;
-      slot_freq        <= '0;
       slot_phase_load  <= 1'b0;
-      slot_phase       <= '0;
       slot_resamp_load <= 1'b0;
-      slot_delay       <= '0;
-      slot_rate        <= '0;
-      slot_in_index    <= '0;
     end else begin
       slot_valid       <= slot_active;
-      slot_lander      <= slot_next;
-      slot_i           <= sample_i;
-      slot_q           <= sample_q;
-      slot_freq        <= slot_epoch ? shadow_d1[INDEX_BITS'(slot_next)] : d1[INDEX_BITS'(slot_next)][95:48];
       slot_phase_load  <= slot_epoch;
-      slot_phase       <= shadow_phase[INDEX_BITS'(slot_next)];
       slot_resamp_load <= slot_epoch;
-      slot_delay       <= shadow_delay[INDEX_BITS'(slot_next)];
-      slot_rate        <= shadow_rate[INDEX_BITS'(slot_next)];
-      slot_in_index    <= round_index;
+    end
+  end
+
+  // Slot data, on the gated clock
+  // Between rounds slot_next rests at LANDERS, past the last lander, where
+  // the array reads are undefined. The gate is open for the cycle after the
+  // last slot and then holds what that cycle loaded.
+  always_ff @(posedge clk_slot or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_lander   <= '0;
+      slot_i        <= '0;
+      slot_q        <= '0;
+      slot_freq     <= '0;
+      slot_phase    <= '0;
+      slot_delay    <= '0;
+      slot_rate     <= '0;
+      slot_in_index <= '0;
+    end else begin
+      slot_lander   <= slot_next;
+      slot_i        <= sample_i;
+      slot_q        <= sample_q;
+      slot_freq     <= slot_epoch ? shadow_d1[INDEX_BITS'(slot_next)] : d1[INDEX_BITS'(slot_next)][95:48];
+      slot_phase    <= shadow_phase[INDEX_BITS'(slot_next)];
+      slot_delay    <= shadow_delay[INDEX_BITS'(slot_next)];
+      slot_rate     <= shadow_rate[INDEX_BITS'(slot_next)];
+      slot_in_index <= round_index;
     end
   end
 
@@ -387,41 +424,20 @@ module olr_context
   assign apply_start  = window_due && (window_pending || update_here);
   assign residual_now = window_pending ? pending_residual : upd_residual;
 
+  // Window state and log slot valid
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_open        <= 1'b0;
-      window_fresh       <= 1'b0;
-      window_synced      <= 1'b0;
-      window_lander      <= '0;
-      window_end         <= '0;
-      window_count       <= '0;
-      window_pending     <= 1'b0;
-      window_cancelled   <= 1'b0;
-      window_missed      <= 1'b0;
-      window_offset      <= '0;
-      window_index       <= '0;
-      pending_corr1      <= '0;
-      pending_corr2      <= '0;
-      pending_residual   <= '0;
-      update_slot_valid  <= 1'b0;
-      update_slot_lander <= '0;
-      update_slot_kind   <= '0;
-      update_slot_offset <= '0;
-      update_slot_value  <= '0;
-      update_slot_index  <= '0;
-      late_update        <= 1'b0;
-      for (int lander = 0; lander < LANDERS; lander++) begin
-        updates[lander] <= '0;
-      end
+      window_open       <= 1'b0;
+      window_fresh      <= 1'b0;
+      window_synced     <= 1'b0;
+      window_pending    <= 1'b0;
+      window_cancelled  <= 1'b0;
+      window_missed     <= 1'b0;
+      update_slot_valid <= 1'b0;
+      late_update       <= 1'b0;
     end else begin
       if (update_slot_take) begin
         update_slot_valid <= 1'b0;
-      end
-
-      if (update_here) begin
-        pending_corr1    <= upd_corr1;
-        pending_corr2    <= upd_corr2;
-        pending_residual <= upd_residual;
       end
 
       window_fresh <= 1'b0;
@@ -434,63 +450,36 @@ module olr_context
         window_open      <= 1'b1;
         window_fresh     <= 1'b1;
         window_synced    <= 1'b0;
-        window_lander    <= blk_end_lander;
-        window_end       <= blk_end_index;
-        window_count     <= '0;
         window_pending   <= 1'b0;
         window_cancelled <= 1'b0;
         window_missed    <= 1'b0;
       end else if (early_load) begin
         window_open <= 1'b0;
         if (update_here) begin
-          update_slot_valid  <= 1'b1;
-          update_slot_lander <= window_lander;
-          update_slot_kind   <= KIND_CANCELLED;
-          update_slot_offset <= clamp_count(load_since_end - 32'd1);
-          update_slot_value  <= upd_residual[17:2];
-          update_slot_index  <= load_index[INDEX_BITS'(window_lander)];
+          update_slot_valid <= 1'b1;
         end else begin
           window_cancelled <= 1'b1;
-          window_offset    <= clamp_count(load_since_end - 32'd1);
-          window_index     <= load_index[INDEX_BITS'(window_lander)];
         end
       end else if (window_epoch) begin
         window_open <= 1'b0;
         if (window_pending || update_here) begin
-          window_pending     <= 1'b0;
-          update_slot_valid  <= 1'b1;
-          update_slot_lander <= window_lander;
-          update_slot_kind   <= KIND_CANCELLED;
-          update_slot_offset <= epoch_count;
-          update_slot_value  <= residual_now[17:2];
-          update_slot_index  <= round_index;
+          window_pending    <= 1'b0;
+          update_slot_valid <= 1'b1;
         end else begin
           window_cancelled <= 1'b1;
-          window_offset    <= epoch_count;
-          window_index     <= round_index;
         end
       end else if (window_due) begin
-        window_open  <= 1'b0;
-        window_count <= advance_count;
+        window_open <= 1'b0;
         if (window_pending || update_here) begin
-          window_pending          <= 1'b0;
-          updates[INDEX_BITS'(window_lander)]  <= updates[INDEX_BITS'(window_lander)] + 32'd1;
-          update_slot_valid       <= 1'b1;
-          update_slot_lander      <= window_lander;
-          update_slot_kind        <= KIND_UPDATE;
-          update_slot_offset      <= advance_count;
-          update_slot_value       <= residual_now[17:2];
-          update_slot_index       <= round_index;
+          window_pending    <= 1'b0;
+          update_slot_valid <= 1'b1;
         end else begin
           window_cancelled <= 1'b1;
           window_missed    <= 1'b1;
-          window_offset    <= advance_count;
-          window_index     <= round_index;
         end
       end else begin
         if (window_advance) begin
           window_synced <= 1'b1;
-          window_count  <= advance_count;
         end
 
         // Nothing pending at the application point is normal (closed loop
@@ -498,27 +487,119 @@ module olr_context
         // late.
         if (upd_valid) begin
           if (window_cancelled && upd_lander == window_lander) begin
-            window_cancelled   <= 1'b0;
-            window_missed      <= 1'b0;
-            late_update        <= window_missed;
-            update_slot_valid  <= 1'b1;
-            update_slot_lander <= upd_lander;
-            update_slot_kind   <= KIND_CANCELLED;
-            update_slot_offset <= window_offset;
-            update_slot_value  <= upd_residual[17:2];
-            update_slot_index  <= window_index;
+            window_cancelled  <= 1'b0;
+            window_missed     <= 1'b0;
+            late_update       <= window_missed;
+            update_slot_valid <= 1'b1;
           end else if (window_open && upd_lander == window_lander) begin
             window_pending <= 1'b1;
           end else begin
-            update_slot_valid  <= 1'b1;
-            update_slot_lander <= upd_lander;
-            update_slot_kind   <= KIND_CANCELLED;
-            update_slot_offset <= ORPHAN_OFFSET;
-            update_slot_value  <= upd_residual[17:2];
-            update_slot_index  <= round_index;
+            update_slot_valid <= 1'b1;
           end
         end
       end
+    end
+  end
+
+  // Window position and update counts, on the gated clock
+  always_ff @(posedge clk_window or negedge rst_n) begin
+    if (!rst_n) begin
+      window_lander <= '0;
+      window_end    <= '0;
+      window_count  <= '0;
+      window_offset <= '0;
+      window_index  <= '0;
+      for (int lander = 0; lander < LANDERS; lander++) begin
+        updates[lander] <= '0;
+      end
+    end else if (blk_end_valid) begin
+      window_lander <= blk_end_lander;
+      window_end    <= blk_end_index;
+      window_count  <= '0;
+    end else if (early_load) begin
+      if (!update_here) begin
+        window_offset <= clamp_count(load_since_end - 32'd1);
+        window_index  <= load_index[INDEX_BITS'(window_lander)];
+      end
+    end else if (window_epoch) begin
+      if (!(window_pending || update_here)) begin
+        window_offset <= epoch_count;
+        window_index  <= round_index;
+      end
+    end else if (window_due) begin
+      window_count <= advance_count;
+      if (window_pending || update_here) begin
+        updates[INDEX_BITS'(window_lander)] <= updates[INDEX_BITS'(window_lander)] + 32'd1;
+      end else begin
+        window_offset <= advance_count;
+        window_index  <= round_index;
+      end
+    end else if (window_advance) begin
+      window_count <= advance_count;
+    end
+  end
+
+  // Log slot entry, on the gated clock
+  always_ff @(posedge clk_update_slot or negedge rst_n) begin
+    if (!rst_n) begin
+      update_slot_lander <= '0;
+      update_slot_kind   <= '0;
+      update_slot_offset <= '0;
+      update_slot_value  <= '0;
+      update_slot_index  <= '0;
+    end else if (!blk_end_valid) begin
+      if (early_load) begin
+        if (update_here) begin
+          update_slot_lander <= window_lander;
+          update_slot_kind   <= KIND_CANCELLED;
+          update_slot_offset <= clamp_count(load_since_end - 32'd1);
+          update_slot_value  <= upd_residual[17:2];
+          update_slot_index  <= load_index[INDEX_BITS'(window_lander)];
+        end
+      end else if (window_epoch) begin
+        if (window_pending || update_here) begin
+          update_slot_lander <= window_lander;
+          update_slot_kind   <= KIND_CANCELLED;
+          update_slot_offset <= epoch_count;
+          update_slot_value  <= residual_now[17:2];
+          update_slot_index  <= round_index;
+        end
+      end else if (window_due) begin
+        if (window_pending || update_here) begin
+          update_slot_lander <= window_lander;
+          update_slot_kind   <= KIND_UPDATE;
+          update_slot_offset <= advance_count;
+          update_slot_value  <= residual_now[17:2];
+          update_slot_index  <= round_index;
+        end
+      end else if (upd_valid) begin
+        if (window_cancelled && upd_lander == window_lander) begin
+          update_slot_lander <= upd_lander;
+          update_slot_kind   <= KIND_CANCELLED;
+          update_slot_offset <= window_offset;
+          update_slot_value  <= upd_residual[17:2];
+          update_slot_index  <= window_index;
+        end else if (!(window_open && upd_lander == window_lander)) begin
+          update_slot_lander <= upd_lander;
+          update_slot_kind   <= KIND_CANCELLED;
+          update_slot_offset <= ORPHAN_OFFSET;
+          update_slot_value  <= upd_residual[17:2];
+          update_slot_index  <= round_index;
+        end
+      end
+    end
+  end
+
+  // Pending correction, on the gated clock
+  always_ff @(posedge clk_pending or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_corr1    <= '0;
+      pending_corr2    <= '0;
+      pending_residual <= '0;
+    end else if (update_here) begin
+      pending_corr1    <= upd_corr1;
+      pending_corr2    <= upd_corr2;
+      pending_residual <= upd_residual;
     end
   end
 
@@ -604,29 +685,21 @@ module olr_context
     end
   end
 
-  // Coefficient registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int lander = 0; lander < LANDERS; lander++) begin
+  // Coefficient registers, on each lander's gated clock
+  for (genvar lander = 0; lander < LANDERS; lander++) begin : g_poly
+    always_ff @(posedge clk_poly[lander] or negedge rst_n) begin
+      if (!rst_n) begin
         d1[lander] <= '0;
         d2[lander] <= '0;
-        d3[lander] <= '0;
-      end
-    end else begin
-      for (int lander = 0; lander < LANDERS; lander++) begin
-        if (slot_epoch && slot_next == LANDER_BITS'(lander)) begin
-          d1[lander] <= {shadow_d1[lander], 48'd0};
-          d2[lander] <= {shadow_d2[lander], 16'd0};
-          d3[lander] <= shadow_d3[lander];
-        end else if (engine_active && engine_lander == LANDER_BITS'(lander)) begin
-          if (!engine_high) begin
-            d1[lander][47:0] <= add_d1_sum[47:0];
-            d2[lander][31:0] <= add_d2_sum[31:0];
-          end else begin
-            d1[lander][95:48] <= add_d1_sum[47:0];
-            d2[lander][63:32] <= add_d2_sum[31:0];
-          end
-        end
+      end else if (epoch_here[lander]) begin
+        d1[lander] <= {shadow_d1[lander], 48'd0};
+        d2[lander] <= {shadow_d2[lander], 16'd0};
+      end else if (!engine_high) begin
+        d1[lander][47:0] <= add_d1_sum[47:0];
+        d2[lander][31:0] <= add_d2_sum[31:0];
+      end else begin
+        d1[lander][95:48] <= add_d1_sum[47:0];
+        d2[lander][63:32] <= add_d2_sum[31:0];
       end
     end
   end
@@ -808,43 +881,56 @@ module olr_context
   // time of 16 core cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_state      <= RING_IDLE;
-      tab_sched_ack   <= 1'b0;
-      tab_sched_err   <= 1'b0;
-      tab_sched_rdata <= '0;
+      ring_state    <= RING_IDLE;
+      tab_sched_ack <= 1'b0;
+      tab_sched_err <= 1'b0;
     end else begin
       tab_sched_ack <= 1'b0;
       case (ring_state)
         RING_IDLE: begin
           if (scrub_active && tab_sched_req) begin
-            ring_state      <= RING_RELEASE;
-            tab_sched_ack   <= 1'b1;
-            tab_sched_err   <= 1'b1;
-            tab_sched_rdata <= '0;
+            ring_state    <= RING_RELEASE;
+            tab_sched_ack <= 1'b1;
+            tab_sched_err <= 1'b1;
           end else if (ring_go && tab_we) begin
             // A write is acknowledged from the decision that drives the SRAM
             // strobes, so the SRAM write and the register side take the same
             // clock edge and a core reset stops both or neither.
-            ring_state      <= RING_RELEASE;
-            tab_sched_ack   <= 1'b1;
-            tab_sched_err   <= ring_refused;
-            tab_sched_rdata <= '0;
+            ring_state    <= RING_RELEASE;
+            tab_sched_ack <= 1'b1;
+            tab_sched_err <= ring_refused;
           end else if (ring_go) begin
             ring_state <= RING_WAIT;
           end
         end
         RING_WAIT: begin
           if (track_kind[2] == ACCESS_RING) begin
-            ring_state      <= RING_RELEASE;
-            tab_sched_ack   <= 1'b1;
-            tab_sched_err   <= track_error[2];
-            tab_sched_rdata <= sched_dout;
+            ring_state    <= RING_RELEASE;
+            tab_sched_ack <= 1'b1;
+            tab_sched_err <= track_error[2];
           end
         end
         default: begin
           ring_state <= RING_IDLE;
         end
       endcase
+    end
+  end
+
+  // Ring read data, on the gated clock
+  always_ff @(posedge clk_ring_data or negedge rst_n) begin
+    if (!rst_n) begin
+      tab_sched_rdata <= '0;
+    end else if (ring_state == RING_IDLE) begin
+      if (scrub_active && tab_sched_req) begin
+        tab_sched_rdata <= '0;
+      end else if (ring_go && tab_we) begin
+        tab_sched_rdata <= '0;
+      end
+    end else if (ring_state == RING_WAIT) begin
+      if (track_kind[2] == ACCESS_RING) begin
+        tab_sched_rdata <= sched_dout;
+      end
     end
   end
 
@@ -894,54 +980,26 @@ module olr_context
     end
   end
 
-  // Shadow registers and set ownership
+  // Set ownership and epoch flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       late_epoch <= 1'b0;
       for (int lander = 0; lander < LANDERS; lander++) begin
         shadow_state[lander]  <= SHADOW_EMPTY;
-        shadow_epoch[lander]  <= '0;
-        shadow_phase[lander]  <= '0;
-        shadow_d1[lander]     <= '0;
-        shadow_d2[lander]     <= '0;
-        shadow_d3[lander]     <= '0;
-        shadow_delay[lander]  <= '0;
-        shadow_rate[lander]   <= '0;
         active_valid[lander]  <= 1'b0;
-        active_set[lander]    <= SET_BITS'(lander * SETS_PER_LANDER);
-        next_set[lander]      <= SET_BITS'(lander * SETS_PER_LANDER);
         clear_pending[lander] <= 1'b0;
-        clear_set[lander]     <= '0;
-        epoch_loads[lander]   <= '0;
         epoch_log[lander]     <= 1'b0;
-        load_index[lander]    <= '0;
         load_age[lander]      <= AGE_OLD;
       end
     end else begin
       late_epoch <= 1'b0;
       for (int lander = 0; lander < LANDERS; lander++) begin
-        logic [SET_BITS-1:0] first_set;
-        logic [SET_BITS-1:0] last_set;
-        first_set = SET_BITS'(lander * SETS_PER_LANDER);
-        last_set  = SET_BITS'(lander * SETS_PER_LANDER + SETS_PER_LANDER - 1);
-
         if (poll_hit && track_lander[2] == LANDER_BITS'(lander)) begin
           shadow_state[lander] <= SHADOW_FETCHING;
         end
 
-        if (track_kind[2] == ACCESS_FETCH && track_lander[2] == LANDER_BITS'(lander)) begin
-          case (track_word[2])
-            3'd0:    shadow_epoch[lander] <= sched_dout[31:0];
-            3'd1:    shadow_phase[lander] <= sched_dout;
-            3'd2:    shadow_d1[lander]    <= sched_dout;
-            3'd3:    shadow_d2[lander]    <= sched_dout;
-            3'd4:    shadow_d3[lander]    <= sched_dout;
-            3'd5:    shadow_delay[lander] <= sched_dout[31:0];
-            default: shadow_rate[lander]  <= sched_dout;
-          endcase
-          if (track_word[2] == 3'd6) begin
-            shadow_state[lander] <= SHADOW_COPIED;
-          end
+        if (track_kind[2] == ACCESS_FETCH && track_lander[2] == LANDER_BITS'(lander) && track_word[2] == 3'd6) begin
+          shadow_state[lander] <= SHADOW_COPIED;
         end
 
         if (log_take_epoch && log_epoch_lander == LANDER_BITS'(lander)) begin
@@ -959,19 +1017,63 @@ module olr_context
         if (slot_epoch && slot_next == LANDER_BITS'(lander)) begin
           shadow_state[lander] <= SHADOW_EMPTY;
           active_valid[lander] <= 1'b1;
-          active_set[lander]   <= next_set[lander];
-          next_set[lander]     <= (next_set[lander] == last_set) ? first_set : next_set[lander] + SET_BITS'(1);
-          epoch_loads[lander]  <= epoch_loads[lander] + 24'd1;
           epoch_log[lander]    <= 1'b1;
-          load_index[lander]   <= round_index;
           load_age[lander]     <= '0;
           if (active_valid[lander]) begin
             clear_pending[lander] <= 1'b1;
-            clear_set[lander]     <= active_set[lander];
           end
           if (epoch_late[lander]) begin
             late_epoch <= 1'b1;
           end
+        end
+      end
+    end
+  end
+
+  for (genvar lander = 0; lander < LANDERS; lander++) begin : g_sets
+    localparam logic [SET_BITS-1:0] FIRST_SET = SET_BITS'(lander * SETS_PER_LANDER);
+    localparam logic [SET_BITS-1:0] LAST_SET  = SET_BITS'(lander * SETS_PER_LANDER + SETS_PER_LANDER - 1);
+
+    // Shadow copy, on the lander's gated clock
+    always_ff @(posedge clk_shadow[lander] or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_epoch[lander] <= '0;
+        shadow_phase[lander] <= '0;
+        shadow_d1[lander]    <= '0;
+        shadow_d2[lander]    <= '0;
+        shadow_d3[lander]    <= '0;
+        shadow_delay[lander] <= '0;
+        shadow_rate[lander]  <= '0;
+      end else begin
+        case (track_word[2])
+          3'd0:    shadow_epoch[lander] <= sched_dout[31:0];
+          3'd1:    shadow_phase[lander] <= sched_dout;
+          3'd2:    shadow_d1[lander]    <= sched_dout;
+          3'd3:    shadow_d2[lander]    <= sched_dout;
+          3'd4:    shadow_d3[lander]    <= sched_dout;
+          3'd5:    shadow_delay[lander] <= sched_dout[31:0];
+          default: shadow_rate[lander]  <= sched_dout;
+        endcase
+      end
+    end
+
+    // Epoch load, on the lander's gated clock
+    always_ff @(posedge clk_epoch[lander] or negedge rst_n) begin
+      if (!rst_n) begin
+        d3[lander]          <= '0;
+        active_set[lander]  <= FIRST_SET;
+        next_set[lander]    <= FIRST_SET;
+        clear_set[lander]   <= '0;
+        epoch_loads[lander] <= '0;
+        load_index[lander]  <= '0;
+      end else begin
+        d3[lander]          <= shadow_d3[lander];
+        active_set[lander]  <= next_set[lander];
+        next_set[lander]    <= (next_set[lander] == LAST_SET) ? FIRST_SET : next_set[lander] + SET_BITS'(1);
+        epoch_loads[lander] <= epoch_loads[lander] + 24'd1;
+        load_index[lander]  <= round_index;
+        if (active_valid[lander]) begin
+          clear_set[lander] <= active_set[lander];
         end
       end
     end
@@ -988,42 +1090,48 @@ module olr_context
   assign update_slot_take = log_free && update_slot_valid;
 
   always_comb begin
-    log_take_epoch   = 1'b0;
-    log_epoch_lander = '0;
+    log_take_epoch    = 1'b0;
+    log_epoch_lander  = '0;
+    epoch_log_waiting = 1'b0;
     for (int lander = LANDERS - 1; lander >= 0; lander--) begin
       if (epoch_log[lander]) begin
-        log_take_epoch   = log_free && !update_slot_valid;
-        log_epoch_lander = LANDER_BITS'(lander);
+        log_take_epoch    = log_free && !update_slot_valid;
+        log_epoch_lander  = LANDER_BITS'(lander);
+        epoch_log_waiting = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      log_valid  <= 1'b0;
+      log_valid <= 1'b0;
+    end else if (update_slot_take || log_take_epoch) begin
+      log_valid <= 1'b1;
+    end else if (log_ready) begin
+      log_valid <= 1'b0;
+    end
+  end
+
+  // Log entry, on the gated clock
+  always_ff @(posedge clk_log or negedge rst_n) begin
+    if (!rst_n) begin
       log_lander <= '0;
       log_kind   <= '0;
       log_offset <= '0;
       log_value  <= '0;
       log_index  <= '0;
-    end else begin
-      if (update_slot_take) begin
-        log_valid  <= 1'b1;
-        log_lander <= update_slot_lander;
-        log_kind   <= update_slot_kind;
-        log_offset <= update_slot_offset;
-        log_value  <= update_slot_value;
-        log_index  <= update_slot_index;
-      end else if (log_take_epoch) begin
-        log_valid  <= 1'b1;
-        log_lander <= log_epoch_lander;
-        log_kind   <= KIND_EPOCH;
-        log_offset <= 8'(active_set[INDEX_BITS'(log_epoch_lander)]);
-        log_value  <= '0;
-        log_index  <= load_index[INDEX_BITS'(log_epoch_lander)];
-      end else if (log_ready) begin
-        log_valid <= 1'b0;
-      end
+    end else if (update_slot_take) begin
+      log_lander <= update_slot_lander;
+      log_kind   <= update_slot_kind;
+      log_offset <= update_slot_offset;
+      log_value  <= update_slot_value;
+      log_index  <= update_slot_index;
+    end else if (log_take_epoch) begin
+      log_lander <= log_epoch_lander;
+      log_kind   <= KIND_EPOCH;
+      log_offset <= 8'(active_set[INDEX_BITS'(log_epoch_lander)]);
+      log_value  <= '0;
+      log_index  <= load_index[INDEX_BITS'(log_epoch_lander)];
     end
   end
 
@@ -1037,6 +1145,99 @@ module olr_context
       update_count[lander*32 +: 32] = updates[lander];
     end
   end
+
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+  // Each enable is the OR of every load condition of its bank, or a wider
+  // condition taken straight from registers where the exact one is deep.
+  // Every gate is also open in reset, because a simulator that starts with
+  // the reset already low gives no reset edge, and a closed bank would then
+  // keep its start values.
+
+  // Lander banks
+  for (genvar lander = 0; lander < LANDERS; lander++) begin : g_lander_gates
+    assign epoch_here[lander]  = slot_active && (slot_next == LANDER_BITS'(lander)) && epoch_due[lander];
+    assign engine_here[lander] = engine_active && (engine_lander == LANDER_BITS'(lander));
+    assign fetch_here[lander]  = (track_kind[2] == ACCESS_FETCH) && (track_lander[2] == LANDER_BITS'(lander));
+
+    olr_clock_gate u_gate_poly (
+      .clk         (clk),
+      .enable      (epoch_here[lander] || engine_here[lander] || !rst_n),
+      .test_enable (scan_en),
+      .clk_out     (clk_poly[lander])
+    );
+
+    olr_clock_gate u_gate_epoch (
+      .clk         (clk),
+      .enable      (epoch_here[lander] || !rst_n),
+      .test_enable (scan_en),
+      .clk_out     (clk_epoch[lander])
+    );
+
+    olr_clock_gate u_gate_shadow (
+      .clk         (clk),
+      .enable      (fetch_here[lander] || !rst_n),
+      .test_enable (scan_en),
+      .clk_out     (clk_shadow[lander])
+    );
+  end
+
+  // Round sample, ahead of the word that starts the round
+  olr_clock_gate u_gate_sample (
+    .clk         (clk),
+    .enable      (round_ready || !rst_n),
+    .test_enable (scan_en),
+    .clk_out     (clk_sample)
+  );
+
+  // Slot cycles, the one after, and every cycle before the first round
+  olr_clock_gate u_gate_slot (
+    .clk         (clk),
+    .enable      (slot_valid || (slot_next != LANDER_BITS'(LANDERS)) || !rst_n),
+    .test_enable (scan_en),
+    .clk_out     (clk_slot)
+  );
+
+  // Update window
+  olr_clock_gate u_gate_window (
+    .clk         (clk),
+    .enable      (blk_end_valid || window_open || window_fresh || !rst_n),
+    .test_enable (scan_en),
+    .clk_out     (clk_window)
+  );
+
+  // Log slot entry
+  olr_clock_gate u_gate_update_slot (
+    .clk         (clk),
+    .enable      (upd_valid || window_pending || !rst_n),
+    .test_enable (scan_en),
+    .clk_out     (clk_update_slot)
+  );
+
+  // Pending correction
+  olr_clock_gate u_gate_pending (
+    .clk         (clk),
+    .enable      (upd_valid || !rst_n),
+    .test_enable (scan_en),
+    .clk_out     (clk_pending)
+  );
+
+  // Log entry
+  olr_clock_gate u_gate_log (
+    .clk         (clk),
+    .enable      (update_slot_valid || epoch_log_waiting || !rst_n),
+    .test_enable (scan_en),
+    .clk_out     (clk_log)
+  );
+
+  // Ring read data
+  olr_clock_gate u_gate_ring_data (
+    .clk         (clk),
+    .enable      (tab_sched_req || (ring_state == RING_WAIT) || !rst_n),
+    .test_enable (scan_en),
+    .clk_out     (clk_ring_data)
+  );
 
   // ==========================================================================
   // Checks

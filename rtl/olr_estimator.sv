@@ -68,7 +68,9 @@ module olr_estimator
   input  logic                   skip_ready,
   output logic [31:0]            skipped_total,
 
-  output logic [15:0]            update_latency_max
+  output logic [15:0]            update_latency_max,
+
+  input  logic                   scan_en
 );
 
   // --------------------------------------------------------------------------
@@ -110,6 +112,79 @@ module olr_estimator
   end
 
   // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+
+  // The divider bank opens for steps 8 to 23, a superset of its load steps
+  // that needs one gate after the step register.
+  logic bin_valid_2;
+  logic offer;
+  logic clk_neighbors;
+  logic clk_center;
+  logic clk_peak;
+  logic clk_low;
+  logic clk_divider;
+  logic clk_residual;
+  logic clk_update;
+  logic clk_latency;
+
+  olr_clock_gate u_gate_neighbors (
+    .clk         (clk),
+    .enable      (step == STEP_NEIGHBORS),
+    .test_enable (scan_en),
+    .clk_out     (clk_neighbors)
+  );
+
+  olr_clock_gate u_gate_center (
+    .clk         (clk),
+    .enable      (step == STEP_PEAK),
+    .test_enable (scan_en),
+    .clk_out     (clk_center)
+  );
+
+  olr_clock_gate u_gate_peak (
+    .clk         (clk),
+    .enable      (bin_valid_2 || (step != '0)),
+    .test_enable (scan_en),
+    .clk_out     (clk_peak)
+  );
+
+  olr_clock_gate u_gate_low (
+    .clk         (clk),
+    .enable      (step == STEP_LOW),
+    .test_enable (scan_en),
+    .clk_out     (clk_low)
+  );
+
+  olr_clock_gate u_gate_divider (
+    .clk         (clk),
+    .enable      (step[4] || step[3]),
+    .test_enable (scan_en),
+    .clk_out     (clk_divider)
+  );
+
+  olr_clock_gate u_gate_residual (
+    .clk         (clk),
+    .enable      (step == STEP_RESIDUAL),
+    .test_enable (scan_en),
+    .clk_out     (clk_residual)
+  );
+
+  olr_clock_gate u_gate_update (
+    .clk         (clk),
+    .enable      (step == STEP_GAIN),
+    .test_enable (scan_en),
+    .clk_out     (clk_update)
+  );
+
+  olr_clock_gate u_gate_latency (
+    .clk         (clk),
+    .enable      (offer),
+    .test_enable (scan_en),
+    .clk_out     (clk_latency)
+  );
+
+  // --------------------------------------------------------------------------
   // Squared magnitudes
   // --------------------------------------------------------------------------
 
@@ -125,7 +200,6 @@ module olr_estimator
   logic [31:0]        square_im;
   logic [32:0]        magnitude;
   logic               bin_valid_1;
-  logic               bin_valid_2;
   logic [7:0]         bin_addr_1;
   logic [7:0]         bin_addr_2;
 
@@ -142,12 +216,20 @@ module olr_estimator
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_neighbors or negedge rst_n) begin
     if (!rst_n) begin
       neighbor_low  <= '0;
       neighbor_high <= '0;
-      square_low     <= 1'b0;
-      square_high    <= 1'b0;
+    end else begin
+      neighbor_low  <= est_rd_data_a;
+      neighbor_high <= est_rd_data_b;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_low  <= 1'b0;
+      square_high <= 1'b0;
       square_re   <= '0;
       square_im   <= '0;
       magnitude   <= '0;
@@ -156,10 +238,6 @@ module olr_estimator
       bin_addr_1  <= '0;
       bin_addr_2  <= '0;
     end else begin
-      if (step == STEP_NEIGHBORS) begin
-        neighbor_low  <= est_rd_data_a;
-        neighbor_high <= est_rd_data_b;
-      end
       square_low  <= (step == STEP_SQUARE_LOW - 5'd1);
       square_high <= (step == STEP_SQUARE_HIGH - 5'd1);
       square_re   <= 32'(square_in_re * square_in_re);
@@ -190,24 +268,36 @@ module olr_estimator
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      peak_magnitude   <= '0;
-      peak_addr        <= '0;
-      center_magnitude <= '0;
-      center_addr      <= '0;
-      est_rd_valid     <= 1'b0;
-      est_rd_addr_a    <= '0;
-      est_rd_addr_b    <= '0;
-      est_release      <= 1'b0;
+      est_rd_valid <= 1'b0;
+      est_release  <= 1'b0;
     end else begin
       est_rd_valid <= (step == STEP_PEAK);
       est_release  <= (step == STEP_NEIGHBORS);
+    end
+  end
+
+  always_ff @(posedge clk_center or negedge rst_n) begin
+    if (!rst_n) begin
+      center_magnitude <= '0;
+      center_addr      <= '0;
+      est_rd_addr_a    <= '0;
+      est_rd_addr_b    <= '0;
+    end else begin
+      center_magnitude <= final_magnitude;
+      center_addr      <= final_addr;
+      est_rd_addr_a    <= final_addr - 8'd1;
+      est_rd_addr_b    <= final_addr + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk_peak or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_magnitude <= '0;
+      peak_addr      <= '0;
+    end else begin
       if (step == STEP_PEAK) begin
-        center_magnitude <= final_magnitude;
-        center_addr      <= final_addr;
-        est_rd_addr_a    <= final_addr - 8'd1;
-        est_rd_addr_b    <= final_addr + 8'd1;
-        peak_magnitude   <= '0;
-        peak_addr        <= '0;
+        peak_magnitude <= '0;
+        peak_addr      <= '0;
       end else if (peak_take) begin
         peak_magnitude <= magnitude;
         peak_addr      <= bin_addr_2;
@@ -244,17 +334,21 @@ module olr_estimator
   assign remainder_shifted = {remainder, 1'b0};
   assign remainder_fits    = (remainder_shifted >= 36'(divisor));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_low or negedge rst_n) begin
     if (!rst_n) begin
       low_magnitude <= '0;
-      remainder     <= '0;
-      divisor       <= '0;
-      quotient      <= '0;
-      negative      <= 1'b0;
     end else begin
-      if (step == STEP_LOW) begin
-        low_magnitude <= magnitude;
-      end
+      low_magnitude <= magnitude;
+    end
+  end
+
+  always_ff @(posedge clk_divider or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder <= '0;
+      divisor   <= '0;
+      quotient  <= '0;
+      negative  <= 1'b0;
+    end else begin
       if (step == STEP_DIVIDE) begin
         remainder <= 35'(difference);
         divisor   <= {curvature, 1'b0};
@@ -275,7 +369,6 @@ module olr_estimator
   logic signed [17:0] delta;
   logic signed [17:0] residual;
   logic signed [74:0] corr2_wide;
-  logic               offer;
 
   assign delta_magnitude = (divisor == '0) ? 10'd0 : ((quotient > 10'd512) ? 10'd512 : quotient);
   assign delta           = negative ? -18'(delta_magnitude) : 18'(delta_magnitude);
@@ -283,28 +376,36 @@ module olr_estimator
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      residual     <= '0;
+      offer <= 1'b0;
+    end else begin
+      offer <= (step == STEP_GAIN);
+    end
+  end
+
+  always_ff @(posedge clk_residual or negedge rst_n) begin
+    if (!rst_n) begin
+      residual <= '0;
+    end else begin
+      residual <= $signed({center_addr, 10'd0}) + delta;
+    end
+  end
+
+  always_ff @(posedge clk_update or negedge rst_n) begin
+    if (!rst_n) begin
       upd_corr1    <= '0;
       upd_corr2    <= '0;
       upd_residual <= '0;
       upd_lander   <= '0;
-      offer        <= 1'b0;
     end else begin
-      offer <= (step == STEP_GAIN);
-      if (step == STEP_RESIDUAL) begin
-        residual <= $signed({center_addr, 10'd0}) + delta;
-      end
-      if (step == STEP_GAIN) begin
-        upd_corr1    <= 96'((96'(residual) <<< 42) <<< (~gain1));
-        upd_residual <= residual;
-        upd_lander   <= lander;
-        if (corr2_wide[74:63] == '0 || corr2_wide[74:63] == '1) begin
-          upd_corr2 <= corr2_wide[63:0];
-        end else if (corr2_wide[74]) begin
-          upd_corr2 <= {1'b1, 63'd0};
-        end else begin
-          upd_corr2 <= {1'b0, {63{1'b1}}};
-        end
+      upd_corr1    <= 96'((96'(residual) <<< 42) <<< (~gain1));
+      upd_residual <= residual;
+      upd_lander   <= lander;
+      if (corr2_wide[74:63] == '0 || corr2_wide[74:63] == '1) begin
+        upd_corr2 <= corr2_wide[63:0];
+      end else if (corr2_wide[74]) begin
+        upd_corr2 <= {1'b1, 63'd0};
+      end else begin
+        upd_corr2 <= {1'b0, {63{1'b1}}};
       end
     end
   end
@@ -390,8 +491,7 @@ module olr_estimator
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      latency_count      <= '0;
-      update_latency_max <= '0;
+      latency_count <= '0;
     end else begin
       if (fft_done) begin
         latency_count <= 8'd1;
@@ -400,6 +500,13 @@ module olr_estimator
       end else if ((latency_count != '0) && (latency_count != '1)) begin
         latency_count <= latency_count + 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk_latency or negedge rst_n) begin
+    if (!rst_n) begin
+      update_latency_max <= '0;
+    end else begin
       if (upd_valid && (16'(latency_count) > update_latency_max)) begin
         update_latency_max <= 16'(latency_count);
       end

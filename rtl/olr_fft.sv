@@ -84,7 +84,9 @@ module olr_fft
   output logic [31:0]            est_rd_data_b,
   input  logic                   est_release,
 
-  output logic [15:0]            fft_cycles_max
+  output logic [15:0]            fft_cycles_max,
+
+  input  logic                   scan_en
 );
 
   // --------------------------------------------------------------------------
@@ -134,12 +136,10 @@ module olr_fft
   // fill, against about 2,150 for transform and estimate, so this is a guard.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_sel       <= 1'b0;
-      fill_count     <= '0;
-      fill_lander    <= '0;
-      blk_end_valid  <= 1'b0;
-      blk_end_lander <= '0;
-      blk_end_index  <= '0;
+      fill_sel      <= 1'b0;
+      fill_count    <= '0;
+      fill_lander   <= '0;
+      blk_end_valid <= 1'b0;
     end else begin
       blk_end_valid <= start;
       if (fill_write) begin
@@ -149,9 +149,7 @@ module olr_fft
         fill_lander <= fill_lander_next;
       end
       if (start) begin
-        fill_sel       <= ~fill_sel;
-        blk_end_lander <= fill_lander;
-        blk_end_index  <= dec_in_index;
+        fill_sel <= ~fill_sel;
       end
     end
   end
@@ -254,6 +252,114 @@ module olr_fft
   end
 
   // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+
+  // The twiddle and product pipeline runs on for five cycles after a
+  // transform, and after reset, until it holds the values of cycle 0 of
+  // stage 0. Its gate stays open for those cycles, so that it holds exactly
+  // what the ungated pipeline would. This is why run_trail resets to ones.
+  logic [5:1] run_trail;
+  logic       clk_block;
+  logic       clk_multiply;
+  logic       clk_bottom;
+  logic       clk_top;
+  logic       clk_sum_real;
+  logic       clk_sum_imaginary;
+  logic       clk_result;
+  logic       clk_bin;
+  logic       clk_duration;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_trail <= '1;
+    end else begin
+      run_trail <= {run_trail[4:1], work_state == WORK_RUN};
+    end
+  end
+
+  olr_clock_gate u_gate_block (
+    .clk         (clk),
+    .enable      (fill_count == 8'hFF),
+    .test_enable (scan_en),
+    .clk_out     (clk_block)
+  );
+
+  olr_clock_gate u_gate_multiply (
+    .clk         (clk),
+    .enable      ((work_state == WORK_RUN) || (run_trail != '0)),
+    .test_enable (scan_en),
+    .clk_out     (clk_multiply)
+  );
+
+  olr_clock_gate u_gate_bottom (
+    .clk         (clk),
+    .enable      (tag_valid[3] && !tag_top[3]),
+    .test_enable (scan_en),
+    .clk_out     (clk_bottom)
+  );
+
+  olr_clock_gate u_gate_top (
+    .clk         (clk),
+    .enable      (tag_valid[3] && tag_top[3]),
+    .test_enable (scan_en),
+    .clk_out     (clk_top)
+  );
+
+  olr_clock_gate u_gate_sum_real (
+    .clk         (clk),
+    .enable      (tag_valid[4] && tag_top[4]),
+    .test_enable (scan_en),
+    .clk_out     (clk_sum_real)
+  );
+
+  olr_clock_gate u_gate_sum_imaginary (
+    .clk         (clk),
+    .enable      (tag_valid[5] && tag_top[5]),
+    .test_enable (scan_en),
+    .clk_out     (clk_sum_imaginary)
+  );
+
+  olr_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (tag_valid[6] && tag_top[6]),
+    .test_enable (scan_en),
+    .clk_out     (clk_result)
+  );
+
+  olr_clock_gate u_gate_bin (
+    .clk         (clk),
+    .enable      (last_stage && (tag_valid[6] || tag_valid[7])),
+    .test_enable (scan_en),
+    .clk_out     (clk_bin)
+  );
+
+  olr_clock_gate u_gate_duration (
+    .clk         (clk),
+    .enable      (fft_done),
+    .test_enable (scan_en),
+    .clk_out     (clk_duration)
+  );
+
+  // --------------------------------------------------------------------------
+  // Block end
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk_block or negedge rst_n) begin
+    if (!rst_n) begin
+      blk_end_lander <= '0;
+      blk_end_index  <= '0;
+      fft_lander     <= '0;
+    end else begin
+      if (start) begin
+        blk_end_lander <= fill_lander;
+        blk_end_index  <= dec_in_index;
+        fft_lander     <= fill_lander;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Twiddle table
   // --------------------------------------------------------------------------
 
@@ -338,7 +444,7 @@ module olr_fft
 
   // The second cycle of a pair gets the parts swapped, so that the two
   // multipliers see (wr, wi) and then (wi, wr) with no mux on their inputs.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_multiply or negedge rst_n) begin
     if (!rst_n) begin
       twiddle_exponent_1 <= '0;
       twiddle_exponent_2 <= '0;
@@ -415,48 +521,65 @@ module olr_fft
   // Products run every cycle: k+4 gives (br*wr, bi*wi), k+5 (br*wi, bi*wr).
   // twiddled_* hold b*W + 2^15, so that one add gives the rounded top and
   // (a+2)*2^15 minus it gives the rounded bottom.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_bottom or negedge rst_n) begin
     if (!rst_n) begin
-      bottom_re    <= '0;
-      bottom_im    <= '0;
-      top_re       <= '0;
-      top_im       <= '0;
+      bottom_re <= '0;
+      bottom_im <= '0;
+    end else begin
+      bottom_re <= work_dout[31:16];
+      bottom_im <= work_dout[15:0];
+    end
+  end
+
+  always_ff @(posedge clk_top or negedge rst_n) begin
+    if (!rst_n) begin
+      top_re <= '0;
+      top_im <= '0;
+    end else begin
+      top_re <= work_dout[31:16];
+      top_im <= work_dout[15:0];
+    end
+  end
+
+  always_ff @(posedge clk_multiply or negedge rst_n) begin
+    if (!rst_n) begin
+      product_x <= '0;
+      product_y <= '0;
+    end else begin
+      product_x <= bottom_re * $signed(twiddle_x);
+      product_y <= bottom_im * $signed(twiddle_y);
+    end
+  end
+
+  always_ff @(posedge clk_sum_real or negedge rst_n) begin
+    if (!rst_n) begin
+      twiddled_re  <= '0;
       top_hold_re  <= '0;
       top_hold_im  <= '0;
       top_plus2_re <= '0;
       top_plus2_im <= '0;
-      product_x    <= '0;
-      product_y    <= '0;
-      twiddled_re  <= '0;
-      twiddled_im  <= '0;
-      bottom_hold  <= '0;
     end else begin
-      if (tag_valid[3] && !tag_top[3]) begin
-        bottom_re <= work_dout[31:16];
-        bottom_im <= work_dout[15:0];
-      end
-      if (tag_valid[3] && tag_top[3]) begin
-        top_re <= work_dout[31:16];
-        top_im <= work_dout[15:0];
-      end
+      twiddled_re  <= 33'(product_x) - 33'(product_y) + 33'sd32768;
+      top_hold_re  <= top_re;
+      top_hold_im  <= top_im;
+      top_plus2_re <= 17'(top_re) + 17'sd2;
+      top_plus2_im <= 17'(top_im) + 17'sd2;
+    end
+  end
 
-      product_x <= bottom_re * $signed(twiddle_x);
-      product_y <= bottom_im * $signed(twiddle_y);
+  always_ff @(posedge clk_sum_imaginary or negedge rst_n) begin
+    if (!rst_n) begin
+      twiddled_im <= '0;
+    end else begin
+      twiddled_im <= 33'(product_x) + 33'(product_y) + 33'sd32768;
+    end
+  end
 
-      if (tag_valid[4] && tag_top[4]) begin
-        twiddled_re  <= 33'(product_x) - 33'(product_y) + 33'sd32768;
-        top_hold_re  <= top_re;
-        top_hold_im  <= top_im;
-        top_plus2_re <= 17'(top_re) + 17'sd2;
-        top_plus2_im <= 17'(top_im) + 17'sd2;
-      end
-      if (tag_valid[5] && tag_top[5]) begin
-        twiddled_im <= 33'(product_x) + 33'(product_y) + 33'sd32768;
-      end
-
-      if (tag_valid[6] && tag_top[6]) begin
-        bottom_hold <= result_bottom;
-      end
+  always_ff @(posedge clk_result or negedge rst_n) begin
+    if (!rst_n) begin
+      bottom_hold <= '0;
+    end else begin
+      bottom_hold <= result_bottom;
     end
   end
 
@@ -550,22 +673,24 @@ module olr_fft
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bin_valid  <= 1'b0;
-      bin_addr   <= '0;
-      bin_re     <= '0;
-      bin_im     <= '0;
-      fft_done   <= 1'b0;
-      fft_lander <= '0;
+      bin_valid <= 1'b0;
+      fft_done  <= 1'b0;
     end else begin
       bin_valid <= write_issue && last_stage;
+      fft_done  <= (work_state == WORK_RUN) && last_stage && stage_end;
+    end
+  end
+
+  always_ff @(posedge clk_bin or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_addr <= '0;
+      bin_re   <= '0;
+      bin_im   <= '0;
+    end else begin
       if (write_issue && last_stage) begin
         bin_addr <= write_addr;
         bin_re   <= write_data[31:16];
         bin_im   <= write_data[15:0];
-      end
-      fft_done <= (work_state == WORK_RUN) && last_stage && stage_end;
-      if (start) begin
-        fft_lander <= fill_lander;
       end
     end
   end
@@ -579,15 +704,21 @@ module olr_fft
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_cycles     <= '0;
-      fft_cycles_max <= '0;
+      run_cycles <= '0;
     end else begin
       if (start) begin
         run_cycles <= '0;
       end else if (work_state == WORK_RUN) begin
         run_cycles <= run_cycles + 1'b1;
       end
-      if (fft_done && (16'(run_cycles) > fft_cycles_max)) begin
+    end
+  end
+
+  always_ff @(posedge clk_duration or negedge rst_n) begin
+    if (!rst_n) begin
+      fft_cycles_max <= '0;
+    end else begin
+      if (16'(run_cycles) > fft_cycles_max) begin
         fft_cycles_max <= 16'(run_cycles);
       end
     end

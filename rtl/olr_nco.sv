@@ -47,7 +47,9 @@ module olr_nco
   output logic                   nco_resamp_load,
   output logic [31:0]            nco_delay,
   output logic [47:0]            nco_rate,
-  output logic [31:0]            nco_in_index
+  output logic [31:0]            nco_in_index,
+
+  input  logic                   scan_en
 );
 
   localparam int INDEX_BITS = (LANDERS > 1) ? $clog2(LANDERS) : 1;
@@ -59,20 +61,37 @@ module olr_nco
   // otherwise. The accumulator then holds that phase plus the slot frequency.
   // Lander select and the 48-bit add complete in one cycle by design.
 
+  // Each lander's phase is written under that lander's own gated clock.
+  /* verilator lint_off MULTIDRIVEN */
   logic [47:0] phase [LANDERS];
+  /* verilator lint_on MULTIDRIVEN */
   logic [47:0] phase_used;
   logic [47:0] phase_next;
 
   assign phase_used = slot_phase_load ? slot_phase : phase[INDEX_BITS'(slot_lander)];
   assign phase_next = phase_used + slot_freq;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int lander = 0; lander < LANDERS; lander++) begin
+  // The select compares the index bits only, as the array write does, so a
+  // lander number past the last lander opens the gate of the phase it writes.
+  logic phase_load [LANDERS];
+  logic clk_phase  [LANDERS];
+
+  for (genvar lander = 0; lander < LANDERS; lander++) begin : g_lander
+    assign phase_load[lander] = slot_valid && INDEX_BITS'(slot_lander) == INDEX_BITS'(lander);
+
+    olr_clock_gate u_gate_phase (
+      .clk         (clk),
+      .enable      (phase_load[lander]),
+      .test_enable (scan_en),
+      .clk_out     (clk_phase[lander])
+    );
+
+    always_ff @(posedge clk_phase[lander] or negedge rst_n) begin
+      if (!rst_n) begin
         phase[lander] <= '0;
+      end else begin
+        phase[lander] <= phase_next;
       end
-    end else if (slot_valid) begin
-      phase[INDEX_BITS'(slot_lander)] <= phase_next;
     end
   end
 

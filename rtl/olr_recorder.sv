@@ -71,7 +71,9 @@ module olr_recorder
   output logic                   rec_valid,
   input  logic                   rec_ready,
 
-  output logic [31:0]            overflow_total
+  output logic [31:0]            overflow_total,
+
+  input  logic                   scan_en
 );
 
   // ==========================================================================
@@ -185,6 +187,64 @@ module olr_recorder
   logic                   out_pop;
   logic [63:0]            out_head;
 
+  // Gated clocks
+  logic                   clk_context;
+  logic                   clk_gap;
+  logic                   clk_skip;
+  logic                   clk_overflow;
+  logic                   clk_queue;
+  logic                   clk_record;
+
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // The lost-sample record opens on every sample while no record is open,
+  // and the stream data on a waiting queue entry. Both are supersets of
+  // their loads that avoid the store fill compare and rec_ready, which
+  // arrives late from the east edge.
+  olr_clock_gate u_gate_context (
+    .clk         (clk),
+    .enable      (context_take),
+    .test_enable (scan_en),
+    .clk_out     (clk_context)
+  );
+
+  olr_clock_gate u_gate_gap (
+    .clk         (clk),
+    .enable      (gap_take),
+    .test_enable (scan_en),
+    .clk_out     (clk_gap)
+  );
+
+  olr_clock_gate u_gate_skip (
+    .clk         (clk),
+    .enable      (skip_take),
+    .test_enable (scan_en),
+    .clk_out     (clk_skip)
+  );
+
+  olr_clock_gate u_gate_overflow (
+    .clk         (clk),
+    .enable      (dec_valid && !overflow_open),
+    .test_enable (scan_en),
+    .clk_out     (clk_overflow)
+  );
+
+  olr_clock_gate u_gate_queue (
+    .clk         (clk),
+    .enable      (read_valid[2]),
+    .test_enable (scan_en),
+    .clk_out     (clk_queue)
+  );
+
+  olr_clock_gate u_gate_record (
+    .clk         (clk),
+    .enable      (out_count != 3'd0),
+    .test_enable (scan_en),
+    .clk_out     (clk_record)
+  );
+
   // ==========================================================================
   // Snapshot store
   // ==========================================================================
@@ -293,19 +353,27 @@ module olr_recorder
 
   // Losses are counted into one OVERFLOW record until it is written. A new
   // loss while the record still waits for log space extends the same record.
+  always_ff @(posedge clk_overflow or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_first  <= 32'd0;
+      overflow_lander <= '0;
+    end else begin
+      if (sample_lost && !overflow_open) begin
+        overflow_first  <= dec_index;
+        overflow_lander <= dec_lander;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow_open   <= 1'b0;
-      overflow_first  <= 32'd0;
-      overflow_lander <= '0;
       overflow_count  <= 23'd0;
       overflow_total  <= 32'd0;
     end else begin
       if (sample_lost) begin
         if (!overflow_open) begin
           overflow_open   <= 1'b1;
-          overflow_first  <= dec_index;
-          overflow_lander <= dec_lander;
           overflow_count  <= 23'd1;
         end else if (overflow_count != '1) begin
           overflow_count  <= overflow_count + 23'd1;
@@ -330,23 +398,29 @@ module olr_recorder
   assign gap_take     = gap_valid & gap_ready;
   assign skip_take    = skip_valid & skip_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_context or negedge rst_n) begin
     if (!rst_n) begin
-      context_full   <= 1'b0;
       context_lander <= '0;
       context_kind   <= 3'd0;
       context_offset <= 8'd0;
       context_value  <= 16'd0;
       context_index  <= 32'd0;
+    end else begin
+      context_lander <= log_lander;
+      context_kind   <= log_kind;
+      context_offset <= log_offset;
+      context_value  <= log_value;
+      context_index  <= log_index;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_full   <= 1'b0;
       log_ready      <= 1'b0;
     end else begin
       if (context_take) begin
         context_full   <= 1'b1;
-        context_lander <= log_lander;
-        context_kind   <= log_kind;
-        context_offset <= log_offset;
-        context_value  <= log_value;
-        context_index  <= log_index;
       end else if (context_go) begin
         context_full   <= 1'b0;
       end
@@ -354,17 +428,23 @@ module olr_recorder
     end
   end
 
+  always_ff @(posedge clk_gap or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_first_held <= 32'd0;
+      gap_count_held <= 24'd0;
+    end else begin
+      gap_first_held <= gap_first;
+      gap_count_held <= gap_count;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gap_full       <= 1'b0;
-      gap_first_held <= 32'd0;
-      gap_count_held <= 24'd0;
       gap_ready      <= 1'b0;
     end else begin
       if (gap_take) begin
         gap_full       <= 1'b1;
-        gap_first_held <= gap_first;
-        gap_count_held <= gap_count;
       end else if (gap_go) begin
         gap_full       <= 1'b0;
       end
@@ -372,17 +452,23 @@ module olr_recorder
     end
   end
 
+  always_ff @(posedge clk_skip or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_lander_held <= '0;
+      skip_count_held  <= 16'd0;
+    end else begin
+      skip_lander_held <= skip_lander;
+      skip_count_held  <= skip_count;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skip_full        <= 1'b0;
-      skip_lander_held <= '0;
-      skip_count_held  <= 16'd0;
       skip_ready       <= 1'b0;
     end else begin
       if (skip_take) begin
         skip_full        <= 1'b1;
-        skip_lander_held <= skip_lander;
-        skip_count_held  <= skip_count;
       end else if (skip_go) begin
         skip_full        <= 1'b0;
       end
@@ -551,17 +637,9 @@ module olr_recorder
       out_count      <= 3'd0;
       out_write_slot <= 3'd0;
       out_read_slot  <= 3'd0;
-      for (int k = 0; k < OUT_DEPTH; k++) begin
-        out_queue[k] <= 64'd0;
-      end
     end else begin
       credit    <= credit + {2'd0, read_issue} - {2'd0, out_pop};
       out_count <= out_count + {2'd0, read_valid[2]} - {2'd0, out_pop};
-      for (int k = 0; k < OUT_DEPTH; k++) begin
-        if (read_valid[2] && (out_write_slot == 3'(k))) begin
-          out_queue[k] <= read_data;
-        end
-      end
       if (read_valid[2]) begin
         if (out_write_slot == 3'(OUT_DEPTH - 1)) begin
           out_write_slot <= 3'd0;
@@ -579,16 +657,36 @@ module olr_recorder
     end
   end
 
+  always_ff @(posedge clk_queue or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < OUT_DEPTH; k++) begin
+        out_queue[k] <= 64'd0;
+      end
+    end else begin
+      for (int k = 0; k < OUT_DEPTH; k++) begin
+        if (out_write_slot == 3'(k)) begin
+          out_queue[k] <= read_data;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
-      rec_data  <= 64'd0;
     end else begin
       if (out_load) begin
         rec_valid <= out_pop;
       end
+    end
+  end
+
+  always_ff @(posedge clk_record or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_data <= 64'd0;
+    end else begin
       if (out_pop) begin
-        rec_data  <= out_head;
+        rec_data <= out_head;
       end
     end
   end

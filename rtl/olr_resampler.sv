@@ -25,7 +25,9 @@ module olr_resampler
   output logic [15:0]            rs_i,
   output logic [15:0]            rs_q,
   output logic [31:0]            rs_in_index,
-  output logic                   slip
+  output logic                   slip,
+
+  input  logic                   scan_en
 );
 
   localparam int INDEX_BITS = (LANDERS > 1) ? $clog2(LANDERS) : 1;
@@ -60,11 +62,14 @@ module olr_resampler
   // Lander state
   // --------------------------------------------------------------------------
 
+  // Each lander's elements are written under that lander's own gated clock.
+  /* verilator lint_off MULTIDRIVEN */
   logic signed [15:0]   history_i [LANDERS][4];
   logic signed [15:0]   history_q [LANDERS][4];
   logic signed [TW-1:0] position  [LANDERS];
   logic signed [TW-1:0] step      [LANDERS];
   logic [31:0]          in_index  [LANDERS];
+  /* verilator lint_on MULTIDRIVEN */
   logic                 active    [LANDERS];
 
   // --------------------------------------------------------------------------
@@ -83,19 +88,34 @@ module olr_resampler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int entry = 0; entry < 8; entry++) begin
-        queue[entry] <= '0;
-      end
       queue_write <= '0;
       queue_read  <= '0;
     end else begin
       if (mix_valid) begin
-        queue[queue_write[2:0]] <= mix_lander;
-        queue_write             <= queue_write + 4'd1;
+        queue_write <= queue_write + 4'd1;
       end
       if (queue_pop) begin
         queue_read <= queue_read + 4'd1;
       end
+    end
+  end
+
+  logic clk_queue;
+
+  olr_clock_gate u_gate_queue (
+    .clk         (clk),
+    .enable      (mix_valid),
+    .test_enable (scan_en),
+    .clk_out     (clk_queue)
+  );
+
+  always_ff @(posedge clk_queue or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        queue[entry] <= '0;
+      end
+    end else begin
+      queue[queue_write[2:0]] <= mix_lander;
     end
   end
 
@@ -156,38 +176,85 @@ module olr_resampler
   assign load_position = ONE + TW'({mix_delay, 16'd0});
   assign load_step     = ONE + TW'($signed(mix_rate));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int lander = 0; lander < LANDERS; lander++) begin
+  // Each lander has its own gates for history, position and step. The
+  // position gate also opens on a sample without an epoch load, and the
+  // register then holds through its inner condition.
+  logic sample_here   [LANDERS];
+  logic slot_here     [LANDERS];
+  logic clk_history   [LANDERS];
+  logic clk_position  [LANDERS];
+  logic clk_step      [LANDERS];
+
+  for (genvar lander = 0; lander < LANDERS; lander++) begin : g_lander
+    assign sample_here[lander] = mix_valid && mix_lander == LANDER_BITS'(lander);
+    assign slot_here[lander]   = proc_valid && proc_lander == LANDER_BITS'(lander);
+
+    olr_clock_gate u_gate_history (
+      .clk         (clk),
+      .enable      (sample_here[lander]),
+      .test_enable (scan_en),
+      .clk_out     (clk_history[lander])
+    );
+
+    olr_clock_gate u_gate_position (
+      .clk         (clk),
+      .enable      (sample_here[lander] || slot_here[lander]),
+      .test_enable (scan_en),
+      .clk_out     (clk_position[lander])
+    );
+
+    olr_clock_gate u_gate_step (
+      .clk         (clk),
+      .enable      (sample_here[lander] && mix_resamp_load),
+      .test_enable (scan_en),
+      .clk_out     (clk_step[lander])
+    );
+
+    always_ff @(posedge clk_history[lander] or negedge rst_n) begin
+      if (!rst_n) begin
         for (int tap = 0; tap < 4; tap++) begin
           history_i[lander][tap] <= '0;
           history_q[lander][tap] <= '0;
         end
-        position[lander] <= ONE;
-        step[lander]     <= ONE;
         in_index[lander] <= '0;
-        active[lander]   <= 1'b0;
+      end else begin
+        history_i[lander][0] <= history_i[lander][1];
+        history_i[lander][1] <= history_i[lander][2];
+        history_i[lander][2] <= history_i[lander][3];
+        history_i[lander][3] <= mix_i;
+        history_q[lander][0] <= history_q[lander][1];
+        history_q[lander][1] <= history_q[lander][2];
+        history_q[lander][2] <= history_q[lander][3];
+        history_q[lander][3] <= mix_q;
+        in_index[lander]     <= mix_in_index;
       end
-    end else begin
-      for (int lander = 0; lander < LANDERS; lander++) begin
-        if (mix_valid && mix_lander == LANDER_BITS'(lander)) begin
-          history_i[lander][0] <= history_i[lander][1];
-          history_i[lander][1] <= history_i[lander][2];
-          history_i[lander][2] <= history_i[lander][3];
-          history_i[lander][3] <= mix_i;
-          history_q[lander][0] <= history_q[lander][1];
-          history_q[lander][1] <= history_q[lander][2];
-          history_q[lander][2] <= history_q[lander][3];
-          history_q[lander][3] <= mix_q;
-          in_index[lander]     <= mix_in_index;
-          if (mix_resamp_load) begin
-            position[lander] <= load_position;
-            step[lander]     <= load_step;
-            active[lander]   <= 1'b1;
-          end
-        end else if (proc_valid && proc_lander == LANDER_BITS'(lander)) begin
-          position[lander] <= position_next;
+    end
+
+    always_ff @(posedge clk_position[lander] or negedge rst_n) begin
+      if (!rst_n) begin
+        position[lander] <= ONE;
+      end else if (sample_here[lander]) begin
+        if (mix_resamp_load) begin
+          position[lander] <= load_position;
         end
+      end else begin
+        position[lander] <= position_next;
+      end
+    end
+
+    always_ff @(posedge clk_step[lander] or negedge rst_n) begin
+      if (!rst_n) begin
+        step[lander] <= ONE;
+      end else begin
+        step[lander] <= load_step;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        active[lander] <= 1'b0;
+      end else if (sample_here[lander] && mix_resamp_load) begin
+        active[lander] <= 1'b1;
       end
     end
   end
@@ -199,6 +266,97 @@ module olr_resampler
       slip <= slot_slip && INDEX_BITS'(proc_lander) < INDEX_BITS'(LANDERS) && active[INDEX_BITS'(proc_lander)];
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Stage gate enables
+  // --------------------------------------------------------------------------
+  // The stage registers load every cycle from the selected lander's history
+  // and position, which also move between its slots. Each stage gate opens
+  // whenever its source may have moved, so the stages keep the values of an
+  // always-clocked pipeline. The coefficient side moves on a new lander or on
+  // a history load of the selected one, the mu side also on each slot and the
+  // cycle after it, when the position update lands.
+
+  logic       history_hit;
+  logic       proc_valid_last;
+  logic       side_load;
+  logic       mu_load;
+  logic [1:0] side_load_delayed;
+  logic [3:0] mu_load_delayed;
+
+  assign side_load = (proc_valid && !proc_second) || history_hit;
+  assign mu_load   = proc_valid || proc_valid_last || history_hit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_hit       <= 1'b0;
+      proc_valid_last   <= 1'b0;
+      side_load_delayed <= '0;
+      mu_load_delayed   <= '0;
+    end else begin
+      history_hit       <= mix_valid && INDEX_BITS'(mix_lander) == INDEX_BITS'(proc_lander);
+      proc_valid_last   <= proc_valid;
+      side_load_delayed <= {side_load_delayed[0], side_load};
+      mu_load_delayed   <= {mu_load_delayed[2:0], mu_load};
+    end
+  end
+
+  logic clk_stage1;
+  logic clk_stage2_side;
+  logic clk_stage2_mu;
+  logic clk_stage3_side;
+  logic clk_stage3_mu;
+  logic clk_stage4;
+  logic clk_output;
+
+  olr_clock_gate u_gate_stage1 (
+    .clk         (clk),
+    .enable      (side_load),
+    .test_enable (scan_en),
+    .clk_out     (clk_stage1)
+  );
+
+  olr_clock_gate u_gate_stage2_side (
+    .clk         (clk),
+    .enable      (side_load_delayed[0]),
+    .test_enable (scan_en),
+    .clk_out     (clk_stage2_side)
+  );
+
+  olr_clock_gate u_gate_stage2_mu (
+    .clk         (clk),
+    .enable      (mu_load_delayed[0]),
+    .test_enable (scan_en),
+    .clk_out     (clk_stage2_mu)
+  );
+
+  olr_clock_gate u_gate_stage3_side (
+    .clk         (clk),
+    .enable      (side_load_delayed[1]),
+    .test_enable (scan_en),
+    .clk_out     (clk_stage3_side)
+  );
+
+  olr_clock_gate u_gate_stage3_mu (
+    .clk         (clk),
+    .enable      (mu_load_delayed[1]),
+    .test_enable (scan_en),
+    .clk_out     (clk_stage3_mu)
+  );
+
+  olr_clock_gate u_gate_stage4 (
+    .clk         (clk),
+    .enable      (mu_load_delayed[2]),
+    .test_enable (scan_en),
+    .clk_out     (clk_stage4)
+  );
+
+  olr_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (mu_load_delayed[3]),
+    .test_enable (scan_en),
+    .clk_out     (clk_output)
+  );
 
   // --------------------------------------------------------------------------
   // Stage 1: Farrow coefficients
@@ -264,10 +422,18 @@ module olr_resampler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_valid    <= 1'b0;
+      s1_valid <= 1'b0;
+      s1_mu    <= '0;
+    end else begin
+      s1_valid <= slot_fire && active[INDEX_BITS'(proc_lander)];
+      s1_mu    <= slot_mu;
+    end
+  end
+
+  always_ff @(posedge clk_stage1 or negedge rst_n) begin
+    if (!rst_n) begin
       s1_lander   <= '0;
       s1_in_index <= '0;
-      s1_mu       <= '0;
       c3_i        <= '0;
       c2_i        <= '0;
       c1_i        <= '0;
@@ -277,10 +443,8 @@ module olr_resampler
       c1_q        <= '0;
       c0_q        <= '0;
     end else begin
-      s1_valid    <= slot_fire && active[INDEX_BITS'(proc_lander)];
       s1_lander   <= proc_lander;
       s1_in_index <= in_index[INDEX_BITS'(proc_lander)];
-      s1_mu       <= slot_mu;
       c3_i        <= coeff3(tap_i[0], tap_i[1], tap_i[2], tap_i[3]);
       c2_i        <= coeff2(tap_i[0], tap_i[1], tap_i[2]);
       c1_i        <= coeff1(tap_i[0], tap_i[1], tap_i[2], tap_i[3]);
@@ -305,7 +469,9 @@ module olr_resampler
                                                 input logic [15:0]        mu,
                                                 input logic signed [19:0] coeff);
     logic signed [39:0] sum;
-    sum = 40'(value) * 40'($signed({1'b0, mu})) + (40'(coeff) <<< 16) + HALF16;
+    // Widen mu before the signed cast. The simulator sign-extended bit 15
+    // of {1'b0, mu} where it inlined this function for the gated stages.
+    sum = 40'(value) * $signed(40'(mu)) + (40'(coeff) <<< 16) + HALF16;
     return sum[37:16];
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
@@ -336,51 +502,85 @@ module olr_resampler
   logic signed [21:0]     h0_i;
   logic signed [21:0]     h0_q;
 
+  // Valid bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_valid    <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
+    end
+  end
+
+  // Stage 2
+  always_ff @(posedge clk_stage2_side or negedge rst_n) begin
+    if (!rst_n) begin
       s2_lander   <= '0;
       s2_in_index <= '0;
-      s2_mu       <= '0;
-      h2_i        <= '0;
-      h2_q        <= '0;
       s2_c1_i     <= '0;
       s2_c1_q     <= '0;
       s2_c0_i     <= '0;
       s2_c0_q     <= '0;
-      s3_valid    <= 1'b0;
+    end else begin
+      s2_lander   <= s1_lander;
+      s2_in_index <= s1_in_index;
+      s2_c1_i     <= c1_i;
+      s2_c1_q     <= c1_q;
+      s2_c0_i     <= c0_i;
+      s2_c0_q     <= c0_q;
+    end
+  end
+
+  always_ff @(posedge clk_stage2_mu or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_mu <= '0;
+      h2_i  <= '0;
+      h2_q  <= '0;
+    end else begin
+      s2_mu <= s1_mu;
+      h2_i  <= horner(22'(c3_i), s1_mu, c2_i);
+      h2_q  <= horner(22'(c3_q), s1_mu, c2_q);
+    end
+  end
+
+  // Stage 3
+  always_ff @(posedge clk_stage3_side or negedge rst_n) begin
+    if (!rst_n) begin
       s3_lander   <= '0;
       s3_in_index <= '0;
-      s3_mu       <= '0;
-      h1_i        <= '0;
-      h1_q        <= '0;
       s3_c0_i     <= '0;
       s3_c0_q     <= '0;
-      s4_valid    <= 1'b0;
+    end else begin
+      s3_lander   <= s2_lander;
+      s3_in_index <= s2_in_index;
+      s3_c0_i     <= s2_c0_i;
+      s3_c0_q     <= s2_c0_q;
+    end
+  end
+
+  always_ff @(posedge clk_stage3_mu or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_mu <= '0;
+      h1_i  <= '0;
+      h1_q  <= '0;
+    end else begin
+      s3_mu <= s2_mu;
+      h1_i  <= horner(h2_i, s2_mu, s2_c1_i);
+      h1_q  <= horner(h2_q, s2_mu, s2_c1_q);
+    end
+  end
+
+  // Stage 4
+  always_ff @(posedge clk_stage4 or negedge rst_n) begin
+    if (!rst_n) begin
       s4_lander   <= '0;
       s4_in_index <= '0;
       h0_i        <= '0;
       h0_q        <= '0;
     end else begin
-      s2_valid    <= s1_valid;
-      s2_lander   <= s1_lander;
-      s2_in_index <= s1_in_index;
-      s2_mu       <= s1_mu;
-      h2_i        <= horner(22'(c3_i), s1_mu, c2_i);
-      h2_q        <= horner(22'(c3_q), s1_mu, c2_q);
-      s2_c1_i     <= c1_i;
-      s2_c1_q     <= c1_q;
-      s2_c0_i     <= c0_i;
-      s2_c0_q     <= c0_q;
-      s3_valid    <= s2_valid;
-      s3_lander   <= s2_lander;
-      s3_in_index <= s2_in_index;
-      s3_mu       <= s2_mu;
-      h1_i        <= horner(h2_i, s2_mu, s2_c1_i);
-      h1_q        <= horner(h2_q, s2_mu, s2_c1_q);
-      s3_c0_i     <= s2_c0_i;
-      s3_c0_q     <= s2_c0_q;
-      s4_valid    <= s3_valid;
       s4_lander   <= s3_lander;
       s4_in_index <= s3_in_index;
       h0_i        <= horner(h1_i, s3_mu, 20'(s3_c0_i));
@@ -412,13 +612,19 @@ module olr_resampler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rs_valid    <= 1'b0;
+      rs_valid <= 1'b0;
+    end else begin
+      rs_valid <= s4_valid;
+    end
+  end
+
+  always_ff @(posedge clk_output or negedge rst_n) begin
+    if (!rst_n) begin
       rs_lander   <= '0;
       rs_in_index <= '0;
       rs_i        <= '0;
       rs_q        <= '0;
     end else begin
-      rs_valid    <= s4_valid;
       rs_lander   <= s4_lander;
       rs_in_index <= s4_in_index;
       rs_i        <= sixth(h0_i);

@@ -256,4 +256,5 @@ capture-netlist-bad: capture-map
 	  $(call capture_sim,$(CAPTURE_MAP),$(TESTS_DIR)/cases/occ_three_pulses.sv $(CAPTURE_THREE_PULSES),core))
 
 include $(TESTS_DIR)/status/status.mk
+include $(TESTS_DIR)/gating/gating.mk
 include $(wildcard $(TESTS_DIR)/gating/*/*.mk)

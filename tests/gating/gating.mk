@@ -1,0 +1,20 @@
+# ==============================================================================
+# gating.mk
+# Duty of every clock gate on the sustained workload
+# ==============================================================================
+
+GATING_BUILD ?= build/gating
+DUTY_LOG      = $(GATING_BUILD)/duty/workload.log
+
+.PHONY: gating-duty gating-proofs gating-proofs-bad
+
+# The workload run of the block testbench with a counter bound into every
+# gate wrapper. The run must pass and every functional gate must report.
+gating-duty:
+	@mkdir -p $(dir $(DUTY_LOG))
+	$(call bench_sim,olr_tb,-DFUNCTIONAL $(TESTS_ROOT)/tb/olr_tb.sv $(addprefix $(TESTS_ROOT)/,$(RTL_FILES)) \
+	  $(TESTS_DIR)/gating/gate_duty.sv,$(KIT_CELL_MODELS) $(KIT_SRAM_MODELS),+test=workload) > $(DUTY_LOG) 2>&1 || true
+	@grep -q '^BENCH PASS' $(DUTY_LOG) || { echo "gating-duty: no BENCH PASS in $(DUTY_LOG)"; exit 1; }
+	@test "$$(grep -c '^DUTY .*u_gate_' $(DUTY_LOG))" -gt 0 || { echo "gating-duty: no gate reported"; exit 1; }
+	@grep '^DUTY .*u_gate_' $(DUTY_LOG) | sed 's/\.u_duty / /; s/^DUTY olr_tb\.dut\./  /' \
+	  | awk '{ printf "%-48s %10d of %10d  %6.2f%%\n", $$1, $$2, $$3, 100 * $$2 / $$3 }'
