@@ -16,6 +16,11 @@ export CTS_CLUSTER_SIZE      = 8
 export CTS_MAX_SKEW          = 0.15
 export CLOCK_PAD_DELAY_CELL  = sg13g2_dlygate4sd3_1
 export CLOCK_PAD_BUFFER_CELL = sg13g2_buf_4
+export CLOCK_GATE_CELL       = sg13g2_slgcp_1
+# Each gate drives one bank buffer. Into 0.16 to 0.24 pF at the slow corner a
+# gate and buf_16 take 0.44 to 0.46 ns with 0.09 to 0.12 ns of slew, a gate
+# and buf_8 0.43 to 0.47 ns with 0.14 to 0.20 ns.
+export CLOCK_GATE_BUFFER_CELL = sg13g2_buf_16
 export ADC_DELAY_CELL        = sg13g2_dlygate4sd3_1
 
 # ------------------------------------------------------------------------------

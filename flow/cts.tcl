@@ -226,6 +226,56 @@ proc clock_cell {name master location input_net} {
   return $net
 }
 
+# ------------------------------------------------------------------------------
+# Clock gates and bank buffers
+# ------------------------------------------------------------------------------
+
+# Functional gates are found by cell and instance name, which leaves out the
+# OCCs' own gates and the spare cells. Each gate drives one bank buffer, and
+# the bank's registers move to that buffer's net, which gets a tree of its own.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set bank_master [[ord::get_db] findMaster $::env(CLOCK_GATE_BUFFER_CELL)]
+set bank_nets {}
+set bank_index 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getMaster] ne $gate_master || ![string match *.u_gate_* $name] ||
+      [string match u_occ_* $name]} continue
+  if {[[$inst findITerm CLK] getNet] ne $root_net} {
+    puts "stage check failed: clock gate $name is not on the clk_core root net"
+    exit 1
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  if {$gated_net ne "NULL"} {
+    set loads [lmap iterm [$gated_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  }
+  if {![llength $loads]} {
+    puts "stage check failed: clock gate $name drives nothing"
+    exit 1
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set bank_net [clock_cell clock_bank_$bank_index $bank_master [$inst getLocation] $gated_net]
+  foreach iterm $loads {
+    $iterm connect $bank_net
+  }
+  set bank_pins($bank_index) [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  puts [format "  clock_bank_%-3d %4d sinks behind %s" $bank_index [llength $loads] $name]
+  lappend bank_nets $bank_net
+  incr bank_index
+}
+set gated_sinks 0
+foreach {bank pins} [array get bank_pins] {
+  incr gated_sinks [llength $pins]
+}
+puts "clock gates: $bank_index gates, $gated_sinks gated sinks"
+
+# ------------------------------------------------------------------------------
+# Trunk and spine
+# ------------------------------------------------------------------------------
+
 # Free the root net for the trunk
 foreach sink $sinks {
   [lindex $sink 0] disconnect
@@ -245,23 +295,80 @@ for {set i 0} {$i < $stops} {incr i} {
   set share [expr {double($i) / ($stops - 1)}]
   set x [expr {int([lindex $start 0] + $share * ([lindex $spine_root 0] - [lindex $start 0]))}]
   set y [expr {int([lindex $start 1] + $share * ([lindex $spine_root 1] - [lindex $start 1]))}]
+  set feed_net $net
   set net [clock_cell clock_trunk_$i $trunk_master [list $x $y] $net]
   lappend trunk_nets $net
 }
 puts "clk_core trunk: $stops buffers over [format %.0f [expr {double($length) / $dbu}]] um"
 
+# Gate spine: the clock gates leave the trunk beside its last buffer, so that
+# they see the clock one spine level ahead of the taps, which pays for part
+# of the gate and its bank buffer. A root buffer there drives one buffer for
+# each group of at most eight gates. The group buffers stand midway between
+# the root and their gates, which made the banks 0.09 ns earlier than group
+# buffers at the gates. More roots made the banks earlier still, but they
+# loaded the last trunk net and delayed every tap.
+set gate_sinks  [lmap sink $sinks { expr {[[[lindex $sink 0] getInst] getMaster] eq $gate_master ? $sink : [continue]} }]
+set sinks       [lmap sink $sinks { expr {[[[lindex $sink 0] getInst] getMaster] ne $gate_master ? $sink : [continue]} }]
+proc groups_of {items limit index} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set result {}
+  foreach half [halves $items $index] {
+    lappend result {*}[groups_of $half $limit [expr {3 - $index}]]
+  }
+  return $result
+}
+if {[llength $gate_sinks]} {
+  set gate_groups [groups_of $gate_sinks 8 1]
+  if {[llength $gate_groups] > 8} {
+    puts "stage check failed: [llength $gate_sinks] clock gates need more than one level of gate spine"
+    exit 1
+  }
+  set gate_root_net [clock_cell clock_gate_root $trunk_master $spine_root $feed_net]
+  lappend trunk_nets $gate_root_net
+  set group_index 0
+  foreach group $gate_groups {
+    lassign [centre $group] x y
+    set location [list [expr {([lindex $spine_root 0] + $x) / 2}] [expr {([lindex $spine_root 1] + $y) / 2}]]
+    set group_net [clock_cell clock_gate_group_$group_index $tap_master $location $gate_root_net]
+    lappend trunk_nets $group_net
+    foreach sink $group {
+      [lindex $sink 0] connect $group_net
+    }
+    incr group_index
+  }
+  puts "clk_core gate spine: [llength $gate_sinks] gates in $group_index groups"
+}
+
 # Spine: the last trunk buffer drives four quadrant buffers, each of which
 # drives four taps. Every cell stands at the centre of the sinks it serves.
+# The quarters are cut by the count of all registers, gated ones included, so
+# that a tap covers a compact area also where most of its registers are gated.
+# Gated registers are counted by place only and stay on their banks.
+set places $sinks
+foreach bank_net $bank_nets {
+  foreach iterm [$bank_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [$iterm getBBox]
+    lappend places [list {} [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+proc tap_sinks {items} {
+  lmap item $items { expr {[lindex $item 0] ne {} ? $item : [continue]} }
+}
+
 set spine_net $net
 set tap_nets  {}
 set sram_sinks {}
 set quadrant_index 0
-foreach quadrant [quarters $sinks] {
-  set quadrant_net [clock_cell clock_spine_$quadrant_index $trunk_master [centre $quadrant] $spine_net]
+foreach quadrant [quarters $places] {
+  set quadrant_net [clock_cell clock_spine_$quadrant_index $trunk_master [centre [tap_sinks $quadrant]] $spine_net]
   lappend trunk_nets $quadrant_net
-  set cluster_index 0
   foreach cluster [quarters $quadrant] {
-    set tap [expr {4 * $quadrant_index + $cluster_index}]
+    set cluster [tap_sinks $cluster]
+    set tap [llength $tap_nets]
     set tap_net [clock_cell clock_tap_$tap $tap_master [centre $cluster] $quadrant_net]
     set tap_pins($tap) {}
     foreach sink $cluster {
@@ -274,13 +381,15 @@ foreach quadrant [quarters $sinks] {
       }
     }
     lappend tap_nets $tap_net
-    incr cluster_index
   }
   incr quadrant_index
 }
 puts "clk_core spine: 4 quadrant buffers, [llength $tap_nets] taps"
 foreach tap_net $tap_nets {
-  puts [format "  tap %-20s %4d sinks" [$tap_net getName] [expr {[llength [$tap_net getITerms]] - 1}]]
+  set loads [lmap iterm [$tap_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getBBox] : [continue]} }]
+  set span [expr {[tcl::mathfunc::max {*}[lmap box $loads { $box xMax }]] - [tcl::mathfunc::min {*}[lmap box $loads { $box xMin }]] +
+                  [tcl::mathfunc::max {*}[lmap box $loads { $box yMax }]] - [tcl::mathfunc::min {*}[lmap box $loads { $box yMin }]]}]
+  puts [format "  tap %-20s %4d sinks, span %4.0f um" [$tap_net getName] [llength $loads] [expr {double($span) / $dbu}]]
 }
 
 global_connect
@@ -322,7 +431,7 @@ if {$reach > $::env(CLOCK_CONTROL_REACH)} {
 
 set smp_root  [[[$block findInst u_occ_smp.u_mode_mux.u_cell] findITerm X] getNet]
 set ring_root [[[$block findInst u_ring_clk_mux.u_mux.u_cell] findITerm X] getNet]
-set tree_nets [concat [lmap net $tap_nets { $net getName }] [$smp_root getName] [$ring_root getName]]
+set tree_nets [concat [lmap net [concat $tap_nets $bank_nets] { $net getName }] [$smp_root getName] [$ring_root getName]]
 
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets \
@@ -362,12 +471,23 @@ puts "SRAM clocks: $sram_index pins driven from their taps"
 # Fanout of the taps
 # ------------------------------------------------------------------------------
 
-# The tree builder can leave more than Liberty's fanout of 8 on a tap, and the
-# SRAM buffers add to it. A copy of the tap cell on the same quadrant net takes
-# the loads of the eastern half, so that no load moves a level down.
+# The tree builder can leave more than Liberty's fanout of 8 on a tap or a
+# bank buffer, and the SRAM buffers add to it. A copy of a tap on the same
+# input net takes the loads of the eastern half, so that no load moves a
+# level down. Each branch that is balanced on its own is a group with its
+# drivers and its sinks: the tree of every tap and of every gated bank.
+set groups {}
 foreach tap [lsort -integer [array names tap_pins]] {
-  set tap_drivers($tap) clock_tap_$tap
-  set inst  [$block findInst clock_tap_$tap]
+  dict set groups "tap $tap" [list clock_tap_$tap]
+  set group_pins(tap\ $tap) $tap_pins($tap)
+}
+foreach bank [lsort -integer [array names bank_pins]] {
+  dict set groups "bank $bank" [list clock_bank_$bank]
+  set group_pins(bank\ $bank) $bank_pins($bank)
+}
+
+foreach driver [concat {*}[dict values $groups]] {
+  set inst  [$block findInst $driver]
   set net   [[$inst findITerm X] getNet]
   set loads {}
   foreach iterm [$net getITerms] {
@@ -377,16 +497,40 @@ foreach tap [lsort -integer [array names tap_pins]] {
     }
   }
   if {[llength $loads] <= 8} continue
-  set quadrant_net [[$inst findITerm A] getNet]
-  set copy_net [clock_cell clock_tap_${tap}_copy $tap_master [$inst getLocation] $quadrant_net]
   set loads [lsort -integer -index 1 $loads]
-  foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+  set middle [expr {[llength $loads] / 2}]
+
+  # A gate drives exactly one buffer, so a bank buffer gets buffers below it
+  # instead, each taking at most 8 of its loads from west to east. Its bank
+  # comes one level later and is padded less.
+  if {[string match clock_bank_* $driver]} {
+    set parts [expr {([llength $loads] + 7) / 8}]
+    set size  [expr {([llength $loads] + $parts - 1) / $parts}]
+    for {set part 0} {$part < $parts} {incr part} {
+      set part_net [clock_cell ${driver}_part_$part [$inst getMaster] [$inst getLocation] $net]
+      foreach load [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+    }
+    puts "$driver: [llength $loads] loads split under $parts buffers"
+    continue
+  }
+
+  set input_net [[$inst findITerm A] getNet]
+  set copy_net [clock_cell ${driver}_copy [$inst getMaster] [$inst getLocation] $input_net]
+  foreach load [lrange $loads $middle end] {
     set iterm [lindex $load 0]
     $iterm disconnect
     $iterm connect $copy_net
   }
-  lappend tap_drivers($tap) clock_tap_${tap}_copy
-  puts "tap $tap: [llength $loads] loads shared with a copy"
+  dict for {group drivers} $groups {
+    if {$driver in $drivers} {
+      dict lappend groups $group ${driver}_copy
+    }
+  }
+  puts "$driver: [llength $loads] loads shared with a copy"
 }
 global_connect
 join_channel_groups
@@ -394,12 +538,13 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Balance of the taps
+# Balance of the taps and banks
 # ------------------------------------------------------------------------------
 
-# The tree builder balances each tap on its own, so taps that end early get
-# copies of the tap cell at their outputs until they meet the latest one at
-# the slow corner.
+# The tree builder balances each tap and bank on its own, so groups that end
+# early get copies of the tap cell at their drivers' outputs until they meet
+# the latest one at the slow corner. The taps, which have no gate, usually
+# take most of them.
 proc mean_arrival {pins clock corner} {
   set head "($clock ^) r "
   set total 0.0
@@ -429,43 +574,64 @@ proc insert_pad {name root_inst cell location} {
     -buffer_name ${name}_pad -net_name ${name}_pad
 }
 
-proc tap_location {tap} {
-  set box [[$::block findInst clock_tap_$tap] getBBox]
+proc driver_location {driver} {
+  set box [[$::block findInst $driver] getBBox]
   list [expr {double([$box xMax]) / $::dbu + 1}] [expr {double([$box yMin]) / $::dbu}]
 }
 
-set tap_means {}
-foreach tap [lsort -integer [array names tap_pins]] {
-  set tap_sample($tap) [lmap name [every $tap_pins($tap) 8] { get_pins $name }]
-  dict set tap_means $tap [mean_arrival $tap_sample($tap) clk_core slow]
+proc pad_group {drivers} {
+  foreach driver $drivers {
+    insert_pad $driver $driver $::env(CLOCK_TAP_CELL) [driver_location $driver]
+  }
 }
-set latest [tcl::mathfunc::max {*}[dict values $tap_means]]
-set earliest_tap [lindex [lsort -real -stride 2 -index 1 $tap_means] 0]
-set before [dict get $tap_means $earliest_tap]
-foreach driver $tap_drivers($earliest_tap) {
-  insert_pad $driver $driver $::env(CLOCK_TAP_CELL) [tap_location $earliest_tap]
+
+set group_means {}
+foreach group [dict keys $groups] {
+  set group_sample($group) [lmap name [every $group_pins($group) 8] { get_pins $name }]
+  dict set group_means $group [mean_arrival $group_sample($group) clk_core slow]
 }
-set unit [expr {[mean_arrival $tap_sample($earliest_tap) clk_core slow] - $before}]
-puts [format "taps: latest mean arrival %.3f ns, pad buffer %.3f ns" $latest $unit]
-foreach tap [dict keys $tap_means] {
-  set count [expr {round(($latest - [dict get $tap_means $tap]) / $unit)}]
-  if {$tap == $earliest_tap} {
+
+# A tap that ends more than 0.05 ns behind every other group sets the
+# insertion alone. It is moved from its quadrant buffer to the trunk end,
+# one level earlier. A tap that holds the SRAM output rows in the channels
+# between stacked macros can end that late.
+lassign [lsort -real -decreasing -stride 2 -index 1 $group_means] first first_mean second second_mean
+if {[string match "tap *" $first] && $first_mean - $second_mean > 0.05} {
+  foreach driver [dict get $groups $first] {
+    set input [[$block findInst $driver] findITerm A]
+    $input disconnect
+    $input connect $spine_net
+  }
+  estimate_parasitics -placement
+  foreach group [dict keys $groups] {
+    dict set group_means $group [mean_arrival $group_sample($group) clk_core slow]
+  }
+  puts [format "%s: mean %.3f ns, %.3f ns after the next group, moved to the trunk end, now %.3f ns" \
+    $first $first_mean [expr {$first_mean - $second_mean}] [dict get $group_means $first]]
+}
+set latest [tcl::mathfunc::max {*}[dict values $group_means]]
+set earliest_group [lindex [lsort -real -stride 2 -index 1 $group_means] 0]
+set before [dict get $group_means $earliest_group]
+pad_group [dict get $groups $earliest_group]
+set unit [expr {[mean_arrival $group_sample($earliest_group) clk_core slow] - $before}]
+puts [format "taps and banks: latest mean arrival %.3f ns, pad buffer %.3f ns" $latest $unit]
+foreach group [dict keys $groups] {
+  set count [expr {round(($latest - [dict get $group_means $group]) / $unit)}]
+  if {$group eq $earliest_group} {
     incr count -1
   }
   for {set i 0} {$i < $count} {incr i} {
-    foreach driver $tap_drivers($tap) {
-      insert_pad $driver $driver $::env(CLOCK_TAP_CELL) [tap_location $tap]
-    }
+    pad_group [dict get $groups $group]
   }
-  puts [format "  tap %2d: mean %.3f ns, %d buffers, now %.3f ns" $tap [dict get $tap_means $tap] \
-    [expr {$count + ($tap == $earliest_tap)}] [mean_arrival $tap_sample($tap) clk_core slow]]
+  puts [format "  %-8s: mean %.3f ns, %d buffers, now %.3f ns" $group [dict get $group_means $group] \
+    [expr {$count + ($group eq $earliest_group)}] [mean_arrival $group_sample($group) clk_core slow]]
 }
 
 foreach sink $sram_sinks {
   lassign $sink iterm tap
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   puts [format "  SRAM clock %-40s %.3f ns, tap %2d registers %.3f ns" [get_full_name $pin] \
-    [mean_arrival [list $pin] clk_core slow] $tap [mean_arrival $tap_sample($tap) clk_core slow]]
+    [mean_arrival [list $pin] clk_core slow] $tap [mean_arrival $group_sample(tap\ $tap) clk_core slow]]
 }
 
 # ------------------------------------------------------------------------------
