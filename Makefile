@@ -15,7 +15,7 @@ STAMPS = $(BUILD)/stamps
 PYTHON = python3
 
 .PHONY: all ci synth floorplan place flow signoff signoff-record signoff-early signoff-design equivalence \
-        check-targets check-targets-fail model-check model-check-fail netlist-tests-placed utilization layout-picture layout-picture-fail layout-script release-1.1 release-1.1-check release-check-fail clean FORCE
+        check-targets check-targets-fail model-check model-check-fail netlist-tests-placed utilization layout-picture layout-picture-fail layout-script release-1.1 release-1.1-check release-check-fail release-1.1-lef lef-compare lef-compare-fail clean FORCE
 
 all: place
 
@@ -162,6 +162,7 @@ signoff: back-end
 	  SCAN_CHAIN_FILE=$(BUILD)/3_2_scan_stitch.chains.tsv || rc=1; \
 	$(MAKE) --no-print-directory check-targets utilization || rc=1; \
 	$(MAKE) --no-print-directory status-cover status-proof status-proof-bad || rc=1; \
+	$(MAKE) --no-print-directory gating-proofs gating-proofs-bad gating-duty || rc=1; \
 	$(MAKE) --no-print-directory eco-release || rc=1; \
 	exit $$rc
 
@@ -212,7 +213,8 @@ netlist-tests-placed: $(BUILD)/3_3_detail_place.odb
 
 ci: signoff-design place equivalence signoff-early check-targets check-targets-fail \
     block-tests netlist-tests-placed model-check model-check-fail clock-check-fail views-check-fail \
-    layout-picture-fail integration-pins-fail status-cover status-proof status-proof-bad release-check-fail
+    layout-picture-fail integration-pins-fail status-cover status-proof status-proof-bad release-check-fail \
+    gating-proofs-quick gating-proofs-bad lef-compare-fail
 
 # Pictures of the final layout and its clock trees. They read the views that
 # exist and never start a layout stage.
@@ -274,3 +276,18 @@ release-check-fail:
 	! $(PYTHON) scripts/release_check.py \
 	  --report tests/cases/release_failed/report.json olr \
 	  --layout tests/cases/release_failed/final.def $(RELEASE_1_1_DEF)
+
+# The 1.1 abstract, built by the released commit's own makefile, against
+# which the outline and pins of later layouts are compared
+RELEASE_1_1_LEF = $(RELEASE_1_1)/build/flow/views/$(DESIGN).lef
+
+release-1.1-lef:
+	cd $(RELEASE_1_1) && $(RELEASE_ENV) make build/flow/views/$(DESIGN).lef
+
+lef-compare: $(BACK_END)/views/$(DESIGN).lef
+	@test -f $(RELEASE_1_1_LEF) || { echo "lef-compare: $(RELEASE_1_1_LEF) not built, make release-1.1-lef builds it"; exit 1; }
+	$(PYTHON) scripts/lef_compare.py $(RELEASE_1_1_LEF) $(BACK_END)/views/$(DESIGN).lef
+
+# A LEF that lost a pin must be refused
+lef-compare-fail:
+	! $(PYTHON) scripts/lef_compare.py tests/cases/views_pins/olr.lef tests/cases/views_pins/olr_pin_lost.lef

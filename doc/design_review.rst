@@ -14,6 +14,8 @@ from reading the reports of the first full pass (layout of commit
 every class of miss at its cause*). Findings R3-1 to R3-4 come from reading
 release 1.0 for the metal-only ECO of release 1.1 and from that ECO's own
 runs (*ECO status_w1c: STATUS write-one-to-clear and ID on spare cells*).
+Findings DR2-1 to DR2-5 come from a review of the power plan of release
+2.0, clock gating, made before its RTL work.
 
 Each finding is listed with the test or run that covers it and its state:
 passes, fails or open. A cover stays open until that test or run exists and
@@ -617,3 +619,60 @@ sequential proof alone.
        record not applicable, and the 1.1 runs had the lock not applicable.
      - Passes: README and release notes name the checks not applicable in
        each run.
+   * - DR2-1
+     - Banks taken as whole units with one enable: the FFT gated "during a
+       transform" never fills, so no transform starts after reset, and the
+       NCO's slot delay line gated on slot valid feeds one lander's sample
+       about 14 times into the mixer.
+     - serious
+     - A bank is a group of registers with one hold condition, proved on
+       the 1.1 RTL before its multiplexers were removed. Valid and strobe
+       bits, counters, the FFT fill logic and the NCO's slot delay line stay
+       on the free clock (specification, section 2.6).
+     - Passes: the hold proof of each of the 63 banks on the 1.1 RTL, the
+       proof of each gated unit against its 1.1 form (the resampler by a
+       400,000-cycle comparison), and the locked testbench, 18 of 18 with
+       workload and bitexact, on the gated RTL (*Clock gating of 2.0*).
+   * - DR2-2
+     - Gating the register file on a ring access stops its ready count
+       after ``rst_core_n``, the request synchroniser can't change behind
+       its own gate, the one-cycle STATUS strobes are lost, and the
+       context's restart tag after ``rst_smp_n`` is popped without an
+       advance.
+     - serious
+     - The register file, reset synchronisers, both crossings, handshake and
+       ready flags and the context's FIFO tag logic are not gated.
+     - Passes: the resets run (each reset alone, in mid-traffic, an access
+       in the first cycle after it) and the status run of the locked
+       testbench on the gated RTL.
+   * - DR2-3
+     - The kit's gates have drive 1. In place of a buffer level a gate takes
+       0.47 ns, which brings capture insertion of ``clk_core`` from 2.411
+       to about 2.85 ns; as an added stage it adds 0.27 ns and 0.27 to
+       0.44 ns of skew between gated and ungated sinks.
+     - serious
+     - Each gate drives one ``sg13g2_buf_16`` and the local tree of its bank.
+       The gates take the clock from a spine of their own at the trunk end,
+       a level ahead of the taps, the taps are cut by all registers, and
+       taps and banks are padded to one arrival. The trunk itself gave
+       nothing back, so the spine was changed.
+     - Passes: the trial tree on the 1.1 placement, 2.411 ns and 0.177 ns
+       in capture mode at the slow corner (*Trial clock tree with functional gates*).
+   * - DR2-4
+     - With SRAM port registers behind a gate, a memory enable loaded on an
+       access is held high while the gate is closed, and the macro repeats
+       the access every edge, about 12 mW over two macros.
+     - serious
+     - Every SRAM port register stays on the free clock, and each port's
+       memory enable is low in every cycle without an access.
+     - Passes: no port register is in a bank (specification, section 2.6);
+       the macro power of 2.0 against that of 1.1 is given in the power
+       record.
+   * - DR2-5
+     - The capture netlist bench loads its reference copy with one edge at
+       the clock roots, which a closed gate stops.
+     - minor
+     - The bench holds the reference copy's ``scan_en`` high for the load
+       edge and low for the capture pulses, and checks that every bank
+       whose enable is low holds through both pulses.
+     - Open until the capture bench runs on the 2.0 final netlist.

@@ -252,6 +252,116 @@ run reads chain 31 back after every pattern. The OCC bench checks the
 minimum protocol (section 7.1).
 
 
+2.6  Clock gating
+-----------------
+
+From release 2.0 the registers of ``clk_core`` that load new data in a
+small share of cycles are clocked through gates. A bank is a group of
+registers with one hold condition, and each bank has one gate
+(``olr_clock_gate``, the kit's latch-based cell ``sg13g2_slgcp_1``). The
+gate's enable is the OR of every condition under which a register of the
+bank loads, taken from registers or from a few gate levels after them.
+Where the exact condition is deep, a wider condition is used, and the
+bank's registers keep their own load conditions behind the gate. Every
+enable was proved on the 1.1 RTL to hold the bank's registers when it is
+low, before the hold branch of their multiplexers was removed.
+
+The 63 banks hold 5,596 of the 8,514 ``clk_core`` registers. They are
+listed by unit in the table below, with the share of core cycles in which
+each gate is open on the sustained workload of the testbench (849,388 core
+cycles, ``make gating-duty``). Banks of one lander come three times, once
+for each lander, and the figures are per bank.
+
+=============  ========================  =========  ======================================================  =======
+Unit           Bank                      Registers  Enable                                                  Open
+=============  ========================  =========  ======================================================  =======
+context        ``poly`` ×3               160        epoch load or advance of the lander                     12.0%
+context        ``epoch`` ×3              119        epoch load of the lander                                < 0.01%
+context        ``shadow`` ×3             304        table fetch returning for the lander                    < 0.01%
+context        ``sample``                64         a round of samples ready                                9.8%
+context        ``slot``                  243        slot valid, or a slot still to issue in the round       24.1%
+context        ``window``                179        block end, or the update window open or fresh           1.6%
+context        ``update_slot``           62         update valid, or an update waiting for its slot         0.14%
+context        ``pending``               178        update valid                                            < 0.01%
+context        ``log``                   62         update slot valid, or an epoch log entry waiting        < 0.01%
+context        ``ring_data``             48         table request, or the ring side waiting for a word      0.02%
+NCO            ``phase`` ×3              48         slot valid for the lander                               6.0%
+resampler      ``queue``                 24         mixer output valid                                      18.0%
+resampler      ``history`` ×3            160        mixer output valid for the lander                       6.0%
+resampler      ``position`` ×3           52         as ``history``, or a slot of the lander in process      18.0%
+resampler      ``step`` ×3               52         as ``history``, with an epoch load                      < 0.01%
+resampler      ``stage1``                191        first slot of a sample, or new history of the lander    18.0%
+                                                    in process
+resampler      ``stage2_side``,          113, 73    ``stage1`` enable one and two cycles late               18.0%
+               ``stage3_side``
+resampler      ``stage2_mu``,            60, 60,    a slot in process or just ended, or new history, one    42.1%
+               ``stage3_mu``,            79, 67     to four cycles late
+               ``stage4``, ``output``
+decimator      ``sum`` ×3                42         resampler output valid for the lander                   5.8%
+decimator      ``output``                99         resampler output valid                                  17.5%
+FFT            ``block``                 38         last word of a block written                            0.38%
+FFT            ``multiply``              145        transform running or its pipeline emptying              1.49%
+FFT            ``bottom``, ``top``       32, 32     butterfly input valid, lower or upper half              0.72%
+FFT            ``sum_real``,             99, 33,    butterfly stages 4 to 6 valid for the upper half        0.72%
+               ``sum_imaginary``,        32
+               ``result``
+FFT            ``bin``                   40         last stage output valid                                 0.18%
+FFT            ``duration``              16         transform done                                          < 0.01%
+estimator      ``peak``                  41         magnitude valid or estimate running                     0.20%
+estimator      ``neighbors``, ``center``, 64, 57,   their own estimate step                                 < 0.01%
+               ``low``, ``residual``,    33, 18,
+               ``update``                181
+estimator      ``divider``               81         divider steps                                           0.01%
+estimator      ``latency``               16         update offered                                          < 0.01%
+recorder       ``queue``, ``record``     320, 64    read data valid; record words waiting                   0.55%
+recorder       ``overflow``              35         decimator output while no overflow is open              0.55%
+recorder       ``context``, ``gap``,     62, 56,    their own log entry taken                               < 0.01%
+               ``skip``                  19
+=============  ========================  =========  ======================================================  =======
+
+The following registers stay on the free clock, because gating them would
+change the function or the timing of a handshake: valid and strobe bits,
+counters, synchronisers, handshake and ready flags, the register file,
+both crossings, the FFT fill logic, the context's FIFO tag logic, and every
+SRAM port register (memory enable, write enable, address and data in). A
+port's memory enable is low in every cycle without an access, so no macro
+repeats an access behind a closed gate. The mixer's data registers load in
+every cycle and have no bank. The front end, the sample FIFO, the register
+file and the ring node are not gated.
+
+The test enable of every gate is ``scan_en``. The gate's latch is
+transparent while its clock is low and passes the OR of the enable and
+``scan_en``, so its behaviour follows from the mode sequence of section
+2.5 as given below.
+
+===================================  ==========================================================================
+Event                                Gate
+===================================  ==========================================================================
+func mode                            ``scan_en`` low, the gate follows its functional enable
+shift mode                           ``scan_en`` high, every gate open, every flop shifts
+switch from shift to capture         ``scan_en`` falls while ``clk_shift`` and the functional clocks are low,
+                                     so the latch takes the enable computed from the loaded state before the
+                                     first capture pulse, and no pulse is cut
+capture pulses                       each gate follows its enable, so the enable logic is tested at speed
+switch from capture to shift         ``scan_en`` rises while the clocks are low, and every gate is open before
+                                     the first shift edge
+reset of ``rst_core_n`` alone        the bank registers are reset asynchronously whether the gate is open or
+                                     not; the latch has no reset and takes the enable of the reset state at the
+                                     next low phase of the clock
+reset of ``rst_smp_n`` or            no gate is in those domains; the core-side banks see the reset only
+``rst_ring_n`` alone                 through the synchronised restart of section 2.3
+===================================  ==========================================================================
+
+Each gate drives one strong buffer, which drives the local tree of its
+bank. The gates take the clock from a spine of their own at the end of the
+``clk_core`` trunk, one level ahead of the taps, and the ungated sinks are
+padded to the gated ones (section 8.4). The gate's enable check is timed
+like a register input, in every mode and corner. Its clock pin sees the
+clock earlier than the registers that launch the enable, by the gate, its
+bank buffer and the local tree, so the enable has one period less that
+difference, less the setup uncertainty and the gate's own setup, as derived
+in section 9.1.
+
 3  Data path and arithmetic
 ===========================
 

@@ -6,7 +6,25 @@
 GATING_BUILD ?= build/gating
 DUTY_LOG      = $(GATING_BUILD)/duty/workload.log
 
-.PHONY: gating-duty gating-proofs gating-proofs-bad
+.PHONY: gating-duty gating-proofs gating-proofs-bad gating-proofs-quick
+
+# ------------------------------------------------------------------------------
+# Proofs of every gated unit
+# ------------------------------------------------------------------------------
+
+# The context and estimator miters take four to seven minutes each, so CI
+# runs the other units' proofs and every bad copy, and make signoff all.
+GATING_UNITS = context estimator fft recorder resampler nco
+
+gating-proofs: $(addprefix gating-,$(GATING_UNITS))
+
+gating-proofs-bad: $(addsuffix -bad,$(addprefix gating-,$(GATING_UNITS)))
+
+gating-proofs-quick: gating-fft gating-recorder gating-resampler gating-nco
+
+# ------------------------------------------------------------------------------
+# Duty on the workload
+# ------------------------------------------------------------------------------
 
 # The workload run of the block testbench with a counter bound into every
 # gate wrapper. The run must pass and every functional gate must report.
