@@ -105,6 +105,7 @@ proc output_register {iterm} {
 
 set halo [um $::env(MACRO_HALO)]
 set held_registers {}
+set drift 0
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getType] ne "BLOCK"} continue
   set macro_box [$macro getBBox]
@@ -128,34 +129,46 @@ foreach macro [$block getInsts] {
     if {$below ? [$box yMax] > $edge : [$box yMin] < $edge} continue
     lappend rows [list $row [expr {abs(($below ? [$box yMax] : [$box yMin]) - $edge)}]]
   }
-  set rows [lmap item [lrange [lsort -integer -index 1 $rows] 0 9] { lindex $item 0 }]
-  foreach row $rows {
-    set cursor($row) [[$row getBBox] xMin]
+  set rows [lrange [lsort -integer -index 1 $rows] 0 9]
+  foreach item $rows {
+    set cursor([lindex $item 0]) [[[lindex $item 0] getBBox] xMin]
   }
 
+  # Each register takes the row where it lands nearest its pin, counting the
+  # distance across rows and along them, so that wide macros with many
+  # outputs spread over the rows instead of drifting along the first one.
   foreach register [lsort -integer -index 2 $registers] {
     lassign $register inst chain pin_x
     set width [[$inst getMaster] getWidth]
-    foreach row $rows {
+    set best {}
+    foreach item $rows {
+      lassign $item row distance
       set box  [$row getBBox]
       set site [[$row getSite] getWidth]
       set x [expr {max($pin_x - $width / 2, $cursor($row))}]
       set x [expr {[$box xMin] + (($x - [$box xMin] + $site - 1) / $site) * $site}]
       if {$x + $width > [$box xMax]} continue
-      $inst setOrient [$row getOrient]
-      $inst setLocation $x [$box yMin]
-      $inst setPlacementStatus FIRM
-      set group [$inst getGroup]
-      foreach buffer $chain {
-        $buffer setLocation $x [$box yMin]
-        if {$group ne "NULL" && [$buffer getGroup] eq "NULL"} {
-          $group addInst $buffer
-        }
+      set cost [expr {abs($x + $width / 2 - $pin_x) + $distance}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $row $x]
       }
-      set cursor($row) [expr {$x + $width}]
-      lappend held_registers $inst
-      break
     }
+    if {$best eq ""} continue
+    lassign $best cost row x
+    set box [$row getBBox]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    set group [$inst getGroup]
+    foreach buffer $chain {
+      $buffer setLocation $x [$box yMin]
+      if {$group ne "NULL" && [$buffer getGroup] eq "NULL"} {
+        $group addInst $buffer
+      }
+    }
+    set cursor($row) [expr {$x + $width}]
+    lappend held_registers $inst
+    set drift [expr {max($drift, abs($x + $width / 2 - $pin_x))}]
   }
 }
 join_channel_groups
@@ -163,7 +176,8 @@ detailed_placement
 foreach inst $held_registers {
   $inst setPlacementStatus PLACED
 }
-puts "SRAM output registers packed beside their pins: [llength $held_registers]"
+puts [format "SRAM output registers packed beside their pins: %d, farthest %.1f um along the row from its pin" \
+  [llength $held_registers] [expr {double($drift) / $dbu}]]
 
 # ------------------------------------------------------------------------------
 # clk_core sinks in 16 tap clusters
