@@ -172,3 +172,7 @@ fails = "bench"
 [[fault]]
 patch = "tb/faults/update_slot_index.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tb/faults/gate_enable_miss.patch"
+fails = "bench"

@@ -235,11 +235,18 @@ capture-map:
 $(addprefix capture-netlist-,$(CAPTURE_DOMAINS)): capture-netlist-%: capture-map
 	$(call run_checked,$(CAPTURE_BUILD)/$*.log,$(call capture_sim,$(CAPTURE_MAP),$(NETLIST),$*))
 
-# The chain order with two cells of chain 0 swapped, and a netlist copy in
-# which a three-pulse model stands in for the core OCC
+# The chain order with two cells of chain 0 swapped, a netlist copy in
+# which a three-pulse model stands in for the core OCC, and two copies with
+# functional clock gates whose test enable is tied. With one gate tied low,
+# its bank misses the shift and the reference load. With every gate tied
+# high, banks take both capture edges with their enable low, which only the
+# bank hold check sees, since the reference copy has the same gates.
 CAPTURE_SWAPPED      = $(CAPTURE_BUILD)/chains_swapped.tcl
 CAPTURE_SWAPPED_MAP  = $(CAPTURE_BUILD)/map_swapped
 CAPTURE_THREE_PULSES = $(CAPTURE_BUILD)/three_pulses_core_occ.v
+CAPTURE_FAULT_GATE  ?= u_recorder.u_gate_skip
+CAPTURE_GATE_SHUT    = $(CAPTURE_BUILD)/gate_test_enable_low.v
+CAPTURE_GATE_OPEN    = $(CAPTURE_BUILD)/gate_test_enable_high.v
 
 capture-netlist-bad: capture-map
 	awk '/^stitch_chain / { chain = $$2; position = 0 } \
@@ -254,6 +261,13 @@ capture-netlist-bad: capture-map
 	python3 $(TESTS_DIR)/capture/occ_stand_in.py $(NETLIST) $(CAPTURE_THREE_PULSES)
 	$(call run_expect_fail,$(CAPTURE_BUILD)/bad_three_pulses.log,\
 	  $(call capture_sim,$(CAPTURE_MAP),$(TESTS_DIR)/cases/occ_three_pulses.sv $(CAPTURE_THREE_PULSES),core))
+	python3 $(TESTS_DIR)/capture/tie_test_enable.py $(NETLIST) $(CAPTURE_GATE_SHUT) \
+	  --gate $(CAPTURE_FAULT_GATE) --level 0
+	$(call run_expect_fail,$(CAPTURE_BUILD)/bad_gate_test_enable_low.log,\
+	  $(call capture_sim,$(CAPTURE_MAP),$(CAPTURE_GATE_SHUT),core))
+	python3 $(TESTS_DIR)/capture/tie_test_enable.py $(NETLIST) $(CAPTURE_GATE_OPEN) --level 1
+	$(call run_expect_fail,$(CAPTURE_BUILD)/bad_gate_test_enable_high.log,\
+	  $(call capture_sim,$(CAPTURE_MAP),$(CAPTURE_GATE_OPEN),core))
 
 include $(TESTS_DIR)/status/status.mk
 include $(TESTS_DIR)/gating/gating.mk

@@ -15,6 +15,9 @@ ROOTS = {
     "smp": "u_occ_smp.u_mode_mux.u_cell",
     "ring": "u_ring_clk_mux.u_mux.u_cell",
 }
+GATE_CELL = "sg13g2_slgcp_1"
+GATE_MARK = ".u_gate_"
+CLOCK_BUFFER = re.compile(r"sg13g2_(buf|inv)_\d+$")
 MACRO_STATE = {
     "1P": ("i_SRAM_1P_behavioral_bm_bist", "memory", ("dr_r",)),
     "2P": ("i_SRAM_2P_behavioral_bm_bist", "mem_arr", ("dr_a_r", "dr_b_r")),
@@ -108,11 +111,70 @@ def read_order(path):
 
 
 # ============================================================================
+# Clock gates
+# ============================================================================
+
+def find_banks(cells, pins, chained):
+    """Each functional gate with the chained flops that its clock reaches."""
+    loads = {}
+    for name, connections in pins.items():
+        for pin, net in connections.items():
+            loads.setdefault(net.strip(), []).append((name, pin))
+
+    banks = []
+    gates = sorted(name for name, cell in cells.items()
+                   if cell == GATE_CELL and GATE_MARK in name and not name.startswith("u_occ_"))
+    for gate in gates:
+        bank = gate.removesuffix(".u_cell")
+        for pin in ("GCLK", "GATE", "CLK", "SCE"):
+            if not pins[gate].get(pin, "").strip():
+                fail(f"{gate}: no net on {pin}")
+
+        # Buffers and inverters are followed, flops collected, and anything
+        # else on the gated clock stops the map
+        flops = []
+        pending = [pins[gate]["GCLK"].strip()]
+        visited = set()
+        while pending:
+            net = pending.pop()
+            if net in visited:
+                continue
+            visited.add(net)
+            for name, pin in loads.get(net, []):
+                cell = cells[name]
+                if name == gate and pin == "GCLK":
+                    continue
+                if cell in SCAN_CELLS and pin == "CLK":
+                    flops.append(name)
+                elif CLOCK_BUFFER.match(cell) and pin == "A":
+                    output = pins[name].get("X" if "_buf_" in cell else "Y", "").strip()
+                    if not output:
+                        fail(f"{bank}: no output net on {name}")
+                    pending.append(output)
+                elif pin == "CLK" and cell.startswith("sg13g2_df"):
+                    fail(f"{bank}: {name} is a plain {cell}, so it is in no chain")
+                else:
+                    fail(f"{bank}: gated clock reaches pin {pin} of {name} ({cell})")
+
+        if not flops:
+            fail(f"{bank}: the gate clocks no flop")
+        outside = [name for name in flops if name not in chained]
+        if outside:
+            fail(f"{bank}: {len(outside)} of {len(flops)} flops in no chain, first {outside[0]}")
+        domains = {chained[name][2] for name in flops}
+        if len(domains) != 1:
+            fail(f"{bank}: flops in domains {', '.join(sorted(domains))}")
+        banks.append((bank, gate, domains.pop(), sorted(flops)))
+    return banks
+
+
+# ============================================================================
 # Include file
 # ============================================================================
 
-def write_includes(directory, flops, roots, macros):
-    sizes = [f"localparam int FLOPS  = {len(flops)};", f"localparam int MACROS = {len(macros)};"]
+def write_includes(directory, flops, roots, macros, banks):
+    sizes = [f"localparam int FLOPS  = {len(flops)};", f"localparam int MACROS = {len(macros)};",
+             f"localparam int BANKS  = {len(banks)};"]
     Path(directory, "capture_sizes.svh").write_text("\n".join(sizes) + "\n")
 
     lines = ["task automatic fill_map();"]
@@ -151,6 +213,22 @@ def write_includes(directory, flops, roots, macros):
     for domain, net in roots.items():
         lines.append(f"assign dut_{domain}_root = u_dut.{net_text(net)};")
     lines.append("")
+
+    # Banks behind functional clock gates, and the pulses and enable that
+    # each gate sees in the block under test
+    index = {name: k for k, (_, _, _, name) in enumerate(flops)}
+    lines.append("task automatic fill_banks();")
+    lines.append("  foreach (flop_bank[k]) flop_bank[k] = -1;")
+    for b, (bank, _, domain, members) in enumerate(banks):
+        lines.append(f'  bank_name[{b}] = "{bank}"; bank_domain[{b}] = "{domain}";')
+        for name in members:
+            lines.append(f"  flop_bank[{index[name]}] = {b};")
+    lines += ["endtask", ""]
+
+    lines.append("task sample_bank_enables();")
+    for b, (_, gate, _, _) in enumerate(banks):
+        lines.append(f"  if (u_dut.{escaped(gate)}.GATE !== 1'b0) bank_enabled[{b}] = 1'b1;")
+    lines += ["endtask", ""]
 
     lines.append("task automatic fill_macro_names();")
     for m, (name, _, _, _, _) in enumerate(macros):
@@ -194,6 +272,16 @@ def write_includes(directory, flops, roots, macros):
     lines += ["endtask", ""]
 
     Path(directory, "capture_access.svh").write_text("\n".join(lines) + "\n")
+
+    # The enable for the second edge is the one that stands after the first
+    # edge, so it is read at the falling edge of the gate's clock
+    lines = []
+    for b, (_, gate, _, _) in enumerate(banks):
+        lines.append(f"always @(posedge u_dut.{escaped(gate)}.CLK) if (counting) bank_pulses[{b}]++;")
+        lines.append(f"always @(negedge u_dut.{escaped(gate)}.CLK)")
+        lines.append(f"  if (counting && bank_pulses[{b}] < capture_edges && "
+                     f"u_dut.{escaped(gate)}.GATE !== 1'b0) bank_enabled[{b}] = 1'b1;")
+    Path(directory, "capture_banks.svh").write_text("\n".join(lines) + "\n")
 
 
 # ============================================================================
@@ -273,14 +361,21 @@ def main():
         core, array, registers = MACRO_STATE[shape.group(1)]
         macros.append((name, core, array, registers, int(shape.group(3))))
 
+    chained = {name: (chain, position, domain) for chain, position, domain, name in flops}
+    banks = find_banks(cells, pins, chained)
+
     Path(args.directory).mkdir(parents=True, exist_ok=True)
-    write_includes(args.directory, flops, roots, macros)
+    write_includes(args.directory, flops, roots, macros, banks)
     counts = {}
     for _, _, domain, _ in flops:
         counts[domain] = counts.get(domain, 0) + 1
     summary = ", ".join(f"{domain} {count}" for domain, count in sorted(counts.items()))
     print(f"capture map: {len(flops)} flops ({summary}), {len(macros)} macros, "
           f"{len(unclocked)} unclocked scan flops left out")
+    gated = sum(len(members) for _, _, _, members in banks)
+    print(f"capture map: {len(banks)} clock gates with {gated} flops")
+    for bank, _, domain, members in banks:
+        print(f"capture map: bank {bank}, {domain}, {len(members)} flops")
 
 
 if __name__ == "__main__":

@@ -86,11 +86,13 @@ module capture_tb;
   // Reference copy
   // ==========================================================================
 
-  // The copy stays in capture mode (test_mode high, scan_en low) because
-  // test_mode also bypasses the reset synchronisers and runs each side of
-  // the sample FIFO alone. Its clock pins stay low and the three clock roots
-  // at the mode multiplexers are forced from here, so neither the OCCs nor
-  // the scan path take part.
+  // The copy stays in test mode (test_mode high) because test_mode also
+  // bypasses the reset synchronisers and runs each side of the sample FIFO
+  // alone. Its clock pins stay low and the three clock roots at the mode
+  // multiplexers are forced from here, so neither the OCCs nor the scan path
+  // take part. Its scan_en is high only for the load edge, so that every
+  // functional clock gate passes that edge, and low for the capture edges.
+  logic        ref_scan_en    = 1'b0;
   logic        ref_core_root  = 1'b0;
   logic        ref_smp_root   = 1'b0;
   logic        ref_ring_root  = 1'b0;
@@ -118,7 +120,7 @@ module capture_tb;
     .ring_out_data  (ref_ring_out_data),
     .ring_out_valid (ref_ring_out_valid),
     .test_mode      (1'b1),
-    .scan_en        (1'b0),
+    .scan_en        (ref_scan_en),
     .scan_in        (32'd0),
     .scan_out       (ref_scan_out)
   );
@@ -136,6 +138,11 @@ module capture_tb;
   logic  ref_load      [FLOPS];
   logic  intended      [FLOPS];
   logic  expected      [FLOPS];
+  int    flop_bank     [FLOPS];
+  string bank_name     [];
+  string bank_domain   [];
+  int    bank_pulses   [];
+  logic  bank_enabled  [];
   string macro_name    [MACROS];
   int    macro_wrong   [MACROS];
   wire   dut_core_root;
@@ -159,6 +166,11 @@ module capture_tb;
   always @(posedge dut_core_root) if (counting) core_pulses++;
   always @(posedge dut_smp_root)  if (counting) smp_pulses++;
   always @(posedge dut_ring_root) if (counting) ring_pulses++;
+
+  // Capture edges of the pattern, which bound the enable samples of a gate
+  int capture_edges = 2;
+
+  `include "capture_banks.svh"
 
   // ==========================================================================
   // Shift
@@ -207,6 +219,7 @@ module capture_tb;
   task automatic reference_capture(input string domain, input int edges);
     foreach (ref_load[k]) ref_load[k] = intended[k];
     force_reference_data();
+    ref_scan_en = 1'b1;
     #1.0;
     ref_core_root = 1'b1;
     ref_smp_root  = 1'b1;
@@ -217,6 +230,7 @@ module capture_tb;
     ref_ring_root = 1'b0;
     #1.0;
     release_reference_data();
+    ref_scan_en = 1'b0;
 
     // The load edge also clocked the macros, so their state is taken anew
     // from the block under test, which has not clocked them since the load.
@@ -253,10 +267,15 @@ module capture_tb;
   task automatic dut_capture(input string domain, input int ring_edges);
     realtime t_fall, window;
 
-    counting    = 1;
-    core_pulses = 0;
-    smp_pulses  = 0;
-    ring_pulses = 0;
+    counting      = 1;
+    core_pulses   = 0;
+    smp_pulses    = 0;
+    ring_pulses   = 0;
+    capture_edges = domain == "ring" ? ring_edges : 2;
+    foreach (bank_pulses[b]) begin
+      bank_pulses[b]  = 0;
+      bank_enabled[b] = 1'b0;
+    end
 
     case (domain)
       "core":  window = CORE_WINDOW;
@@ -266,6 +285,7 @@ module capture_tb;
 
     t_fall = $realtime + EDGE_GAP;
     wait_until(t_fall);
+    sample_bank_enables();
     scan_en = 1'b0;
 
     if (domain == "ring") begin
@@ -297,6 +317,10 @@ module capture_tb;
     int hold_wrong;
     int macro_wrong;
     int pulses_wrong;
+    int banks;
+    int banks_low;
+    int banks_held;
+    int bank_wrong;
     int core_pulses;
     int smp_pulses;
     int ring_pulses;
@@ -375,6 +399,44 @@ module capture_tb;
     end
   endtask
 
+  // A bank whose gate saw its enable low at every capture edge must keep
+  // the loaded value in every flop. The reference copy has the same gates,
+  // so this is the only check that a closed gate holds its bank.
+  int total_banks_low;
+  int total_banks_held;
+
+  task automatic check_banks(input int pattern, input string domain);
+    string low = "";
+
+    sample_dut();
+    foreach (bank_name[b]) begin
+      int changed = 0;
+
+      if (bank_domain[b] != domain) continue;
+      result.banks++;
+      if (bank_pulses[b] != capture_edges) begin
+        result.bank_wrong++;
+        miss(pattern, $sformatf("gate of bank %s saw %0d clock pulses, expected %0d", bank_name[b],
+                                bank_pulses[b], capture_edges));
+      end
+      if (bank_enabled[b] !== 1'b0) continue;
+
+      result.banks_low++;
+      low = {low, " ", bank_name[b]};
+      foreach (flop_bank[k]) begin
+        if (flop_bank[k] != b || dut_value[k] === intended[k]) continue;
+        changed++;
+        miss(pattern, $sformatf("bank %s with its enable low, %b after the capture, loaded %b  %s",
+                                bank_name[b], dut_value[k], intended[k], flop_name[k]));
+      end
+      if (changed == 0) result.banks_held++;
+      else              result.bank_wrong += changed;
+    end
+    if (low != "") $display("      pattern %0d, enable low at every edge:%s", pattern, low);
+    total_banks_low  += result.banks_low;
+    total_banks_held += result.banks_held;
+  endtask
+
   function automatic string pad(input string text, input int width);
     string padded = text;
     while (padded.len() < width) padded = {padded, " "};
@@ -383,13 +445,15 @@ module capture_tb;
 
   function automatic void report(input int pattern, input string domain, input int edges);
     int wrong = result.load_wrong + result.reference_wrong + result.capture_wrong +
-                result.hold_wrong + result.macro_wrong + result.pulses_wrong;
+                result.hold_wrong + result.macro_wrong + result.pulses_wrong + result.bank_wrong;
     string pulses = $sformatf("%0d/%0d/%0d", result.core_pulses, result.smp_pulses,
                               result.ring_pulses);
-    $display("CASE  %s %7d %5d %6d %6d %7d  %s %5d %9d %7d %5d %6d  %s",
+    string banks = $sformatf("%0d/%0d/%0d", result.banks, result.banks_low, result.banks_held);
+    $display("CASE  %s %7d %5d %6d %6d %7d  %s %s %5d %9d %7d %5d %6d %5d  %s",
              pad(domain, 6), pattern, edges, result.compared, result.captured, result.changed,
-             pad(pulses, 6), result.load_wrong, result.reference_wrong, result.capture_wrong,
-             result.hold_wrong, result.macro_wrong, wrong == 0 ? "pass" : "FAIL");
+             pad(pulses, 6), pad(banks, 8), result.load_wrong, result.reference_wrong,
+             result.capture_wrong, result.hold_wrong, result.macro_wrong, result.bank_wrong,
+             wrong == 0 ? "pass" : "FAIL");
     total_compared += result.compared;
     total_wrong    += wrong;
     if (wrong != 0) failures++;
@@ -411,6 +475,11 @@ module capture_tb;
     process::self().srandom(seed);
 
     fill_map();
+    bank_name    = new[BANKS];
+    bank_domain  = new[BANKS];
+    bank_pulses  = new[BANKS];
+    bank_enabled = new[BANKS];
+    fill_banks();
     fill_macro_names();
     foreach (chain_length[c]) chain_length[c] = 0;
     foreach (flop_chain[k])
@@ -427,9 +496,9 @@ module capture_tb;
       observed[c] = new[cycles];
     end
 
-    $display("      %s %7s %5s %6s %6s %7s  %s %5s %9s %7s %5s %6s  %s", pad("domain", 6),
-             "pattern", "edges", "flops", "domain", "changed", pad("pulses", 6), "load",
-             "reference", "capture", "hold", "macros", "result");
+    $display("      %s %7s %5s %6s %6s %7s  %s %s %5s %9s %7s %5s %6s %5s  %s", pad("domain", 6),
+             "pattern", "edges", "flops", "domain", "changed", pad("pulses", 6), pad("banks", 8),
+             "load", "reference", "capture", "hold", "macros", "bank", "result");
 
     // Test mode reset through the pins, known macro contents
     #1.0;
@@ -472,6 +541,7 @@ module capture_tb;
         reference_capture(domain, edges);
         dut_capture(domain, edges);
       join
+      check_banks(pattern, domain);
       result.reference_wrong += reference_wrong;
       if (reference_wrong != 0)
         miss(pattern, $sformatf("%0d reference flops did not take the load", reference_wrong));
@@ -490,11 +560,13 @@ module capture_tb;
     end
 
     if (failures == 0 && total_compared > 0) begin
-      $display("RESULT PASS  %s, %0d patterns, %0d flop bits compared, simulated %0.1f us",
-               domain, patterns, total_compared, $realtime / 1000.0);
+      $display("RESULT PASS  %s, %0d patterns, %0d flop bits compared, %0d banks held %s",
+               domain, patterns, total_compared, total_banks_held,
+               $sformatf("with their enable low, simulated %0.1f us", $realtime / 1000.0));
     end else begin
-      $display("RESULT FAIL  %s, %0d of %0d patterns, %0d misses", domain, failures, patterns,
-               total_wrong);
+      $display("RESULT FAIL  %s, %0d of %0d patterns, %0d misses, %0d of %0d banks held %s",
+               domain, failures, patterns, total_wrong, total_banks_held, total_banks_low,
+               "with their enable low");
       $error("capture check failed");
     end
     $finish;
