@@ -266,7 +266,7 @@ bank's registers keep their own load conditions behind the gate. Every
 enable was proved on the 1.1 RTL to hold the bank's registers when it is
 low, before the hold branch of their multiplexers was removed.
 
-The 63 banks hold 5,596 of the 8,514 ``clk_core`` registers. They are
+The 63 banks hold 5,923 of the 8,527 ``clk_core`` registers. They are
 listed by unit in the table below, with the share of core cycles in which
 each gate is open on the sustained workload of the testbench (849,388 core
 cycles, ``make gating-duty``). Banks of one lander come three times, once
