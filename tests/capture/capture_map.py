@@ -17,7 +17,7 @@ ROOTS = {
 }
 GATE_CELL = "sg13g2_slgcp_1"
 GATE_MARK = ".u_gate_"
-CLOCK_BUFFER = re.compile(r"sg13g2_(buf|inv)_\d+$")
+CLOCK_BUFFER = re.compile(r"sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$")
 MACRO_STATE = {
     "1P": ("i_SRAM_1P_behavioral_bm_bist", "memory", ("dr_r",)),
     "2P": ("i_SRAM_2P_behavioral_bm_bist", "mem_arr", ("dr_a_r", "dr_b_r")),
@@ -144,10 +144,13 @@ def find_banks(cells, pins, chained):
                 cell = cells[name]
                 if name == gate and pin == "GCLK":
                     continue
+                # The net's own driver: a buffer of the bank's tree
+                if CLOCK_BUFFER.match(cell) and pin in ("X", "Y"):
+                    continue
                 if cell in SCAN_CELLS and pin == "CLK":
                     flops.append(name)
                 elif CLOCK_BUFFER.match(cell) and pin == "A":
-                    output = pins[name].get("X" if "_buf_" in cell else "Y", "").strip()
+                    output = pins[name].get("Y" if "_inv_" in cell else "X", "").strip()
                     if not output:
                         fail(f"{bank}: no output net on {name}")
                     pending.append(output)
