@@ -286,8 +286,11 @@ release-1.1-lef:
 
 lef-compare: $(BACK_END)/views/$(DESIGN).lef
 	@test -f $(RELEASE_1_1_LEF) || { echo "lef-compare: $(RELEASE_1_1_LEF) not built, make release-1.1-lef builds it"; exit 1; }
-	$(PYTHON) scripts/lef_compare.py $(RELEASE_1_1_LEF) $(BACK_END)/views/$(DESIGN).lef
+	$(PYTHON) scripts/lef_compare.py $(RELEASE_1_1_LEF) $(BACK_END)/views/$(DESIGN).lef \
+	  $(RELEASE_1_1)/build/flow/6_final.def $(BACK_END)/6_final.def
 
 # A LEF that lost a pin must be refused
 lef-compare-fail:
 	! $(PYTHON) scripts/lef_compare.py tests/cases/views_pins/olr.lef tests/cases/views_pins/olr_pin_lost.lef
+	! $(PYTHON) scripts/lef_compare.py tests/cases/views_pins/olr.lef tests/cases/views_pins/olr.lef \
+	  tests/cases/macro_placed.def tests/cases/macro_moved.def

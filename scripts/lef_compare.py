@@ -3,6 +3,7 @@
 # Outline and pin geometry of two block LEFs
 # ==============================================================================
 
+import re
 import sys
 
 
@@ -38,6 +39,15 @@ def read_lef(path):
     return size, pins
 
 
+def read_macros(path):
+    with open(path) as text:
+        placed = sorted(" ".join(line.split()) for line in text
+                        if re.match(r"\s*- \S+ RM_\S+ .*\+ (FIXED|PLACED)", line))
+    if not placed:
+        sys.exit(f"lef compare: {path} places no macro")
+    return placed
+
+
 reference_path, changed_path = sys.argv[1:3]
 reference_size, reference_pins = read_lef(reference_path)
 changed_size, changed_pins = read_lef(changed_path)
@@ -57,9 +67,17 @@ print(f"{reference_path}: SIZE {reference_size[0]} BY {reference_size[1]}, {len(
       f"{sum(len(pin['shapes']) for pin in reference_pins.values())} shapes")
 print(f"{changed_path}: SIZE {changed_size[0]} BY {changed_size[1]}, {len(changed_pins)} pins, "
       f"{sum(len(pin['shapes']) for pin in changed_pins.values())} shapes")
+# Macro places and orientations of the two layouts, when their DEFs are given
+if len(sys.argv) == 5:
+    reference_macros = read_macros(sys.argv[3])
+    changed_macros = read_macros(sys.argv[4])
+    print(f"{sys.argv[3]}: {len(reference_macros)} macros; {sys.argv[4]}: {len(changed_macros)} macros")
+    for line in sorted(set(reference_macros) ^ set(changed_macros)):
+        differences.append(f"macro placement {line}")
+
 for difference in differences[:20]:
     print(f"DIFFERENT {difference}")
 if differences:
     print(f"{len(differences)} differences")
     sys.exit(1)
-print("SIZE and every PIN equal")
+print("SIZE and every PIN equal" + (", every macro in the same place and orientation" if len(sys.argv) == 5 else ""))
