@@ -676,3 +676,71 @@ sequential proof alone.
        edge and low for the capture pulses, and checks that every bank
        whose enable is low holds through both pulses.
      - Open until the capture bench runs on the 2.0 final netlist.
+
+The gated RTL of release 2.0 (commit ``9b7a347``) left the survivors below
+in the sign-off's mutant draw. The locked testbench can't change, so the
+extra bench ``tests/benches/olr_path_tb.sv`` drives the whole block through
+its ports with a known tone from the sine table, two epochs a lander with
+different rates and chirps carried through the low halves, and checks
+every record against its own reference. With it the draw catches 28 of 30
+mutants over all modules and 17 of 20 in the control logic (83.3% and 75.0%
+by the design's own bench alone).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Mutant
+     - Scope
+     - Result
+   * - ``u_fft.buf1_a_men`` without reset
+     - all
+     - Survives. The argument of 1.0 and 1.1 holds, because the port logic
+       is unchanged. The stray strobe can only add reads of port A of
+       transform buffer 1 at address 0 during a core reset, and port A never
+       writes. From 2.0 the registers that take that read data (``bottom``,
+       ``top``) load only behind the gate of a valid butterfly input.
+   * - Bit 5 of ``HALF16`` inverted in the second Horner step, I rail
+       (``u_resampler.h1_i``)
+     - all
+     - Caught by ``olr_path_tb``. Lander 0 runs at rate 0 with mu 32767 over
+       a four-value I waveform, and the mutant adds 1 to two of every four
+       resampler outputs, so every decimated output of lander 0 differs.
+   * - Bit 62 of one lander's ``u_context.d1`` inverted at Q
+     - all
+     - Caught by ``olr_path_tb``. Each phase is loaded one LSB below a table
+       step, so the inverted bit moves the table address within two samples
+       of the epoch.
+   * - ``u_frontend.integ3_i`` without reset
+     - all
+     - Survives, proved equal at the ports of the front end
+       (``make -C tb/proofs frontend-integ3`` and its failing copy). The
+       front end is unchanged since 1.1.
+   * - ``u_nco.ring_grant`` stuck at 1 for ``u_nco.sincos_men``
+     - control
+     - Survives. The table port is unchanged by 2.0, and the argument of 1.0
+       holds: idle cycles add reads at the phase of the last slot, and no
+       idle read is used by the mixer or the ring.
+   * - Lander compare stuck at 1 in ``u_resampler.history_hit``
+     - control
+     - Survives, and no register changes. ``history_hit`` then follows every
+       mixer sample, which only widens the enables of the stage gates, and
+       the hold proof of each stage bank shows that an added edge loads the
+       value already held. The resampler comparison against its 1.1 form
+       passes with this change over 400,000 cycles, and fails with
+       ``mu_load`` narrowed.
+   * - ``engine_high`` stuck at 1 in the low-half write of ``u_context.d1``
+     - control
+     - Caught by ``olr_path_tb``. The first set of every lander has a d2 with
+       low-half bits only, so d1 grows in its high half only through the
+       low-half carry.
+   * - Match of ``IDLE`` stuck at 1 for ``u_regs.access_we``
+     - control
+     - Survives. The register file is unchanged since 1.1, and its argument
+       holds: a write cut by a ring reset just before it executes runs as a
+       read, which section 2.3 allows.
+   * - ``mix_resamp_load`` inverted in the step gate of lander 2
+     - control
+     - Caught by ``olr_path_tb``. The second set is in the shadow right after
+       the first epoch, so the mutant takes the second rate early and lander
+       2's records differ from output 2 on.

@@ -1157,6 +1157,23 @@ the clock 0.13 to 0.33 ns ahead of the registers of its tap, on the
 estimated wires of that stage. The insertion delay and skew measured on
 the routed layout are given in section 9.1.
 
+From release 2.0 the ``clk_core`` tree also feeds the 63 clock gates of
+section 2.6. The kit's gates have drive strength 1, so each gate drives
+one ``sg13g2_buf_16``, and the tree builder makes the bank's local tree
+below that buffer. The gates take the clock from a spine of their own: a
+root buffer beside the last trunk buffer drives one buffer for each group
+of at most eight gates, placed midway to them, so the gates see the clock
+a level ahead of the taps. The taps are cut by the place of all registers,
+gated ones included, and a tap that still ends late is moved from its
+quadrant buffer to the trunk end. Taps and banks are then padded to one
+mean arrival at the slow corner. The trunk gave nothing back: its two
+850 µm segments take 0.151 and 0.223 ns, and shorter segments cost a
+buffer for what they save. The spine change recovered the 0.233 ns that
+the gate stage cost on the 1.1 placement (*Trial clock tree with
+functional gates*). On the 2.0 layout the tree has 2,381 clock cells and
+378.6 mm of clock wire, against 1,995 cells and 258.3 mm in 1.0, and the
+measured insertion and skew are given in section 9.1.
+
 8.5  Power grid
 ---------------
 
@@ -1201,29 +1218,45 @@ and 0.16% on ``VSS`` in the sign-off of the first full pass.
 ------------------
 
 The clock budget at the slow corner is as follows. The measured figures
-are the largest over all modes in the clock report of the routed layout of
-the first full pass (commit ``8ceeda0``), read with extracted parasitics,
-one mode and corner at a time with the mode's own constraints. The port
-register arrival is the largest spread from the mean in its sign-off.
+are the largest over all modes in the clock report of the routed layout,
+read with extracted parasitics, one mode and corner at a time with the
+mode's own constraints: the first full pass (commit ``8ceeda0``) for 1.0
+and the layout of commit ``6f719bd`` for 2.0, whose tree holds the clock
+gates. The port register arrival is the largest spread from the mean in
+its sign-off.
 
-=====================================================  ===============  ===========  ===============
-Item                                                   Limit            Plan         First full pass
-=====================================================  ===============  ===========  ===============
+=====================================================  ===============  ===========  ===========  ===========
+Item                                                   Limit            Plan 2.0     1.0          2.0
+=====================================================  ===============  ===========  ===========  ===========
 Insertion delay, ``clk_core`` and ``clk_smp``, pin to
-sink, OCC included, late derate                        2.7 ns           2.3 ns       2.291 ns
-Skew per domain in each mode, ``clk_shift`` over all
-flops in shift mode                                    0.6 ns           0.4 ns       0.225 ns
+sink, OCC and gate included, late derate               2.7 ns           2.5 ns       2.291 ns     2.488 ns
+Skew per domain in each mode, gated and ungated
+sinks, ``clk_shift`` over all flops in shift mode      0.6 ns           0.4 ns       0.225 ns     0.238 ns
 Register clock arrival on port paths                   mean ± 0.3 ns    local tree   0.112 ns
+Gate enable, register to the gate's clock pin          gating check     one period
+                                                                        less the
+                                                                        local tree
 Setup uncertainty                                      3% of period
 Hold uncertainty                                       50 ps
-=====================================================  ===============  ===========  ===============
+=====================================================  ===============  ===========  ===========  ===========
 
-The plan left 0.4 ns of insertion delay and 0.2 ns of skew in hand, and
-the first full pass leaves 0.409 ns and 0.375 ns. ``clk_core`` reads
-1.967 ns in func mode and 2.291 ns in capture mode, ``clk_smp`` 1.945 ns
-and 2.260 ns, and ``clk_shift`` over all 10,326 scan flops in shift mode
-2.392 ns. The figures of every mode and corner are given in *olr
-integration notes*, section 3.
+In 2.0 ``clk_core`` reads 2.155 ns in func mode and 2.488 ns in capture
+mode, ``clk_smp`` 2.112 ns and 2.434 ns, and ``clk_shift`` over all 10,339
+scan flops in shift mode 2.570 ns. The figures of every mode and corner
+are given in *olr integration notes*, section 3.
+
+The gate enable has the budget of the gating check. The gate's clock pin
+sees the edge ahead of the registers that launch its enable by the gate,
+its bank buffer and the bank's local tree, about 0.4 ns at the slow corner
+(the earliest sink of ``clk_core`` reads 2.063 ns in capture mode against
+the latest 2.488 ns). The enable therefore has one period, 7.518 ns, less
+that 0.4 ns, the setup uncertainty of 0.226 ns and the gate's own setup.
+On the final layout of commit ``6f719bd`` the 63 gating checks have at
+least 1.585 ns of setup slack at the slow corner and 0.452 ns of hold
+slack at the fast corner, in the flow's timing with its own extraction.
+The worst enable is the context's, whose reset term comes from the core
+reset synchroniser. Sign-off times the checks with the rest in every mode
+and corner (slack 57 of 57 items).
 
 9.2  Port budgets
 -----------------

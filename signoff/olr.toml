@@ -154,6 +154,17 @@ files    = ["tb/olr_tb.sv"]
 plusargs = ["+test=status"]
 
 # ------------------------------------------------------------------
+# Lander path across epoch loads
+# ------------------------------------------------------------------
+
+# Drives the whole block through its ports with a known tone and two
+# epochs a lander, and checks every record against its own reference,
+# for the mutants that the sustained runs leave alive.
+[[extra_bench]]
+top   = "olr_path_tb"
+files = ["tests/benches/olr_path_tb.sv"]
+
+# ------------------------------------------------------------------
 # Faults the bench must catch
 # ------------------------------------------------------------------
 
