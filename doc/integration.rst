@@ -10,11 +10,14 @@ placement of olr*). The block was first taken through floorplan, placement,
 clock tree, routing, a routed-timing repair and GDS in the first full pass
 (commit ``8ceeda0``, *First full pass: routed layout, sign-off*), and was
 then rebuilt in the closure pass (*Closure pass: every class of miss at its
-cause*), whose layout is built by the flow of commit ``c9fbd72``. Figures
-below are those of the closure pass unless a figure names the first full
-pass. The clock figures come from the clock report of the closure layout,
-and the timing, functional power and IR drop figures from the sign-off run
-of the closure pass. Other figures name their own run.
+cause*), whose layout is built by the flow of commit ``c9fbd72``. That
+layout was released as 1.0 and, with a change in its metals, as 1.1.
+Release 2.0 is a new layout in the same outline, built by the flow of
+commit ``6f719bd`` and called the 2.0 layout below. Its figures come from
+the clock report, the views, the netlist tests and the sign-off run of
+that layout. Figures of the closure layout are kept where 2.0 did not
+change them or where the run was not repeated on 2.0, and every figure
+names its run.
 
 
 1  The block
@@ -27,27 +30,91 @@ sized for 52% starting utilization. The trial placement gave a core of
 placed instances, and the outline is fixed at RTL freeze. The hand-off
 views are listed in section 8.
 
-In the sign-off run of the closure pass the worst setup slack is
-+0.163 ns (func and capture, slow corner). The worst hold slack at the fast
-corner is +0.043 ns in shift mode and +0.073 ns in func and capture modes.
-
 The block expects its ADC and clock pads at the south-west corner of the
 chip, the downlink formatter across the die to the east, and the ring and
 test pads to the south.
 
-Release 1.1 changes two registers (section 7) by a metal-only change of the
-1.0 layout, made on spare cells that the 1.0 layout already holds. It keeps
-the LEF, the pins, the placement and the base layers of release 1.0, so a
-chip that floorplanned 1.0 takes 1.1 without change. Only the wiring inside
-the block differs, and with it the GDS, the netlists, the SPEF and the
-timing models. The views of 1.1 are built in the release's own commit
-(``c5a0767``), where ``make eco-views`` writes them and checks them as for
-1.0, and ``make eco-lef-check`` shows its LEF equal to that of 1.0 byte for
-byte. ``make release-1.1`` places the files of that commit in
-``build/release_1_1``, where these targets can be run. The views check of
-1.1 gave a worst arc difference of 9.1 ps in every mode and corner, as for
-1.0. On the main line ``make views`` builds the views of the layout that its
-own RTL gives, which is not a signed-off release.
+1.1  Release 2.0
+----------------
+
+Release 2.0 clocks the ``clk_core`` registers that load new data in a small
+share of cycles through functional clock gates, which takes 45% off the
+power of the sustained workload (section 5.2). There are 63 gates (the kit's
+``sg13g2_slgcp_1``), each in front of one bank of registers with a common
+hold condition, and together they hold 5,923 of the 8,527 ``clk_core``
+registers. The banks, their enables and the share of cycles in which each
+gate is open are listed in the specification, section 2.6. The function, the
+register map and ID (0x4F4C5202) are those of release 1.1, so software needs
+no change and cannot tell 1.1 and 2.0 apart by ID.
+
+The table below compares the two releases. The register counts and
+utilizations come from synthesis of the 1.1 RTL (commit ``1ba0b48``) and of
+the gated RTL (*Clock gating of 2.0*, section 1). The scan flops are those
+of the chain tables of the closure layout and the 2.0 layout.
+
+==============================================  ==============  ==============
+Figure                                          Release 1.1     Release 2.0
+==============================================  ==============  ==============
+Registers after synthesis                       10,346          10,359
+Functional clock gates                          none            63
+``clk_core`` registers behind a gate            none            5,923
+Starting utilization                            52.00%          50.91%
+Scan flops in chains 0 to 30                    10,326          10,339
+==============================================  ==============  ==============
+
+The gates add 13 registers for their enables. Each gate drives one
+``sg13g2_buf_16``, which drives the tree of its bank, and the gates take
+the clock from a spine of their own at the end of the ``clk_core`` trunk
+(specification, section 8.4). The clock trees of the 2.0 layout hold
+2,381 cells and 378.6 mm of routed wire, against 1,995 cells and 258.3 mm
+in release 1.0, and the layout holds 1,354 hold buffers against 818 in
+1.0. At the end of the flow (``6_final``) the worst setup slack is
++0.407 ns and the worst hold slack +0.056 ns, and the clock report of the
+same layout gives +0.560 ns and +0.056 ns. The gating checks (the gate's
+enable against its clock pin) have at least +1.585 ns of setup slack at
+the slow corner and +0.452 ns of hold slack at the fast corner, in the
+flow's timing.
+
+In the sign-off run of the 2.0 layout the worst setup slack is +0.498 ns
+(func and capture, slow corner) and the worst hold slack +0.052 ns (every
+mode, fast corner). Every check of the design passed in that run, the 57
+slack items among them, and sign-off times the gating checks with the other
+paths (specification, section 9.1). Its verdict is still FAIL, on two
+checks of the run's own bookkeeping. The record of sign-off figures
+(``runs/signoff.csv``) still holds those of 1.1, so the power, setup
+slack, synthesis cells, wire length and excepted endpoints of 2.0 fall
+outside it. The goals still list the power goal as pending, although the
+run meets it. Release 2.0 is therefore not yet signed off. The record and
+the goals must be brought up to date and the run repeated.
+
+1.2  Drop-in for release 1.1
+----------------------------
+
+The LEF of release 2.0 is a drop-in for that of 1.1. ``make lef-compare``
+compares the abstract of the 2.0 layout with the abstract of the 1.1
+layout, built from commit ``c5a0767`` by ``make release-1.1-lef``
+(section 8), and the macro places of the two final DEFs. On the 2.0
+layout it read SIZE 2145.6 BY 1440.18, 183 pins and 246 pin shapes in both
+abstracts and 7 macros in both DEFs, and printed "SIZE and every PIN equal,
+every macro in the same place and orientation".
+
+The outline, the 181 signal pins and 2 supply pins with their layers and
+shapes, and the places and orientations of the seven SRAM macros are
+therefore those of 1.1, and the pin tables of sections 2.1 and 5.1 hold for
+2.0 as they stand. A chip that floorplanned 1.0 or 1.1 takes 2.0 without a
+change to its floorplan or its supply connection. Everything inside the
+block is new, and with it the GDS, the netlists, the SPEF and the timing
+models. The chip must take the 2.0 views and balance its clock trees to the
+2.0 latencies of section 3, which differ from those of 1.1.
+
+Release 1.1 changed two registers (section 7) by a metal-only change of the
+1.0 layout, made on spare cells that the 1.0 layout already holds. It kept
+the LEF, the pins, the placement and the base layers of release 1.0. The
+views of 1.1 are built in the release's own commit (``c5a0767``), where
+``make eco-views`` writes them and checks them as for 1.0, and
+``make eco-lef-check`` shows its LEF equal to that of 1.0 byte for byte.
+``make release-1.1`` places the files of that commit in
+``build/release_1_1`` and rebuilds 1.1 there (section 8).
 
 
 2  Pins and clocks
@@ -59,9 +126,10 @@ own RTL gives, which is not a signed-off release.
 Every signal pin is on the die edge, on Metal3 on the west and east edges
 and on Metal2 on the south edge. The north edge has no pins. The table
 below is written by ``make integration-pins`` (``scripts/pin_table.py``)
-from the PINS section of the final DEF of the closure layout. Positions are
-pin centres along the edge in µm, counted from the south-west corner of the
-die, and for a bus they are those of its lowest and its highest bit.
+from the PINS section of the final DEF of the closure layout, whose pins
+the 2.0 layout keeps (section 1.2). Positions are pin centres along the
+edge in µm, counted from the south-west corner of the die, and for a bus
+they are those of its lowest and its highest bit.
 
 =====  ======================  ======  =========  =========  =========  ============
 Edge   Pins                    Layer   Direction  From (µm)  To (µm)    Pitch (µm)
@@ -126,42 +194,95 @@ them.
 The record stream, ring and scan ports are timed against the mean clock
 arrival at their registers, so the chip must balance its own trees against
 the block's insertion delay, from the clock pin to the register clock pins.
-The table gives the planned figure at the slow corner with late derate and
-the figures measured by the clock report (``make clock-report``) of the
-closure layout (commit ``c9fbd72``). The report reads that layout with the
+In release 2.0 most ``clk_core`` registers are clocked through a gate and
+its bank buffer, and the rest directly from the taps. The clock tree stage
+pads the gated banks and the ungated taps to one mean arrival at the slow
+corner (specification, section 8.4), so the gates are balanced inside the
+block and the chip sees one latency per clock, as in release 1.1. The skew
+of section 3.1 is taken over gated and ungated registers together. The
+chip needs no knowledge of the gates or of which registers they hold.
+
+3.1  Insertion and skew
+-----------------------
+
+The table gives the figures of the clock report (``make clock-report``) of
+the 2.0 layout (commit ``6f719bd``). The report reads that layout with the
 flow's extracted parasitics, one mode and corner at a time with the mode's
-own constraints. Insertion is the latest arrival at any register or SRAM
-clock pin, and skew is the spread of the latest arrivals over the
-registers. The registers of the clock controllers, which run ahead of the
-OCC multiplexers, are not counted.
+own constraints, derates and input driver. Insertion is the latest arrival
+at any register or SRAM clock pin, gated or not, and skew is the spread of
+the latest arrivals over the registers. The registers of the clock
+controllers, which run ahead of the OCC multiplexers, are not counted.
 
-=======  ==============  ======  ==========  ===============  ==========  ===============  ==========
-Mode     Clock           Sinks   Plan, slow  Insertion, slow  Skew, slow  Insertion, fast  Skew, fast
-=======  ==============  ======  ==========  ===============  ==========  ===============  ==========
-func     ``clk_core``    8,514   2.3 ns      2.067 ns         0.209 ns    0.991 ns         0.097 ns
-func     ``clk_smp``     1,421   2.3 ns      2.020 ns         0.054 ns    0.905 ns         0.036 ns
-func     ``clk_ring``    391     2.3 ns      2.332 ns         0.012 ns    1.022 ns         0.010 ns
-shift    ``clk_shift``   10,326  2.3 ns      2.529 ns         0.248 ns    1.170 ns         0.123 ns
-capture  ``clk_core``    8,514   2.3 ns      2.411 ns         0.209 ns    1.133 ns         0.097 ns
-capture  ``clk_smp``     1,421   2.3 ns      2.342 ns         0.054 ns    1.038 ns         0.036 ns
-capture  ``clk_shift``   391     2.3 ns      2.529 ns         0.012 ns    1.107 ns         0.010 ns
-=======  ==============  ======  ==========  ===============  ==========  ===============  ==========
+=======  ==============  ======  ===============  ==========  ===============  ==========
+Mode     Clock           Sinks   Insertion, slow  Skew, slow  Insertion, fast  Skew, fast
+=======  ==============  ======  ===============  ==========  ===============  ==========
+func     ``clk_core``    8,527   2.155 ns         0.238 ns    1.024 ns         0.121 ns
+func     ``clk_smp``     1,421   2.112 ns         0.026 ns    0.936 ns         0.023 ns
+func     ``clk_ring``    391     2.346 ns         0.014 ns    1.054 ns         0.012 ns
+shift    ``clk_shift``   10,339  2.570 ns         0.238 ns    1.198 ns         0.121 ns
+capture  ``clk_core``    8,527   2.488 ns         0.238 ns    1.160 ns         0.121 ns
+capture  ``clk_smp``     1,421   2.434 ns         0.026 ns    1.068 ns         0.023 ns
+capture  ``clk_shift``   391     2.519 ns         0.014 ns    1.129 ns         0.012 ns
+=======  ==============  ======  ===============  ==========  ===============  ==========
 
-The ``clk_shift`` figure in shift mode is taken over all 10,326 scan flops
-(8,514 core, 1,421 smp and 391 ring), and in capture mode over the ring
-domain. The limit is 2.7 ns for ``clk_core`` and ``clk_smp``, OCC included,
-which the closure layout meets by 0.289 ns (``clk_core`` in capture mode),
-and the skew within a domain is at most 0.6 ns in every mode, met by
-0.352 ns (``clk_shift`` in shift mode). ``clk_smp`` and ``clk_ring`` are
-padded to the ``clk_core`` latency. At the clock tree stage of the first
-full pass ``clk_shift`` reached the flops of each domain at the same mean
-time within 0.07 ns at both corners, on estimated wires. The register clock
-arrival on port paths must be within ±0.3 ns of the mean. In the sign-off
-of the first full pass the port registers lie within 0.056 ns of the mean
-on ``clk_core``, 0.018 ns on ``clk_smp`` and 0.011 ns on ``clk_ring`` in
-func and capture modes, and within 0.112 ns on ``clk_shift`` in shift mode,
-all at the slow corner. These port skew figures were not taken again on the
-closure layout.
+The ``clk_shift`` figure in shift mode is taken over all 10,339 scan flops
+(8,527 core, 1,421 smp and 391 ring), and in capture mode over the ring
+domain. The limit is 2.7 ns for ``clk_core`` and ``clk_smp``, OCC and gate
+included, which the 2.0 layout meets by 0.212 ns (``clk_core`` in capture
+mode), and the 2.0 plan of 2.5 ns is met by 0.012 ns. The skew within a
+domain is at most 0.6 ns in every mode, met by 0.362 ns (``clk_core`` in
+func and capture modes and ``clk_shift`` in shift mode). ``clk_smp`` and
+``clk_ring`` are padded to the ``clk_core`` latency. The clock report of the
+closure layout gave 2.411 ns for ``clk_core`` in capture mode at the slow
+corner, so 2.0 is 0.077 ns later there. Against the closure layout every
+insertion of the table is up to 0.092 ns later at the slow corner
+(``clk_smp``) and up to 0.033 ns later at the fast corner (``clk_core`` in
+func mode), except ``clk_shift`` in capture mode, which is 0.010 ns
+earlier at the slow corner. The clock budgets of 2.0 are derived in the
+specification, section 9.1.
+
+The register clock arrival on port paths must be within ±0.3 ns of the
+mean. In the sign-off run of the 2.0 layout the port registers lie within
+0.036 ns of the mean on ``clk_core``, 0.011 ns on ``clk_smp`` and 0.006 ns
+on ``clk_ring`` in func and capture modes, and within 0.077 ns on
+``clk_shift`` in shift mode. These are the largest over the three corners,
+all at the slow corner.
+
+3.2  Latency for the chip
+-------------------------
+
+The chip balances its trees against ``olr_clock_latency.tsv`` (section 8),
+which gives the earliest and the latest arrival of each clock's rising edge
+at the tree sinks, every register and SRAM clock pin behind the OCC
+multiplexers and the ring test multiplexer, gated or not. It is measured
+from an ideal edge at the block pin on the extracted layout, without derate
+and without the input driver, and the chip applies its own derate to it.
+The latest arrival agrees with the latest clock tree arc of the timing
+models at zero slew, so a chip that times the block through its models
+sees the same figure. The OCCs' own registers run ahead of the
+multiplexers, about 0.15 ns from the pin at the slow corner, and are not
+counted. They give the models' earliest clock tree arc. The table below
+gives the figures of the 2.0 layout (commit ``6f719bd``, ``make views``)
+in ns.
+
+=======  =============  ======  ===========  ===========  ===========
+Mode     Clock          Sinks   Slow         Typ          Fast
+                                min to max   min to max   min to max
+=======  =============  ======  ===========  ===========  ===========
+func     ``clk_core``   8,527   1.522–1.928  1.015–1.289  0.728–0.929
+func     ``clk_smp``    1,421   1.881–1.910  1.204–1.228  0.832–0.855
+func     ``clk_ring``   391     2.174–2.192  1.400–1.414  0.976–0.989
+shift    ``clk_shift``  10,339  2.000–2.409  1.311–1.586  0.925–1.127
+capture  ``clk_core``   8,527   1.843–2.252  1.208–1.484  0.861–1.063
+capture  ``clk_smp``    1,421   2.190–2.222  1.388–1.413  0.960–0.984
+capture  ``clk_shift``  391     2.342–2.360  1.502–1.517  1.049–1.062
+=======  =============  ======  ===========  ===========  ===========
+
+The minimum is the earliest arrival at any register or SRAM clock pin, and
+the sinks are the registers, without the nine SRAM clock pins of
+``clk_core``. The spread from min to max is therefore wider than the skew
+of section 3.1, which is taken over the latest arrivals at the registers
+alone.
 
 
 4  Port budgets
@@ -205,7 +326,7 @@ Metal5, so the chip must not route over the block below TopMetal2.
 The supply pins are vertical TopMetal1 straps that span the core height.
 The table below gives them as ``make integration-pins`` reads them from the
 final DEF of the closure layout, with positions in µm from the south-west
-corner of the die.
+corner of the die. The 2.0 layout has the same supply pins (section 1.2).
 
 =========  =========  ======  ==========  ============  ============  ==========  ===================
 Net        Straps     Width   Pitch       First centre  Last centre   From y      To y
@@ -248,54 +369,112 @@ above. The grid is given in the specification, section 8.5.
 5.2  Power and IR drop
 ----------------------
 
-The table below gives the power of the block at the typical corner
-(1.20 V, 25 °C) in functional operation and in scan shift. The functional
-figure comes from the sign-off run of the closure pass, with the activity
-of the sustained workload run of the testbench. The shift figure comes from
+The power of the block is given at the typical corner (1.20 V, 25 °C)
+only, on the kit's typical standard cell and SRAM views, so every figure
+below is an estimate for that corner. The functional power comes from the
+sign-off runs, with the activity of the sustained workload run of the
+testbench. The table below gives it by group in mW for the sign-off run of
+release 1.1 (configuration ``olr-status_w1c``, commit ``c5a0767``) and
+that of the 2.0 layout. The goal of release 2.0 is 55.7 mW.
+
+==================  =======  =======
+Group               1.1      2.0
+==================  =======  =======
+Clock               28.05    18.90
+Sequential          48.23    21.53
+Combinational       3.23     3.36
+Macro               0.171    0.167
+Total               79.68    43.96
+==================  =======  =======
+
+Of the 35.72 mW saved, 26.70 mW comes from the registers and 9.15 mW from
+the clock tree, while the logic takes 0.13 mW more.
+
+The next table splits the power of 2.0 by unit and group in mW, as
+``make power-by-unit`` reads the instance power of the 2.0 run with its
+final netlist (``build/flow/6_final.v``), and gives the total of each unit
+in 1.1 from *Power of release 1.1 by unit*, section 2. The unit of each
+cell is that of its name or, for an unnamed cell such as a clock buffer,
+that of its nearest named loads. A bank's gate, bank buffer and tree
+therefore count with the unit whose registers they clock, and the buffers
+of the gate spine with a unit of the gates they drive. The row of the
+shared clock holds the trunk, the spine of the taps, the tap buffers, the
+SRAM clock buffers and the buffers near the pins.
+
+================  =========  ======  ==========  =============  ======  ======  ======
+Unit              Registers  Clock   Sequential  Combinational  Macro   Total   Total
+                                                                        2.0     1.1
+================  =========  ======  ==========  =============  ======  ======  ======
+SRAM wrappers           400    3.84        1.89           0.03    0.17    5.93    5.11
+u_context             2,878    1.63        2.65           0.87    0.00    5.15   23.99
+u_resampler           1,505    1.47        2.45           1.15    0.00    5.07   12.59
+u_frontend              859    0.95        3.05           0.46    0.00    4.46    4.45
+u_mixer                 394    1.39        2.14           0.47    0.00    4.00    3.71
+u_recorder              936    1.74        1.84           0.01    0.00    3.59    7.18
+clock, shared             0    3.46        0.00           0.00    0.00    3.46    2.44
+u_nco                   444    0.71        1.73           0.07    0.00    2.51    2.81
+u_sample_fifo           624    0.88        1.31           0.06    0.00    2.26    2.13
+u_estimator             725    0.81        1.27           0.00    0.00    2.08    5.22
+u_regs                  211    0.65        1.19           0.04    0.00    1.87    1.87
+u_decim32               337    0.60        0.80           0.11    0.00    1.52    2.35
+u_fft                   629    0.61        0.79           0.03    0.00    1.43    5.16
+other                   537    0.15        0.46           0.02    0.00    0.63    0.68
+total                10,479   18.88       21.58           3.33    0.17   43.96   79.68
+sign-off                      18.90       21.53           3.36    0.17   43.96
+================  =========  ======  ==========  =============  ======  ======  ======
+
+Units below 0.5 mW in 2.0 are summed in the row "other" (ring node, OCCs,
+reset synchronisers and the 120 spare flops of the top), and the seven SRAM
+wrappers, with their port and output registers and the clock buffers that
+drive them, in one row. The target checks that the instances sum to the
+run's own figure within 1%. The context alone saves 18.84 mW. The shared
+clock grows by 1.02 mW and the SRAM wrappers by 0.82 mW. The mixer and the
+front end have no banks, and their power is unchanged within 0.3 mW.
+
+The table below gives the power in scan shift. It comes from
 ``make shift-power`` on the final DEF and SPEF of the closure layout, with
 the shift mode constraints and the activity of a scan shift simulation of
 the final netlist at a ``clk_shift`` period of 40 ns (25 MHz), with
-``clk_core`` and ``clk_smp`` running as on the tester. The simulation shifts
-random bits through all 32 chains and the activity is taken over 400 shift
-cycles (16 µs) once every chain is full, so that each scan flop output
-changes in about half of the cycles.
+``clk_core`` and ``clk_smp`` running as on the tester. The simulation
+shifts random bits through all 32 chains and the activity is taken over
+400 shift cycles (16 µs) once every chain is full, so that each scan flop
+output changes in about half of the cycles. The shift power was not taken
+again on the 2.0 layout. Every functional gate is open in shift, so the
+gates save nothing there.
 
-=====================  =================  =======================
-Figure                 Functional         Scan shift, 25 MHz
-=====================  =================  =======================
-Total                  79.68 mW           43.53 mW
-Internal                                  32.95 mW
-Switching                                 10.56 mW
-Leakage                                   0.018 mW
-Clock tree                                5.82 mW
-Toggle rate                               0.497 per shift cycle
-Run                    sign-off, closure  ``make shift-power``,
-                       pass               closure layout
-=====================  =================  =======================
+=====================  =======================
+Figure                 Scan shift, 25 MHz
+=====================  =======================
+Total                  43.53 mW
+Internal               32.95 mW
+Switching              10.56 mW
+Leakage                0.018 mW
+Clock tree             5.82 mW
+Toggle rate            0.497 per shift cycle
+=====================  =======================
 
 The clock tree figure is the clock group of the timer's report, which is
 included in the internal and switching figures. Of the shift total,
 27.35 mW is in the registers, 6.76 mW in the logic and 3.61 mW in the SRAM
 macros. The toggle rate is the mean number of transitions per ``clk_shift``
 cycle over the Q outputs of the 10,442 scan flop cells, the spare flops
-included. Only the total of the functional run is given here, because the
-other figures of that run were not read again for these notes.
+included.
 
-The shift figure is an estimate on the kit's typical SRAM views. The 400
-SRAM read-data outputs and their nets get no activity from the VCD reader,
-although the simulation dumps them (as vectors, unknown for part of the
-shift), so they are counted as idle in shift. Every other connected register output
-of the block takes its activity from the simulation, and the script stops
-when one does not. ``make shift-power-fail`` reads a VCD whose scopes do not
-hold the block (``tests/cases/vcd_other_scope.vcd``), which the script
-refuses.
+The 400 SRAM read-data outputs and their nets get no activity from the VCD
+reader, although the simulation dumps them (as vectors, unknown for part of
+the shift), so they are counted as idle in shift. Every other connected
+register output of the block takes its activity from the simulation, and
+the script stops when one does not. ``make shift-power-fail`` reads a VCD
+whose scopes do not hold the block (``tests/cases/vcd_other_scope.vcd``),
+which the script refuses.
 
 The block's static IR drop limit is 3% per rail, measured from its own
 supply pins. The chip's drop to those pins adds to it, so the chip budget
-must hold its own share separately. In the sign-off run of the closure
-pass the static drop of the block, with ideal supplies at its TopMetal1
-pins and the activity of the sustained workload at the typical corner
-(79.68 mW), is 2.99 mV (0.25%) on ``VDD``. The static drop with the
+must hold its own share separately. In the sign-off run of the 2.0 layout
+the static drop of the block, with ideal supplies at its TopMetal1 pins and
+the activity of the sustained workload at the typical corner, is 3.06 mV
+(0.26%) on ``VDD`` and 2.34 mV (0.20%) on ``VSS``. The sign-off run of the
+closure pass gave 2.99 mV (0.25%) on ``VDD``. The static drop with the
 activity of scan shift was not analysed.
 
 
@@ -310,26 +489,27 @@ synchronisers are bypassed.
 There are 32 scan chains, ``scan_in[k]`` to ``scan_out[k]``, each of at
 most 400 flops (planned at most 360). Chain 31 holds the two
 capture-enable bits, first the one of ``u_occ_core`` and then the one of
-``u_occ_smp``. Each chain holds flops of one domain only. The chains of
-the closure layout (commit ``c9fbd72``), as stitched after global
-placement, are given below. The first full pass had the same counts.
+``u_occ_smp``. Each chain holds flops of one domain only, and the flops
+behind a functional clock gate belong to the domain of the gate's clock.
+The chains of the 2.0 layout (commit ``6f719bd``), as stitched after
+global placement, are given below.
 
 =========================  ======  ======  =============
 Group                      Chains  Flops   Flops a chain
 =========================  ======  ======  =============
-``clk_core`` domain        24      8,514   354 or 355
-``clk_smp`` domain         5       1,421   284 or 285
+``clk_core`` domain        25      8,527   341 or 342
+``clk_smp`` domain         4       1,421   355 or 356
 ``clk_ring`` domain        2       391     195 or 196
 Capture-enable bits        1       2       2 (chain 31)
 =========================  ======  ======  =============
 
-Chains 0 to 30 hold 10,326 flops, the longest 355 against the limit of 400
-flops. A full load at 25 MHz takes 355 shift cycles (14.2 µs) at these
-lengths and at most 400 (16 µs) at the limit. The scan shift simulation
-(``make scan-shift``) passes every one of the 32 chains over 419 shift
-cycles on the placed, stitched netlist of the first full pass, and over
-755 shift cycles on the final netlist of the closure layout in the run
-that gives the shift power of section 5.2.
+Chains 0 to 30 hold 10,339 flops, the longest 356 against the limit of 400
+flops. The closure layout had 24 core chains of 354 or 355 flops and 5 smp
+chains of 284 or 285, so a tester program written for 1.1 must take the
+2.0 chain files. A full load at 25 MHz takes 356 shift cycles (14.24 µs)
+at these lengths and at most 400 (16 µs) at the limit. The scan shift
+simulation (``make scan-shift``) passes every one of the 32 chains over
+420 shift cycles on the final netlist of the 2.0 layout.
 
 The functional clocks keep running in the test modes, because each OCC
 counts its capture pulses on its own functional clock.
@@ -357,12 +537,28 @@ latency to the flops is added, and static timing does not check this
 margin. Paths between domains are not tested at speed, because a
 pattern captures in one domain only.
 
+The test enable of every functional clock gate is ``scan_en``, and the
+gate's latch passes the OR of its enable and ``scan_en`` while its clock is
+low. In shift mode every gate is therefore open and every flop shifts.
+``scan_en`` falls while ``clk_shift`` and the OCC outputs are low, so each
+latch takes the enable that the loaded state gives before the first capture
+pulse, and no pulse is cut. During the two capture pulses each gate follows
+its own enable, so a bank whose enable is low holds its loaded value, and
+the enable logic is tested at speed with the rest of the domain. When
+``scan_en`` rises every gate is open again before the first shift edge. The
+protocol above needs no step of its own for the gates, but a pattern
+generator must model them, because a bank with its enable low captures
+nothing. The gate behaviour in every mode and at each reset is given in the
+specification, section 2.6.
+
 The capture run of the top testbench follows these steps on the RTL, with
 ``clk_shift`` low for 70 ns around each ``scan_en`` edge and a window of
 200 ns. Each core pattern gave exactly two core pulses and the smp and ring
-patterns none, as seen at the record stream. The OCC bench passes its 15
-cases on the RTL and on the placed, stitched netlist, with exactly two
-full-width pulses per capture request.
+patterns none, as seen at the record stream. Its result on the 2.0 RTL was
+not read for these notes. The OCC bench passes its 15 cases on the RTL and
+on the final netlist of the 2.0 layout, with exactly two full-width pulses
+per capture request. On the same netlist the four-state reset bench passes
+its 5 cases and the STATUS run of the testbench passes.
 
 6.1  Capture simulation on the netlist
 --------------------------------------
@@ -371,21 +567,23 @@ The capture testbench (``tests/capture``) runs the capture pattern above
 on the scan-stitched block netlist, one domain per run, and compares every
 bit shifted out with a next state worked out without the scan path. It
 checks the test structures: the chain order against the chain files, the
-pulse count of each OCC, and that the domains not under test hold their
-state. The patterns are random. No ATPG patterns or fault coverage are
-produced.
+pulse count of each OCC, that the domains not under test hold their state,
+and that a bank whose gate is closed holds its state. The patterns are
+random. No ATPG patterns or fault coverage are produced.
 
 The next state comes from a second copy of the same netlist in the
 testbench. Each flop of the copy is loaded by forcing its data input, behind
 the scan multiplexer, for one edge at the three clock roots (the outputs of
 the two OCC mode multiplexers and of ``u_ring_clk_mux``). The root of the
 domain under test then gets as many edges as the block receives in the
-capture, and the other roots stay low. The copy stays in capture mode
-(``test_mode`` high, ``scan_en`` low), because ``test_mode`` also bypasses
-the reset synchronisers and runs each side of the sample FIFO alone. In a
-trial run with ``test_mode`` low in the copy, 5,094 of its flops did not
-take the load, because the loaded state of a reset synchroniser held their
-domain in reset.
+capture, and the other roots stay low. The copy stays in test mode
+(``test_mode`` high), because ``test_mode`` also bypasses the reset
+synchronisers and runs each side of the sample FIFO alone. In a trial run
+with ``test_mode`` low in the copy, 5,094 of its flops did not take the
+load, because the loaded state of a reset synchroniser held their domain in
+reset. The copy's ``scan_en`` is high for the load edge, so that every gate
+passes it and every flop takes the load, and low for the capture edges, so
+that the copy's gates follow their enables as the block's do.
 
 The SRAM contents are set to random words before the first load. The shift
 clocks the macros with whatever the chains hold, so after every load the
@@ -396,7 +594,15 @@ like every other flop, and the macro contents are compared after the
 capture. No chained flop is left out. Spare flops, whose clock pin is tied,
 are in no chain and are not compared.
 
-Each run loads two patterns (seed 1). Every shift of 355 cycles unloads the
+The copy has the same gates as the block, so a gate that passes an edge it
+should have blocked changes both alike and the comparison does not see it.
+The testbench therefore finds each gate and the flops of its bank in the
+netlist, following the bank buffer and the tree below it, and samples every
+gate's enable for each capture edge. A bank whose enable was low at both
+edges must keep its loaded value in every flop, and every gate of the
+domain must see exactly the capture edges at its clock pin.
+
+Each run loads two patterns (seed 1). Every shift of 356 cycles unloads the
 previous pattern while it loads the next, with ``clk_shift`` low for the
 minimum 63 ns at each ``scan_en`` edge. The capture of each run is given
 below.
@@ -421,49 +627,62 @@ A pattern fails when any of the following is seen:
 - the clock roots of the block show other than two pulses in the domain
   under test (the given ``clk_shift`` pulses in the ring domain) and none
   in the others,
+- a gate of the domain under test sees other than the capture edges, or a
+  flop of a bank whose enable was low at every capture edge changes,
 - the capture changes no flop of the domain under test.
 
 ``make capture-netlist NETLIST=... SCAN_CHAIN_FILE=...`` runs the three
 domains, taking the chain order from ``3_2_scan_stitch.chains.tcl`` beside
-the chain table. ``make capture-netlist-bad`` runs the two broken inputs.
+the chain table. ``make capture-netlist-bad`` runs the four broken inputs.
 Both are part of ``netlist-tests`` and ``netlist-tests-bad``. The results on
-the final netlist (``6_final.v``) of a layout with the chains of this
-section and 120 spare flops are given below. Each pattern compares 10,328
-bits, the 10,326 stitched flops and the two capture-enable bits.
+the final netlist (``6_final.v``) of the 2.0 layout (commit ``6f719bd``)
+are given below. The testbench found the 63 gates with 5,923 flops, and
+left out the 120 spare flops. Each pattern compares 10,341 bits, the
+10,339 stitched flops and the two capture-enable bits. The smp and ring
+domains have no gates.
 
-======  ==============  ===============  =============  ==========  ==========
-Run     Domain flops    Changed by the   Mismatches     Run time    Run time
-                        capture                         (final)     (placed)
-======  ==============  ===============  =============  ==========  ==========
-core    8,514           1,539 and 1,508  0              48 s        58 s
-smp     1,421           354 and 301      0              53 s        60 s
-ring    391             122 and 119      0              46 s        57 s
-======  ==============  ===============  =============  ==========  ==========
+======  ==============  ===============  ==================  ==========  ==========
+Run     Domain flops    Changed by the   Banks with enable   Mismatches  Run time
+                        capture          low, all held
+======  ==============  ===============  ==================  ==========  ==========
+core    8,527           1,541 and 1,813  37 and 38 of 63     0           130 s
+smp     1,421           333 and 348                          0           152 s
+ring    391             60 and 95                            0           62 s
+======  ==============  ===============  ==================  ==========  ==========
 
-The placed netlist (``3_3_detail_place.v``) of the same layout gives the
-same figures. Both broken inputs fail on both netlists. The first is the
-chain order with cells 10 and 20 of chain 0 swapped, and the second a copy
-of the netlist in which the model of ``tests/cases/occ_three_pulses.sv``
-stands in for the core OCC. Their core runs on the final netlist give the
-results below.
+Every broken input fails. Each runs in the core domain on the final
+netlist, with the results below.
 
-=================  ===================================================================
-Broken input       Result
-=================  ===================================================================
-Swapped cells      673 flop outputs differ from the pattern during the loads, no
-                   capture mismatch at seed 1
-Three-pulse OCC    3 pulses at the core root, 1,411 unloaded bits and 4 macro words or
-                   read registers differ
-=================  ===================================================================
+==================================  ====================================================================
+Broken input                        Result
+==================================  ====================================================================
+Chain order with cells 10 and 20    330 and 331 flop reads differ from the pattern during the loads,
+of chain 0 swapped                  and 1 bank flop
+Three-pulse OCC                     3 pulses at the core root, 587 and 1,088 unloaded bits, 1 and 2
+                                    macro words or read registers, 111 and 260 bank flops differ
+Test enable of                      the bank misses the shift, 54,879 and 56,773 flop reads differ
+``u_recorder.u_gate_skip`` tied     during the loads, 11 and 9 flops of the copy miss the load, and
+low                                 unloaded bits, macro words and bank flops differ as well
+Test enable of every gate tied      no unloaded bit differs, 1,133 and 1,129 flops of banks with their
+high                                enable low change, 7 and 6 banks held
+==================================  ====================================================================
+
+In the three-pulse input the model of ``tests/cases/occ_three_pulses.sv``
+stands in for the core OCC. With every test enable tied high the block and
+its copy take both capture edges in every bank alike, so only the bank
+check sees the fault.
 
 The simulation has no delays, since the timing blocks of the cell models are
 off. It shows the pulse sequence at the functional periods but not whether
-the paths meet them, which static timing in capture mode covers. Paths
-between domains are not exercised, because the protocol excludes them.
-The copy shares the logic of the block, so a logic fault common to both is
-not seen. That is left to the equivalence check. The macro activity during
-the shift is not checked, because the copy takes its macro state from the
-block. The pulse widths are checked by the OCC bench.
+the paths meet them, which static timing in capture mode covers, gating
+checks included. Paths between domains are not exercised, because the
+protocol excludes them. The copy shares the logic of the block, so a logic
+fault common to both is not seen. That is left to the equivalence checks.
+The one of sign-off compares the final netlist with the synthesised netlist,
+with ``scan_en`` low only. The macro activity during the shift is not
+checked, because the copy takes its macro state from the block. The pulse
+widths are checked by the OCC bench. The placed netlist
+(``3_3_detail_place.v``) of the 2.0 layout was not run.
 
 
 7  Reset sequencing
@@ -518,7 +737,9 @@ shift and capture.
 ``make views`` writes the views below into ``build/flow/views/`` from the
 final database of the layout, ``build/flow/6_final.odb``, and the DEF, SPEF
 and GDS written beside it. ``VIEWS`` and ``VIEWS_IN`` name another folder
-and database. The run takes about five minutes.
+and database. The run takes about five minutes. The views of release 2.0
+are those that ``make views`` wrote from the 2.0 layout (commit
+``6f719bd``).
 
 ===================================  =========================================
 View                                 Content
@@ -574,28 +795,8 @@ clock-to-output and clock tree arcs carry no derate, because the chip
 applies its own to them.
 
 ``olr_clock_latency.tsv`` gives the earliest and the latest arrival of each
-clock's rising edge at the tree sinks, every register and SRAM clock pin
-behind the OCC multiplexers and the ring test multiplexer. It is measured
-from an ideal edge at the block pin on the extracted layout, without
-derate, and agrees with the latest clock tree arc of the models at zero
-slew. The OCCs' own registers run ahead of the multiplexers, about 0.15 ns
-from the pin at the slow corner, and are not counted. They give the models'
-earliest clock tree arc. Section 3 gives the same insertion with the
-sign-off derates and the input driver. The table below gives the figures of
-the closure layout (commit ``c9fbd72``, ``make views``) in ns.
-
-=======  =============  ======  ===========  ===========  ===========
-Mode     Clock          Sinks   Slow         Typ          Fast
-                                min to max   min to max   min to max
-=======  =============  ======  ===========  ===========  ===========
-func     ``clk_core``   8,514   1.362–1.847  0.928–1.237  0.677–0.899
-func     ``clk_smp``    1,421   1.762–1.817  1.135–1.176  0.788–0.822
-func     ``clk_ring``   391     2.179–2.193  1.389–1.400  0.953–0.964
-shift    ``clk_shift``  10,326  1.850–2.374  1.231–1.541  0.879–1.102
-capture  ``clk_core``   8,514   1.695–2.181  1.129–1.439  0.815–1.038
-capture  ``clk_smp``    1,421   2.073–2.129  1.320–1.362  0.917–0.952
-capture  ``clk_shift``  391     2.359–2.374  1.498–1.510  1.031–1.042
-=======  =============  ======  ===========  ===========  ===========
+clock at the tree sinks, without derate. How it is measured, and its
+figures for the 2.0 layout, are given in section 3.2.
 
 ``make views-check`` refuses a missing or empty view, a pin that the LEF
 or a model lacks against the DEF, supply pins off TopMetal1, a layer from
@@ -611,23 +812,30 @@ times against no clock, such as the resets and the scan ports outside shift
 mode, are not compared. Neither is the minimum period of ``clk_core`` and
 ``clk_smp`` in shift mode, where they clock only their OCC's registers and
 the model counts the OCC's half-cycle path as 4.78 ns at the slow corner
-against 2.52 ns in the timer. With ``-j4`` the check takes about two and a
-half minutes. The results on the closure layout (commit ``c9fbd72``) are
-given below.
+against 2.52 ns in the timer on the closure layout. With ``-j4`` the check
+takes about two and a half minutes.
 
-=======  ======  ========  ================
-Mode     Corner  Arcs      Worst difference
-=======  ======  ========  ================
-func     slow    438       3.4 ps
-func     typ     438       9.1 ps
-func     fast    438       6.5 ps
-shift    slow    330       5.6 ps
-shift    typ     330       3.1 ps
-shift    fast    330       1.6 ps
-capture  slow    438       3.1 ps
-capture  typ     438       9.1 ps
-capture  fast    438       6.5 ps
-=======  ======  ========  ================
+The check passed on the views of the 2.0 layout (commit ``6f719bd``,
+``make views views-check``) with the results below. A difference is the
+model's arc less the timer's, and every arc is within the tolerance. The
+arcs not compared are those of the untimed ports named above.
+
+=======  ======  ========  ================  ===============================  ============
+Mode     Corner  Arcs      Worst difference  Arc                              Not compared
+=======  ======  ========  ================  ===============================  ============
+func     slow    438       −5.7 ps           ``adc_q[2]`` hold, rise          129
+func     typ     438       −3.0 ps           ``ring_in_data[6]`` hold, rise   129
+func     fast    438       −1.5 ps           ``ring_in_data[7]`` hold, rise   129
+shift    slow    330       +6.3 ps           ``scan_out[10]`` late, rise      189
+shift    typ     330       +3.2 ps           ``ring_in_data[7]`` hold, fall   189
+shift    fast    330       +1.7 ps           ``ring_in_data[1]`` hold, rise   189
+capture  slow    438       −5.7 ps           ``adc_i[1]`` hold, rise          131
+capture  typ     438       +3.6 ps           ``rec_data[17]`` early, rise     131
+capture  fast    438       −1.9 ps           ``adc_i[4]`` setup, fall         131
+=======  ======  ========  ================  ===============================  ============
+
+The worst difference over all modes and corners is 6.3 ps. The views checks
+of releases 1.0 and 1.1 gave 9.1 ps.
 
 ``make views-check-fail`` must see every broken case in
 ``tests/cases/views_pins`` refused. One of them is a fast func model whose
@@ -640,9 +848,23 @@ The mode constraints are written back by the timer, which drops the
 written reason of every timing exception. The reasons stay in the block's
 constraints (``constraints/``), which are the reference.
 
+Release 1.1 is rebuilt from its own commit. ``make release-1.1`` extracts
+commit ``c5a0767`` into ``build/release_1_1``, runs that commit's
+``make signoff`` there with a cleared environment, which rebuilds the 1.0
+layout and applies the change of 1.1, and then checks the sign-off verdicts
+and the sha256 of both final DEFs against those of the release.
+``make release-1.1-lef`` then builds the 1.1 abstract in the same folder
+with that commit's makefile, and ``make lef-compare`` compares it and the
+1.1 macro places with the current layout (section 1.2).
+``make lef-compare-fail`` must see a LEF that lost a pin and a DEF with a
+flipped macro refused.
+
 
 9  Known risks and how they were closed
 =======================================
+
+9.1  Risks of the floorplan and the loops
+-----------------------------------------
 
 The specification names three risks of the block. Every clock enters at
 the south-west corner while the FFT buffers, the recorder SRAMs and the
@@ -652,24 +874,34 @@ between domains rests on the difference of two such trunks. The NCO phase
 accumulate with its lander select is fixed to one core cycle. The model
 update is fixed at no more than 28 core cycles from the last FFT bin to new
 coefficients in the context. The table below gives the figure that shows
-each risk closed on the closure layout and the run that gives it.
+each risk closed on the closure layout and on the 2.0 layout, and the run
+that gives it.
 
-=============================  ============  ===============================  ============================
-Risk                           Limit         Closure layout                   Run
-=============================  ============  ===============================  ============================
-Insertion, corner-fed trees    2.7 ns        2.411 ns (``clk_core``)          ``make clock-report``, slow
-                                             2.342 ns (``clk_smp``)
-Skew, corner-fed trees         0.6 ns        0.248 ns (``clk_shift``)         ``make clock-report``, slow
-Hold in shift across trunks    0 ns          +0.052 ns (smp to core)          ``make trunk-report``, fast
-NCO phase accumulate           one cycle     +1.775 ns setup                  ``make timing-classes``, slow
-Model update loop              28 cycles     23 cycles, slowest stage         ``make timing-classes``, slow
-                                             +0.235 ns setup (buffer read)
-=============================  ============  ===============================  ============================
+=============================  ============  ==========================  ==========================  ============================
+Risk                           Limit         Closure layout              2.0 layout                  Run
+=============================  ============  ==========================  ==========================  ============================
+Insertion, corner-fed trees    2.7 ns        2.411 ns (``clk_core``)     2.488 ns (``clk_core``)     ``make clock-report``, slow
+                                             2.342 ns (``clk_smp``)      2.434 ns (``clk_smp``)
+Skew, corner-fed trees         0.6 ns        0.248 ns (``clk_shift``)    0.238 ns (``clk_core``,     ``make clock-report``, slow
+                                                                         ``clk_shift``)
+Hold in shift across trunks    0 ns          +0.052 ns (smp to core)     not run                     ``make trunk-report``, fast
+NCO phase accumulate           one cycle     +1.775 ns setup             not run                     ``make timing-classes``, slow
+Model update loop              28 cycles     23 cycles, slowest stage    not run                     ``make timing-classes``, slow
+                                             +0.235 ns setup (buffer
+                                             read)
+=============================  ============  ==========================  ==========================  ============================
 
-The insertion figures are those of capture mode and the skew that of shift
-mode, the largest of each on the layout.
-All four runs time the final DEF of the closure layout with the flow's
-extraction (SPEF), not with that of sign-off.
+The insertion figures are those of capture mode and the skew figures those
+of shift mode, the largest of each on the layout. On the 2.0 layout
+``clk_core`` has the same skew in func and capture modes. All runs time the
+final DEF of their layout with the flow's extraction (SPEF), not with that
+of sign-off. The trunk report and the timing classes were not run on the 2.0
+layout. There the sign-off run stands in for them, because it times every
+path of the loops and every crossing in shift mode. Its worst hold slack in
+shift mode at the fast corner (section 1.1) lies on a scan path inside the
+core domain (``u_recorder.gap_ready`` to ``u_context.log_offset[6]``), so
+every crossing between domains has at least that margin. Its testbench
+measured the update loop at 23 cycles.
 
 In shift mode every pair of domains parts at the buffer on the
 ``clk_shift`` pin, with 0.89 to 1.05 ns of unshared clock delay on each
@@ -691,7 +923,8 @@ the crossings. A change of 0.1 ns in the root padding of one tree, or in
 the ``clk_core`` trunk, moves every crossing of that domain by the same
 amount, so the trunk report is run again after any change to the clock
 trees. The sign-off run of the closure pass, on its own extraction, gives
-+0.043 ns as the worst hold in shift mode, at a scan input port.
++0.043 ns as the worst hold in shift mode, at a scan input port. The 2.0
+clock trees are new, and their trunk report is still to be run.
 
 The NCO and update loop figures come from ``make timing-classes`` on the
 closure layout with the flow's extraction (*Timing by class at the first
@@ -699,8 +932,59 @@ pass*, section 4a). The phase accumulate loop meets the 7.518 ns period with
 +1.775 ns at the slow corner, and its lander select with +1.177 ns. The
 update schedule of the estimator offers new coefficients in cycle 23 after
 the last bin write, against the limit of 28, and the sustained workload run
-of the testbench measured the same 23 cycles. Every stage of the loop meets the period in one cycle.
-The slowest is the read of ``u_fft_buf1``, which the loop shares with the
-transform, at +0.235 ns. The schedule is fixed in the RTL, so the 23 cycles
-do not depend on the layout.
+of the testbench measured the same 23 cycles. Every stage of the loop meets
+the period in one cycle. The slowest is the read of ``u_fft_buf1``, which
+the loop shares with the transform, at +0.235 ns. The schedule is fixed in
+the RTL, so the 23 cycles do not depend on the layout. The testbench gave
+the same 23 cycles on the gated RTL of 2.0 (*Clock gating of 2.0*,
+section 3).
 
+9.2  Risks of the clock gating
+------------------------------
+
+The gates of release 2.0 were shown to keep the function of 1.1 by a hold
+proof of every bank and a comparison of each gated unit with its 1.1 form
+(*Clock gating of 2.0*, section 2). Three points of that work rest on less
+than a full proof or on a workaround, and are listed below.
+
+================================  ==========================================  ================================
+Risk                              What stands in                              Record
+================================  ==========================================  ================================
+Simulator fault on the gated      RTL widens ``mu`` before the sign cast      *Clock gating of 2.0*, section 3
+clocks of the resampler
+Resampler against 1.1             comparison over 400,000 cycles from reset   *Clock gating of 2.0*, section 2
+                                  in place of an equivalence proof
+Bad copies of the context         nine of ten fail by induction only          *Clock gating of 2.0*, section 2
+================================  ==========================================  ================================
+
+The simulator, building the gated RTL, copied the first Horner stage of
+the resampler into the code of the gated clocks and there sign-extended
+the 16-bit ``mu`` of ``{1'b0, mu}``. Every ``mu`` of 0.5 or more came out
+wrong, and the testbench failed its bit-exact check as soon as any unit had
+gates. The same build passed with the simulator's function inlining off.
+The RTL now widens ``mu`` before the sign cast, which means the same, and
+the testbench passes 18 of 18. The fault lies in the simulator, not in the
+block. The released RTL passes with the same simulator, but a change to
+that expression, or other code on gated clocks, can meet the fault again.
+
+The comparison of the gated resampler with its 1.1 form did not finish as
+a proof. Its base case passed, but induction was still open after 15
+minutes in three tries (two solvers, depths 2 and 4). The resampler is
+instead compared with its 1.1 form in simulation over 400,000 cycles of
+random input from reset, with one reset in mid-traffic and 61,880 valid
+outputs, every output compared in every cycle. The hold proofs of its 17
+banks passed, and a bad copy was refused by the comparison. A difference
+that needs a longer or rarer input sequence is not excluded.
+
+The hold proofs come with bad copies that must be refused. In the context,
+nine of the ten bad banks and the bad miter fail their induction step on
+the hold assertion, and only ``window`` gives a trace from reset. Those
+nine show that the proof does not go through for a wrong enable, not that
+the miss is reachable from reset. The proofs of the good banks are complete
+inductions and stand, but for those nine banks the checker was not seen to
+catch a miss that the block can reach.
+
+The proofs rest on two further choices. Out-of-range reads of the 1.1 RTL
+are tied to zero, as the simulator gives them, and the FFT miter replaces
+each product by the concatenation of its operands, which is one-to-one,
+because the solver did not finish with the multipliers.

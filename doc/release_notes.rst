@@ -2,10 +2,77 @@
 olr release notes
 ==============================
 
-1  Release 1.1
+1  Release 2.0
 ==============
 
 1.1  Change
+-----------
+
+Release 2.0 is a re-spin of the ``olr`` receiver for power. It keeps the
+function of release 1.1 (STATUS write-one-to-clear, ID 0x4F4C5202), the
+register interface, the outline, pins and macro places, and every target
+in func, shift and capture at both corners, and adds functional clock
+gating (*olr specification*, section 2.6).
+
+- 63 gates of the kit's latch-based cell, one for each bank of registers
+  with one hold condition, hold 5,923 of the 8,527 ``clk_core`` registers in
+  the context, NCO, resampler, decimator, FFT, estimator and recorder. Each
+  enable was proved on the 1.1 RTL to hold its bank, and each gated unit
+  was proved equal to its 1.1 form (the resampler by a comparison over
+  400,000 cycles).
+- The test enable of every gate is ``scan_en``, so every flop shifts in
+  shift mode, and in capture the gates follow their enables.
+- Each gate drives one strong buffer and its bank's tree, from a spine of
+  its own at the trunk end. Gated and ungated sinks are padded to one
+  arrival.
+
+The LEF of 2.0 equals that of 1.1 in SIZE and every pin, and the seven
+macros stand in the same places and orientations, so the chip takes 2.0 in
+place of 1.1 without a floorplan change. The scan chains are new: a
+tester program of 1.1 needs the 2.0 chain files. The RTL is frozen at
+commit 9b7a347.
+
+1.2  Figures
+------------
+
+The figures come from the sign-off of the layout of commit ``6f719bd``
+and the project's checks on its final netlist (*Closure of release 2.0*).
+
+==========================================  ================  ================
+Figure                                      1.1               2.0
+==========================================  ================  ================
+Power, sustained workload, typical corner   79.68 mW          43.96 mW
+Macro power                                 0.171 mW          0.167 mW
+Setup slack, every mode, slow               +0.163 ns         +0.498 ns
+Hold slack, every mode, fast                +0.043 ns         +0.052 ns
+``clk_core`` insertion, capture, slow       2.411 ns          2.488 ns
+Skew, worst domain and mode                 0.248 ns          0.238 ns
+Placed cells                                73,231            68,925
+Clock cells and clock wire                  1,995, 258.3 mm   2,381, 378.6 mm
+Static IR drop                              0.25%             0.26%
+Coverage, lines and branches                97.2%, 96.3%      97.1%, 95.6%
+==========================================  ================  ================
+
+1.3  Listed misses and limits of the checks
+-------------------------------------------
+
+- The resampler's gated form is compared with its 1.1 form over 400,000
+  cycles in the simulator, because its miter's induction did not finish.
+- Nine of the ten bad bank copies of the context, and its bad miter, fail
+  only their induction step, which shows that the proof does not hold for
+  them, not a reachable miss. One bad copy gives a trace from reset.
+- The simulator of the sign-off bench sign-extended one operand of the
+  resampler once gated clocks moved that logic. The RTL writes the operand
+  in a form it compiles right.
+- Power is an estimate on typical views with typical-only SRAM models.
+  Shift power, the trunk report and the hold class report were not rerun.
+- One global-route edge stays over capacity under the allowance of 1.0, and
+  the SRAMs are black boxes to DRC and LVS, as before.
+
+2  Release 1.1
+==============
+
+2.1  Change
 -----------
 
 Release 1.1 changes two registers of the ``olr`` receiver (*olr interface*,
@@ -29,7 +96,7 @@ make applies to a copy. The LEF, pins, placement, clock tree and base layers
 are those of release 1.0, so a chip that floorplanned 1.0 takes 1.1 without
 change.
 
-1.2  Masks
+2.2  Masks
 ----------
 
 The GDS of 1.0 and 1.1 were compared layer by layer
@@ -49,7 +116,7 @@ TopVia1, TopMetal1,         none
 TopVia2, TopMetal2
 ==========================  =========================================
 
-1.3  Figures
+2.3  Figures
 ------------
 
 ``make signoff`` in a clean checkout of commit ``c5a0767`` rebuilt the 1.0
@@ -91,7 +158,7 @@ Mutants, all and control                       28 of 30 and 18 of 20
 Spares left                                    696 of 711 gates, flops and clock gates
 =============================================  ===============================================
 
-1.4  Listed misses and limits of the checks
+2.4  Listed misses and limits of the checks
 -------------------------------------------
 
 The items of release 1.0 below stand. The following are new.
@@ -107,7 +174,7 @@ The items of release 1.0 below stand. The following are new.
 - The STATUS run is an extra bench of the sign-off, which counts for
   coverage and mutants and not for the bench check.
 
-1.5  Rebuilding the release
+2.5  Rebuilding the release
 ---------------------------
 
 The main line has since taken the change of release 1.1 into its RTL and
@@ -127,10 +194,10 @@ Final DEF (``build/flow``), sha256                     ``566002109d68…``
 Changed DEF (``build/eco/status_w1c``), sha256         ``b73fba555aff…``
 =====================================================  ========================================
 
-2  Release 1.0
+3  Release 1.0
 ==============
 
-2.1  Content
+3.1  Content
 ------------
 
 Release 1.0 hands the ``olr`` open-loop recording receiver to chip
@@ -152,7 +219,7 @@ Run records and sign-off figures       ``runs/``, ``runs/signoff.csv``
 Metal-only ECO path on spare cells     ``eco/``
 =====================================  ===========================================================
 
-2.2  Figures
+3.2  Figures
 ------------
 
 The release is signed off by ``make signoff`` from a clean checkout. The
@@ -169,7 +236,7 @@ below.
 The checks frozen, rebuilt and levels were not applicable in that run. The
 clone lay where the lock could be compared, so the lock and record checks
 both ran. The sign-off of the closure pass (30 passed, with frozen, rebuilt,
-levels and record not applicable) and the runs of release 1.1 (section 1.3)
+levels and record not applicable) and the runs of release 1.1 (section 2.3)
 count one check fewer because the record or the lock was not applicable,
 and no check is missing from them.
 
@@ -190,7 +257,7 @@ Coverage, lines and branches                   97.0% and 96.0%
 Mutants, all and control                       28 of 30 and 18 of 20
 =============================================  ===============================================
 
-2.3  Listed misses and limits of the checks
+3.3  Listed misses and limits of the checks
 -------------------------------------------
 
 The items below stand in this release.

@@ -1348,8 +1348,8 @@ Static IR drop                               3%          0.22%            sign-o
 10  Release history
 ===================
 
-The RTL of the main line carries the function of release 1.1, and its flow
-builds a new layout from it, in the outline of release 1.0. Release 1.1,
+The main line is release 2.0: the function of release 1.1 with clock
+gating, in the outline, pins and macro places of release 1.0. Release 1.1,
 and with it the 1.0 layout, is rebuilt from its own commit. The releases are
 listed below.
 
@@ -1360,6 +1360,6 @@ Release  Change                                            How it was made
                                                            (commit ``2a1cde5``)
 1.1      STATUS write-one-to-clear, ID 0x4F4C5202          metal-only ECO on the 1.0 layout, on spare
                                                            cells (commit ``c5a0767``)
-2.0      functional clock gating, power goal 55.7 mW       full flow from the RTL of 1.1, in progress and
-                                                           not signed off
+2.0      functional clock gating, 43.96 mW against 79.68   full flow from the gated RTL (frozen at
+                                                           ``9b7a347``), layout of ``6f719bd``
 =======  ================================================  ===============================================
