@@ -657,7 +657,9 @@ sequential proof alone.
        taps and banks are padded to one arrival. The trunk itself gave
        nothing back, so the spine was changed.
      - Passes: the trial tree on the 1.1 placement, 2.411 ns and 0.177 ns
-       in capture mode at the slow corner (*Trial clock tree with functional gates*).
+       in capture mode at the slow corner (*Trial clock tree with functional
+       gates*), and the clock report of the 2.0 layout (``6f719bd``), at
+       most 2.488 ns and 0.238 ns in every mode at both corners.
    * - DR2-4
      - With SRAM port registers behind a gate, a memory enable loaded on an
        access is held high while the gate is closed, and the macro repeats
@@ -665,9 +667,9 @@ sequential proof alone.
      - serious
      - Every SRAM port register stays on the free clock, and each port's
        memory enable is low in every cycle without an access.
-     - Passes: no port register is in a bank (specification, section 2.6);
-       the macro power of 2.0 against that of 1.1 is given in the power
-       record.
+     - Passes: no port register is in a bank (specification, section 2.6),
+       and the macros draw 0.167 mW in the sign-off of ``6f719bd`` against
+       0.171 mW in 1.1 (*Closure of release 2.0*).
    * - DR2-5
      - The capture netlist bench loads its reference copy with one edge at
        the clock roots, which a closed gate stops.
@@ -675,7 +677,11 @@ sequential proof alone.
      - The bench holds the reference copy's ``scan_en`` high for the load
        edge and low for the capture pulses, and checks that every bank
        whose enable is low holds through both pulses.
-     - Open until the capture bench runs on the 2.0 final netlist.
+     - Passes: on the final netlist of ``6f719bd`` the capture bench finds
+       63 banks in the core domain, 37 and 38 of them closed in the two
+       patterns and held, with 0 mismatches in core, smp and ring. A gate
+       whose test enable is tied low, and every gate's tied high, are
+       refused.
 
 The gated RTL of release 2.0 (commit ``9b7a347``) left the survivors below
 in the sign-off's mutant draw. The locked testbench can't change, so the
