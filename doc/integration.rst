@@ -75,17 +75,12 @@ enable against its clock pin) have at least +1.585 ns of setup slack at
 the slow corner and +0.452 ns of hold slack at the fast corner, in the
 flow's timing.
 
-In the sign-off run of the 2.0 layout the worst setup slack is +0.498 ns
+In the sign-off of the 2.0 layout the worst setup slack is +0.498 ns
 (func and capture, slow corner) and the worst hold slack +0.052 ns (every
-mode, fast corner). Every check of the design passed in that run, the 57
-slack items among them, and sign-off times the gating checks with the other
-paths (specification, section 9.1). Its verdict is still FAIL, on two
-checks of the run's own bookkeeping. The record of sign-off figures
-(``runs/signoff.csv``) still holds those of 1.1, so the power, setup
-slack, synthesis cells, wire length and excepted endpoints of 2.0 fall
-outside it. The goals still list the power goal as pending, although the
-run meets it. Release 2.0 is therefore not yet signed off. The record and
-the goals must be brought up to date and the run repeated.
+mode, fast corner), and sign-off times the gating checks with the other
+paths (specification, section 9.1). ``make signoff`` in a clean checkout of
+commit ``4ac8e22``, which rebuilt the same layout, gave SIGNOFF PASS with
+31 checks passed, and every project check on its final netlist passed.
 
 1.2  Drop-in for release 1.1
 ----------------------------

@@ -35,6 +35,13 @@ commit 9b7a347.
 1.2  Figures
 ------------
 
+``make signoff`` in a clean checkout of commit ``4ac8e22`` rebuilt the
+layout of ``6f719bd`` bit for bit (final DEF sha256 ``3a8e00a59638…``) and
+gave SIGNOFF PASS: 31 checks passed, record 19 of 19, goals 6 of 6, faults
+5 of 5, with frozen, rebuilt and levels not applicable. The project's
+checks on the final netlist, the gating proofs and the duty run passed in
+the same run, in 80 minutes.
+
 The figures come from the sign-off of the layout of commit ``6f719bd``
 and the project's checks on its final netlist (*Closure of release 2.0*).
 
@@ -51,6 +58,7 @@ Placed cells                                73,231            68,925
 Clock cells and clock wire                  1,995, 258.3 mm   2,381, 378.6 mm
 Static IR drop                              0.25%             0.26%
 Coverage, lines and branches                97.2%, 96.3%      97.1%, 95.6%
+Mutants, all and control                    28/30, 18/20      28/30, 17/20
 ==========================================  ================  ================
 
 1.3  Listed misses and limits of the checks

@@ -187,7 +187,29 @@ four bad inputs failed. The target check and the utilization report
 passed, and the views check passed with a worst port timing difference of
 6.3 ps.
 
-6 Not run or open
+6 Sign-off from a clean checkout
+================================
+
+``make signoff`` in a clean checkout of ``4ac8e22`` rebuilt the layout
+bit for bit (final DEF sha256 ``3a8e00a59638…``) and ran every check in 80
+minutes, exit status 0.
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed
+   PASS  faults       5 of 5 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS olr: 31 passed; not applicable: frozen, rebuilt, levels
+
+Mutants were caught 28 of 30 over all modules and 17 of 20 in the control
+logic with the extra bench (83.3% and 75.0% by the locked bench alone), and
+coverage was 97.1% of lines and 95.6% of branches. The netlist benches, the
+status run, the target check, the STATUS proof and every gating proof with
+its bad copies passed in the same run. ``make release-1.1`` ran once
+beside it and gave SIGNOFF PASS for ``olr`` and ``olr-status_w1c`` with
+both DEF digests of 1.1.
+
+7 Not run or open
 =================
 
 The power figures rest on typical-corner views, and the SRAM models are

@@ -24,3 +24,4 @@ eco status_w1c,c5a0767,signoff of the ECO (every group),0.163,0.00,0.043,1 (acce
 gating trial four units,working tree,signoff slack (57 of 57),0.138 (flow),0.00,0.051 (flow),1 (accepted),0,,
 gating full pass 1,11ae88d,6_final,-0.141 (flow),,0.050 (flow),0,0,,
 gating full pass 2,6f719bd,signoff (FAIL: goals pending row and record),0.498,0.00,0.052,1 (accepted),0,1307609,68925
+release 2.0,4ac8e22,make signoff clean checkout (PASS),0.498,0.00,0.052,1 (accepted),0,1307609,68925
