@@ -15,7 +15,7 @@ STAMPS = $(BUILD)/stamps
 PYTHON = python3
 
 .PHONY: all ci synth floorplan place flow signoff signoff-record signoff-early signoff-design equivalence \
-        check-targets check-targets-fail model-check model-check-fail netlist-tests-placed utilization layout-picture layout-picture-fail layout-script release-1.1 release-1.1-check release-check-fail release-1.1-lef lef-compare lef-compare-fail clean FORCE
+        check-targets check-targets-fail model-check model-check-fail netlist-tests-placed utilization layout-picture layout-picture-fail layout-script release-1.1 release-1.1-check release-2.0 release-2.0-check release-check-fail release-1.1-lef lef-compare lef-compare-fail clean FORCE
 
 all: place
 
@@ -276,6 +276,9 @@ release-check-fail:
 	! $(PYTHON) scripts/release_check.py \
 	  --report tests/cases/release_failed/report.json olr \
 	  --layout tests/cases/release_failed/final.def $(RELEASE_1_1_DEF)
+	! $(PYTHON) scripts/release_check.py \
+	  --report tests/cases/release_failed/report.json olr \
+	  --layout tests/cases/release_failed/final.def $(RELEASE_2_0_DEF)
 
 # The 1.1 abstract, built by the released commit's own makefile, against
 # which the outline and pins of later layouts are compared
@@ -294,3 +297,23 @@ lef-compare-fail:
 	! $(PYTHON) scripts/lef_compare.py tests/cases/views_pins/olr.lef tests/cases/views_pins/olr_pin_lost.lef
 	! $(PYTHON) scripts/lef_compare.py tests/cases/views_pins/olr.lef tests/cases/views_pins/olr.lef \
 	  tests/cases/macro_placed.def tests/cases/macro_moved.def
+
+# ------------------------------------------------------------------------------
+# Release 2.0
+# ------------------------------------------------------------------------------
+
+# Rebuilt like release 1.1, from the files of its signed-off commit
+RELEASE_2_0_COMMIT = 4ac8e22f1837d0079e6283abe0c794b94acb35cf
+RELEASE_2_0        = build/release_2_0
+RELEASE_2_0_DEF    = 3a8e00a596386abf84debf52f7d2a4996284a5a9c56c1aae7ca122574413e7ca
+
+release-2.0:
+	rm -rf $(RELEASE_2_0) && mkdir -p $(RELEASE_2_0)
+	git archive $(RELEASE_2_0_COMMIT) | tar -x -C $(RELEASE_2_0)
+	cd $(RELEASE_2_0) && $(RELEASE_ENV) make signoff
+	$(MAKE) --no-print-directory release-2.0-check
+
+release-2.0-check:
+	$(PYTHON) scripts/release_check.py \
+	  --report $(RELEASE_2_0)/build/signoff/full/report.json olr \
+	  --layout $(RELEASE_2_0)/build/flow/6_final.def $(RELEASE_2_0_DEF)
