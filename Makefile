@@ -14,7 +14,7 @@ BUILD  = build/flow
 STAMPS = $(BUILD)/stamps
 PYTHON = python3
 
-.PHONY: all ci synth floorplan place flow signoff signoff-record signoff-early signoff-design equivalence \
+.PHONY: all ci synth floorplan place flow signoff signoff-record signoff-early signoff-design signoff-design-150 equivalence \
         check-targets check-targets-fail model-check model-check-fail netlist-tests-placed utilization layout-picture layout-picture-fail layout-script release-1.1 release-1.1-check release-2.0 release-2.0-check release-check-fail release-1.1-lef lef-compare lef-compare-fail clean FORCE
 
 all: place
@@ -150,6 +150,12 @@ include eco/eco.mk
 signoff-design:
 	signoff run signoff/olr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
+# The 150 MHz grade's limits against the lock and its design description.
+# Its bench joins once the testbench that takes its counts from the period
+# is locked.
+signoff-design-150:
+	signoff run signoff/olr150.toml --only lock,design --out build/signoff/olr150_design
+
 # The whole level from this checkout: layout to GDS, sign-off in every mode
 # and corner, then the project's own checks on the final netlist. Every part
 # runs, and the target fails if any of them failed.
@@ -211,7 +217,7 @@ netlist-tests-placed: $(BUILD)/3_3_detail_place.odb
 	$(MAKE) --no-print-directory netlist-tests netlist-tests-bad NETLIST=$(BUILD)/3_3_detail_place.v \
 	  SCAN_CHAIN_FILE=$(BUILD)/3_2_scan_stitch.chains.tsv
 
-ci: signoff-design place equivalence signoff-early check-targets check-targets-fail \
+ci: signoff-design signoff-design-150 place equivalence signoff-early check-targets check-targets-fail \
     block-tests netlist-tests-placed model-check model-check-fail clock-check-fail views-check-fail \
     layout-picture-fail integration-pins-fail status-cover status-proof status-proof-bad release-check-fail \
     gating-proofs-quick gating-proofs-bad lef-compare-fail
