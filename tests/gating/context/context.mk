@@ -80,3 +80,40 @@ gating-context-bad: context-gating-sources
 	case "$$status" in FAIL*|UNKNOWN*) ;; *) failed=1 ;; esac; \
 	grep -q 'failed assertion .* at context_miter.sv' $$task/logfile.txt || failed=1; \
 	test $$failed = 0
+
+# ------------------------------------------------------------------------------
+# Bounded checks from reset
+# ------------------------------------------------------------------------------
+
+# Every bad bank must reach its missed load from reset and fail the hold
+# assertion with a trace. The release 1.1 banks must pass the same check to
+# the same depth, so each trace comes from the weakened enable and not from
+# the free inputs. Each bank's pair runs on its own, so the timeout of a task
+# counts its own time. The two poly tasks take about three minutes each.
+CONTEXT_REACH_WORK := $(CONTEXT_GATING_WORK)/reach
+
+.PHONY: gating-context-reach
+
+gating-context-reach: context-gating-sources
+	mkdir -p $(CONTEXT_REACH_WORK)
+	cp $(addprefix $(CONTEXT_GATING_WORK)/banks/,olr_pkg.sv olr_context.sv context_hold.sv context_banks.sv) \
+	  $(CONTEXT_GATING_DIR)/context_reach.sby $(CONTEXT_REACH_WORK)/
+	cd $(CONTEXT_REACH_WORK) && for bank in $(CONTEXT_BANKS); do \
+	  sby -f -j 2 context_reach.sby $${bank}_bad $$bank >> run.log 2>&1 || true; \
+	done
+	@failed=0; \
+	for bank in $(CONTEXT_BANKS); do \
+	  task=$(CONTEXT_REACH_WORK)/context_reach_$$bank; \
+	  status=$$(cut -d ' ' -f 1 $$task/status 2>/dev/null || echo MISSING); \
+	  seconds=$$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))$$/\1/p' $$task/logfile.txt 2>/dev/null || true); \
+	  printf '%-12s 1.1 %-8s %5s s\n' $$bank "$${status:-EMPTY}" "$${seconds:-?}"; \
+	  test "$$status" = PASS || failed=1; \
+	  task=$(CONTEXT_REACH_WORK)/context_reach_$${bank}_bad; \
+	  status=$$(cut -d ' ' -f 1 $$task/status 2>/dev/null || echo MISSING); \
+	  seconds=$$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))$$/\1/p' $$task/logfile.txt 2>/dev/null || true); \
+	  step=$$(sed -n 's/.*failed assertion .* at context_hold\.sv:[-0-9.]* step \([0-9]*\)$$/\1/p' $$task/logfile.txt 2>/dev/null | head -n 1 || true); \
+	  printf '%-12s bad %-8s %5s s  step %s\n' $$bank "$${status:-EMPTY}" "$${seconds:-?}" "$${step:-none}"; \
+	  test "$$status" = FAIL || failed=1; \
+	  test -n "$$step" || failed=1; \
+	done; \
+	test $$failed = 0
