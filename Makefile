@@ -44,22 +44,32 @@ $(SRAM_LIB_COPIES)/%.lib: scripts/liberty_units.py $$(call view,lib,$$*.lib)
 # Synthesis
 # ------------------------------------------------------------------------------
 
-INPUTS_synth   = $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) constraints/olr_ports.sdc $(SCAN_SDC) \
+INPUTS_synth   = $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(PORTS_SDC) $(SCAN_SDC) \
                  $(SRAM_SLOW_LIBS)
 SETTINGS_synth = DESIGN SYNTH_DONT_USE SYNTH_EFFORT SLOW_CELL_LIB SRAM_SLOW_LIBS TECH_LEF CELL_LEF SRAM_LEFS
 
 synth: $(BUILD)/1_synth.v
 
+# A build can start from a netlist synthesized elsewhere (SYNTH_NETLIST), such
+# as a release's, to place it with other constraints. Synthesis is skipped.
+SYNTH_NETLIST =
+
+ifeq ($(SYNTH_NETLIST),)
 $(BUILD)/1_synth.v: $(STAMPS)/synth.key
 	@mkdir -p $(BUILD)/1_synth_stages $(BUILD)/reports $(BUILD)/logs
 	$(call synthesize,$@,$(BUILD)/1_synth_stages,$(BUILD)/reports,$(RTL_FILES)) \
 	  > $(BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(BUILD)/logs/1_synth.log; exit 1)
+else
+$(BUILD)/1_synth.v: $(SYNTH_NETLIST)
+	@mkdir -p $(BUILD)/logs
+	cp $(SYNTH_NETLIST) $@
+endif
 
 # ------------------------------------------------------------------------------
 # Floorplan, scan swap and grid
 # ------------------------------------------------------------------------------
 
-LAYOUT_COMMON = flow/load.tcl flow/wire_rc.tcl flow/checks.tcl $(FLOW_SDC) constraints/olr_ports.sdc $(SCAN_SDC) \
+LAYOUT_COMMON = flow/load.tcl flow/wire_rc.tcl flow/checks.tcl $(FLOW_SDC) $(PORTS_SDC) $(SCAN_SDC) \
                 $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS)
 
 # $(call stage,name,input,script)
@@ -125,6 +135,9 @@ include flow/back_end.mk
 # Hold classes, trunk risk, area by unit and timing by class of a layout
 include flow/trunk.mk
 
+# Constraints of the 150 MHz grade and its placement trial
+include flow/grade.mk
+
 # Pin table and shift-mode power for the integration notes
 include flow/integration.mk
 
@@ -133,6 +146,9 @@ include flow/views.mk
 
 # Clock controller, reset and scan shift benches
 include tests/tests.mk
+
+# Testbench revision that takes its counts from the period
+include tests/tb_period/tb_period.mk
 
 include eco/eco.mk
 
@@ -168,7 +184,7 @@ signoff: back-end
 	  SCAN_CHAIN_FILE=$(BUILD)/3_2_scan_stitch.chains.tsv || rc=1; \
 	$(MAKE) --no-print-directory check-targets utilization || rc=1; \
 	$(MAKE) --no-print-directory status-cover status-proof status-proof-bad || rc=1; \
-	$(MAKE) --no-print-directory gating-proofs gating-proofs-bad gating-duty || rc=1; \
+	$(MAKE) --no-print-directory gating-proofs gating-proofs-bad gating-context-reach gating-duty || rc=1; \
 	$(MAKE) --no-print-directory eco-release || rc=1; \
 	exit $$rc
 
@@ -220,7 +236,8 @@ netlist-tests-placed: $(BUILD)/3_3_detail_place.odb
 ci: signoff-design signoff-design-150 place equivalence signoff-early check-targets check-targets-fail \
     block-tests netlist-tests-placed model-check model-check-fail clock-check-fail views-check-fail \
     layout-picture-fail integration-pins-fail status-cover status-proof status-proof-bad release-check-fail \
-    gating-proofs-quick gating-proofs-bad lef-compare-fail
+    gating-proofs-quick gating-proofs-bad gating-context-reach lef-compare-fail \
+    grade-sdc-check grade-sdc-check-fail tb-period-patch-check tb-period-patch-check-fail
 
 # Pictures of the final layout and its clock trees. They read the views that
 # exist and never start a layout stage.
@@ -308,14 +325,17 @@ lef-compare-fail:
 # Release 2.0
 # ------------------------------------------------------------------------------
 
-# Rebuilt like release 1.1, from the files of its signed-off commit
+# Rebuilt like release 1.1 by its own make signoff, but in a clone checked
+# out at the signed-off commit, because its gating proofs take the 1.1 RTL
+# from the history.
 RELEASE_2_0_COMMIT = 4ac8e22f1837d0079e6283abe0c794b94acb35cf
 RELEASE_2_0        = build/release_2_0
 RELEASE_2_0_DEF    = 3a8e00a596386abf84debf52f7d2a4996284a5a9c56c1aae7ca122574413e7ca
 
 release-2.0:
-	rm -rf $(RELEASE_2_0) && mkdir -p $(RELEASE_2_0)
-	git archive $(RELEASE_2_0_COMMIT) | tar -x -C $(RELEASE_2_0)
+	rm -rf $(RELEASE_2_0)
+	git clone -q --no-checkout . $(RELEASE_2_0)
+	git -C $(RELEASE_2_0) checkout -q --detach $(RELEASE_2_0_COMMIT)
 	cd $(RELEASE_2_0) && $(RELEASE_ENV) make signoff
 	$(MAKE) --no-print-directory release-2.0-check
 

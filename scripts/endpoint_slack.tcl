@@ -6,9 +6,21 @@
 # Environment: SLACK_DEF, SLACK_SPEF, SLACK_SDC, SLACK_MODE, SLACK_CORNER
 # (slow or fast), SLACK_ENDPOINTS (one INSTANCE/PIN a line, named as in the
 # DEF), SLACK_TSV and the kit views of flow/settings.mk. One corner is loaded
-# at a time, so that no view takes the other corner's delays.
+# at a time, so that no view takes the other corner's delays. SLACK_PARASITICS
+# (spef, the default, or placement) may time a placed DEF on the layout
+# stages' own estimate instead of SLACK_SPEF.
 
-foreach name {SLACK_DEF SLACK_SPEF SLACK_SDC SLACK_ENDPOINTS} {
+set parasitics [expr {[info exists ::env(SLACK_PARASITICS)] && $::env(SLACK_PARASITICS) ne "" ?
+                      $::env(SLACK_PARASITICS) : "spef"}]
+if {$parasitics ni {spef placement}} {
+  puts "endpoint slack: SLACK_PARASITICS is spef or placement, not '$parasitics'"
+  exit 1
+}
+set inputs {SLACK_DEF SLACK_SDC SLACK_ENDPOINTS}
+if {$parasitics eq "spef"} {
+  lappend inputs SLACK_SPEF
+}
+foreach name $inputs {
   if {![file readable $::env($name)]} {
     puts "endpoint slack: $name $::env($name) can't be read"
     exit 1
@@ -76,25 +88,41 @@ set ::clock_tree_built 1
 read_sdc $::env(SLACK_SDC)
 set_propagated_clock [all_clocks]
 source flow/wire_rc.tcl
-read_spef $::env(SLACK_SPEF)
 
-# Drivers without parasitics are allowed only where nothing is loaded. A SPEF
-# of another layout would otherwise time on bare pins without a word.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set bare 0
-foreach line [lrange [split $annotation \n] 1 end] {
-  set name [string map {\\ {}} [string trim $line]]
-  if {$name eq ""} continue
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    incr bare
+if {$parasitics eq "spef"} {
+  read_spef $::env(SLACK_SPEF)
+
+  # Drivers without parasitics are allowed only where nothing is loaded. A
+  # SPEF of another layout would otherwise time on bare pins without a word.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set bare 0
+  foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string map {\\ {}} [string trim $line]]
+    if {$name eq ""} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr bare
+    }
   }
-}
-if {$bare} {
-  puts "endpoint slack: $bare loaded nets have no parasitics"
-  exit 1
+  if {$bare} {
+    puts "endpoint slack: $bare loaded nets have no parasitics"
+    exit 1
+  }
+} else {
+  # An unplaced cell would be estimated with wires of no length
+  set unplaced 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      incr unplaced
+    }
+  }
+  if {$unplaced} {
+    puts "endpoint slack: $unplaced cells of $::env(SLACK_DEF) are not placed"
+    exit 1
+  }
+  estimate_parasitics -placement
 }
 
 # ------------------------------------------------------------------------------

@@ -7,8 +7,25 @@
 # fast), TIMING_SDC, TIMING_TSV, TIMING_PATHS (reports of the five worst
 # paths of each check), TIMING_ESTIMATOR (the estimator's RTL, for its step
 # count) and the kit views of flow/settings.mk. One corner is loaded at a time.
+# Optional: TIMING_PARASITICS (spef, the default, or placement, which times a
+# placed DEF on the layout stages' own estimate and needs no TIMING_SPEF),
+# TIMING_READS (a table of every SRAM read port) and TIMING_ENDPOINTS (every
+# clk_core endpoint with its worst setup path).
 
-foreach name {TIMING_DEF TIMING_SPEF TIMING_SDC TIMING_ESTIMATOR} {
+proc optional {name {default ""}} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+
+set parasitics [optional TIMING_PARASITICS spef]
+if {$parasitics ni {spef placement}} {
+  puts "timing classes: TIMING_PARASITICS is spef or placement, not '$parasitics'"
+  exit 1
+}
+set inputs {TIMING_DEF TIMING_SDC TIMING_ESTIMATOR}
+if {$parasitics eq "spef"} {
+  lappend inputs TIMING_SPEF
+}
+foreach name $inputs {
   if {![file readable $::env($name)]} {
     puts "timing classes: $name $::env($name) can't be read"
     exit 1
@@ -50,11 +67,9 @@ if {[llength $untimed]} {
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
-source $::env(RC_SCRIPT)
-read_spef $::env(TIMING_SPEF)
 
 # ------------------------------------------------------------------------------
-# Parasitics check
+# Parasitics
 # ------------------------------------------------------------------------------
 
 # An unconnected pin gives the net NULL rather than nothing
@@ -63,24 +78,43 @@ proc net_of {pin} {
   expr {$net eq "NULL" ? "" : $net}
 }
 
-# Drivers without parasitics are allowed only where nothing is loaded
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set bare 0
-foreach line [lrange [split $annotation \n] 1 end] {
-  set name [string map {\\ {}} [string trim $line]]
-  if {$name eq "" || [string match Found* $name]} continue
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} continue
-  set net [net_of $pin]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    incr bare
+if {$parasitics eq "spef"} {
+  source $::env(RC_SCRIPT)
+  read_spef $::env(TIMING_SPEF)
+
+  # Drivers without parasitics are allowed only where nothing is loaded
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set bare 0
+  foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string map {\\ {}} [string trim $line]]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [net_of $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr bare
+    }
   }
-}
-if {$bare > 0} {
-  puts "timing classes: $bare loaded nets have no parasitics"
-  exit 1
+  if {$bare > 0} {
+    puts "timing classes: $bare loaded nets have no parasitics"
+    exit 1
+  }
+} else {
+  # An unplaced cell would be estimated with wires of no length
+  set unplaced 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      incr unplaced
+    }
+  }
+  if {$unplaced > 0} {
+    puts "timing classes: $unplaced cells of $::env(TIMING_DEF) are not placed"
+    exit 1
+  }
+  source flow/wire_rc.tcl
+  estimate_parasitics -placement
 }
 
 # ------------------------------------------------------------------------------
@@ -153,6 +187,21 @@ foreach check {setup hold} {
 }
 
 # ------------------------------------------------------------------------------
+# rec_ready into the recorder
+# ------------------------------------------------------------------------------
+
+# The live ready steers the output stage (its clock gate, the data and valid
+# flops) and the transfer counts. Shift mode bounds the port by a maximum
+# delay instead of an input delay.
+set ready [get_ports rec_ready]
+foreach check {setup hold} {
+  report_class rec_ready_output_stage $check -from $ready \
+    -to [cells {u_recorder.rec_data* u_recorder.rec_valid* u_recorder.u_gate_record.*}]
+  report_class rec_ready_credit $check -from $ready \
+    -to [cells {u_recorder.credit* u_recorder.out_count* u_recorder.out_read_slot*}]
+}
+
+# ------------------------------------------------------------------------------
 # Model update loop
 # ------------------------------------------------------------------------------
 
@@ -205,6 +254,99 @@ if {![regexp {STEP_OFFER\s*=\s*5'd(\d+)} $rtl -> offer_step]} {
 puts $table [join [list $mode $corner update_cycles count $offer_step {} {} {}] \t]
 
 close $table
+
+# ------------------------------------------------------------------------------
+# SRAM reads
+# ------------------------------------------------------------------------------
+
+# Worst read of every SRAM data output port. The distance runs from the
+# output pin to the capturing register's data pin (Manhattan, pin centres).
+# Clock arrivals are the mean of early and late, and the offset is the
+# register's arrival less the SRAM's, so a positive offset gives the read
+# time.
+proc pin_centre {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc mean_clock {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+set reads_file [optional TIMING_READS]
+if {$reads_file ne ""} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set reads [open $reads_file w]
+  puts $reads [join {mode corner sram port slack_ns failing output endpoint distance_um farthest_um
+                     sram_clock_ns register_clock_ns offset_ns} \t]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set sram [$inst getName]
+    foreach port {A B} {
+      set outputs [get_pins -quiet $sram/${port}_DOUT*]
+      if {![llength $outputs]} continue
+      set failing [llength [find_timing_paths -path_delay max -through $outputs -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]]
+
+      # Each output by its own worst path. A search frees the paths of the
+      # last one, so only names and numbers are kept.
+      set worst {}
+      set farthest 0.0
+      foreach output $outputs {
+        set path [lindex [find_timing_paths -path_delay max -through $output -group_path_count 1] 0]
+        if {$path eq ""} continue
+        set slack    [get_property $path slack]
+        set endpoint [get_property $path endpoint]
+        set clock    [get_full_name [get_property $path endpoint_clock_pin]]
+        lassign [pin_centre $output] x0 y0
+        lassign [pin_centre $endpoint] x1 y1
+        set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name $output] [get_full_name $endpoint] $distance $clock]
+        }
+      }
+      if {$worst eq ""} continue
+
+      lassign $worst slack output endpoint distance clock
+      set sram_clock [mean_clock [get_pins $sram/${port}_CLK]]
+      set register_clock [mean_clock [get_pins $clock]]
+      puts $reads [join [list $mode $corner $sram $port [format %.4f $slack] $failing $output $endpoint \
+        [format %.1f $distance] [format %.1f $farthest] [format %.4f $sram_clock] \
+        [format %.4f $register_clock] [format %.4f [expr {$register_clock - $sram_clock}]]] \t]
+    }
+  }
+  close $reads
+}
+
+# ------------------------------------------------------------------------------
+# Every clk_core endpoint
+# ------------------------------------------------------------------------------
+
+# One row for each endpoint, its worst setup path over every path group, in
+# the columns of the endpoint tables.
+set endpoints_file [optional TIMING_ENDPOINTS]
+if {$endpoints_file ne ""} {
+  set listed [open $endpoints_file w]
+  puts $listed [join {mode corner endpoint startpoint launch_clock slack_ns} \t]
+  set seen {}
+  foreach path_end [find_timing_paths -path_delay max -to [get_clocks clk_core] -group_path_count 1000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
+    if {[$path_end is_unconstrained]} continue
+    set end [get_full_name [get_property $path_end endpoint]]
+    if {[dict exists $seen $end]} continue
+    dict set seen $end 1
+    set launch [get_property $path_end startpoint_clock]
+    puts $listed [join [list $mode $corner $end [get_full_name [get_property $path_end startpoint]] \
+      [expr {$launch eq "" || $launch eq "NULL" ? "none" : [get_name $launch]}] \
+      [format %.4f [get_property $path_end slack]]] \t]
+  }
+  close $listed
+  if {![dict size $seen]} {
+    puts "timing classes: no setup path ends at clk_core"
+    exit 1
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Five worst paths of each check
