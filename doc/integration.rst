@@ -426,34 +426,36 @@ run's own figure within 1%. The context alone saves 18.84 mW. The shared
 clock grows by 1.02 mW and the SRAM wrappers by 0.82 mW. The mixer and the
 front end have no banks, and their power is unchanged within 0.3 mW.
 
-The table below gives the power in scan shift. It comes from
-``make shift-power`` on the final DEF and SPEF of the closure layout, with
+The table below gives the power in scan shift of the 2.0 layout. It comes
+from ``make shift-power`` on the final DEF and SPEF of the 2.0 layout, with
 the shift mode constraints and the activity of a scan shift simulation of
 the final netlist at a ``clk_shift`` period of 40 ns (25 MHz), with
 ``clk_core`` and ``clk_smp`` running as on the tester. The simulation
 shifts random bits through all 32 chains and the activity is taken over
 400 shift cycles (16 µs) once every chain is full, so that each scan flop
-output changes in about half of the cycles. The shift power was not taken
-again on the 2.0 layout. Every functional gate is open in shift, so the
-gates save nothing there.
+output changes in about half of the cycles. ``scan_en`` opens every
+functional gate in shift, so every bank shifts and the gates save nothing
+there. The run is recorded in *Starting point of release 3.0*, section 6.
 
 =====================  =======================
 Figure                 Scan shift, 25 MHz
 =====================  =======================
-Total                  43.53 mW
-Internal               32.95 mW
-Switching              10.56 mW
-Leakage                0.018 mW
-Clock tree             5.82 mW
+Total                  45.76 mW
+Internal               34.44 mW
+Switching              11.30 mW
+Leakage                0.019 mW
+Clock tree             8.76 mW
 Toggle rate            0.497 per shift cycle
 =====================  =======================
 
 The clock tree figure is the clock group of the timer's report, which is
 included in the internal and switching figures. Of the shift total,
-27.35 mW is in the registers, 6.76 mW in the logic and 3.61 mW in the SRAM
+26.99 mW is in the registers, 6.55 mW in the logic and 3.45 mW in the SRAM
 macros. The toggle rate is the mean number of transitions per ``clk_shift``
-cycle over the Q outputs of the 10,442 scan flop cells, the spare flops
-included.
+cycle over the Q outputs of the 10,459 scan flop cells, the spare flops
+included. The same run on the 1.1 layout gave 43.53 mW, of which 5.82 mW
+was in the clock tree. The gate spine, the bank buffers and the longer
+leaf trees of 2.0 add 2.94 mW of clock power in shift.
 
 The 400 SRAM read-data outputs and their nets get no activity from the VCD
 reader, although the simulation dumps them (as vectors, unknown for part of

@@ -23,7 +23,8 @@ TRUNK_RUNS         = shift.slow shift.fast capture.slow capture.fast
 TIMING_RUNS        = func.slow shift.slow capture.slow func.fast shift.fast capture.fast
 
 .PHONY: trunk-report trunk-report-fail hold-classes hold-classes-fail area-by-unit area-by-unit-fail \
-        timing-classes timing-classes-fail power-by-unit power-by-unit-fail
+        timing-classes timing-classes-fail power-by-unit power-by-unit-fail \
+        endpoint-classes endpoint-classes-fail bank-trees bank-trees-fail
 
 # $(call in_parallel,runs,command with $$mode and $$corner,log folder)
 # Every run starts at once and the target fails if any of them failed.
@@ -144,3 +145,62 @@ power-by-unit-fail:
 	  --report $(POWER_OTHER)/report.json --lib $(AREA_LIBS) --out $(ANALYSIS_OUT)/fail/power_by_unit.tsv \
 	  2> $(ANALYSIS_OUT)/fail/power.log
 	grep "the run reports" $(ANALYSIS_OUT)/fail/power.log
+
+# ------------------------------------------------------------------------------
+# Endpoint slack of clk_core by class
+# ------------------------------------------------------------------------------
+
+# Classes below ENDPOINT_LINE are listed one by one. The default is what
+# 150 MHz takes from every clk_core path.
+ENDPOINT_RUNS      = func.slow capture.slow
+ENDPOINT_LINE     ?= 0.85
+ENDPOINT_BIN      ?= 0.1
+ENDPOINT_BAD_TABLE = tests/cases/endpoints_unknown_unit.tsv
+
+ENDPOINT_SESSION = ENDPOINT_DEF=$(ANALYSIS_DEF) ENDPOINT_SPEF=$(ANALYSIS_SPEF) ENDPOINT_MODE=$$mode \
+                   ENDPOINT_CORNER=$$corner ENDPOINT_SDC=constraints/olr_$$mode.sdc ENDPOINT_CLOCK=clk_core \
+                   ENDPOINT_TSV=$(ANALYSIS_OUT)/endpoints/$$run.tsv $(ANALYSIS_TIMER) scripts/clock_endpoints.tcl
+
+# The clock arrival at every register gives the skew of each class's worst path
+endpoint-classes:
+	$(call in_parallel,$(ENDPOINT_RUNS),$(ENDPOINT_SESSION),$(ANALYSIS_OUT)/endpoints)
+	$(call in_parallel,$(ENDPOINT_RUNS),$(BANK_SESSION),$(ANALYSIS_OUT)/arrival)
+	$(PYTHON) scripts/slack_classes.py --line $(ENDPOINT_LINE) --bin $(ENDPOINT_BIN) \
+	  --out $(ANALYSIS_OUT)/slack_classes $(foreach run,$(ENDPOINT_RUNS),$(ANALYSIS_OUT)/endpoints/$(run).tsv) \
+	  --arrival $(foreach run,$(ENDPOINT_RUNS),$(ANALYSIS_OUT)/arrival/$(run).tsv)
+
+# An endpoint outside every unit must be refused, not counted as other
+endpoint-classes-fail:
+	@mkdir -p $(ANALYSIS_OUT)/fail
+	! $(PYTHON) scripts/slack_classes.py --line $(ENDPOINT_LINE) --bin $(ENDPOINT_BIN) \
+	  --out $(ANALYSIS_OUT)/fail/slack_classes $(ENDPOINT_BAD_TABLE) 2> $(ANALYSIS_OUT)/fail/slack_classes.log
+	grep "no class for" $(ANALYSIS_OUT)/fail/slack_classes.log
+
+# ------------------------------------------------------------------------------
+# Clock trees by bank
+# ------------------------------------------------------------------------------
+
+# The hold buffers are sorted by the trees of their registers, so
+# hold-classes must have run into the same ANALYSIS_OUT first. POWER_RUN
+# names the sign-off run of the same layout, whose clock cells are summed.
+BANK_TREES_RUNS    = func.fast shift.fast
+BANK_TREES_HOLD   ?= $(ANALYSIS_OUT)/hold
+BANK_TREES_ARGS    = --netlist $(ANALYSIS_NETLIST) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+BANK_TREES_BAD_DEF = tests/cases/def_no_clock_nets.def
+
+BANK_SESSION = BANK_DEF=$(ANALYSIS_DEF) BANK_SPEF=$(ANALYSIS_SPEF) BANK_MODE=$$mode BANK_CORNER=$$corner \
+               BANK_SDC=constraints/olr_$$mode.sdc BANK_TSV=$(ANALYSIS_OUT)/arrival/$$run.tsv \
+               $(ANALYSIS_TIMER) scripts/bank_trees.tcl
+
+bank-trees:
+	$(call in_parallel,$(BANK_TREES_RUNS),$(BANK_SESSION),$(ANALYSIS_OUT)/arrival)
+	$(PYTHON) scripts/bank_trees.py --def $(ANALYSIS_DEF) $(BANK_TREES_ARGS) --out $(ANALYSIS_OUT)/bank_trees \
+	  --arrival $(foreach run,$(BANK_TREES_RUNS),$(ANALYSIS_OUT)/arrival/$(run).tsv) --hold $(BANK_TREES_HOLD) \
+	  --chains $(ANALYSIS_IN)/3_2_scan_stitch.chains.tcl --power $(POWER_RUN)/power/instances.tsv
+
+# A DEF that lacks the routed clock nets of the netlist must be refused
+bank-trees-fail:
+	@mkdir -p $(ANALYSIS_OUT)/fail
+	! $(PYTHON) scripts/bank_trees.py --def $(BANK_TREES_BAD_DEF) $(BANK_TREES_ARGS) \
+	  --out $(ANALYSIS_OUT)/fail/bank_trees 2> $(ANALYSIS_OUT)/fail/bank_trees.log
+	grep "clock nets have no routed wire" $(ANALYSIS_OUT)/fail/bank_trees.log
