@@ -15,7 +15,10 @@ every class of miss at its cause*). Findings R3-1 to R3-4 come from reading
 release 1.0 for the metal-only ECO of release 1.1 and from that ECO's own
 runs (*ECO status_w1c: STATUS write-one-to-clear and ID on spare cells*).
 Findings DR2-1 to DR2-5 come from a review of the power plan of release
-2.0, clock gating, made before its RTL work.
+2.0, clock gating, made before its RTL work. Findings DR3-1 to DR3-6 come
+from a review of the plan of release 3.0, the 150 MHz grade, made before
+its RTL work, and findings R5-1 to R5-4 from reading the records of
+release 2.0 as the starting point of 3.0.
 
 Each finding is listed with the test or run that covers it and its state:
 passes, fails or open. A cover stays open until that test or run exists and
@@ -682,6 +685,142 @@ sequential proof alone.
        patterns and held, with 0 mismatches in core, smp and ring. A gate
        whose test enable is tied low, and every gate's tied high, are
        refused.
+   * - DR3-1
+     - With ``rec_ready`` taken through a register alone, a word accepted
+       at one edge stays on the outputs and is accepted again at the next.
+       A registered copy of ``rec_ready`` also reloads a slot twice and
+       wraps the count and credit when ready is high while valid is low.
+       The live ``rec_ready`` to the 65 output flops is about -0.18 ns at
+       150 MHz.
+     - serious
+     - The live ``rec_ready`` loads only the output stage, placed at the
+       east pins. The transfer is registered as ``pop_q``, the stage reads
+       ``queue[read_slot + pop_q]`` and sees the queue non-empty only while
+       ``count > pop_q``, and the queue is one entry deeper.
+     - Planned for the 3.0 RTL: an extra bench with random and long
+       ready-low patterns, back-to-back transfers, ready high while valid
+       is low, the first cycle after a core reset and a reset in
+       mid-traffic, each record checked once and in order; the capture
+       run's one record per pulse; a planted fault that repeats a word;
+       the olr150 port timing of ``rec_*``. Measured so far: ``rec_ready``
+       to the output stage +0.705 ns and to the credit +0.770 ns on the
+       2.0 layout at 133 MHz (*Starting point of release 3.0*, section 2),
+       and +0.223 ns and +0.282 ns in func on the 150 MHz trial at the tree
+       stage with the placement estimate (*Placement and clock tree at
+       150 MHz*, section 4), so the pop_q rework is not needed for timing
+       there. Open until the 3.0 layout is timed.
+   * - DR3-2
+     - The locked testbench counts output periods of 532 cycles, 4 us only
+       at 7.518 ns. At 6.667 ns the stall run asks for 567 held records of
+       a 512-word store and fails, and the power workload would not run at
+       the SDC's period.
+     - serious
+     - Before RTL work the testbench is run at 6.667 ns on the 2.0 RTL, and
+       a revision that takes its cycle counts from the period and the
+       specification's times is written as a patch against the locked
+       file, with the same figures at 7.518 ns.
+     - Passes on the 2.0 RTL: the locked testbench fails stall and
+       gapstall at 6.667 ns. The revision ``tests/tb_period/olr_tb.patch``
+       passes all 15 runs at both periods, with every log at 7.518 ns equal
+       to the locked bench's, the five planted faults caught at both
+       periods, and the same 53 mutant verdicts (28 of 30, 17 of 20)
+       (*Testbench at the 150 MHz period*). The revision still has to
+       replace the locked testbench.
+   * - DR3-3
+     - The estimator's squares and magnitude pipeline is crossed twice on
+       the update path, so each added stage costs two cycles. With both
+       splits the update uses 28 of 28 cycles, counted to the pending-set
+       write, and the figure of 2.0 counts to the offer.
+     - serious
+     - The budget is counted in cycles, each added stage listed with its
+       cost, and the count ends at the pending-set write or a check holds
+       the offer to 27.
+     - Planned for the 3.0 RTL: the workload goal on a figure that counts
+       to the pending-set write, and the specification's table of stages
+       against the budget. The trial's failing classes are costed in
+       cycles (*150 MHz placement trial*).
+   * - DR3-4
+     - The 133 MHz limits require at least 0.226 ns of setup uncertainty,
+       so one SDC at 150 MHz with 0.200 ns fails the ``olr`` sdc check.
+     - minor
+     - Each configuration times the layout at its own period and
+       uncertainty: ``olr`` with the mode SDCs at 7.518 ns and 0.226 ns,
+       ``olr150`` with its own at 6.667 ns and 0.200 ns.
+     - Open: both configurations exist and pass their lock check. The sdc
+       check of both runs on the 3.0 layout.
+   * - DR3-5
+     - The NCO row quoted the accumulate loop only. The lander select into
+       the phase registers was +1.18 ns in 1.0, about +0.35 ns at 150 MHz.
+     - minor
+     - The select path is listed, and the slot's lander is decoded one
+       cycle early, a feed-forward stage.
+     - Measured: the lander select is +0.981 ns and the phase accumulate
+       loop +1.463 ns on the 2.0 layout at 133 MHz, and +0.561 ns and
+       +0.950 ns on the 150 MHz trial (*Placement and clock tree at
+       150 MHz*, section 4), where the early decode is not needed. Planned:
+       timing by class of the NCO on the final 3.0 layout.
+   * - DR3-6
+     - For ``rec_ready`` the first register's setup and the hold delay cell
+       on the port also come out of the 2.77 ns input budget, which leaves
+       about 1.8 ns for the load enable and its fan-out to 65 flops.
+     - moderate
+     - The input budget is 2.77 ns less setup with the hold cell counted,
+       and the output stage and the transfer flop close next to the east
+       pins.
+     - Planned: the olr150 port timing of ``rec_ready`` in func and capture
+       at the slow corner and its hold at the fast corner on the 3.0
+       layout. Measured on the 150 MHz trial at the tree stage: 2.432 ns
+       after setup, less the 0.376 ns by which the output stage is clocked
+       ahead of the mean arrival, leaves 2.056 ns; the path takes 1.834 ns
+       with a 0.120 ns hold cell on the port, and its hold at the fast
+       corner is +0.273 ns (*Placement and clock tree at 150 MHz*,
+       section 4).
+   * - R5-1
+     - Release 2.0 has no worst-path record, no endpoint slack by class,
+       and its hold classes and trunk report were not rerun, so the 536
+       hold buffers added over 1.1 (818 to 1,354) have no cause.
+     - moderate
+     - The endpoint slack of ``clk_core`` at the slow corner in func and
+       capture is taken by class on the 2.0 layout, with the five worst
+       paths of each mode and corner, the hold classes and the trunk
+       report.
+     - Passes: on the 2.0 layout the worst ``clk_core`` endpoint is
+       +0.560 ns in func and capture at the slow corner, and 14 classes lie
+       under +0.85 ns, eight of them not in the plan's table. The 536 added
+       hold buffers sit mostly on scan and data paths between gated bank
+       trees and tap trees, whose clocks part at the trunk end (377), and
+       at SRAM inputs (141). The trunk pairs read +0.066 to +0.106 ns at
+       the fast corner (*Starting point of release 3.0*, sections 2 to 5).
+   * - R5-2
+     - The integration notes give the shift power of 1.x for release 2.0.
+     - minor
+     - The shift power of 2.0 at 25 MHz replaces it.
+     - Passes: 45.76 mW at 25 MHz on the 2.0 layout, 8.76 mW of it in the
+       clock tree (1.1: 43.53 and 5.82 mW), in the integration notes
+       (*Starting point of release 3.0*, section 6).
+   * - R5-3
+     - Clock wire grew from 258.3 mm to 378.6 mm with the gates, and the
+       clock group takes 18.90 of 43.96 mW, with no account of where.
+     - moderate
+     - Clock wire and cells are taken per bank tree, with the longest bank
+       branches and the reason they cross the die.
+     - Passes: the tap trees take 111.8 mm and 14.28 mW, the 63 bank trees
+       213.2 mm and 2.04 mW, the gate spine 8.2 mm. Bank and tap trees
+       overlap over each unit's area, and the longest branches (1.1 to
+       1.2 mm) belong to banks whose registers spread 800 to 1,150 µm with
+       the gate away from their centre (*Starting point of release 3.0*,
+       section 7).
+   * - R5-4
+     - Nine of the ten bad copies of the context's banks fail only their
+       induction step, which does not show that the weakened gate misses a
+       load that reset can reach.
+     - minor
+     - Each gets a bounded check from reset that reaches the missed load
+       and fails with a trace, or the reason that no such trace exists.
+     - Passes: every bad bank fails its hold assertion from reset at steps
+       3 to 59 with a trace, and the 1.1 banks pass the same bounded check
+       (``make gating-context-reach``, *Bad context banks reached from
+       reset*).
 
 The gated RTL of release 2.0 (commit ``9b7a347``) left the survivors below
 in the sign-off's mutant draw. The locked testbench can't change, so the

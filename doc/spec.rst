@@ -793,6 +793,10 @@ Landers  T (cycles)    T (µs)
 6        43,896        330
 =======  ============  =============
 
+P is 4 µs of input, so it follows the core period. At the 150 MHz grade's
+6.667 ns it is 600 cycles, and T for three landers is 100,540 cycles, still
+670 µs.
+
 The stall run of the top testbench holds ``rec_ready`` low for 670 µs,
 which is 89,120 cycles at the 7.518 ns period, against the 89,116 of the
 formula. The hold starts just before a round of samples, so that every
