@@ -26,3 +26,4 @@ gating full pass 1,11ae88d,6_final,-0.141 (flow),,0.050 (flow),0,0,,
 gating full pass 2,6f719bd,signoff (FAIL: goals pending row and record),0.498,0.00,0.052,1 (accepted),0,1307609,68925
 release 2.0,4ac8e22,make signoff clean checkout (PASS),0.498,0.00,0.052,1 (accepted),0,1307609,68925
 trial 150 MHz (2.0 netlist),28f4333,4_cts (placement estimate; olr150 func/capture slow),0.200,0.00,-0.004 (slow; fast not repaired),,,1899467 (cells and macros at the tree; 2.0: 1885854),68167
+release 2.0 rebuild (make release-2.0),4ac8e22 (run from 28f4333),make signoff in a clone (PASS; DEF digest equal),0.498,0.00,0.052,1 (accepted),0,1307609,68925

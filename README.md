@@ -93,10 +93,47 @@ sizing rule picked three landers (`runs/area_by_unit.rst`).
 
 Listed and open: one gcell edge of global routing one track over the
 adjusted capacity (C-4, allowance kept), the resampler proved equal to its
-1.1 form by comparison only, the context's bad bank copies that fail by
-induction only, and power figures that rest on typical views (estimates).
-The flow extracts once for all corners and covers sign-off's corner scaling
-with margins, and the SRAMs are black boxes to DRC and LVS.
+1.1 form by comparison only, and power figures that rest on typical views
+(estimates). The flow extracts once for all corners and covers sign-off's
+corner scaling with margins, and the SRAMs are black boxes to DRC and LVS.
+The context's bad bank copies, which failed only their induction step, now
+each fail from reset with a trace (`make gating-context-reach`, commit
+6d8af22, `runs/context_reach.rst`).
+
+### Release 3.0 in preparation
+
+Release 3.0 will be a 150 MHz grade of the block (`clk_core` 6.667 ns) on
+the outline and pins of 2.0, one layout signed off twice: as `olr` with the
+133 MHz limits and as `olr150` with the 150 MHz limits
+(`signoff/olr150.limits.toml`, locked). Release 2.0 stays the signed-off
+release. Both configurations exist (`signoff/olr.toml`,
+`signoff/olr150.toml`, sharing `signoff/olr_block.toml`) and pass their lock
+check. `olr150` uses `design150.json` (clock period 6.667 ns) and the mode
+SDCs `constraints/olr150_*.sdc`, which `scripts/grade_sdc.py` generates from
+the `olr` ones (`make grade-sdc`, checked by `make grade-sdc-check`). The
+RTL, the `olr` constraints and the 2.0 layout are unchanged. This step
+measured the following.
+
+| Measurement | Result | Record, commit |
+|---|---|---|
+| Locked testbench at 6.667 ns on the 2.0 RTL | 13 of 15 runs pass; stall (532-cycle output period) and gapstall (index read placed by core-cycle waits) fail | `runs/tb_period.rst`, 1ec97cc |
+| Testbench revision with counts from the period | `tests/tb_period/olr_tb.patch` (sha256 `ae8139ab…`): 15 of 15 at 7.518 and 6.667 ns, logs at 7.518 ns equal to the locked bench's, faults 5 of 5, mutants 28/30 and 17/20 with the same 53 verdicts | `runs/tb_period.rst`, 1ec97cc |
+| 2.0 layout, `clk_core` endpoints at the slow corner | worst +0.560 ns in func and capture, 14 classes under +0.85 ns | `runs/start_20.rst`, 6c8736d |
+| 2.0 hold buffers | 1,354 against 818 in 1.1, mostly between gated bank trees and tap trees (377) and at SRAM inputs (141) | `runs/start_20.rst`, 6c8736d |
+| 2.0 shift power at 25 MHz | 45.76 mW (1.1: 43.53 mW), estimate on typical views | `runs/start_20.rst`, 6c8736d |
+| 2.0 clock wire by tree | taps 111.8 mm, 63 banks 213.2 mm, gate spine 8.2 mm | `runs/start_20.rst`, 6c8736d |
+| 2.0 netlist placed and treed at 6.667 ns | setup +0.200 ns in func and capture at the slow corner (placement estimate), no class failing, no update stage needed | `runs/trial_150.rst`, 28f4333 |
+
+`make release-2.0` rebuilds release 2.0 from a clone of its signed-off
+commit 4ac8e22, runs that commit's own `make signoff`, and then `make
+release-2.0-check`, which requires SIGNOFF PASS and the final DEF sha256
+`3a8e00a59638…`. It ran from commit 28f4333 on 2026-12-23 in 94 minutes
+with exit 0: SIGNOFF PASS for `olr` (30 passed, with lock, frozen, rebuilt
+and levels not applicable), every project check of that commit passed, and
+the final DEF had the stated digest. An earlier attempt, which exported the
+commit's files without its history, gave SIGNOFF PASS but stopped at the
+context's gating proofs, which read the 1.1 RTL from the history, so the
+target now clones the commit.
 
 ## Build and test
 
@@ -114,9 +151,14 @@ register file's count of events met by their clear (`status-cover`), the
 formal proof of the STATUS clear and its bad copy in which the clear wins
 (`status-proof`, `status-proof-bad`), the gating proofs of the FFT,
 recorder, resampler and NCO and every gating bad copy
-(`gating-proofs-quick`, `gating-proofs-bad`), and the release and LEF
-checks on their bad inputs (`release-check-fail`, `lef-compare-fail`). The
-whole level is built and signed off by:
+(`gating-proofs-quick`, `gating-proofs-bad`), the bounded checks of the
+context's bad banks from reset (`gating-context-reach`), the release and LEF
+checks on their bad inputs (`release-check-fail`, `lef-compare-fail`), the
+lock and design check of `olr150` (`signoff-design-150`), the check that the
+`olr150` SDCs equal their generation (`grade-sdc-check` and its bad inputs),
+and the check that the testbench revision applies to the locked testbench
+(`tb-period-patch-check` and its bad input). The bench of `olr150` joins
+once the revision is locked. The whole level is built and signed off by:
 
     make signoff
 
@@ -125,23 +167,29 @@ every mode and corner with the STATUS run as an extra bench, and then the
 scan shift, OCC, four-state reset, capture and STATUS benches on the final
 netlist (`status-netlist` among them), the target check and the
 utilization report, then `status-cover`, `status-proof` and
-`status-proof-bad`, and last every gating proof with its bad copies and the
-duty of every gate on the workload (`gating-proofs`, `gating-proofs-bad`,
+`status-proof-bad`, and last every gating proof with its bad copies, the
+context's bounded checks and the duty of every gate on the workload
+(`gating-proofs`, `gating-proofs-bad`, `gating-context-reach`,
 `gating-duty`). It applies no ECO, because `ECO_RELEASE` in
 `eco/eco.mk` is empty. `make signoff-record` runs the sign-off of
 `signoff/olr.toml` alone and writes its figures to `runs/signoff.csv`.
-`make release-1.1` rebuilds release 1.1 as described above. Other targets:
+`make release-1.1` and `make release-2.0` rebuild releases 1.1 and 2.0 as
+described above. `make trial-150` places this build's netlist and builds its
+tree with the `olr150` flow SDC in `build/trial_150`, and `make
+trial-150-timing trial-150-ports` time it by class. Other targets:
 `make place`, `make back-end` (clock tree to GDS and the clock report),
 `make views` and `make views-check` (LEF, Liberty per mode and corner,
 netlists, SPEF, SDC and clock latencies for the chip), `make hold-classes`,
-`make trunk-report`, `make timing-classes`, `make area-by-unit`, `make
+`make trunk-report`, `make timing-classes`, `make endpoint-classes`, `make
+bank-trees`, `make area-by-unit`, `make
 layout-picture`, `make equivalence`, `make check-targets`, `make
 model-check`. Metal-only functional ECOs on the spare cells go through
 `eco/` (`eco/README.rst`), and the next one will be made on the layout of
 release 2.0.
 
-The project needs the sign-off command `signoff` (configuration in
-`signoff/olr.toml`, locked limits in `signoff/olr.limits.toml`), the IHP
+The project needs the sign-off command `signoff` (configurations in
+`signoff/olr.toml` and `signoff/olr150.toml`, locked limits in
+`signoff/olr.limits.toml` and `signoff/olr150.limits.toml`), the IHP
 SG13G2 kit under `$PDK_ROOT`, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst). `build/` is
 a scratch folder; everything in it is rebuilt from the committed files.
@@ -152,11 +200,11 @@ a scratch folder; everything in it is rebuilt from the committed files.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `olr_pkg.sv` holds the lander count |
 | `tb/`, `model/` | self-checking testbench (locked, release 1.1), planted faults, open items in `tb/pending`, Python reference model and its vectors |
-| `tests/` | OCC bench, four-state reset run, scan shift, capture and STATUS runs, on RTL and netlists, the extra bench of the lander path (`tests/benches`), the formal proofs of the STATUS clear and of every gated unit (`tests/gating`), and their bad inputs |
+| `tests/` | OCC bench, four-state reset run, scan shift, capture and STATUS runs, on RTL and netlists, the extra bench of the lander path (`tests/benches`), the formal proofs of the STATUS clear and of every gated unit (`tests/gating`), the testbench revision for the period (`tests/tb_period`), and their bad inputs |
 | `eco/` | metal-only ECO path on spare cells: map, stage, checks and make targets |
-| `constraints/` | SDC of the modes func, shift and capture, and of the flow |
+| `constraints/` | SDC of the modes func, shift and capture, and of the flow, for each grade (`olr150_*` generated) |
 | `flow/`, `scripts/` | layout stages and settings, own checks |
 | `tools/` | tool command lines, synthesis script, equivalence job, log excerpts |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configurations and locked limits of both grades |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, and `signoff.csv`, the figures written by `make signoff-record` |
