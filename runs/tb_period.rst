@@ -23,7 +23,8 @@ Sign-off runs the twelve runs of the design description in its bench
 group, and the three extra benches (capture, status and the lander path
 bench) only in its coverage and mutants groups, so those ran with
 ``--only coverage``. The table gives every run used below. All were made
-on 2026-12-23, under ``/var/cache/olr-h-tb150``, with four jobs.
+on 2026-12-23, in a run folder outside the checkout (``…`` below), with
+four jobs.
 
 =====================  ============  ===========  =================================
 Folder                 Bench         Period (ns)  Groups
@@ -48,10 +49,10 @@ The locked runs were started in the checkout, the others in exported trees
 
 .. code-block:: text
 
-   signoff run signoff/olr150.toml --only design,bench --out /var/cache/olr-h-tb150/locked150 -j 4
-   signoff run signoff/olr.toml --only coverage --out /var/cache/olr-h-tb150/locked133cov -j 4
-   make -f tests/tb_period/tb_period.mk tb-period TB_PERIOD_BUILD=/var/cache/olr-h-tb150/mk
-   signoff run signoff/olr.toml --only mutants --out /var/cache/olr-h-tb150/out/rev133mut -j 4
+   signoff run signoff/olr150.toml --only design,bench --out …/locked150 -j 4
+   signoff run signoff/olr.toml --only coverage --out …/locked133cov -j 4
+   make -f tests/tb_period/tb_period.mk tb-period TB_PERIOD_BUILD=…/mk
+   signoff run signoff/olr.toml --only mutants --out …/out/rev133mut -j 4
 
 2 Locked bench at 6.667 ns
 ==========================
