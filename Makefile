@@ -166,11 +166,11 @@ include eco/eco.mk
 signoff-design:
 	signoff run signoff/olr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
-# The 150 MHz grade's limits against the lock and its design description.
-# Its bench joins once the testbench that takes its counts from the period
-# is locked.
+# The 150 MHz grade's limits, design, bench, coverage and mutants, with the
+# locked bench at 6.667 ns
 signoff-design-150:
-	signoff run signoff/olr150.toml --only lock,design --out build/signoff/olr150_design
+	signoff run signoff/olr150.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/olr150_design
 
 # The whole level from this checkout: layout to GDS, sign-off in every mode
 # and corner, then the project's own checks on the final netlist. Every part

@@ -202,6 +202,19 @@ module olr_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
+  // Nearest whole number of core cycles in a time
+  function automatic int cycles_in(input real time_ns);
+    return int'($floor(time_ns / period_ns + 0.5));
+  endfunction
+
+  // Waits that the sample clock paces were set in cycles of the 133 MHz
+  // grade. They keep the same length in time at any other core period.
+  localparam real BASE_PERIOD_NS = 7.518;
+
+  function automatic int base_cycles(input int count);
+    return cycles_in(real'(count) * BASE_PERIOD_NS);
+  endfunction
+
   // ==========================================================================
   // Vectors from the model
   // ==========================================================================
@@ -1588,7 +1601,7 @@ module olr_tb;
     #(width_ns);
     rst_smp_n = 1'b1;
     index_released = input_estimate;
-    core_cycles(1500);
+    core_cycles(base_cycles(1500));
     if (gap_records > records_before + 1) fail("one smp reset gave several GAP records");
     if (gap_records == records_before) begin
       if (width_ns > 100.0) fail($sformatf("smp reset of %0.0f ns gave no GAP record", width_ns));
@@ -1938,11 +1951,8 @@ module olr_tb;
   // stall
   // ==========================================================================
 
-  // Guaranteed ready-low time in core cycles, before and after rounding
-  // down to whole microseconds at the 133 MHz design clock
-  localparam int OUTPUT_PERIOD_CYCLES = 532;
-  localparam int READY_LOW_CYCLES = OUTPUT_PERIOD_CYCLES * (510 - 2 * LANDERS) / LANDERS - 260;
-  localparam int READY_LOW_US = READY_LOW_CYCLES / 133;
+  // Output period of one lander (32 input samples)
+  localparam real OUTPUT_PERIOD_NS = 4000.0;
 
   task automatic test_stall();
     longint first_epoch;
@@ -1953,6 +1963,15 @@ module olr_tb;
     int short_stall_cycles;
     int held_records;
     int idle;
+    int output_period_cycles;
+    int ready_low_cycles;
+    int ready_low_us;
+
+    // Guaranteed ready-low time in core cycles, then in whole microseconds
+    // rounded down
+    output_period_cycles = cycles_in(OUTPUT_PERIOD_NS);
+    ready_low_cycles = output_period_cycles * (510 - 2 * LANDERS) / LANDERS - 260;
+    ready_low_us = ready_low_cycles / cycles_in(1000.0);
 
     adc_mode = ADC_TONES;
     bring_up(CONFIG_TONES, CONTROL_RECORD | CONTROL_UPDATE, first_epoch);
@@ -1961,12 +1980,12 @@ module olr_tb;
 
     // The stated ready-low time from just before a round of samples, so
     // that every lander gets its largest number of outputs into the hold
-    short_stall_cycles = int'($ceil(real'(READY_LOW_US) * 1000.0 / period_ns));
+    short_stall_cycles = int'($ceil(real'(ready_low_us) * 1000.0 / period_ns));
     round_seen = sample_cycle[LANDERS - 1];
     while (sample_cycle[LANDERS - 1] == round_seen) core_cycles(1);
-    core_cycles(OUTPUT_PERIOD_CYCLES - 40);
+    core_cycles(output_period_cycles - 40);
     note($sformatf("rec_ready low for %0d us (%0d cycles, limit %0d cycles at %0d landers)",
-                   READY_LOW_US, short_stall_cycles, READY_LOW_CYCLES, LANDERS));
+                   ready_low_us, short_stall_cycles, ready_low_cycles, LANDERS));
     ready_mode = 1;
     core_cycles(short_stall_cycles);
     ready_mode = 0;
@@ -1986,7 +2005,7 @@ module olr_tb;
       end
     end
     note($sformatf("%0d records held at the release", held_records));
-    if (held_records < LANDERS * (short_stall_cycles / OUTPUT_PERIOD_CYCLES + 1)) begin
+    if (held_records < LANDERS * (short_stall_cycles / output_period_cycles + 1)) begin
       fail($sformatf("only %0d records held, the hold started at a harmless phase", held_records));
     end
     core_cycles(4000);
@@ -2206,7 +2225,7 @@ module olr_tb;
     // About a dozen records leave the log for the stream's output stage, so
     // 265 records put the log between the reservation limit (252) and full.
     while (pulses < pulse_target) begin
-      core_cycles(random_range(300, 340));
+      core_cycles(base_cycles(random_range(300, 340)));
       rst_smp_n = 1'b0;
       #(20.0);
       rst_smp_n = 1'b1;
@@ -2279,10 +2298,10 @@ module olr_tb;
 
     // Log filled before the first epoch, so blocks start on a known sample
     for (int pulse = 0; pulse < LOGWAIT_GAPS; pulse++) begin
-      core_cycles(random_range(200, 240));
+      core_cycles(base_cycles(random_range(200, 240)));
       sample_reset_pulse();
     end
-    core_cycles(400);
+    core_cycles(base_cycles(400));
 
     // The update of lander 0 is logged at n + D, with bit 6 of that index set
     read_input_index(index);
@@ -2392,7 +2411,7 @@ module olr_tb;
 
   task automatic read_index_pair(output longint first, output longint second);
     read_input_index(first);
-    core_cycles(200);
+    core_cycles(base_cycles(200));
     read_input_index(second);
   endtask
 
@@ -2407,6 +2426,7 @@ module olr_tb;
     int pulses = 0;
     int stall_gap = -1;
     int gap_seen = 0;
+    int outputs;
     logic [47:0] data;
 
     adc_mode = ADC_TONES;
@@ -2424,16 +2444,16 @@ module olr_tb;
 
     // Gaps until the rounds stop, which needs a full log
     while (pulses < GAPSTALL_FILL) begin
-      core_cycles(random_range(200, 240));
+      core_cycles(base_cycles(random_range(200, 240)));
       sample_reset_pulse();
       pulses++;
     end
     stalled = -1;
     while (stalled < 0 && pulses < GAPSTALL_FILL + 20) begin
-      core_cycles(300);
+      core_cycles(base_cycles(300));
       sample_reset_pulse();
       pulses++;
-      core_cycles(300);
+      core_cycles(base_cycles(300));
       read_index_pair(index, later);
       if (index == later) stalled = later;
     end
@@ -2443,14 +2463,14 @@ module olr_tb;
                                      pulses));
 
     // The FIFO fills and drops words while the rounds stay stopped
-    core_cycles(3000);
+    core_cycles(base_cycles(3000));
     read_input_index(later);
     if (later != stalled) fail($sformatf("INPUT_INDEX moved from %0d to %0d during the stall",
                                          stalled, later));
     ring_write(REG_CONTROL, {16'h0, CONTROL_RECORD});
     twin_check = 1'b1;
     ready_mode = 0;
-    core_cycles(8000);
+    core_cycles(base_cycles(8000));
 
     // Every gap reported, the stall's lost samples in the GAP record after it
     note($sformatf("%0d GAP records for %0d resets, %0d samples; %0d records compared between landers",
@@ -2482,14 +2502,17 @@ module olr_tb;
     end
     check_input_index("after the stall");
 
-    // Inputs processed since the epoch against lander 0's outputs
+    // Inputs processed since the epoch against lander 0's outputs. The
+    // outputs are counted before the read, because records that arrive
+    // while the ring returns the packet come from inputs after its access
+    // point.
+    outputs = sample_last[0] + 1;
     read_input_index(index);
     processed = index + 1 - epoch_start - gap_total;
-    note($sformatf("%0d inputs processed, lander 0 at output %0d", processed, sample_last[0]));
-    if (processed < 32 * longint'(sample_last[0] + 1) ||
-        processed > 32 * longint'(sample_last[0] + 1) + 40) begin
+    note($sformatf("%0d inputs processed, lander 0 at output %0d", processed, outputs - 1));
+    if (processed < 32 * longint'(outputs) || processed > 32 * longint'(outputs) + 40) begin
       fail($sformatf("%0d inputs processed but lander 0 has given %0d outputs", processed,
-                     sample_last[0] + 1));
+                     outputs));
     end
   endtask
 
@@ -2638,7 +2661,7 @@ module olr_tb;
     bring_up(CONFIG_TONES, CONTROL_RECORD, first_epoch);
     wait_input(int'(first_epoch) + 40);
     ready_mode = 1;
-    core_cycles(6000);
+    core_cycles(base_cycles(6000));
     if (rec_valid !== 1'b1) fail("no record waits for the capture patterns");
 
     // Test mode with clk_shift, scan_en and rec_ready low
@@ -2933,7 +2956,7 @@ module olr_tb;
   localparam int  WINDOW_STEPS    = 69;
   localparam real WINDOW_START_NS = 180.0;
   localparam int  WINDOW_CYCLES   = 31 + 2;
-  localparam int  NODE_LAG_CYCLES = 27;
+  localparam real NODE_LAG_NS     = 4.0 * 50.0;
 
   task automatic status_reset_window();
     logic [7:0] status;
@@ -2945,6 +2968,9 @@ module olr_tb;
     int     cycles;
     int     first_done = 1 << 30;
     int     last_error = -1;
+    int     node_lag_cycles;
+
+    node_lag_cycles = cycles_in(NODE_LAG_NS);
 
     rst_core_n = 1'b0;
     status_write(48'h7, STATUS_ERROR, "during a core reset");
@@ -2986,8 +3012,8 @@ module olr_tb;
       note($sformatf("STATUS writes after a core reset: error up to %0d, done from %0d core cycles",
                      last_error, first_done));
     end
-    if (first_done > WINDOW_CYCLES + NODE_LAG_CYCLES) fail("no STATUS write done after the window");
-    if (last_error >= WINDOW_CYCLES + NODE_LAG_CYCLES) begin
+    if (first_done > WINDOW_CYCLES + node_lag_cycles) fail("no STATUS write done after the window");
+    if (last_error >= WINDOW_CYCLES + node_lag_cycles) begin
       fail("STATUS write refused long after the window");
     end
   endtask
