@@ -382,6 +382,11 @@ foreach quadrant [quarters $places] {
   lappend trunk_nets $quadrant_net
   foreach cluster [quarters $quadrant] {
     set cluster [tap_sinks $cluster]
+    # A cluster of gated registers alone has no tap sink and gets no tap
+    if {![llength $cluster]} {
+      puts "  cluster [llength $tap_nets] of quadrant $quadrant_index holds gated registers only: no tap"
+      continue
+    }
     set tap [llength $tap_nets]
     set tap_net [clock_cell clock_tap_$tap $tap_master [centre $cluster] $quadrant_net]
     set tap_pins($tap) {}

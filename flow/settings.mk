@@ -42,8 +42,10 @@ RTL_FILES           = rtl/olr_pkg.sv $(filter-out rtl/olr_pkg.sv,$(wildcard rtl/
 # ------------------------------------------------------------------------------
 
 # The flow times one SDC with test_mode and scan_en free, so that shift paths
-# get hold repair. Sign-off times each mode on its own.
-export FLOW_SDC     = constraints/olr_flow.sdc
+# get hold repair. Sign-off times each mode on its own. From release 3.0 the
+# layout is built at the 150 MHz grade's constraints and signed off at both
+# grades (architecture plan, section 10.4).
+export FLOW_SDC     = constraints/olr150_flow.sdc
 # The port budgets that FLOW_SDC sources, for the stage keys
 PORTS_SDC           = $(patsubst %_flow.sdc,%_ports.sdc,$(FLOW_SDC))
 export SCAN_SDC     = constraints/olr_scan.sdc
