@@ -115,7 +115,7 @@ clock-report: $(BACK_END)/6_final.odb
 	@mkdir -p $(CLOCK_DIR)
 	for mode in $(CLOCK_MODES); do for corner in slow fast; do \
 	  CLOCK_DEF=$(BACK_END)/6_final.def CLOCK_SPEF=$(BACK_END)/6_final.spef CLOCK_MODE=$$mode \
-	  CLOCK_CORNER=$$corner CLOCK_SDC=constraints/olr_$$mode.sdc CLOCK_TSV=$(CLOCK_DIR)/$$mode.$$corner.tsv \
+	  CLOCK_CORNER=$$corner CLOCK_SDC=constraints/$(CLOCK_GRADE)_$$mode.sdc CLOCK_TSV=$(CLOCK_DIR)/$$mode.$$corner.tsv \
 	  CLOCK_SLACK_TSV=$(CLOCK_DIR)/$$mode.$$corner.slack.tsv \
 	  $(TIMER) scripts/clock_report.tcl > $(CLOCK_DIR)/$$mode.$$corner.log 2>&1 & \
 	done; wait; done
@@ -123,6 +123,12 @@ clock-report: $(BACK_END)/6_final.odb
 	$(PYTHON) scripts/clock_check.py $(CLOCK_LIMITS) \
 	  $(foreach m,$(CLOCK_MODES),$(CLOCK_DIR)/$(m).slow.tsv $(CLOCK_DIR)/$(m).fast.tsv)
 
-# A clock tree that was never built must be refused
+# A clock tree that was never built, a domain whose SRAM clock pins lead it
+# over the skew limit while its registers stay within, and a table of the
+# register pins alone must be refused
 clock-check-fail:
 	! $(PYTHON) scripts/clock_check.py $(CLOCK_LIMITS) tests/cases/clock_unbalanced.tsv
+	{ ! $(PYTHON) scripts/clock_check.py $(CLOCK_LIMITS) tests/cases/clock_sram_lead.tsv; } \
+	  | grep "capture slow clk_core: skew over 0.6"
+	{ ! $(PYTHON) scripts/clock_check.py $(CLOCK_LIMITS) tests/cases/clock_registers_only.tsv 2>&1; } \
+	  | grep "has no register_skew_ns"

@@ -100,6 +100,8 @@ GDS_ALLOW_EMPTY              = ^RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_co
 
 TIMER                        = openroad -exit -no_splash -no_init -threads 1
 CLOCK_MODES                  = func shift capture
+# The grade the layout is built at gives the clock report's constraints
+CLOCK_GRADE                  = $(patsubst constraints/%_flow.sdc,%,$(FLOW_SDC))
 CLOCK_INSERTION_LIMIT        = 2.7
 CLOCK_INSERTION_CLOCKS       = clk_core clk_smp
 CLOCK_SKEW_LIMIT             = 0.6

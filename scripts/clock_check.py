@@ -24,8 +24,17 @@ for table in args.tables:
 if not rows:
     sys.exit("clock check: no clock measured")
 
+# Skew is taken over every sink of a domain, SRAM clock pins included. A
+# table of the register pins alone cannot be judged.
+columns = ("insertion_ns", "skew_ns", "register_skew_ns", "macro_lead_ns")
+for row in rows:
+    missing = [column for column in columns if row.get(column) in (None, "")]
+    if missing:
+        sys.exit(f"clock check: {row.get('mode')} {row.get('corner')} {row.get('clock')} has no {', '.join(missing)}")
+
 failures = []
-print(f"{'mode':8} {'corner':6} {'clock':10} {'sinks':>6} {'insertion':>9} {'skew':>6}")
+print(f"{'mode':8} {'corner':6} {'clock':10} {'sinks':>6} {'macros':>6} {'insertion':>9} {'skew':>6}"
+      f" {'registers':>9} {'SRAM lead':>9}")
 for row in rows:
     insertion = float(row["insertion_ns"])
     skew = float(row["skew_ns"])
@@ -34,7 +43,8 @@ for row in rows:
         marks.append(f"insertion over {args.insertion}")
     if skew > args.skew:
         marks.append(f"skew over {args.skew}")
-    print(f"{row['mode']:8} {row['corner']:6} {row['clock']:10} {row['sinks']:>6} {insertion:9.3f} {skew:6.3f}"
+    print(f"{row['mode']:8} {row['corner']:6} {row['clock']:10} {row['sinks']:>6} {row['macros']:>6}"
+          f" {insertion:9.3f} {skew:6.3f} {float(row['register_skew_ns']):9.3f} {float(row['macro_lead_ns']):9.3f}"
           f"  {', '.join(marks)}")
     failures += [f"{row['mode']} {row['corner']} {row['clock']}: {mark}" for mark in marks]
 

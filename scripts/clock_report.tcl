@@ -63,7 +63,7 @@ proc controller {pin} {
 
 sta::worst_slack_cmd max
 set out [open $::env(CLOCK_TSV) w]
-puts $out "mode\tcorner\tclock\tsinks\tmacros\tinsertion_ns\tearliest_ns\tskew_ns\tcontrollers\tmin_insertion_ns"
+puts $out "mode\tcorner\tclock\tsinks\tmacros\tinsertion_ns\tearliest_ns\tskew_ns\tregister_skew_ns\tmacro_lead_ns\tcontrollers\tmin_insertion_ns"
 foreach clock [lsort [lmap c [all_clocks] { get_name $c }]] {
   set late {}
   set macro_late {}
@@ -87,11 +87,20 @@ foreach clock [lsort [lmap c [all_clocks] { get_name $c }]] {
   set all [concat $late $macro_late]
   set insertion [tcl::mathfunc::max {*}$all]
   set earliest  [tcl::mathfunc::min {*}$all]
-  set skew      [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
   set first     [tcl::mathfunc::min {*}$early]
-  puts $out [format "%s\t%s\t%s\t%d\t%d\t%.3f\t%.3f\t%.3f\t%d\t%.3f" $::env(CLOCK_MODE) $corner $clock \
+
+  # Skew over every sink of the domain, SRAM clock pins included. The lead of
+  # the earliest SRAM pin is taken against the mean register arrival.
+  set skew          [expr {$insertion - $earliest}]
+  set register_skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
+  set macro_lead    0.0
+  if {[llength $macro_late]} {
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$late]] / [llength $late]}]
+    set macro_lead [expr {$mean - [tcl::mathfunc::min {*}$macro_late]}]
+  }
+  puts $out [format "%s\t%s\t%s\t%d\t%d\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%d\t%.3f" $::env(CLOCK_MODE) $corner $clock \
     [llength $late] [llength $macro_late] [expr {$insertion * 1e9}] [expr {$earliest * 1e9}] \
-    [expr {$skew * 1e9}] $controllers [expr {$first * 1e9}]]
+    [expr {$skew * 1e9}] [expr {$register_skew * 1e9}] [expr {$macro_lead * 1e9}] $controllers [expr {$first * 1e9}]]
 }
 close $out
 
