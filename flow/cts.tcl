@@ -44,7 +44,25 @@ foreach inst $controllers {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
 }
-puts "clock controllers: [llength $controllers] cells moved to the south-west corner"
+
+# The inverters that clock the controllers' falling-edge registers carry no
+# controller name, and were left where placement put them, up to 300 um from
+# their registers (166 ps clock slew at the typical corner). Each one joins
+# its register.
+set named [llength $controllers]
+foreach inst [lrange $controllers 0 [expr {$named - 1}]] {
+  if {![[$inst getMaster] isSequential]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver [$driver getInst]
+  if {[lsearch -exact $controllers $driver] >= 0 || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} continue
+  $driver setLocation {*}[$inst getLocation]
+  $driver setPlacementStatus PLACED
+  lappend controllers $driver
+}
+puts "clock controllers: $named cells moved to the south-west corner, [expr {[llength $controllers] - $named}] clock inverters beside their registers"
 
 # Each OCC's own registers take its clock pin through one buffer, so that the
 # pin drives no more than Liberty's fanout of 8. The gates and muxes of the
@@ -118,6 +136,7 @@ foreach macro [$block getInsts] {
     lappend registers [list {*}$found [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   if {![llength $registers]} continue
+  set own_channel [regsub {^u_([^.]+)\..*$} [$macro getName] {channel_\1}]
 
   # Rows beyond the halo on the side of the pins, nearest first
   set below [expr {[lindex $registers 0 3] < ([$macro_box yMin] + [$macro_box yMax]) / 2}]
@@ -159,7 +178,14 @@ foreach macro [$block getInsts] {
     $inst setOrient [$row getOrient]
     $inst setLocation $x [$box yMin]
     $inst setPlacementStatus FIRM
+
+    # A register that global placement left in another macro's channel joined
+    # that channel's group, and legalizing would put it back there.
     set group [$inst getGroup]
+    if {$group ne "NULL" && [$group getName] ne $own_channel} {
+      $group removeInst $inst
+      set group NULL
+    }
     foreach buffer $chain {
       $buffer setLocation $x [$box yMin]
       if {$group ne "NULL" && [$buffer getGroup] eq "NULL"} {
@@ -270,6 +296,15 @@ foreach inst [$block getInsts] {
   }
   foreach iterm $loads {
     $iterm disconnect
+  }
+
+  # Gate and bank buffer at the centre of the bank's registers
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   set bank_net [clock_cell clock_bank_$bank_index $bank_master [$inst getLocation] $gated_net]
   foreach iterm $loads {
@@ -799,6 +834,24 @@ puts "ADC hold after repair: slow [worst_hold $adc_ports [all_registers] slow] f
 # ------------------------------------------------------------------------------
 # Checks and reports
 # ------------------------------------------------------------------------------
+
+# SRAM output registers after the last legalizing, by distance from their pins
+set distances {}
+foreach register $held_registers {
+  foreach iterm [$register getITerms] {
+    if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "D"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![[$driver getInst] isBlock]} continue
+    set pin [$driver getBBox]
+    set box [$register getBBox]
+    lappend distances [list [expr {(abs(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2) +
+                                    abs(([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2)) / double($dbu)}] \
+                            [$register getName] [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  }
+}
+foreach item [lrange [lsort -real -decreasing -index 0 $distances] 0 4] {
+  puts [format "SRAM output register %.1f um from its pin: %s (%s)" {*}$item]
+}
 
 set scan_stitched 1
 set cells_legal   1
