@@ -76,9 +76,15 @@ OCC_STEPS    ?= 100
 BLOCK_RTL     = $(RTL_DIR)/olr_pkg.sv $(filter-out %/olr_pkg.sv,$(wildcard $(RTL_DIR)/olr*.sv))
 OCC_MODULE   ?= olr_occ
 
-occ-rtl:
-	$(call run_checked,$(TESTS_BUILD)/occ/rtl.log,\
-	  $(call test_sim,occ_tb,$(OCC_BENCH) $(OCC_RTL),$(KIT_CELL_MODELS),+steps=$(OCC_STEPS)))
+# Core periods of the 150 and 133 MHz grades, at each of which the
+# controllers run
+OCC_CORE_PERIODS ?= 6.667 7.518
+
+occ-rtl: $(addprefix occ-rtl-,$(OCC_CORE_PERIODS))
+
+occ-rtl-%:
+	$(call run_checked,$(TESTS_BUILD)/occ/rtl_$*.log,\
+	  $(call test_sim,occ_tb,-DCORE_PERIOD_NS=$* $(OCC_BENCH) $(OCC_RTL),$(KIT_CELL_MODELS),+steps=$(OCC_STEPS)))
 
 # A netlist holding the clock controller as a module is tested as such,
 # a flat block netlist through the block ports
@@ -87,12 +93,14 @@ occ_netlist_defines = $(if $(shell grep -qs "^ *module *$(OCC_MODULE)\b" $(NETLI
   $(if $(shell grep -qs "^ *module *olr\b" $(NETLIST) && echo y),-DOCC_BLOCK -DOCC_BLOCK_NETLIST,\
   -DOCC_NO_DUT_FOUND))
 
-occ-netlist:
+occ-netlist: $(addprefix occ-netlist-,$(OCC_CORE_PERIODS))
+
+occ-netlist-%:
 	$(call require_netlist,occ-netlist)
 	@case "$(occ_netlist_defines)" in *NO_DUT*) \
 	  echo "occ-netlist: neither $(OCC_MODULE) nor olr in $(NETLIST)"; exit 1;; esac
-	$(call run_checked,$(TESTS_BUILD)/occ/netlist.log,\
-	  $(call test_sim_gates,occ_tb,-DFUNCTIONAL $(occ_netlist_defines) $(OCC_BENCH) $(NETLIST),\
+	$(call run_checked,$(TESTS_BUILD)/occ/netlist_$*.log,\
+	  $(call test_sim_gates,occ_tb,-DFUNCTIONAL -DCORE_PERIOD_NS=$* $(occ_netlist_defines) $(OCC_BENCH) $(NETLIST),\
 	    $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS),+steps=$(OCC_STEPS)))
 
 # Copy of the block netlist whose core mode multiplexer takes clk_core in
@@ -109,9 +117,11 @@ occ-netlist-bad:
 	    $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS),+steps=8))
 
 # Both controllers in place at the block top, chain 31 included
-occ-block-rtl:
-	$(call run_checked,$(TESTS_BUILD)/occ/block_rtl.log,\
-	  $(call test_sim,occ_tb,-DOCC_BLOCK -DFUNCTIONAL $(OCC_BENCH) $(BLOCK_RTL),\
+occ-block-rtl: $(addprefix occ-block-rtl-,$(OCC_CORE_PERIODS))
+
+occ-block-rtl-%:
+	$(call run_checked,$(TESTS_BUILD)/occ/block_rtl_$*.log,\
+	  $(call test_sim,occ_tb,-DOCC_BLOCK -DFUNCTIONAL -DCORE_PERIOD_NS=$* $(OCC_BENCH) $(BLOCK_RTL),\
 	    $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS),+steps=$(OCC_STEPS)))
 
 occ-bad:

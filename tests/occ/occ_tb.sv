@@ -85,8 +85,11 @@ endmodule
 
 module occ_tb;
 
-  // Clock periods (ns)
-  localparam realtime CORE_PERIOD   = 7.518;
+  // Clock periods (ns). The core period is that of the grade under test.
+`ifndef CORE_PERIOD_NS
+`define CORE_PERIOD_NS 7.518
+`endif
+  localparam realtime CORE_PERIOD   = `CORE_PERIOD_NS;
   localparam realtime SMP_PERIOD    = 15.625;
   localparam realtime SHIFT_PERIOD  = 40.0;
   localparam realtime CORE_START    = 1.3;
