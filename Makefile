@@ -172,13 +172,16 @@ signoff-design-150:
 	signoff run signoff/olr150.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/olr150_design
 
-# The whole level from this checkout: layout to GDS, sign-off in every mode
-# and corner, then the project's own checks on the final netlist. Every part
-# runs, and the target fails if any of them failed.
-SIGNOFF_OUT = build/signoff/full
+# The whole level from this checkout: layout to GDS, sign-off of both grades
+# in every mode and corner, one after the other, then the project's own
+# checks on the final netlist. Every part runs, and the target fails if any
+# of them failed.
+SIGNOFF_OUT     = build/signoff/full
+SIGNOFF_OUT_150 = build/signoff/full150
 
 signoff: back-end
 	@rc=0; \
+	signoff run signoff/olr150.toml --out $(SIGNOFF_OUT_150) -j $(SIGNOFF_JOBS) || rc=1; \
 	signoff run signoff/olr.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || rc=1; \
 	$(MAKE) --no-print-directory netlist-tests NETLIST=$(BUILD)/6_final.v \
 	  SCAN_CHAIN_FILE=$(BUILD)/3_2_scan_stitch.chains.tsv || rc=1; \
@@ -188,12 +191,14 @@ signoff: back-end
 	$(MAKE) --no-print-directory eco-release || rc=1; \
 	exit $$rc
 
-# The full sign-off of the built layout, writing its main figures to
-# runs/signoff.csv, against which later runs are held
+# The full sign-off of both grades on the built layout, writing their main
+# figures to runs/signoff.csv, against which later runs are held
 signoff-record: back-end
+	signoff run signoff/olr150.toml --out $(SIGNOFF_OUT_150) -j $(SIGNOFF_JOBS) --record
 	signoff run signoff/olr.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record
 
 signoff-early: $(BUILD)/3_3_detail_place.odb
+	signoff run signoff/olr150.toml --early $(BUILD)/3_3_detail_place.def
 	signoff run signoff/olr.toml --early $(BUILD)/3_3_detail_place.def
 
 # The checker refuses paths through links, as build is, and inputs in its

@@ -15,6 +15,8 @@ ANALYSIS_SYNTH     ?= $(ANALYSIS_IN)/1_synth.v
 ANALYSIS_OUT       ?= $(ANALYSIS_IN)/analysis
 ANALYSIS_TIMER     ?= $(or $(TIMER),openroad -exit -no_splash -no_init -threads 1)
 ANALYSIS_JOBS      ?= 4
+# The grade whose constraints time the layout, by default the one it is built at
+ANALYSIS_GRADE     ?= $(CLOCK_GRADE)
 PYTHON             ?= python3
 ANALYSIS_BAD_SPEF   = tests/cases/spef_one_net.spef
 ANALYSIS_BAD_NETLIST = tests/cases/area_unit_missing.v
@@ -44,7 +46,7 @@ endef
 # ------------------------------------------------------------------------------
 
 TRUNK_SESSION = TRUNK_DEF=$(ANALYSIS_DEF) TRUNK_SPEF=$(ANALYSIS_SPEF) TRUNK_MODE=$$mode \
-                TRUNK_CORNER=$$corner TRUNK_SDC=constraints/olr_$$mode.sdc \
+                TRUNK_CORNER=$$corner TRUNK_SDC=constraints/$(ANALYSIS_GRADE)_$$mode.sdc \
                 TRUNK_TSV=$(ANALYSIS_OUT)/trunk/$$run.tsv TRUNK_PATHS=$(ANALYSIS_OUT)/trunk/$$run.paths \
                 $(ANALYSIS_TIMER) scripts/trunk_report.tcl
 
@@ -69,7 +71,8 @@ trunk-report-fail:
 
 HOLD_CLASSES_ARGS = --def $(ANALYSIS_DEF) --cts-def $(ANALYSIS_CTS_DEF) --route-def $(ANALYSIS_ROUTE_DEF) \
                     --timer "$(ANALYSIS_TIMER)" --jobs $(ANALYSIS_JOBS) \
-                    --margin $(HOLD_SLACK_MARGIN) --sram-margin $(HOLD_SRAM_MARGIN)
+                    --margin $(HOLD_SLACK_MARGIN) --sram-margin $(HOLD_SRAM_MARGIN) \
+                    --sdc "constraints/$(ANALYSIS_GRADE)_{mode}.sdc"
 
 hold-classes:
 	$(PYTHON) scripts/hold_classes.py $(HOLD_CLASSES_ARGS) --spef $(ANALYSIS_SPEF) \
@@ -104,7 +107,7 @@ area-by-unit-fail:
 # ------------------------------------------------------------------------------
 
 TIMING_SESSION = TIMING_DEF=$(ANALYSIS_DEF) TIMING_SPEF=$(ANALYSIS_SPEF) TIMING_MODE=$$mode \
-                 TIMING_CORNER=$$corner TIMING_SDC=constraints/olr_$$mode.sdc \
+                 TIMING_CORNER=$$corner TIMING_SDC=constraints/$(ANALYSIS_GRADE)_$$mode.sdc \
                  TIMING_TSV=$(ANALYSIS_OUT)/timing/$$run.tsv TIMING_PATHS=$(ANALYSIS_OUT)/timing/$$run.paths \
                  TIMING_ESTIMATOR=rtl/olr_estimator.sv $(ANALYSIS_TIMER) scripts/timing_classes.tcl
 
@@ -158,7 +161,7 @@ ENDPOINT_BIN      ?= 0.1
 ENDPOINT_BAD_TABLE = tests/cases/endpoints_unknown_unit.tsv
 
 ENDPOINT_SESSION = ENDPOINT_DEF=$(ANALYSIS_DEF) ENDPOINT_SPEF=$(ANALYSIS_SPEF) ENDPOINT_MODE=$$mode \
-                   ENDPOINT_CORNER=$$corner ENDPOINT_SDC=constraints/olr_$$mode.sdc ENDPOINT_CLOCK=clk_core \
+                   ENDPOINT_CORNER=$$corner ENDPOINT_SDC=constraints/$(ANALYSIS_GRADE)_$$mode.sdc ENDPOINT_CLOCK=clk_core \
                    ENDPOINT_TSV=$(ANALYSIS_OUT)/endpoints/$$run.tsv $(ANALYSIS_TIMER) scripts/clock_endpoints.tcl
 
 # The clock arrival at every register gives the skew of each class's worst path
@@ -189,7 +192,7 @@ BANK_TREES_ARGS    = --netlist $(ANALYSIS_NETLIST) --lef $(TECH_LEF) $(CELL_LEF)
 BANK_TREES_BAD_DEF = tests/cases/def_no_clock_nets.def
 
 BANK_SESSION = BANK_DEF=$(ANALYSIS_DEF) BANK_SPEF=$(ANALYSIS_SPEF) BANK_MODE=$$mode BANK_CORNER=$$corner \
-               BANK_SDC=constraints/olr_$$mode.sdc BANK_TSV=$(ANALYSIS_OUT)/arrival/$$run.tsv \
+               BANK_SDC=constraints/$(ANALYSIS_GRADE)_$$mode.sdc BANK_TSV=$(ANALYSIS_OUT)/arrival/$$run.tsv \
                $(ANALYSIS_TIMER) scripts/bank_trees.tcl
 
 bank-trees:
