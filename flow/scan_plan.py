@@ -1,6 +1,6 @@
 # ==============================================================================
 # scan_plan.py
-# Scan chains by domain and location
+# Scan chains by domain, leaf clock tree and location
 # ==============================================================================
 
 import fnmatch
@@ -14,17 +14,20 @@ limit = int(setting["SCAN_CHAIN_PLAN"])
 fixed = int(setting["SCAN_FIXED_CHAIN"])
 indexes = [i for i in range(int(setting["SCAN_CHAINS"])) if i != fixed]
 sync_pattern = setting["SCAN_SYNC_PATTERN"]
-BAND = 40.0
+roots = dict(pair.split(":") for pair in setting["SCAN_DOMAINS"].split())
+BAND = 200.0
 
 # ------------------------------------------------------------------------------
 # Flops by domain
 # ------------------------------------------------------------------------------
 
+# Each flop comes with the cell that drives its clock pin: its clock gate, or
+# the clock mux of its domain when it is ungated.
 domains = {}
 with open(flops_file) as dump:
     for line in dump:
-        name, domain, x, y = line.rstrip("\n").split("\t")
-        domains.setdefault(domain, []).append((name, float(x), float(y)))
+        name, domain, x, y, clock = line.rstrip("\n").split("\t")
+        domains.setdefault(domain, []).append((name, float(x), float(y), clock))
 
 total = sum(len(flops) for flops in domains.values())
 counts = {domain: math.ceil(len(flops) / limit) for domain, flops in domains.items()}
@@ -37,15 +40,90 @@ while sum(counts.values()) < len(indexes):
     counts[longest] += 1
 
 # ------------------------------------------------------------------------------
-# Chains in serpentine order
+# Leaf clock trees
+# ------------------------------------------------------------------------------
+
+# Every clock gate's bank gets a tree of its own. The tree stage cuts the
+# ungated clk_core registers into 16 tap clusters, quarters of quarters of
+# equal count over all core registers, gated ones included, cut across x and
+# then y. The same cut is made here on the global placement. The tree stage
+# also counts the SRAM clock pins and sees the detailed placement, so a few
+# registers next to a cut can end up under the neighbouring tap.
+def halves(flops, axis):
+    ordered = sorted(flops, key=lambda flop: flop[axis])
+    middle = len(ordered) // 2
+    return [ordered[:middle], ordered[middle:]]
+
+
+def quarters(flops):
+    return [quarter for half in halves(flops, 1) for quarter in halves(half, 2)]
+
+
+tree_of = {flop[0]: flop[3] for flops in domains.values() for flop in flops}
+quadrants = quarters(domains.get("core", []))
+for index, cluster in enumerate(cluster for quadrant in quadrants for cluster in quarters(quadrant)):
+    for flop in cluster:
+        if flop[3].startswith(roots["core"]):
+            tree_of[flop[0]] = f"tap cluster {index}"
+
+# ------------------------------------------------------------------------------
+# Order within a domain
+# ------------------------------------------------------------------------------
+
+def distance(first, second):
+    return abs(first[1] - second[1]) + abs(first[2] - second[2])
+
+
+# Nearest neighbour from the start, then 2-opt until no reversal shortens it
+def path(flops, start):
+    left = list(flops)
+    order = []
+    here = start
+    while left:
+        here = min(left, key=lambda flop: distance(here, flop))
+        left.remove(here)
+        order.append(here)
+    shorter = True
+    while shorter:
+        shorter = False
+        for i in range(len(order) - 2):
+            for j in range(i + 2, len(order) - 1):
+                before = distance(order[i], order[i + 1]) + distance(order[j], order[j + 1])
+                after = distance(order[i], order[j]) + distance(order[i + 1], order[j + 1])
+                if after < before - 0.001:
+                    order[i + 1:j + 1] = order[j:i:-1]
+                    shorter = True
+    return order
+
+
+# Each tree is taken whole, in serpentine order of the tree centres. A hop
+# between two leaf trees is timed across clock paths that part at the trunk
+# and takes hold buffers in shift mode.
+def along_trees(flops):
+    trees = {}
+    for flop in flops:
+        trees.setdefault(tree_of[flop[0]], []).append(flop)
+
+    def centre(members):
+        x = sum(flop[1] for flop in members) / len(members)
+        band = int(sum(flop[2] for flop in members) / len(members) // BAND)
+        return (band, x if band % 2 == 0 else -x)
+
+    order = []
+    here = ("", 0.0, 0.0)
+    for members in sorted(trees.values(), key=centre):
+        order += path(members, here)
+        here = order[-1]
+    return order
+
+
+# ------------------------------------------------------------------------------
+# Chains
 # ------------------------------------------------------------------------------
 
 chains = []
 for domain, flops in sorted(domains.items()):
-    def along(flop):
-        band = int(flop[2] // BAND)
-        return (band, flop[1] if band % 2 == 0 else -flop[1])
-    ordered = sorted(flops, key=along)
+    ordered = along_trees(flops)
     pieces = counts[domain]
     for piece in range(pieces):
         chain = ordered[piece * len(ordered) // pieces:(piece + 1) * len(ordered) // pieces]
@@ -69,5 +147,7 @@ with open(plan_file, "w") as plan, open(chains_file, "w") as report:
         plan.write("}\n")
         report.write(f"{index}\t{domain}\t{len(names)}\t{names[0]}\t{names[-1]}\n")
 
+crossings = sum(tree_of[first] != tree_of[second]
+                for _, _, names in chains for first, second in zip(names, names[1:]))
 print(f"scan plan: {total} flops in {len(chains)} chains, longest "
-      f"{max(len(names) for _, _, names in chains)}")
+      f"{max(len(names) for _, _, names in chains)}, {crossings} hops between leaf clock trees")

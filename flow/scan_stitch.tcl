@@ -12,15 +12,17 @@ set dbu   [$block getDbUnitsPerMicron]
 set scan_masters [lmap pair $::env(SCAN_CELL_MAP) { lindex [split $pair :] 1 }]
 
 # ------------------------------------------------------------------------------
-# Scan flops and their places
+# Scan flops, their places and clock drivers
 # ------------------------------------------------------------------------------
 
 set dump [open $::env(STAGE_OUT).flops.tsv w]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} continue
   lassign [$inst getLocation] x y
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  set clock [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
   puts $dump [join [list [$inst getName] [clock_domain $inst] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \t]
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $clock] \t]
 }
 close $dump
 
