@@ -14,7 +14,8 @@ BUILD  = build/flow
 STAMPS = $(BUILD)/stamps
 PYTHON = python3
 
-.PHONY: all ci synth floorplan place flow signoff signoff-record signoff-early signoff-design signoff-design-150 equivalence \
+
+.PHONY: all ci synth floorplan place flow signoff signoff-record signoff-early port-offsets port-offsets-fail signoff-design signoff-design-150 equivalence \
         check-targets check-targets-fail model-check model-check-fail netlist-tests-placed utilization layout-picture layout-picture-fail layout-script release-1.1 release-1.1-check release-2.0 release-2.0-check release-check-fail release-1.1-lef lef-compare lef-compare-fail clean FORCE
 
 all: place
@@ -141,6 +142,10 @@ include flow/grade.mk
 # Pin table and shift-mode power for the integration notes
 include flow/integration.mk
 
+# Estimate against the routed extraction, and skew of the critical classes
+include flow/correlation.mk
+include flow/skew.mk
+
 # Hand-off views of the final layout
 include flow/views.mk
 
@@ -183,6 +188,8 @@ signoff: back-end
 	@rc=0; \
 	signoff run signoff/olr150.toml --out $(SIGNOFF_OUT_150) -j $(SIGNOFF_JOBS) || rc=1; \
 	signoff run signoff/olr.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || rc=1; \
+	$(MAKE) --no-print-directory port-offsets PORT_OFFSETS_RUN=$(SIGNOFF_OUT_150) || rc=1; \
+	$(MAKE) --no-print-directory port-offsets PORT_OFFSETS_RUN=$(SIGNOFF_OUT) || rc=1; \
 	$(MAKE) --no-print-directory netlist-tests NETLIST=$(BUILD)/6_final.v \
 	  SCAN_CHAIN_FILE=$(BUILD)/3_2_scan_stitch.chains.tsv || rc=1; \
 	$(MAKE) --no-print-directory check-targets utilization || rc=1; \
@@ -196,6 +203,21 @@ signoff: back-end
 signoff-record: back-end
 	signoff run signoff/olr150.toml --out $(SIGNOFF_OUT_150) -j $(SIGNOFF_JOBS) --record
 	signoff run signoff/olr.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record
+
+# Clock offset of the record output stage from the mean arrival, and the
+# worst rec_* port slack, in every mode and corner of a sign-off run
+PORT_OFFSETS_RUN ?= $(SIGNOFF_OUT_150)
+PORT_OFFSETS_BAD  = tests/cases/port_offsets
+
+port-offsets:
+	$(PYTHON) scripts/port_offsets.py $(PORT_OFFSETS_RUN) --out $(PORT_OFFSETS_RUN)/port_offsets.tsv | column -t
+
+# A run without clock sinks, and an output stage 0.317 ns ahead of the mean,
+# must be refused
+port-offsets-fail:
+	{ ! $(PYTHON) scripts/port_offsets.py $(PORT_OFFSETS_BAD)/no_sinks --out /dev/null; } | grep "no clk_core sinks"
+	{ ! $(PYTHON) scripts/port_offsets.py $(PORT_OFFSETS_BAD)/early_stage --out /dev/null; } \
+	  | grep "output stage 0.317 ns from the mean"
 
 signoff-early: $(BUILD)/3_3_detail_place.odb
 	signoff run signoff/olr150.toml --early $(BUILD)/3_3_detail_place.def
@@ -242,7 +264,8 @@ ci: signoff-design signoff-design-150 place equivalence signoff-early check-targ
     block-tests netlist-tests-placed model-check model-check-fail clock-check-fail views-check-fail \
     layout-picture-fail integration-pins-fail status-cover status-proof status-proof-bad release-check-fail \
     gating-proofs-quick gating-proofs-bad gating-context-reach lef-compare-fail \
-    grade-sdc-check grade-sdc-check-fail tb-period-patch-check tb-period-patch-check-fail
+    grade-sdc-check grade-sdc-check-fail tb-period-patch-check tb-period-patch-check-fail \
+    port-offsets-fail
 
 # Pictures of the final layout and its clock trees. They read the views that
 # exist and never start a layout stage.
