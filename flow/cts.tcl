@@ -298,14 +298,6 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 
-  # Gate and bank buffer at the centre of the bank's registers
-  set x 0
-  set y 0
-  foreach iterm $loads {
-    set box [$iterm getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
   set bank_net [clock_cell clock_bank_$bank_index $bank_master [$inst getLocation] $gated_net]
   foreach iterm $loads {
     $iterm connect $bank_net
@@ -526,8 +518,8 @@ puts "SRAM clocks: $sram_index pins driven from their taps"
 # ------------------------------------------------------------------------------
 
 # The tree builder can leave more than Liberty's fanout of 8 on a tap or a
-# bank buffer, and the SRAM buffers add to it. A copy of a tap on the same
-# input net takes the loads of the eastern half, so that no load moves a
+# bank buffer, and the SRAM buffers add to it. Copies of a tap on the same
+# input net take the eastern loads, at most 8 each, so that no load moves a
 # level down. Each branch that is balanced on its own is a group with its
 # drivers and its sinks: the tree of every tap and of every gated bank.
 set groups {}
@@ -552,7 +544,6 @@ foreach driver [concat {*}[dict values $groups]] {
   }
   if {[llength $loads] <= 8} continue
   set loads [lsort -integer -index 1 $loads]
-  set middle [expr {[llength $loads] / 2}]
 
   # A gate drives exactly one buffer, so a bank buffer gets buffers below it
   # instead, each taking at most 8 of its loads from west to east. Its bank
@@ -572,19 +563,25 @@ foreach driver [concat {*}[dict values $groups]] {
     continue
   }
 
+  # More than 16 loads take more copies, each of at most 8 from west to east
   set input_net [[$inst findITerm A] getNet]
-  set copy_net [clock_cell ${driver}_copy [$inst getMaster] [$inst getLocation] $input_net]
-  foreach load [lrange $loads $middle end] {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  dict for {group drivers} $groups {
-    if {$driver in $drivers} {
-      dict lappend groups $group ${driver}_copy
+  set parts [expr {([llength $loads] + 7) / 8}]
+  set size  [expr {([llength $loads] + $parts - 1) / $parts}]
+  for {set part 1} {$part < $parts} {incr part} {
+    set copy [expr {$part == 1 ? "${driver}_copy" : "${driver}_copy_$part"}]
+    set copy_net [clock_cell $copy [$inst getMaster] [$inst getLocation] $input_net]
+    foreach load [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    dict for {group drivers} $groups {
+      if {$driver in $drivers} {
+        dict lappend groups $group $copy
+      }
     }
   }
-  puts "$driver: [llength $loads] loads shared with a copy"
+  puts "$driver: [llength $loads] loads shared with [expr {$parts - 1}] copies"
 }
 global_connect
 join_channel_groups

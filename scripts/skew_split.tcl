@@ -325,7 +325,7 @@ close $out
 # the tap whose cell or copy its clock path passes.
 proc tap_of {pins} {
   foreach pin $pins {
-    if {[regexp {^clock_tap_(\d+)(_copy)?/X$} $pin -> tap]} {
+    if {[regexp {^clock_tap_(\d+)(_copy(_\d+)?)?/X$} $pin -> tap]} {
       return $tap
     }
   }
@@ -352,7 +352,7 @@ foreach pin [sinks] {
     lappend srams [list [get_full_name $pin] $tap $time $pins]
   } else {
     lappend tap_times($tap) $time
-    lappend tap_depth($tap) [expr {[lsearch -regexp $pins {^clock_tap_\d+(_copy)?/X$}] / 2}]
+    lappend tap_depth($tap) [expr {[lsearch -regexp $pins {^clock_tap_\d+(_copy(_\d+)?)?/X$}] / 2}]
   }
 }
 
@@ -361,7 +361,7 @@ set paths {}
 set nets {}
 foreach sram $srams {
   lassign $sram name tap time pins
-  set at [lsearch -regexp $pins {^clock_tap_\d+(_copy)?/X$}]
+  set at [lsearch -regexp $pins {^clock_tap_\d+(_copy(_\d+)?)?/X$}]
   set cells {}
   foreach item [lrange $pins 0 $at] {
     set object [get_pins $item]
