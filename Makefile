@@ -15,7 +15,8 @@ STAMPS = $(BUILD)/stamps
 PYTHON = python3
 
 
-.PHONY: all ci synth floorplan place flow signoff signoff-record signoff-early port-offsets port-offsets-fail signoff-design signoff-design-150 equivalence \
+.PHONY: all ci synth floorplan place flow signoff signoff-record signoff-early port-offsets port-offsets-fail \
+        update-offer-check update-offer-check-fail signoff-design signoff-design-150 equivalence \
         check-targets check-targets-fail model-check model-check-fail netlist-tests-placed utilization layout-picture layout-picture-fail layout-script release-1.1 release-1.1-check release-2.0 release-2.0-check release-check-fail release-1.1-lef lef-compare lef-compare-fail clean FORCE
 
 all: place
@@ -190,6 +191,8 @@ signoff: back-end
 	signoff run signoff/olr.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || rc=1; \
 	$(MAKE) --no-print-directory port-offsets PORT_OFFSETS_RUN=$(SIGNOFF_OUT_150) || rc=1; \
 	$(MAKE) --no-print-directory port-offsets PORT_OFFSETS_RUN=$(SIGNOFF_OUT) || rc=1; \
+	$(MAKE) --no-print-directory update-offer-check UPDATE_OFFER_RUN=$(SIGNOFF_OUT_150) || rc=1; \
+	$(MAKE) --no-print-directory update-offer-check UPDATE_OFFER_RUN=$(SIGNOFF_OUT) || rc=1; \
 	$(MAKE) --no-print-directory netlist-tests NETLIST=$(BUILD)/6_final.v \
 	  SCAN_CHAIN_FILE=$(BUILD)/3_2_scan_stitch.chains.tsv || rc=1; \
 	$(MAKE) --no-print-directory check-targets utilization || rc=1; \
@@ -218,6 +221,19 @@ port-offsets-fail:
 	{ ! $(PYTHON) scripts/port_offsets.py $(PORT_OFFSETS_BAD)/no_sinks --out /dev/null; } | grep "no clk_core sinks"
 	{ ! $(PYTHON) scripts/port_offsets.py $(PORT_OFFSETS_BAD)/early_stage --out /dev/null; } \
 	  | grep "output stage 0.317 ns from the mean"
+
+# The model update counted to the pending-set write, from the bench's count
+# to the offer, against the loop budget of 28 cycles
+UPDATE_OFFER_RUN ?= $(SIGNOFF_OUT_150)
+
+update-offer-check:
+	$(PYTHON) scripts/update_offer_check.py $(UPDATE_OFFER_RUN)/report.json
+
+# An offer at cycle 28, whose pending-set write falls in cycle 29, must be
+# refused
+update-offer-check-fail:
+	{ ! $(PYTHON) scripts/update_offer_check.py tests/cases/update_offer/report.json 2>&1; } \
+	  | grep "pending set written in cycle 29, over the budget of 28"
 
 signoff-early: $(BUILD)/3_3_detail_place.odb
 	signoff run signoff/olr150.toml --early $(BUILD)/3_3_detail_place.def
@@ -265,7 +281,7 @@ ci: signoff-design signoff-design-150 place equivalence signoff-early check-targ
     layout-picture-fail integration-pins-fail status-cover status-proof status-proof-bad release-check-fail \
     gating-proofs-quick gating-proofs-bad gating-context-reach lef-compare-fail \
     grade-sdc-check grade-sdc-check-fail tb-period-patch-check tb-period-patch-check-fail \
-    port-offsets-fail
+    port-offsets-fail update-offer-check-fail
 
 # Pictures of the final layout and its clock trees. They read the views that
 # exist and never start a layout stage.

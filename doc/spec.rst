@@ -666,7 +666,30 @@ neighbour reads and squares 5, difference 2, divider 11, residual,
 gains and offer 1 each), and the context writes the pending set at the end
 of that cycle, which leaves 4 cycles against the limit. The hardware
 measures the count to the offer (``UPDATE_LATENCY_MAX``), and the workload
-run printed 23.
+run printed 23. Because the limit counts to the pending-set write, the
+offer must come by cycle 27, which the project's update offer check holds
+on every sign-off run.
+
+The 150 MHz grade keeps these stages. The stages below were kept in
+reserve for it, each with its cost in update cycles. The estimator's
+squares and magnitude pipeline is crossed twice on the update path (the
+last bin before the peak, then its neighbours), so a stage there costs two
+cycles, and a stage inside the divider iteration costs ten.
+
+=====================================  ===========  ==========================
+Reserve stage                          Cost         On the update path
+=====================================  ===========  ==========================
+Farrow multiply-add split              0            no, feed-forward
+Schedule fetch split                   0            no, feed-forward
+NCO lander select decoded early        0            no, feed-forward
+Estimator squares                      2 cycles     yes
+Estimator magnitude                    2 cycles     yes
+Divider iteration                      10 cycles    yes, not allowed
+=====================================  ===========  ==========================
+
+Squares and magnitude together would take the count to 28, with nothing
+left. The context's forward-difference advance lies in a loop and has no
+stage in reserve.
 
 4.2  Update offset
 ------------------
