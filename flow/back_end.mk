@@ -10,7 +10,7 @@ BACK_END    ?= $(BUILD)
 BACK_END_IN ?= $(BUILD)/3_3_detail_place.odb
 BACK_STAMPS  = $(BACK_END)/stamps
 
-.PHONY: cts global-route fill route eco final gds back-end clock-report clock-check-fail
+.PHONY: cts global-route fill route eco final gds back-end clock-report clock-report-signoff clock-check-fail
 
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
 
@@ -111,10 +111,14 @@ CLOCK_DIR    = $(BACK_END)/clock
 CLOCK_LIMITS = --insertion $(CLOCK_INSERTION_LIMIT) --insertion-clocks $(CLOCK_INSERTION_CLOCKS) \
                --skew $(CLOCK_SKEW_LIMIT)
 
+CLOCK_SPEF_SLOW ?= $(BACK_END)/6_final.spef
+CLOCK_SPEF_FAST ?= $(BACK_END)/6_final.spef
+
 clock-report: $(BACK_END)/6_final.odb
 	@mkdir -p $(CLOCK_DIR)
 	for mode in $(CLOCK_MODES); do for corner in slow fast; do \
-	  CLOCK_DEF=$(BACK_END)/6_final.def CLOCK_SPEF=$(BACK_END)/6_final.spef CLOCK_MODE=$$mode \
+	  case $$corner in slow) spef=$(CLOCK_SPEF_SLOW);; *) spef=$(CLOCK_SPEF_FAST);; esac; \
+	  CLOCK_DEF=$(BACK_END)/6_final.def CLOCK_SPEF=$$spef CLOCK_MODE=$$mode \
 	  CLOCK_CORNER=$$corner CLOCK_SDC=constraints/$(CLOCK_GRADE)_$$mode.sdc CLOCK_TSV=$(CLOCK_DIR)/$$mode.$$corner.tsv \
 	  CLOCK_SLACK_TSV=$(CLOCK_DIR)/$$mode.$$corner.slack.tsv \
 	  $(TIMER) scripts/clock_report.tcl > $(CLOCK_DIR)/$$mode.$$corner.log 2>&1 & \
@@ -122,6 +126,15 @@ clock-report: $(BACK_END)/6_final.odb
 	cat $(foreach m,$(CLOCK_MODES),$(CLOCK_DIR)/$(m).slow.slack.tsv $(CLOCK_DIR)/$(m).fast.slack.tsv) | sort -u -r | column -t
 	$(PYTHON) scripts/clock_check.py $(CLOCK_LIMITS) \
 	  $(foreach m,$(CLOCK_MODES),$(CLOCK_DIR)/$(m).slow.tsv $(CLOCK_DIR)/$(m).fast.tsv)
+
+# The same report on the extraction of a sign-off run of the layout, one
+# SPEF for each corner, which gives the closing figures
+CLOCK_SIGNOFF_RUN ?= build/signoff/full150
+
+clock-report-signoff:
+	$(MAKE) --no-print-directory clock-report CLOCK_DIR=$(CLOCK_SIGNOFF_RUN)/clock \
+	  CLOCK_SPEF_SLOW=$(CLOCK_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+	  CLOCK_SPEF_FAST=$(CLOCK_SIGNOFF_RUN)/parasitics/fast_1p32V_m40C.spef
 
 # A clock tree that was never built, a domain whose SRAM clock pins lead it
 # over the skew limit while its registers stay within, and a table of the

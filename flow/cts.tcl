@@ -595,7 +595,9 @@ estimate_parasitics -placement
 # The tree builder balances each tap and bank on its own, so groups that end
 # early get copies of the tap cell at their drivers' outputs until they meet
 # the latest one at the slow corner. The taps, which have no gate, usually
-# take most of them.
+# take most of them. A group takes a pad only where it ends more than a
+# quarter of a pad short, so that no group overshoots the latest by more
+# than that and raises the insertion.
 proc mean_arrival {pins clock corner} {
   set head "($clock ^) r "
   set total 0.0
@@ -642,23 +644,46 @@ foreach group [dict keys $groups] {
   dict set group_means $group [mean_arrival $group_sample($group) clk_core slow]
 }
 
-# A tap that ends more than 0.05 ns behind every other group sets the
-# insertion alone. It is moved from its quadrant buffer to the trunk end,
-# one level earlier. A tap that holds the SRAM output rows in the channels
-# between stacked macros can end that late.
-lassign [lsort -real -decreasing -stride 2 -index 1 $group_means] first first_mean second second_mean
-if {[string match "tap *" $first] && $first_mean - $second_mean > 0.05} {
-  foreach driver [dict get $groups $first] {
-    set input [[$block findInst $driver] findITerm A]
+# The latest groups, where at most three end more than 0.05 ns behind all
+# the others, set the insertion alone. Each is moved to the trunk end: a
+# tap from its quadrant buffer, one level earlier, and a bank's gate from
+# its gate group buffer, two levels earlier. A tap that holds the SRAM
+# output rows in the channels between stacked macros can end that late, and
+# so can the banks of the resampler, whose registers spread over the core
+# (its first stage ended 0.10 ns behind the next group and took insertion
+# over 2.7 ns). The cut is taken at the widest step among the four latest.
+set ranked [lsort -real -decreasing -stride 2 -index 1 $group_means]
+set late {}
+set widest 0.05
+for {set rank 0} {$rank < 3} {incr rank} {
+  set step [expr {[lindex $ranked [expr {2 * $rank + 1}]] - [lindex $ranked [expr {2 * $rank + 3}]]}]
+  if {$step > $widest} {
+    set widest $step
+    set late [lmap {group mean} [lrange $ranked 0 [expr {2 * $rank + 1}]] { set group }]
+  }
+}
+foreach group $late {
+  if {[string match "tap *" $group]} {
+    set inputs [lmap driver [dict get $groups $group] { [$block findInst $driver] findITerm A }]
+  } else {
+    set bank_input [[[$block findInst [lindex [dict get $groups $group] 0]] findITerm A] getNet]
+    set inputs [list [[[$bank_input getFirstOutput] getInst] findITerm CLK]]
+  }
+  foreach input $inputs {
     $input disconnect
     $input connect $spine_net
   }
+}
+if {[llength $late]} {
+  set before $group_means
   estimate_parasitics -placement
   foreach group [dict keys $groups] {
     dict set group_means $group [mean_arrival $group_sample($group) clk_core slow]
   }
-  puts [format "%s: mean %.3f ns, %.3f ns after the next group, moved to the trunk end, now %.3f ns" \
-    $first $first_mean [expr {$first_mean - $second_mean}] [dict get $group_means $first]]
+  foreach group $late {
+    puts [format "%s: mean %.3f ns, %.3f ns step behind it, moved to the trunk end, now %.3f ns" \
+      $group [dict get $before $group] $widest [dict get $group_means $group]]
+  }
 }
 set latest [tcl::mathfunc::max {*}[dict values $group_means]]
 set earliest_group [lindex [lsort -real -stride 2 -index 1 $group_means] 0]
@@ -667,7 +692,7 @@ pad_group [dict get $groups $earliest_group]
 set unit [expr {[mean_arrival $group_sample($earliest_group) clk_core slow] - $before}]
 puts [format "taps and banks: latest mean arrival %.3f ns, pad buffer %.3f ns" $latest $unit]
 foreach group [dict keys $groups] {
-  set count [expr {round(($latest - [dict get $group_means $group]) / $unit)}]
+  set count [expr {int(floor(($latest - [dict get $group_means $group]) / $unit + 0.25))}]
   if {$group eq $earliest_group} {
     incr count -1
   }
