@@ -51,15 +51,6 @@ foreach launch $mode_clocks {
 # test_mode is static through a whole test session.
 set_false_path -from [get_ports test_mode]
 
-# The core OCC's test mux is held on the shift clock. clk_core then reaches
-# the registers through the mode mux alone, as in functional mode, so that
-# the record stream budgets count from the clock path that captures them.
-# With both mux inputs free, rec_ready launched on the longer path through the
-# OCC gate and captured on the shorter one, 0.20 to 0.28 ns worse than
-# sign-off reads it in any mode. The sample OCC's mux stays free, because
-# the ADC inputs need hold repair against the longer capture clock path.
-set_case_analysis 0 [get_pins u_occ_core.u_test_mux.u_cell/S]
-
 # Paths from clk_shift into a functional clock exist in no mode: at a flop
 # the OCC passes one of the two, and capture excludes the ring domain.
 set_false_path -from [get_clocks clk_shift] -to [get_clocks {clk_core clk_smp clk_ring}]

@@ -25,10 +25,3 @@ foreach line [split [read $lef] "\n"] {
   }
 }
 close $lef
-
-# Clock and signal wires per micron as the routed nets of this block get them
-# at sign-off's slow extraction, each net weighted by the square of its length
-# as its delay is. The platform's values read clk_core insertion 0.7 ns high
-# on the tree stage's database (run record, estimate against sign-off).
-set_wire_rc -signal -resistance 1.38E-03 -capacitance 1.59E-04
-set_wire_rc -clock  -resistance 1.63E-03 -capacitance 1.30E-04

@@ -181,12 +181,37 @@ clk_smp). OpenROAD infers none on a mux, and with the flow constraints the
 layout tool infers none either. The check is false, because ``capturing``
 changes only while both OCC clock gates are closed.
 
-6 Not run or open
+6 Applied in the flow
+=====================
+
+The wire values of section 4 were put into ``flow/wire_rc.tcl`` (commit
+c586f8a) and kept. The select hold was tried in three layouts and then
+taken out again, because it hid the capture clock path from hold repair at
+the input ports, which sign-off times in capture mode.
+
+==============================================  =======================================================
+Flow constraints                                Sign-off result (olr150, slack)
+==============================================  =======================================================
+Both test mux selects held (c586f8a)            ``adc_i[4]`` hold -0.060 ns, capture, slow corner
+Only the core OCC's select held (22d70c6)       ``rec_ready`` hold -0.0001 ns, capture, fast corner
+No select held (as in 2.0)                      pass (sections 1 to 5 of *Closure at 150 MHz*)
+==============================================  =======================================================
+
+Sign-off's capture mode clocks both the port reference and the capturing
+register through the OCC, and its hold check on an input port sees the
+longer capture clock. With the selects held, the flow repaired those ports
+against the shorter functional clock path and left them short. Without the
+hold, the flow reads ``rec_ready`` setup 0.20 to 0.28 ns worse than
+sign-off, which only over-constrains that port, and it infers no gating
+check on the selects. The layout tool's inferred gating check on the
+selects appears only where it reads the mode constraints, which no flow
+stage does.
+
+7 Not run or open
 =================
 
-The flow constraints and ``flow/wire_rc.tcl`` were not changed and no
-layout was rebuilt. Both changes were timed on the existing layouts with
-private copies. Whether synthesis, which reads the flow constraints on the
+Sections 1 to 5 time the existing layouts, and the changes were first
+timed there with private copies. Whether synthesis, which reads the flow constraints on the
 RTL, finds the test mux pins by their netlist names was not run. No sign-off
 extraction of 2.0 exists, so its routed figures are the flow's. The typical
 corner was not timed. Capacitance at the fast corner is 0.88 of typical at
