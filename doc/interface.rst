@@ -231,9 +231,9 @@ other nodes and packets with a non-zero status pass unchanged. A read packet
 with a non-zero status still executes its read, which has no side effect,
 and occupies the node for its handshake.
 
-The core answers within 26 core cycles of the request (196 ns), and the
-node has the result 8 ring cycles after the request, 3 cycles before a read
-needs it and 2 before a write does. A request with no acknowledge by then
+The core answers within 26 core cycles of the request (196 ns at 133 MHz,
+173 ns at 150 MHz), and the node has the result 8 ring cycles after the
+request, 3 cycles before a read needs it and 2 before a write does. A request with no acknowledge by then
 (ring cycle 10 after a write is issued, 11 after a read) is dropped and
 answered error. The core then never executes it.
 
@@ -497,3 +497,29 @@ run of the top testbench shifts it in this order at the ports. In a
 capture pattern the ports of the domain under test act on its capture
 pulses as in func mode, so a ``clk_core`` pattern with ``rec_valid`` and
 ``rec_ready`` high transfers one record on each of its two pulses.
+
+
+10  Latency at the two grades
+=============================
+
+Release 3.0 is one layout sold at two grades, with ``clk_core`` at 133 MHz
+(7.518 ns) or 150 MHz (6.667 ns). Every latency of this document counted
+in core cycles keeps its count at both grades, so the ports behave as in
+release 2.0 apart from the time that a count lasts. The table gives those
+times. Counts in ring or sample cycles do not depend on the grade.
+
+=================================================  ============  ==========  ==========
+Latency                                            Core cycles   133 MHz     150 MHz
+=================================================  ============  ==========  ==========
+Core answer to a ring request (section 4.2)        26            195.5 ns    173.3 ns
+Ring accesses answered error after a core reset    31            233.1 ns    206.7 ns
+Schedule sets cleared after a core reset           32            240.6 ns    213.3 ns
+Schedule SRAM ring access (``LANDERS`` + 11)       14            105.3 ns    93.3 ns
+Model update, last bin to the offer                23            172.9 ns    153.3 ns
+Model update, last bin to the pending-set write    24            180.4 ns    160.0 ns
+Transform of one block (``FFT_CYCLES_MAX``)        2,104         15.82 µs    14.03 µs
+=================================================  ============  ==========  ==========
+
+The record stream takes one record per core cycle at most, so its peak
+rate is 133 or 150 Mrecords/s. The sustained rate that the landers make
+does not depend on the grade.

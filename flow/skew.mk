@@ -12,7 +12,7 @@ SKEW_GRADE    ?= $(CLOCK_GRADE)
 SKEW_SDC_DIR  ?= constraints
 SKEW_MODES    ?= func capture
 SKEW_CORNER   ?= slow
-SKEW_OUT      ?= build/h2/skew/$(SKEW_GRADE)
+SKEW_OUT      ?= build/skew/$(SKEW_GRADE)
 SKEW_TIMER    ?= $(or $(TIMER),openroad -exit -no_splash -no_init -threads 1)
 # Classes whose worst slack is below this line are listed, ns
 SKEW_LINE     ?= 0.85

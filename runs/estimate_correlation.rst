@@ -184,10 +184,20 @@ changes only while both OCC clock gates are closed.
 6 Applied in the flow
 =====================
 
-The wire values of section 4 were put into ``flow/wire_rc.tcl`` (commit
-c586f8a) and kept. The select hold was tried in three layouts and then
-taken out again, because it hid the capture clock path from hold repair at
-the input ports, which sign-off times in capture mode.
+The wire values of section 4 and the select hold were put into the flow
+(commit c586f8a), tried on four layouts, and both taken out again (commit
+307cc39). The clock wire values change nothing in the layout tool's own
+stages, which price clock wires by their layers: two builds of the same
+placed database with and without them were equal cell for cell. The signal
+values changed the repairs and the tree, and the layout built with them
+(and without the select hold) had its SRAM clock pins 0.461 ns ahead of the
+mean register arrival, 0.629 ns of skew over every sink of clk_core at
+sign-off's extraction against the limit of 0.6 ns. The same database with
+the platform's values gave 0.284 ns and 0.434 ns and passes, and is the
+final layout. The SRAM lead is not set by the tree stage (run record *Skew
+of the critical classes*, section 6), so the values stay those of the
+platform until it is. The select hold hid the capture clock path from hold
+repair at the input ports, which sign-off times in capture mode.
 
 ==============================================  =======================================================
 Flow constraints                                Sign-off result (olr150, slack)

@@ -20,14 +20,14 @@ layout (final DEF sha256 ``0dcb6b9ad70b…``, after ``a297cb850424…``).
 
 .. code-block:: text
 
-   make BUILD=build/h3/before SYNTH_NETLIST=build/flow/1_synth.v back-end
-   make BUILD=build/h3/after  SYNTH_NETLIST=build/flow/1_synth.v back-end
-   make hold-classes ANALYSIS_IN=build/h3/{before,after}
-   make check-targets BUILD=build/h3/{before,after}
-   make netlist-tests NETLIST=build/h3/after/6_final.v \
-        SCAN_CHAIN_FILE=build/h3/after/3_2_scan_stitch.chains.tsv
-   make scan-shift-netlist-bad NETLIST=build/h3/after/6_final.v \
-        SCAN_CHAIN_FILE=build/h3/after/3_2_scan_stitch.chains.tsv
+   make BUILD=build/scan_order/before SYNTH_NETLIST=build/flow/1_synth.v back-end
+   make BUILD=build/scan_order/after  SYNTH_NETLIST=build/flow/1_synth.v back-end
+   make hold-classes ANALYSIS_IN=build/scan_order/{before,after}
+   make check-targets BUILD=build/scan_order/{before,after}
+   make netlist-tests NETLIST=build/scan_order/after/6_final.v \
+        SCAN_CHAIN_FILE=build/scan_order/after/3_2_scan_stitch.chains.tsv
+   make scan-shift-netlist-bad NETLIST=build/scan_order/after/6_final.v \
+        SCAN_CHAIN_FILE=build/scan_order/after/3_2_scan_stitch.chains.tsv
 
 Each build took 3 to 4 minutes with 4 threads. No sign-off run of either
 layout exists, so ``scripts/bank_trees.py`` was run on its own without
