@@ -347,15 +347,28 @@ release-check-fail:
 	  --report tests/cases/release_failed/report.json olr \
 	  --layout tests/cases/release_failed/final.def $(RELEASE_2_0_DEF)
 
-# The 1.1 abstract, built by the released commit's own makefile, against
-# which the outline and pins of later layouts are compared
+# The released abstracts, each built by its commit's own makefile. The
+# outline, pins and macro places of later layouts are compared against 2.0,
+# whose final DEF must be the released one.
+.PHONY: release-2.0-lef lef-compare-1.1
+
 RELEASE_1_1_LEF = $(RELEASE_1_1)/build/flow/views/$(DESIGN).lef
+RELEASE_2_0_LEF = $(RELEASE_2_0)/build/flow/views/$(DESIGN).lef
 
 release-1.1-lef:
 	cd $(RELEASE_1_1) && $(RELEASE_ENV) make build/flow/views/$(DESIGN).lef
 
+release-2.0-lef:
+	cd $(RELEASE_2_0) && $(RELEASE_ENV) make build/flow/views/$(DESIGN).lef
+
 lef-compare: $(BACK_END)/views/$(DESIGN).lef
-	@test -f $(RELEASE_1_1_LEF) || { echo "lef-compare: $(RELEASE_1_1_LEF) not built, make release-1.1-lef builds it"; exit 1; }
+	@test -f $(RELEASE_2_0_LEF) || { echo "lef-compare: $(RELEASE_2_0_LEF) not built, make release-2.0-lef builds it"; exit 1; }
+	echo "$(RELEASE_2_0_DEF)  $(RELEASE_2_0)/build/flow/6_final.def" | sha256sum --check --quiet
+	$(PYTHON) scripts/lef_compare.py $(RELEASE_2_0_LEF) $(BACK_END)/views/$(DESIGN).lef \
+	  $(RELEASE_2_0)/build/flow/6_final.def $(BACK_END)/6_final.def
+
+lef-compare-1.1: $(BACK_END)/views/$(DESIGN).lef
+	@test -f $(RELEASE_1_1_LEF) || { echo "lef-compare-1.1: $(RELEASE_1_1_LEF) not built, make release-1.1-lef builds it"; exit 1; }
 	$(PYTHON) scripts/lef_compare.py $(RELEASE_1_1_LEF) $(BACK_END)/views/$(DESIGN).lef \
 	  $(RELEASE_1_1)/build/flow/6_final.def $(BACK_END)/6_final.def
 

@@ -16,6 +16,11 @@ VIEW_MODES   = func shift capture
 VIEW_CORNERS = slow typ fast
 VIEW_TIMING  = $(VIEWS)/timing
 
+# One layout is sold at two grades. Each grade gets timing views of its own,
+# named after its constraints (olr at 133 MHz, olr150 at 150 MHz), and the
+# layout views serve both.
+VIEW_GRADES ?= olr olr150
+
 # Typical corner, for the views alone
 export TYP_CELL_LIB  = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export SRAM_TYP_LIBS = $(subst _slow_1p08V_125C.lib,_typ_1p20V_25C.lib,$(SRAM_SLOW_LIBS))
@@ -24,16 +29,26 @@ VIEW_LIBS            = $(SLOW_CELL_LIB) $(TYP_CELL_LIB) $(FAST_CELL_LIB) \
 
 # $(call each_mode_corner,pattern): pattern with MODE and CORNER replaced
 each_mode_corner = $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(subst MODE,$(m),$(subst CORNER,$(c),$(1)))))
+each_grade       = $(foreach g,$(VIEW_GRADES),$(subst GRADE,$(g),$(1)))
 
-VIEW_MODELS  = $(call each_mode_corner,$(VIEWS)/$(DESIGN)_MODE_CORNER.lib)
-VIEW_FILES   = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).def $(VIEWS)/$(DESIGN).lef \
-               $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_nofill.v $(VIEWS)/$(DESIGN).spef \
-               $(foreach m,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(m).sdc) $(VIEW_MODELS) \
-               $(VIEWS)/$(DESIGN)_clock_latency.tsv
+# Parts of a stem such as olr150_func_slow
+view_grade  = $(word 1,$(subst _, ,$(1)))
+view_mode   = $(word 2,$(subst _, ,$(1)))
+view_corner = $(word 3,$(subst _, ,$(1)))
+
+VIEW_LAYOUT  = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).def $(VIEWS)/$(DESIGN).lef \
+               $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_nofill.v $(VIEWS)/$(DESIGN).spef
+VIEW_SDCS    = $(call each_grade,$(foreach m,$(VIEW_MODES),$(VIEWS)/GRADE_$(m).sdc))
+VIEW_MODELS  = $(call each_grade,$(call each_mode_corner,$(VIEWS)/GRADE_MODE_CORNER.lib))
+VIEW_LATENCY = $(call each_grade,$(VIEWS)/GRADE_clock_latency.tsv)
+VIEW_FILES   = $(VIEW_LAYOUT) $(VIEW_SDCS) $(VIEW_MODELS) $(VIEW_LATENCY)
+
+# $(call grade_views,grade): the layout views and those of one grade
+grade_views = $(VIEW_LAYOUT) $(filter $(VIEWS)/$(1)_%,$(VIEW_SDCS) $(VIEW_MODELS) $(VIEW_LATENCY))
 
 # Make would delete these as intermediate files and then rebuild whatever
 # follows from them.
-.SECONDARY: $(foreach m,$(VIEW_MODES),$(VIEWS)/model/$(DESIGN)_$(m).sdc $(VIEW_TIMING)/$(DESIGN)_$(m)_clock.sdc)
+.SECONDARY: $(patsubst $(VIEWS)/%,$(VIEWS)/model/%,$(VIEW_SDCS)) $(patsubst $(VIEWS)/%.sdc,$(VIEW_TIMING)/%_clock.sdc,$(VIEW_SDCS))
 
 VIEWS_COMMON = flow/load.tcl flow/wire_rc.tcl flow/views_parasitics.tcl $(VIEWS_IN) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(VIEW_LIBS)
 
@@ -74,12 +89,13 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_nofill.v &: flow/
 # Mode constraints
 # ------------------------------------------------------------------------------
 
-# Each mode is read in a session of its own and written back with the port
-# budgets resolved to this layout's reference pins, so the chip needs none of
-# the helpers that the constraints source.
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/olr_%.sdc constraints/olr_ports.sdc $(SCAN_SDC) flow/views_sdc.tcl \
-                          $(VIEWS_COMMON) $(VIEWS_SPEF)
-	$(call view_session,flow/views_sdc.tcl,$(VIEWS)/$(DESIGN)_$*,sdc_$*,VIEWS_MODE=$*)
+# Each mode of each grade is read in a session of its own and written back
+# with the port budgets resolved to this layout's reference pins, so the chip
+# needs none of the helpers that the constraints source.
+$(VIEW_SDCS): $(VIEWS)/%.sdc: constraints/%.sdc constraints/$$(call view_grade,$$*)_ports.sdc $(SCAN_SDC) \
+                              flow/views_sdc.tcl $(VIEWS_COMMON) $(VIEWS_SPEF)
+	$(call view_session,flow/views_sdc.tcl,$(VIEWS)/$*,sdc_$*, \
+	  VIEWS_GRADE=$(call view_grade,$*) VIEWS_MODE=$(call view_mode,$*))
 
 # ------------------------------------------------------------------------------
 # Timing models
@@ -87,15 +103,15 @@ $(VIEWS)/$(DESIGN)_%.sdc: constraints/olr_%.sdc constraints/olr_ports.sdc $(SCAN
 
 # The models are written from each mode's constraints without their driving
 # cell, which names a cell of the slow library.
-$(VIEWS)/model/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_%.sdc
+$(VIEWS)/model/%.sdc: $(VIEWS)/%.sdc
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
-# One model for each mode and corner, as $(DESIGN)_MODE_CORNER.lib
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/model/$(DESIGN)_$$(firstword $$(subst _, ,$$*)).sdc flow/views_model.tcl \
-                          $(VIEWS_COMMON) $(VIEWS_SPEF)
-	$(call view_session,flow/views_model.tcl,$(VIEWS)/$(DESIGN)_$*,model_$*,VIEWS_CORNER=$(lastword $(subst _, ,$*)) VIEWS_SDC=$<)
+# One model for each grade, mode and corner, as GRADE_MODE_CORNER.lib
+$(VIEW_MODELS): $(VIEWS)/%.lib: $(VIEWS)/model/$$(call view_grade,$$*)_$$(call view_mode,$$*).sdc flow/views_model.tcl \
+                                $(VIEWS_COMMON) $(VIEWS_SPEF)
+	$(call view_session,flow/views_model.tcl,$(VIEWS)/$*,model_$*,VIEWS_CORNER=$(call view_corner,$*) VIEWS_SDC=$<)
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -113,19 +129,19 @@ $(VIEWS)/$(DESIGN).spef: $(VIEWS_SPEF)
 
 # Latency is measured without the derates of the constraints, as the models'
 # clock tree arcs give it, because the chip applies its own.
-$(VIEW_TIMING)/$(DESIGN)_%_clock.sdc: $(VIEWS)/model/$(DESIGN)_%.sdc
+$(VIEW_TIMING)/%_clock.sdc: $(VIEWS)/model/%.sdc
 	@mkdir -p $(dir $@)
 	grep -v '^set_timing_derate' $< > $@
 
-# One table for each mode and corner, as MODE.CORNER.clock.tsv
-$(VIEW_TIMING)/%.clock.tsv: $(VIEW_TIMING)/$(DESIGN)_$$(basename $$*)_clock.sdc scripts/clock_report.tcl \
+# One table for each grade, mode and corner, as GRADE_MODE_CORNER.clock.tsv
+$(VIEW_TIMING)/%.clock.tsv: $(VIEW_TIMING)/$$(call view_grade,$$*)_$$(call view_mode,$$*)_clock.sdc scripts/clock_report.tcl \
                             flow/wire_rc.tcl $(VIEWS_DEF) $(VIEWS_SPEF) $(VIEW_LIBS)
 	$(call timer_session,scripts/clock_report.tcl,$(VIEW_TIMING)/$*.clock.log, \
-	  CLOCK_DEF=$(VIEWS_DEF) CLOCK_SPEF=$(VIEWS_SPEF) CLOCK_MODE=$(basename $*) \
-	  CLOCK_CORNER=$(subst .,,$(suffix $*)) CLOCK_SDC=$< CLOCK_TSV=$@ \
+	  CLOCK_DEF=$(VIEWS_DEF) CLOCK_SPEF=$(VIEWS_SPEF) CLOCK_MODE=$(call view_mode,$*) \
+	  CLOCK_CORNER=$(call view_corner,$*) CLOCK_SDC=$< CLOCK_TSV=$@ \
 	  CLOCK_SLACK_TSV=$(VIEW_TIMING)/$*.slack.tsv)
 
-$(VIEWS)/$(DESIGN)_clock_latency.tsv: $(call each_mode_corner,$(VIEW_TIMING)/MODE.CORNER.clock.tsv)
+$(VIEW_LATENCY): $(VIEWS)/%_clock_latency.tsv: $$(call each_mode_corner,$(VIEW_TIMING)/$$*_MODE_CORNER.clock.tsv)
 	awk -F '\t' -v OFS='\t' \
 	  'BEGIN { print "mode", "corner", "clock", "sinks", "min_insertion_ns", "max_insertion_ns", "skew_ns" } \
 	   FNR == 1 { for (i = 1; i <= NF; i++) column[$$i] = i; next } \
@@ -139,11 +155,12 @@ $(VIEWS)/$(DESIGN)_clock_latency.tsv: $(call each_mode_corner,$(VIEW_TIMING)/MOD
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
-# The layout's own port times for each mode and corner, as MODE.CORNER.ports.tsv
-$(VIEW_TIMING)/%.ports.tsv: $(VIEWS)/model/$(DESIGN)_$$(basename $$*).sdc scripts/port_timing.tcl \
+# The layout's own port times for each grade, mode and corner, as
+# GRADE_MODE_CORNER.ports.tsv
+$(VIEW_TIMING)/%.ports.tsv: $(VIEWS)/model/$$(call view_grade,$$*)_$$(call view_mode,$$*).sdc scripts/port_timing.tcl \
                             flow/wire_rc.tcl $(VIEWS_DEF) $(VIEWS_SPEF) $(VIEW_LIBS)
 	$(call timer_session,scripts/port_timing.tcl,$(VIEW_TIMING)/$*.ports.log, \
-	  PORT_DEF=$(VIEWS_DEF) PORT_SPEF=$(VIEWS_SPEF) PORT_SDC=$< PORT_CORNER=$(subst .,,$(suffix $*)) PORT_TSV=$@)
+	  PORT_DEF=$(VIEWS_DEF) PORT_SPEF=$(VIEWS_SPEF) PORT_SDC=$< PORT_CORNER=$(call view_corner,$*) PORT_TSV=$@)
 
 # Each model's arcs must agree with the layout's own times within 20 ps or
 # 2%, whichever is larger. Once the views are built, make -j4 runs the timer
@@ -151,20 +168,29 @@ $(VIEW_TIMING)/%.ports.tsv: $(VIEWS)/model/$(DESIGN)_$$(basename $$*).sdc script
 VIEW_TOLERANCE = --tolerance-ns 0.02 --tolerance-pct 2
 VIEW_LAYERS    = --blocked-layers Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 --free-layers TopMetal2 TopVia2
 
-views-check: $(call each_mode_corner,$(VIEW_TIMING)/MODE.CORNER.ports.tsv)
+# $(call views_check_grade,grade): one grade's models and mode constraints
+define views_check_grade
 	$(PYTHON) scripts/views_check.py --lef $(VIEWS)/$(DESIGN).lef --def $(VIEWS)/$(DESIGN).def $(VIEW_LAYERS) \
-	  $(call each_mode_corner,--model MODE CORNER $(VIEWS)/$(DESIGN)_MODE_CORNER.lib $(VIEW_TIMING)/MODE.CORNER.ports.tsv) \
-	  --latency $(VIEWS)/$(DESIGN)_clock_latency.tsv $(VIEW_TOLERANCE) --views $(VIEW_FILES)
+	  $(call each_mode_corner,--model MODE CORNER $(VIEWS)/$(1)_MODE_CORNER.lib $(VIEW_TIMING)/$(1)_MODE_CORNER.ports.tsv) \
+	  $(foreach m,$(VIEW_MODES),--sdc $(VIEWS)/$(1)_$(m).sdc constraints/$(1)_$(m).sdc) \
+	  --latency $(VIEWS)/$(1)_clock_latency.tsv $(VIEW_TOLERANCE) --views $(call grade_views,$(1))
+
+endef
+
+views-check: $(call each_grade,$(call each_mode_corner,$(VIEW_TIMING)/GRADE_MODE_CORNER.ports.tsv))
+	$(foreach g,$(VIEW_GRADES),$(call views_check_grade,$(g)))
 
 # The matching case must pass. An abstract that lost a pin or uses TopMetal2,
 # a model that lost a pin or has one arc changed, a missing table of the
-# layout's times and an empty netlist must be refused.
+# layout's times, an empty netlist and a mode written from the other grade's
+# constraints must be refused.
 VIEWS_CASE  = tests/cases/views_pins
 VIEWS_CHECK = $(PYTHON) scripts/views_check.py --def $(VIEWS_CASE)/olr.def $(VIEW_LAYERS) $(VIEW_TOLERANCE)
 VIEWS_MODEL = --latency $(VIEWS_CASE)/olr_clock_latency.tsv --model func fast
 views-check-fail:
 	$(VIEWS_CHECK) --lef $(VIEWS_CASE)/olr.lef --lib $(VIEWS_CASE)/olr_slow.lib \
-	  $(VIEWS_MODEL) $(VIEWS_CASE)/olr_func_fast.lib $(VIEWS_CASE)/func.fast.ports.tsv --views $(VIEWS_CASE)/olr.lef
+	  $(VIEWS_MODEL) $(VIEWS_CASE)/olr_func_fast.lib $(VIEWS_CASE)/func.fast.ports.tsv \
+	  --sdc constraints/olr150_func.sdc constraints/olr150_func.sdc --views $(VIEWS_CASE)/olr.lef
 	! $(VIEWS_CHECK) --lef $(VIEWS_CASE)/olr_pin_lost.lef --views $(VIEWS_CASE)/olr_pin_lost.lef
 	! $(VIEWS_CHECK) --lef $(VIEWS_CASE)/olr_topmetal2_obs.lef --views $(VIEWS_CASE)/olr_topmetal2_obs.lef
 	! $(VIEWS_CHECK) --lef $(VIEWS_CASE)/olr_topmetal2_pin.lef --views $(VIEWS_CASE)/olr_topmetal2_pin.lef
@@ -174,3 +200,5 @@ views-check-fail:
 	! $(VIEWS_CHECK) --lef $(VIEWS_CASE)/olr.lef \
 	  $(VIEWS_MODEL) $(VIEWS_CASE)/olr_func_fast.lib $(VIEWS_CASE)/missing.ports.tsv --views $(VIEWS_CASE)/olr.lef
 	! $(VIEWS_CHECK) --lef $(VIEWS_CASE)/olr.lef --views $(VIEWS_CASE)/olr.lef $(VIEWS_CASE)/empty.v
+	{ ! $(VIEWS_CHECK) --lef $(VIEWS_CASE)/olr.lef --sdc constraints/olr_func.sdc constraints/olr150_func.sdc \
+	  --views $(VIEWS_CASE)/olr.lef; } | grep "clk_core period is 7.518 ns, constraints/olr150_func.sdc gives 6.667 ns"

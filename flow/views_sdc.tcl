@@ -17,7 +17,7 @@ load_parasitics {slow fast}
 # ------------------------------------------------------------------------------
 
 set ::clock_tree_built 1
-read_sdc constraints/olr_$::env(VIEWS_MODE).sdc
+read_sdc constraints/$::env(VIEWS_GRADE)_$::env(VIEWS_MODE).sdc
 set_propagated_clock [all_clocks]
 
 write_sdc -map_hpins $::env(STAGE_OUT).sdc

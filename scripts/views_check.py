@@ -21,6 +21,8 @@ parser.add_argument("--free-layers", nargs="+", default=["TopMetal2", "TopVia2"]
                     help="layers of the chip, with no pin or obstruction of the block")
 parser.add_argument("--model", nargs=4, action="append", default=[], metavar=("MODE", "CORNER", "LIB", "PORTS"),
                     help="timing model and the layout's own port times (scripts/port_timing.tcl)")
+parser.add_argument("--sdc", nargs=2, action="append", default=[], metavar=("VIEW", "SOURCE"),
+                    help="mode constraints of the views and the constraints they were written from")
 parser.add_argument("--latency", help="clock latency table of the views")
 parser.add_argument("--tolerance-ns", type=float, default=0.02)
 parser.add_argument("--tolerance-pct", type=float, default=2.0)
@@ -130,6 +132,42 @@ for name in args.blocked_layers:
         failures.append(f"{args.lef}: {name} is not blocked over the whole die")
 if macro:
     print(f"obstructions on {' '.join(obstructions) or 'no layer'}")
+
+# ------------------------------------------------------------------------------
+# Mode constraints
+# ------------------------------------------------------------------------------
+
+# Periods and uncertainties are all that tell the grades apart, so each mode's
+# view must carry those of the constraints of its own grade.
+def clock_settings(path):
+    settings = {}
+    for line in read(path).splitlines():
+        name = re.search(r"-name\s+(\S+)", line)
+        period = re.search(r"-period\s+(\S+)", line)
+        if line.lstrip().startswith("create_clock") and name and period:
+            settings[f"{name.group(1)} period"] = float(period.group(1))
+        elif found := re.match(r"\s*set_clock_uncertainty\s+-(setup|hold)\s+(\S+)\s+(.*)", line):
+            for clock in re.findall(r"[A-Za-z_]\w*", found.group(3).replace("get_clocks", "")):
+                settings[f"{clock} {found.group(1)} uncertainty"] = float(found.group(2))
+    return settings
+
+
+for view, source in args.sdc:
+    written, given = clock_settings(view), clock_settings(source)
+    earlier = len(failures)
+    if not given:
+        failures.append(f"{source}: no clock")
+        continue
+    for key in sorted(set(written) | set(given)):
+        if key not in written:
+            failures.append(f"{view}: no {key}, {source} gives {given[key]:g} ns")
+        elif key not in given:
+            failures.append(f"{view}: {key} {written[key]:g} ns, which {source} does not set")
+        elif abs(written[key] - given[key]) > 1e-6:
+            failures.append(f"{view}: {key} is {written[key]:g} ns, {source} gives {given[key]:g} ns")
+    clocks = sorted(key.split()[0] for key in given if key.endswith("period"))
+    if len(failures) == earlier:
+        print(f"{view}: periods and uncertainties of {' '.join(clocks)} as in {source}")
 
 # ------------------------------------------------------------------------------
 # Liberty reading
