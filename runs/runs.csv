@@ -27,3 +27,10 @@ gating full pass 2,6f719bd,signoff (FAIL: goals pending row and record),0.498,0.
 release 2.0,4ac8e22,make signoff clean checkout (PASS),0.498,0.00,0.052,1 (accepted),0,1307609,68925
 trial 150 MHz (2.0 netlist),28f4333,4_cts (placement estimate; olr150 func/capture slow),0.200,0.00,-0.004 (slow; fast not repaired),,,1899467 (cells and macros at the tree; 2.0: 1885854),68167
 release 2.0 rebuild (make release-2.0),4ac8e22 (run from 28f4333),make signoff in a clone (PASS; DEF digest equal),0.498,0.00,0.052,1 (accepted),0,1307609,68925
+3.0 first route at 150 MHz,c55e839,signoff olr150 whole run (FAIL: clocks slew at an OCC register; record not applicable),0.275,0.00,0.027,,0,1318287,70852
+3.0 both OCC test muxes held in the flow,9f692be,signoff olr150 slack/electrical/clocks (FAIL: adc_i[4] hold capture slow; tap fanout 9),0.435,0.00,-0.060,,,,
+3.0 core OCC test mux held,22d70c6,6_final (flow clock check FAIL: clk_core insertion 2.726 ns),0.333 (flow),0.00,0.052 (flow),,,,
+3.0 latest group moved to the trunk end,22d70c6 + tree stage,signoff olr150 slack/electrical/clocks (PASS; insertion 2.721 ns on sign-off extraction over 2.7),0.339,0.00,0.049,,,,
+3.0 up to three groups moved,22d70c6 + tree stage,signoff olr150 slack/electrical (FAIL: rec_ready hold capture fast -0.0001),,0.00,-0.0001,,,,
+3.0 measured signal wire RC,9da2373,signoff olr150 slack/electrical/clocks (PASS; skew over every sink 0.629 ns over 0.6),0.252,0.00,0.017,,,,
+3.0 final,307cc39,signoff olr150 whole run --record (PASS),0.248,0.00,0.044,,0,1317011,70553

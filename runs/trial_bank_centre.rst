@@ -4,9 +4,9 @@
    Clock gates at the centre of their banks
    ==========================================================================
 
-======================================
+==========================================
 Clock gates at the centre of their banks
-======================================
+==========================================
 
 1 Change
 ========
