@@ -18,7 +18,8 @@ Findings DR2-1 to DR2-5 come from a review of the power plan of release
 2.0, clock gating, made before its RTL work. Findings DR3-1 to DR3-6 come
 from a review of the plan of release 3.0, the 150 MHz grade, made before
 its RTL work, and findings R5-1 to R5-4 from reading the records of
-release 2.0 as the starting point of 3.0.
+release 2.0 as the starting point of 3.0. Findings DR4-1 to DR4-5 come from
+a review of the plan's part 10.5, made after the 150 MHz trial.
 
 Each finding is listed with the test or run that covers it and its state:
 passes, fails or open. A cover stays open until that test or run exists and
@@ -697,18 +698,13 @@ sequential proof alone.
        east pins. The transfer is registered as ``pop_q``, the stage reads
        ``queue[read_slot + pop_q]`` and sees the queue non-empty only while
        ``count > pop_q``, and the queue is one entry deeper.
-     - Planned for the 3.0 RTL: an extra bench with random and long
-       ready-low patterns, back-to-back transfers, ready high while valid
-       is low, the first cycle after a core reset and a reset in
-       mid-traffic, each record checked once and in order; the capture
-       run's one record per pulse; a planted fault that repeats a word;
-       the olr150 port timing of ``rec_*``. Measured so far: ``rec_ready``
-       to the output stage +0.705 ns and to the credit +0.770 ns on the
-       2.0 layout at 133 MHz (*Starting point of release 3.0*, section 2),
-       and +0.223 ns and +0.282 ns in func on the 150 MHz trial at the tree
-       stage with the placement estimate (*Placement and clock tree at
-       150 MHz*, section 4), so the pop_q rework is not needed for timing
-       there. Open until the 3.0 layout is timed.
+     - Passes without the rework: on the 3.0 layout (commit ``307cc39``)
+       the live ``rec_ready`` meets the output stage with +0.426 ns in func
+       and +0.391 ns in capture at the slow corner, and hold with
+       +0.378 ns at the fast corner, at 150 MHz (*Closure at 150 MHz*,
+       section 6). The output stage is clocked -0.041 to +0.003 ns from the
+       mean. The RTL of 2.0 is kept, so the pop_q rework, its extra bench
+       and its planted fault were not built.
    * - DR3-2
      - The locked testbench counts output periods of 532 cycles, 4 us only
        at 7.518 ns. At 6.667 ns the stall run asks for 567 held records of
@@ -724,8 +720,11 @@ sequential proof alone.
        passes all 15 runs at both periods, with every log at 7.518 ns equal
        to the locked bench's, the five planted faults caught at both
        periods, and the same 53 mutant verdicts (28 of 30, 17 of 20)
-       (*Testbench at the 150 MHz period*). The revision still has to
-       replace the locked testbench.
+       (*Testbench at the 150 MHz period*). The revision is the locked
+       testbench of 3.0: ``tb/olr_tb.sv`` has the sha256 of the lock
+       (``90351d68…``), the patch reverse-applies to it without fuzz
+       (``make tb-period-patch-check``), and the olr150 bench, coverage and
+       mutants run in CI (``make signoff-design-150``).
    * - DR3-3
      - The estimator's squares and magnitude pipeline is crossed twice on
        the update path, so each added stage costs two cycles. With both
@@ -735,10 +734,12 @@ sequential proof alone.
      - The budget is counted in cycles, each added stage listed with its
        cost, and the count ends at the pending-set write or a check holds
        the offer to 27.
-     - Planned for the 3.0 RTL: the workload goal on a figure that counts
-       to the pending-set write, and the specification's table of stages
-       against the budget. The trial's failing classes are costed in
-       cycles (*150 MHz placement trial*).
+     - Passes: no stage was added, so the update is offered at cycle 23
+       and the pending set written at cycle 24. The project's update offer
+       check holds the offer to 27 on every sign-off run
+       (``make update-offer-check``, a bad report at 28 refused in CI), and
+       the specification, section 4.1, lists the reserve stages with their
+       cost in update cycles.
    * - DR3-4
      - The 133 MHz limits require at least 0.226 ns of setup uncertainty,
        so one SDC at 150 MHz with 0.200 ns fails the ``olr`` sdc check.
@@ -746,8 +747,9 @@ sequential proof alone.
      - Each configuration times the layout at its own period and
        uncertainty: ``olr`` with the mode SDCs at 7.518 ns and 0.226 ns,
        ``olr150`` with its own at 6.667 ns and 0.200 ns.
-     - Open: both configurations exist and pass their lock check. The sdc
-       check of both runs on the 3.0 layout.
+     - Passes: the sdc check of ``olr150`` (32 of 32) and of ``olr`` on
+       the 3.0 layout, each at its own period and uncertainty
+       (*Closure at 150 MHz*).
    * - DR3-5
      - The NCO row quoted the accumulate loop only. The lander select into
        the phase registers was +1.18 ns in 1.0, about +0.35 ns at 150 MHz.
@@ -757,8 +759,10 @@ sequential proof alone.
      - Measured: the lander select is +0.981 ns and the phase accumulate
        loop +1.463 ns on the 2.0 layout at 133 MHz, and +0.561 ns and
        +0.950 ns on the 150 MHz trial (*Placement and clock tree at
-       150 MHz*, section 4), where the early decode is not needed. Planned:
-       timing by class of the NCO on the final 3.0 layout.
+       150 MHz*, section 4), where the early decode is not needed. On the
+       final 3.0 layout the lander select is +1.137 ns at 150 MHz on
+       sign-off's extraction, so no early decode was built
+       (*Closure at 150 MHz*, section 3).
    * - DR3-6
      - For ``rec_ready`` the first register's setup and the hold delay cell
        on the port also come out of the 2.77 ns input budget, which leaves
@@ -767,9 +771,11 @@ sequential proof alone.
      - The input budget is 2.77 ns less setup with the hold cell counted,
        and the output stage and the transfer flop close next to the east
        pins.
-     - Planned: the olr150 port timing of ``rec_ready`` in func and capture
-       at the slow corner and its hold at the fast corner on the 3.0
-       layout. Measured on the 150 MHz trial at the tree stage: 2.432 ns
+     - Passes: on the 3.0 layout ``rec_ready`` meets setup with +0.426 ns
+       (func) and +0.391 ns (capture) at the slow corner and hold with
+       +0.378 ns at the fast corner, through a delay cell as its port
+       buffer (*Closure at 150 MHz*, section 6). Measured on the 150 MHz
+       trial at the tree stage: 2.432 ns
        after setup, less the 0.376 ns by which the output stage is clocked
        ahead of the mean arrival, leaves 2.056 ns; the path takes 1.834 ns
        with a 0.120 ns hold cell on the port, and its hold at the fast
@@ -821,6 +827,87 @@ sequential proof alone.
        3 to 59 with a trace, and the 1.1 banks pass the same bounded check
        (``make gating-context-reach``, *Bad context banks reached from
        reset*).
+   * - DR4-1
+     - The 0.17 to 0.30 ns that the worst path of each class loses to skew
+       is read with derate and before pessimism removal. On the worst path
+       of 2.0 only about 0.065 ns is arrival and about 0.135 ns derate, so
+       balancing gives back little and later banks cost insertion.
+     - serious
+     - Report the loss after pessimism removal split into arrival and
+       derate, balance only the arrival part, reduce the derate part by a
+       longer common path costed in insertion, and budget any deliberate
+       skew.
+     - Passes: ``make skew-split`` gives the split by class. On 2.0 the
+       worst path loses 0.199 ns (0.063 arrival, 0.136 derate), and most
+       other classes 0.007 to 0.033 ns (*Skew of the critical classes*).
+       On the final 3.0 layout the loss is at most 0.209 ns, the arrival
+       part at most 0.073 ns and the derate part 0.080 to 0.139 ns. Every
+       class meets 150 MHz, so no common path was lengthened and no
+       deliberate skew added, with 0.180 ns of insertion left in capture
+       (*Closure at 150 MHz*, section 3).
+   * - DR4-2
+     - Cloning gates per region needs a second spine level, which removes
+       the gates' lead, while the wire saved lies in bank trees drawing
+       2.04 mW. Gate placement explains at most 17.4 of 119.8 mm of added
+       clock wire.
+     - serious
+     - Gates and bank buffers at the centre of their registers, clones
+       only within the spine's depth, regions before the stitch, judged by
+       clock power at 150 MHz, insertion and hold by class.
+     - Tried and not kept: gates at the centre of their banks saved 5 to
+       12 mm of clock wire and 0.57 mW of clock power at 150 MHz, but cost
+       0.04 to 0.24 ns of setup and raised insertion where a spread bank
+       set it (*Clock gates at the centre of their banks*). No gate was
+       cloned, the spine keeps 63 gates in one level, and no region is
+       used. The late groups go to the trunk end instead. ``make
+       bank-trees`` on the final layout: taps 109.2 mm and 15.48 mW, 63
+       banks 208.4 mm and 2.16 mW, gate spine 8.8 mm, clock 20.36 mW of
+       the run's power at 150 MHz (first 3.0 route 108.3 mm, 208.3 mm,
+       20.17 mW; 2.0 at 133 MHz 111.8 mm, 213.2 mm). The longest bank
+       branch, 2.3 mm, belongs to the FFT multiply bank, whose gate
+       placement left 1,100 µm from its 145 registers; it is the bank that
+       the tree stage moved to the trunk end. Hold buffers fell to 992
+       (2.0: 1,354), and scan hops between leaf trees from 4,233 to 137
+       (*Closure at 150 MHz*, section 5).
+   * - DR4-3
+     - The clock report takes skew over register pins only: 0.238 ns on
+       2.0, 0.425 ns with the SRAM clock pins. An earlier SRAM clock would
+       pass a domain over 0.6 ns. Its figures come from the flow's
+       extraction.
+     - serious
+     - Skew per domain over every sink, SRAM pins included, an SRAM lead
+       budgeted from it, and the closing figures on sign-off's extraction.
+     - Passes: the clock report takes skew over every sink and reports the
+       register skew and the SRAM lead beside it, and the check refuses a
+       domain over 0.6 ns through its SRAM pins
+       (``tests/cases/clock_sram_lead.tsv``) and a table without those
+       columns. On the final layout with sign-off's extraction
+       (``make clock-report-signoff``): skew at most 0.434 ns, register
+       skew 0.251 ns, SRAM lead 0.284 ns of a budget of 0.349 ns, insertion
+       at most 2.520 ns (*Closure at 150 MHz*, section 4). One trial layout
+       with other wire values reached 0.629 ns and was refused.
+   * - DR4-4
+     - Part 10.5 said no hold cell is expected on ``rec_ready``, but the
+       trial's path carries one, and its output stage is clocked 0.376 ns
+       ahead of the mean.
+     - moderate
+     - Bring the port flops within 0.3 ns of the mean first, then read
+       setup and hold at both grades before deciding the rework.
+     - Passes: on the routed 3.0 layout the output stage is clocked
+       -0.041 to +0.003 ns from the mean in every mode and corner
+       (``make port-offsets``, which refuses a stage over 0.3 ns), with a
+       delay cell as the port buffer. Setup and hold of ``rec_*`` meet at
+       both grades (*Closure at 150 MHz*, section 6).
+   * - DR4-5
+     - The draft work order asked for SIGNOFF PASS of ``olr150`` and also
+       allowed 150 MHz misses to stand in ``tb/pending``.
+     - moderate
+     - Two end states, named in the closing note and the README.
+     - Passes, first end state: ``make signoff`` in a clean checkout of
+       ``5f863da`` gave SIGNOFF PASS for ``olr150`` and for ``olr`` on the
+       3.0 layout, ``tb/pending`` is empty, and every project check passed
+       on the final netlist (*Closure at 150 MHz*, section 2). The README
+       and the closing record name this state.
 
 The gated RTL of release 2.0 (commit ``9b7a347``) left the survivors below
 in the sign-off's mutant draw. The locked testbench can't change, so the

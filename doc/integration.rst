@@ -13,11 +13,13 @@ then rebuilt in the closure pass (*Closure pass: every class of miss at its
 cause*), whose layout is built by the flow of commit ``c9fbd72``. That
 layout was released as 1.0 and, with a change in its metals, as 1.1.
 Release 2.0 is a new layout in the same outline, built by the flow of
-commit ``6f719bd`` and called the 2.0 layout below. Its figures come from
-the clock report, the views, the netlist tests and the sign-off run of
-that layout. Figures of the closure layout are kept where 2.0 did not
-change them or where the run was not repeated on 2.0, and every figure
-names its run.
+commit ``6f719bd`` and called the 2.0 layout below. Release 3.0 is a new
+layout of the 2.0 RTL in the same outline, built at 150 MHz by the flow of
+commit ``307cc39`` and called the 3.0 layout, which serves both grades of
+section 1.3. Figures of sections 1.3, 3 and 5.2 are those of the 3.0
+layout where they say so. Figures of the earlier layouts are kept where
+3.0 did not change them or where the run was not repeated on 3.0, and
+every figure names its run.
 
 
 1  The block
@@ -112,6 +114,63 @@ views of 1.1 are built in the release's own commit (``c5a0767``), where
 ``build/release_1_1`` and rebuilds 1.1 there (section 8).
 
 
+1.3  Release 3.0 and its two grades
+-----------------------------------
+
+Release 3.0 is one layout sold at two grades of ``clk_core``. The chip
+picks the grade by its core oscillator and takes the timing views of that
+grade (section 8). Everything else, the LEF, the GDS, the netlists and the
+SPEF, is one set for both.
+
+=========  =========  ===========  =========================  ============================
+Grade      clk_core   Setup        Sign-off configuration     Timing views
+                      uncertainty
+=========  =========  ===========  =========================  ============================
+133 MHz    7.518 ns   0.226 ns     ``signoff/olr.toml``       ``olr_MODE_CORNER.lib``
+150 MHz    6.667 ns   0.200 ns     ``signoff/olr150.toml``    ``olr150_MODE_CORNER.lib``
+=========  =========  ===========  =========================  ============================
+
+``clk_smp``, ``clk_ring`` and ``clk_shift`` and every port budget in ns are
+the same at both grades. The RTL is that of 2.0, so every latency counted
+in core cycles keeps its count, and *olr interface*, section 10, gives the
+latencies in ns at both grades. ``make lef-compare`` compares the 3.0
+abstract with that of 2.0 (built from commit ``4ac8e22`` by ``make
+release-2.0-lef``) and the macro places of the two final DEFs, and printed
+"SIZE and every PIN equal, every macro in the same place and orientation"
+(SIZE 2145.6 BY 1440.18, 183 pins, 7 macros). A chip that floorplanned 2.0
+takes 3.0 without a change to its floorplan or its supply connection. It
+must take the 3.0 views, the 3.0 chain files and the 3.0 latencies of
+section 3.2.
+
+The figures of the 3.0 layout are summarized below. Timing comes from the
+sign-off runs of the two grades, insertion and skew from the clock report
+on sign-off's extraction (section 3.1), and power from sign-off's power
+check on the sustained workload at the typical corner.
+
+==========================================  ================  ================  ================
+Figure                                      2.0 at 133 MHz    3.0 at 133 MHz    3.0 at 150 MHz
+==========================================  ================  ================  ================
+Setup slack, every mode, slow               +0.498 ns         +1.073 ns         +0.248 ns
+Hold slack, every mode, fast                +0.052 ns         +0.044 ns         +0.044 ns
+Power, sustained workload, typical corner   43.96 mW          43.48 mW          47.07 mW
+Clock power                                 18.90 mW          18.43 mW          20.37 mW
+``clk_core`` insertion, capture, slow       2.488 ns          2.520 ns          2.520 ns
+Skew, every sink, worst domain and mode     0.425 ns          0.434 ns          0.434 ns
+``rec_ready`` setup, capture, slow          not run           +1.216 ns         +0.391 ns
+Placed cells                                68,925            70,553            70,553
+Hold buffers                                1,354             992               992
+Clock wire                                  378.6 mm          369.7 mm          369.7 mm
+Static IR drop                              0.26%             0.28%             0.31%
+Shift power at 25 MHz                       45.76 mW          45.87 mW          45.87 mW
+==========================================  ================  ================  ================
+
+The record stream's ``rec_ready`` meets hold with +0.378 ns at the fast
+corner at both grades, and the outputs keep +0.149 ns of hold. The scan
+chains and capture enables are those of section 6, with new chain files.
+Shift power is an estimate at the typical corner with the SRAM outputs
+idle (``make shift-power``).
+
+
 2  Pins and clocks
 ==================
 
@@ -171,7 +230,7 @@ multiplexer lies within 96.5 µm of a clock pin.
 ===============  ===========  =========================  =====================================
 Pin              Frequency    Source on the chip         First cell in the block
 ===============  ===========  =========================  =====================================
-``clk_core``     133 MHz      oscillator pad             ``u_occ_core`` (OCC)
+``clk_core``     133/150 MHz  oscillator pad             ``u_occ_core`` (OCC)
 ``clk_smp``      64 MHz       ADC forwarded clock        ``u_occ_smp`` (OCC)
 ``clk_ring``     20 MHz       register ring              ``u_ring_clk_mux``
 ``clk_shift``    25 MHz       test pad                   both OCCs and ``u_ring_clk_mux``
@@ -200,48 +259,44 @@ chip needs no knowledge of the gates or of which registers they hold.
 3.1  Insertion and skew
 -----------------------
 
-The table gives the figures of the clock report (``make clock-report``) of
-the 2.0 layout (commit ``6f719bd``). The report reads that layout with the
-flow's extracted parasitics, one mode and corner at a time with the mode's
-own constraints, derates and input driver. Insertion is the latest arrival
-at any register or SRAM clock pin, gated or not, and skew is the spread of
-the latest arrivals over the registers. The registers of the clock
-controllers, which run ahead of the OCC multiplexers, are not counted.
+The table gives the figures of the clock report of the 3.0 layout (commit
+``307cc39``) on sign-off's extraction (``make clock-report-signoff``, one
+SPEF for each corner). The report reads the layout one mode and corner at
+a time with the mode's own constraints, derates and input driver.
+Insertion is the latest arrival at any register or SRAM clock pin, gated
+or not. Skew is the spread of the latest arrivals over every sink of the
+domain, the SRAM clock pins included, and the register skew the same over
+the registers alone. The registers of the clock controllers, which run
+ahead of the OCC multiplexers, are not counted. Figures are in ns.
 
-=======  ==============  ======  ===============  ==========  ===============  ==========
-Mode     Clock           Sinks   Insertion, slow  Skew, slow  Insertion, fast  Skew, fast
-=======  ==============  ======  ===============  ==========  ===============  ==========
-func     ``clk_core``    8,527   2.155 ns         0.238 ns    1.024 ns         0.121 ns
-func     ``clk_smp``     1,421   2.112 ns         0.026 ns    0.936 ns         0.023 ns
-func     ``clk_ring``    391     2.346 ns         0.014 ns    1.054 ns         0.012 ns
-shift    ``clk_shift``   10,339  2.570 ns         0.238 ns    1.198 ns         0.121 ns
-capture  ``clk_core``    8,527   2.488 ns         0.238 ns    1.160 ns         0.121 ns
-capture  ``clk_smp``     1,421   2.434 ns         0.026 ns    1.068 ns         0.023 ns
-capture  ``clk_shift``   391     2.519 ns         0.014 ns    1.129 ns         0.012 ns
-=======  ==============  ======  ===============  ==========  ===============  ==========
+=======  ==============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+Mode     Clock           Sinks   Insertion   Skew        Registers   Insertion   Skew        Registers
+                                 slow        slow        slow        fast        fast        fast
+=======  ==============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+func     ``clk_core``    8,527   2.198       0.434       0.251       1.058       0.253       0.187
+func     ``clk_smp``     1,421   1.994       0.029       0.029       0.873       0.023       0.023
+func     ``clk_ring``    391     2.370       0.015       0.015       1.038       0.016       0.016
+shift    ``clk_shift``   10,339  2.659       0.434       0.251       1.250       0.253       0.201
+capture  ``clk_core``    8,527   2.520       0.434       0.251       1.190       0.253       0.187
+capture  ``clk_smp``     1,421   2.337       0.029       0.029       1.011       0.023       0.023
+capture  ``clk_shift``   391     2.551       0.015       0.015       1.115       0.016       0.016
+=======  ==============  ======  ==========  ==========  ==========  ==========  ==========  ==========
 
-The ``clk_shift`` figure in shift mode is taken over all 10,339 scan flops
-(8,527 core, 1,421 smp and 391 ring), and in capture mode over the ring
-domain. The limit is 2.7 ns for ``clk_core`` and ``clk_smp``, OCC and gate
-included, which the 2.0 layout meets by 0.212 ns (``clk_core`` in capture
-mode), and the 2.0 plan of 2.5 ns is met by 0.012 ns. The skew within a
-domain is at most 0.6 ns in every mode, met by 0.362 ns (``clk_core`` in
-func and capture modes and ``clk_shift`` in shift mode). ``clk_smp`` and
-``clk_ring`` are padded to the ``clk_core`` latency. The clock report of the
-closure layout gave 2.411 ns for ``clk_core`` in capture mode at the slow
-corner, so 2.0 is 0.077 ns later there. Against the closure layout every
-insertion of the table is up to 0.092 ns later at the slow corner
-(``clk_smp``) and up to 0.033 ns later at the fast corner (``clk_core`` in
-func mode), except ``clk_shift`` in capture mode, which is 0.010 ns
-earlier at the slow corner. The clock budgets of 2.0 are derived in the
-specification, section 9.1.
+The limit is 2.7 ns of insertion for ``clk_core`` and ``clk_smp``, OCC and
+gate included, which the 3.0 layout meets by 0.180 ns (``clk_core`` in
+capture mode; 2.0: 2.488 ns on the flow's extraction), and 0.6 ns of skew
+per domain, met by 0.166 ns. The nine SRAM clock pins of ``clk_core`` lead
+the mean register arrival by up to 0.284 ns at the slow corner, within the
+0.349 ns that the register skew leaves of the limit. On 2.0 the register
+skew was 0.238 ns and the skew with the SRAM pins 0.425 ns. The
+``clk_shift`` figure in shift mode is taken over all 10,339 scan flops, and
+in capture mode over the ring domain. ``clk_smp`` and ``clk_ring`` are
+padded to the ``clk_core`` latency.
 
 The register clock arrival on port paths must be within ±0.3 ns of the
-mean. In the sign-off run of the 2.0 layout the port registers lie within
-0.036 ns of the mean on ``clk_core``, 0.011 ns on ``clk_smp`` and 0.006 ns
-on ``clk_ring`` in func and capture modes, and within 0.077 ns on
-``clk_shift`` in shift mode. These are the largest over the three corners,
-all at the slow corner.
+mean. In the sign-off runs of the 3.0 layout the record stream's output
+stage lies within -0.041 to +0.003 ns of the mean on ``clk_core`` and
+-0.039 to +0.012 ns on ``clk_shift`` (``make port-offsets``).
 
 3.2  Latency for the chip
 -------------------------
@@ -257,20 +312,21 @@ models at zero slew, so a chip that times the block through its models
 sees the same figure. The OCCs' own registers run ahead of the
 multiplexers, about 0.15 ns from the pin at the slow corner, and are not
 counted. They give the models' earliest clock tree arc. The table below
-gives the figures of the 2.0 layout (commit ``6f719bd``, ``make views``)
-in ns.
+gives the figures of the 3.0 layout (commit ``307cc39``, ``make views``,
+the flow's extraction) in ns. Both grades have the same table
+(``olr_clock_latency.tsv`` and ``olr150_clock_latency.tsv``).
 
 =======  =============  ======  ===========  ===========  ===========
 Mode     Clock          Sinks   Slow         Typ          Fast
                                 min to max   min to max   min to max
 =======  =============  ======  ===========  ===========  ===========
-func     ``clk_core``   8,527   1.522–1.928  1.015–1.289  0.728–0.929
-func     ``clk_smp``    1,421   1.881–1.910  1.204–1.228  0.832–0.855
-func     ``clk_ring``   391     2.174–2.192  1.400–1.414  0.976–0.989
-shift    ``clk_shift``  10,339  2.000–2.409  1.311–1.586  0.925–1.127
-capture  ``clk_core``   8,527   1.843–2.252  1.208–1.484  0.861–1.063
-capture  ``clk_smp``    1,421   2.190–2.222  1.388–1.413  0.960–0.984
-capture  ``clk_shift``  391     2.342–2.360  1.502–1.517  1.049–1.062
+func     ``clk_core``   8,527   1.534–1.946  1.046–1.335  0.747–0.989
+func     ``clk_smp``    1,421   1.798–1.828  1.160–1.179  0.801–0.824
+func     ``clk_ring``   391     2.182–2.199  1.404–1.421  0.977–0.994
+shift    ``clk_shift``  10,339  2.006–2.422  1.340–1.632  0.944–1.188
+capture  ``clk_core``   8,527   1.840–2.256  1.230–1.522  0.875–1.119
+capture  ``clk_smp``    1,421   2.125–2.159  1.355–1.377  0.937–0.961
+capture  ``clk_shift``  391     2.357–2.374  1.510–1.528  1.053–1.070
 =======  =============  ======  ===========  ===========  ===========
 
 The minimum is the earliest arrival at any register or SRAM clock pin, and
@@ -369,18 +425,24 @@ only, on the kit's typical standard cell and SRAM views, so every figure
 below is an estimate for that corner. The functional power comes from the
 sign-off runs, with the activity of the sustained workload run of the
 testbench. The table below gives it by group in mW for the sign-off run of
-release 1.1 (configuration ``olr-status_w1c``, commit ``c5a0767``) and
-that of the 2.0 layout. The goal of release 2.0 is 55.7 mW.
+release 1.1 (configuration ``olr-status_w1c``, commit ``c5a0767``), that
+of the 2.0 layout, and the two sign-off runs of the 3.0 layout (commit
+``307cc39``), whose workload runs at each grade's period. The goal is
+55.7 mW, at 150 MHz from release 3.0 on.
 
-==================  =======  =======
-Group               1.1      2.0
-==================  =======  =======
-Clock               28.05    18.90
-Sequential          48.23    21.53
-Combinational       3.23     3.36
-Macro               0.171    0.167
-Total               79.68    43.96
-==================  =======  =======
+==================  =======  =======  ============  ============
+Group               1.1      2.0      3.0, 133 MHz  3.0, 150 MHz
+==================  =======  =======  ============  ============
+Clock               28.05    18.90    18.43         20.37
+Sequential          48.23    21.53    21.48         23.13
+Combinational       3.23     3.36     3.40          3.40
+Macro               0.171    0.167    0.167         0.159
+Total               79.68    43.96    43.48         47.07
+==================  =======  =======  ============  ============
+
+The split of 3.0 by unit at 150 MHz is in *Closure at 150 MHz*, section
+7. The paragraphs below describe 2.0, whose split by unit 3.0 follows
+within 0.6 mW a unit once scaled to its clock.
 
 Of the 35.72 mW saved, 26.70 mW comes from the registers and 9.15 mW from
 the clock tree, while the logic takes 0.13 mW more.
@@ -426,8 +488,8 @@ run's own figure within 1%. The context alone saves 18.84 mW. The shared
 clock grows by 1.02 mW and the SRAM wrappers by 0.82 mW. The mixer and the
 front end have no banks, and their power is unchanged within 0.3 mW.
 
-The table below gives the power in scan shift of the 2.0 layout. It comes
-from ``make shift-power`` on the final DEF and SPEF of the 2.0 layout, with
+The table below gives the power in scan shift of the 3.0 and 2.0 layouts.
+It comes from ``make shift-power`` on the final DEF and SPEF of each, with
 the shift mode constraints and the activity of a scan shift simulation of
 the final netlist at a ``clk_shift`` period of 40 ns (25 MHz), with
 ``clk_core`` and ``clk_smp`` running as on the tester. The simulation
@@ -435,22 +497,25 @@ shifts random bits through all 32 chains and the activity is taken over
 400 shift cycles (16 µs) once every chain is full, so that each scan flop
 output changes in about half of the cycles. ``scan_en`` opens every
 functional gate in shift, so every bank shifts and the gates save nothing
-there. The run is recorded in *Starting point of release 3.0*, section 6.
+there. The 2.0 run is recorded in *Starting point of release 3.0*,
+section 6, and the 3.0 run (commit ``307cc39``) in *Closure at 150 MHz*,
+section 7. Shift power does not depend on the grade.
 
-=====================  =======================
-Figure                 Scan shift, 25 MHz
-=====================  =======================
-Total                  45.76 mW
-Internal               34.44 mW
-Switching              11.30 mW
-Leakage                0.019 mW
-Clock tree             8.76 mW
-Toggle rate            0.497 per shift cycle
-=====================  =======================
+=====================  =======================  =======================
+Figure                 3.0, scan shift, 25 MHz  2.0, scan shift, 25 MHz
+=====================  =======================  =======================
+Total                  45.87 mW                 45.76 mW
+Internal               34.48 mW                 34.44 mW
+Switching              11.37 mW                 11.30 mW
+Leakage                0.019 mW                 0.019 mW
+Clock tree             8.57 mW                  8.76 mW
+Toggle rate            0.498 per shift cycle    0.497 per shift cycle
+=====================  =======================  =======================
 
 The clock tree figure is the clock group of the timer's report, which is
-included in the internal and switching figures. Of the shift total,
-26.99 mW is in the registers, 6.55 mW in the logic and 3.45 mW in the SRAM
+included in the internal and switching figures. On 3.0, 27.03 mW of the
+shift total is in the registers, 6.78 mW in the logic and 3.48 mW in the
+SRAM macros. On 2.0, 26.99 mW was in the registers, 6.55 mW in the logic and 3.45 mW in the SRAM
 macros. The toggle rate is the mean number of transitions per ``clk_shift``
 cycle over the Q outputs of the 10,459 scan flop cells, the spare flops
 included. The same run on the 1.1 layout gave 43.53 mW, of which 5.82 mW
@@ -734,9 +799,12 @@ shift and capture.
 ``make views`` writes the views below into ``build/flow/views/`` from the
 final database of the layout, ``build/flow/6_final.odb``, and the DEF, SPEF
 and GDS written beside it. ``VIEWS`` and ``VIEWS_IN`` name another folder
-and database. The run takes about five minutes. The views of release 2.0
-are those that ``make views`` wrote from the 2.0 layout (commit
-``6f719bd``).
+and database. The run takes about eight minutes. The views of release
+3.0 are those that ``make views`` wrote from the 3.0 layout (commit
+``307cc39``). The layout views are one set, and each grade has its own
+constraints, models and latency table, named after its constraints
+(``olr`` for 133 MHz, ``olr150`` for 150 MHz, ``VIEW_GRADES`` in
+``flow/views.mk``).
 
 ===================================  =========================================
 View                                 Content
@@ -753,13 +821,13 @@ View                                 Content
                                      the only cells of the layout without a
                                      logic function
 ``olr.spef``                         extracted parasitics, for every corner
-``olr_func.sdc``,                    constraints of each mode, with the port
-``olr_shift.sdc``,                   budgets resolved to the reference pins
-``olr_capture.sdc``                  of this layout
-``olr_MODE_CORNER.lib``              timing model of one mode at one corner,
-                                     nine files
-``olr_clock_latency.tsv``            clock insertion delay of each mode,
-                                     corner and clock
+``GRADE_func.sdc``,                  constraints of each mode, with the port
+``GRADE_shift.sdc``,                 budgets resolved to the reference pins
+``GRADE_capture.sdc``                of this layout, for each grade
+``GRADE_MODE_CORNER.lib``            timing model of one mode at one corner,
+                                     nine files for each grade
+``GRADE_clock_latency.tsv``          clock insertion delay of each mode,
+                                     corner and clock, for each grade
 ===================================  =========================================
 
 The corners are those of the kit's Liberty views below. Each model is
@@ -812,27 +880,29 @@ the model counts the OCC's half-cycle path as 4.78 ns at the slow corner
 against 2.52 ns in the timer on the closure layout. With ``-j4`` the check
 takes about two and a half minutes.
 
-The check passed on the views of the 2.0 layout (commit ``6f719bd``,
-``make views views-check``) with the results below. A difference is the
-model's arc less the timer's, and every arc is within the tolerance. The
-arcs not compared are those of the untimed ports named above.
+On the 3.0 layout (commit ``307cc39``, ``make views views-check``) the
+check passed for both grades, which give the same arcs, with the results
+below. A difference is the model's arc less the timer's, and every arc is
+within the tolerance. Each mode SDC of a view carries the clock periods and
+uncertainties of its grade's constraints (``--sdc``), the only check that
+tells the two grades' views apart: their models differ only in the
+minimum period of ``clk_core``.
 
-=======  ======  ========  ================  ===============================  ============
-Mode     Corner  Arcs      Worst difference  Arc                              Not compared
-=======  ======  ========  ================  ===============================  ============
-func     slow    438       −5.7 ps           ``adc_q[2]`` hold, rise          129
-func     typ     438       −3.0 ps           ``ring_in_data[6]`` hold, rise   129
-func     fast    438       −1.5 ps           ``ring_in_data[7]`` hold, rise   129
-shift    slow    330       +6.3 ps           ``scan_out[10]`` late, rise      189
-shift    typ     330       +3.2 ps           ``ring_in_data[7]`` hold, fall   189
-shift    fast    330       +1.7 ps           ``ring_in_data[1]`` hold, rise   189
-capture  slow    438       −5.7 ps           ``adc_i[1]`` hold, rise          131
-capture  typ     438       +3.6 ps           ``rec_data[17]`` early, rise     131
-capture  fast    438       −1.9 ps           ``adc_i[4]`` setup, fall         131
-=======  ======  ========  ================  ===============================  ============
+=======  ======  ========  ================  ===============================
+Mode     Corner  Arcs      Worst difference  Arc
+=======  ======  ========  ================  ===============================
+func     slow    438       −4.5 ps           ``adc_i[0]`` hold, rise
+func     typ     438       −2.6 ps           ``ring_in_data[7]`` hold, fall
+func     fast    438       +0.9 ps           ``rec_data[18]`` late, fall
+shift    slow    330       −5.0 ps           ``scan_in[0]`` hold, rise
+shift    typ     330       +3.3 ps           ``ring_out_data[7]`` early, fall
+shift    fast    330       −1.8 ps           ``scan_in[5]`` setup, rise
+capture  slow    438       −4.4 ps           ``adc_i[0]`` hold, fall
+capture  typ     438       −4.0 ps           ``adc_q[2]`` setup, fall
+capture  fast    438       −2.0 ps           ``adc_q[4]`` setup, fall
+=======  ======  ========  ================  ===============================
 
-The worst difference over all modes and corners is 6.3 ps. The views checks
-of releases 1.0 and 1.1 gave 9.1 ps.
+The worst difference over all modes and corners is 5.0 ps (2.0: 6.3 ps).
 
 ``make views-check-fail`` must see every broken case in
 ``tests/cases/views_pins`` refused. One of them is a fast func model whose
@@ -851,8 +921,11 @@ commit ``c5a0767`` into ``build/release_1_1``, runs that commit's
 layout and applies the change of 1.1, and then checks the sign-off verdicts
 and the sha256 of both final DEFs against those of the release.
 ``make release-1.1-lef`` then builds the 1.1 abstract in the same folder
-with that commit's makefile, and ``make lef-compare`` compares it and the
-1.1 macro places with the current layout (section 1.2).
+with that commit's makefile, and ``make lef-compare-1.1`` compares it and
+the 1.1 macro places with the current layout. ``make release-2.0-lef``
+builds the 2.0 abstract in the clone of ``make release-2.0``, and ``make
+lef-compare`` compares it and the 2.0 macro places with the current layout
+(section 1.3), after checking the digest of the 2.0 final DEF.
 ``make lef-compare-fail`` must see a LEF that lost a pin and a DEF with a
 flipped macro refused.
 

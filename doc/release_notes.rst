@@ -2,10 +2,95 @@
 olr release notes
 ==============================
 
-1  Release 2.0
+1  Release 3.0
 ==============
 
 1.1  Change
+-----------
+
+Release 3.0 is the 150 MHz grade of the ``olr`` receiver, for a chip whose
+core oscillator runs at 150 MHz. It keeps the RTL, function and register
+interface of release 2.0 (ID 0x4F4C5202) and its outline, pins, pin
+layers, power grid and macro places, so the chip takes the 3.0 LEF in
+place of the 2.0 one. One layout serves both grades: it is built at
+150 MHz and signed off as ``olr150`` (clk_core 6.667 ns, setup uncertainty
+0.200 ns) and as ``olr`` (7.518 ns, 0.226 ns).
+
+- The RTL is that of 2.0, frozen at commit 9b7a347. The 2.0 netlist placed
+  and treed at 150 MHz had +0.200 ns (*Placement and clock tree at
+  150 MHz*), and the routed 3.0 layout closes every class without a new
+  stage, so the model update keeps 23 cycles to the offer.
+- The testbench is the revision that takes its cycle counts from the
+  period (*Testbench at the 150 MHz period*), which is the locked bench.
+- The layout is built at the 150 MHz constraints. The scan chains follow
+  the leaf clock trees, the SRAM output registers stay at their pins, and
+  the latest clock groups leave the trunk end, so insertion stays under
+  2.7 ns (*Closure at 150 MHz*).
+- Every latency in core cycles is that of 2.0; the interface document,
+  section 10, gives them in ns at both grades.
+
+The scan chains are new, so a tester program of 2.0 needs the 3.0 chain
+files. The timing views come in one set for each grade.
+
+1.2  Figures
+------------
+
+The figures come from ``make signoff-record`` on the layout of commit
+``307cc39`` (final DEF sha256 ``d14c608c49ab…``), which gave SIGNOFF PASS
+for ``olr150`` and for ``olr`` (30 checks passed each, with frozen,
+rebuilt, levels and record not applicable), and from the project's checks
+on its final netlist (*Closure at 150 MHz*). Insertion and skew come from
+the clock report on sign-off's extraction (2.0: the flow's extraction),
+and coverage (97.1%, 95.6%), mutants (28/30, 17/20) and planted faults
+(5 of 5) are those of both runs. ``make signoff`` in a clean checkout of commit 5f863da (the layout of
+307cc39 with the record of both grades) rebuilt the layout to GDS bit for
+bit (final DEF sha256 ``d14c608c49ab…``) and gave **SIGNOFF PASS olr150**
+and **SIGNOFF PASS olr**, 31 checks passed each (lock and record
+included; frozen, rebuilt and levels not applicable). Every project check
+that followed passed: port offsets and the update offer check of both
+runs, scan shift through 32 chains, OCC 15 cases at 6.667 and 7.518 ns,
+four-state reset, capture of core, smp and ring with the bank check, the
+status run on the final netlist, target check and utilization, the STATUS
+proof and its bad copy, every gating proof with its bad copies, the
+context's bounded checks and the duty of every gate, in 97 minutes.
+
+==========================================  ================  ================  ================
+Figure                                      2.0 at 133 MHz    3.0 at 133 MHz    3.0 at 150 MHz
+==========================================  ================  ================  ================
+Setup slack, every mode, slow               +0.498 ns         +1.073 ns         +0.248 ns
+Hold slack, every mode, fast                +0.052 ns         +0.044 ns         +0.044 ns
+Power, sustained workload, typical corner   43.96 mW          43.48 mW          47.07 mW
+Clock power                                 18.90 mW          18.43 mW          20.37 mW
+``clk_core`` insertion, capture, slow       2.488 ns          2.520 ns          2.520 ns
+Skew, every sink, worst domain and mode     0.425 ns          0.434 ns          0.434 ns
+``rec_ready`` setup, capture, slow          not run           +1.216 ns         +0.391 ns
+Placed cells                                68,925            70,553            70,553
+Hold buffers                                1,354             992               992
+Clock wire                                  378.6 mm          369.7 mm          369.7 mm
+Static IR drop                              0.26%             0.28%             0.31%
+Shift power at 25 MHz                       45.76 mW          45.87 mW          45.87 mW
+==========================================  ================  ================  ================
+
+1.3  Listed misses and limits of the checks
+-------------------------------------------
+
+- Power is an estimate on typical views with typical-only SRAM models.
+- The SRAM clock lead is not set by the tree stage. It used 0.284 ns of a
+  budget of 0.349 ns on the final layout and 0.461 ns on a trial layout.
+- The output registers of ``u_snap_ram0`` drift up to 224.5 µm along their
+  row in the last legalizing; their reads meet with +0.513 ns.
+- The flow times ``rec_ready`` setup 0.20 to 0.28 ns worse than sign-off,
+  because it clocks the port reference through the OCC path and the
+  register through the mode multiplexer. Holding the OCC test-mux select
+  in the flow hid capture-mode hold at the input ports and was taken out.
+- The resampler is shown equal to its 1.1 form by comparison, one
+  global-route edge stays over capacity under the allowance of 1.0, and the
+  SRAMs are black boxes to DRC and LVS, as in 2.0.
+
+2  Release 2.0
+==============
+
+2.1  Change
 -----------
 
 Release 2.0 is a re-spin of the ``olr`` receiver for power. It keeps the
@@ -32,7 +117,7 @@ place of 1.1 without a floorplan change. The scan chains are new: a
 tester program of 1.1 needs the 2.0 chain files. The RTL is frozen at
 commit 9b7a347.
 
-1.2  Figures
+2.2  Figures
 ------------
 
 ``make signoff`` in a clean checkout of commit ``4ac8e22`` rebuilt the
@@ -61,7 +146,7 @@ Coverage, lines and branches                97.2%, 96.3%      97.1%, 95.6%
 Mutants, all and control                    28/30, 18/20      28/30, 17/20
 ==========================================  ================  ================
 
-1.3  Listed misses and limits of the checks
+2.3  Listed misses and limits of the checks
 -------------------------------------------
 
 - The resampler's gated form is compared with its 1.1 form over 400,000
@@ -77,10 +162,10 @@ Mutants, all and control                    28/30, 18/20      28/30, 17/20
 - One global-route edge stays over capacity under the allowance of 1.0, and
   the SRAMs are black boxes to DRC and LVS, as before.
 
-2  Release 1.1
+3  Release 1.1
 ==============
 
-2.1  Change
+3.1  Change
 -----------
 
 Release 1.1 changes two registers of the ``olr`` receiver (*olr interface*,
@@ -104,7 +189,7 @@ make applies to a copy. The LEF, pins, placement, clock tree and base layers
 are those of release 1.0, so a chip that floorplanned 1.0 takes 1.1 without
 change.
 
-2.2  Masks
+3.2  Masks
 ----------
 
 The GDS of 1.0 and 1.1 were compared layer by layer
@@ -124,7 +209,7 @@ TopVia1, TopMetal1,         none
 TopVia2, TopMetal2
 ==========================  =========================================
 
-2.3  Figures
+3.3  Figures
 ------------
 
 ``make signoff`` in a clean checkout of commit ``c5a0767`` rebuilt the 1.0
@@ -166,7 +251,7 @@ Mutants, all and control                       28 of 30 and 18 of 20
 Spares left                                    696 of 711 gates, flops and clock gates
 =============================================  ===============================================
 
-2.4  Listed misses and limits of the checks
+3.4  Listed misses and limits of the checks
 -------------------------------------------
 
 The items of release 1.0 below stand. The following are new.
@@ -182,7 +267,7 @@ The items of release 1.0 below stand. The following are new.
 - The STATUS run is an extra bench of the sign-off, which counts for
   coverage and mutants and not for the bench check.
 
-2.5  Rebuilding the release
+3.5  Rebuilding the release
 ---------------------------
 
 The main line has since taken the change of release 1.1 into its RTL and
@@ -202,10 +287,10 @@ Final DEF (``build/flow``), sha256                     ``566002109d68…``
 Changed DEF (``build/eco/status_w1c``), sha256         ``b73fba555aff…``
 =====================================================  ========================================
 
-3  Release 1.0
+4  Release 1.0
 ==============
 
-3.1  Content
+4.1  Content
 ------------
 
 Release 1.0 hands the ``olr`` open-loop recording receiver to chip
@@ -227,7 +312,7 @@ Run records and sign-off figures       ``runs/``, ``runs/signoff.csv``
 Metal-only ECO path on spare cells     ``eco/``
 =====================================  ===========================================================
 
-3.2  Figures
+4.2  Figures
 ------------
 
 The release is signed off by ``make signoff`` from a clean checkout. The
@@ -265,7 +350,7 @@ Coverage, lines and branches                   97.0% and 96.0%
 Mutants, all and control                       28 of 30 and 18 of 20
 =============================================  ===============================================
 
-3.3  Listed misses and limits of the checks
+4.3  Listed misses and limits of the checks
 -------------------------------------------
 
 The items below stand in this release.

@@ -34,3 +34,4 @@ release 2.0 rebuild (make release-2.0),4ac8e22 (run from 28f4333),make signoff i
 3.0 up to three groups moved,22d70c6 + tree stage,signoff olr150 slack/electrical (FAIL: rec_ready hold capture fast -0.0001),,0.00,-0.0001,,,,
 3.0 measured signal wire RC,9da2373,signoff olr150 slack/electrical/clocks (PASS; skew over every sink 0.629 ns over 0.6),0.252,0.00,0.017,,,,
 3.0 final,307cc39,signoff olr150 whole run --record (PASS),0.248,0.00,0.044,,0,1317011,70553
+release 3.0 (make signoff clean checkout),5f863da (layout of 307cc39),make signoff: SIGNOFF PASS olr150 and olr; every project check passed,0.248 (150 MHz) / 1.073 (133 MHz),0.00,0.044,,0,1317011,70553
