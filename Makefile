@@ -17,7 +17,7 @@ PYTHON = python3
 
 .PHONY: all ci synth floorplan place flow signoff signoff-record signoff-early port-offsets port-offsets-fail \
         update-offer-check update-offer-check-fail signoff-design signoff-design-150 equivalence \
-        check-targets check-targets-fail model-check model-check-fail netlist-tests-placed utilization layout-picture layout-picture-fail layout-script release-1.1 release-1.1-check release-2.0 release-2.0-check release-check-fail release-1.1-lef lef-compare lef-compare-fail clean FORCE
+        check-targets check-targets-fail check-targets-slot-fail model-check model-check-fail netlist-tests-placed utilization free-area free-area-final free-area-fail route-use route-use-fail layout-picture layout-picture-fail layout-script release-1.1 release-1.1-check release-2.0 release-2.0-check release-3.0 release-3.0-check release-check-fail release-1.1-lef lef-compare lef-compare-fail clean FORCE
 
 all: place
 
@@ -109,7 +109,7 @@ floorplan: $(BUILD)/2_3_grid.odb
 # Placement and scan stitch
 # ------------------------------------------------------------------------------
 
-INPUTS_3_1_global_place   = $(BUILD)/2_3_grid.odb flow/global_place.tcl $(LAYOUT_COMMON)
+INPUTS_3_1_global_place   = $(BUILD)/2_3_grid.odb flow/global_place.tcl flow/keepouts.tcl $(LAYOUT_COMMON)
 SETTINGS_3_1_global_place = PLACE_DENSITY
 
 $(BUILD)/3_1_global_place.odb: $(STAMPS)/3_1_global_place.key
@@ -170,13 +170,13 @@ include eco/eco.mk
 # ------------------------------------------------------------------------------
 
 signoff-design:
-	signoff run signoff/olr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/olrc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
 # The 150 MHz grade's limits, design, bench, coverage and mutants, with the
 # locked bench at 6.667 ns
 signoff-design-150:
-	signoff run signoff/olr150.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/olr150_design
+	signoff run signoff/olrc150.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/olrc150_design
 
 # The whole level from this checkout: layout to GDS, sign-off of both grades
 # in every mode and corner, one after the other, then the project's own
@@ -187,8 +187,8 @@ SIGNOFF_OUT_150 = build/signoff/full150
 
 signoff: back-end
 	@rc=0; \
-	signoff run signoff/olr150.toml --out $(SIGNOFF_OUT_150) -j $(SIGNOFF_JOBS) || rc=1; \
-	signoff run signoff/olr.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || rc=1; \
+	signoff run signoff/olrc150.toml --out $(SIGNOFF_OUT_150) -j $(SIGNOFF_JOBS) || rc=1; \
+	signoff run signoff/olrc.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || rc=1; \
 	$(MAKE) --no-print-directory port-offsets PORT_OFFSETS_RUN=$(SIGNOFF_OUT_150) || rc=1; \
 	$(MAKE) --no-print-directory port-offsets PORT_OFFSETS_RUN=$(SIGNOFF_OUT) || rc=1; \
 	$(MAKE) --no-print-directory update-offer-check UPDATE_OFFER_RUN=$(SIGNOFF_OUT_150) || rc=1; \
@@ -204,8 +204,8 @@ signoff: back-end
 # The full sign-off of both grades on the built layout, writing their main
 # figures to runs/signoff.csv, against which later runs are held
 signoff-record: back-end
-	signoff run signoff/olr150.toml --out $(SIGNOFF_OUT_150) -j $(SIGNOFF_JOBS) --record
-	signoff run signoff/olr.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/olrc150.toml --out $(SIGNOFF_OUT_150) -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/olrc.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record
 
 # Clock offset of the record output stage from the mean arrival, and the
 # worst rec_* port slack, in every mode and corner of a sign-off run
@@ -236,8 +236,8 @@ update-offer-check-fail:
 	  | grep "pending set written in cycle 29, over the budget of 28"
 
 signoff-early: $(BUILD)/3_3_detail_place.odb
-	signoff run signoff/olr150.toml --early $(BUILD)/3_3_detail_place.def
-	signoff run signoff/olr.toml --early $(BUILD)/3_3_detail_place.def
+	signoff run signoff/olrc150.toml --early $(BUILD)/3_3_detail_place.def
+	signoff run signoff/olrc.toml --early $(BUILD)/3_3_detail_place.def
 
 # The checker refuses paths through links, as build is, and inputs in its
 # working folder.
@@ -260,6 +260,11 @@ BAD = tests/cases/bad_floorplan
 check-targets-fail:
 	! $(PYTHON) scripts/check_targets.py $(BAD)/floorplan.def $(BAD)/placed.def $(BAD)/flops.tsv
 
+# The outline of release 3.0, 3,090,050 um2, lies outside the slot
+check-targets-slot-fail:
+	{ ! $(PYTHON) scripts/check_targets.py tests/cases/slot_outline/placed.def tests/cases/slot_outline/placed.def \
+	    tests/cases/slot_outline/flops.tsv; } | grep "target missed: die 3090050 um2 over the slot of 2781045 um2"
+
 # Context arithmetic against the real-valued cubic over the longest epoch
 model-check:
 	$(PYTHON) -m model.check_polynomial
@@ -271,6 +276,33 @@ model-check-fail:
 utilization: $(BUILD)/2_1_floorplan.odb
 	$(PYTHON) scripts/utilization.py $(BUILD)/2_1_floorplan.def
 
+# Free area beside the macros and cell density there: after global placement
+# every keep-out must be empty; on the final layout the density is reported
+free-area: $(BUILD)/3_1_global_place.odb
+	$(PYTHON) scripts/free_area.py $(BUILD)/3_1_global_place.def --plan $(BUILD)/2_1_floorplan.macros.tcl \
+	  --keepouts-empty --target $(PLACE_DENSITY) --out $(BUILD)/3_1_global_place.free_area.tsv
+
+free-area-final:
+	$(PYTHON) scripts/free_area.py $(BACK_END)/6_final.def --plan $(BUILD)/2_1_floorplan.macros.tcl \
+	  --keepouts-from $(BUILD)/2_1_floorplan.def --out $(BACK_END)/6_final.free_area.tsv
+
+# Routed track use at the channel mouths, the column's corridor and strip,
+# and the north-row gap
+route-use:
+	$(PYTHON) scripts/route_use.py $(BACK_END)/6_final.def $(BUILD)/2_1_floorplan.def --out $(BACK_END)/6_final.route_use.tsv
+
+# A DEF without routed wires must be refused
+route-use-fail:
+	{ ! $(PYTHON) scripts/route_use.py tests/cases/free_area/placed.def tests/cases/free_area/placed.def 2>&1; } \
+	  | grep "route use: u_fft_buf1 is not in"
+
+# A placement with cells in the east corridor must be refused
+free-area-fail:
+	{ ! $(PYTHON) scripts/free_area.py tests/cases/free_area/placed.def --plan tests/cases/free_area/macros.tcl \
+	    --keepouts-empty; } | grep "free area: 2 cells in East corridor"
+	{ ! $(PYTHON) scripts/free_area.py tests/cases/free_area/placed.def --plan tests/cases/free_area/macros.tcl \
+	    --target 0.01; } | grep "free area: target density 0.01 below the derived"
+
 # Gate-level benches on the placed, stitched netlist and their broken inputs
 netlist-tests-placed: $(BUILD)/3_3_detail_place.odb
 	$(MAKE) --no-print-directory netlist-tests netlist-tests-bad NETLIST=$(BUILD)/3_3_detail_place.v \
@@ -281,7 +313,8 @@ ci: signoff-design signoff-design-150 place equivalence signoff-early check-targ
     layout-picture-fail integration-pins-fail status-cover status-proof status-proof-bad release-check-fail \
     gating-proofs-quick gating-proofs-bad gating-context-reach lef-compare-fail \
     grade-sdc-check grade-sdc-check-fail tb-period-patch-check tb-period-patch-check-fail \
-    port-offsets-fail update-offer-check-fail
+    port-offsets-fail update-offer-check-fail check-targets-slot-fail free-area free-area-fail route-use-fail \
+    lef-compare-30-fail gate-distances-fail
 
 # Pictures of the final layout and its clock trees. They read the views that
 # exist and never start a layout stage.
@@ -400,3 +433,31 @@ release-2.0-check:
 	$(PYTHON) scripts/release_check.py \
 	  --report $(RELEASE_2_0)/build/signoff/full/report.json olr \
 	  --layout $(RELEASE_2_0)/build/flow/6_final.def $(RELEASE_2_0_DEF)
+
+# ------------------------------------------------------------------------------
+# Release 3.0
+# ------------------------------------------------------------------------------
+
+# Rebuilt like release 2.0, in a clone checked out at the signed-off commit,
+# whose make signoff signs off both grades. The GDS digest of the rebuild is
+# printed beside the DEF digest; 3.0 recorded the DEF digest alone.
+RELEASE_3_0_COMMIT = 5f863dad4dfd65bc4f97d81c06792941a056093c
+RELEASE_3_0        = build/release_3_0
+RELEASE_3_0_DEF    = d14c608c49ab1aca8110bae25c03d70de06e6ea673a3640b32eaab134052055f
+
+release-3.0:
+	rm -rf $(RELEASE_3_0)
+	git clone -q --no-checkout . $(RELEASE_3_0)
+	git -C $(RELEASE_3_0) checkout -q --detach $(RELEASE_3_0_COMMIT)
+	cd $(RELEASE_3_0) && $(RELEASE_ENV) make signoff
+	$(MAKE) --no-print-directory release-3.0-check
+
+release-3.0-check:
+	$(PYTHON) scripts/release_check.py \
+	  --report $(RELEASE_3_0)/build/signoff/full150/report.json olr150 \
+	  --report $(RELEASE_3_0)/build/signoff/full/report.json olr \
+	  --layout $(RELEASE_3_0)/build/flow/6_final.def $(RELEASE_3_0_DEF)
+	sha256sum $(RELEASE_3_0)/build/flow/6_final.gds
+
+# Pins and macros of the derivative against 3.0
+include flow/compare.mk

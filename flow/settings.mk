@@ -68,9 +68,15 @@ export SYNTH_EFFORT = high
 
 export CORE_UTILIZATION = 52
 export CORE_ASPECT      = 1.5
-# Outline frozen at the RTL freeze of release 1.0, which later releases keep
-export CORE_WIDTH       = 2125.44
-export CORE_HEIGHT      = 1417.50
+# Release 4.0 takes the chip's slot, a 3:2 die of at most 2,781,045 um2 (90%
+# of 3.0's), in place of the block's own rule of a 3:2 core at 52% starting
+# utilization, which the outline of releases 1.0 to 3.0 (core 2,125.44 x
+# 1,417.50 um) meets (architecture plan, section 11.1). 354 rows and 4,215
+# sites give a die of 2,043.36 x 1,360.80 um, 2,780,605 um2.
+export CORE_WIDTH       = 2023.20
+export CORE_HEIGHT      = 1338.12
+export SLOT_DIE_MAX     = 2781045
+export SLOT_ASPECT      = 1.5
 export CORE_MARGIN      = 10
 export SITE             = CoreSite
 export MACRO_HALO       = 10
@@ -131,5 +137,10 @@ export PLACE_SETUP_MARGIN = 0.05
 # Placement
 # ------------------------------------------------------------------------------
 
-export PLACE_DENSITY     = 0.62
+# The derivative places 1.115 mm2 of cells in 1.667 mm2 of free area beside
+# the macros and their keep-outs (66.8%), which needs a target of at least
+# 0.72 with its margin (make free-area). At 0.80 the first routed trial had
+# 3% less wire, 0.04 ns more sign-off setup and fewer overflowing edges than
+# at 0.72, with empty keep-outs at both.
+export PLACE_DENSITY     = 0.80
 export DONT_USE_LAYOUT   = sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp

@@ -41,6 +41,20 @@ if frozen:
 else:
     check(abs(start - target) <= 0.5, f"starting utilization {start:.2f}%, target {target}%")
 
+# A derivative in a chip's slot holds its die to the slot's area and aspect
+# in place of the block's own starting utilization, which is printed beside
+# the rule's for the record.
+if setting.get("SLOT_DIE_MAX"):
+    dx0, dy0, dx1, dy1 = placed.die
+    die_area = (dx1 - dx0) * (dy1 - dy0)
+    aspect = (dx1 - dx0) / (dy1 - dy0)
+    wanted = float(setting["SLOT_ASPECT"])
+    check(die_area <= float(setting["SLOT_DIE_MAX"]),
+          f"die {die_area:.0f} um2 over the slot of {float(setting['SLOT_DIE_MAX']):.0f} um2")
+    check(abs(aspect / wanted - 1) <= 0.01, f"die aspect {aspect:.4f}, slot {wanted}")
+    print(f"die {dx1 - dx0:.2f} x {dy1 - dy0:.2f} um = {die_area:.0f} um2 "
+          f"(slot at most {float(setting['SLOT_DIE_MAX']):.0f} um2), aspect {aspect:.4f}")
+
 # ------------------------------------------------------------------------------
 # Macros: inside the core, orientation, keep-outs
 # ------------------------------------------------------------------------------
@@ -180,7 +194,8 @@ for index in range(int(setting["SCAN_CHAINS"])):
         check(not fnmatch.fnmatchcase(chain[-1], sync_pattern), f"chain {index} ends on {chain[-1]}")
     print(f"chain {index:2d}  {len(chain):4d} flops  {'/'.join(sorted(domains)) or '-'}")
 
-print(f"starting utilization {start:.2f}%")
+print(f"starting utilization {start:.2f}% (the block's rule: {target:.0f}%"
+      + (", not applied in the slot)" if setting.get("SLOT_DIE_MAX") else ")"))
 for failure in failures[:50]:
     print(f"target missed: {failure}")
 if failures:
