@@ -207,3 +207,31 @@ bank-trees-fail:
 	! $(PYTHON) scripts/bank_trees.py --def $(BANK_TREES_BAD_DEF) $(BANK_TREES_ARGS) \
 	  --out $(ANALYSIS_OUT)/fail/bank_trees 2> $(ANALYSIS_OUT)/fail/bank_trees.log
 	grep "clock nets have no routed wire" $(ANALYSIS_OUT)/fail/bank_trees.log
+
+# ------------------------------------------------------------------------------
+# Clock gate distances
+# ------------------------------------------------------------------------------
+
+# GATE_DISTANCES_REFERENCE names the folder of another layout (build/release_3_0/build/flow
+# for release 3.0), whose gates are listed beside those of the same name.
+GATE_DISTANCES_REFERENCE ?=
+GATE_DISTANCES_CASES      = tests/cases/gate_distances
+
+.PHONY: gate-distances gate-distances-fail
+
+gate-distances:
+	@mkdir -p $(ANALYSIS_OUT)
+	$(PYTHON) scripts/gate_distances.py --def $(ANALYSIS_DEF) --netlist $(ANALYSIS_NETLIST) \
+	  $(if $(GATE_DISTANCES_REFERENCE),--reference-def $(GATE_DISTANCES_REFERENCE)/6_final.def \
+	  --reference-netlist $(GATE_DISTANCES_REFERENCE)/6_final.v) --out $(ANALYSIS_OUT)/gate_distances.tsv
+
+# The small bank must pass, and the same bank must be refused once its DEF
+# lacks the gate's clock net
+gate-distances-fail:
+	@mkdir -p $(ANALYSIS_OUT)/fail
+	$(PYTHON) scripts/gate_distances.py --def $(GATE_DISTANCES_CASES)/bank.def \
+	  --netlist $(GATE_DISTANCES_CASES)/bank.v --out $(ANALYSIS_OUT)/fail/gate_distances_good.tsv
+	! $(PYTHON) scripts/gate_distances.py --def $(GATE_DISTANCES_CASES)/bank_no_clock_net.def \
+	  --netlist $(GATE_DISTANCES_CASES)/bank.v --out $(ANALYSIS_OUT)/fail/gate_distances.tsv \
+	  2> $(ANALYSIS_OUT)/fail/gate_distances.log
+	grep "the clock net gated_clock of u_fft.u_gate_multiply.u_cell is not in" $(ANALYSIS_OUT)/fail/gate_distances.log
