@@ -34,7 +34,8 @@ BACK_END_COMMON = flow/back_end_load.tcl $(LAYOUT_HOOKS) $(LAYOUT_COMMON)
 INPUTS_4_cts   = $(BACK_END_IN) flow/cts.tcl $(BACK_END_COMMON)
 SETTINGS_4_cts = CLOCK_CONTROL_BOX CLOCK_CONTROL_REACH CLOCK_TRUNK_SEGMENT CLOCK_TRUNK_CELL \
                  CLOCK_TAP_CELL CTS_CLUSTER_SIZE CTS_MAX_SKEW CLOCK_PAD_DELAY_CELL \
-                 CLOCK_PAD_BUFFER_CELL CLOCK_GATE_CELL CLOCK_GATE_BUFFER_CELL ADC_DELAY_CELL \
+                 CLOCK_PAD_BUFFER_CELL CLOCK_GATE_CELL CLOCK_GATE_BUFFER_CELL CLOCK_GATES_AT_BANK ADC_DELAY_CELL \
+                 CLOCK_SKEW_LIMIT SRAM_SKEW_MARGIN SRAM_READ_MARGIN \
                  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_SRAM_MARGIN
 
 $(BACK_END)/4_cts.odb: $(BACK_STAMPS)/4_cts.key
@@ -112,6 +113,7 @@ CLOCK_LIMITS = --insertion $(CLOCK_INSERTION_LIMIT) --insertion-clocks $(CLOCK_I
                --skew $(CLOCK_SKEW_LIMIT)
 
 CLOCK_SPEF_SLOW ?= $(BACK_END)/6_final.spef
+CLOCK_SRAM_PLAN ?= $(BACK_END)/4_cts.sram_arrivals.tsv
 CLOCK_SPEF_FAST ?= $(BACK_END)/6_final.spef
 
 clock-report: $(BACK_END)/6_final.odb
@@ -121,9 +123,15 @@ clock-report: $(BACK_END)/6_final.odb
 	  CLOCK_DEF=$(BACK_END)/6_final.def CLOCK_SPEF=$$spef CLOCK_MODE=$$mode \
 	  CLOCK_CORNER=$$corner CLOCK_SDC=constraints/$(CLOCK_GRADE)_$$mode.sdc CLOCK_TSV=$(CLOCK_DIR)/$$mode.$$corner.tsv \
 	  CLOCK_SLACK_TSV=$(CLOCK_DIR)/$$mode.$$corner.slack.tsv \
+	  CLOCK_SRAM_TSV=$(CLOCK_DIR)/$$mode.$$corner.sram.tsv CLOCK_SRAM_PLAN=$(CLOCK_SRAM_PLAN) \
 	  $(TIMER) scripts/clock_report.tcl > $(CLOCK_DIR)/$$mode.$$corner.log 2>&1 & \
 	done; wait; done
 	cat $(foreach m,$(CLOCK_MODES),$(CLOCK_DIR)/$(m).slow.slack.tsv $(CLOCK_DIR)/$(m).fast.slack.tsv) | sort -u -r | column -t
+	head -1 $(CLOCK_DIR)/func.slow.sram.tsv > $(CLOCK_DIR)/sram.tsv
+	for mode in $(CLOCK_MODES); do for corner in slow fast; do tail -n +2 $(CLOCK_DIR)/$$mode.$$corner.sram.tsv; done; done \
+	  >> $(CLOCK_DIR)/sram.tsv
+	test $$(wc -l < $(CLOCK_DIR)/sram.tsv) -gt 1
+	column -t $(CLOCK_DIR)/sram.tsv | awk 'NR == 1 || /slow/'
 	$(PYTHON) scripts/clock_check.py $(CLOCK_LIMITS) \
 	  $(foreach m,$(CLOCK_MODES),$(CLOCK_DIR)/$(m).slow.tsv $(CLOCK_DIR)/$(m).fast.tsv)
 

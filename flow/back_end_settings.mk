@@ -21,7 +21,15 @@ export CLOCK_GATE_CELL       = sg13g2_slgcp_1
 # gate and buf_16 take 0.44 to 0.46 ns with 0.09 to 0.12 ns of slew, a gate
 # and buf_8 0.43 to 0.47 ns with 0.14 to 0.20 ns.
 export CLOCK_GATE_BUFFER_CELL = sg13g2_buf_16
+# Gates moved to the centre of their banks for a trial; the rule keeps every
+# gate at its enable logic
+export CLOCK_GATES_AT_BANK   =
 export ADC_DELAY_CELL        = sg13g2_dlygate4sd3_1
+# SRAM clock pins arrive no earlier than the latest register less the skew
+# limit and this margin, which covers the tree stage's estimate against
+# sign-off's extraction, and keep this much slack on their reads.
+export SRAM_SKEW_MARGIN      = 0.10
+export SRAM_READ_MARGIN      = 0.10
 
 # ------------------------------------------------------------------------------
 # Timing repair
@@ -104,4 +112,4 @@ CLOCK_MODES                  = func shift capture
 CLOCK_GRADE                  = $(patsubst constraints/%_flow.sdc,%,$(FLOW_SDC))
 CLOCK_INSERTION_LIMIT        = 2.7
 CLOCK_INSERTION_CLOCKS       = clk_core clk_smp
-CLOCK_SKEW_LIMIT             = 0.6
+export CLOCK_SKEW_LIMIT      = 0.6

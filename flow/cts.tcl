@@ -93,14 +93,28 @@ insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER_CELL) -load_pins $shift_loads
 
 # Every SRAM output bit is registered next to its macro, because a read leaves
 # little of the period. The output registers are packed in pin order into the
-# nearest rows on the side of their pins, and held there while legalizing
-# moves the other cells aside. They are released afterwards, because fixed
-# registers that the repairs resize overlap their neighbours, and the repairs
-# of this stage and of global routing move no cells.
+# nearest rows on the side of their pins, and held there through every later
+# legalizing. Released, those of u_snap_ram0 drifted up to 224.5 um along
+# their row by the end of 3.0's layout. Each one leaves room on its right
+# for the largest size of its cell, so that a register the repairs upsize
+# overlaps no held neighbour, and stays within its macro's width, which is
+# that of the macro's channel.
 proc output_load {net} {
   set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   if {[llength $loads] == 1} { return [lindex $loads 0] }
   return ""
+}
+
+proc growth {master} {
+  regsub {_[0-9]+$} [$master getName] {} base
+  set grown 0
+  foreach size {1 2 4 8} {
+    set other [[ord::get_db] findMaster ${base}_$size]
+    if {$other ne "NULL"} {
+      set grown [expr {max($grown, [$other getWidth] - [$master getWidth])}]
+    }
+  }
+  return $grown
 }
 
 proc output_register {iterm} {
@@ -159,14 +173,19 @@ foreach macro [$block getInsts] {
   foreach register [lsort -integer -index 2 $registers] {
     lassign $register inst chain pin_x
     set width [[$inst getMaster] getWidth]
+    set grown [growth [$inst getMaster]]
     set best {}
     foreach item $rows {
       lassign $item row distance
       set box  [$row getBBox]
       set site [[$row getSite] getWidth]
-      set x [expr {max($pin_x - $width / 2, $cursor($row))}]
+      set upper [expr {min([$box xMax], [$macro_box xMax]) - $width - $grown}]
+      set x [expr {min(max($pin_x - $width / 2, $cursor($row), [$macro_box xMin]), $upper)}]
       set x [expr {[$box xMin] + (($x - [$box xMin] + $site - 1) / $site) * $site}]
-      if {$x + $width > [$box xMax]} continue
+      if {$x > $upper} {
+        set x [expr {$x - $site}]
+      }
+      if {$x < $cursor($row)} continue
       set cost [expr {abs($x + $width / 2 - $pin_x) + $distance}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $row $x]
@@ -192,16 +211,13 @@ foreach macro [$block getInsts] {
         $group addInst $buffer
       }
     }
-    set cursor($row) [expr {$x + $width}]
+    set cursor($row) [expr {$x + $width + $grown}]
     lappend held_registers $inst
     set drift [expr {max($drift, abs($x + $width / 2 - $pin_x))}]
   }
 }
 join_channel_groups
 detailed_placement
-foreach inst $held_registers {
-  $inst setPlacementStatus PLACED
-}
 puts [format "SRAM output registers packed beside their pins: %d, farthest %.1f um along the row from its pin" \
   [llength $held_registers] [expr {double($drift) / $dbu}]]
 
@@ -296,6 +312,16 @@ foreach inst [$block getInsts] {
   }
   foreach iterm $loads {
     $iterm disconnect
+  }
+
+  # A gate named in CLOCK_GATES_AT_BANK stands at the centre of its registers
+  # instead of at its enable logic, for trials
+  foreach pattern $::env(CLOCK_GATES_AT_BANK) {
+    if {![string match $pattern $name]} continue
+    set xs [lmap iterm $loads { expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2} }]
+    set ys [lmap iterm $loads { expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2} }]
+    $inst setLocation [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    puts "clock gate $name moved to the centre of its [llength $loads] registers"
   }
 
   set bank_net [clock_cell clock_bank_$bank_index $bank_master [$inst getLocation] $gated_net]
@@ -709,6 +735,71 @@ foreach sink $sram_sinks {
   puts [format "  SRAM clock %-40s %.3f ns, tap %2d registers %.3f ns" [get_full_name $pin] \
     [mean_arrival [list $pin] clk_core slow] $tap [mean_arrival $group_sample(tap\ $tap) clk_core slow]]
 }
+
+# ------------------------------------------------------------------------------
+# SRAM clock arrivals
+# ------------------------------------------------------------------------------
+
+# A lead of an SRAM clock pin on the registers helps its read and its input
+# hold, but counts in the domain's skew. Each pin is therefore planned no
+# earlier than the latest register arrival less the skew limit and a margin
+# (slow corner), and padded at its buffer until it arrives there. It may
+# stand later as long as its read keeps SRAM_READ_MARGIN of slack.
+proc read_slack {pin} {
+  set port [string index [lindex [split [get_full_name $pin] /] end] 0]
+  set outputs [get_pins -quiet "[get_full_name [$pin instance]]/${port}_DOUT*"]
+  if {![llength $outputs]} { return none }
+  set paths [find_timing_paths -from $pin -through $outputs -path_delay max -corner slow -group_path_count 1]
+  if {![llength $paths]} { return none }
+  tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]
+}
+
+set register_pins {}
+foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
+  set name [get_full_name [$pin instance]]
+  if {[string match u_occ_* $name] || [string match u_ring_clk_mux* $name]} continue
+  if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} continue
+  lappend register_pins $pin
+}
+set latest_register [tcl::mathfunc::max {*}[lmap pin $register_pins { mean_arrival [list $pin] clk_core slow }]]
+set planned [expr {$latest_register - $::env(CLOCK_SKEW_LIMIT) + $::env(SRAM_SKEW_MARGIN)}]
+puts [format "SRAM clock plan: latest register %.3f ns, planned arrival from %.3f ns" $latest_register $planned]
+
+set plan [open $::env(STAGE_OUT).sram_arrivals.tsv w]
+puts $plan "pin\tlatest_register_ns\tplanned_ns\tlatest_allowed_ns\ttree_ns\tbuilt_ns\tpads\tread_slack_ns"
+set sram_index 0
+foreach sink $sram_sinks {
+  lassign $sink iterm tap
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins $name]
+  set tree [mean_arrival [list $pin] clk_core slow]
+  set pads 0
+  while {[mean_arrival [list $pin] clk_core slow] < $planned && $pads < 12} {
+    insert_pad clock_sram_$sram_index clock_sram_$sram_index $::env(CLOCK_PAD_BUFFER_CELL) \
+      [driver_location clock_sram_$sram_index]
+    incr pads
+  }
+  set built [mean_arrival [list $pin] clk_core slow]
+  set slack [read_slack $pin]
+  if {$slack eq "none"} {
+    puts "stage check failed: no read path from $name"
+    exit 1
+  }
+  set allowed [expr {$built + $slack - $::env(SRAM_READ_MARGIN)}]
+  puts $plan [format "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%d\t%.3f" $name $latest_register $planned \
+    $allowed $tree $built $pads $slack]
+  puts [format "  SRAM clock %-40s tree %.3f ns, %d pads, built %.3f ns, read slack %.3f ns" $name $tree $pads $built $slack]
+  if {$built < $planned || $built > $allowed} {
+    puts "stage check failed: $name arrives at $built ns, outside its window $planned to $allowed ns"
+    exit 1
+  }
+  incr sram_index
+}
+close $plan
+global_connect
+join_channel_groups
+detailed_placement
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # Balance of clk_smp and clk_ring against clk_core

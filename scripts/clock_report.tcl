@@ -82,8 +82,12 @@ foreach clock [lsort [lmap c [all_clocks] { get_name $c }]] {
       lappend late $time
     }
     lappend early [clock_arrival $pin $clock min]
+    if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
+      lappend macro_pins($clock) [list [get_full_name $pin] $time]
+    }
   }
   if {![llength $late]} continue
+  set latest_register($clock) [tcl::mathfunc::max {*}$late]
   set all [concat $late $macro_late]
   set insertion [tcl::mathfunc::max {*}$all]
   set earliest  [tcl::mathfunc::min {*}$all]
@@ -103,6 +107,38 @@ foreach clock [lsort [lmap c [all_clocks] { get_name $c }]] {
     [expr {$skew * 1e9}] [expr {$register_skew * 1e9}] [expr {$macro_lead * 1e9}] $controllers [expr {$first * 1e9}]]
 }
 close $out
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins against their plan
+# ------------------------------------------------------------------------------
+
+# Each SRAM clock pin against the latest register of its domain, beside the
+# offset that the tree stage planned for it from its own estimate
+if {[info exists ::env(CLOCK_SRAM_TSV)] && $::env(CLOCK_SRAM_TSV) ne ""} {
+  set planned {}
+  set plan [open $::env(CLOCK_SRAM_PLAN)]
+  gets $plan
+  while {[gets $plan line] >= 0} {
+    lassign [split $line \t] name latest planned_at allowed tree built
+    dict set planned $name [list [expr {$planned_at - $latest}] [expr {$allowed - $latest}] [expr {$built - $latest}]]
+  }
+  close $plan
+  set out [open $::env(CLOCK_SRAM_TSV) w]
+  puts $out "mode\tcorner\tclock\tpin\tarrival_ns\tlatest_register_ns\toffset_ns\tplanned_offset_ns\tallowed_offset_ns\ttree_stage_offset_ns"
+  foreach clock [array names macro_pins] {
+    foreach item $macro_pins($clock) {
+      lassign $item name time
+      if {![dict exists $planned $name]} {
+        puts "clock report: $name has no planned arrival"
+        exit 1
+      }
+      puts $out [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f" $::env(CLOCK_MODE) $corner $clock $name \
+        [expr {$time * 1e9}] [expr {$latest_register($clock) * 1e9}] [expr {($time - $latest_register($clock)) * 1e9}] \
+        {*}[dict get $planned $name]]
+    }
+  }
+  close $out
+}
 
 # ------------------------------------------------------------------------------
 # Slack of the mode
