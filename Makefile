@@ -314,7 +314,7 @@ ci: signoff-design signoff-design-150 place equivalence signoff-early check-targ
     gating-proofs-quick gating-proofs-bad gating-context-reach lef-compare-fail \
     grade-sdc-check grade-sdc-check-fail tb-period-patch-check tb-period-patch-check-fail \
     port-offsets-fail update-offer-check-fail check-targets-slot-fail free-area free-area-fail route-use-fail \
-    lef-compare-30-fail gate-distances-fail
+    lef-compare-30-fail gate-distances-fail class-compare-fail
 
 # Pictures of the final layout and its clock trees. They read the views that
 # exist and never start a layout stage.

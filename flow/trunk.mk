@@ -26,7 +26,7 @@ TIMING_RUNS        = func.slow shift.slow capture.slow func.fast shift.fast capt
 
 .PHONY: trunk-report trunk-report-fail hold-classes hold-classes-fail area-by-unit area-by-unit-fail \
         timing-classes timing-classes-fail power-by-unit power-by-unit-fail \
-        endpoint-classes endpoint-classes-fail bank-trees bank-trees-fail
+        endpoint-classes endpoint-classes-fail class-compare class-compare-fail bank-trees bank-trees-fail
 
 # $(call in_parallel,runs,command with $$mode and $$corner,log folder)
 # Every run starts at once and the target fails if any of them failed.
@@ -178,6 +178,19 @@ endpoint-classes-fail:
 	! $(PYTHON) scripts/slack_classes.py --line $(ENDPOINT_LINE) --bin $(ENDPOINT_BIN) \
 	  --out $(ANALYSIS_OUT)/fail/slack_classes $(ENDPOINT_BAD_TABLE) 2> $(ANALYSIS_OUT)/fail/slack_classes.log
 	grep "no class for" $(ANALYSIS_OUT)/fail/slack_classes.log
+
+# Worst slack by class of several layouts, each given as LABEL=TABLE from
+# endpoint-classes or slack_classes.py
+CLASS_TABLES ?=
+CLASS_LINE   ?= 0.85
+
+class-compare:
+	$(PYTHON) scripts/class_compare.py --line $(CLASS_LINE) $(CLASS_TABLES) --out $(ANALYSIS_OUT)/class_compare.tsv
+
+# A table without class rows must be refused
+class-compare-fail:
+	{ ! $(PYTHON) scripts/class_compare.py 3.0=tests/cases/endpoints_unknown_unit.tsv 2>&1; } \
+	  | grep "has no class rows"
 
 # ------------------------------------------------------------------------------
 # Clock trees by bank
