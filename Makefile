@@ -199,6 +199,7 @@ signoff: back-end
 	$(MAKE) --no-print-directory status-cover status-proof status-proof-bad || rc=1; \
 	$(MAKE) --no-print-directory gating-proofs gating-proofs-bad gating-context-reach gating-duty || rc=1; \
 	$(MAKE) --no-print-directory eco-release || rc=1; \
+	sha256sum $(BUILD)/6_final.def $(BUILD)/6_final.gds || rc=1; \
 	exit $$rc
 
 # The full sign-off of both grades on the built layout, writing their main

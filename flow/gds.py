@@ -69,6 +69,10 @@ for index in layout.layer_indexes():
 if copied == 0:
     sys.exit("gds: the block has no pin shapes to copy")
 
-layout.write(args.out)
+# The stream carries no write dates, so that two builds of one layout give
+# the same bytes and its digest can be compared
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 print(f"gds: {args.out}, top {top.name}, {layout.cells()} cells, {copied} pin shapes copied "
       f"from datatype {args.pin_copy[0]} to {args.pin_copy[1]}")
