@@ -19,7 +19,10 @@ Findings DR2-1 to DR2-5 come from a review of the power plan of release
 from a review of the plan of release 3.0, the 150 MHz grade, made before
 its RTL work, and findings R5-1 to R5-4 from reading the records of
 release 2.0 as the starting point of 3.0. Findings DR4-1 to DR4-5 come from
-a review of the plan's part 10.5, made after the 150 MHz trial.
+a review of the plan's part 10.5, made after the 150 MHz trial. Findings
+DR5-1 to DR5-6 come from a review of the plan's part 11, the compact
+derivative of release 4.0, and findings R6-1 to R6-6 from reading the
+records of release 3.0 as its starting point.
 
 Each finding is listed with the test or run that covers it and its state:
 passes, fails or open. A cover stays open until that test or run exists and
@@ -908,6 +911,139 @@ sequential proof alone.
        3.0 layout, ``tb/pending`` is empty, and every project check passed
        on the final netlist (*Closure at 150 MHz*, section 2). The README
        and the closing record name this state.
+   * - DR5-1
+     - The scan swap runs before global placement, so placement sees about
+       1.115 mm² of cells in about 1.64 mm² of free area, and a target
+       density of 0.62 spreads them into the corridor, strip and pin
+       escapes.
+     - serious
+     - Target density derived from the free area with its margin, and the
+       keep-outs checked empty after global placement.
+     - Passes: ``make free-area`` finds 1.1135 mm² of cells in 1.6673 mm²
+       of free area (66.78%), a least target of 0.72, and no cell in any
+       keep-out after global placement, where the stage now moves the few
+       dozen cells that global placement leaves at their edges. The flow
+       takes 0.80, which routed with 3% less wire and 0.044 ns more setup
+       than 0.72. ``make route-use`` gives the routed track use at the
+       channel mouths, the corridor, the strip and the north-row gap; the
+       busiest place stays the strip (30/11/33% on Metal2/3/4, 3.0:
+       34/13/37%), and one global-route edge stays over capacity at the
+       corner of the strip and the ``u_snap_ram0`` pin escape, where 3.0
+       had its one (*Floorplan of the compact derivative*).
+   * - DR5-2
+     - The requirements fix a 3:2 outline at 52% starting utilization,
+       which the derivative's core gives at about 57%, and the target
+       check compares the core with its settings only.
+     - serious
+     - The derivative states the departure, its check holds the outline
+       to the slot and reports the starting utilization beside 52%, and
+       3.0 stays buildable.
+     - Passes: ``make check-targets`` holds the die to the slot (2,780,604
+       of 2,781,045 µm², aspect 1.5016) and prints 57.32% beside the
+       rule's 52%, and refuses the 3.0 outline
+       (``make check-targets-slot-fail``). The README and the release notes
+       state the departure. ``make release-3.0`` rebuilt 3.0 from 5f863da
+       with SIGNOFF PASS for both grades and its final DEF digest, in 99
+       minutes.
+   * - DR5-3
+     - A lead of the SRAM clock pins helps their read and input hold, and
+       both pushed the pins earlier with no bound but the domain's skew.
+     - serious
+     - A planned arrival in a window, no earlier than the latest register
+       less 0.6 ns and a margin, no later than the read needs; SRAM input
+       hold left to buffers and reported against 725.
+     - Passes: the tree stage plans each SRAM clock pin no earlier than
+       the latest register less 0.5 ns at the slow corner, pads it there
+       if it is earlier, and fails when a read keeps less than 0.10 ns.
+       No pin needed a pad. On sign-off's extraction the SRAM pins stand
+       0.215 to 0.463 ns ahead of the latest register at the slow corner
+       in every mode (skew 0.463 ns), and the clock report lists each
+       pin's planned and built offset (*Closure of the compact
+       derivative*, section 4). SRAM input hold buffers are given against
+       725 in section 5 of that record.
+   * - DR5-4
+     - Gates within their registers' bounding box is the trial rejected on
+       3.0.
+     - serious
+     - The 3.0 rule stays; a gate moves or is cloned only where a tree
+       trial gains in setup, insertion and hold; each gate's distance from
+       its registers and enable is reported.
+     - Passes: ``make gate-distances`` lists all 63 gates against 3.0. The
+       FFT multiply gate stands 568 µm from its bank's centre on the
+       derivative (3.0: 1,699 µm, with the 1,090 µm horizontal gap that
+       3.0's records gave as 1,100 µm). Moved to the centre of its 145
+       registers at the tree stage, it cost 0.081 ns of sign-off setup and
+       0.002 ns of insertion for 0.008 ns of hold, and was not kept
+       (*Closure of the compact derivative*, section 4).
+   * - DR5-5
+     - At about 80% density a loss of 0.25 ns would fail ``olrc150`` with
+       no remedy.
+     - moderate
+     - The 3.0 netlist placed and treed at 150 MHz on the derivative
+       outline, by class against 3.0; the reserve stages by the 3.0 rule.
+     - Passes: at the tree stage no class misses on the derivative (worst
+       +0.056 ns, decimator output rounding; 3.0 +0.266 ns), and the routed
+       layout closes every class, so no reserve stage was added
+       (*Floorplan of the compact derivative*, section 4).
+   * - DR5-6
+     - Moving the schedule SRAM east would move the scan row.
+     - minor
+     - The scan row keeps its 3.0 offsets, with the SRAM and its halo west
+       of it.
+     - Passes: ``make lef-compare-30`` finds every west pin, the ring and
+       test pins and the whole scan row (``scan_in[0]`` at 1,503.18 µm)
+       equal to 3.0 in offset and layer, the 66 ``rec_*`` pins moved with
+       the east edge in order, pitch and layer, and the supply pins moved
+       with the grid's new extent; its bad inputs fail.
+   * - R6-1
+     - The SRAM clock lead is whatever the leaf trees give.
+     - serious
+     - Planned SRAM clock arrivals (DR5-3).
+     - Passes, as DR5-3.
+   * - R6-2
+     - The FFT multiply gate stands far from its 145 registers.
+     - moderate
+     - Report and trial (DR5-4).
+     - Passes, as DR5-4.
+   * - R6-3
+     - The ``u_snap_ram0`` output registers drift up to 224.5 µm in the
+       last legalizing.
+     - moderate
+     - Every SRAM output register at its pin after the last legalizing.
+     - Passes: the packed registers stay fixed through every later
+       legalizing, with room for their largest size. After the tree stage
+       the farthest of the 400 stands 28.1 µm from its pin (across rows and
+       along them), and the final layout keeps them there (*Closure of the
+       compact derivative*, section 6).
+   * - R6-4
+     - "Rebuilt to GDS bit for bit" rested on the final DEF digest alone.
+     - minor
+     - Record the GDS digest beside the DEF digest, or say what was
+       compared.
+     - Passes: ``make release-3.0`` rebuilt the 3.0 DEF bit for bit and a
+       GDS that differs from the 3.0 working build's only in the write
+       dates of its BGNLIB record and 655 BGNSTR records. From 4.0 the GDS
+       is written without dates, ``make signoff`` prints the final DEF and
+       GDS sha256, and *Closure of the compact derivative*, section 2,
+       compares both digests of the clean rebuild with the working
+       build's.
+   * - R6-5
+     - The flow reads ``rec_ready`` setup 0.20 to 0.28 ns pessimistic.
+     - minor
+     - Read again on the derivative; correct with a reason or list.
+     - Open, listed: on sign-off's slow extraction the flow constraints
+       read ``rec_ready`` +0.324 ns (credit) and +0.341 ns (output stage),
+       capture mode +0.613 ns, so the flow is 0.27 to 0.29 ns on the safe
+       side. The one correction tried on 3.0, holding the OCC test-mux
+       selects, hid input hold from repair, and the port meets at both
+       grades, so the flow is left as it is.
+   * - R6-6
+     - Clock power is 20.37 of 47.07 mW; the tap trees take 109.2 mm and
+       15.48 mW; 39 µm of clk_core wire per sink.
+     - moderate
+     - Report clock wire per sink and the tap trees' power against 3.0.
+     - Passes: given against 3.0 in *Closure of the compact derivative*,
+       section 7.
 
 The gated RTL of release 2.0 (commit ``9b7a347``) left the survivors below
 in the sign-off's mutant draw. The locked testbench can't change, so the

@@ -6,20 +6,23 @@ Notes for the chip team on placing and connecting the receiver block
 ``olr``. The function and all limits are in *olr open-loop recording
 receiver* (the specification), and the port behaviour in *olr interface*.
 The outline comes from the trial placement (*First synthesis and trial
-placement of olr*). The block was first taken through floorplan, placement,
-clock tree, routing, a routed-timing repair and GDS in the first full pass
-(commit ``8ceeda0``, *First full pass: routed layout, sign-off*), and was
-then rebuilt in the closure pass (*Closure pass: every class of miss at its
-cause*), whose layout is built by the flow of commit ``c9fbd72``. That
-layout was released as 1.0 and, with a change in its metals, as 1.1.
-Release 2.0 is a new layout in the same outline, built by the flow of
-commit ``6f719bd`` and called the 2.0 layout below. Release 3.0 is a new
-layout of the 2.0 RTL in the same outline, built at 150 MHz by the flow of
-commit ``307cc39`` and called the 3.0 layout, which serves both grades of
-section 1.3. Figures of sections 1.3, 3 and 5.2 are those of the 3.0
-layout where they say so. Figures of the earlier layouts are kept where
-3.0 did not change them or where the run was not repeated on 3.0, and
-every figure names its run.
+placement of olr*). The block was first taken through floorplan,
+placement, clock tree, routing, a routed-timing repair and GDS in the
+first full pass (commit ``8ceeda0``, *First full pass: routed layout,
+sign-off*), and was then rebuilt in the closure pass (*Closure pass: every
+class of miss at its cause*), whose layout is built by the flow of commit
+``c9fbd72``. That layout was released as 1.0 and, with a change in its
+metals, as 1.1. Release 2.0 is a new layout in the same outline, built by
+the flow of commit ``6f719bd`` and called the 2.0 layout below. Release
+3.0 is a new layout of the 2.0 RTL in the same outline, built at 150 MHz
+by the flow of commit ``307cc39`` and called the 3.0 layout, which serves
+both grades of section 1.3. Release 4.0 is a new layout of the same RTL in
+a smaller outline, the slot that the chip leaves the block, built by the
+flow of commit ``d071874`` and called the 4.0 layout. Figures of
+sections 1.4, 2.1, 3, 5.1 and 8 are those of the 4.0 layout unless they
+name another layout. Figures of the earlier layouts are kept where 4.0 did
+not change them or where the run was not repeated on 4.0, and every figure
+names its run.
 
 
 1  The block
@@ -29,8 +32,9 @@ The block is one flat hard macro in IHP SG13G2 with seven SRAM macros of
 the kit inside, built with three landers. Its outline is a 3:2 rectangle
 sized for 52% starting utilization. The trial placement gave a core of
 2,125.44 × 1,417.50 µm in a die of 2,145.60 × 1,440.18 µm, with 66,645
-placed instances, and the outline is fixed at RTL freeze. The hand-off
-views are listed in section 8.
+placed instances, and the outline is fixed at RTL freeze. Releases 1.0 to
+3.0 keep that outline, and release 4.0 takes a smaller one (section 1.4).
+The hand-off views are listed in section 8.
 
 The block expects its ADC and clock pads at the south-west corner of the
 chip, the downlink formatter across the die to the east, and the ring and
@@ -97,12 +101,14 @@ every macro in the same place and orientation".
 
 The outline, the 181 signal pins and 2 supply pins with their layers and
 shapes, and the places and orientations of the seven SRAM macros are
-therefore those of 1.1, and the pin tables of sections 2.1 and 5.1 hold for
-2.0 as they stand. A chip that floorplanned 1.0 or 1.1 takes 2.0 without a
-change to its floorplan or its supply connection. Everything inside the
-block is new, and with it the GDS, the netlists, the SPEF and the timing
-models. The chip must take the 2.0 views and balance its clock trees to the
-2.0 latencies of section 3, which differ from those of 1.1.
+therefore those of 1.1, and release 3.0 keeps them as well. Sections 2.1
+and 5.1 give the pins of the 4.0 layout, which differ from these on the
+east edge and in the supply straps (section 1.4). A chip that floorplanned
+1.0 or 1.1 takes 2.0 without a change to its floorplan or its supply
+connection. Everything inside the block is new, and with it the GDS, the
+netlists, the SPEF and the timing models. The chip must take the 2.0 views
+and balance its clock trees to the 2.0 latencies, which differ from those
+of 1.1.
 
 Release 1.1 changed two registers (section 7) by a metal-only change of the
 1.0 layout, made on spare cells that the 1.0 layout already holds. It kept
@@ -139,13 +145,12 @@ release-2.0-lef``) and the macro places of the two final DEFs, and printed
 "SIZE and every PIN equal, every macro in the same place and orientation"
 (SIZE 2145.6 BY 1440.18, 183 pins, 7 macros). A chip that floorplanned 2.0
 takes 3.0 without a change to its floorplan or its supply connection. It
-must take the 3.0 views, the 3.0 chain files and the 3.0 latencies of
-section 3.2.
+must take the 3.0 views, the 3.0 chain files and the 3.0 latencies.
 
 The figures of the 3.0 layout are summarized below. Timing comes from the
 sign-off runs of the two grades, insertion and skew from the clock report
-on sign-off's extraction (section 3.1), and power from sign-off's power
-check on the sustained workload at the typical corner.
+on sign-off's extraction (*Closure at 150 MHz*, section 4), and power from
+sign-off's power check on the sustained workload at the typical corner.
 
 ==========================================  ================  ================  ================
 Figure                                      2.0 at 133 MHz    3.0 at 133 MHz    3.0 at 150 MHz
@@ -170,6 +175,133 @@ chains and capture enables are those of section 6, with new chain files.
 Shift power is an estimate at the typical corner with the SRAM outputs
 idle (``make shift-power``).
 
+1.4  Release 4.0, the compact derivative
+-----------------------------------------
+
+Release 4.0 is a new layout of the 2.0 RTL for a chip whose floorplan
+leaves the block a slot of at most 2,781,045 µm², 90% of the 3.0 die. The
+function, register interface (ID 0x4F4C5202), clocks, modes, port budgets
+and test protocol are those of 3.0. The outline, the places of the north
+and east macros, the east pins, the extent of the supply straps, the
+clock trees and the scan order are new. The outlines of the two layouts
+compare as follows (*Floorplan of the compact derivative*, section 1).
+
+=====================  ========================  ========================
+Figure                 3.0 layout                4.0 layout
+=====================  ========================  ========================
+Die (µm)               2,145.60 × 1,440.18       2,043.36 × 1,360.80
+Die area (µm²)         3,090,050                 2,780,605
+Core (µm)              2,125.44 × 1,417.50       2,023.20 × 1,338.12
+Core margins (µm)      10.08 in x, 11.34 in y    10.08 in x, 11.34 in y
+Starting utilization   51.51%                    57.32%
+=====================  ========================  ========================
+
+The 4.0 outline does not meet the block's own outline rule, a 3:2
+rectangle at 52% starting utilization (specification, section 8.1). The
+netlist that enters the floorplan takes 1.552 mm² with its macros, and a
+core at 52% would need a die of about 99% of the 3.0 die, so no netlist
+of this RTL fits the slot at 52%. The 4.0 layout starts at 57.32%
+instead. Release 3.0 meets the rule, and ``make release-3.0`` rebuilds it
+from its signed-off commit (``5f863da``) for a chip that keeps the 3.0
+outline (section 8).
+
+The macros keep their neighbours, orientations and channels. The two FFT
+buffers on the north edge move down with the outline, the east column
+moves with the north and east edges, and the two SRAMs of the south edge
+stay. The table gives the lower-left corner of each macro in µm from the
+south-west corner of the die, as the two final DEFs place it.
+
+================  ======  ====================  ====================  ===================
+Macro             Orient  3.0 layout            4.0 layout            Move
+================  ======  ====================  ====================  ===================
+``u_fft_buf0``    N       310.16, 1,034.90      310.16, 955.52        0, −79.38
+``u_fft_buf1``    N       310.16, 1,291.87      310.16, 1,212.49      0, −79.38
+``u_log_ram``     N       1,241.04, 1,310.06    1,138.56, 1,230.68    −102.48, −79.38
+``u_snap_ram1``   N       1,241.04, 1,071.28    1,138.56, 991.90      −102.48, −79.38
+``u_snap_ram0``   N       1,241.04, 832.50      1,138.56, 753.12      −102.48, −79.38
+``u_sincos_ram``  FS      410.28, 11.34         410.28, 11.34         none
+``u_sched_ram``   FS      886.56, 11.34         886.56, 11.34         none
+================  ======  ====================  ====================  ===================
+
+Release 4.0 is again one layout sold at two grades of ``clk_core``. It is
+signed off as ``olrc`` and ``olrc150``, whose limits are those of ``olr``
+and ``olr150`` with the slot's die area in place of the 3.0 outline. The
+top module stays ``olr``, and the timing views keep the names of 3.0, as
+below.
+
+=========  =========  ===========  =========================  ============================
+Grade      clk_core   Setup        Sign-off configuration     Timing views
+                      uncertainty
+=========  =========  ===========  =========================  ============================
+133 MHz    7.518 ns   0.226 ns     ``signoff/olrc.toml``      ``olr_MODE_CORNER.lib``
+150 MHz    6.667 ns   0.200 ns     ``signoff/olrc150.toml``   ``olr150_MODE_CORNER.lib``
+=========  =========  ===========  =========================  ============================
+
+A chip that floorplanned 3.0 must change its floorplan where the table
+below shows a change. Every west pin, the ring and test pins of the south
+edge and the scan row keep their 3.0 offsets from the south-west corner
+and their layers. The 66 record stream pins keep their order, pitch and
+layer on the east edge and move 39.84 µm down with the recorder column.
+The supply straps keep their x positions and end at the smaller core, and
+the one strap of each net that lay beyond the new east edge is gone. The
+chip must also take the 4.0 views, the 4.0 chain files and the 4.0
+latencies of section 3.2.
+
+=========================================  ===============================  ===============================
+Item                                       3.0 layout                       4.0 layout
+=========================================  ===============================  ===============================
+Outline (µm)                               2,145.60 × 1,440.18              2,043.36 × 1,360.80
+``rec_data[63:0]`` to ``rec_valid``,       253.44 to 565.44                 213.60 to 525.60
+east edge, Metal3, y (µm)
+``VDD`` straps, TopMetal1, x (µm)          28 from 61.48 to 2,102.68,       27 from 61.48 to 2,027.08,
+                                           and the short piece              and the short piece
+``VSS`` straps, TopMetal1, x (µm)          28 from 23.68 to 2,064.88        27 from 23.68 to 1,989.28
+Top end of the straps, y (µm)              1,429.06 to 1,429.47             1,349.68 to 1,350.09
+Supply pin shapes, ``VDD`` and ``VSS``     37 and 28                        36 and 27
+Macro places                               as in the table above            as in the table above
+=========================================  ===============================  ===============================
+
+``make lef-compare-30`` compares the 4.0 abstract and macro places with
+those of 3.0 and puts every pin in one class: equal, moved with the east
+edge, or moved with a reason written in ``flow/compare.mk``. Run on the
+abstract and final DEF of the 3.0 layout (final DEF sha256
+``d14c608c49ab…``, that of the release), it gave 115 pins equal, the 66
+record stream pins moved with the east edge by −39.84 µm in y, and
+``VDD`` and ``VSS`` moved with their reason, and printed "Every pin equal,
+moved with the east edge or moved with its reason; every macro in its
+orientation".
+
+The figures of the 4.0 layout are summarized below against 3.0. Timing
+comes from the sign-off runs of the two grades, insertion and skew from
+the clock report on sign-off's extraction (section 3.1), and power from
+sign-off's power check on the sustained workload at the typical corner
+(*Closure of the compact derivative*).
+
+==========================================  ================  ================  ================  ================
+Figure                                      3.0 at 133 MHz    3.0 at 150 MHz    4.0 at 133 MHz    4.0 at 150 MHz
+==========================================  ================  ================  ================  ================
+Setup slack, every mode, slow               +1.073 ns         +0.248 ns         +1.096 ns         +0.271 ns
+Hold slack, every mode, fast                +0.044 ns         +0.044 ns         +0.025 ns         +0.025 ns
+Power, sustained workload, typical corner   43.48 mW          47.07 mW          43.79 mW          47.41 mW
+Clock power                                 18.43 mW          20.37 mW          18.72 mW          20.68 mW
+``clk_core`` insertion, capture, slow       2.520 ns          2.520 ns          2.449 ns          2.449 ns
+Skew, every sink, worst domain and mode     0.434 ns          0.434 ns          0.463 ns          0.463 ns
+``rec_ready`` setup, capture, slow          +1.216 ns         +0.391 ns         +1.438 ns         +0.613 ns
+Placed cells                                70,553            70,553            70,521            70,521
+Hold buffers                                992               992               943               943
+Clock wire                                  369.7 mm          369.7 mm          335.7 mm          335.7 mm
+Static IR drop                              0.28%             0.31%             0.26%             0.29%
+Shift power at 25 MHz                       45.87 mW          45.87 mW          45.86 mW          45.86 mW
+==========================================  ================  ================  ================  ================
+
+In the 150 MHz sign-off the record stream's ``rec_ready`` meets setup with
++0.648 ns in func mode at the slow corner and hold with +0.247 ns at the
+fast corner, and the outputs keep +0.160 ns of hold. The placed cells are
+those of the final DEF without fill cells and macros. The scan chains have
+the groups and lengths of section 6 in a new order, so a tester program
+of 3.0 needs the 4.0 chain files. Shift power is an estimate at the
+typical corner with the SRAM outputs idle (``make shift-power``).
+
 
 2  Pins and clocks
 ==================
@@ -180,14 +312,15 @@ idle (``make shift-power``).
 Every signal pin is on the die edge, on Metal3 on the west and east edges
 and on Metal2 on the south edge. The north edge has no pins. The table
 below is written by ``make integration-pins`` (``scripts/pin_table.py``)
-from the PINS section of the final DEF of the closure layout, whose pins
-the 2.0 layout keeps (section 1.2). Positions are pin centres along the
-edge in µm, counted from the south-west corner of the die, and for a bus
-they are those of its lowest and its highest bit.
+from the PINS section of the final DEF of the 4.0 layout. The west and
+south pins are those of every earlier layout, and the east pins lie
+39.84 µm lower than in releases 1.0 to 3.0 (section 1.4). Positions are
+pin centres along the edge in µm, counted from the south-west corner of
+the die, and for a bus they are those of its lowest and its highest bit.
 
-=====  ======================  ======  =========  =========  =========  ============
-Edge   Pins                    Layer   Direction  From (µm)  To (µm)    Pitch (µm)
-=====  ======================  ======  =========  =========  =========  ============
+=====  ======================  ======  =========  =========  ========  ============
+Edge   Pins                    Layer   Direction  From (µm)  To (µm)   Pitch (µm)
+=====  ======================  ======  =========  =========  ========  ============
 west   ``clk_core``            Metal3  input      21.12
 west   ``clk_smp``             Metal3  input      25.92
 west   ``clk_ring``            Metal3  input      30.72
@@ -195,20 +328,20 @@ west   ``clk_shift``           Metal3  input      35.52
 west   ``rst_core_n``          Metal3  input      40.32
 west   ``rst_ring_n``          Metal3  input      45.12
 west   ``rst_smp_n``           Metal3  input      49.92
-west   ``adc_i[11:0]``         Metal3  input      54.72      107.52     4.80
-west   ``adc_q[11:0]``         Metal3  input      112.32     165.12     4.80
-south  ``ring_in_data[7:0]``   Metal2  input      30.24      63.84      4.62 to 5.04
+west   ``adc_i[11:0]``         Metal3  input      54.72      107.52    4.80
+west   ``adc_q[11:0]``         Metal3  input      112.32     165.12    4.80
+south  ``ring_in_data[7:0]``   Metal2  input      30.24      63.84     4.62 to 5.04
 south  ``ring_in_valid``       Metal2  input      68.46
-south  ``ring_out_data[7:0]``  Metal2  output     73.08      106.68     4.62 to 5.04
+south  ``ring_out_data[7:0]``  Metal2  output     73.08      106.68    4.62 to 5.04
 south  ``ring_out_valid``      Metal2  output     111.72
 south  ``test_mode``           Metal2  input      116.34
 south  ``scan_en``             Metal2  input      121.38
-south  ``scan_in[31:0]``       Metal2  input      1,503.18   1,651.86   4.62 to 5.04
-south  ``scan_out[31:0]``      Metal2  output     1,656.90   1,805.58   4.62 to 5.04
-east   ``rec_data[63:0]``      Metal3  output     253.44     555.84     4.80
-east   ``rec_ready``           Metal3  input      560.64
-east   ``rec_valid``           Metal3  output     565.44
-=====  ======================  ======  =========  =========  =========  ============
+south  ``scan_in[31:0]``       Metal2  input      1,503.18   1,651.86  4.62 to 5.04
+south  ``scan_out[31:0]``      Metal2  output     1,656.90   1,805.58  4.62 to 5.04
+east   ``rec_data[63:0]``      Metal3  output     213.60     516.00    4.80
+east   ``rec_ready``           Metal3  input      520.80
+east   ``rec_valid``           Metal3  output     525.60
+=====  ======================  ======  =========  =========  ========  ============
 
 There are 181 signal pins, each a 0.3 × 1.0 µm rectangle that reaches 1.0
 µm into the die. The planned pitch is 4.8 µm on every edge. The positions of
@@ -259,10 +392,11 @@ chip needs no knowledge of the gates or of which registers they hold.
 3.1  Insertion and skew
 -----------------------
 
-The table gives the figures of the clock report of the 3.0 layout (commit
-``307cc39``) on sign-off's extraction (``make clock-report-signoff``, one
-SPEF for each corner). The report reads the layout one mode and corner at
-a time with the mode's own constraints, derates and input driver.
+The table gives the figures of the clock report of the 4.0 layout (commit
+``d071874``) on the extraction of its 150 MHz sign-off run (``make
+clock-report-signoff``, one SPEF for each corner). The report reads the
+layout one mode and corner at a time with the mode's own constraints,
+derates and input driver.
 Insertion is the latest arrival at any register or SRAM clock pin, gated
 or not. Skew is the spread of the latest arrivals over every sink of the
 domain, the SRAM clock pins included, and the register skew the same over
@@ -273,30 +407,56 @@ ahead of the OCC multiplexers, are not counted. Figures are in ns.
 Mode     Clock           Sinks   Insertion   Skew        Registers   Insertion   Skew        Registers
                                  slow        slow        slow        fast        fast        fast
 =======  ==============  ======  ==========  ==========  ==========  ==========  ==========  ==========
-func     ``clk_core``    8,527   2.198       0.434       0.251       1.058       0.253       0.187
-func     ``clk_smp``     1,421   1.994       0.029       0.029       0.873       0.023       0.023
-func     ``clk_ring``    391     2.370       0.015       0.015       1.038       0.016       0.016
-shift    ``clk_shift``   10,339  2.659       0.434       0.251       1.250       0.253       0.201
-capture  ``clk_core``    8,527   2.520       0.434       0.251       1.190       0.253       0.187
-capture  ``clk_smp``     1,421   2.337       0.029       0.029       1.011       0.023       0.023
-capture  ``clk_shift``   391     2.551       0.015       0.015       1.115       0.016       0.016
+func     ``clk_core``    8,527   2.120       0.463       0.189       0.967       0.212       0.095
+func     ``clk_smp``     1,421   1.953       0.037       0.037       0.861       0.025       0.025
+func     ``clk_ring``    391     2.361       0.019       0.019       1.039       0.024       0.024
+shift    ``clk_shift``   10,339  2.604       0.463       0.209       1.165       0.212       0.133
+capture  ``clk_core``    8,527   2.449       0.463       0.189       1.101       0.212       0.095
+capture  ``clk_smp``     1,421   2.284       0.037       0.037       0.996       0.025       0.025
+capture  ``clk_shift``   391     2.545       0.019       0.019       1.117       0.024       0.024
 =======  ==============  ======  ==========  ==========  ==========  ==========  ==========  ==========
 
 The limit is 2.7 ns of insertion for ``clk_core`` and ``clk_smp``, OCC and
-gate included, which the 3.0 layout meets by 0.180 ns (``clk_core`` in
-capture mode; 2.0: 2.488 ns on the flow's extraction), and 0.6 ns of skew
-per domain, met by 0.166 ns. The nine SRAM clock pins of ``clk_core`` lead
-the mean register arrival by up to 0.284 ns at the slow corner, within the
-0.349 ns that the register skew leaves of the limit. On 2.0 the register
-skew was 0.238 ns and the skew with the SRAM pins 0.425 ns. The
-``clk_shift`` figure in shift mode is taken over all 10,339 scan flops, and
-in capture mode over the ring domain. ``clk_smp`` and ``clk_ring`` are
-padded to the ``clk_core`` latency.
+gate included, which the 4.0 layout meets by 0.251 ns (``clk_core`` in
+capture mode; 3.0: 2.520 ns), and 0.6 ns of skew per domain, met by
+0.137 ns (3.0: 0.434 ns). The ``clk_shift`` figure in shift mode is taken
+over all 10,339 scan flops, and in capture mode over the ring domain.
+``clk_smp`` and ``clk_ring`` are padded to the ``clk_core`` latency.
+
+Each of the nine SRAM clock pins of ``clk_core`` is now built to a planned
+arrival. The tree stage plans every pin no earlier than the latest
+register arrival of its domain less 0.5 ns at the slow corner, which keeps
+0.1 ns of the 0.6 ns skew limit for the difference between its placement
+estimate and sign-off's extraction. In 3.0 a pin arrived wherever its leaf
+tree put it. The table gives each pin's offset from the latest register
+arrival, planned and as built on sign-off's extraction, in capture mode
+(func and shift give the same offsets).
+
+========================  =======  ==============  ==============
+SRAM clock pin            Planned  Built, slow     Built, fast
+========================  =======  ==============  ==============
+``u_fft_buf0`` A_CLK      −0.500   −0.372          −0.174
+``u_fft_buf0`` B_CLK      −0.500   −0.374          −0.158
+``u_fft_buf1`` A_CLK      −0.500   −0.310          −0.139
+``u_fft_buf1`` B_CLK      −0.500   −0.318          −0.128
+``u_log_ram`` A_CLK       −0.500   −0.388          −0.161
+``u_sched_ram`` A_CLK     −0.500   −0.215          −0.093
+``u_sincos_ram`` A_CLK    −0.500   −0.267          −0.126
+``u_snap_ram0`` A_CLK     −0.500   −0.463          −0.212
+``u_snap_ram1`` A_CLK     −0.500   −0.389          −0.170
+========================  =======  ==============  ==============
+
+Every pin arrives after its planned earliest arrival. The earliest pin,
+``u_snap_ram0``, sets the skew of 0.463 ns at the slow corner. Against the
+mean register arrival the SRAM clock pins lead by up to 0.367 ns at the
+slow corner (3.0: 0.284 ns), and the register skew alone is 0.189 ns (3.0:
+0.251 ns).
 
 The register clock arrival on port paths must be within ±0.3 ns of the
-mean. In the sign-off runs of the 3.0 layout the record stream's output
-stage lies within -0.041 to +0.003 ns of the mean on ``clk_core`` and
--0.039 to +0.012 ns on ``clk_shift`` (``make port-offsets``).
+mean. In the 150 MHz sign-off run of the 4.0 layout the record stream's
+output stage lies within −0.019 to +0.017 ns of the mean on ``clk_core``
+and −0.009 to +0.027 ns on ``clk_shift`` (``make port-offsets``). On 3.0
+it was −0.041 to +0.003 ns and −0.039 to +0.012 ns.
 
 3.2  Latency for the chip
 -------------------------
@@ -312,28 +472,31 @@ models at zero slew, so a chip that times the block through its models
 sees the same figure. The OCCs' own registers run ahead of the
 multiplexers, about 0.15 ns from the pin at the slow corner, and are not
 counted. They give the models' earliest clock tree arc. The table below
-gives the figures of the 3.0 layout (commit ``307cc39``, ``make views``,
-the flow's extraction) in ns. Both grades have the same table
+gives the figures of the 4.0 layout (commit ``d071874``, ``make
+views``, the flow's extraction) in ns. Both grades have the same table
 (``olr_clock_latency.tsv`` and ``olr150_clock_latency.tsv``).
 
 =======  =============  ======  ===========  ===========  ===========
 Mode     Clock          Sinks   Slow         Typ          Fast
                                 min to max   min to max   min to max
 =======  =============  ======  ===========  ===========  ===========
-func     ``clk_core``   8,527   1.534–1.946  1.046–1.335  0.747–0.989
-func     ``clk_smp``    1,421   1.798–1.828  1.160–1.179  0.801–0.824
-func     ``clk_ring``   391     2.182–2.199  1.404–1.421  0.977–0.994
-shift    ``clk_shift``  10,339  2.006–2.422  1.340–1.632  0.944–1.188
-capture  ``clk_core``   8,527   1.840–2.256  1.230–1.522  0.875–1.119
-capture  ``clk_smp``    1,421   2.125–2.159  1.355–1.377  0.937–0.961
-capture  ``clk_shift``  391     2.357–2.374  1.510–1.528  1.053–1.070
+func     ``clk_core``   8,527   1.466–1.904  0.979–1.261  0.703–0.901
+func     ``clk_smp``    1,421   1.752–1.789  1.127–1.157  0.783–0.808
+func     ``clk_ring``   391     2.169–2.189  1.394–1.416  0.968–0.992
+shift    ``clk_shift``  10,339  1.950–2.391  1.280–1.564  0.905–1.104
+capture  ``clk_core``   8,527   1.780–2.221  1.168–1.452  0.834–1.033
+capture  ``clk_smp``    1,421   2.068–2.107  1.316–1.347  0.914–0.940
+capture  ``clk_shift``  391     2.341–2.361  1.498–1.521  1.043–1.067
 =======  =============  ======  ===========  ===========  ===========
 
 The minimum is the earliest arrival at any register or SRAM clock pin, and
 the sinks are the registers, without the nine SRAM clock pins of
 ``clk_core``. The spread from min to max is therefore wider than the skew
 of section 3.1, which is taken over the latest arrivals at the registers
-alone.
+alone. Every arrival of the table is earlier than in 3.0, by up to
+0.09 ns (``clk_core`` in capture mode at the slow corner: 2.221 ns against
+2.256 ns at the latest), so a chip that balanced its trees to 3.0 must
+balance them again to this table.
 
 
 4  Port budgets
@@ -376,25 +539,28 @@ Metal5, so the chip must not route over the block below TopMetal2.
 
 The supply pins are vertical TopMetal1 straps that span the core height.
 The table below gives them as ``make integration-pins`` reads them from the
-final DEF of the closure layout, with positions in µm from the south-west
-corner of the die. The 2.0 layout has the same supply pins (section 1.2).
+final DEF of the 4.0 layout, with positions in µm from the south-west
+corner of the die. Releases 1.0 to 3.0 have 28 full-height straps of each
+net at the same x positions on their taller core (section 1.4).
 
-=========  =========  ======  ==========  ============  ============  ==========  ===================
-Net        Straps     Width   Pitch       First centre  Last centre   From y      To y
-=========  =========  ======  ==========  ============  ============  ==========  ===================
-``VSS``    28         2.2     75.6        23.68         2,064.88      10.71       1,429.06
-``VDD``    28 and 1   2.2     75.6        61.48         2,102.68      11.12       1,429.06 to 1,429.47
-=========  =========  ======  ==========  ============  ============  ==========  ===================
+=========  =========  ======  ==========  ============  ============  ==============  ===================
+Net        Straps     Width   Pitch       First centre  Last centre   From y          To y
+=========  =========  ======  ==========  ============  ============  ==============  ===================
+``VSS``    27         2.2     75.6        23.68         1,989.28      10.71 to 11.12  1,349.68 to 1,350.09
+``VDD``    27 and 1   2.2     75.6        61.48         2,027.08      11.12           1,349.68
+=========  =========  ======  ==========  ============  ============  ==============  ===================
 
 The first ``VSS`` strap is centred 13.6 µm from the west core edge, since
 the core starts 10.08 µm inside the die, and each ``VDD`` strap lies
 37.8 µm east of a ``VSS`` strap. ``VDD`` has one further short piece in its
 pin, at x = 847.34 µm from y = 11.12 to 144.27 µm in nine segments, in the
 gap between ``u_sincos_ram`` and ``u_sched_ram`` on the south side. The
-chip must connect to the full-height straps.
+``VDD`` pin therefore holds 36 shapes and the ``VSS`` pin 27. The chip
+must connect to the full-height straps.
 
 The grid inside the block is built by ``flow/grid.tcl`` from the settings
-of the power grid stage in ``flow/settings.mk``, as below.
+of the power grid stage in ``flow/settings.mk``, as below. The 4.0 layout
+keeps the settings of 3.0 on its smaller core.
 
 =================  ==========  ==========  =====  ===============  ==================================
 Part               Layer       Direction   Width  Pitch, each net  Placement
@@ -439,6 +605,11 @@ Combinational       3.23     3.36     3.40          3.40
 Macro               0.171    0.167    0.167         0.159
 Total               79.68    43.96    43.48         47.07
 ==================  =======  =======  ============  ============
+
+The sign-off runs of the 4.0 layout (``olrc`` and ``olrc150``) give
+43.79 mW at 133 MHz and 47.41 mW at 150 MHz, of which 18.72 mW and
+20.68 mW are in the clock group (*Closure of the compact derivative*,
+section 7).
 
 The split of 3.0 by unit at 150 MHz is in *Closure at 150 MHz*, section
 7. The paragraphs below describe 2.0, whose split by unit 3.0 follows
@@ -520,7 +691,9 @@ macros. The toggle rate is the mean number of transitions per ``clk_shift``
 cycle over the Q outputs of the 10,459 scan flop cells, the spare flops
 included. The same run on the 1.1 layout gave 43.53 mW, of which 5.82 mW
 was in the clock tree. The gate spine, the bank buffers and the longer
-leaf trees of 2.0 add 2.94 mW of clock power in shift.
+leaf trees of 2.0 add 2.94 mW of clock power in shift. The same run on
+the 4.0 layout gives 45.86 mW, 8.55 mW of it in the clock tree, with a toggle
+rate of 0.497 over its 10,469 scan flop outputs (``make shift-power``).
 
 The 400 SRAM read-data outputs and their nets get no activity from the VCD
 reader, although the simulation dumps them (as vectors, unknown for part of
@@ -536,8 +709,9 @@ must hold its own share separately. In the sign-off run of the 2.0 layout
 the static drop of the block, with ideal supplies at its TopMetal1 pins and
 the activity of the sustained workload at the typical corner, is 3.06 mV
 (0.26%) on ``VDD`` and 2.34 mV (0.20%) on ``VSS``. The sign-off run of the
-closure pass gave 2.99 mV (0.25%) on ``VDD``. The static drop with the
-activity of scan shift was not analysed.
+closure pass gave 2.99 mV (0.25%) on ``VDD``. In the sign-off runs of the
+4.0 layout the static drop is 0.26% at 133 MHz and 0.29% at
+150 MHz. The static drop with the activity of scan shift was not analysed.
 
 
 6  Test protocol
@@ -568,8 +742,11 @@ Capture-enable bits        1       2       2 (chain 31)
 Chains 0 to 30 hold 10,339 flops, the longest 356 against the limit of 400
 flops. The closure layout had 24 core chains of 354 or 355 flops and 5 smp
 chains of 284 or 285, so a tester program written for 1.1 must take the
-2.0 chain files. A full load at 25 MHz takes 356 shift cycles (14.24 µs)
-at these lengths and at most 400 (16 µs) at the limit. The scan shift
+2.0 chain files. The chains of the 4.0 layout have the same groups and
+lengths in a new order along its leaf trees, so a tester program written
+for 3.0 must take the 4.0 chain files. A full load at 25 MHz takes 356
+shift cycles (14.24 µs) at these lengths and at most 400 (16 µs) at the
+limit. The scan shift
 simulation (``make scan-shift``) passes every one of the 32 chains over
 420 shift cycles on the final netlist of the 2.0 layout.
 
@@ -800,11 +977,11 @@ shift and capture.
 final database of the layout, ``build/flow/6_final.odb``, and the DEF, SPEF
 and GDS written beside it. ``VIEWS`` and ``VIEWS_IN`` name another folder
 and database. The run takes about eight minutes. The views of release
-3.0 are those that ``make views`` wrote from the 3.0 layout (commit
-``307cc39``). The layout views are one set, and each grade has its own
-constraints, models and latency table, named after its constraints
-(``olr`` for 133 MHz, ``olr150`` for 150 MHz, ``VIEW_GRADES`` in
-``flow/views.mk``).
+4.0 are those that ``make views`` wrote from the 4.0 layout (commit
+``d071874``), with the file names of 3.0. The layout views are one
+set, and each grade has its own constraints, models and latency table,
+named after its constraints (``olr`` for 133 MHz, ``olr150`` for 150 MHz,
+``VIEW_GRADES`` in ``flow/views.mk``).
 
 ===================================  =========================================
 View                                 Content
@@ -861,7 +1038,7 @@ applies its own to them.
 
 ``olr_clock_latency.tsv`` gives the earliest and the latest arrival of each
 clock at the tree sinks, without derate. How it is measured, and its
-figures for the 2.0 layout, are given in section 3.2.
+figures for the 4.0 layout, are given in section 3.2.
 
 ``make views-check`` refuses a missing or empty view, a pin that the LEF
 or a model lacks against the DEF, supply pins off TopMetal1, a layer from
@@ -880,9 +1057,9 @@ the model counts the OCC's half-cycle path as 4.78 ns at the slow corner
 against 2.52 ns in the timer on the closure layout. With ``-j4`` the check
 takes about two and a half minutes.
 
-On the 3.0 layout (commit ``307cc39``, ``make views views-check``) the
-check passed for both grades, which give the same arcs, with the results
-below. A difference is the model's arc less the timer's, and every arc is
+On the 4.0 layout (commit ``d071874``, ``make views views-check``)
+the check passed for both grades, which give the same arcs, with the
+results below. A difference is the model's arc less the timer's, and every arc is
 within the tolerance. Each mode SDC of a view carries the clock periods and
 uncertainties of its grade's constraints (``--sdc``), the only check that
 tells the two grades' views apart: their models differ only in the
@@ -891,18 +1068,19 @@ minimum period of ``clk_core``.
 =======  ======  ========  ================  ===============================
 Mode     Corner  Arcs      Worst difference  Arc
 =======  ======  ========  ================  ===============================
-func     slow    438       −4.5 ps           ``adc_i[0]`` hold, rise
-func     typ     438       −2.6 ps           ``ring_in_data[7]`` hold, fall
-func     fast    438       +0.9 ps           ``rec_data[18]`` late, fall
-shift    slow    330       −5.0 ps           ``scan_in[0]`` hold, rise
-shift    typ     330       +3.3 ps           ``ring_out_data[7]`` early, fall
-shift    fast    330       −1.8 ps           ``scan_in[5]`` setup, rise
-capture  slow    438       −4.4 ps           ``adc_i[0]`` hold, fall
-capture  typ     438       −4.0 ps           ``adc_q[2]`` setup, fall
-capture  fast    438       −2.0 ps           ``adc_q[4]`` setup, fall
+func     slow    438       +3.7 ps           ``ring_in_data[2]`` hold, fall
+func     typ     438       +7.2 ps           ``rec_ready`` hold, rise
+func     fast    438       +4.5 ps           ``rec_ready`` hold, rise
+shift    slow    330       +6.0 ps           ``scan_out[31]`` late, rise
+shift    typ     330       +4.3 ps           ``ring_in_data[2]`` hold, fall
+shift    fast    330       +1.9 ps           ``ring_in_data[2]`` hold, fall
+capture  slow    438       +3.9 ps           ``ring_in_data[2]`` hold, fall
+capture  typ     438       +8.8 ps           ``rec_ready`` hold, rise
+capture  fast    438       +4.8 ps           ``rec_ready`` hold, rise
 =======  ======  ========  ================  ===============================
 
-The worst difference over all modes and corners is 5.0 ps (2.0: 6.3 ps).
+The worst difference over all modes and corners is 8.8 ps (3.0: 5.0 ps,
+2.0: 6.3 ps).
 
 ``make views-check-fail`` must see every broken case in
 ``tests/cases/views_pins`` refused. One of them is a fast func model whose
@@ -924,10 +1102,20 @@ and the sha256 of both final DEFs against those of the release.
 with that commit's makefile, and ``make lef-compare-1.1`` compares it and
 the 1.1 macro places with the current layout. ``make release-2.0-lef``
 builds the 2.0 abstract in the clone of ``make release-2.0``, and ``make
-lef-compare`` compares it and the 2.0 macro places with the current layout
-(section 1.3), after checking the digest of the 2.0 final DEF.
-``make lef-compare-fail`` must see a LEF that lost a pin and a DEF with a
-flipped macro refused.
+lef-compare`` compares it and the 2.0 macro places with the layout in the
+build folder, which for 3.0 found them equal (section 1.3), after checking
+the digest of the 2.0 final DEF. ``make lef-compare-fail`` must see a LEF
+that lost a pin and a DEF with a flipped macro refused.
+
+Release 3.0 is rebuilt in the same way. ``make release-3.0`` clones the
+repository into ``build/release_3_0`` at the signed-off commit
+(``5f863da``), runs that commit's ``make signoff``, which signs off both
+grades, and checks both verdicts and the digest of the final DEF.
+``make release-3.0-lef`` then builds the 3.0 abstract there, and ``make
+lef-compare-30`` compares it and the 3.0 macro places with the 4.0 layout
+(section 1.4). ``make lef-compare-30-fail`` must see a west pin moved, a
+record stream pin off the east edge and supply pins moved without a reason
+refused.
 
 
 9  Known risks and how they were closed

@@ -502,10 +502,11 @@ pulses as in func mode, so a ``clk_core`` pattern with ``rec_valid`` and
 10  Latency at the two grades
 =============================
 
-Release 3.0 is one layout sold at two grades, with ``clk_core`` at 133 MHz
-(7.518 ns) or 150 MHz (6.667 ns). Every latency of this document counted
-in core cycles keeps its count at both grades, so the ports behave as in
-release 2.0 apart from the time that a count lasts. The table gives those
+Releases 3.0 and 4.0 are each one layout sold at two grades, with
+``clk_core`` at 133 MHz (7.518 ns) or 150 MHz (6.667 ns). Every latency of
+this document counted in core cycles keeps its count at both grades and in
+both releases, so the ports behave as in release 2.0 apart from the time
+that a count lasts. The table gives those
 times. Counts in ring or sample cycles do not depend on the grade.
 
 =================================================  ============  ==========  ==========

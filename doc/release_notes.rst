@@ -2,10 +2,91 @@
 olr release notes
 ==============================
 
-1  Release 3.0
+1  Release 4.0
 ==============
 
 1.1  Change
+-----------
+
+Release 4.0 is the compact derivative of release 3.0, for a chip whose
+floorplan leaves the receiver a 3:2 slot of at most 2,781,045 µm², 90% of
+the 3.0 die. The function, RTL (frozen at the 2.0 freeze, commit
+9b7a347), register interface (ID 0x4F4C5202), testbench, clocks and modes
+are those of 3.0, and so is every timing, clock, port, test, throughput,
+power and IR target, at both grades on one layout. The layout is signed
+off as ``olrc150`` (clk_core 6.667 ns, setup uncertainty 0.200 ns) and as
+``olrc`` (7.518 ns, 0.226 ns); the top module stays ``olr``.
+
+The outline departs from the block's own rule. The specification asks for
+a 3:2 outline at 52% starting utilization, which 3.0 meets and which no
+netlist of this RTL meets in the slot. The 4.0 die is 2,043.36 x
+1,360.80 µm (2,780,605 µm²) with a core of 2,023.20 x 1,338.12 µm, at
+57.32% starting utilization. Release 3.0 stays buildable from its
+signed-off commit (``make release-3.0``) for a chip that keeps its outline.
+
+- Every west pin, the ring and test pins and the scan row keep their 3.0
+  offsets from the south-west corner and their layers. The record stream
+  keeps its order, pitch and layer on the east edge, 39.84 µm lower. The
+  macros keep their neighbours, orientations and channels; the north and
+  east macros move with the outline (*Floorplan of the compact
+  derivative*).
+- Global placement runs at a density derived from the free area, and
+  every keep-out is empty after it.
+- Each SRAM clock pin is built to a planned arrival, no earlier than the
+  latest register of its domain less 0.5 ns at the slow corner, and the
+  SRAM output registers stay at their pins through the last legalizing
+  (*Closure of the compact derivative*).
+- Every latency in core cycles is that of 3.0; the interface document,
+  section 10, gives them in ns at both grades.
+
+A chip that floorplanned 3.0 must take the new outline, the east pins,
+the supply stripes and the 4.0 views, chain files and clock latencies.
+
+1.2  Figures
+------------
+
+The figures come from ``make signoff-record`` on the layout of commit
+``d071874`` (final DEF sha256 ``2565b52b568a…``), which gave SIGNOFF PASS
+for ``olrc150`` and for ``olrc`` (30 checks passed each, with frozen,
+rebuilt, levels and record not applicable), and from the project's checks
+on its final netlist (*Closure of the compact derivative*). Insertion and
+skew come from the clock report on sign-off's extraction, and coverage
+(97.1%, 95.6%), mutants (28/30, 17/20) and planted faults (5 of 5) are
+those of both runs.
+
+==========================================  ================  ================  ================  ================
+Figure                                      3.0 at 133 MHz    3.0 at 150 MHz    4.0 at 133 MHz    4.0 at 150 MHz
+==========================================  ================  ================  ================  ================
+Die area                                    3,090,050 µm²     3,090,050 µm²     2,780,605 µm²     2,780,605 µm²
+Starting utilization                        51.51%            51.51%            57.32%            57.32%
+Setup slack, every mode, slow               +1.073 ns         +0.248 ns         +1.096 ns             +0.271 ns
+Hold slack, every mode, fast                +0.044 ns         +0.044 ns         +0.025 ns           +0.025 ns
+Power, sustained workload, typical corner   43.48 mW          47.07 mW          43.79 mW         47.41 mW
+Clock power                                 18.43 mW          20.37 mW          18.72 mW         20.68 mW
+``clk_core`` insertion, capture, slow       2.520 ns          2.520 ns          2.449 ns          2.449 ns
+Skew, every sink, worst domain and mode     0.434 ns          0.434 ns          0.463 ns          0.463 ns
+``rec_ready`` setup, capture, slow          +1.216 ns         +0.391 ns         +1.438 ns          +0.613 ns
+Placed cells                                70,553            70,553            70,521            70,521
+Hold buffers                                992               992               943               943
+Clock wire                                  369.7 mm          369.7 mm          335.7 mm          335.7 mm
+Static IR drop                              0.28%             0.31%             0.26%                 0.29%
+Shift power at 25 MHz                       45.87 mW          45.87 mW          45.86 mW          45.86 mW
+==========================================  ================  ================  ================  ================
+
+1.3  Listed misses and limits of the checks
+-------------------------------------------
+
+- Power is an estimate on typical views with typical-only SRAM models.
+- The flow times ``rec_ready`` setup 0.27 to 0.29 ns worse than sign-off,
+  for the cause given in 2.3; the port meets at both grades.
+- The resampler is shown equal to its 1.1 form by comparison, one
+  global-route edge stays over capacity under the allowance of 1.0, and the
+  SRAMs are black boxes to DRC and LVS, as in 3.0.
+
+2  Release 3.0
+==============
+
+2.1  Change
 -----------
 
 Release 3.0 is the 150 MHz grade of the ``olr`` receiver, for a chip whose
@@ -32,7 +113,7 @@ place of the 2.0 one. One layout serves both grades: it is built at
 The scan chains are new, so a tester program of 2.0 needs the 3.0 chain
 files. The timing views come in one set for each grade.
 
-1.2  Figures
+2.2  Figures
 ------------
 
 The figures come from ``make signoff-record`` on the layout of commit
@@ -71,7 +152,7 @@ Static IR drop                              0.26%             0.28%             
 Shift power at 25 MHz                       45.76 mW          45.87 mW          45.87 mW
 ==========================================  ================  ================  ================
 
-1.3  Listed misses and limits of the checks
+2.3  Listed misses and limits of the checks
 -------------------------------------------
 
 - Power is an estimate on typical views with typical-only SRAM models.
@@ -87,10 +168,10 @@ Shift power at 25 MHz                       45.76 mW          45.87 mW          
   global-route edge stays over capacity under the allowance of 1.0, and the
   SRAMs are black boxes to DRC and LVS, as in 2.0.
 
-2  Release 2.0
+3  Release 2.0
 ==============
 
-2.1  Change
+3.1  Change
 -----------
 
 Release 2.0 is a re-spin of the ``olr`` receiver for power. It keeps the
@@ -117,7 +198,7 @@ place of 1.1 without a floorplan change. The scan chains are new: a
 tester program of 1.1 needs the 2.0 chain files. The RTL is frozen at
 commit 9b7a347.
 
-2.2  Figures
+3.2  Figures
 ------------
 
 ``make signoff`` in a clean checkout of commit ``4ac8e22`` rebuilt the
@@ -146,7 +227,7 @@ Coverage, lines and branches                97.2%, 96.3%      97.1%, 95.6%
 Mutants, all and control                    28/30, 18/20      28/30, 17/20
 ==========================================  ================  ================
 
-2.3  Listed misses and limits of the checks
+3.3  Listed misses and limits of the checks
 -------------------------------------------
 
 - The resampler's gated form is compared with its 1.1 form over 400,000
@@ -162,10 +243,10 @@ Mutants, all and control                    28/30, 18/20      28/30, 17/20
 - One global-route edge stays over capacity under the allowance of 1.0, and
   the SRAMs are black boxes to DRC and LVS, as before.
 
-3  Release 1.1
+4  Release 1.1
 ==============
 
-3.1  Change
+4.1  Change
 -----------
 
 Release 1.1 changes two registers of the ``olr`` receiver (*olr interface*,
@@ -189,7 +270,7 @@ make applies to a copy. The LEF, pins, placement, clock tree and base layers
 are those of release 1.0, so a chip that floorplanned 1.0 takes 1.1 without
 change.
 
-3.2  Masks
+4.2  Masks
 ----------
 
 The GDS of 1.0 and 1.1 were compared layer by layer
@@ -209,7 +290,7 @@ TopVia1, TopMetal1,         none
 TopVia2, TopMetal2
 ==========================  =========================================
 
-3.3  Figures
+4.3  Figures
 ------------
 
 ``make signoff`` in a clean checkout of commit ``c5a0767`` rebuilt the 1.0
@@ -251,7 +332,7 @@ Mutants, all and control                       28 of 30 and 18 of 20
 Spares left                                    696 of 711 gates, flops and clock gates
 =============================================  ===============================================
 
-3.4  Listed misses and limits of the checks
+4.4  Listed misses and limits of the checks
 -------------------------------------------
 
 The items of release 1.0 below stand. The following are new.
@@ -267,7 +348,7 @@ The items of release 1.0 below stand. The following are new.
 - The STATUS run is an extra bench of the sign-off, which counts for
   coverage and mutants and not for the bench check.
 
-3.5  Rebuilding the release
+4.5  Rebuilding the release
 ---------------------------
 
 The main line has since taken the change of release 1.1 into its RTL and
@@ -287,10 +368,10 @@ Final DEF (``build/flow``), sha256                     ``566002109d68…``
 Changed DEF (``build/eco/status_w1c``), sha256         ``b73fba555aff…``
 =====================================================  ========================================
 
-4  Release 1.0
+5  Release 1.0
 ==============
 
-4.1  Content
+5.1  Content
 ------------
 
 Release 1.0 hands the ``olr`` open-loop recording receiver to chip
@@ -312,7 +393,7 @@ Run records and sign-off figures       ``runs/``, ``runs/signoff.csv``
 Metal-only ECO path on spare cells     ``eco/``
 =====================================  ===========================================================
 
-4.2  Figures
+5.2  Figures
 ------------
 
 The release is signed off by ``make signoff`` from a clean checkout. The
@@ -329,7 +410,7 @@ below.
 The checks frozen, rebuilt and levels were not applicable in that run. The
 clone lay where the lock could be compared, so the lock and record checks
 both ran. The sign-off of the closure pass (30 passed, with frozen, rebuilt,
-levels and record not applicable) and the runs of release 1.1 (section 2.3)
+levels and record not applicable) and the runs of release 1.1 (section 4.3)
 count one check fewer because the record or the lock was not applicable,
 and no check is missing from them.
 
@@ -350,7 +431,7 @@ Coverage, lines and branches                   97.0% and 96.0%
 Mutants, all and control                       28 of 30 and 18 of 20
 =============================================  ===============================================
 
-4.3  Listed misses and limits of the checks
+5.3  Listed misses and limits of the checks
 -------------------------------------------
 
 The items below stand in this release.

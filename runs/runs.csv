@@ -35,3 +35,7 @@ release 2.0 rebuild (make release-2.0),4ac8e22 (run from 28f4333),make signoff i
 3.0 measured signal wire RC,9da2373,signoff olr150 slack/electrical/clocks (PASS; skew over every sink 0.629 ns over 0.6),0.252,0.00,0.017,,,,
 3.0 final,307cc39,signoff olr150 whole run --record (PASS),0.248,0.00,0.044,,0,1317011,70553
 release 3.0 (make signoff clean checkout),5f863da (layout of 307cc39),make signoff: SIGNOFF PASS olr150 and olr; every project check passed,0.248 (150 MHz) / 1.073 (133 MHz),0.00,0.044,,0,1317011,70553
+4.0 outline 3.0 flow density 0.72,268462c (trial folder),signoff olrc150 slack/clocks/routing (PASS),0.231,0.00,0.075,3,0,,
+4.0 outline 3.0 flow density 0.80,268462c (trial folder),signoff olrc150 slack/clocks/routing (PASS),0.275,0.00,0.037,1,0,,
+4.0 SRAM arrival plan and held registers,60ad829,signoff olrc150 slack/clocks/electrical/routing (PASS),0.271,0.00,0.025,1,0,,
+4.0 FFT multiply gate at its bank (trial),60ad829 + CLOCK_GATES_AT_BANK,signoff olrc150 slack/clocks (PASS; setup -0.081 against the rule; not kept),0.190,0.00,0.033,,,,

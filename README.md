@@ -10,100 +10,91 @@ fixed-gain loop on each model. The block is hardened flat in IHP SG13G2 at
 capture. The specification is [doc/spec.rst](doc/spec.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-<img src="doc/layout.png" width="420" alt="Routed olr block from the GDS: FFT buffers north-west, log and snapshot SRAMs in the east column, table and schedule SRAMs south"> <img src="doc/clock_trees.png" width="360" alt="Clock trees of the routed block by domain">
+<img src="doc/layout.png" width="420" alt="Routed olr block of release 4.0 from the GDS: FFT buffers north-west, log and snapshot SRAMs in the east column, table and schedule SRAMs south"> <img src="doc/clock_trees.png" width="360" alt="Clock trees of the routed block by domain">
 
 ## Status
 
-This is release 3.0 (`VERSION`, release notes in
-[doc/release_notes.rst](doc/release_notes.rst)), the 150 MHz grade of the
-block. One layout, built at 150 MHz by the flow of commit 307cc39 (final
-DEF sha256 `d14c608c49ab…`), is sold at two grades: `olr150` (clk_core
-6.667 ns, setup uncertainty 0.200 ns, `signoff/olr150.toml`) and `olr`
-(7.518 ns, 0.226 ns, `signoff/olr.toml`). The RTL, function and register
-interface (ID 0x4F4C5202) are those of 2.0, frozen at commit 9b7a347,
-because the 2.0 netlist placed at 150 MHz met the grade (`runs/trial_150.rst`)
-and the routed 3.0 layout closes every class without a new stage. The
-outline, pins, pin layers, grid and macro places are those of 2.0
-(`make lef-compare`), so the chip takes 3.0 in place of 2.0. The latencies
-in ns at both grades are in [doc/interface.rst](doc/interface.rst),
-section 10.
+This is release 4.0 (`VERSION`, release notes in
+[doc/release_notes.rst](doc/release_notes.rst)), the compact derivative of
+release 3.0 for a chip whose floorplan leaves the receiver a 3:2 slot of at
+most 2,781,045 um2, 90% of the 3.0 die. One layout, built at 150 MHz by the
+flow of commit d071874 (final DEF sha256 `2565b52b568a…`, GDS sha256
+`c75212943c75…`), is signed off at two grades: `olrc150` (clk_core 6.667 ns,
+setup uncertainty 0.200 ns, `signoff/olrc150.toml`) and `olrc` (7.518 ns,
+0.226 ns, `signoff/olrc.toml`), whose limits are those of `olr150` and
+`olr` with the slot's die goal. The top module stays `olr`. The RTL,
+function, register interface (ID 0x4F4C5202), testbench, clocks and modes
+are those of 3.0, frozen at the 2.0 freeze (commit 9b7a347).
 
-Release 3.0 is **signed off at both grades**. `make signoff` in a clean checkout of commit 5f863da (the layout of
-307cc39 with the record of both grades) rebuilt the layout to GDS bit for
-bit (final DEF sha256 `d14c608c49ab…`) and gave **SIGNOFF PASS olr150**
-and **SIGNOFF PASS olr**, 31 checks passed each (lock and record
-included; frozen, rebuilt and levels not applicable). Every project check
-that followed passed: port offsets and the update offer check of both
-runs, scan shift through 32 chains, OCC 15 cases at 6.667 and 7.518 ns,
-four-state reset, capture of core, smp and ring with the bank check, the
-status run on the final netlist, target check and utilization, the STATUS
-proof and its bad copy, every gating proof with its bad copies, the
-context's bounded checks and the duty of every gate, in 97 minutes. Nothing stands in `tb/pending`.
+**The outline departs from the block's own rule.** The requirements give a
+3:2 outline at 52% starting utilization; release 3.0 meets it and stays
+buildable (`make release-3.0`). The derivative takes the chip's slot
+instead: die 2,043.36 x 1,360.80 um (2,780,605 um2), core 2,023.20 x
+1,338.12 um, **57.32% starting utilization**. No netlist of this RTL fits
+the slot at 52%. `make check-targets` holds the die to the slot and prints
+the starting utilization beside the rule's 52%.
+
+`make signoff-record` on this layout in the working build gave **SIGNOFF
+PASS olrc150** and **SIGNOFF PASS olrc** (30 checks passed each, lock
+included; frozen, rebuilt, levels and record not applicable) and wrote
+`runs/signoff.csv`. The clean rebuild by `make signoff` is recorded in
+`runs/closure_40.rst`, section 2.
 
 Every target is listed below with the run and commit that measured it.
-"150" is the `olr150` sign-off of the 3.0 layout, "133" its `olr` sign-off,
-both of commit 307cc39 (`runs/closure_30.rst`).
+"150" is the `olrc150` sign-off of the 4.0 layout, "133" its `olrc`
+sign-off (`runs/closure_40.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup after routing, every mode and corner, 5% OCV | 0 | +0.248 ns at 150 MHz; +1.073 ns at 133 MHz | 150, 133 |
-| Hold after routing, every mode | 0 | +0.044 ns at 150 MHz and at 133 MHz | 150, 133 |
-| Insertion delay, clk_core and clk_smp, OCC and gate included | 2.7 ns | 2.520 ns (clk_core, capture, slow) | clock report on sign-off's extraction |
-| Skew per domain over every sink, SRAM clock pins included | 0.6 ns | at most 0.434 ns (register skew 0.251 ns, SRAM lead 0.284 ns) | same |
-| Record stream output stage from the mean clock arrival | 0.3 ns | -0.041 to +0.003 ns | `make port-offsets`, 150 |
-| Power on the sustained workload, typical corner | 55.7 mW at 150 MHz (locked goal) | 47.07 mW at 150 MHz; 43.48 mW at 133 MHz (2.0: 43.96) | 150, 133 |
+| Die, 3:2 slot (locked goal) | at most 2,781,045 um2 | 2,780,605 um2, aspect 1.502, 57.32% starting utilization (rule of the block: 52%, met by 3.0) | `make check-targets`, `make utilization` |
+| Setup after routing, every mode and corner, 5% OCV | 0 | +0.271 ns at 150 MHz; +1.096 ns at 133 MHz | 150, 133 |
+| Hold after routing, every mode | 0 | +0.025 ns at 150 MHz; +0.025 ns at 133 MHz | 150, 133 |
+| Insertion delay, clk_core and clk_smp, OCC and gate included | 2.7 ns | 2.449 ns (clk_core, capture, slow) | clock report on sign-off's extraction |
+| Skew per domain over every sink, SRAM clock pins included | 0.6 ns | at most 0.463 ns (register skew 0.189 ns, SRAM lead 0.367 ns) | same |
+| SRAM clock pins against the latest register, slow corner | planned no earlier than -0.5 ns | -0.215 to -0.463 ns in every mode | same |
+| Record stream output stage from the mean clock arrival | 0.3 ns | -0.019 to +0.017 ns | `make port-offsets`, 150 |
+| Power on the sustained workload, typical corner | 55.7 mW at 150 MHz (locked goal) | 47.41 mW at 150 MHz; 43.79 mW at 133 MHz (3.0: 47.07 and 43.48) | 150, 133 |
 | Slew, capacitance, fanout, port budgets, crossings | specification | 28 of 28 electrical, 12 of 12 crossings, both grades | 150, 133 |
 | DRC, LVS, routing, antenna, grid | no violation | pass (SRAMs as the kit's black boxes) | 150, 133 |
-| Static IR drop per rail | 3% | 0.31% (3.73 mV) | 150 |
-| Outline, pins, pin layers, macro places | those of 2.0 | equal: SIZE 2145.6 BY 1440.18, 183 pins, 7 macros | `make lef-compare` |
-| Register interface, ID | those of 2.0 | locked testbench 18 of 18 at both periods, status run on the final netlist | 150, 133 |
-| Scan chains | 32, at most 400 flops | 32, longest 356, 10,339 scan flops, shift passes on the final netlist | `make netlist-tests` |
-| OCC pulses at 150 and 133 MHz, four-state reset, capture per domain | specification | OCC 15 cases at each period, reset 5 cases, capture core, smp and ring with 0 mismatches and the closed banks held | `make netlist-tests` |
+| Static IR drop per rail | 3% | 0.29% (3.48 mV) at 150 MHz, 0.26% at 133 MHz | 150 |
+| West pins, ring, test and scan pins | 3.0 offsets and layers | 115 pins equal; 66 `rec_*` moved with the east edge; VDD, VSS moved with the grid | `make lef-compare-30` |
+| Register interface, ID | those of 3.0 | locked testbench 18 of 18 at both periods, status run on the final netlist | 150, 133 |
+| Scan chains | 32, at most 400 flops | 32, 10,339 scan flops, shift passes on the final netlist | `make netlist-tests` |
 | Model update, transform, lost samples, offset spread | 28 cycles, 2,200 cycles, 0, 0 | 23 to the offer (24 to the pending-set write), 2,104, 0, 0 | bench `workload`, `make update-offer-check` |
 | Coverage, lines and branches | 90% | 97.1% and 95.6% | 150 |
 | Mutants caught, all modules / control | 85% / 70% | 28 of 30 / 17 of 20, at both periods | 150, 133 |
-| Planted faults | caught | 5 of 5 at both periods | 150, 133 |
-| Outline (locked goal) | die at most 3,090,051 um2 | 3,090,050 um2, 51.51% starting utilization | `make utilization` |
-| Synthesized cells | at most 120,000 | 56,692 | 150 |
-| Hold buffers | against 2.0's 1,354 | 992 | `make hold-classes` |
-| Placed instances | about 31,000 (estimate) | 70,553 | 150 |
+| Hold buffers | against 3.0's 992 | 943 (SRAM inputs 705, 3.0: 725) | `make hold-classes` |
+| Cell density in the free area beside the macros | reported | 77.51% (3.0: 65.63%) | `make free-area-final` |
+| Placed instances | about 31,000 (estimate) | 70,521 | 150 |
 
-What was done for the grade, each with its run record:
+What was done for the derivative, each with its run record:
 
-- `runs/tb_period.rst`: the testbench revision that takes its counts from
-  the period, now the locked bench (`make tb-period-patch-check` holds the
-  bench to the patch).
-- `runs/start_20.rst`, `runs/trial_150.rst`: the 2.0 starting point and
-  the 2.0 netlist placed at 150 MHz.
-- `runs/estimate_correlation.rst`: the tree stage's estimate against the
-  routed extraction; the measured wire RC and a flow hold of the OCC test
-  muxes were tried and taken back, with their reasons.
-- `runs/skew_classes.rst`: skew of the critical classes split into arrival
-  and derate after pessimism removal; the cause of the SRAM clock lead.
-- `runs/scan_order.rst`: scan chains along the leaf clock trees (hops
-  between trees 4,390 to 137, hold buffers 1,212 to 992).
-- `runs/trial_bank_centre.rst`: gates at the centre of their banks, not
-  kept.
-- `runs/closure_30.rst`: the layout, slack by class against 2.0, clock
-  figures, hold buffers by class, port timing, power by group and unit, and
-  what failed on the way.
+- `runs/floorplan_40.rst`: the outline in the slot, the placement density
+  derived from the free area (at least 0.72, 0.80 taken from two routed
+  trials), every keep-out empty after global placement, routed track use
+  at the channel mouths, the column and the north-row gap, and the 3.0
+  netlist placed and treed at 150 MHz against 3.0 by class.
+- `runs/closure_40.rst`: the layout, slack by class at both grades against
+  3.0, the clock trees with each SRAM clock pin's planned and built
+  arrival, the gate distances and the FFT multiply gate trial (not kept),
+  hold buffers by class, SRAM reads with the output registers held at their
+  pins, port timing, power, clock wire per sink and what failed on the way.
 
-Listed and open: the SRAM clock lead is not set by the tree stage (0.284 ns
-used of 0.349 ns on the final layout, 0.461 ns on a trial layout); the FFT
-multiply bank's gate stands 1,100 um from its registers and its bank was
-moved to the trunk end instead; the `u_snap_ram0` output registers drift
-along their row (reads +0.513 ns); the flow reads `rec_ready` setup 0.20 to
-0.28 ns pessimistic; power rests on typical views (estimates); the
-resampler is equal to its 1.1 form by comparison only; one global-route
-edge stays over under the allowance of 1.0 (C-4); the SRAMs are black boxes
-to DRC and LVS.
+Listed and open: the flow reads `rec_ready` setup 0.27 to 0.29 ns
+pessimistic against sign-off (the one correction tried on 3.0 hid input
+hold); power rests on typical views (estimates); the resampler is equal to
+its 1.1 form by comparison only; one global-route edge stays over capacity
+under the allowance of 1.0 (C-4, at the corner of the strip and the
+`u_snap_ram0` pin escape); the SRAMs are black boxes to DRC and LVS.
 
-Release 2.0 (signed-off commit 4ac8e22, tag v2.0) and release 1.1
-(c5a0767, tag v1.1) stay buildable: `make release-2.0` clones 4ac8e22 and
-runs its own `make signoff`, then `make release-2.0-check` requires SIGNOFF
-PASS and the final DEF sha256 `3a8e00a59638…` (ran from 28f4333 in 94
-minutes, exit 0); `make release-1.1` does the same for c5a0767 (ran once,
-110 minutes, exit 0). Neither file set changed, so neither was rerun.
+Release 3.0 (signed-off commit 5f863da, tag v3.0), release 2.0 (4ac8e22,
+tag v2.0) and release 1.1 (c5a0767, tag v1.1) stay buildable. `make
+release-3.0` clones 5f863da, runs its own `make signoff`, and `make
+release-3.0-check` requires SIGNOFF PASS for `olr150` and `olr` and the
+final DEF sha256 `d14c608c49ab…`, and prints the GDS sha256 of the
+rebuild. It ran once, in 99 minutes with exit 0: SIGNOFF PASS for `olr150` and `olr` (30 checks passed each; the lock, which the release folder cannot see, and frozen, rebuilt and levels not applicable), every project check of 3.0 passed, the final DEF digest equal, and GDS sha256 `093e5709bb71…`, which differs from the GDS of the 3.0 working build only in the write dates of its library and structure records. `make release-2.0` and `make release-1.1` do the same
+for their commits (each ran once, exit 0); neither file set changed, so
+neither was rerun.
 
 ## Build and test
 
@@ -125,17 +116,23 @@ recorder, resampler and NCO and every gating bad copy
 context's bad banks from reset (`gating-context-reach`), the release and LEF
 checks on their bad inputs (`release-check-fail`, `lef-compare-fail`), the
 design, bench, coverage and mutants of `olr150` at 6.667 ns
-(`signoff-design-150`), the check that the `olr150` SDCs equal their
+(`signoff-design-150`, as `olrc150`; `signoff-design` runs `olrc`), the check that the `olr150` SDCs equal their
 generation (`grade-sdc-check` and its bad inputs), the check that the
 locked testbench is the period revision (`tb-period-patch-check` and its
-bad input), and the bad inputs of the port offset and update offer checks
-(`port-offsets-fail`, `update-offer-check-fail`). The whole level is built
+bad input), the bad inputs of the port offset and update offer checks
+(`port-offsets-fail`, `update-offer-check-fail`), the check that every
+keep-out is empty after global placement with a target density at least
+the derived one (`free-area`), and the bad inputs of the slot check, the
+free-area, routed track use, LEF comparison against 3.0, gate distance and
+class comparison scripts (`check-targets-slot-fail`, `free-area-fail`,
+`route-use-fail`, `lef-compare-30-fail`, `gate-distances-fail`,
+`class-compare-fail`). The whole level is built
 and signed off by:
 
     make signoff
 
-which rebuilds the layout to GDS, runs `signoff run signoff/olr150.toml`
-and then `signoff run signoff/olr.toml` in every mode and corner with the
+which rebuilds the layout to GDS, runs `signoff run signoff/olrc150.toml`
+and then `signoff run signoff/olrc.toml` in every mode and corner with the
 STATUS run as an extra bench, the port offsets and the update offer check
 of both runs, and then the scan shift, OCC (at 6.667 and 7.518 ns),
 four-state reset, capture and STATUS benches on the final netlist (`status-netlist` among them), the target check and the
@@ -146,8 +143,9 @@ context's bounded checks and the duty of every gate on the workload
 `gating-duty`). It applies no ECO, because `ECO_RELEASE` in
 `eco/eco.mk` is empty. `make signoff-record` runs the sign-off of both
 grades and writes their figures to `runs/signoff.csv`.
-`make release-1.1` and `make release-2.0` rebuild releases 1.1 and 2.0 as
-described above. `make trial-150` places this build's netlist and builds its
+`make release-1.1`, `make release-2.0` and `make release-3.0` rebuild
+releases 1.1, 2.0 and 3.0 as described above, and `make release-3.0-lef`
+writes the 3.0 abstract in the release folder for `make lef-compare-30`. `make trial-150` places this build's netlist and builds its
 tree with the `olr150` flow SDC in `build/trial_150`, and `make
 trial-150-timing trial-150-ports` time it by class. Other targets:
 `make place`, `make back-end` (clock tree to GDS and the clock report),
@@ -155,17 +153,20 @@ trial-150-timing trial-150-ports` time it by class. Other targets:
 for each grade, netlists, SPEF, SDC and clock latencies for the chip),
 `make clock-report-signoff`, `make port-offsets`, `make
 update-offer-check`, `make estimate-correlation`, `make skew-split`,
-`make lef-compare` (against 2.0), `make shift-power`, `make hold-classes`,
+`make lef-compare` (against 2.0), `make lef-compare-30` (pins by class and
+macros against 3.0), `make free-area`, `make free-area-final`, `make
+route-use`, `make gate-distances`, `make class-compare`, `make shift-power`, `make hold-classes`,
 `make trunk-report`, `make timing-classes`, `make endpoint-classes`, `make
 bank-trees`, `make area-by-unit`, `make
 layout-picture`, `make equivalence`, `make check-targets`, `make
 model-check`. Metal-only functional ECOs on the spare cells go through
 `eco/` (`eco/README.rst`), and the next one will be made on the layout of
-release 3.0.
+release 4.0, or of 3.0 for a chip that keeps the 3.0 outline.
 
-The project needs the sign-off command `signoff` (configurations in
-`signoff/olr.toml` and `signoff/olr150.toml`, locked limits in
-`signoff/olr.limits.toml` and `signoff/olr150.limits.toml`), the IHP
+The project needs the sign-off command `signoff` (configurations of 4.0
+in `signoff/olrc.toml` and `signoff/olrc150.toml`, of 3.0 in
+`signoff/olr.toml` and `signoff/olr150.toml`, with their locked limits in
+`signoff/*.limits.toml`), the IHP
 SG13G2 kit under `$PDK_ROOT`, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst). `build/` is
 a scratch folder; everything in it is rebuilt from the committed files.
@@ -181,6 +182,6 @@ a scratch folder; everything in it is rebuilt from the committed files.
 | `constraints/` | SDC of the modes func, shift and capture, and of the flow, for each grade (`olr150_*` generated) |
 | `flow/`, `scripts/` | layout stages and settings, own checks |
 | `tools/` | tool command lines, synthesis script, equivalence job, log excerpts |
-| `signoff/` | sign-off configurations and locked limits of both grades |
+| `signoff/` | sign-off configurations and locked limits of both grades of 4.0 (`olrc*`) and of 3.0 (`olr*`) |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, and `signoff.csv`, the figures written by `make signoff-record` |
