@@ -1041,6 +1041,13 @@ The core area is (0.974 + 0.592) mm² / 0.52 = 3.013 mm². The trial outline
 is the current one, and it is fixed at RTL freeze. Scan flops, clock trees
 and repair then raise the utilization from 52%.
 
+Release 4.0 is a derivative for a chip whose floorplan leaves the block a
+3:2 slot of at most 2,781,045 µm², 90% of the die above. It departs from
+this rule: its die is 2,043.36 × 1,360.80 µm with a core of 2,023.20 ×
+1,338.12 µm, at 57.32% starting utilization, because a core at 52% would
+need about 99% of the die above. Releases 1.0 to 3.0 keep the outline of
+this section (*Floorplan of the compact derivative*).
+
 8.2  Macros
 -----------
 

@@ -26,9 +26,9 @@ setup uncertainty 0.200 ns, `signoff/olrc150.toml`) and `olrc` (7.518 ns,
 function, register interface (ID 0x4F4C5202), testbench, clocks and modes
 are those of 3.0, frozen at the 2.0 freeze (commit 9b7a347).
 
-**The outline departs from the block's own rule.** The requirements give a
-3:2 outline at 52% starting utilization; release 3.0 meets it and stays
-buildable (`make release-3.0`). The derivative takes the chip's slot
+**The outline departs from the block's own rule.** The specification
+(section 8.1) gives a 3:2 outline at 52% starting utilization; release
+3.0 meets it and stays buildable (`make release-3.0`). The derivative takes the chip's slot
 instead: die 2,043.36 x 1,360.80 um (2,780,605 um2), core 2,023.20 x
 1,338.12 um, **57.32% starting utilization**. No netlist of this RTL fits
 the slot at 52%. `make check-targets` holds the die to the slot and prints
