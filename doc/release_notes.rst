@@ -52,7 +52,19 @@ rebuilt, levels and record not applicable), and from the project's checks
 on its final netlist (*Closure of the compact derivative*). Insertion and
 skew come from the clock report on sign-off's extraction, and coverage
 (97.1%, 95.6%), mutants (28/30, 17/20) and planted faults (5 of 5) are
-those of both runs.
+those of both runs. ``make signoff`` in a clean checkout of commit 33c306e (the layout of
+d071874 with the record of both grades) rebuilt the layout to GDS, with the
+final DEF sha256 ``2565b52b568ac95f…`` and GDS sha256
+``c75212943c75fa67…`` both equal to those of the working build, and gave
+**SIGNOFF PASS olrc150** and **SIGNOFF PASS olrc**, 31 checks passed each
+(lock and record included; frozen, rebuilt and levels not applicable).
+Every project check that followed passed: port offsets and the update
+offer check of both runs, scan shift through 32 chains, OCC 15 cases at
+6.667 and 7.518 ns, four-state reset, capture of core, smp and ring with
+the bank check, the status run on the final netlist, target check and
+utilization, the STATUS proof and its bad copy, every gating proof with its
+bad copies, the context's bounded checks and the duty of every gate, in
+103 minutes, exit 0 (*Sign-off report excerpts of 4.0*).
 
 ==========================================  ================  ================  ================  ================
 Figure                                      3.0 at 133 MHz    3.0 at 150 MHz    4.0 at 133 MHz    4.0 at 150 MHz

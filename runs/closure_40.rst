@@ -47,6 +47,20 @@ Final flow                                  +0.271    +0.025    2.416         3.
 Final flow, FFT multiply gate at its bank   +0.190    +0.033    2.418         n/a       not kept
 ==========================================  ========  ========  ============  ========  =================================
 
+``make signoff`` in a clean checkout of commit 33c306e (the layout of
+d071874 with the record of both grades) rebuilt the layout to GDS, with the
+final DEF sha256 ``2565b52b568ac95f…`` and GDS sha256
+``c75212943c75fa67…`` both equal to those of the working build, and gave
+**SIGNOFF PASS olrc150** and **SIGNOFF PASS olrc**, 31 checks passed each
+(lock and record included; frozen, rebuilt and levels not applicable).
+Every project check that followed passed: port offsets and the update
+offer check of both runs, scan shift through 32 chains, OCC 15 cases at
+6.667 and 7.518 ns, four-state reset, capture of core, smp and ring with
+the bank check, the status run on the final netlist, target check and
+utilization, the STATUS proof and its bad copy, every gating proof with its
+bad copies, the context's bounded checks and the duty of every gate, in
+103 minutes, exit 0 (*Sign-off report excerpts of 4.0*).
+
 The first two rows of 4.0 are the density trials of the floorplan record.
 The last row differs from the final flow only in the tree stage, where
 ``CLOCK_GATES_AT_BANK`` moves the FFT multiply gate to the centre of its

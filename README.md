@@ -37,8 +37,20 @@ the starting utilization beside the rule's 52%.
 `make signoff-record` on this layout in the working build gave **SIGNOFF
 PASS olrc150** and **SIGNOFF PASS olrc** (30 checks passed each, lock
 included; frozen, rebuilt, levels and record not applicable) and wrote
-`runs/signoff.csv`. The clean rebuild by `make signoff` is recorded in
-`runs/closure_40.rst`, section 2.
+`runs/signoff.csv`. Release 4.0 is **signed off at both grades**:
+`make signoff` in a clean checkout of commit 33c306e (the layout of
+d071874 with the record of both grades) rebuilt the layout to GDS, with the
+final DEF sha256 `2565b52b568ac95f…` and GDS sha256
+`c75212943c75fa67…` both equal to those of the working build, and gave
+**SIGNOFF PASS olrc150** and **SIGNOFF PASS olrc**, 31 checks passed each
+(lock and record included; frozen, rebuilt and levels not applicable).
+Every project check that followed passed: port offsets and the update
+offer check of both runs, scan shift through 32 chains, OCC 15 cases at
+6.667 and 7.518 ns, four-state reset, capture of core, smp and ring with
+the bank check, the status run on the final netlist, target check and
+utilization, the STATUS proof and its bad copy, every gating proof with its
+bad copies, the context's bounded checks and the duty of every gate, in
+103 minutes, exit 0 (`runs/signoff_40.rst`). Nothing stands in `tb/pending`.
 
 Every target is listed below with the run and commit that measured it.
 "150" is the `olrc150` sign-off of the 4.0 layout, "133" its `olrc`
@@ -79,6 +91,8 @@ What was done for the derivative, each with its run record:
   arrival, the gate distances and the FFT multiply gate trial (not kept),
   hold buffers by class, SRAM reads with the output registers held at their
   pins, port timing, power, clock wire per sink and what failed on the way.
+- `runs/signoff_40.rst`: the check summaries of both sign-off runs of the
+  clean rebuild.
 
 Listed and open: the flow reads `rec_ready` setup 0.27 to 0.29 ns
 pessimistic against sign-off (the one correction tried on 3.0 hid input
