@@ -39,3 +39,6 @@ release 3.0 (make signoff clean checkout),5f863da (layout of 307cc39),make signo
 4.0 outline 3.0 flow density 0.80,268462c (trial folder),signoff olrc150 slack/clocks/routing (PASS),0.275,0.00,0.037,1,0,,
 4.0 SRAM arrival plan and held registers,60ad829,signoff olrc150 slack/clocks/electrical/routing (PASS),0.271,0.00,0.025,1,0,,
 4.0 FFT multiply gate at its bank (trial),60ad829 + CLOCK_GATES_AT_BANK,signoff olrc150 slack/clocks (PASS; setup -0.081 against the rule; not kept),0.190,0.00,0.033,,,,
+4.0 final (make signoff-record),d071874,signoff olrc150 and olrc whole runs --record (PASS both),0.271 (150 MHz) / 1.096 (133 MHz),0.00,0.025,1,0,1314800,70521
+release 4.0 (make signoff clean checkout),33c306e (layout of d071874),make signoff: SIGNOFF PASS olrc150 and olrc; every project check passed; DEF and GDS digests equal,0.271 (150 MHz) / 1.096 (133 MHz),0.00,0.025,1,0,1314800,70521
+release 3.0 rebuild (make release-3.0),5f863da (run from 268462c),make signoff in a clone (PASS olr150 and olr; DEF digest equal; GDS equal but for write dates),0.248 (150 MHz) / 1.073 (133 MHz),0.00,0.044,,0,1317011,70553
