@@ -17,7 +17,7 @@ PYTHON = python3
 
 .PHONY: all ci synth floorplan place flow signoff signoff-record signoff-early port-offsets port-offsets-fail \
         update-offer-check update-offer-check-fail signoff-design signoff-design-150 equivalence \
-        check-targets check-targets-fail check-targets-slot-fail model-check model-check-fail netlist-tests-placed utilization free-area free-area-final free-area-fail route-use route-use-fail layout-picture layout-picture-fail layout-script release-1.1 release-1.1-check release-2.0 release-2.0-check release-3.0 release-3.0-check release-check-fail release-1.1-lef lef-compare lef-compare-fail clean FORCE
+        check-targets check-targets-fail check-targets-slot-fail model-check model-check-fail netlist-tests-placed utilization free-area free-area-final free-area-fail route-use route-use-fail layout-picture layout-picture-fail layout-script release-1.1 release-1.1-check release-2.0 release-2.0-check release-3.0 release-3.0-check release-4.0 release-4.0-check release-check-fail release-1.1-lef lef-compare lef-compare-fail clean FORCE
 
 all: place
 
@@ -459,6 +459,32 @@ release-3.0-check:
 	  --report $(RELEASE_3_0)/build/signoff/full/report.json olr \
 	  --layout $(RELEASE_3_0)/build/flow/6_final.def $(RELEASE_3_0_DEF)
 	sha256sum $(RELEASE_3_0)/build/flow/6_final.gds
+
+# ------------------------------------------------------------------------------
+# Release 4.0
+# ------------------------------------------------------------------------------
+
+# Rebuilt like release 3.0, in a clone checked out at the signed-off commit,
+# whose make signoff signs off the compact derivative at both grades. 4.0
+# writes its GDS without dates, so both digests are required.
+RELEASE_4_0_COMMIT = 33c306e5996fcf2d5a08766eee8e97c04bffd877
+RELEASE_4_0        = build/release_4_0
+RELEASE_4_0_DEF    = 2565b52b568ac95f00459c27862b2da202580b6c51c799df656986f94862ae54
+RELEASE_4_0_GDS    = c75212943c75fa676be9ae07fe2be723ae21ecc387848592078cfcd364d367b4
+
+release-4.0:
+	rm -rf $(RELEASE_4_0)
+	git clone -q --no-checkout . $(RELEASE_4_0)
+	git -C $(RELEASE_4_0) checkout -q --detach $(RELEASE_4_0_COMMIT)
+	cd $(RELEASE_4_0) && $(RELEASE_ENV) make signoff
+	$(MAKE) --no-print-directory release-4.0-check
+
+release-4.0-check:
+	$(PYTHON) scripts/release_check.py \
+	  --report $(RELEASE_4_0)/build/signoff/full150/report.json olrc150 \
+	  --report $(RELEASE_4_0)/build/signoff/full/report.json olrc \
+	  --layout $(RELEASE_4_0)/build/flow/6_final.def $(RELEASE_4_0_DEF) \
+	  --layout $(RELEASE_4_0)/build/flow/6_final.gds $(RELEASE_4_0_GDS)
 
 # Pins and macros of the derivative against 3.0
 include flow/compare.mk
