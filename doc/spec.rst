@@ -885,6 +885,147 @@ order context record, GAP record, skipped record, OVERFLOW record. The log
 SRAM is written before it is read in the same cycle.
 
 
+5.7  Deep store
+---------------
+
+The store size is a parameter of the RTL, set by the design description's
+define ``OLR_STORE_WORDS`` to 512 (the default, releases 1.0 to 4.0) or
+2,048 (the deep-store derivative, release 5.0). With 512 words the recorder
+is the one of sections 5.1 to 5.6, unchanged. With 2,048 words the store is
+two RM_IHPSG13_1P_1024x64_c2_bm_bist macros, still interleaved by address
+bit 0, and only the recorder, its SRAM wrapper and the ID change. The
+requirements give the snapshots two 256x64 SRAMs. The derivative departs
+from that on purpose, to ride out a longer stall of the downlink
+formatter, and releases 3.0 and 4.0 remain the conforming builds.
+
+The store sizes compare as follows.
+
+=====================================  ====================  ====================
+Quantity                               512 words             2,048 words
+=====================================  ====================  ====================
+Snapshot macros                        2 × 1P_256x64         2 × 1P_1024x64
+Store address bits (macro address)     9 (8)                 11 (10)
+Overflow hysteresis (words free)       256                   1,024
+Read issue to output queue (edges)     4                     5
+Output queue depth                     5                     6
+Drain time before a hold (cycles)      1,000                 2,500
+ID                                     0x4F4C5202            0x4F4C5203
+=====================================  ====================  ====================
+
+5.7.1  Deep macro rule
+~~~~~~~~~~~~~~~~~~~~~~
+
+Clock to data out of the 1024x64 macro is about 7.3 ns at the slow corner,
+more than either core period leaves, so no single-cycle read closes. Each
+deep macro therefore takes at most one operation (read or write) in two
+core cycles, and its read data is registered on the second edge after the
+read. The kit's datasheet gives the macro a one-cycle access and its
+Liberty states no minimum cycle time, so timing alone would not catch a
+macro that starts an operation before its read has finished.
+
+The wrapper enforces the rule from any state, including one loaded by scan
+before an at-speed capture. A flop records whether the macro took an
+operation at the last edge, and the macro's ``A_MEN`` is the request gated
+by that flop, so a request in the cycle after an operation is not taken.
+The read data register loads only when the operation two edges back was a
+read and there was none one edge back, and otherwise holds. The constraints
+carry a two-cycle multicycle path (setup 2, hold 1) from each deep macro's
+clock pin to its read data register in func and capture, with this
+structure as the reason.
+
+The recorder never requests a deep macro in the cycle after it requested
+it, so the wrapper never blocks a request. A blocked request would lose a
+sample write or a read.
+
+5.7.2  Write slots
+~~~~~~~~~~~~~~~~~~
+
+A drain that reads one word per cycle gives each macro an operation in
+every second cycle, which would leave no slot for a sample write. Writes
+therefore go first. A sample write goes in its own cycle when its macro had
+no request in the previous cycle, and otherwise waits one cycle in that
+macro's write data register. No read is issued to a macro in a cycle in
+which a sample write arrives for it or waits for it. Samples are at least
+two cycles apart and consecutive samples alternate between the macros, so
+at most one write waits per macro and every write goes within one cycle of
+its sample. Each sample written during a drain takes at most two read
+cycles from the drain.
+
+A word is counted as stored, and can be read, in the cycle after its write
+was issued. Because the macro takes no operation in the cycle after the
+write, the read reaches the macro at least two edges after the write, and
+the drain can never overtake a write (the overtake bound). The full
+compare counts a waiting write as a stored word.
+
+5.7.3  Read return
+~~~~~~~~~~~~~~~~~~
+
+The recorder has one read return path and one source tag per cycle, so
+every read returns with one latency. A read issued in a cycle is written
+into the output queue at the fifth rising edge after that cycle, whether it
+was a store or a log read. The log read data pass one more register to
+match the store's second-edge load. At most one read, log or store, is
+issued per cycle, and log entries go first, as in section 5.4.
+
+A read is issued only with an output queue entry counted for it from issue
+until it leaves the queue. Six entries cover the five edges of the return
+and the output stage, so a read can be issued in every cycle while
+``rec_ready`` is high.
+
+5.7.4  Stream capacity and drain time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream carries one record per core cycle from the log, and from the
+store one record per cycle less two cycles for each sample written during
+the drain. At three landers the samples take 3 of every 532 cycles at
+133 MHz (3 of 600 at 150 MHz), so the store drains at 0.989 records per
+cycle or better.
+
+The drain time before a hold covers a full store and a full log, 2,304
+records, while new samples arrive at ``LANDERS`` per output period P and
+each costs three cycles (its two write slots and its own read), plus the
+six edges of the return:
+
+::
+
+   t = (2,304 + 6) / (1 - 3 * LANDERS / P)
+
+This is 2,350 cycles at three landers and 2,391 at six at 133 MHz, and less
+at 150 MHz. ``rec_ready`` must be high for at least 2,500 core cycles
+before it falls for the ready-low time below to hold.
+
+5.7.5  Ready-low time
+~~~~~~~~~~~~~~~~~~~~~
+
+With 2,048 words, the ready-low time of section 5.2 becomes
+
+::
+
+   T = P * ((2,048 - 2) / LANDERS - 2) - 260 core cycles
+
+provided ``rec_ready`` was high for at least 2,500 core cycles before it
+falls. P is 532 cycles at 133 MHz and 600 cycles at 150 MHz, 4 µs of input
+at both. The two words are those that can be stored and not yet read when
+the hold starts, as in section 5.2. The values are given below, in whole
+microseconds rounded down.
+
+=======  ==================  ==============  ==================  ==============
+Landers  133 MHz (cycles)    133 MHz (µs)    150 MHz (cycles)    150 MHz (µs)
+=======  ==================  ==============  ==================  ==============
+3        361,500             2,717           407,740             2,718
+4        270,794             2,035           305,440             2,036
+6        180,088             1,353           203,140             1,354
+=======  ==================  ==============  ==================  ==============
+
+The derivative's stall run holds ``rec_ready`` low for 2,710 µs at three
+landers, under the 2,717 µs of the table, releases it for the drain time of
+2,500 cycles, holds it again for 2,710 µs, and then checks that every held
+record left and no sample was lost. It prints the hold time as
+``FIGURE stall_hold_us``. The overflow part of the run holds ``rec_ready``
+low for twice the store and checks the OVERFLOW record and every SAMPLE
+index through each recovery, with the hysteresis at 1,024 words.
+
+
 6  Control
 ==========
 
@@ -919,7 +1060,8 @@ and answered error, and the core never executes it.
 The register file on ``clk_core`` holds the control, gain and status
 registers and gives ring access to the schedule and sine SRAMs. The map is
 in *olr interface*, section 5. ID reads 0x4F4C5202 from release 1.1 and
-0x4F4C5201 in release 1.0.
+0x4F4C5201 in release 1.0. The deep-store derivative reads 0x4F4C5203
+(section 5.7), so that software can tell the store size.
 
 The three status flags (late update, late epoch, slip) are sticky, and a
 core reset clears them. In release 1.0 STATUS is read-only like ID and
@@ -1064,6 +1206,10 @@ u_fft_buf0, 1      RM_IHPSG13_2P_256x32_c2_bm_bist     702.83 × 136.97    trans
 u_snap_ram0, 1     RM_IHPSG13_1P_256x64_c2_bm_bist     784.48 × 118.78    snapshot store
 u_log_ram          RM_IHPSG13_1P_256x64_c2_bm_bist     784.48 × 118.78    update log
 =================  ==================================  =================  ===========================
+
+In the deep-store derivative (section 5.7) the snapshot store is two
+RM_IHPSG13_1P_1024x64_c2_bm_bist macros of 784.48 × 336.46 µm, each with a
+10-bit address, and the macros take about 934,000 µm².
 
 The macros take 592,400 µm². They are placed along the north, east and
 south edges with their pins facing the logic. Positions are from the core's
@@ -1273,6 +1419,10 @@ Gate enable, register to the gate's clock pin          gating check     one peri
 Setup uncertainty                                      3% of period
 Hold uncertainty                                       50 ps
 =====================================================  ===============  ===========  ===========  ===========
+
+The insertion limit applies to ``clk_core`` and ``clk_smp`` in every
+mode, as it has since release 1.0. The insertion of ``clk_shift`` in shift
+mode is reported beside them and is not held to it.
 
 In 2.0 ``clk_core`` reads 2.155 ns in func mode and 2.488 ns in capture
 mode, ``clk_smp`` 2.112 ns and 2.434 ns, and ``clk_shift`` over all 10,339
