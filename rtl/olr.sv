@@ -669,21 +669,21 @@ module olr
   // Session recorder
   // ==========================================================================
 
-  logic        snap0_men;
-  logic        snap0_wen;
-  logic [7:0]  snap0_addr;
-  logic [63:0] snap0_din;
-  logic [63:0] snap0_dout;
-  logic        snap1_men;
-  logic        snap1_wen;
-  logic [7:0]  snap1_addr;
-  logic [63:0] snap1_din;
-  logic [63:0] snap1_dout;
-  logic        log_ram_men;
-  logic        log_ram_wen;
-  logic [7:0]  log_ram_addr;
-  logic [63:0] log_ram_din;
-  logic [63:0] log_ram_dout;
+  logic                      snap0_men;
+  logic                      snap0_wen;
+  logic [SNAP_ADDR_BITS-1:0] snap0_addr;
+  logic [63:0]               snap0_din;
+  logic [63:0]               snap0_dout;
+  logic                      snap1_men;
+  logic                      snap1_wen;
+  logic [SNAP_ADDR_BITS-1:0] snap1_addr;
+  logic [63:0]               snap1_din;
+  logic [63:0]               snap1_dout;
+  logic                      log_ram_men;
+  logic                      log_ram_wen;
+  logic [7:0]                log_ram_addr;
+  logic [63:0]               log_ram_din;
+  logic [63:0]               log_ram_dout;
 
   olr_recorder u_recorder (
     .clk            (core_clk),
@@ -734,7 +734,7 @@ module olr
     .scan_en        (scan_en)
   );
 
-  olr_sram_1p #(.WIDTH(64)) u_snap_ram0 (
+  olr_sram_1p #(.WORDS(STORE_WORDS / 2), .WIDTH(64)) u_snap_ram0 (
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .men   (snap0_men),
@@ -744,7 +744,7 @@ module olr
     .dout  (snap0_dout)
   );
 
-  olr_sram_1p #(.WIDTH(64)) u_snap_ram1 (
+  olr_sram_1p #(.WORDS(STORE_WORDS / 2), .WIDTH(64)) u_snap_ram1 (
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .men   (snap1_men),

@@ -6,194 +6,203 @@
 module olr_recorder
   import olr_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   record_enable,
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      record_enable,
 
   // Decimated samples
-  input  logic                   dec_valid,
-  input  logic [LANDER_BITS-1:0] dec_lander,
-  input  logic [15:0]            dec_i,
-  input  logic [15:0]            dec_q,
-  input  logic [31:0]            dec_index,
+  input  logic                      dec_valid,
+  input  logic [LANDER_BITS-1:0]    dec_lander,
+  input  logic [15:0]               dec_i,
+  input  logic [15:0]               dec_q,
+  input  logic [31:0]               dec_index,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]            dec_in_index,
+  input  logic [31:0]               dec_in_index,
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Context log entries
-  input  logic                   log_valid,
-  input  logic [LANDER_BITS-1:0] log_lander,
-  input  logic [2:0]             log_kind,
-  input  logic [7:0]             log_offset,
-  input  logic [15:0]            log_value,
-  input  logic [31:0]            log_index,
-  output logic                   log_ready,
+  input  logic                      log_valid,
+  input  logic [LANDER_BITS-1:0]    log_lander,
+  input  logic [2:0]                log_kind,
+  input  logic [7:0]                log_offset,
+  input  logic [15:0]               log_value,
+  input  logic [31:0]               log_index,
+  output logic                      log_ready,
 
   // Input gaps
-  input  logic                   gap_valid,
-  input  logic [31:0]            gap_first,
-  input  logic [23:0]            gap_count,
-  output logic                   gap_ready,
+  input  logic                      gap_valid,
+  input  logic [31:0]               gap_first,
+  input  logic [23:0]               gap_count,
+  output logic                      gap_ready,
 
   // Skipped updates
-  input  logic                   skip_valid,
-  input  logic [LANDER_BITS-1:0] skip_lander,
-  input  logic [15:0]            skip_count,
-  output logic                   skip_ready,
+  input  logic                      skip_valid,
+  input  logic [LANDER_BITS-1:0]    skip_lander,
+  input  logic [15:0]               skip_count,
+  output logic                      skip_ready,
 
   // Log space for updates
-  input  logic                   log_reserve,
-  output logic                   log_space_ok,
+  input  logic                      log_reserve,
+  output logic                      log_space_ok,
 
   // Snapshot SRAM 0
-  output logic                   snap0_men,
-  output logic                   snap0_wen,
-  output logic [7:0]             snap0_addr,
-  output logic [63:0]            snap0_din,
-  input  logic [63:0]            snap0_dout,
+  output logic                      snap0_men,
+  output logic                      snap0_wen,
+  output logic [SNAP_ADDR_BITS-1:0] snap0_addr,
+  output logic [63:0]               snap0_din,
+  input  logic [63:0]               snap0_dout,
 
   // Snapshot SRAM 1
-  output logic                   snap1_men,
-  output logic                   snap1_wen,
-  output logic [7:0]             snap1_addr,
-  output logic [63:0]            snap1_din,
-  input  logic [63:0]            snap1_dout,
+  output logic                      snap1_men,
+  output logic                      snap1_wen,
+  output logic [SNAP_ADDR_BITS-1:0] snap1_addr,
+  output logic [63:0]               snap1_din,
+  input  logic [63:0]               snap1_dout,
 
   // Log SRAM
-  output logic                   log_ram_men,
-  output logic                   log_ram_wen,
-  output logic [7:0]             log_ram_addr,
-  output logic [63:0]            log_ram_din,
-  input  logic [63:0]            log_ram_dout,
+  output logic                      log_ram_men,
+  output logic                      log_ram_wen,
+  output logic [7:0]                log_ram_addr,
+  output logic [63:0]               log_ram_din,
+  input  logic [63:0]               log_ram_dout,
 
   // Record stream
-  output logic [63:0]            rec_data,
-  output logic                   rec_valid,
-  input  logic                   rec_ready,
+  output logic [63:0]               rec_data,
+  output logic                      rec_valid,
+  input  logic                      rec_ready,
 
-  output logic [31:0]            overflow_total,
+  output logic [31:0]               overflow_total,
 
-  input  logic                   scan_en
+  input  logic                      scan_en
 );
 
   // ==========================================================================
   // Sizes and codes
   // ==========================================================================
 
-  // Five output entries cover a read from issue until it leaves the queue,
-  // so the stream can take a record in every cycle.
-  localparam int         OUT_DEPTH      = 5;
+  // The deep store reads its macros over two cycles, and every read returns
+  // one edge later than with 512 words. One output entry is counted from
+  // issue until the entry leaves the queue, so the depth is the return
+  // latency plus the output stage, and the stream can take a record in
+  // every cycle.
+  localparam bit                    DEEP           = (STORE_WORDS == 2048);
+  localparam int                    RETURN_STAGES  = DEEP ? 4 : 3;
+  localparam int                    OUT_DEPTH      = RETURN_STAGES + 2;
+  localparam int                    COUNT_BITS     = STORE_BITS + 1;
 
-  localparam logic [9:0] STORE_WORDS    = 10'd512;
-  localparam logic [9:0] STORE_HALF     = 10'd256;
+  localparam logic [COUNT_BITS-1:0] STORE_SIZE     = COUNT_BITS'(STORE_WORDS);
+  localparam logic [COUNT_BITS-1:0] STORE_HALF     = COUNT_BITS'(STORE_WORDS / 2);
 
-  localparam logic [1:0] TYPE_SAMPLE    = 2'b01;
-  localparam logic [1:0] TYPE_LOG       = 2'b10;
-  localparam logic [1:0] TYPE_EVENT     = 2'b11;
-  localparam logic [3:0] EVENT_GAP      = 4'd0;
-  localparam logic [3:0] EVENT_OVERFLOW = 4'd1;
-  localparam logic [2:0] KIND_UPDATE    = 3'd0;
-  localparam logic [2:0] KIND_CANCEL    = 3'd1;
-  localparam logic [2:0] KIND_EPOCH     = 3'd3;
-  localparam logic [2:0] KIND_SKIPPED   = 3'd2;
+  localparam logic [1:0]            TYPE_SAMPLE    = 2'b01;
+  localparam logic [1:0]            TYPE_LOG       = 2'b10;
+  localparam logic [1:0]            TYPE_EVENT     = 2'b11;
+  localparam logic [3:0]            EVENT_GAP      = 4'd0;
+  localparam logic [3:0]            EVENT_OVERFLOW = 4'd1;
+  localparam logic [2:0]            KIND_UPDATE    = 3'd0;
+  localparam logic [2:0]            KIND_CANCEL    = 3'd1;
+  localparam logic [2:0]            KIND_EPOCH     = 3'd3;
+  localparam logic [2:0]            KIND_SKIPPED   = 3'd2;
 
-  localparam logic [1:0] SOURCE_LOG     = 2'd0;
-  localparam logic [1:0] SOURCE_SNAP0   = 2'd1;
-  localparam logic [1:0] SOURCE_SNAP1   = 2'd2;
+  localparam logic [1:0]            SOURCE_LOG     = 2'd0;
+  localparam logic [1:0]            SOURCE_SNAP0   = 2'd1;
+  localparam logic [1:0]            SOURCE_SNAP1   = 2'd2;
 
   // ==========================================================================
   // Declarations
   // ==========================================================================
 
   // Snapshot store
-  logic [8:0]             store_write_addr;
-  logic [8:0]             store_read_addr;
-  logic [9:0]             store_count;
-  logic [9:0]             store_used;
-  logic                   store_dropping;
-  logic                   store_full;
-  logic                   store_half_free;
-  logic                   store_accepts;
-  logic                   held_write;
-  logic [8:0]             held_addr;
+  logic [STORE_BITS-1:0]     store_write_addr;
+  logic [STORE_BITS-1:0]     store_read_addr;
+  logic [COUNT_BITS-1:0]     store_count;
+  logic [COUNT_BITS-1:0]     store_used;
+  logic                      store_dropping;
+  logic                      store_full;
+  logic                      store_half_free;
+  logic                      store_accepts;
+  logic                      held_write;
+  logic [STORE_BITS-1:0]     held_addr;
 
   // Sample intake
-  logic                   sample_take;
-  logic                   sample_write;
-  logic                   sample_lost;
-  logic                   write_now;
-  logic                   write_hold;
-  logic [1:0]             macro_write;
-  logic [7:0]             macro_write_addr [2];
+  logic                      sample_take;
+  logic                      sample_write;
+  logic                      sample_lost;
+  logic                      write_now;
+  logic                      write_hold;
+  logic [1:0]                macro_write;
+  logic [SNAP_ADDR_BITS-1:0] macro_write_addr [2];
+  logic [1:0]                macro_busy;
+  logic                      read_blocked;
 
   // Lost samples
-  logic                   overflow_open;
-  logic [31:0]            overflow_first;
-  logic [LANDER_BITS-1:0] overflow_lander;
-  logic [22:0]            overflow_count;
+  logic                      overflow_open;
+  logic [31:0]               overflow_first;
+  logic [LANDER_BITS-1:0]    overflow_lander;
+  logic [22:0]               overflow_count;
 
   // Held log requests
-  logic                   context_full;
-  logic [LANDER_BITS-1:0] context_lander;
-  logic [2:0]             context_kind;
-  logic [7:0]             context_offset;
-  logic [15:0]            context_value;
-  logic [31:0]            context_index;
-  logic                   gap_full;
-  logic [31:0]            gap_first_held;
-  logic [23:0]            gap_count_held;
-  logic                   skip_full;
-  logic [LANDER_BITS-1:0] skip_lander_held;
-  logic [15:0]            skip_count_held;
-  logic                   context_take;
-  logic                   gap_take;
-  logic                   skip_take;
+  logic                      context_full;
+  logic [LANDER_BITS-1:0]    context_lander;
+  logic [2:0]                context_kind;
+  logic [7:0]                context_offset;
+  logic [15:0]               context_value;
+  logic [31:0]               context_index;
+  logic                      gap_full;
+  logic [31:0]               gap_first_held;
+  logic [23:0]               gap_count_held;
+  logic                      skip_full;
+  logic [LANDER_BITS-1:0]    skip_lander_held;
+  logic [15:0]               skip_count_held;
+  logic                      context_take;
+  logic                      gap_take;
+  logic                      skip_take;
 
   // Log ring
-  logic [7:0]             log_write_addr;
-  logic [7:0]             log_read_addr;
-  logic [8:0]             log_count;
-  logic [8:0]             log_reserved;
-  logic [8:0]             log_count_next;
-  logic [8:0]             log_reserved_next;
-  logic [9:0]             log_committed_next;
-  logic                   log_room;
-  logic                   unreserved_room;
-  logic                   context_go;
-  logic                   gap_go;
-  logic                   skip_go;
-  logic                   overflow_go;
-  logic                   log_write;
-  logic [63:0]            log_record;
-  logic [1:0]             reserve_release;
-  logic [9:0]             reserved_sum;
+  logic [7:0]                log_write_addr;
+  logic [7:0]                log_read_addr;
+  logic [8:0]                log_count;
+  logic [8:0]                log_reserved;
+  logic [8:0]                log_count_next;
+  logic [8:0]                log_reserved_next;
+  logic [9:0]                log_committed_next;
+  logic                      log_room;
+  logic                      unreserved_room;
+  logic                      context_go;
+  logic                      gap_go;
+  logic                      skip_go;
+  logic                      overflow_go;
+  logic                      log_write;
+  logic [63:0]               log_record;
+  logic [1:0]                reserve_release;
+  logic [9:0]                reserved_sum;
 
   // Read issue and return
-  logic [2:0]             credit;
-  logic                   credit_ok;
-  logic                   log_read;
-  logic                   snap_read;
-  logic                   read_issue;
-  logic [2:0]             read_valid;
-  logic [1:0]             read_source [3];
-  logic [63:0]            read_data;
+  logic [2:0]                credit;
+  logic                      credit_ok;
+  logic                      log_read;
+  logic                      snap_read;
+  logic                      read_issue;
+  logic [RETURN_STAGES-1:0]  read_valid;
+  logic [1:0]                read_source [RETURN_STAGES];
+  logic [63:0]               log_data;
+  logic [63:0]               read_data;
 
   // Output queue and stage
-  logic [63:0]            out_queue [OUT_DEPTH];
-  logic [2:0]             out_write_slot;
-  logic [2:0]             out_read_slot;
-  logic [2:0]             out_count;
-  logic                   out_load;
-  logic                   out_pop;
-  logic [63:0]            out_head;
+  logic [63:0]               out_queue [OUT_DEPTH];
+  logic [2:0]                out_write_slot;
+  logic [2:0]                out_read_slot;
+  logic [2:0]                out_count;
+  logic                      out_load;
+  logic                      out_pop;
+  logic [63:0]               out_head;
 
   // Gated clocks
-  logic                   clk_context;
-  logic                   clk_gap;
-  logic                   clk_skip;
-  logic                   clk_overflow;
-  logic                   clk_queue;
-  logic                   clk_record;
+  logic                      clk_context;
+  logic                      clk_gap;
+  logic                      clk_skip;
+  logic                      clk_overflow;
+  logic                      clk_queue;
+  logic                      clk_record;
 
   // ==========================================================================
   // Clock gates
@@ -233,7 +242,7 @@ module olr_recorder
 
   olr_clock_gate u_gate_queue (
     .clk         (clk),
-    .enable      (read_valid[2]),
+    .enable      (read_valid[RETURN_STAGES-1]),
     .test_enable (scan_en),
     .clk_out     (clk_queue)
   );
@@ -249,14 +258,14 @@ module olr_recorder
   // Snapshot store
   // ==========================================================================
 
-  // The two SRAMs form one circular store of 512 words, interleaved by word
-  // address bit 0, so consecutive words alternate between the macros.
+  // The two SRAMs form one circular store, interleaved by word address
+  // bit 0, so consecutive words alternate between the macros.
   //
-  // After a loss the store takes no sample until half of it (256 words) is
-  // free again, so every run of recorded samples between two losses is at
-  // least 256 long.
-  assign store_used      = store_count + {9'd0, held_write};
-  assign store_full      = (store_used == STORE_WORDS);
+  // After a loss the store takes no sample until half of it is free again,
+  // so every run of recorded samples between two losses is at least half a
+  // store long.
+  assign store_used      = store_count + COUNT_BITS'(held_write);
+  assign store_full      = (store_used == STORE_SIZE);
   assign store_half_free = (store_used <= STORE_HALF);
   assign store_accepts   = !store_full & (!store_dropping | store_half_free);
 
@@ -270,39 +279,50 @@ module olr_recorder
   // other macro, so the held write always goes in the next cycle and the
   // drain never waits. A word is readable only once its write has been
   // issued to the macro.
-  assign snap_read  = credit_ok & (log_count == 9'd0) & (store_count != 10'd0);
-  assign write_hold = sample_write & snap_read & (store_write_addr[0] == store_read_addr[0]);
+  //
+  // A deep macro takes no request in the cycle after one, and a request
+  // sent then would be lost, so a macro whose port enable is high is busy.
+  // There the write goes first and waits one cycle if its macro is busy,
+  // and the drain yields that macro to an arriving or held write.
+  assign macro_busy   = {snap1_men, snap0_men};
+  assign read_blocked = macro_busy[store_read_addr[0]]
+                      | (sample_write & (store_write_addr[0] == store_read_addr[0]))
+                      | (held_write & (held_addr[0] == store_read_addr[0]));
+
+  assign snap_read  = credit_ok & (log_count == 9'd0) & (store_count != '0) & !(DEEP && read_blocked);
+  assign write_hold = DEEP ? (sample_write & macro_busy[store_write_addr[0]])
+                           : (sample_write & snap_read & (store_write_addr[0] == store_read_addr[0]));
   assign write_now  = sample_write & !write_hold;
 
   always_comb begin
     macro_write         = 2'b00;
-    macro_write_addr[0] = store_write_addr[8:1];
-    macro_write_addr[1] = store_write_addr[8:1];
+    macro_write_addr[0] = store_write_addr[STORE_BITS-1:1];
+    macro_write_addr[1] = store_write_addr[STORE_BITS-1:1];
     if (write_now) begin
       macro_write[store_write_addr[0]] = 1'b1;
     end
     if (held_write) begin
       macro_write[held_addr[0]]      = 1'b1;
-      macro_write_addr[held_addr[0]] = held_addr[8:1];
+      macro_write_addr[held_addr[0]] = held_addr[STORE_BITS-1:1];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      store_write_addr <= 9'd0;
-      store_read_addr  <= 9'd0;
-      store_count      <= 10'd0;
+      store_write_addr <= '0;
+      store_read_addr  <= '0;
+      store_count      <= '0;
       store_dropping   <= 1'b0;
       held_write       <= 1'b0;
-      held_addr        <= 9'd0;
+      held_addr        <= '0;
     end else begin
       if (sample_write) begin
-        store_write_addr <= store_write_addr + 9'd1;
+        store_write_addr <= store_write_addr + 1'b1;
       end
       if (snap_read) begin
-        store_read_addr  <= store_read_addr + 9'd1;
+        store_read_addr  <= store_read_addr + 1'b1;
       end
-      store_count <= store_count + {9'd0, write_now} + {9'd0, held_write} - {9'd0, snap_read};
+      store_count <= store_count + COUNT_BITS'(write_now) + COUNT_BITS'(held_write) - COUNT_BITS'(snap_read);
       held_write  <= write_hold;
       if (write_hold) begin
         held_addr <= store_write_addr;
@@ -325,19 +345,19 @@ module olr_recorder
     if (!rst_n) begin
       snap0_men  <= 1'b0;
       snap0_wen  <= 1'b0;
-      snap0_addr <= 8'd0;
+      snap0_addr <= '0;
       snap0_din  <= 64'd0;
       snap1_men  <= 1'b0;
       snap1_wen  <= 1'b0;
-      snap1_addr <= 8'd0;
+      snap1_addr <= '0;
       snap1_din  <= 64'd0;
     end else begin
       snap0_men  <= macro_write[0] | (snap_read & !store_read_addr[0]);
       snap0_wen  <= macro_write[0];
-      snap0_addr <= macro_write[0] ? macro_write_addr[0] : store_read_addr[8:1];
+      snap0_addr <= macro_write[0] ? macro_write_addr[0] : store_read_addr[STORE_BITS-1:1];
       snap1_men  <= macro_write[1] | (snap_read & store_read_addr[0]);
       snap1_wen  <= macro_write[1];
-      snap1_addr <= macro_write[1] ? macro_write_addr[1] : store_read_addr[8:1];
+      snap1_addr <= macro_write[1] ? macro_write_addr[1] : store_read_addr[STORE_BITS-1:1];
       if (sample_write && !store_write_addr[0]) begin
         snap0_din <= {TYPE_SAMPLE, dec_lander, dec_index[26:0], dec_i, dec_q};
       end
@@ -585,15 +605,16 @@ module olr_recorder
   assign log_read   = credit_ok & (log_count != 9'd0) & !log_write;
   assign read_issue = log_read | snap_read;
 
-  // Read return, two cycles after the address cycle
+  // Read return, two cycles after the address cycle, or three for the deep
+  // store, whose macros load their read data on the second edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid     <= 3'd0;
-      read_source[0] <= SOURCE_LOG;
-      read_source[1] <= SOURCE_LOG;
-      read_source[2] <= SOURCE_LOG;
+      read_valid <= '0;
+      for (int k = 0; k < RETURN_STAGES; k++) begin
+        read_source[k] <= SOURCE_LOG;
+      end
     end else begin
-      read_valid <= {read_valid[1:0], read_issue};
+      read_valid <= {read_valid[RETURN_STAGES-2:0], read_issue};
       if (log_read) begin
         read_source[0] <= SOURCE_LOG;
       end else if (store_read_addr[0]) begin
@@ -601,16 +622,42 @@ module olr_recorder
       end else begin
         read_source[0] <= SOURCE_SNAP0;
       end
-      read_source[1] <= read_source[0];
-      read_source[2] <= read_source[1];
+      for (int k = 1; k < RETURN_STAGES; k++) begin
+        read_source[k] <= read_source[k-1];
+      end
     end
   end
 
+  // Log read data of the deep store, one register later to match the store
+  if (DEEP) begin : g_deep
+    logic        clk_return;
+    logic [63:0] log_return;
+
+    olr_clock_gate u_gate_return (
+      .clk         (clk),
+      .enable      (read_valid[RETURN_STAGES-2] && read_source[RETURN_STAGES-2] == SOURCE_LOG),
+      .test_enable (scan_en),
+      .clk_out     (clk_return)
+    );
+
+    always_ff @(posedge clk_return or negedge rst_n) begin
+      if (!rst_n) begin
+        log_return <= 64'd0;
+      end else begin
+        log_return <= log_ram_dout;
+      end
+    end
+
+    assign log_data = log_return;
+  end else begin : g_direct
+    assign log_data = log_ram_dout;
+  end
+
   always_comb begin
-    case (read_source[2])
+    case (read_source[RETURN_STAGES-1])
       SOURCE_SNAP0: read_data = snap0_dout;
       SOURCE_SNAP1: read_data = snap1_dout;
-      default:      read_data = log_ram_dout;
+      default:      read_data = log_data;
     endcase
   end
 
@@ -639,8 +686,8 @@ module olr_recorder
       out_read_slot  <= 3'd0;
     end else begin
       credit    <= credit + {2'd0, read_issue} - {2'd0, out_pop};
-      out_count <= out_count + {2'd0, read_valid[2]} - {2'd0, out_pop};
-      if (read_valid[2]) begin
+      out_count <= out_count + {2'd0, read_valid[RETURN_STAGES-1]} - {2'd0, out_pop};
+      if (read_valid[RETURN_STAGES-1]) begin
         if (out_write_slot == 3'(OUT_DEPTH - 1)) begin
           out_write_slot <= 3'd0;
         end else begin
@@ -700,9 +747,28 @@ module olr_recorder
   assert property (@(posedge clk) disable iff (!rst_n) credit <= 3'(OUT_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) reserved_sum <= 10'd256);
   assert property (@(posedge clk) disable iff (!rst_n) log_reserve |-> log_space_ok || $past(log_space_ok));
-  assert property (@(posedge clk) disable iff (!rst_n) store_used <= STORE_WORDS);
+  assert property (@(posedge clk) disable iff (!rst_n) store_used <= STORE_SIZE);
   assert property (@(posedge clk) disable iff (!rst_n) !(snap_read && macro_write[store_read_addr[0]]));
   assert property (@(posedge clk) disable iff (!rst_n) held_write |-> !(sample_write && store_write_addr[0] == held_addr[0]));
+  assert property (@(posedge clk) disable iff (!rst_n) snap_read |-> !(held_write && held_addr == store_read_addr));
+  assert property (@(posedge clk) disable iff (!rst_n) snap_read |-> !(write_now && store_write_addr == store_read_addr));
   /* verilator lint_on SYNCASYNCNET */
+
+  // Deep store checks
+  if (DEEP) begin : g_deep_checks
+    logic [2:0] port_read;
+
+    // Reads at the macro ports, which reach the output queue three edges on
+    assign port_read = {snap1_men & !snap1_wen, snap0_men & !snap0_wen, log_ram_men & !log_ram_wen};
+
+    /* verilator lint_off SYNCASYNCNET */
+    assert property (@(posedge clk) disable iff (!rst_n) snap0_men |=> !snap0_men);
+    assert property (@(posedge clk) disable iff (!rst_n) snap1_men |=> !snap1_men);
+    assert property (@(posedge clk) disable iff (!rst_n) held_write |-> !macro_busy[held_addr[0]]);
+    assert property (@(posedge clk) disable iff (!rst_n) held_write |-> store_write_addr == held_addr + 1'b1);
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0($past(port_read, 3)));
+    assert property (@(posedge clk) disable iff (!rst_n) read_valid[RETURN_STAGES-1] == ($past(port_read, 3) != 3'd0));
+    /* verilator lint_on SYNCASYNCNET */
+  end
 
 endmodule
