@@ -230,7 +230,7 @@ bank-trees-fail:
 GATE_DISTANCES_REFERENCE ?=
 GATE_DISTANCES_CASES      = tests/cases/gate_distances
 
-.PHONY: gate-distances gate-distances-fail
+.PHONY: gate-distances gate-distances-fail tap-trees tap-trees-fail
 
 gate-distances:
 	@mkdir -p $(ANALYSIS_OUT)
@@ -248,3 +248,20 @@ gate-distances-fail:
 	  --netlist $(GATE_DISTANCES_CASES)/bank.v --out $(ANALYSIS_OUT)/fail/gate_distances.tsv \
 	  2> $(ANALYSIS_OUT)/fail/gate_distances.log
 	grep "the clock net gated_clock of u_fft.u_gate_multiply.u_cell is not in" $(ANALYSIS_OUT)/fail/gate_distances.log
+
+# ------------------------------------------------------------------------------
+# Tap trees
+# ------------------------------------------------------------------------------
+
+# Fanout, span and wire of each always-on tap tree of clk_core. POWER_RUN
+# names the sign-off run of the same layout; left empty for a trial without
+# one, the power column stays empty.
+tap-trees:
+	@mkdir -p $(ANALYSIS_OUT)
+	$(PYTHON) scripts/tap_trees.py --def $(ANALYSIS_DEF) $(BANK_TREES_ARGS) \
+	  $(if $(POWER_RUN),--power $(POWER_RUN)/power/instances.tsv) --out $(ANALYSIS_OUT)/tap_trees | column -t
+
+# A DEF that lacks the routed clock nets of the netlist must be refused
+tap-trees-fail:
+	{ ! $(PYTHON) scripts/tap_trees.py --def $(BANK_TREES_BAD_DEF) $(BANK_TREES_ARGS) \
+	    --out $$(mktemp -u) 2>&1; } | grep "tap nets have no routed wire"
