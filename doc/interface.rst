@@ -322,7 +322,8 @@ ID and STATUS only.
 Address           Name                 Access  Content
 ================  ===================  ======  ==============================================
 0x0000            ID                   RO      0x4F4C5202 from release 1.1,
-                                               0x4F4C5201 in release 1.0
+                                               0x4F4C5201 in release 1.0,
+                                               0x4F4C5203 with the 2,048-word store
 0x0001            CONFIG               RO      [3:0] LANDERS (3), [15:8] D (140),
                                                [23:16] SETS_PER_LANDER (10),
                                                reads 0x000A8C03

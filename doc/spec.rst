@@ -319,6 +319,12 @@ recorder       ``context``, ``gap``,     62, 56,    their own log entry taken   
                ``skip``                  19
 =============  ========================  =========  ======================================================  =======
 
+The deep-store derivative (section 5.7) has 64 banks. Its recorder adds
+the ``return`` bank, the 64 registers that hold log read data for one more
+edge, opened by a log read at the third return stage, and its ``queue``
+bank holds 384 registers for six entries. The read data registers of the
+deep snapshot wrappers load on their own enable behind the free clock.
+
 The following registers stay on the free clock, because gating them would
 change the function or the timing of a handshake: valid and strobe bits,
 counters, synchronisers, handshake and ready flags, the register file,
