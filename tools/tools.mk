@@ -12,12 +12,15 @@ EQUIVALENCE = eqcheck
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# $(call synthesize,netlist,stages,reports,sources)
-synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4)
+# $(call synthesize,netlist,stages,reports,sources). A variant's build reads
+# its RTL_DEFINES (NAME=VALUE words) and its own flow SDC through a script
+# of its own.
+SYNTH_SCRIPT = $(if $(VARIANT),tools/synth_variant.tcl,tools/synth.tcl)
+synthesize   = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4)
 
 # $(call reference,output,sources): word-level reference for the equivalence check
 reference = $(SYNTH) ref --top $(DESIGN) --lib $(SLOW_CELL_LIB) $(foreach l,$(SRAM_SLOW_LIBS),--lib $(l)) \
-            --remove-port scan_out --threads $(THREADS) -o $(1) $(2)
+            $(foreach d,$(RTL_DEFINES),-D $(d)) --remove-port scan_out --threads $(THREADS) -o $(1) $(2)
 
 # ------------------------------------------------------------------------------
 # Layout
