@@ -76,6 +76,16 @@ for name, (master, x, y, orient, status) in placed.components.items():
         check(orientations.get(wrapper) == orient, f"macro {name} has orientation {orient}")
 check(len(macros) == len(orientations), f"{len(macros)} macros, {len(orientations)} planned")
 
+# The deep-store derivative takes larger snapshot macros than the requirements'
+# two 256x64 SRAMs, on purpose. Both are printed, and its own must be in place.
+snapshot = setting.get("SNAPSHOT_MACRO", "")
+snapshot_masters = {name: placed.components[name][0] for name in macros
+                    if name.split(".")[0] in ("u_snap_ram0", "u_snap_ram1")}
+if snapshot:
+    check(len(snapshot_masters) == 2, f"{len(snapshot_masters)} snapshot macros, 2 planned")
+    for name, master in sorted(snapshot_masters.items()):
+        check(master == snapshot, f"snapshot macro {name} is {master}, the derivative's store is {snapshot}")
+
 halo = float(setting["MACRO_HALO"])
 for name, (master, x, y, orient, status) in placed.components.items():
     if sizes[master][2] == "BLOCK" or x is None:
@@ -196,6 +206,10 @@ for index in range(int(setting["SCAN_CHAINS"])):
 
 print(f"starting utilization {start:.2f}% (the block's rule: {target:.0f}%"
       + (", not applied in the slot)" if setting.get("SLOT_DIE_MAX") else ")"))
+if snapshot:
+    store = ", ".join(f"{name.split('.')[0]} {master}" for name, master in sorted(snapshot_masters.items()))
+    print(f"snapshot macros {store} (the requirements: two {setting['SNAPSHOT_MACRO_REQUIRED']}, "
+          "departed from on purpose)")
 for failure in failures[:50]:
     print(f"target missed: {failure}")
 if failures:
