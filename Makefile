@@ -7,17 +7,27 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# A flow setting exported by the shell loses to flow/settings.mk without a
+# word, so a trial must give it on make's command line.
+ifeq ($(MAKELEVEL),0)
+shadowed_settings = $(strip $(foreach v,PLACE_DENSITY,$(if $(filter environment,$(origin $(v))),$(v))))
+$(if $(shadowed_settings),$(error $(shadowed_settings) set in the environment, which flow/settings.mk overrides: give it on make's command line))
+endif
+
 include flow/settings.mk
 include tools/tools.mk
 
-BUILD  = build/flow
-STAMPS = $(BUILD)/stamps
+# A variant builds in its own folder with its own settings (flow/deep.mk):
+# make VARIANT=deep TARGET
+VARIANT =
+BUILD   = build/$(or $(VARIANT),flow)
+STAMPS  = $(BUILD)/stamps
 PYTHON = python3
 
 
 .PHONY: all ci synth floorplan place flow signoff signoff-record signoff-early port-offsets port-offsets-fail \
         update-offer-check update-offer-check-fail signoff-design signoff-design-150 equivalence \
-        check-targets check-targets-fail check-targets-slot-fail model-check model-check-fail netlist-tests-placed utilization free-area free-area-final free-area-fail route-use route-use-fail layout-picture layout-picture-fail layout-script release-1.1 release-1.1-check release-2.0 release-2.0-check release-3.0 release-3.0-check release-4.0 release-4.0-check release-check-fail release-1.1-lef lef-compare lef-compare-fail clean FORCE
+        check-targets check-targets-fail check-targets-slot-fail model-check model-check-fail netlist-tests-placed utilization free-area free-area-final free-area-fail route-use route-use-fail layout-picture layout-picture-fail layout-script release-1.1 release-1.1-check release-2.0 release-2.0-check release-3.0 release-3.0-check release-4.0 release-4.0-check store512-equivalence store512-equivalence-fail placement-density-check-fail signoff-design-deep signoff-design-512 tb-deep-patch-check tb-deep-patch-check-fail release-check-fail release-1.1-lef lef-compare lef-compare-fail clean FORCE
 
 all: place
 
@@ -87,8 +97,10 @@ SETTINGS_2_1_floorplan = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT COR
                          MACRO_SOUTH_GAP MACRO_EAST_GAP MACRO_PIN_ESCAPE MACRO_MOUTH_STRIP \
                          MACRO_NORTH_X MACRO_SOUTH_X PIN_PITCH PIN_LAYER_H PIN_LAYER_V ROUTING_LAYERS
 
+FLOORPLAN_TCL = flow/floorplan.tcl
+
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.key
-	$(call stage,2_1_floorplan,$(BUILD)/1_synth.v,flow/floorplan.tcl)
+	$(call stage,2_1_floorplan,$(BUILD)/1_synth.v,$(FLOORPLAN_TCL))
 
 INPUTS_2_2_scan_swap   = $(BUILD)/2_1_floorplan.odb flow/scan_swap.tcl flow/scan_domains.tcl $(LAYOUT_COMMON)
 SETTINGS_2_2_scan_swap = SCAN_CELL_MAP SCAN_DOMAINS
@@ -114,6 +126,12 @@ SETTINGS_3_1_global_place = PLACE_DENSITY
 
 $(BUILD)/3_1_global_place.odb: $(STAMPS)/3_1_global_place.key
 	$(call stage,3_1_global_place,$(BUILD)/2_3_grid.odb,flow/global_place.tcl)
+	$(PYTHON) scripts/placement_density_check.py $(BUILD)/logs/3_1_global_place.log --density $(PLACE_DENSITY)
+
+# A stage that placed at 0.62, raised to 0.68, must be refused at 0.72
+placement-density-check-fail:
+	{ ! $(PYTHON) scripts/placement_density_check.py tests/cases/placement_density/global_place.log \
+	    --density 0.72; } | grep "placement density: top-level placed at 0.68, setting 0.72"
 
 INPUTS_3_2_scan_stitch   = $(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_plan.py \
                            flow/scan_domains.tcl $(LAYOUT_COMMON)
@@ -153,6 +171,9 @@ include flow/views.mk
 # Clock controller, reset and scan shift benches
 include tests/tests.mk
 
+# Deep store proofs
+include tests/deep/deep.mk
+
 # Testbench revision that takes its counts from the period
 include tests/tb_period/tb_period.mk
 
@@ -177,6 +198,36 @@ signoff-design:
 signoff-design-150:
 	signoff run signoff/olrc150.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/olrc150_design
+
+# The deep-store derivative's limits, design, bench, coverage and mutants at
+# both grades, with its testbench revision and the deep macro's model
+signoff-design-deep:
+	signoff run signoff/olrd150.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/olrd150_design
+	signoff run signoff/olrd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/olrd_design
+
+# The 512-word configuration with the locked testbench at both grades
+signoff-design-512:
+	signoff run signoff/olrc150.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/olrc150_bench
+	signoff run signoff/olrc.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/olrc_bench
+
+# The derivative's bench is the locked bench with tests/tb_deep/olrd_tb.patch
+# applied, and a bench that differs from it must be refused
+TB_DEEP_APPLIED = build/tb_deep/olrd_tb.sv
+
+tb-deep-patch-check:
+	@mkdir -p $(dir $(TB_DEEP_APPLIED))
+	patch -s -o - tb/olr_tb.sv tests/tb_deep/olrd_tb.patch > $(TB_DEEP_APPLIED)
+	cmp $(TB_DEEP_APPLIED) tb/olrd_tb.sv
+	sha256sum tb/olrd_tb.sv
+
+tb-deep-patch-check-fail:
+	@mkdir -p $(dir $(TB_DEEP_APPLIED))
+	sed '0,/2710/s//2709/' tb/olrd_tb.sv > $(TB_DEEP_APPLIED).bad
+	! cmp -s $(TB_DEEP_APPLIED).bad tb/olrd_tb.sv
+	patch -s -o - tb/olr_tb.sv tests/tb_deep/olrd_tb.patch > $(TB_DEEP_APPLIED)
+	! cmp $(TB_DEEP_APPLIED) $(TB_DEEP_APPLIED).bad
 
 # The whole level from this checkout: layout to GDS, sign-off of both grades
 # in every mode and corner, one after the other, then the project's own
@@ -252,6 +303,42 @@ equivalence: $(BUILD)/3_3_detail_place.odb
 	  "$$(realpath $(BUILD)/1_synth_stages)"
 	cd "$$(realpath $(EQ))" && $(call equivalence,job.yaml)
 
+# The 512-word configuration against the frozen RTL of release 4.0: the
+# main build's synthesis of today's RTL is compared with a reference read
+# from the released commit's RTL. The bad twin plants another SAMPLE type
+# code into that reference, which must be found unequal (exit 1, not an
+# undecided exit 2).
+FROZEN_RTL_COMMIT = 33c306e5996fcf2d5a08766eee8e97c04bffd877
+EQ512             = $(BUILD)/store512/work
+FROZEN_RTL        = $(BUILD)/store512/frozen
+# The released commit's RTL files, by name
+RTL_FROZEN_FILES  = $(shell git ls-tree --name-only $(FROZEN_RTL_COMMIT) rtl/ 2>/dev/null | grep '/olr.*\.sv$$')
+
+$(FROZEN_RTL)/rtl/olr.sv:
+	@rm -rf $(FROZEN_RTL) && mkdir -p $(FROZEN_RTL)
+	git archive $(FROZEN_RTL_COMMIT) rtl | tar -x -C $(FROZEN_RTL)
+
+# $(call store512_equivalence,work,sed script on the frozen recorder)
+define store512_equivalence
+	@rm -rf $(1) && mkdir -p $(1)/inputs $(1)/rtl
+	cp $(FROZEN_RTL)/rtl/*.sv $(1)/rtl/
+	sed -i '$(2)' $(1)/rtl/olr_recorder.sv
+	$(call reference,$(1)/inputs/reference.v,$(addprefix $(1)/rtl/,olr_pkg.sv $(filter-out olr_pkg.sv,$(notdir $(RTL_FROZEN_FILES))))) \
+	  > $(1)/reference.log 2>&1
+	$(PYTHON) scripts/strip_ports.py $(BUILD)/1_synth.v $(1)/inputs/synth.v 'scan_out'
+	$(PYTHON) tools/equivalence_job.py $(1)/job.yaml inputs/reference.v inputs/synth.v \
+	  "$$(realpath $(BUILD)/1_synth_stages)"
+endef
+
+store512-equivalence: $(BUILD)/1_synth.v $(FROZEN_RTL)/rtl/olr.sv
+	$(call store512_equivalence,$(EQ512),s/^/&/)
+	cd "$$(realpath $(EQ512))" && $(call equivalence,job.yaml)
+
+store512-equivalence-fail: $(BUILD)/1_synth.v $(FROZEN_RTL)/rtl/olr.sv
+	$(call store512_equivalence,$(EQ512)_bad,s/TYPE_SAMPLE\( *\)= 2.b01/TYPE_SAMPLE\1= 2'"'"'b11/)
+	grep -q "TYPE_SAMPLE *= 2.b11" $(EQ512)_bad/rtl/olr_recorder.sv
+	cd "$$(realpath $(EQ512)_bad)" && rc=0 && { $(call equivalence,job.yaml) || rc=$$?; } && test $$rc -eq 1
+
 check-targets: $(BUILD)/3_3_detail_place.odb
 	$(PYTHON) scripts/check_targets.py $(BUILD)/2_1_floorplan.def $(BUILD)/3_3_detail_place.def \
 	  $(BUILD)/3_2_scan_stitch.flops.tsv
@@ -309,13 +396,14 @@ netlist-tests-placed: $(BUILD)/3_3_detail_place.odb
 	$(MAKE) --no-print-directory netlist-tests netlist-tests-bad NETLIST=$(BUILD)/3_3_detail_place.v \
 	  SCAN_CHAIN_FILE=$(BUILD)/3_2_scan_stitch.chains.tsv
 
-ci: signoff-design signoff-design-150 place equivalence signoff-early check-targets check-targets-fail \
+ci: signoff-design-deep signoff-design-512 deep-proofs deep-proofs-bad tb-deep-patch-check tb-deep-patch-check-fail \
+    place equivalence store512-equivalence signoff-early check-targets check-targets-fail \
     block-tests netlist-tests-placed model-check model-check-fail clock-check-fail views-check-fail \
     layout-picture-fail integration-pins-fail status-cover status-proof status-proof-bad release-check-fail \
     gating-proofs-quick gating-proofs-bad gating-context-reach lef-compare-fail \
     grade-sdc-check grade-sdc-check-fail tb-period-patch-check tb-period-patch-check-fail \
     port-offsets-fail update-offer-check-fail check-targets-slot-fail free-area free-area-fail route-use-fail \
-    lef-compare-30-fail gate-distances-fail class-compare-fail
+    lef-compare-30-fail gate-distances-fail class-compare-fail placement-density-check-fail
 
 # Pictures of the final layout and its clock trees. They read the views that
 # exist and never start a layout stage.
@@ -488,3 +576,6 @@ release-4.0-check:
 
 # Pins and macros of the derivative against 3.0
 include flow/compare.mk
+
+# Deep-store derivative
+include flow/deep.mk
