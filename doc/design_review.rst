@@ -22,7 +22,9 @@ release 2.0 as the starting point of 3.0. Findings DR4-1 to DR4-5 come from
 a review of the plan's part 10.5, made after the 150 MHz trial. Findings
 DR5-1 to DR5-6 come from a review of the plan's part 11, the compact
 derivative of release 4.0, and findings R6-1 to R6-6 from reading the
-records of release 3.0 as its starting point.
+records of release 3.0 as its starting point. Findings DR6-1 to DR6-8 come
+from a review of the plan's part 12, the deep-store derivative of release
+5.0, and findings R7-1 to R7-5 from reading the records of release 4.0.
 
 Each finding is listed with the test or run that covers it and its state:
 passes, fails or open. A cover stays open until that test or run exists and
@@ -1044,6 +1046,103 @@ sequential proof alone.
      - Report clock wire per sink and the tap trees' power against 3.0.
      - Passes: given against 3.0 in *Closure of the compact derivative*,
        section 7.
+   * - DR6-1
+     - A capture pattern can scan-load a deep read and a load enable, so the
+       two-cycle path's reason would hold only from reset.
+     - serious
+     - The wrapper gates ``A_MEN`` with the last edge's operation and loads
+       its read data register only two edges after a read with none
+       between, from any state.
+     - Passes in part: ``make deep-proofs`` proves the rule on the wrapper
+       from an arbitrary start, and both bad copies fail (*Deep-store
+       derivative: RTL, testbench and trial*, section 4). The netlist
+       capture pattern and capture slack with the exception listed are
+       open (second step).
+   * - DR6-2
+     - The kit's model returns read data at the edge, so data used one
+       edge early passes simulation and equivalence.
+     - serious
+     - A project model of the deep macro drives data out unknown until the
+       next edge.
+     - Passes: the planted fault ``deep_early_read`` fails ten bench runs
+       at 7.518 and 6.667 ns.
+   * - DR6-3
+     - A log read issued after a store read returns in the same cycle.
+     - serious
+     - Every read returns at the fifth edge; six queue entries.
+     - Passes: the recorder proof holds one return per cycle and its bad
+       copy with a short log read fails at step 7; the planted fault fails
+       the stall run at both periods.
+   * - DR6-4
+     - 1,000 cycles of ``rec_ready`` high do not drain a 2,048-word store.
+     - serious
+     - Drain time of 2,500 cycles derived in section 5.7.4.
+     - Passes: the stall run holds twice for 2,710 µs with 2,500 cycles
+       between, loses no sample and prints ``FIGURE stall_hold_us 2710``.
+   * - DR6-5
+     - Insertion decided on a tree-stage estimate against a 0.04 ns margin.
+     - serious
+     - A routed trial read with sign-off's extraction, line 2.60 ns.
+     - Fails: clk_core reads 2.614 ns in capture at the slow corner, 0.014
+       ns over the line; no recovery trial was run yet. clk_shift reads
+       2.760 ns in shift and is reported (section 9.1).
+   * - DR6-6
+     - A bounded proof from reset never reaches the full store, the wrap or
+       the release.
+     - serious
+     - Proof by induction with bad copies at the wrap and the release.
+     - Passes: k-induction at depth 8; the wrap and release bad copies
+       pass 100 and 200 step searches from reset and fail from a seeded
+       state. The release copy breaks the read's yield, since no sample can
+       meet a busy macro at the release.
+   * - DR6-7
+     - The RTL could land with no derivative bench in CI.
+     - moderate
+     - The revision runs in CI with mutants at both grades from the first
+       deep-store landing.
+     - Passes: ``signoff-design-deep`` in CI; the 512-word configuration by
+       the locked bench and ``store512-equivalence``.
+   * - DR6-8
+     - The departure from two 256x64 snapshot SRAMs was not stated.
+     - moderate
+     - Stated in the specification (section 5.7), README and target check.
+     - Passes: ``make VARIANT=deep check-targets`` prints the snapshot
+       macros beside the requirement.
+   * - R7-1
+     - The first 0.72 density trial placed at 0.62.
+     - moderate
+     - Find the cause; fail the flow when the placer's target differs.
+     - Passes: the trial's keys match a stage run at 0.62, the value that
+       the file gave while 0.72 was not given on make's command line.
+       Make now refuses a PLACE_DENSITY from the environment, and
+       ``scripts/placement_density_check.py`` runs after global placement
+       (bad input: ``placement-density-check-fail``).
+   * - R7-2
+     - Context classes lose 0.3 to 0.45 ns against 3.0, untraced.
+     - moderate
+     - Trace on the derivative's routed trial.
+     - Open: not run on the trial.
+   * - R7-3
+     - Hold margin fell to +0.025 ns with no record of the worst paths.
+     - moderate
+     - List the worst hold endpoints by class.
+     - Open: the trial holds +0.048 ns (sign-off extraction); the list by
+       class was not made.
+   * - R7-4
+     - Double-width rings around ``u_fft_buf0`` and ``u_snap_ram0``.
+     - moderate
+     - Name the nets and the cause.
+     - Passes: they are 41 single-sink tap-tree nets (12 and 29), 3.0 to
+       3.2 times their straight paths, driven from the far side of the
+       macro, which no signal layer crosses; 24 mm of wire and 1.68 mW.
+       The nets with a clock rule stay clear of the macros.
+   * - R7-5
+     - Tap trees grew to 730 cells while the die shrank.
+     - moderate
+     - Report tap fanout and span.
+     - Passes on 4.0 and 3.0 (``make tap-trees``): 730 against 664 cells,
+       mean fanout 4.55 against 4.90, 180 cells of fanout one; not yet run
+       on the trial.
 
 The gated RTL of release 2.0 (commit ``9b7a347``) left the survivors below
 in the sign-off's mutant draw. The locked testbench can't change, so the

@@ -45,9 +45,18 @@ export SLOT_DIE_MAX =
 export SLOT_ASPECT  =
 # The column stacks each macro by its own height.
 FLOORPLAN_TCL        = flow/floorplan_deep.tcl
+# The 4.0 corridor of 110 um carried at most 15% of its Metal4 tracks on the
+# routed trial. At 60 um it carries 29%, the channel mouths stay under 34%,
+# and the free band west of the column gains 50 um. The 120 um channels and
+# the west strip, which carries 47% of Metal4, stay as in 4.0.
+export MACRO_EAST_GAP = 60
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
+# Global placement spreads 1.129 mm2 of cells over 2.273 mm2 of free area
+# beside the macros and keep-outs (49.7%), which needs a target of at least
+# 0.55 with its margin (make free-area). The trials ran at 0.70, between that
+# and the 0.80 of 4.0, with every keep-out empty.
 export PLACE_DENSITY = 0.70

@@ -99,8 +99,9 @@ module recorder_seed
   // --------------------------------------------------------------------------
 
   // At the release the store holds exactly half, so the read and write
-  // pointers have one parity and a sample in that cycle meets the read on
-  // its macro. The write that waits comes in a cycle after the release.
+  // pointers have the same parity, and a sample in that cycle meets the
+  // read on its macro. The write that waits comes in a cycle after the
+  // release.
   logic                  store_full;
   logic                  release_now;
   logic [1:0]            release_recent = 2'b00;
