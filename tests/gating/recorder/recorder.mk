@@ -20,19 +20,20 @@ RECORDER_PROVE  = cd $(RECORDER_BUILD) && sby -f -j 4 recorder.sby
 # ------------------------------------------------------------------------------
 
 # The release form is taken from its commit at build time. Its module is
-# renamed for the miter, which holds both forms. The recorder's own checks
+# renamed for the miter, which holds both forms. Both read today's package,
+# whose store size is 512 words unless the build defines another. The recorder's own checks
 # are taken out of both forms, because the formal reader does not take
 # their next-cycle implication and they assume the handshakes of the neighboring units.
 $(RECORDER_BUILD)/inputs: $(RECORDER_GATING_ROOT)/rtl/olr_recorder.sv $(RECORDER_GATING_DIR)/recorder.mk $(wildcard $(RECORDER_GATING_DIR)/*.sv) $(RECORDER_GATING_DIR)/formal_clock.v $(RECORDER_GATING_DIR)/recorder.sby
 	rm -rf $(@D) && mkdir -p $(@D)/release $(@D)/gated $(@D)/bad
 	$(GATING_GIT) show $(GATING_RELEASE):rtl/olr_recorder.sv > $(@D)/release/olr_recorder.sv
-	$(GATING_GIT) show $(GATING_RELEASE):rtl/olr_pkg.sv > $(@D)/olr_pkg.sv
+	cp $(RECORDER_GATING_ROOT)/rtl/olr_pkg.sv $(@D)/olr_pkg.sv
 	sed 's/^module olr_recorder$$/module olr_recorder_reference/' $(@D)/release/olr_recorder.sv > $(@D)/olr_recorder_reference.sv
 	grep -q '^module olr_recorder_reference$$' $(@D)/olr_recorder_reference.sv
 	cp $(RECORDER_GATING_ROOT)/rtl/olr_recorder.sv $(@D)/gated/
 	cp $(RECORDER_GATING_DIR)/*.sv $(RECORDER_GATING_DIR)/formal_clock.v $(RECORDER_GATING_DIR)/recorder.sby $(@D)/
 	for file in release/olr_recorder.sv olr_recorder_reference.sv gated/olr_recorder.sv; do \
-	  sed -i '/^  assert property (@(posedge clk) disable iff (!rst_n) /d' $(@D)/$$file; \
+	  sed -i '/^ *assert property (@(posedge clk) disable iff (!rst_n) /d' $(@D)/$$file; \
 	  test "$$(grep -c 'assert property' $(@D)/$$file)" = 0; \
 	done
 	touch $@

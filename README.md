@@ -101,6 +101,51 @@ its 1.1 form by comparison only; one global-route edge stays over capacity
 under the allowance of 1.0 (C-4, at the corner of the strip and the
 `u_snap_ram0` pin escape); the SRAMs are black boxes to DRC and LVS.
 
+### Release 5.0 in preparation: the deep-store derivative
+
+Release 4.0 stays the released block. Release 5.0 grows the snapshot
+store from 512 to 2,048 words in two RM_IHPSG13_1P_1024x64_c2_bm_bist
+macros, so that no sample is lost with `rec_ready` low for 2,717 us at
+three landers (specification, section 5.7). **This departs from the
+requirements' two 256x64 snapshot SRAMs on purpose; releases 3.0 and 4.0
+remain the conforming builds.** The store size is the define
+`OLR_STORE_WORDS` (512 by default), ID 0x4F4C5203 with 2,048 words. It
+is signed off as `olrd150` and `olrd` (`signoff/olrd150.toml`,
+`signoff/olrd.toml`, design descriptions `design_d150.json`,
+`design_d.json`) and built by `make VARIANT=deep` in `build/deep`.
+
+Closed in the first step (`runs/deep_store_50.rst`, figures of
+2026-12-24 on the RTL of a4b2c3c):
+
+- The deep recorder and wrapper (a4b2c3c, a03b535); the 512-word
+  configuration is equal to the frozen RTL of 33c306e (`make
+  store512-equivalence`, in CI) and passes the locked testbench at both
+  grades.
+- The testbench revision `tb/olrd_tb.sv` (sha256 `d5d1bd0d7a66…`), the
+  locked bench with `tests/tb_deep/olrd_tb.patch`, passes every run at
+  7.518 and 6.667 ns on the deep RTL and prints `FIGURE stall_hold_us
+  2710`; its twelve runs take 45 to 47 s.
+- The proofs `make deep-proofs` (wrapper from an arbitrary start, recorder
+  slots and one read return by induction) pass and `make deep-proofs-bad`
+  fails each bad copy; the three planted faults are caught.
+- Trial synthesis 57,381 cells; outline by the 52% rule: core 2,343.36 x
+  1,564.92 um, die 2,363.52 x 1,587.60 um (3,752,324 um2).
+- Routed trial at 150 MHz read with sign-off's extraction: setup +0.271 ns,
+  hold +0.048 ns, clk_core insertion 2.614 ns in capture at the slow corner.
+
+Open: **clk_core misses the trial line of 2.60 ns by 0.014 ns**, no
+recovery trial in the tree has been run, and the RTL freeze is not
+declared. Slack and hold by class, the context skew split and the tap
+report on the trial, the gating proofs of the deep build, netlist run
+times, and the twelve bench runs over sign-off's 40 s remain open.
+
+`make release-4.0` clones 33c306e, runs its own `make signoff` and
+requires SIGNOFF PASS for `olrc150` and `olrc` and the final DEF and GDS
+sha256 (`2565b52b568a…`, `c75212943c75…`). It ran once from 69212d6 on
+2026-12-24: 1 h 45 min, exit 0, SIGNOFF PASS for both (30 checks passed
+each; lock, frozen, rebuilt and levels not applicable), every project
+check passed, both digests equal.
+
 Release 3.0 (signed-off commit 5f863da, tag v3.0), release 2.0 (4ac8e22,
 tag v2.0) and release 1.1 (c5a0767, tag v1.1) stay buildable. `make
 release-3.0` clones 5f863da, runs its own `make signoff`, and `make
@@ -116,7 +161,15 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff` on the design, bench, coverage and mutants, takes the RTL
+It runs `signoff` on the design, bench, coverage and mutants of the
+deep-store derivative at both grades (`signoff-design-deep`, `olrd150` and
+`olrd` with the testbench revision), the design and locked bench of
+`olrc150` and `olrc` (`signoff-design-512`), the equivalence of the
+512-word configuration with the frozen RTL (`store512-equivalence`), the
+deep store proofs and their bad copies (`deep-proofs`, `deep-proofs-bad`),
+the check that the revision is the locked bench with its patch
+(`tb-deep-patch-check` and its bad input), the placement density check on
+its bad input, and the rest as before. It takes the RTL
 through synthesis, floorplan, scan, power grid and placement, proves the
 placed netlist equal to the RTL, runs the early sign-off check on the placed
 DEF, holds the placed design to the floorplan and scan targets, and runs the
@@ -129,8 +182,7 @@ recorder, resampler and NCO and every gating bad copy
 (`gating-proofs-quick`, `gating-proofs-bad`), the bounded checks of the
 context's bad banks from reset (`gating-context-reach`), the release and LEF
 checks on their bad inputs (`release-check-fail`, `lef-compare-fail`), the
-design, bench, coverage and mutants of `olr150` at 6.667 ns
-(`signoff-design-150`, as `olrc150`; `signoff-design` runs `olrc`), the check that the `olr150` SDCs equal their
+check that the `olr150` SDCs equal their
 generation (`grade-sdc-check` and its bad inputs), the check that the
 locked testbench is the period revision (`tb-period-patch-check` and its
 bad input), the bad inputs of the port offset and update offer checks
