@@ -223,3 +223,7 @@ with the exception sign-off's worst setup is +0.271 ns.
 - The gating proofs and the gate duty were not run on the deep build (its
   ``return`` bank is new).
 - The runs on the synthesized netlist were not timed.
+- The derivative's mutant draw catches 27 of 30 over all modules and 17 of
+  20 in control logic at both grades (CI of ``5da89ce``, 1,215 s). Bit 9
+  of ``u_recorder.store_used`` stuck at 1 in the hysteresis compare
+  survives; no test for it was written yet, and it stands as a miss.

@@ -137,7 +137,11 @@ Open: **clk_core misses the trial line of 2.60 ns by 0.014 ns**, no
 recovery trial in the tree has been run, and the RTL freeze is not
 declared. Slack and hold by class, the context skew split and the tap
 report on the trial, the gating proofs of the deep build, netlist run
-times, and the twelve bench runs over sign-off's 40 s remain open.
+times, and the twelve bench runs over sign-off's 40 s remain open. The
+derivative's mutant draw (CI of 5da89ce) catches 27 of 30 over all modules
+and 17 of 20 in control logic; the new survivor, bit 9 of
+`u_recorder.store_used` stuck at 1 in the hysteresis compare, has no test
+yet and stands as a listed miss.
 
 `make release-4.0` clones 33c306e, runs its own `make signoff` and
 requires SIGNOFF PASS for `olrc150` and `olrc` and the final DEF and GDS
