@@ -60,7 +60,8 @@ status-proof-bad: $(STATUS_BUILD)/inputs $(STATUS_BUILD)/olr_regs_lost.sv
 # The STATUS run with the register file's count of events met by their
 # clear, which a sign-off bench may not read. The simulator exits 0 on a
 # failed bench, so its verdict line decides.
-STATUS_COVER_LOG = $(STATUS_BUILD)/status_cover.log
+# The runs log beside the proof folder, which its inputs rule empties.
+STATUS_COVER_LOG = $(STATUS_BUILD)_runs/status_cover.log
 
 status-cover:
 	@mkdir -p $(dir $(STATUS_COVER_LOG))
@@ -70,7 +71,7 @@ status-cover:
 	@grep -q '^BENCH PASS' $(STATUS_COVER_LOG) || { echo "status-cover: no BENCH PASS in $(STATUS_COVER_LOG)"; exit 1; }
 
 # The same run on a netlist, whose scan chains stay unshifted
-STATUS_NETLIST_LOG = $(STATUS_BUILD)/status_netlist.log
+STATUS_NETLIST_LOG = $(STATUS_BUILD)_runs/status_netlist.log
 
 status-netlist:
 	@test -n "$(NETLIST)" || { echo "status-netlist: NETLIST is not set"; exit 1; }
