@@ -724,9 +724,11 @@ synchronisers are bypassed.
 
 There are 32 scan chains, ``scan_in[k]`` to ``scan_out[k]``, each of at
 most 400 flops (planned at most 360). Chain 31 holds the two
-capture-enable bits, first the one of ``u_occ_core`` and then the one of
-``u_occ_smp``. Each chain holds flops of one domain only, and the flops
-behind a functional clock gate belong to the domain of the gate's clock.
+capture-enable bits. ``scan_in[31]`` drives the ``clk_core`` OCC's bit
+(``u_occ_core``), which drives the ``clk_smp`` OCC's bit (``u_occ_smp``),
+which drives ``scan_out[31]``. Each chain holds flops of one domain only,
+and the flops behind a functional clock gate belong to the domain of the
+gate's clock.
 The chains of the 2.0 layout (commit ``6f719bd``), as stitched after
 global placement, are given below.
 
@@ -769,12 +771,12 @@ section 2.5.
    ``clk_shift`` low for the stated time after the edge.
 6. Shift the response out.
 
-For ``clk_smp`` patterns a capture window of at least 110 ns is
-recommended, because at the minimum of 94 ns the second capture edge can
-leave the OCC within 0.25 ns of the ``scan_en`` rise, before the clock tree
-latency to the flops is added, and static timing does not check this
-margin. Paths between domains are not tested at speed, because a
-pattern captures in one domain only.
+The capture window must be at least 110 ns, because in a ``clk_smp``
+pattern at 94 ns the second capture edge can leave the OCC within 0.25 ns
+of the ``scan_en`` rise, before the clock tree latency to the flops is
+added, and static timing does not check this margin. Paths between
+domains are not tested at speed, because a pattern captures in one domain
+only.
 
 The test enable of every functional clock gate is ``scan_en``, and the
 gate's latch passes the OR of its enable and ``scan_en`` while its clock is

@@ -81,10 +81,10 @@ every edge and are checked by assertions in the RTL.
 Log records (LOG and EVENT) are sent in the order they were written to the
 log. Snapshot records (SAMPLE) are sent in the order the samples arrived.
 Log records overtake snapshot records: a log record is sent after at most
-six snapshot records that were already read from the SRAM when it was
-written. While recording stays enabled, the SAMPLE records of one lander
-carry consecutive lander output indices, except where an OVERFLOW record
-reports a loss.
+six snapshot records (seven with the 2,048-word store) that were already
+read from the SRAM when it was written. While recording stays enabled,
+the SAMPLE records of one lander carry consecutive lander output indices,
+except where an OVERFLOW record reports a loss.
 
 3.3  Record formats
 -------------------
@@ -289,11 +289,14 @@ arrives.
 ----------------
 
 The node is busy from one access point until its handshake has completed,
-which takes at most 14 ring cycles. A packet whose access point comes at
-least 15 ring cycles after the previous access point of this node is never
-busy. One that comes within 4 cycles, while the request is still raised,
-is always busy, and between these either outcome is correct. With packets
-sent back to back, the pairs behave as follows.
+which takes at most 14 ring cycles. A packet answered error for its command
+bits, or because the core was not ready, issues no request and does not
+occupy the node. An unmapped or read-only write does occupy it. A packet
+whose access point comes at least 15 ring cycles after the previous access
+point of this node is never busy. One that comes within 4 cycles, while
+the request is still raised, is always busy, and between these either
+outcome is correct. With packets sent back to back, the pairs behave as
+follows.
 
 =================  ===============================  ==============================
 First, then        Access points apart (cycles)     Second packet
@@ -338,8 +341,10 @@ Address           Name                 Access  Content
 0x0006            GAP_COUNT            RO      missing input samples, saturating
 0x0007            OVERFLOW_COUNT       RO      lost snapshot samples, saturating
 0x0008            SKIPPED_COUNT        RO      skipped updates, saturating
-0x0009            FFT_CYCLES_MAX       RO      largest transform duration, core cycles
-0x000A            UPDATE_LATENCY_MAX   RO      largest update latency, core cycles
+0x0009            FFT_CYCLES_MAX       RO      largest transform duration, core cycles,
+                                               reset 0
+0x000A            UPDATE_LATENCY_MAX   RO      largest update latency, core cycles,
+                                               reset 0, a skipped update is not counted
 0x0010 + L        EPOCH_STATUS[L]      RO      [4:0] active set, [31:8] load count
 0x0020 + L        UPDATE_COUNT[L]      RO      updates applied to lander L
 0x1000..0x10FF    SCHEDULE[w]          RW      48-bit schedule word w
@@ -419,7 +424,8 @@ cleared.
 
 The sine table word ``a`` holds ``{cos, sin}`` of 2πa/256, each 16 bits
 signed with 1.0 as 32767. The table is written over the ring and is read
-by the NCO for every lander slot.
+by the NCO for every lander slot. Bits 47:32 of a SINCOS word read as 0 and
+are ignored on a write.
 
 
 7  Requests on one resource
@@ -450,7 +456,9 @@ Log space                          update records and other records             
                                                                                  entries, epoch, GAP, skipped and
                                                                                  OVERFLOW records only unreserved ones
 Context log requests               update record and epoch records               update first, then epochs from the
-                                                                                 lowest lander
+                                                                                 lowest lander, when requested in one
+                                                                                 cycle. The order of the records of
+                                                                                 one round is otherwise free.
 Epoch records of one lander        a new load while the last record waits        the newer record replaces it
 Log writes                         several records ready                         context, GAP, skipped, OVERFLOW
 Record stream                      log record and snapshot record                log record first
@@ -493,9 +501,10 @@ output. A ring packet whose first byte arrives in the first ring cycle after
 synchronisers are bypassed and the tester holds the reset pins high.
 ``scan_en`` high selects shift. The capture protocol, with the times that
 the tester must keep, is in the specification, section 2.5. Chain 31 holds
-the two capture-enable bits, the ``clk_core`` OCC's first, and the capture
-run of the top testbench shifts it in this order at the ports. In a
-capture pattern the ports of the domain under test act on its capture
+the two capture-enable bits. ``scan_in[31]`` drives the ``clk_core`` OCC's
+bit, which drives the ``clk_smp`` OCC's bit, which drives ``scan_out[31]``.
+The capture run of the top testbench shifts it in this order at the ports.
+In a capture pattern the ports of the domain under test act on its capture
 pulses as in func mode, so a ``clk_core`` pattern with ``rec_valid`` and
 ``rec_ready`` high transfers one record on each of its two pulses.
 

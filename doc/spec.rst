@@ -200,7 +200,7 @@ Crossing                                    Direction      Scheme              W
 ``u_regs.ack``, ``u_regs.core_ready``       core to ring   handshake level     held until the request falls
 ``ack_rdata``, ``ack_status``               core to ring   held word           held from before ``ack`` rises until the
                                                                                request falls, read after the synchroniser
-OCC ``scan_en`` synchronisers               shift to core  synchroniser        single level, three stages
+OCC ``scan_en`` synchronisers               shift to core  synchroniser        single level, two stages
                                             or smp
 capture-enable bits into the OCC sequence   shift to core  held word           static while ``scan_en`` is low
                                             or smp
@@ -214,15 +214,15 @@ sees ``scan_en`` through a synchroniser in its functional clock, so its
 shift gate can change up to three functional periods after a ``scan_en``
 edge (R2-4). A ``clk_shift`` edge at that moment could give a short pulse.
 
-==========================================================  ======================================
+==========================================================  =======================================
 Rule                                                        Limit
-==========================================================  ======================================
+==========================================================  =======================================
 ``clk_shift`` low before and after each ``scan_en`` edge    4 ``clk_smp`` periods (63 ns) each
-Capture window (``scan_en`` low)                            6 ``clk_smp`` periods (94 ns) at least
+Capture window (``scan_en`` low)                            7 ``clk_smp`` periods (110 ns) at least
 Ring capture pulse away from both ``scan_en`` edges         63 ns at least
 ``test_mode``                                               static during a test
 Reset pins                                                  held high
-==========================================================  ======================================
+==========================================================  =======================================
 
 A ring pattern therefore needs a window of at least 146 ns (63 ns, the
 20 ns high phase of ``clk_shift``, 63 ns).
@@ -231,13 +231,12 @@ The OCC sees the fall of ``scan_en`` two or three functional edges after it
 happens, starts its count on the next edge and opens its gate at the
 following falling edge, so the second capture edge leaves the OCC 5
 functional periods after the fall, or 6 when the synchroniser resolves one
-edge late. In a ``clk_smp`` pattern that is 93.75 ns, which leaves 0.25 ns
-at the minimum window, less the clock tree latency from the OCC to the
-flops and plus the delay of the ``scan_en`` tree. Because ``scan_en`` is
-constant in capture-mode timing, this margin is not checked by static
-timing, so a window of at least 7 periods (110 ns) is recommended for
-``clk_smp`` patterns. In a ``clk_core`` pattern the second edge comes
-within 45 ns.
+edge late. In a ``clk_smp`` pattern that is 93.75 ns, which would leave
+0.25 ns at a window of 6 periods (94 ns), less the clock tree latency from
+the OCC to the flops and plus the delay of the ``scan_en`` tree. Because
+``scan_en`` is constant in capture-mode timing, this margin is not checked
+by static timing, so the window must be at least 7 periods (110 ns). In a
+``clk_core`` pattern the second edge comes within 45 ns.
 
 Each OCC gives exactly two full-width pulses of its own clock per capture
 request, and no pulse shorter than half a period at either switch between
@@ -422,7 +421,9 @@ and 4 fraction bits of the ADC scale.
 
 The ADC sample counter has 35 bits and counts every ``clk_smp`` cycle. Its
 upper 32 bits, at the cycle in which a decimated sample is taken, are that
-sample's input sample index. The index wraps at 2^32 (537 s).
+sample's input sample index. The index wraps at 2^32 (537 s). The newest
+ADC sample in the decimated sample of index i is the one taken at the
+``clk_smp`` edge at which the counter reads 8i + 2.
 
 3.3  Sample FIFO
 ----------------
@@ -544,6 +545,8 @@ newest), a position ``t`` and a step, both signed with 4 integer and 48
 fraction bits. An epoch load sets ``t = 1 + delay · 2^-32`` and
 ``step = 1 + rate · 2^-48``, from schedule words 5 and 6, before the sample
 of that slot is stepped. Outputs of a lander start with its first epoch load.
+Before its first epoch a lander's phase and d1 are 0, so its history holds
+input samples mixed with table word 0.
 
 For each lander sample the history shifts and two output slots follow.
 
@@ -809,10 +812,11 @@ While ``rec_ready`` is low nothing drains. No sample is lost while
    T = P * ((512 - 2) / LANDERS - 2) - 260 core cycles
 
 where P = 532 core cycles is the output period of one lander (32 input
-samples). T is stated in whole microseconds at 133 MHz, rounded down. This
-holds provided ``rec_ready`` was high for at least 1,000 core cycles before
-it falls, so that the store has drained. The values for three, four and
-six landers are given below.
+samples). T holds at a delay rate of 0. A lander with delay rate r gives
+1/(1 + r) times as many outputs. T is stated in whole microseconds at
+133 MHz, rounded down. This holds provided ``rec_ready`` was high for at
+least 1,000 core cycles before it falls, so that the store has drained.
+The values for three, four and six landers are given below.
 
 =======  ============  =============
 Landers  T (cycles)    T (µs)
@@ -865,10 +869,11 @@ reserved entries. Epoch records (kind 3), GAP, skipped and OVERFLOW records
 use only unreserved entries, so several epoch loads in one update window
 cannot take the entries promised to the update.
 
-An epoch record that finds no unreserved entry waits in the recorder, and
-newer epoch records wait in the contexts, one per lander (section 3.4). An
-update record behind it waits too, with its entries still reserved. A
-GAP record waits in the contexts in the same way, and the tag word of a
+An epoch record that finds no unreserved entry waits in the recorder, one
+more waits in the contexts' log register, and newer epoch records wait in
+the contexts, one per lander (section 3.4). An update record behind it
+waits too, with its entries still reserved. A GAP record waits in the
+contexts in the same way, and the tag word of a
 second input gap waits behind it, so a second gap with the log full stops
 the rounds until the stream drains. The samples lost meanwhile are counted
 in the next GAP record. This can only happen after ``rec_ready`` has been
@@ -1011,9 +1016,10 @@ With 2,048 words, the ready-low time of section 5.2 becomes
 
 provided ``rec_ready`` was high for at least 2,500 core cycles before it
 falls. P is 532 cycles at 133 MHz and 600 cycles at 150 MHz, 4 µs of input
-at both. The two words are those that can be stored and not yet read when
-the hold starts, as in section 5.2. The values are given below, in whole
-microseconds rounded down.
+at both. As in section 5.2, T holds at a delay rate of 0. The two words
+are those that can be stored and not yet read when the hold starts, as in
+section 5.2. The values are given below, in whole microseconds rounded
+down.
 
 =======  ==================  ==============  ==================  ==============
 Landers  133 MHz (cycles)    133 MHz (µs)    150 MHz (cycles)    150 MHz (µs)
@@ -1122,9 +1128,10 @@ There are 32 scan chains with ``scan_in[31:0]`` and ``scan_out[31:0]``,
 of at most 400 flops each for tester time (planned at most 360, so that
 later fixes fit). No chain mixes clock domains, and no chain ends on the
 first stage of a synchroniser. Chain 31 is the two capture-enable bits,
-the core OCC's first, as written in the RTL. Chains 0 to 30 hold the design's
-flops, stitched by location after the first global placement, which gives
-room for 11,160 flops at the planned length and 12,400 at the limit.
+linked in the RTL in the order given in *olr interface*, section 9.
+Chains 0 to 30 hold the design's flops, stitched by location after the
+first global placement, which gives room for 11,160 flops at the planned
+length and 12,400 at the limit.
 ``scan_en`` gets a buffer tree. At the trial placement 10,317 scan flops
 were stitched into chains 0 to 30, the longest of 355 flops
 (*First synthesis and trial placement of olr*, section 2). In the first

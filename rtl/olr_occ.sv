@@ -119,7 +119,8 @@ module olr_occ (
   // after each scan_en edge, and scan_en_sync follows scan_en within 3
   // clk_func periods (47 ns at clk_smp), so the gate's latch is transparent
   // at every change and no shift pulse is cut. The capture window of at
-  // least 6 clk_smp periods (94 ns) lets the synchroniser see scan_en fall.
+  // least 7 clk_smp periods (110 ns) lets the synchroniser see scan_en fall
+  // and the second capture edge reach the flops before scan_en rises.
   logic shift_enable;
   logic func_gated;
   logic shift_gated;
