@@ -143,6 +143,24 @@ top   = "olr_path_tb"
 files = ["tests/benches/olr_path_tb.sv"]
 
 # ------------------------------------------------------------------
+# Lander without a schedule
+# ------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "olr_schedule_tb"
+files    = ["tests/benches/olr_schedule_tb.sv"]
+plusargs = ["+test=unscheduled"]
+
+# ------------------------------------------------------------------
+# Next set withdrawn at load
+# ------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "olr_schedule_tb"
+files    = ["tests/benches/olr_schedule_tb.sv"]
+plusargs = ["+test=withdraw"]
+
+# ------------------------------------------------------------------
 # Faults the bench must catch
 # ------------------------------------------------------------------
 
