@@ -395,7 +395,10 @@ reports.
 A block is 256 decimated outputs of one lander, 8,192 input samples or
 1.024 ms (136,192 core cycles). Blocks are taken from the landers in turn,
 so each lander is corrected once every ``LANDERS`` blocks (3.072 ms at three
-landers).
+landers). A lander that has had no epoch load since the core reset makes no
+outputs, and its turn passes at once to the next lander (section 3.8). With
+fewer landers in view, each one is corrected once every as many blocks as
+there are landers loaded.
 
 3.2  Front end
 --------------
@@ -595,7 +598,10 @@ and the input sample index of the input that produced its 32nd term.
 The decimated outputs of the filling lander are written at bit-reversed
 addresses into the filling buffer, so bins come out in natural order. When
 the 256th is written, the buffers swap, the transform starts on the full
-buffer and the next lander fills the other buffer. The block end goes to
+buffer and the next lander fills the other buffer. A lander that has had no
+epoch load since the core reset is passed over when its turn comes, before
+any output of its block is written, so that the other landers are not held
+up. It takes its turns from its first load on. The block end goes to
 the context with the lander and the input sample index of the block's last
 sample (``blk_end_index``), which is the input that produced the last
 resampler term of the 256th output.

@@ -290,6 +290,8 @@ module olr
   logic [23:0] gap_count;
   logic        gap_ready;
 
+  logic [LANDERS-1:0] lander_loaded;
+
   olr_context u_context (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
@@ -344,7 +346,8 @@ module olr
     .epoch_status     (epoch_status),
     .update_count     (update_count),
     .late_update      (late_update),
-    .late_epoch       (late_epoch)
+    .late_epoch       (late_epoch),
+    .lander_loaded    (lander_loaded)
   );
 
   olr_sram_1p #(.WIDTH(48)) u_sched_ram (
@@ -551,6 +554,7 @@ module olr
     .rst_n          (core_rst_n),
     .dec_valid      (dec_valid),
     .dec_lander     (dec_lander),
+    .lander_loaded  (lander_loaded),
     .dec_i          (dec_i),
     .dec_q          (dec_q),
     .dec_index      (dec_index),

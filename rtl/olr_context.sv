@@ -79,7 +79,8 @@ module olr_context
   output logic [LANDERS*32-1:0]    epoch_status,
   output logic [LANDERS*32-1:0]    update_count,
   output logic                     late_update,
-  output logic                     late_epoch
+  output logic                     late_epoch,
+  output logic [LANDERS-1:0]       lander_loaded
 );
 
   localparam int INDEX_BITS = (LANDERS > 1) ? $clog2(LANDERS) : 1;
@@ -1077,6 +1078,8 @@ module olr_context
         end
       end
     end
+
+    assign lander_loaded[lander] = active_valid[lander];
   end
 
   // ==========================================================================

@@ -32,6 +32,7 @@ module olr_fft
   // Decimated samples
   input  logic                   dec_valid,
   input  logic [LANDER_BITS-1:0] dec_lander,
+  input  logic [LANDERS-1:0]     lander_loaded,
   input  logic [15:0]            dec_i,
   input  logic [15:0]            dec_q,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -117,6 +118,7 @@ module olr_fft
   logic [7:0]             fill_addr;
   logic [31:0]            fill_data;
   logic                   block_full;
+  logic                   fill_pass;
   logic                   work_free;
   logic                   start;
 
@@ -128,6 +130,17 @@ module olr_fft
   assign fill_data        = {dec_i, dec_q};
   assign fill_lander_next = (fill_lander == LANDER_BITS'(LANDERS - 1)) ? '0 : fill_lander + 1'b1;
   assign block_full       = fill_write && (fill_count == 8'hFF);
+
+  // The turn passes over a lander with no epoch load since the core reset,
+  // because it makes no samples and would hold up the other landers.
+  always_comb begin
+    fill_pass = 1'b0;
+    for (int lander = 0; lander < LANDERS; lander++) begin
+      if (fill_lander == LANDER_BITS'(lander) && !lander_loaded[lander]) begin
+        fill_pass = (fill_count == 8'd0);
+      end
+    end
+  end
   assign work_free        = (work_state == WORK_IDLE) || ((work_state == WORK_HOLD) && est_release);
   assign start            = block_full && work_free;
 
@@ -145,7 +158,7 @@ module olr_fft
       if (fill_write) begin
         fill_count <= fill_count + 1'b1;
       end
-      if (block_full) begin
+      if (block_full || fill_pass) begin
         fill_lander <= fill_lander_next;
       end
       if (start) begin
