@@ -410,6 +410,9 @@ that is active, in a shadow (being fetched or copied) or waiting for that
 clear is refused with the error status and changes nothing. Reads are never
 refused. To rewrite a set that is valid but not yet fetched, the host writes
 its word 7 to 0 first, because the loader may fetch a valid set at any time.
+If that write is answered done, the set is not loaded until its word 7 holds
+the valid mark again. If it is answered error, the set was already being
+fetched and loads.
 The epoch start must lie less than 2^31 input samples ahead of
 ``INPUT_INDEX``. A start already passed is loaded at the next sample and
 sets the late-epoch flag.

@@ -488,7 +488,11 @@ landers, sets 30 and 31 unused) and uses them in order, cyclically, starting
 with its first set after a core reset. Every 8
 core cycles the loader polls word 7 of the next set of one lander whose
 shadow is empty, taking the landers in turn. If the valid mark is set, it
-copies words 0 to 6 into that lander's shadow registers. The epoch starts at
+copies words 0 to 6 into that lander's shadow registers. A write to the
+polled word that takes the schedule port before the poll's read returns,
+in the return cycle included, makes the poll a miss, because the read
+data is older than a write that has been answered. The set is polled again
+8 cycles later. The epoch starts at
 the first data word whose input sample index is at or past the shadow's
 epoch start (signed 32-bit difference at least 0), and a start strictly
 past sets the late-epoch flag. On that sample's slot the NCO uses the loaded

@@ -936,11 +936,32 @@ module olr_context
   end
 
   // Poll and fetch sequencing
-  logic poll_hit;
+  logic                poll_hit;
+  logic [7:0]          poll_addr;
+  logic                poll_overwritten;
+  logic                poll_word_written;
+
+  // A write to the polled valid word between the poll's issue and its return
+  // has been executed and answered, so the data read before it is stale and
+  // the hit is dropped. The set is polled again.
+  assign poll_word_written = decide_men && decide_wen && (decide_addr == poll_addr);
 
   assign poll_hit = (track_kind[2] == ACCESS_POLL) && (sched_dout[47:40] == SET_VALID_MARK)
+                    && !poll_overwritten && !poll_word_written
                     && (track_lander[2] < LANDER_BITS'(LANDERS))
                     && (shadow_state[INDEX_BITS'(track_lander[2])] == SHADOW_EMPTY);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      poll_addr        <= '0;
+      poll_overwritten <= 1'b0;
+    end else if (decide_kind == ACCESS_POLL) begin
+      poll_addr        <= decide_addr;
+      poll_overwritten <= 1'b0;
+    end else if (poll_word_written) begin
+      poll_overwritten <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
