@@ -174,3 +174,11 @@ fails = "bench"
 [[fault]]
 patch = "tb/faults/gate_enable_miss.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tb/faults/turn_waits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/poll_stale_hit.patch"
+fails = "bench"

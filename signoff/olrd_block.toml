@@ -195,3 +195,11 @@ fails = "bench"
 [[fault]]
 patch = "tb/faults/deep_log_short.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tb/faults/turn_waits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/poll_stale_hit.patch"
+fails = "bench"
