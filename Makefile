@@ -247,6 +247,7 @@ signoff: back-end
 	$(MAKE) --no-print-directory netlist-tests NETLIST=$(BUILD)/6_final.v \
 	  SCAN_CHAIN_FILE=$(BUILD)/3_2_scan_stitch.chains.tsv || rc=1; \
 	$(MAKE) --no-print-directory check-targets utilization || rc=1; \
+	$(MAKE) --no-print-directory reset-crossings CHECKS_IN=$(BUILD)/6_final.odb || rc=1; \
 	$(MAKE) --no-print-directory status-cover status-proof status-proof-bad || rc=1; \
 	$(MAKE) --no-print-directory gating-proofs gating-proofs-bad gating-context-reach gating-duty || rc=1; \
 	$(MAKE) --no-print-directory eco-release || rc=1; \
@@ -403,7 +404,8 @@ ci: signoff-design-deep signoff-design-512 deep-proofs deep-proofs-bad tb-deep-p
     gating-proofs-quick gating-proofs-bad gating-context-reach lef-compare-fail \
     grade-sdc-check grade-sdc-check-fail tb-period-patch-check tb-period-patch-check-fail \
     port-offsets-fail update-offer-check-fail check-targets-slot-fail free-area free-area-fail route-use-fail \
-    lef-compare-30-fail gate-distances-fail class-compare-fail placement-density-check-fail
+    lef-compare-30-fail gate-distances-fail class-compare-fail placement-density-check-fail \
+    reset-crossings reset-crossings-fail
 
 # Pictures of the final layout and its clock trees. They read the views that
 # exist and never start a layout stage.
@@ -576,6 +578,9 @@ release-4.0-check:
 
 # Pins and macros of the derivative against 3.0
 include flow/compare.mk
+
+# Reset crossings
+include flow/constraint_checks.mk
 
 # Deep-store derivative
 include flow/deep.mk

@@ -72,7 +72,8 @@ every edge and are checked by assertions in the RTL.
   holds with none lost). Beyond it samples can be lost, and every loss is
   reported by an OVERFLOW record.
 - ``rec_valid`` is low during a core reset and in the first cycle after it.
-  ``rec_ready`` is ignored during a core reset.
+  ``rec_ready`` is ignored during a core reset. The core reset starts at the
+  first ``clk_core`` edge after ``rst_core_n`` falls.
 - Type ``00`` is never sent.
 
 3.2  Order
@@ -492,8 +493,8 @@ Reset             During the reset                First cycle after release
 ================  ==============================  =============================================
 
 The reset synchronisers release two cycles of the domain's clock after the
-pin rises, so "first cycle after release" counts from the synchroniser
-output. A ring packet whose first byte arrives in the first ring cycle after
+pin rises, and the core reset three, so "first cycle after release" counts
+from the synchroniser output. A ring packet whose first byte arrives in the first ring cycle after
 ``rst_ring_n`` is released is decoded normally.
 
 

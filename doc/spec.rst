@@ -86,10 +86,19 @@ clocked by the domain's own clock after its OCC or multiplexer. In the test
 modes the synchronisers are bypassed, the pins drive the flops directly and
 the tester holds them inactive.
 
+The core reset is applied on ``clk_core`` edges. A third flop after its
+synchroniser clears the core at the first ``clk_core`` edge after
+``rst_core_n`` falls and releases it at the third edge after the pin rises.
+No core register or SRAM strobe then changes between edges, so a register
+or table write and its acknowledge, which only the ring reset clears, take
+the same edge or neither, and no SRAM word but the one written can change.
+``clk_core`` must run while ``rst_core_n`` is low.
+
 ================  ==============  ====================================================
 Pin               Released by     Clears
 ================  ==============  ====================================================
-``rst_core_n``    ``clk_core``    every core flop, and the ADC sample counter (R2-6)
+``rst_core_n``    ``clk_core``    every core flop on a ``clk_core`` edge, and the ADC
+                                  sample counter (R2-6)
 ``rst_smp_n``     ``clk_smp``     front end and FIFO write side, not the sample counter
 ``rst_ring_n``    ``clk_ring``    ring node
 ================  ==============  ====================================================

@@ -78,7 +78,9 @@ module olr
   // Chains 0 to 30 are stitched in the layout
   assign scan_out[30:0] = '0;
 
-  olr_reset_sync u_rst_core (
+  // The core reset is applied on a clk_core edge, so that a table write and
+  // its acknowledge, which the ring reset alone clears, stay together.
+  olr_reset_sync #(.ASSERT_ON_EDGE(1'b1)) u_rst_core (
     .clk       (core_clk),
     .rst_n_in  (rst_core_n),
     .test_mode (test_mode),
