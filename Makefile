@@ -247,7 +247,7 @@ signoff: back-end
 	$(MAKE) --no-print-directory netlist-tests NETLIST=$(BUILD)/6_final.v \
 	  SCAN_CHAIN_FILE=$(BUILD)/3_2_scan_stitch.chains.tsv || rc=1; \
 	$(MAKE) --no-print-directory check-targets utilization || rc=1; \
-	$(MAKE) --no-print-directory reset-crossings CHECKS_IN=$(BUILD)/6_final.odb || rc=1; \
+	$(MAKE) --no-print-directory reset-crossings capture-enable-check CHECKS_IN=$(BUILD)/6_final.odb || rc=1; \
 	$(MAKE) --no-print-directory status-cover status-proof status-proof-bad || rc=1; \
 	$(MAKE) --no-print-directory gating-proofs gating-proofs-bad gating-context-reach gating-duty || rc=1; \
 	$(MAKE) --no-print-directory eco-release || rc=1; \
@@ -405,7 +405,7 @@ ci: signoff-design-deep signoff-design-512 deep-proofs deep-proofs-bad tb-deep-p
     grade-sdc-check grade-sdc-check-fail tb-period-patch-check tb-period-patch-check-fail \
     port-offsets-fail update-offer-check-fail check-targets-slot-fail free-area free-area-fail route-use-fail \
     lef-compare-30-fail gate-distances-fail class-compare-fail placement-density-check-fail \
-    reset-crossings reset-crossings-fail
+    reset-crossings reset-crossings-fail capture-enable-check capture-enable-check-fail
 
 # Pictures of the final layout and its clock trees. They read the views that
 # exist and never start a layout stage.
@@ -579,7 +579,7 @@ release-4.0-check:
 # Pins and macros of the derivative against 3.0
 include flow/compare.mk
 
-# Reset crossings
+# Capture-enable timing and reset crossings
 include flow/constraint_checks.mk
 
 # Deep-store derivative

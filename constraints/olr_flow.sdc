@@ -16,10 +16,16 @@ create_clock -name clk_smp   -period 15.625 [get_ports clk_smp]
 create_clock -name clk_ring  -period 50.0   [get_ports clk_ring]
 create_clock -name clk_shift -period 40.0   [get_ports clk_shift]
 
+# The capture-enable bits take clk_shift through gates of their own. Naming
+# that branch keeps their paths into the OCC sequences out of the false path
+# from clk_shift below.
+create_generated_clock -name clk_capture_enable -source [get_ports clk_shift] -divide_by 1 \
+  [get_pins {u_occ_core.u_enable_gate.u_cell/GCLK u_occ_smp.u_enable_gate.u_cell/GCLK}]
+
 set_clock_uncertainty -setup 0.226 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.469 [get_clocks clk_smp]
 set_clock_uncertainty -setup 1.5   [get_clocks clk_ring]
-set_clock_uncertainty -setup 1.2   [get_clocks clk_shift]
+set_clock_uncertainty -setup 1.2   [get_clocks {clk_shift clk_capture_enable}]
 set_clock_uncertainty -hold  0.05  [all_clocks]
 
 set mode_clocks {clk_core clk_smp clk_ring clk_shift}
@@ -48,8 +54,16 @@ foreach launch $mode_clocks {
 # test_mode is static through a whole test session.
 set_false_path -from [get_ports test_mode]
 
-# Paths from clk_shift into a functional clock exist in no mode: at a flop
-# the OCC passes one of the two, and capture excludes the ring domain.
+# Capture-enable bits into the OCC sequences, bounded as in shift mode
+foreach capture {clk_core clk_smp} {
+  set_max_delay [get_property [get_clocks $capture] period] -ignore_clock_latency \
+    -from [get_clocks clk_capture_enable] -to [get_clocks $capture]
+  set_false_path -hold -from [get_clocks clk_capture_enable] -to [get_clocks $capture]
+}
+
+# Every other path from clk_shift into a functional clock is false. At a flop
+# the OCC or the ring multiplexer passes one of the two clocks, and a capture
+# pattern pulses one domain only.
 set_false_path -from [get_clocks clk_shift] -to [get_clocks {clk_core clk_smp clk_ring}]
 
 # ------------------------------------------------------------------------------

@@ -1,9 +1,9 @@
 # ==============================================================================
 # constraint_checks.mk
-# Reset crossings on a built netlist
+# Capture-enable timing and reset crossings on a built netlist
 # ==============================================================================
 
-.PHONY: reset-crossings reset-crossings-fail
+.PHONY: capture-enable-check capture-enable-check-fail reset-crossings reset-crossings-fail
 
 CHECKS_IN ?= $(BUILD)/3_3_detail_place.odb
 CHECKS_LOGS = $(BUILD)/logs
@@ -16,6 +16,23 @@ define netlist_check
 	  grep -E '^(capture enable|reset |  reaches)|check (passed|failed)' $(2) || true; \
 	  exit $$status
 endef
+
+# ------------------------------------------------------------------------------
+# Capture-enable paths
+# ------------------------------------------------------------------------------
+
+capture-enable-check: $(CHECKS_IN)
+	$(call netlist_check,flow/capture_enable_check.tcl,$(CHECKS_LOGS)/capture_enable_check.log,)
+
+# A flow SDC that false-paths the capture-enable bits must be refused
+CAPTURE_ENABLE_BAD = $(BUILD)/cases/capture_enable_blanket.sdc
+
+capture-enable-check-fail: $(CHECKS_IN)
+	@mkdir -p $(dir $(CAPTURE_ENABLE_BAD))
+	{ cat $(FLOW_SDC); echo 'set_false_path -from [get_clocks clk_capture_enable] -to [get_clocks {clk_core clk_smp}]'; } \
+	  > $(CAPTURE_ENABLE_BAD)
+	{ ! $(MAKE) --no-print-directory capture-enable-check FLOW_SDC=$(CAPTURE_ENABLE_BAD) \
+	    CHECKS_LOGS=$(BUILD)/logs/cases 2>&1; } | grep "no timed path from its capture-enable bit into clk_core"
 
 # ------------------------------------------------------------------------------
 # Reset crossings
