@@ -64,6 +64,37 @@ foreach inst [lrange $controllers 0 [expr {$named - 1}]] {
 }
 puts "clock controllers: $named cells moved to the south-west corner, [expr {[llength $controllers] - $named}] clock inverters beside their registers"
 
+# Legalizing the whole block pushed controllers 20 um out of a crowded box
+# (100.5 um reach). Each one takes the next free site of its row instead, in
+# the order of the box, and is held FIRM so that the other cells move away.
+set row_first [lindex [$block getRows] 0]
+set row_h     [[$row_first getSite] getHeight]
+set site_w    [[$row_first getSite] getWidth]
+set row_ends  [dict create]
+foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $controllers] {
+  set box  [$inst getBBox]
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] > [$box xMin] || [$row_box xMax] < [$box xMin] + [um 20]} continue
+    set distance [expr {abs([$row_box yMin] - [$box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  set row_box [$best getBBox]
+  set x [expr {[$row_box xMin] + int(ceil(double([$box xMin] - [$row_box xMin]) / $site_w)) * $site_w}]
+  set y [$row_box yMin]
+  if {[dict exists $row_ends $y]} {
+    set x [expr {max($x, [dict get $row_ends $y])}]
+  }
+  $inst setOrient [$best getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  dict set row_ends $y [expr {$x + [[$inst getMaster] getWidth]}]
+}
+
 # Each OCC's own registers take its clock pin through one buffer, so that the
 # pin drives no more than Liberty's fanout of 8. The gates and muxes of the
 # clock path stay on the pin.
