@@ -13,9 +13,13 @@ setting = os.environ
 limit = int(setting["SCAN_CHAIN_PLAN"])
 fixed = int(setting["SCAN_FIXED_CHAIN"])
 indexes = [i for i in range(int(setting["SCAN_CHAINS"])) if i != fixed]
-sync_pattern = setting["SCAN_SYNC_PATTERN"]
+sync_patterns = setting["SCAN_SYNC_PATTERN"].split()
 roots = dict(pair.split(":") for pair in setting["SCAN_DOMAINS"].split())
 BAND = 200.0
+
+
+def is_synchroniser(name):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in sync_patterns)
 
 # ------------------------------------------------------------------------------
 # Flops by domain
@@ -129,8 +133,8 @@ for domain, flops in sorted(domains.items()):
         chain = ordered[piece * len(ordered) // pieces:(piece + 1) * len(ordered) // pieces]
         # No chain ends on a synchroniser stage, whose output must feed its next stage alone
         names = [flop[0] for flop in chain]
-        if fnmatch.fnmatchcase(names[-1], sync_pattern):
-            free = [i for i, name in enumerate(names) if not fnmatch.fnmatchcase(name, sync_pattern)]
+        if is_synchroniser(names[-1]):
+            free = [i for i, name in enumerate(names) if not is_synchroniser(name)]
             if not free:
                 sys.exit(f"scan plan: a {domain} chain holds synchroniser stages only")
             names.append(names.pop(free[-1]))

@@ -128,7 +128,8 @@ export SCAN_CHAIN_PLAN   = 360
 export SCAN_DOMAINS      = core:u_occ_core.u_mode_mux smp:u_occ_smp.u_mode_mux ring:u_ring_clk_mux
 # Chain 31 carries the two capture-enable bits in the RTL and is left as it is
 export SCAN_FIXED_CHAIN  = 31
-export SCAN_SYNC_PATTERN = *sync*
+# Synchroniser stages, data and reset, which no chain may end on
+export SCAN_SYNC_PATTERN = *sync* *rst*.stage*
 export SCAN_OUT_BUFFER   = sg13g2_buf_2
 export SCAN_EN_FANOUT    = 8
 export PLACE_SETUP_MARGIN = 0.05
