@@ -519,9 +519,9 @@ module olr_estimator
 
 `ifndef SYNTHESIS
   /* verilator lint_off SYNCASYNCNET */
-  update_in_time : assert property (@(posedge clk) disable iff (!rst_n) upd_valid |-> (latency_count <= 8'(LATENCY_LIMIT)));
-  one_block_at_a_time : assert property (@(posedge clk) disable iff (!rst_n) fft_done |-> (step == '0));
-  reserve_with_update : assert property (@(posedge clk) disable iff (!rst_n) log_reserve == upd_valid);
+  update_in_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) upd_valid |-> (latency_count <= 8'(LATENCY_LIMIT)));
+  one_block_at_a_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fft_done |-> (step == '0));
+  reserve_with_update : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) log_reserve == upd_valid);
 `endif
 
 endmodule

@@ -744,15 +744,15 @@ module olr_fft
 `ifndef SYNTHESIS
   /* verilator lint_off SYNCASYNCNET */
   property no_shared_address(men_a, men_b, addr_a, addr_b);
-    @(posedge clk) disable iff (!rst_n) !(men_a && men_b && (addr_a == addr_b));
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(men_a && men_b && (addr_a == addr_b));
   endproperty
 
   buf0_ports_apart : assert property (no_shared_address(buf0_a_men, buf0_b_men, buf0_a_addr, buf0_b_addr));
   buf1_ports_apart : assert property (no_shared_address(buf1_a_men, buf1_b_men, buf1_a_addr, buf1_b_addr));
 
-  estimator_reads_held : assert property (@(posedge clk) disable iff (!rst_n) est_rd_valid |-> (work_state == WORK_HOLD));
-  release_when_held    : assert property (@(posedge clk) disable iff (!rst_n) est_release |-> (work_state == WORK_HOLD));
-  no_block_dropped     : assert property (@(posedge clk) disable iff (!rst_n) block_full |-> work_free);
+  estimator_reads_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) est_rd_valid |-> (work_state == WORK_HOLD));
+  release_when_held    : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) est_release |-> (work_state == WORK_HOLD));
+  no_block_dropped     : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) block_full |-> work_free);
 `endif
 
 endmodule

@@ -743,15 +743,15 @@ module olr_recorder
   // ==========================================================================
 
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) rec_valid && !rec_ready |=> rec_valid && $stable(rec_data));
-  assert property (@(posedge clk) disable iff (!rst_n) credit <= 3'(OUT_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) reserved_sum <= 10'd256);
-  assert property (@(posedge clk) disable iff (!rst_n) log_reserve |-> log_space_ok || $past(log_space_ok));
-  assert property (@(posedge clk) disable iff (!rst_n) store_used <= STORE_SIZE);
-  assert property (@(posedge clk) disable iff (!rst_n) !(snap_read && macro_write[store_read_addr[0]]));
-  assert property (@(posedge clk) disable iff (!rst_n) held_write |-> !(sample_write && store_write_addr[0] == held_addr[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) snap_read |-> !(held_write && held_addr == store_read_addr));
-  assert property (@(posedge clk) disable iff (!rst_n) snap_read |-> !(write_now && store_write_addr == store_read_addr));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rec_valid && !rec_ready |=> rec_valid && $stable(rec_data));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= 3'(OUT_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserved_sum <= 10'd256);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) log_reserve |-> log_space_ok || $past(log_space_ok));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) store_used <= STORE_SIZE);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(snap_read && macro_write[store_read_addr[0]]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_write |-> !(sample_write && store_write_addr[0] == held_addr[0]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) snap_read |-> !(held_write && held_addr == store_read_addr));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) snap_read |-> !(write_now && store_write_addr == store_read_addr));
   /* verilator lint_on SYNCASYNCNET */
 
   // Deep store checks
@@ -762,12 +762,12 @@ module olr_recorder
     assign port_read = {snap1_men & !snap1_wen, snap0_men & !snap0_wen, log_ram_men & !log_ram_wen};
 
     /* verilator lint_off SYNCASYNCNET */
-    assert property (@(posedge clk) disable iff (!rst_n) snap0_men |=> !snap0_men);
-    assert property (@(posedge clk) disable iff (!rst_n) snap1_men |=> !snap1_men);
-    assert property (@(posedge clk) disable iff (!rst_n) held_write |-> !macro_busy[held_addr[0]]);
-    assert property (@(posedge clk) disable iff (!rst_n) held_write |-> store_write_addr == held_addr + 1'b1);
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0($past(port_read, 3)));
-    assert property (@(posedge clk) disable iff (!rst_n) read_valid[RETURN_STAGES-1] == ($past(port_read, 3) != 3'd0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) snap0_men |=> !snap0_men);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) snap1_men |=> !snap1_men);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_write |-> !macro_busy[held_addr[0]]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_write |-> store_write_addr == held_addr + 1'b1);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0($past(port_read, 3)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid[RETURN_STAGES-1] == ($past(port_read, 3) != 3'd0));
     /* verilator lint_on SYNCASYNCNET */
   end
 

@@ -33,7 +33,7 @@ $(RECORDER_BUILD)/inputs: $(RECORDER_GATING_ROOT)/rtl/olr_recorder.sv $(RECORDER
 	cp $(RECORDER_GATING_ROOT)/rtl/olr_recorder.sv $(@D)/gated/
 	cp $(RECORDER_GATING_DIR)/*.sv $(RECORDER_GATING_DIR)/formal_clock.v $(RECORDER_GATING_DIR)/recorder.sby $(@D)/
 	for file in release/olr_recorder.sv olr_recorder_reference.sv gated/olr_recorder.sv; do \
-	  sed -i '/^ *assert property (@(posedge clk) disable iff (!rst_n) /d' $(@D)/$$file; \
+	  sed -i '/^ *assert property (@(posedge clk) disable iff (\(!rst_n\|rst_n !== 1.b1\)) /d' $(@D)/$$file; \
 	  test "$$(grep -c 'assert property' $(@D)/$$file)" = 0; \
 	done
 	touch $@
