@@ -304,12 +304,12 @@ equivalence: $(BUILD)/3_3_detail_place.odb
 	  "$$(realpath $(BUILD)/1_synth_stages)"
 	cd "$$(realpath $(EQ))" && $(call equivalence,job.yaml)
 
-# The 512-word configuration against the frozen RTL of release 4.0: the
-# main build's synthesis of today's RTL is compared with a reference read
-# from the released commit's RTL. The bad twin plants another SAMPLE type
-# code into that reference, which must be found unequal (exit 1, not an
-# undecided exit 2).
-FROZEN_RTL_COMMIT = 33c306e5996fcf2d5a08766eee8e97c04bffd877
+# The 512-word configuration against the RTL of release 4.1 (that of 4.0
+# with the schedule and reset repairs): the main build's synthesis of
+# today's RTL is compared with a reference read from that commit's RTL. The
+# bad twin plants another SAMPLE type code into that reference, which must
+# be found unequal (exit 1, not an undecided exit 2).
+FROZEN_RTL_COMMIT = 7748a8d31ee385f7c48dab28eb043dce1debfa6f
 EQ512             = $(BUILD)/store512/work
 FROZEN_RTL        = $(BUILD)/store512/frozen
 # The released commit's RTL files, by name
