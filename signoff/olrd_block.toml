@@ -161,6 +161,14 @@ files    = ["tests/benches/olr_schedule_tb.sv"]
 plusargs = ["+test=withdraw"]
 
 # ------------------------------------------------------------------
+# Overflow hysteresis to one word
+# ------------------------------------------------------------------
+
+[[extra_bench]]
+top   = "olrd_hysteresis_tb"
+files = ["tests/benches/olrd_hysteresis_tb.sv"]
+
+# ------------------------------------------------------------------
 # Faults the bench must catch
 # ------------------------------------------------------------------
 
