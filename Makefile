@@ -405,7 +405,8 @@ ci: signoff-design-deep signoff-design-512 deep-proofs deep-proofs-bad tb-deep-p
     grade-sdc-check grade-sdc-check-fail tb-period-patch-check tb-period-patch-check-fail \
     port-offsets-fail update-offer-check-fail check-targets-slot-fail free-area free-area-fail route-use-fail \
     lef-compare-30-fail gate-distances-fail class-compare-fail placement-density-check-fail \
-    reset-crossings reset-crossings-fail capture-enable-check capture-enable-check-fail
+    reset-crossings reset-crossings-fail capture-enable-check capture-enable-check-fail \
+    gating-recorder-deep gating-recorder-deep-bad check-targets-deep-fail
 
 # Pictures of the final layout and its clock trees. They read the views that
 # exist and never start a layout stage.

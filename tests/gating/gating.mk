@@ -5,8 +5,9 @@
 
 GATING_BUILD ?= build/gating
 DUTY_LOG      = $(GATING_BUILD)/duty/workload.log
+DUTY_DEEP_LOG = $(GATING_BUILD)/duty/workload_deep.log
 
-.PHONY: gating-duty gating-proofs gating-proofs-bad gating-proofs-quick
+.PHONY: gating-duty gating-duty-deep gating-proofs gating-proofs-bad gating-proofs-quick
 
 # ------------------------------------------------------------------------------
 # Proofs of every gated unit
@@ -35,4 +36,19 @@ gating-duty:
 	@grep -q '^BENCH PASS' $(DUTY_LOG) || { echo "gating-duty: no BENCH PASS in $(DUTY_LOG)"; exit 1; }
 	@test "$$(grep -c '^DUTY .*u_gate_' $(DUTY_LOG))" -gt 0 || { echo "gating-duty: no gate reported"; exit 1; }
 	@grep '^DUTY .*u_gate_' $(DUTY_LOG) | sed 's/\.u_duty / /; s/^DUTY olr_tb\.dut\./  /' \
+	  | awk '{ printf "%-48s %10d of %10d  %6.2f%%\n", $$1, $$2, $$3, 100 * $$2 / $$3 }'
+
+# The same on the deep-store derivative, with its own bench revision. The
+# return gate of the log read must be among the gates that report.
+gating-duty-deep:
+	@mkdir -p $(dir $(DUTY_DEEP_LOG))
+	status=0; $(call bench_sim,olr_tb,-DFUNCTIONAL -DOLR_STORE_WORDS=2048 $(TESTS_ROOT)/tb/olrd_tb.sv \
+	  $(addprefix $(TESTS_ROOT)/,$(RTL_FILES)) $(TESTS_DIR)/gating/gate_duty.sv,\
+	  $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS),+test=workload) > $(DUTY_DEEP_LOG) 2>&1 || status=$$?; \
+	  echo $$status > $(DUTY_DEEP_LOG).rc
+	@test "$$(cat $(DUTY_DEEP_LOG).rc)" = 0 || { echo "gating-duty-deep: simulator exit status $$(cat $(DUTY_DEEP_LOG).rc)"; exit 1; }
+	@grep -q '^BENCH PASS' $(DUTY_DEEP_LOG) || { echo "gating-duty-deep: no BENCH PASS in $(DUTY_DEEP_LOG)"; exit 1; }
+	@test "$$(grep -c '^DUTY .*u_gate_' $(DUTY_DEEP_LOG))" -gt 0 || { echo "gating-duty-deep: no gate reported"; exit 1; }
+	@grep -q '^DUTY .*g_deep\.u_gate_return' $(DUTY_DEEP_LOG) || { echo "gating-duty-deep: return gate did not report"; exit 1; }
+	@grep '^DUTY .*u_gate_' $(DUTY_DEEP_LOG) | sed 's/\.u_duty / /; s/^DUTY olr_tb\.dut\./  /' \
 	  | awk '{ printf "%-48s %10d of %10d  %6.2f%%\n", $$1, $$2, $$3, 100 * $$2 / $$3 }'
