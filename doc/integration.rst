@@ -932,9 +932,12 @@ widths are checked by the OCC bench. The placed netlist
 The three resets are independent, and the block needs no order between
 them. Each is asserted asynchronously and released through a two-flop
 synchroniser in its domain, so its clock must run for the release to take
-effect. A reset pulse of any width reaches both sides of the crossings. A
-pulse of at least one period of the domain's clock is recommended, so that
-every flop sees a full clear.
+effect. The core reset is applied to the core at the first ``clk_core``
+edge after ``rst_core_n`` falls, and released at the third edge after it
+rises, so ``clk_core`` must also run while ``rst_core_n`` is low. A reset
+pulse of any width reaches both sides of the crossings. A pulse of at least
+one period of the domain's clock is recommended, so that every flop sees a
+full clear.
 
 At power-up all three resets are held low until the clocks run, and are
 then released in any order. The sample path starts when both
