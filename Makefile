@@ -307,8 +307,10 @@ equivalence: $(BUILD)/3_3_detail_place.odb
 # The 512-word configuration against the RTL of release 4.1 (that of 4.0
 # with the schedule and reset repairs): the main build's synthesis of
 # today's RTL is compared with a reference read from that commit's RTL. The
-# bad twin plants another SAMPLE type code into that reference, which must
-# be found unequal (exit 1, not an undecided exit 2).
+# bad twin sets bit 0 of rec_data in that reference's reset, which must be
+# found unequal (exit 1, not an undecided exit 2). A SAMPLE type code
+# planted there instead stayed undecided after 932 s, since it shows only
+# once a record has been stored and read.
 FROZEN_RTL_COMMIT = 7748a8d31ee385f7c48dab28eb043dce1debfa6f
 EQ512             = $(BUILD)/store512/work
 FROZEN_RTL        = $(BUILD)/store512/frozen
@@ -336,8 +338,8 @@ store512-equivalence: $(BUILD)/1_synth.v $(FROZEN_RTL)/rtl/olr.sv
 	cd "$$(realpath $(EQ512))" && $(call equivalence,job.yaml)
 
 store512-equivalence-fail: $(BUILD)/1_synth.v $(FROZEN_RTL)/rtl/olr.sv
-	$(call store512_equivalence,$(EQ512)_bad,s/TYPE_SAMPLE\( *\)= 2.b01/TYPE_SAMPLE\1= 2'"'"'b11/)
-	grep -q "TYPE_SAMPLE *= 2.b11" $(EQ512)_bad/rtl/olr_recorder.sv
+	$(call store512_equivalence,$(EQ512)_bad,s/^\( *\)rec_data <= 64'"'"'d0;/\1rec_data <= 64'"'"'d1;/)
+	grep -q "rec_data <= 64'd1;" $(EQ512)_bad/rtl/olr_recorder.sv
 	cd "$$(realpath $(EQ512)_bad)" && rc=0 && { $(call equivalence,job.yaml) || rc=$$?; } && test $$rc -eq 1
 
 check-targets: $(BUILD)/3_3_detail_place.odb
@@ -406,7 +408,7 @@ ci: signoff-design-deep signoff-design-512 deep-proofs deep-proofs-bad tb-deep-p
     port-offsets-fail update-offer-check-fail check-targets-slot-fail free-area free-area-fail route-use-fail \
     lef-compare-30-fail gate-distances-fail class-compare-fail placement-density-check-fail \
     reset-crossings reset-crossings-fail capture-enable-check capture-enable-check-fail \
-    gating-recorder-deep gating-recorder-deep-bad check-targets-deep-fail
+    gating-recorder-deep gating-recorder-deep-bad check-targets-deep-fail store512-equivalence-fail
 
 # Pictures of the final layout and its clock trees. They read the views that
 # exist and never start a layout stage.
