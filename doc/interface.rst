@@ -71,9 +71,9 @@ every edge and are checked by assertions in the RTL.
   specification, section 5.2 (670 µs at three landers, which the stall run
   holds with none lost). Beyond it samples can be lost, and every loss is
   reported by an OVERFLOW record.
-- ``rec_valid`` is low during a core reset and in the first cycle after it.
-  ``rec_ready`` is ignored during a core reset. The core reset starts at the
-  first ``clk_core`` edge after ``rst_core_n`` falls.
+- ``rec_valid`` falls with ``rst_core_n`` and is low during a core reset
+  and in the first cycle after it. ``rec_ready`` is ignored during a core
+  reset.
 - Type ``00`` is never sent.
 
 3.2  Order

@@ -92,7 +92,9 @@ synchroniser clears the core at the first ``clk_core`` edge after
 No core register or SRAM strobe then changes between edges, so a register
 or table write and its acknowledge, which only the ring reset clears, take
 the same edge or neither, and no SRAM word but the one written can change.
-``clk_core`` must run while ``rst_core_n`` is low.
+The one exception is ``rec_valid``, which falls with the pin, so that no
+record leaves while ``rst_core_n`` is low. ``clk_core`` must run while
+``rst_core_n`` is low.
 
 ================  ==============  ====================================================
 Pin               Released by     Clears

@@ -43,6 +43,7 @@ module olr
   logic smp_rst_n;
   logic ring_rst_n;
   logic count_rst_n;
+  logic record_valid_rst_n;
   logic capture_enable_link;
 
   // The two capture-enable bits sit at the head of scan chain 31
@@ -81,24 +82,27 @@ module olr
   // The core reset is applied on a clk_core edge, so that a table write and
   // its acknowledge, which the ring reset alone clears, stay together.
   olr_reset_sync #(.ASSERT_ON_EDGE(1'b1)) u_rst_core (
-    .clk       (core_clk),
-    .rst_n_in  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk         (core_clk),
+    .rst_n_in    (rst_core_n),
+    .test_mode   (test_mode),
+    .rst_n_out   (core_rst_n),
+    .rst_n_early (record_valid_rst_n)
   );
 
   olr_reset_sync u_rst_smp (
     .clk       (smp_clk),
     .rst_n_in  (rst_smp_n),
     .test_mode (test_mode),
-    .rst_n_out (smp_rst_n)
+    .rst_n_out (smp_rst_n),
+    .rst_n_early ()
   );
 
   olr_reset_sync u_rst_ring (
     .clk       (ring_clk),
     .rst_n_in  (rst_ring_n),
     .test_mode (test_mode),
-    .rst_n_out (ring_rst_n)
+    .rst_n_out (ring_rst_n),
+    .rst_n_early ()
   );
 
   // The ADC sample counter survives rst_smp_n and restarts with the core
@@ -106,7 +110,8 @@ module olr
     .clk       (smp_clk),
     .rst_n_in  (rst_core_n),
     .test_mode (test_mode),
-    .rst_n_out (count_rst_n)
+    .rst_n_out (count_rst_n),
+    .rst_n_early ()
   );
 
   // ==========================================================================
@@ -736,6 +741,7 @@ module olr
     .rec_data       (rec_data),
     .rec_valid      (rec_valid),
     .rec_ready      (rec_ready),
+    .rec_valid_rst_n (record_valid_rst_n),
     .overflow_total (overflow_total),
     .scan_en        (scan_en)
   );

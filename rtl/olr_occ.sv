@@ -25,7 +25,8 @@ module olr_occ (
     .clk       (clk_func),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (occ_rst_n)
+    .rst_n_out (occ_rst_n),
+    .rst_n_early ()
   );
 
   olr_sync #(

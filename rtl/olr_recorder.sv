@@ -70,6 +70,7 @@ module olr_recorder
   output logic [63:0]               rec_data,
   output logic                      rec_valid,
   input  logic                      rec_ready,
+  input  logic                      rec_valid_rst_n,
 
   output logic [31:0]               overflow_total,
 
@@ -718,8 +719,10 @@ module olr_recorder
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // rec_valid falls with rst_core_n, ahead of the core's reset on the next
+  // edge, so that no record leaves while the pin is low.
+  always_ff @(posedge clk or negedge rec_valid_rst_n) begin
+    if (!rec_valid_rst_n) begin
       rec_valid <= 1'b0;
     end else begin
       if (out_load) begin

@@ -96,7 +96,8 @@ module olr_regs
     .clk       (clk),
     .rst_n_in  (ring_rst_n_level),
     .test_mode (test_mode),
-    .rst_n_out (ring_side_rst_n)
+    .rst_n_out (ring_side_rst_n),
+    .rst_n_early ()
   );
 
   olr_sync #(

@@ -9,7 +9,8 @@ module olr_reset_sync #(
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_early
 );
 
   logic [1:0] stage;
@@ -41,5 +42,8 @@ module olr_reset_sync #(
 
   // The pin drives the domain directly during scan test
   assign rst_n_out = test_mode ? rst_n_in : rst_n_sync;
+
+  // Asserted with the pin, for a port that must fall at once
+  assign rst_n_early = test_mode ? rst_n_in : stage[1];
 
 endmodule

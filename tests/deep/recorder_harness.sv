@@ -62,6 +62,10 @@ module recorder_harness
 
   assign scan_en = 1'b0;
 
+  logic rec_valid_rst_n;
+
+  assign rec_valid_rst_n = rst_n;
+
   olr_recorder u_recorder (.*);
 
   olr_sram_1p #(

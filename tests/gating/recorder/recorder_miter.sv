@@ -132,6 +132,7 @@ module recorder_miter
   olr_recorder gated (
     .clk            (clk),
     .rst_n          (rst_n),
+    .rec_valid_rst_n (rst_n),
     .record_enable  (record_enable),
     .dec_valid      (dec_valid),
     .dec_lander     (dec_lander),

@@ -81,6 +81,7 @@ module recorder_deep_banks
   olr_recorder recorder (
     .clk            (clk),
     .rst_n          (rst_n),
+    .rec_valid_rst_n (rst_n),
     .record_enable  (record_enable),
     .dec_valid      (dec_valid),
     .dec_lander     (dec_lander),

@@ -87,6 +87,7 @@ module recorder_deep_miter
   olr_recorder_reference reference (
     .clk            (clk),
     .rst_n          (rst_n),
+    .rec_valid_rst_n (rst_n),
     .record_enable  (record_enable),
     .dec_valid      (dec_valid),
     .dec_lander     (dec_lander),
@@ -136,6 +137,7 @@ module recorder_deep_miter
   olr_recorder gated (
     .clk            (clk),
     .rst_n          (rst_n),
+    .rec_valid_rst_n (rst_n),
     .record_enable  (record_enable),
     .dec_valid      (dec_valid),
     .dec_lander     (dec_lander),
