@@ -24,6 +24,29 @@ gating-proofs-bad: $(addsuffix -bad,$(addprefix gating-,$(GATING_UNITS)))
 gating-proofs-quick: gating-fft gating-recorder gating-resampler gating-nco
 
 # ------------------------------------------------------------------------------
+# Repairs of release 4.1 in the release forms
+# ------------------------------------------------------------------------------
+
+# The miters compare each gated unit with its release 1.1 form. The schedule
+# and reset repairs of release 4.1 change the FFT and the contexts on
+# purpose, so both release forms get the same change from these patches,
+# which this target writes from the commits before and after the repairs.
+GATING_REPAIRS        = $(TESTS_DIR)/gating/repairs
+GATING_REPAIRS_BEFORE = 4c3f5e4
+GATING_REPAIRS_AFTER  = 7748a8d
+
+.PHONY: gating-repair-patches
+
+gating-repair-patches:
+	for unit in fft context; do \
+	  { echo "Repairs of release 4.1 to olr_$$unit.sv, for the release 1.1 form of its gating miter."; \
+	    echo "Written by make gating-repair-patches from git diff $(GATING_REPAIRS_BEFORE) $(GATING_REPAIRS_AFTER)."; \
+	    echo; \
+	    git -C $(TESTS_ROOT) diff $(GATING_REPAIRS_BEFORE) $(GATING_REPAIRS_AFTER) -- rtl/olr_$$unit.sv; \
+	  } > $(GATING_REPAIRS)/olr_$$unit.patch; \
+	done
+
+# ------------------------------------------------------------------------------
 # Duty on the workload
 # ------------------------------------------------------------------------------
 

@@ -20,12 +20,23 @@ CONTEXT_BAD_ENABLE     := s/(epoch_here\[lander\] || engine_here\[lander\] || !r
 # Sources
 # ------------------------------------------------------------------------------
 
-# The release 1.1 context is taken from its commit at build time. The bank
-# proofs bind into it under its own name, the miter needs it renamed.
+# The release 1.1 context is taken from its commit at build time, with the
+# repairs of release 4.1. The bank proofs bind into it under its own name,
+# the miter needs it renamed.
 context-gating-sources:
 	rm -rf $(CONTEXT_GATING_WORK)
 	mkdir -p $(CONTEXT_GATING_WORK)/banks $(CONTEXT_GATING_WORK)/miter/bad
 	git show $(CONTEXT_RELEASE_COMMIT):rtl/olr_context.sv > $(CONTEXT_GATING_WORK)/banks/olr_context.sv
+	patch -s --no-backup-if-mismatch $(CONTEXT_GATING_WORK)/banks/olr_context.sv < $(CONTEXT_GATING_DIR)/../repairs/olr_context.patch
+	grep -q 'poll_overwritten' $(CONTEXT_GATING_WORK)/banks/olr_context.sv
+	# The 1.1 form loads the epochs in one procedural loop, where the patch's
+	# per-lander assign lands outside any generate loop; it becomes a loop of
+	# its own before endmodule.
+	test "$$(grep -c '^    assign lander_loaded\[lander\] = active_valid\[lander\];$$' $(CONTEXT_GATING_WORK)/banks/olr_context.sv)" = 1
+	sed -i -e '/^    assign lander_loaded\[lander\] = active_valid\[lander\];$$/d' \
+	  -e 's/^endmodule$$/  always_comb for (int lander = 0; lander < LANDERS; lander++) lander_loaded[lander] = active_valid[lander];\n\nendmodule/' \
+	  $(CONTEXT_GATING_WORK)/banks/olr_context.sv
+	test "$$(grep -c 'lander_loaded\[lander\] = active_valid\[lander\]' $(CONTEXT_GATING_WORK)/banks/olr_context.sv)" = 1
 	git show $(CONTEXT_RELEASE_COMMIT):rtl/olr_pkg.sv > $(CONTEXT_GATING_WORK)/banks/olr_pkg.sv
 	cp $(CONTEXT_GATING_DIR)/context.sby $(CONTEXT_GATING_DIR)/context_hold.sv \
 	  $(CONTEXT_GATING_DIR)/context_banks.sv $(CONTEXT_GATING_WORK)/banks/

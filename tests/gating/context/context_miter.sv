@@ -69,6 +69,7 @@ module context_miter
     .update_count     (),
     .late_update      (),
     .late_epoch       (),
+    .lander_loaded    (),
     .*
   );
 
@@ -107,6 +108,7 @@ module context_miter
     .update_count     (),
     .late_update      (),
     .late_epoch       (),
+    .lander_loaded    (),
     .*
   );
 
@@ -169,6 +171,7 @@ module context_miter
       assert (u_gated.update_count     == u_release.update_count);
       assert (u_gated.late_update      == u_release.late_update);
       assert (u_gated.late_epoch       == u_release.late_epoch);
+      assert (u_gated.lander_loaded    == u_release.lander_loaded);
     end
   end
 
@@ -222,6 +225,8 @@ module context_miter
       assert (u_gated.fetch_issued       == u_release.fetch_issued);
       assert (u_gated.poll_busy          == u_release.poll_busy);
       assert (u_gated.poll_timer         == u_release.poll_timer);
+      assert (u_gated.poll_addr          == u_release.poll_addr);
+      assert (u_gated.poll_overwritten   == u_release.poll_overwritten);
       assert (u_gated.poll_lander        == u_release.poll_lander);
       for (int lander = 0; lander < LANDERS; lander++) begin
         assert (u_gated.d1[lander]            == u_release.d1[lander]);

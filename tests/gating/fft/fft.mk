@@ -20,8 +20,9 @@ FFT_PROVE  = cd $(FFT_BUILD) && sby -f -j 4 fft.sby
 # Proof inputs
 # ------------------------------------------------------------------------------
 
-# The release form is taken from its commit at build time. Its module is
-# renamed for the miter, which holds both forms.
+# The release form is taken from its commit at build time, with the repairs
+# of release 4.1. Its module is renamed for the miter, which holds both
+# forms.
 #
 # The two twiddle products are replaced by the concatenation of their
 # operands in every form, because the solver cannot show a multiplier equal
@@ -29,9 +30,11 @@ FFT_PROVE  = cd $(FFT_BUILD) && sby -f -j 4 fft.sby
 # one to one, so a product register differs exactly when its operands
 # differ, every register is compared, and no product flows back into the
 # operands or into a load condition.
-$(FFT_BUILD)/inputs: $(FFT_GATING_ROOT)/rtl/olr_fft.sv $(FFT_GATING_DIR)/fft.mk $(wildcard $(FFT_GATING_DIR)/*.sv) $(FFT_GATING_DIR)/fft.sby $(FFT_GATING_SHARED)
+$(FFT_BUILD)/inputs: $(FFT_GATING_ROOT)/rtl/olr_fft.sv $(FFT_GATING_DIR)/fft.mk $(wildcard $(FFT_GATING_DIR)/*.sv) $(FFT_GATING_DIR)/fft.sby $(FFT_GATING_SHARED) $(FFT_GATING_DIR)/../repairs/olr_fft.patch
 	rm -rf $(@D) && mkdir -p $(@D)/release $(@D)/gated $(@D)/bad
 	$(GATING_GIT) show $(GATING_RELEASE):rtl/olr_fft.sv > $(@D)/release/olr_fft.sv
+	patch -s --no-backup-if-mismatch $(@D)/release/olr_fft.sv < $(FFT_GATING_DIR)/../repairs/olr_fft.patch
+	grep -q 'fill_pass' $(@D)/release/olr_fft.sv
 	$(GATING_GIT) show $(GATING_RELEASE):rtl/olr_pkg.sv > $(@D)/olr_pkg.sv
 	sed 's/^module olr_fft$$/module olr_fft_reference/' $(@D)/release/olr_fft.sv > $(@D)/olr_fft_reference.sv
 	grep -q '^module olr_fft_reference$$' $(@D)/olr_fft_reference.sv
