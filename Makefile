@@ -311,7 +311,7 @@ equivalence: $(BUILD)/3_3_detail_place.odb
 # found unequal (exit 1, not an undecided exit 2). A SAMPLE type code
 # planted there instead stayed undecided after 932 s, since it shows only
 # once a record has been stored and read.
-FROZEN_RTL_COMMIT = 7748a8d31ee385f7c48dab28eb043dce1debfa6f
+FROZEN_RTL_COMMIT = cbcc2461fe02526160d3f500fc885165b09d6490
 EQ512             = $(BUILD)/store512/work
 FROZEN_RTL        = $(BUILD)/store512/frozen
 # The released commit's RTL files, by name
