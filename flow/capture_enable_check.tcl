@@ -4,7 +4,9 @@
 # ==============================================================================
 
 source flow/load.tcl
-load_design
+read_db $::env(STAGE_IN)
+source flow/wire_rc.tcl
+read_sdc $::env(CHECK_SDC)
 
 # Each capture-enable bit feeds its OCC sequence on the functional clock. The
 # flow must time these paths, so each needs at least one constrained path.

@@ -21,8 +21,13 @@ endef
 # Capture-enable paths
 # ------------------------------------------------------------------------------
 
+# The SDC is given apart from FLOW_SDC, which every stage key reads, so that
+# a bad copy never rebuilds the layout it is checked on.
+CAPTURE_CHECK_SDC ?= $(FLOW_SDC)
+
 capture-enable-check: $(CHECKS_IN)
-	$(call netlist_check,flow/capture_enable_check.tcl,$(CHECKS_LOGS)/capture_enable_check.log,)
+	$(call netlist_check,flow/capture_enable_check.tcl,$(CHECKS_LOGS)/capture_enable_check.log,\
+	  CHECK_SDC=$(CAPTURE_CHECK_SDC))
 
 # A flow SDC that false-paths the capture-enable bits must be refused
 CAPTURE_ENABLE_BAD = $(BUILD)/cases/capture_enable_blanket.sdc
@@ -31,7 +36,7 @@ capture-enable-check-fail: $(CHECKS_IN)
 	@mkdir -p $(dir $(CAPTURE_ENABLE_BAD))
 	{ cat $(FLOW_SDC); echo 'set_false_path -from [get_clocks clk_capture_enable] -to [get_clocks {clk_core clk_smp}]'; } \
 	  > $(CAPTURE_ENABLE_BAD)
-	{ ! $(MAKE) --no-print-directory capture-enable-check FLOW_SDC=$(CAPTURE_ENABLE_BAD) \
+	{ ! $(MAKE) --no-print-directory capture-enable-check CAPTURE_CHECK_SDC=$(CAPTURE_ENABLE_BAD) \
 	    CHECKS_LOGS=$(BUILD)/logs/cases 2>&1; } | grep "no timed path from its capture-enable bit into clk_core"
 
 # ------------------------------------------------------------------------------
