@@ -152,8 +152,11 @@ files    = ["tests/benches/olr_schedule_tb.sv"]
 plusargs = ["+test=withdraw"]
 
 # ------------------------------------------------------------------
-# Faults the bench must catch
+# Faults the benches must catch
 # ------------------------------------------------------------------
+
+# The schedule faults fail only the schedule bench, an extra bench, which
+# the coverage check runs and the bench check does not.
 
 [[fault]]
 patch = "tb/faults/twiddle_bit.patch"
@@ -177,8 +180,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tb/faults/turn_waits.patch"
-fails = "bench"
+fails = "coverage"
 
 [[fault]]
 patch = "tb/faults/poll_stale_hit.patch"
-fails = "bench"
+fails = "coverage"

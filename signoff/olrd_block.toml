@@ -169,8 +169,11 @@ top   = "olrd_hysteresis_tb"
 files = ["tests/benches/olrd_hysteresis_tb.sv"]
 
 # ------------------------------------------------------------------
-# Faults the bench must catch
+# Faults the benches must catch
 # ------------------------------------------------------------------
+
+# The schedule faults fail only the schedule bench, an extra bench, which
+# the coverage check runs and the bench check does not.
 
 [[fault]]
 patch = "tb/faults/twiddle_bit.patch"
@@ -206,8 +209,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tb/faults/turn_waits.patch"
-fails = "bench"
+fails = "coverage"
 
 [[fault]]
 patch = "tb/faults/poll_stale_hit.patch"
-fails = "bench"
+fails = "coverage"
