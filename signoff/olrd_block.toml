@@ -172,8 +172,10 @@ files = ["tests/benches/olrd_hysteresis_tb.sv"]
 # Faults the benches must catch
 # ------------------------------------------------------------------
 
-# The schedule faults fail only the schedule bench, an extra bench, which
-# the coverage check runs and the bench check does not.
+# The schedule faults fail only the schedule bench, an extra bench. The
+# bench check runs the design's runs alone, and the coverage check stops
+# on a failing run without an item that goes from pass to fail, so both
+# faults are judged by the schedule bench's own target.
 
 [[fault]]
 patch = "tb/faults/twiddle_bit.patch"
@@ -208,9 +210,11 @@ patch = "tb/faults/deep_log_short.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tb/faults/turn_waits.patch"
-fails = "coverage"
+patch   = "tb/faults/turn_waits.patch"
+command = "make schedule-bench"
+says    = "schedule unscheduled: fail"
 
 [[fault]]
-patch = "tb/faults/poll_stale_hit.patch"
-fails = "coverage"
+patch   = "tb/faults/poll_stale_hit.patch"
+command = "make schedule-bench"
+says    = "schedule withdraw: fail"

@@ -282,3 +282,27 @@ capture-netlist-bad: capture-map
 include $(TESTS_DIR)/status/status.mk
 include $(TESTS_DIR)/gating/gating.mk
 include $(wildcard $(TESTS_DIR)/gating/*/*.mk)
+
+# ============================================================================
+# Schedule bench on the RTL
+# ============================================================================
+
+# Both runs of the schedule bench, an extra bench of sign-off, at 6.667 ns.
+# Sign-off's fault check runs this target on its copies with the schedule
+# faults planted, because its own bench check runs the design's runs alone.
+SCHEDULE_BENCH = $(TESTS_DIR)/benches/olr_schedule_tb.sv
+
+.PHONY: schedule-bench
+
+schedule-bench:
+	@mkdir -p $(TESTS_BUILD)/schedule
+	@failed=; for run in unscheduled withdraw; do \
+	  log=$(TESTS_BUILD)/schedule/$$run.log; status=0; \
+	  $(call bench_sim,olr_schedule_tb,-DFUNCTIONAL $(SCHEDULE_BENCH) $(BLOCK_RTL),\
+	    $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS),+test=$$run +period_ns=6.667) > $$log 2>&1 || status=$$?; \
+	  if test $$status = 0 && grep -q '^BENCH PASS' $$log; then \
+	    echo "schedule $$run: pass"; \
+	  else \
+	    grep -E '^(ERROR|BENCH)' $$log | head -5; echo "schedule $$run: fail (log $$log)"; failed=1; \
+	  fi; \
+	done; test -z "$$failed"
