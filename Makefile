@@ -408,7 +408,8 @@ ci: signoff-design-deep signoff-design-512 deep-proofs deep-proofs-bad tb-deep-p
     port-offsets-fail update-offer-check-fail check-targets-slot-fail free-area free-area-fail route-use-fail \
     lef-compare-30-fail gate-distances-fail class-compare-fail placement-density-check-fail \
     reset-crossings reset-crossings-fail capture-enable-check capture-enable-check-fail \
-    gating-recorder-deep gating-recorder-deep-bad check-targets-deep-fail store512-equivalence-fail
+    gating-recorder-deep gating-recorder-deep-bad check-targets-deep-fail store512-equivalence-fail \
+    schedule-bench
 
 # Pictures of the final layout and its clock trees. They read the views that
 # exist and never start a layout stage.
