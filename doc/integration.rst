@@ -271,36 +271,37 @@ record stream pins moved with the east edge by −39.84 µm in y, and
 moved with the east edge or moved with its reason; every macro in its
 orientation".
 
-The figures of the 4.0 layout are summarized below against 3.0. Timing
+The figures of the 4.1 layout are summarized below against 4.0. Timing
 comes from the sign-off runs of the two grades, insertion and skew from
 the clock report on sign-off's extraction (section 3.1), and power from
 sign-off's power check on the sustained workload at the typical corner
-(*Closure of the compact derivative*).
+(*Closure of the compact derivative*, *Repairs of release 4.1*).
 
 ==========================================  ================  ================  ================  ================
-Figure                                      3.0 at 133 MHz    3.0 at 150 MHz    4.0 at 133 MHz    4.0 at 150 MHz
+Figure                                      4.0 at 133 MHz    4.0 at 150 MHz    4.1 at 133 MHz    4.1 at 150 MHz
 ==========================================  ================  ================  ================  ================
-Setup slack, every mode, slow               +1.073 ns         +0.248 ns         +1.096 ns         +0.271 ns
-Hold slack, every mode, fast                +0.044 ns         +0.044 ns         +0.025 ns         +0.025 ns
-Power, sustained workload, typical corner   43.48 mW          47.07 mW          43.79 mW          47.41 mW
-Clock power                                 18.43 mW          20.37 mW          18.72 mW          20.68 mW
-``clk_core`` insertion, capture, slow       2.520 ns          2.520 ns          2.449 ns          2.449 ns
-Skew, every sink, worst domain and mode     0.434 ns          0.434 ns          0.463 ns          0.463 ns
-``rec_ready`` setup, capture, slow          +1.216 ns         +0.391 ns         +1.438 ns         +0.613 ns
-Placed cells                                70,553            70,553            70,521            70,521
-Hold buffers                                992               992               943               943
-Clock wire                                  369.7 mm          369.7 mm          335.7 mm          335.7 mm
-Static IR drop                              0.28%             0.31%             0.26%             0.29%
-Shift power at 25 MHz                       45.87 mW          45.87 mW          45.86 mW          45.86 mW
+Setup slack, every mode, slow               +1.096 ns         +0.271 ns         +1.005 ns          +0.180 ns
+Hold slack, every mode, fast                +0.025 ns         +0.025 ns         +0.056 ns           +0.056 ns
+Power, sustained workload, typical corner   43.79 mW          47.41 mW          45.12 mW          48.92 mW
+Clock power                                 18.72 mW          20.68 mW          19.99 mW       22.12 mW
+``clk_core`` insertion, capture, slow       2.449 ns          2.449 ns          2.641 ns          2.641 ns
+Skew, every sink, worst domain and mode     0.463 ns          0.463 ns          0.571 ns          0.571 ns
+``rec_ready`` setup, capture, slow          +1.438 ns         +0.613 ns         +1.313 ns          +0.488 ns
+Placed cells                                70,521            70,521            70,610            70,610
+Hold buffers                                943               943               938               938
+Clock wire                                  335.7 mm          335.7 mm          not measured      not measured
+Static IR drop                              0.26%             0.29%             0.27%             0.30%
+Shift power at 25 MHz                       45.86 mW          45.86 mW          not measured      not measured
 ==========================================  ================  ================  ================  ================
 
-In the 150 MHz sign-off the record stream's ``rec_ready`` meets setup with
-+0.648 ns in func mode at the slow corner and hold with +0.247 ns at the
-fast corner, and the outputs keep +0.160 ns of hold. The placed cells are
-those of the final DEF without fill cells and macros. The scan chains have
-the groups and lengths of section 6 in a new order, so a tester program
-of 3.0 needs the 4.0 chain files. Shift power is an estimate at the
-typical corner with the SRAM outputs idle (``make shift-power``).
+In the 150 MHz sign-off of 4.1 the record stream's ``rec_ready`` meets
+setup with +0.521 ns in func mode at the slow corner and hold with
++0.249 ns at the fast corner, and the outputs keep +0.161 ns of hold.
+The placed cells are those of the final DEF without fill cells and macros.
+The scan chains have the groups and lengths of section 6 in a new order in
+each release, so a tester program needs the chain files of its release. Shift power is an estimate at the
+typical corner with the SRAM outputs idle (``make shift-power``), made on
+4.0 and not on 4.1.
 
 
 2  Pins and clocks
@@ -392,8 +393,8 @@ chip needs no knowledge of the gates or of which registers they hold.
 3.1  Insertion and skew
 -----------------------
 
-The table gives the figures of the clock report of the 4.0 layout (commit
-``d071874``) on the extraction of its 150 MHz sign-off run (``make
+The table gives the figures of the clock report of the 4.1 layout (commit
+``cbcc246``) on the extraction of its 150 MHz sign-off run (``make
 clock-report-signoff``, one SPEF for each corner). The report reads the
 layout one mode and corner at a time with the mode's own constraints,
 derates and input driver.
@@ -407,20 +408,22 @@ ahead of the OCC multiplexers, are not counted. Figures are in ns.
 Mode     Clock           Sinks   Insertion   Skew        Registers   Insertion   Skew        Registers
                                  slow        slow        slow        fast        fast        fast
 =======  ==============  ======  ==========  ==========  ==========  ==========  ==========  ==========
-func     ``clk_core``    8,527   2.120       0.463       0.189       0.967       0.212       0.095
-func     ``clk_smp``     1,421   1.953       0.037       0.037       0.861       0.025       0.025
-func     ``clk_ring``    391     2.361       0.019       0.019       1.039       0.024       0.024
-shift    ``clk_shift``   10,339  2.604       0.463       0.209       1.165       0.212       0.133
-capture  ``clk_core``    8,527   2.449       0.463       0.189       1.101       0.212       0.095
-capture  ``clk_smp``     1,421   2.284       0.037       0.037       0.996       0.025       0.025
-capture  ``clk_shift``   391     2.545       0.019       0.019       1.117       0.024       0.024
+func     ``clk_core``    8,537   2.323       0.571       0.236       1.085       0.295       0.124
+func     ``clk_smp``     1,421   2.130       0.065       0.065       0.932       0.040       0.040
+func     ``clk_ring``    391     2.459       0.021       0.021       1.086       0.024       0.024
+shift    ``clk_shift``   10,349  2.789       0.571       0.236       1.278       0.295       0.186
+capture  ``clk_core``    8,537   2.641       0.571       0.236       1.216       0.295       0.124
+capture  ``clk_smp``     1,421   2.459       0.065       0.065       1.066       0.040       0.040
+capture  ``clk_shift``   391     2.634       0.021       0.021       1.161       0.024       0.024
 =======  ==============  ======  ==========  ==========  ==========  ==========  ==========  ==========
 
 The limit is 2.7 ns of insertion for ``clk_core`` and ``clk_smp``, OCC and
-gate included, which the 4.0 layout meets by 0.251 ns (``clk_core`` in
-capture mode; 3.0: 2.520 ns), and 0.6 ns of skew per domain, met by
-0.137 ns (3.0: 0.434 ns). The ``clk_shift`` figure in shift mode is taken
-over all 10,339 scan flops, and in capture mode over the ring domain.
+gate included, which the 4.1 layout meets by 0.059 ns (``clk_core`` in
+capture mode; 4.0: 2.449 ns, 3.0: 2.520 ns), and 0.6 ns of skew per
+domain, met by 0.029 ns (4.0: 0.463 ns). The ``u_snap_ram1`` clock pin
+leads the latest register by 0.571 ns, against the 0.5 ns that the tree
+stage plans. The ``clk_shift`` figure in shift mode is taken over all
+10,349 scan flops, and in capture mode over the ring domain.
 ``clk_smp`` and ``clk_ring`` are padded to the ``clk_core`` latency.
 
 Each of the nine SRAM clock pins of ``clk_core`` is now built to a planned

@@ -2,10 +2,76 @@
 olr release notes
 ==============================
 
-1  Release 4.0
+1  Release 4.1
 ==============
 
 1.1  Change
+-----------
+
+Release 4.1 is release 4.0 with three defects of the RTL and one flow
+constraint repaired (*Repairs of release 4.1*). The function otherwise, the
+register interface (ID 0x4F4C5202), the clocks and modes, the outline,
+pins and macro places, and every target are those of 4.0, at both grades.
+
+- A lander with no epoch load since the core reset no longer holds up the
+  fill turn, so the other landers' transforms and updates go on
+  (*olr specification*, sections 3.1 and 3.8).
+- A write of 0 to word 7 of a set that is answered done withdraws the set
+  even while the loader's poll of that word is in flight (*olr
+  specification*, section 3.4; *olr interface*, section 6).
+- The core reset is applied at the first ``clk_core`` edge after
+  ``rst_core_n`` falls and released at the third edge after it rises, so
+  a register or table write and its acknowledge take the same edge or
+  neither. ``rec_valid`` falls with the pin. ``clk_core`` must run while
+  ``rst_core_n`` is low (*olr specification*, section 2.2; *olr
+  integration notes*, section 7).
+- The flow constraints time the capture-enable bits into the OCC
+  sequences, on a generated clock of their own.
+
+Pins, outline, macro places and supply stripes are those of 4.0. A chip
+that integrates 4.0 takes the 4.1 netlist, chain order and clock latencies
+(*olr integration notes*, section 3.1); the abstract and timing views of
+4.1 come from ``make views`` on this layout, and pass ``make views-check``.
+
+1.2  Figures
+------------
+
+The figures come from ``make signoff-record`` on the layout of commit
+``cbcc246`` (final DEF sha256 ``e9fa6df8e777…``, GDS sha256
+``6498aa5620bf…``) with the configurations of ``01afa29``, which gave
+**SIGNOFF PASS** for ``olrc150`` (30 checks passed) and **SIGNOFF PASS** for ``olrc`` (30 checks passed),
+with frozen, rebuilt, levels and record not applicable, and from the
+project's checks on its final netlist (*Repairs of release 4.1*). The table
+compares them with 4.0.
+
+==========================================  ================  ================  ================  ================
+Figure                                      4.0 at 133 MHz    4.0 at 150 MHz    4.1 at 133 MHz    4.1 at 150 MHz
+==========================================  ================  ================  ================  ================
+Setup slack, every mode, slow               +1.096 ns         +0.271 ns         +1.005 ns          +0.180 ns
+Hold slack, every mode, fast                +0.025 ns         +0.025 ns         +0.056 ns           +0.056 ns
+Power, sustained workload, typical corner   43.79 mW          47.41 mW          45.12 mW          48.92 mW
+``clk_core`` insertion, capture, slow       2.449 ns          2.449 ns          2.641 ns          2.641 ns
+Skew, every sink, worst domain and mode     0.463 ns          0.463 ns          0.571 ns          0.571 ns
+Hold buffers                                943               943               938               938
+==========================================  ================  ================  ================  ================
+
+1.3  Listed misses and limits of the checks
+-------------------------------------------
+
+- The core reset's crossings into the acknowledge and the table SRAMs are
+  listed for sign-off's crossing check (``signoff/olrc150_resets.toml``),
+  which cannot see them and leaves them open as a tool item; the project's
+  reset crossing check stands in.
+- ``u_snap_ram1`` and ``u_fft_buf0`` see the clock 0.571 and 0.556 ns ahead
+  of the latest register, past the 0.5 ns that the tree stage plans and
+  inside sign-off's skew limit.
+- The layout was not rebuilt from a clean checkout of the release commit.
+- The misses and limits of 4.0 (section 2.3) stand.
+
+2  Release 4.0
+==============
+
+2.1  Change
 -----------
 
 Release 4.0 is the compact derivative of release 3.0, for a chip whose
@@ -42,7 +108,7 @@ signed-off commit (``make release-3.0``) for a chip that keeps its outline.
 A chip that floorplanned 3.0 must take the new outline, the east pins,
 the supply stripes and the 4.0 views, chain files and clock latencies.
 
-1.2  Figures
+2.2  Figures
 ------------
 
 The figures come from ``make signoff-record`` on the layout of commit
@@ -85,20 +151,20 @@ Static IR drop                              0.28%             0.31%             
 Shift power at 25 MHz                       45.87 mW          45.87 mW          45.86 mW          45.86 mW
 ==========================================  ================  ================  ================  ================
 
-1.3  Listed misses and limits of the checks
+2.3  Listed misses and limits of the checks
 -------------------------------------------
 
 - Power is an estimate on typical views with typical-only SRAM models.
 - The flow times ``rec_ready`` setup 0.27 to 0.29 ns worse than sign-off,
-  for the cause given in 2.3; the port meets at both grades.
+  for the cause given in 3.3; the port meets at both grades.
 - The resampler is shown equal to its 1.1 form by comparison, one
   global-route edge stays over capacity under the allowance of 1.0, and the
   SRAMs are black boxes to DRC and LVS, as in 3.0.
 
-2  Release 3.0
+3  Release 3.0
 ==============
 
-2.1  Change
+3.1  Change
 -----------
 
 Release 3.0 is the 150 MHz grade of the ``olr`` receiver, for a chip whose
@@ -125,7 +191,7 @@ place of the 2.0 one. One layout serves both grades: it is built at
 The scan chains are new, so a tester program of 2.0 needs the 3.0 chain
 files. The timing views come in one set for each grade.
 
-2.2  Figures
+3.2  Figures
 ------------
 
 The figures come from ``make signoff-record`` on the layout of commit
@@ -164,7 +230,7 @@ Static IR drop                              0.26%             0.28%             
 Shift power at 25 MHz                       45.76 mW          45.87 mW          45.87 mW
 ==========================================  ================  ================  ================
 
-2.3  Listed misses and limits of the checks
+3.3  Listed misses and limits of the checks
 -------------------------------------------
 
 - Power is an estimate on typical views with typical-only SRAM models.
@@ -180,10 +246,10 @@ Shift power at 25 MHz                       45.76 mW          45.87 mW          
   global-route edge stays over capacity under the allowance of 1.0, and the
   SRAMs are black boxes to DRC and LVS, as in 2.0.
 
-3  Release 2.0
+4  Release 2.0
 ==============
 
-3.1  Change
+4.1  Change
 -----------
 
 Release 2.0 is a re-spin of the ``olr`` receiver for power. It keeps the
@@ -210,7 +276,7 @@ place of 1.1 without a floorplan change. The scan chains are new: a
 tester program of 1.1 needs the 2.0 chain files. The RTL is frozen at
 commit 9b7a347.
 
-3.2  Figures
+4.2  Figures
 ------------
 
 ``make signoff`` in a clean checkout of commit ``4ac8e22`` rebuilt the
@@ -239,7 +305,7 @@ Coverage, lines and branches                97.2%, 96.3%      97.1%, 95.6%
 Mutants, all and control                    28/30, 18/20      28/30, 17/20
 ==========================================  ================  ================
 
-3.3  Listed misses and limits of the checks
+4.3  Listed misses and limits of the checks
 -------------------------------------------
 
 - The resampler's gated form is compared with its 1.1 form over 400,000
@@ -255,10 +321,10 @@ Mutants, all and control                    28/30, 18/20      28/30, 17/20
 - One global-route edge stays over capacity under the allowance of 1.0, and
   the SRAMs are black boxes to DRC and LVS, as before.
 
-4  Release 1.1
+5  Release 1.1
 ==============
 
-4.1  Change
+5.1  Change
 -----------
 
 Release 1.1 changes two registers of the ``olr`` receiver (*olr interface*,
@@ -282,7 +348,7 @@ make applies to a copy. The LEF, pins, placement, clock tree and base layers
 are those of release 1.0, so a chip that floorplanned 1.0 takes 1.1 without
 change.
 
-4.2  Masks
+5.2  Masks
 ----------
 
 The GDS of 1.0 and 1.1 were compared layer by layer
@@ -302,7 +368,7 @@ TopVia1, TopMetal1,         none
 TopVia2, TopMetal2
 ==========================  =========================================
 
-4.3  Figures
+5.3  Figures
 ------------
 
 ``make signoff`` in a clean checkout of commit ``c5a0767`` rebuilt the 1.0
@@ -344,7 +410,7 @@ Mutants, all and control                       28 of 30 and 18 of 20
 Spares left                                    696 of 711 gates, flops and clock gates
 =============================================  ===============================================
 
-4.4  Listed misses and limits of the checks
+5.4  Listed misses and limits of the checks
 -------------------------------------------
 
 The items of release 1.0 below stand. The following are new.
@@ -360,7 +426,7 @@ The items of release 1.0 below stand. The following are new.
 - The STATUS run is an extra bench of the sign-off, which counts for
   coverage and mutants and not for the bench check.
 
-4.5  Rebuilding the release
+5.5  Rebuilding the release
 ---------------------------
 
 The main line has since taken the change of release 1.1 into its RTL and
@@ -380,10 +446,10 @@ Final DEF (``build/flow``), sha256                     ``566002109d68…``
 Changed DEF (``build/eco/status_w1c``), sha256         ``b73fba555aff…``
 =====================================================  ========================================
 
-5  Release 1.0
+6  Release 1.0
 ==============
 
-5.1  Content
+6.1  Content
 ------------
 
 Release 1.0 hands the ``olr`` open-loop recording receiver to chip
@@ -405,7 +471,7 @@ Run records and sign-off figures       ``runs/``, ``runs/signoff.csv``
 Metal-only ECO path on spare cells     ``eco/``
 =====================================  ===========================================================
 
-5.2  Figures
+6.2  Figures
 ------------
 
 The release is signed off by ``make signoff`` from a clean checkout. The
@@ -422,7 +488,7 @@ below.
 The checks frozen, rebuilt and levels were not applicable in that run. The
 clone lay where the lock could be compared, so the lock and record checks
 both ran. The sign-off of the closure pass (30 passed, with frozen, rebuilt,
-levels and record not applicable) and the runs of release 1.1 (section 4.3)
+levels and record not applicable) and the runs of release 1.1 (section 5.3)
 count one check fewer because the record or the lock was not applicable,
 and no check is missing from them.
 
@@ -443,7 +509,7 @@ Coverage, lines and branches                   97.0% and 96.0%
 Mutants, all and control                       28 of 30 and 18 of 20
 =============================================  ===============================================
 
-5.3  Listed misses and limits of the checks
+6.3  Listed misses and limits of the checks
 -------------------------------------------
 
 The items below stand in this release.

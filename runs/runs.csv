@@ -42,3 +42,6 @@ release 3.0 (make signoff clean checkout),5f863da (layout of 307cc39),make signo
 4.0 final (make signoff-record),d071874,signoff olrc150 and olrc whole runs --record (PASS both),0.271 (150 MHz) / 1.096 (133 MHz),0.00,0.025,1,0,1314800,70521
 release 4.0 (make signoff clean checkout),33c306e (layout of d071874),make signoff: SIGNOFF PASS olrc150 and olrc; every project check passed; DEF and GDS digests equal,0.271 (150 MHz) / 1.096 (133 MHz),0.00,0.025,1,0,1314800,70521
 release 3.0 rebuild (make release-3.0),5f863da (run from 268462c),make signoff in a clone (PASS olr150 and olr; DEF digest equal; GDS equal but for write dates),0.248 (150 MHz) / 1.073 (133 MHz),0.00,0.044,,0,1317011,70553
+4.0 rebuild on a new machine (make back-end),a4adbdd,6_final (final DEF equal to release 4.0: 2565b52b…),0.284 (flow),,0.053 (flow),1,,,
+4.1 final (make signoff-record),cbcc246 (configurations of 01afa29),signoff olrc150 and olrc whole runs --record (PASS both),0.180 (150 MHz) / 1.005 (133 MHz),0.00,0.056,2,0,1322569,70610
+deep-store trial on the repaired RTL,a34a6e5,signoff olrd150 --only slack clocks routing (PASS); clk_core capture insertion 2.582 ns,0.327 (150 MHz),0.00,0.073,0,0,,

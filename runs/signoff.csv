@@ -54,33 +54,33 @@ olrc,bench_fft_cycles,2104
 olrc,bench_lost_samples,0
 olrc,bench_update_latency_cycles,23
 olrc,bench_update_offset_spread,0
-olrc,cell_area_um2,1.31484e+06
+olrc,cell_area_um2,1.32257e+06
 olrc,core_area_um2,2.70728e+06
 olrc,die_area_um2,2.7806e+06
-olrc,excepted_endpoints,42503
+olrc,excepted_endpoints,42541
 olrc,exceptions,44
-olrc,hold_slack_ns,0.025102
+olrc,hold_slack_ns,0.055644
 olrc,max_delays_ns,59.586
 olrc,period_ns,7.518
-olrc,power_mw,43.7917
-olrc,setup_slack_ns,1.09642
-olrc,synth_cells,56692
-olrc,timed_endpoints,94773
-olrc,wire_length_um,3.56141e+06
+olrc,power_mw,45.1181
+olrc,setup_slack_ns,1.00458
+olrc,synth_cells,56336
+olrc,timed_endpoints,94861
+olrc,wire_length_um,3.54573e+06
 olrc150,bench_fft_cycles,2104
 olrc150,bench_lost_samples,0
 olrc150,bench_update_latency_cycles,23
 olrc150,bench_update_offset_spread,0
-olrc150,cell_area_um2,1.31484e+06
+olrc150,cell_area_um2,1.32257e+06
 olrc150,core_area_um2,2.70728e+06
 olrc150,die_area_um2,2.7806e+06
-olrc150,excepted_endpoints,42503
+olrc150,excepted_endpoints,42541
 olrc150,exceptions,44
-olrc150,hold_slack_ns,0.025102
+olrc150,hold_slack_ns,0.055644
 olrc150,max_delays_ns,57.884
 olrc150,period_ns,6.667
-olrc150,power_mw,47.4144
-olrc150,setup_slack_ns,0.271426
-olrc150,synth_cells,56692
-olrc150,timed_endpoints,94773
-olrc150,wire_length_um,3.56141e+06
+olrc150,power_mw,48.9187
+olrc150,setup_slack_ns,0.179583
+olrc150,synth_cells,56336
+olrc150,timed_endpoints,94861
+olrc150,wire_length_um,3.54573e+06
